@@ -8,8 +8,8 @@ out the slot in which the queue may send, and link the queue into that slot's
 bucket on the port's calendar wheel. When the wheel reaches the bucket, the
 queue is released to the scheduler on the port's release stream. This page
 gives everything that can be seen at the pins and registers, with exact cycle
-counts, so that a testbench can be written from it alone. The plan
-(``plan.rst``) explains how the design is built.
+counts, so that a testbench can be written from it alone. The plan explains
+how the design is built.
 
 All numbers below hold for ``SLOTS`` = 256, the value in use, unless a formula
 is given. ``LAG_MAX`` is 16 and the lap length is ``P = SLOTS - 1 - LAG_MAX``
@@ -114,8 +114,8 @@ Event stream
 ------------
 
 An event is accepted when ``evtN_valid`` and ``evtN_ready`` are both 1 at a
-rising edge of ``clk``. ``evtN_valid`` may be raised and dropped at any time
-and may not wait for ``evtN_ready``.
+rising edge of ``clk``. ``evtN_valid`` may be raised and dropped at any time,
+and need not wait for ``evtN_ready``.
 
 .. list-table:: evtN_data
    :header-rows: 1
@@ -166,8 +166,10 @@ Release stream
 Each release uses one credit. The port keeps a credit count (0 to 15) that is
 0 after reset, rises by one for each cycle in which ``relN_credit`` is 1 and
 falls by one for each release. A credit that arrives while the count is 15 is
-lost. A release leaves only while the count is above zero, so releases wait,
-in order, while the count is zero.
+lost, and a credit and a release in the same cycle leave the count unchanged.
+A release leaves only while the count is above zero, so releases wait, in
+order, while the count is zero. A waiting release leaves at most 10 edges
+after the edge that samples its credit pulse.
 
 The scheduler grants the first credits. After every core reset it empties its
 release buffer, waits until it sees ``evtN_ready`` = 1, and then pulses
@@ -278,8 +280,9 @@ linked flag, and only the queue's release clears it.
 
 Example: ``cir`` = 160 (10 bytes per slot), ``inv_cir`` = 6,554, ``cbs`` =
 16,000, a green frame of 1,500 bytes on a queue with ``C = 8,000`` that was
-last updated 20 slots ago. Then ``C1 = min(16000, 8000 + 3200) = 11200``,
-``L16 = 24000`` and ``E1`` is too small, so ``W = ceil(12800 * 6554 / 2^20)
+last updated 20 slots ago, with ``eir = 0`` and ``E = 0``. Then
+``C1 = min(16000, 8000 + 3200) = 11200``, ``L16 = 24000`` and the excess
+bucket can never serve, so ``W = ceil(12800 * 6554 / 2^20)
 = 81`` and the queue departs 81 slots from ``now`` with grade 0, leaving
 ``C = -12800``.
 
@@ -307,9 +310,11 @@ If the port's releases fall ``LAG_MAX`` slots behind the time base (for
 example while the scheduler holds its credits), the wheel stops and counts the
 slots that it owes. Once releases resume, it catches up at one slot per cycle.
 Queues linked meanwhile keep their exact departure slots; the only effect of
-the lag is that releases leave later than their slots, in order. The owed
-count is 16 bits wide, so credits must not be held back for more than 32,768
-slots.
+the lag is that releases leave later than their slots, in order. This holds
+while the distance from the held wheel slot, ``D`` plus the owed slots, is
+below ``256 * P`` (61,184 slots). A larger distance is cut to
+``256 * P - 1``, so such a queue leaves early, by the excess. The owed count is
+16 bits wide, so credits must not be held back for more than 32,768 slots.
 
 Duplicates and collisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -394,7 +399,9 @@ edge ``t(k)`` on. A new ``SLOT_PERIOD`` applies from the next tick: the period
 of slot ``k + 1`` is the value in the register at edge ``t(k)``, so
 ``t(k + 1) = t(k) + SLOT_PERIOD``. A register write takes effect in the core
 after the APB access starts (setup phase) and before it completes
-(``pready`` = 1).
+(``pready`` = 1). A write of ``SLOT_PERIOD`` whose access spans ``t(k)``
+therefore sets the period of slot ``k + 1`` or of slot ``k + 2``; software
+that needs to know which keeps the access clear of the tick.
 
 Registers
 ---------
@@ -438,7 +445,7 @@ in the table, and writes to it or to a read-only register, end with
      - RW
      - 0
      - 7:0 index, 8 table (0 map, 1 profile), 17:16 command (1 write,
-       2 read; reads back 0)
+       2 read, 0 and 3 no operation; reads back 0)
    * - 0x014 to 0x020
      - ``TABLE_DATA0`` to ``TABLE_DATA3``
      - RW
@@ -503,8 +510,9 @@ reset. ``evtN_ready`` stays 0 until the partition has cleared its state after
 ``presetn`` is 0, ``psel`` is ignored and ``pready`` and ``pslverr`` are 0.
 
 An APB access that starts while the core is in reset, or that is under way
-when ``rst_n`` falls, ends with ``pslverr`` = 1 and has no effect (an effect
-that was already made is cleared by the reset). When ``presetn`` falls during
+when ``rst_n`` falls, ends with ``pslverr`` = 1. A register write that the
+core had already made is cleared by the reset. A table write that the core had
+already made stays, because the tables are not reset. When ``presetn`` falls during
 an access, the access is abandoned. If its request had already reached the
 core, the core completes it, whole. A register write is never taken in part,
 because the address, data and strobes are held in registers that no reset
