@@ -1,0 +1,162 @@
+Draba-CQM design review
+=======================
+
+The plan was reviewed by working concrete cases through it and recomputing
+its budgets. Each finding below has a failing case that can be shown, and
+each is fixed in the specification (*Draba-CQM plan* and *Draba-CQM
+interface*). The status says whether the tests that cover a finding are
+written yet. No result is claimed here, because results are recorded with
+the runs that make them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - A lone event on port 3 was counted as linked at cycle 11, but a
+       registered tail read can be used only in cycle 12. A free-running
+       four-cycle frame could add three more cycles of wait, giving 15
+       against the bound of 14.
+     - high
+     - Insertion and release are separate pipelines on separate ports of
+       each two-port table, and each starts when its input is ready. The
+       tail macro's output drives the next-link address in the same cycle
+       (6.43 ns of 7.466 ns at the slow corner, estimate). An event is
+       linked at edge 12, or 13 when the bucket already holds queues.
+     - test=latency, at every port and every phase of the time base
+     - fixed in the specification, test pending
+   * - DR-2
+     - With one insertion and one release slot per frame, a queue going
+       round the wheel again took both. At full event rate every later event
+       was linked four cycles late, and with ten parked queues the release
+       interval rose to 4.02 cycles.
+     - high
+     - Each pipeline can start an operation every two cycles. Events go
+       ahead of lap reinsertions, which wait in a small buffer.
+     - test=workload, with queues parked for several laps
+       (``op_interval_cycles`` at most 4.0, event latency within its bound)
+     - fixed in the specification, test pending
+   * - DR-3
+     - The lap count sat in the queue's own next-link entry, which the
+       release reads only after the head. A queue with laps left reached the
+       pins before its count was known and left about 500 slots early.
+     - medium
+     - Each head entry and each next-link entry holds the queue together
+       with its lap count.
+     - test=laps, queues parked for one and for several laps and released
+       on their own pass, and tests/model
+     - fixed in the specification, model test written, bench test pending
+   * - DR-4
+     - A departure of 300 slots on a 256-slot wheel was parked 255 slots
+       ahead with one lap. The other 45 slots were lost, so the queue left 45
+       slots early or 210 late.
+     - high
+     - Link ``D mod P`` ahead with ``D div P`` laps, and relink ``P`` after
+       the bucket on each pass, with ``P = SLOTS - 17``. A departure beyond
+       255 laps is clamped and counted.
+     - tests/model and test=laps, for departures of 0, P-1, P, P+1, several
+       laps and the clamp, at ``SLOTS`` 128 and 256
+     - fixed in the specification, model test written, bench test pending
+   * - DR-5
+     - With 200 queues in one bucket the drain took about 800 cycles while
+       the time base moved on. A queue parked at the farthest slot landed
+       between the drain pointer and the current slot and left at once,
+       instead of 255 slots later. Without release credits the lag had no
+       bound.
+     - high
+     - The current slot runs at most ``LAG_MAX`` (16) slots ahead of the
+       drain pointer. Beyond that the partition holds its slot, counts the
+       owed ticks and catches up later. The lap length allows for the lag.
+     - test=credit_stall, credits held for longer than a wheel turn and
+       then resumed, order and release slots checked against the model, and
+       tests/model
+     - fixed in the specification, model test written, bench test pending
+   * - DR-6
+     - Reset-synchronizer flops in the scan chains could hold 0 after
+       shift, so a partition reset itself when ``scan_en`` fell.
+     - medium
+     - The synchronizer flops stay out of the chains. With the resets held
+       high during test they hold 1.
+     - scripts/check_floorplan.py (no synchronizer flop in a chain) and a
+       scan shift simulation that ends with ``scan_en`` falling and checks
+       that no internal reset asserts
+     - fixed in the specification, checks pending
+   * - DR-7
+     - Linking changes nothing at the pins, so a pins-only testbench gave
+       the same link latency for a design that links in 11 cycles and one
+       that links in 18. A bucket coming due was internal as well.
+     - high
+     - The interface specification gives the tick schedule. A queue linked
+       into a due bucket leaves by the same fixed path, so the release
+       latency is measured from the tick, and the link latency from the
+       event-to-release time of a queue with ``D`` = 0.
+     - test=latency, with exact expected values at all four ports
+     - fixed in the specification, test pending
+   * - DR-8
+     - The southbound partition budget (3.04 ns inside) and the path outside
+       (three crossings of 1.2 ns and 0.6 ns) used the whole 7.24 ns, and
+       the top's segment ran 0.44 mm further to the pin registers.
+     - medium
+     - A crossing is budgeted at 0.8 ns, from a buffered 670 um wire. The
+       budgets are an input delay of 3.5 ns on ``nb_in_*`` and an output
+       delay of 3.1 ns on ``sb_out_*``, taken to the true end registers,
+       which leaves over 3 ns inside the partition.
+     - flat timing of both levels, with the worst slack of each hop
+     - fixed in the specification, run pending
+   * - DR-9
+     - A tick during an insertion could leave an eligible queue behind the
+       drain pointer for a whole wheel turn. A queue with ``D`` = 0 chooses
+       bucket ``c``, a tick moves the current slot to ``c + 1``, the search
+       finds no due bit because the bit is set only later, and the drain
+       moves past ``c``.
+     - high
+     - The drain never passes a slot chosen by an insertion in flight.
+     - test=collisions (a queue linked into a due slot) and test=latency at
+       every phase of the time base
+     - fixed in the specification, tests pending
+   * - DR-10
+     - Queues linked while the current slot was held left early. With
+       credits stopped and the slot held at 16 with 84 ticks owed, an event
+       needing 50 more slots was linked 50 slots after the held slot and
+       left almost 50 slots early. Laps drained late added up from pass to
+       pass.
+     - high
+     - The bucket distance is ``T - cur_time`` with ``T = now + D``, which
+       includes the owed ticks. A lapped queue is relinked ``P`` slots after
+       the bucket that it came from.
+     - test=credit_stall and tests/model (a queue linked while the wheel is
+       held with ticks owed)
+     - fixed in the specification, model test written, bench test pending
+   * - DR-11
+     - The latency run under-reported the link latency by three cycles. It
+       subtracted the tick's station and tap cycles as well, and it never
+       measured a bucket that already holds queues.
+     - high
+     - Only the 5 edges from link to release are subtracted, and the extra
+       edge of a bucket that holds queues is added. The figure is 13
+       against the bound of 14.
+     - test=latency
+     - fixed in the specification, test pending
+   * - DR-12
+     - An APB reset during a write could corrupt a core register.
+       ``presetn`` cleared the pclk-side address and data while ``clk`` was
+       capturing them.
+     - high
+     - The address, data, strobes and write flag are held in registers
+       without reset, which load only between requests.
+     - test=apb_reset_sweep
+     - fixed in the specification, test pending
+   * - DR-13
+     - Release credits had no defined count at start and no reset rule.
+     - medium
+     - The count is 0 after reset. The scheduler empties its buffer on
+       ``rst_n`` and grants the first credits after it sees ``evtN_ready``.
+       A credit that arrives at a count of 15 is lost.
+     - test=resets and test=collisions
+     - fixed in the specification, tests pending

@@ -1,0 +1,821 @@
+Draba-CQM plan
+==============
+
+Draba-CQM is the shaper in the traffic manager of a four-port 10GbE access
+chip. It keeps a committed and an excess token bucket for each of 1,024
+queues, 256 per port. When a queue is over its rate, we link it into the
+calendar bucket of its departure slot, and when the port's wheel reaches that
+bucket the queue goes to the scheduler. The block is built in IHP SG13G2 and
+runs at 133.93 MHz (7.466 ns), which is nine cycles for a minimum-size frame
+at 10 Gb/s.
+
+The design has two levels. One port partition, ``cqm_port``, is hardened once
+and placed four times. The top, ``draba_cqm``, holds the register block, the
+time base and the profile lookup that the four ports share. What the block
+does at its pins and registers is specified in *Draba-CQM interface*. This
+page describes how it is built. No run has been made yet, so every size,
+delay and cell count here that does not come from the kit's own views is a
+plan estimate.
+
+Levels and units
+----------------
+
+.. list-table:: Levels (cell counts are estimates)
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells planned
+     - SRAMs
+   * - partition
+     - ``cqm_port``
+     - ``u_port0`` to ``u_port3``
+     - about 18,000 each
+     - ``u_state``, ``u_head``, ``u_tail``, ``u_next``
+   * - top
+     - ``draba_cqm``
+     - one
+     - about 10,000 of its own
+     - ``u_map``, ``u_profile_low``, ``u_profile_high``
+
+The block as placed has about 82,000 cells and 19 SRAMs.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Job
+   * - ``cqm_relink``
+     - partition
+     - head, tail and next-link tables, insertion and release pipelines on
+       separate table ports, lap reinsertion, forwarding when both
+       pipelines touch one bucket or one table address
+   * - ``cqm_bitmap``
+     - partition
+     - occupancy bitmap of ``SLOTS`` bits with one summary bit per 16
+       slots, current slot, drain pointer and owed ticks, one-cycle search
+       for the next nonempty due slot
+   * - ``cqm_shaper``
+     - partition
+     - state read, refill and charge of both buckets, departure slot, bucket
+       distance and lap count, same-queue bypass, state clear and scrub,
+       linked and aged flags
+   * - ``cqm_release``
+     - partition
+     - release credit count, release register, grade lookup
+   * - ``cqm_port_bus``
+     - partition
+     - taps on ``nb``, lane multiplexers on ``sb``, feedthrough buffers
+   * - ``cqm_port``
+     - partition
+     - partition top, reset synchronizer, clock gates
+   * - ``cqm_apb``
+     - top
+     - APB4 slave on ``pclk`` and the request and acknowledge handshake
+       into ``clk``
+   * - ``cqm_regs``
+     - top
+     - control, status, counter and table access registers, all on ``clk``
+   * - ``cqm_timebase``
+     - top
+     - slot period, slot tick and ``SLOT_TIME``
+   * - ``cqm_ingress``
+     - top
+     - per port: event input register, two-entry event buffer,
+       ``evtN_ready``
+   * - ``cqm_lookup``
+     - top
+     - round-robin issue, map and profile reads, table accesses, the
+       northbound station
+   * - ``cqm_egress``
+     - top
+     - per port: release register at the pins, credit input register
+   * - ``draba_cqm``
+     - top
+     - top of the block, the four partitions, reset synchronizers
+
+SRAMs, clock gates and synchronizers are only instantiated through wrappers.
+
+.. list-table:: Wrappers
+   :header-rows: 1
+
+   * - Wrapper
+     - Contents
+   * - ``cqm_sram_1p_256x64``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``, single port
+   * - ``cqm_sram_1p_256x32``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``, single port
+   * - ``cqm_sram_2p_256x16``
+     - ``RM_IHPSG13_2P_256x16_c2_bm_bist``, two ports on one clock
+   * - ``cqm_clock_gate``
+     - ``sg13g2_slgcp_1``, with its test enable on ``scan_en``
+   * - ``cqm_sync``
+     - two-stage synchronizer for a level, with a chosen reset value
+   * - ``cqm_reset_sync``
+     - reset synchronizer that asserts at once and releases after two edges
+
+Pipelines
+---------
+
+Every event enters at the south pins. The top registers it, and the issue
+stage picks one port per cycle in round-robin order, with at most one issue
+per port every four cycles. The event goes north at once, so that its
+partition reads the queue's state while the top reads the map and then the
+profile. The profile follows three cycles later on the same bus. Cycles below
+are ``clk`` edges counted from the edge at which the event is accepted.
+
+.. list-table:: Event pipeline
+   :header-rows: 1
+
+   * - Edge
+     - Top
+     - Partition
+   * - 0
+     - event accepted at the pins and registered
+     -
+   * - 1
+     - issue, map address applied, event loaded into the northbound station
+     -
+   * - 2
+     - map word registered
+     - event captured at the tap
+   * - 3
+     - profile address applied
+     - state address applied
+   * - 4
+     - profile loaded into the station
+     - state word registered, slot time taken as ``now``
+   * - 5
+     -
+     - profile captured at the tap
+   * - 6, 7
+     -
+     - refill of both buckets, linked flag tested
+   * - 8, 9
+     -
+     - waits of both buckets, bucket choice, departure ``D`` and clamp
+   * - 10, 11
+     -
+     - bucket distance and division by ``P``, giving the bucket and the lap
+       count
+   * - 12
+     -
+     - empty bucket: head and tail written, bitmap bit set (linked).
+       Otherwise the tail address is applied.
+   * - 13
+     -
+     - bucket holding queues: the tail macro's output drives the next-link
+       address, next-link and tail written (linked)
+
+The partition keeps its own copy of the slot time, counted from the ticks on
+``nb``, so it trails ``SLOT_TIME`` by two edges. Taking it at edge 4 gives the
+``now`` that the interface specification defines (the top's value after edge
+2). The refill and the waits each take two multiplier stages.
+
+A bucket comes due in the cycle in which the time base registers the tick for
+its slot. The tick then takes the same path north as an event.
+
+.. list-table:: Release pipeline
+   :header-rows: 1
+
+   * - Edge
+     - Top
+     - Partition
+   * - 0
+     - tick registered in the time base
+     -
+   * - 1
+     - tick loaded into the station
+     -
+   * - 2
+     -
+     - tick captured at the tap, current slot advanced
+   * - 3
+     -
+     - search registers the next nonempty due slot
+   * - 4
+     -
+     - head address applied
+   * - 5
+     -
+     - release register loaded from the head macro
+   * - 6
+     -
+     - grade looked up, lane register loaded
+   * - 7
+     - release register at the pins loaded
+     -
+
+A queue that is linked into a bucket that is already due is found by the
+search one edge after it is linked, so it leaves five edges after the link.
+The latency figures that the testbench checks, and how the link latency is
+measured from the pins, are in *Draba-CQM interface*, section Latency. In
+short, we link at edge 12 or 13 against the specification's bound of 14, and
+release at edge 7 against 8, at every partition, because the bus reaches
+each partition within one cycle.
+
+SRAM read timing
+~~~~~~~~~~~~~~~~
+
+The kit's slow-corner views give 5.1 to 5.3 ns from the SRAM clock to valid
+data, and about 5.5 ns with the 5% derate. Of the 7.24 ns left after setup
+uncertainty, that leaves about 1.7 ns, so we plan at most about 1.2 ns of
+logic between a macro output and a register. A read started at edge N can
+be used in cycle N+1 straight from the macro, or in N+2 from a register. The
+release register (edge 5) and the state word (edge 4) load straight from
+their macros.
+
+One path goes from one macro to another in a single cycle. The tail macro's
+output drives the next-link macro's address, so that a queue can be linked
+behind the old tail one edge after the tail read.
+
+.. list-table:: Tail to next-link path, slow corner (estimate)
+   :header-rows: 1
+
+   * - Term
+     - ns
+   * - tail clock to data, with 5% derate
+     - 5.5
+   * - wire and buffer to the next-link address pins
+     - 0.3
+   * - next-link address setup (allowance)
+     - 0.4
+   * - setup uncertainty
+     - 0.225
+   * - total, of 7.466
+     - 6.43
+
+The slow-corner views show a negative address setup, so the 0.4 ns is a
+margin. The 0.3 ns holds only if the two macros are placed as planned under
+Floorplan.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Level
+     - Wrapper
+     - Entry
+     - Ports used
+     - Reads and writes
+   * - ``u_state``
+     - partition
+     - ``cqm_sram_1p_256x64``
+     - per queue: ``C`` (24), ``E`` (24), ``last`` (16)
+     - the single port
+     - read by the event at edge 3 and by the scrub, written by the event's
+       write-back and by the clear after reset
+   * - ``u_head``
+     - partition
+     - ``cqm_sram_2p_256x16``
+     - per bucket: queue (8), lap count (8)
+     - A insertion, B release
+     - insertion writes the head of an empty bucket, the release reads it
+   * - ``u_tail``
+     - partition
+     - ``cqm_sram_2p_256x16``
+     - per bucket: queue (8)
+     - A insertion, B release
+     - insertion reads the old tail and writes the new one, the release
+       reads it to tell when a bucket empties
+   * - ``u_next``
+     - partition
+     - ``cqm_sram_2p_256x16``
+     - per queue: next queue (8), its lap count (8)
+     - A insertion, B release
+     - insertion writes the link behind the old tail, the release reads it
+       to reach the next queue
+   * - ``u_map``
+     - top
+     - ``cqm_sram_1p_256x32``
+     - profiles of four queues
+     - the single port
+     - read by the lookup at edge 1, read and written by table accesses
+   * - ``u_profile_low``
+     - top
+     - ``cqm_sram_1p_256x64``
+     - ``cir``, ``eir``, ``cbs``
+     - the single port
+     - read by the lookup at edge 3, read and written by table accesses
+   * - ``u_profile_high``
+     - top
+     - ``cqm_sram_1p_256x64``
+     - ``inv_cir``, ``inv_eir``, ``ebs``
+     - the single port
+     - as ``u_profile_low``, in the same cycle
+
+The state table has one port, and each event needs a read and a write-back.
+Reads come first. The write-back and the scrub take the cycles left between
+them, and the same-queue bypass covers a queue whose write-back is still
+waiting. A table access from the registers takes the map or both profile
+macros from the issue stage for one cycle.
+
+The head and tail macros stay 256 deep whatever ``SLOTS`` is, and only the
+first ``SLOTS`` entries are used.
+
+Buses between the levels
+------------------------
+
+Two buses run the length of the column. ``nb`` carries the top's messages
+north and is broadcast. Every partition captures the messages that carry its
+own ``port_id``, which the top ties to the instance number, and passes the
+whole bus on. ``sb`` carries results south with one lane per port. Every
+partition drives its own lane and passes the other lanes through. The
+feedthroughs are buffered, not registered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Group
+     - Ports
+     - Bits
+   * - ``nb``
+     - event message
+     - ``nb_*_event_valid``, ``nb_*_event_port``, ``nb_*_event_data``
+     - 1 + 2 + 28
+   * - ``nb``
+     - profile message
+     - ``nb_*_profile_valid``, ``nb_*_profile_port``,
+       ``nb_*_profile_data``
+     - 1 + 2 + 128
+   * - ``nb``
+     - slot tick
+     - ``nb_*_tick``
+     - 1
+   * - ``nb``
+     - release credits, one per port
+     - ``nb_*_credit``
+     - 4
+   * - ``nb``
+     - total
+     -
+     - 167
+   * - ``sb``
+     - release lanes, valid and 10 data bits per port
+     - ``sb_*_release_valid``, ``sb_*_release_data``
+     - 4 + 40
+   * - ``sb``
+     - partition ready
+     - ``sb_*_ready``
+     - 4
+   * - ``sb``
+     - clamp and drop status, one pulse per event
+     - ``sb_*_clamp``, ``sb_*_drop``
+     - 4 + 4
+   * - ``sb``
+     - total
+     -
+     - 56
+
+An earlier version of this plan had four event-credit lanes on ``sb``. They
+were replaced by the clamp and drop lanes, which feed the top's counters. The
+partition takes one event every four cycles without back-pressure, and the
+issue spacing in the top is all the flow control that events need.
+
+Every ``nb`` signal is launched from the northbound station, a register bank
+in the top under the partitions' corridor. Every ``sb`` signal is captured by
+the registers at the pins. Inside a partition the other ends are the taps
+and the release and lane registers.
+
+Relink engine and wheel
+-----------------------
+
+Insertion and release are two pipelines on separate ports of each two-port
+table, insertion on port A and release on port B. Each can start an
+operation every two cycles, in the cycle in which its input is ready. There
+is no fixed frame. Events take the insertion pipeline ahead of lap
+reinsertions, which wait in a small buffer. Events and laps each come at most
+once every four cycles, so neither pipeline is full. Forwarding covers an
+insertion and a release on one bucket and on one table address, so no result
+depends on what a macro does when both ports meet on one address.
+
+A head entry and a next-link entry each hold a queue and that queue's lap
+count, so the release reads both at once. A tail entry holds only the queue.
+
+Laps
+~~~~
+
+The wheel has ``SLOTS`` buckets. With ``LAG_MAX`` = 16, the lap length is
+``P = SLOTS - 17``, which is 239 at ``SLOTS`` = 256. An event with departure
+``D`` has departure slot ``T = now + D``. We compute the bucket distance
+``d = T - cur_time``, where ``cur_time`` is the slot time of the wheel's
+current slot. The queue is linked ``d mod P`` buckets after the current slot
+with lap count ``d div P``. When a queue with laps left comes due, it is not
+released. It is linked again ``P`` slots after the bucket that it came from,
+with one lap less.
+
+For example, ``D`` = 500 with nothing owed gives ``d`` = 500, so the queue
+goes 22 buckets ahead with two laps. It comes back twice, 239 slots apart,
+and leaves at slot ``now + 22 + 478``, which is ``T``.
+
+The due buckets run from the drain pointer to the current slot, at most 17 of
+them. A new queue lands between the current slot and ``P - 1`` =
+``SLOTS - 18`` buckets ahead of it. A lapped queue lands ``P`` buckets after
+the one it came from, which is at least ``SLOTS - 33`` buckets ahead of the
+current slot. Neither can wrap round into the due buckets behind the current
+slot.
+
+Lag and owed ticks
+~~~~~~~~~~~~~~~~~~
+
+The current slot may run at most ``LAG_MAX`` slots ahead of the drain
+pointer. If the drain falls that far behind, for example while the scheduler
+holds its credits, a tick no longer moves the current slot. The partition
+counts it as owed instead. Once the drain moves on, the current slot catches
+up at one slot per cycle until nothing is owed.
+
+The bucket distance includes the owed ticks, because ``now`` keeps counting
+while ``cur_time`` is held. Say the wheel is held at slot 16 while the time
+base is at 100 (84 owed), and an event arrives with ``D`` = 50. Then ``T`` is
+150 and ``d`` is 134, so the queue goes 134 slots after the held slot and
+leaves at slot 150, not 50 slots early. A lapped queue is relinked from its
+own bucket, not from where the drain happens to be, so lag on one pass does
+not add to the next.
+
+The distance is a 16-bit difference and the lap count has eight bits. The
+departure therefore stays exact while ``D`` plus the owed ticks is below
+``256 * P`` (61,184 slots at ``SLOTS`` = 256).
+
+In-flight insertions
+~~~~~~~~~~~~~~~~~~~~
+
+An insertion chooses its bucket at edge 11 and sets the bitmap bit at edge 12
+or 13. The drain never passes a bucket chosen by an insertion in flight.
+Without this rule, a queue with ``D`` = 0 could choose bucket ``c``, a tick
+could move the current slot to ``c + 1``, and the search, finding no bit in
+``c`` yet, could move the drain past it. The queue would then wait a whole
+wheel turn.
+
+Flags and credits
+~~~~~~~~~~~~~~~~~
+
+Three flop arrays per partition are indexed by queue:
+
+* linked (256 bits), set by a link event and cleared when the queue is
+  released. A link event for a linked queue is dropped.
+* aged (256 bits), set by reset and by the scrub, cleared by an update.
+* grade (2 x 256 bits), written when the queue is linked and read at edge 6
+  of its release.
+
+After ``rst_n``, ``cqm_shaper`` writes every state entry to zero and then
+raises the partition's ready bit, which takes about 260 cycles. From then on
+the scrub reads one entry at a time in free cycles and sets the aged flag of
+a queue whose ``now - last`` is 32,768 slots or more. A full pass is far
+shorter than 32,768 slots at the smallest slot period, so a 16-bit difference
+cannot wrap unseen.
+
+``cqm_release`` keeps the port's release credit count. It is 0 after reset
+and rises with each credit bit on ``nb``. A release leaves only while it is
+above zero.
+
+APB crossing
+------------
+
+All registers live on ``clk``. ``cqm_apb`` turns each APB access into one
+request to the core through a four-phase handshake. When an access starts and
+the handshake is idle, the pclk side loads the address, write data, strobes
+and write flag into holding registers and raises the request. The core sees
+the request through a ``cqm_sync``, copies the holding registers into its own
+within three ``clk`` edges, carries out the access, and raises the
+acknowledge with the read data and error flag held beside it. The pclk side
+sees the acknowledge through its own ``cqm_sync``, completes the access with
+``pready`` and drops the request. The core then drops the acknowledge, and the
+pclk side starts no new request until it has seen that.
+
+The holding registers have no reset and load only between requests, so a
+request that reaches the core always carries one whole address and data,
+even when ``presetn`` falls in the middle of it. ``presetn`` resets the
+request and the response registers on the pclk side. The acknowledge
+synchronizer resets to 1, so that after an APB reset no request starts
+before the core's true acknowledge has been seen low.
+
+The pclk side also keeps a level that shows the core in reset. It comes from
+a ``cqm_reset_sync`` on ``pclk`` fed by ``rst_n``, so it drops as soon as
+``rst_n`` falls and returns two ``pclk`` edges after ``rst_n`` rises. While it
+is low, the pclk side drops its request and ends every access with
+``pslverr``. On the core side the request's edge detector resets to "seen",
+so a request left high across a core reset is never carried out.
+
+.. list-table:: Accesses that end with ``pslverr``
+   :header-rows: 1
+
+   * - Case
+     - Effect
+   * - address not in the register table
+     - none, a read returns 0
+   * - write to a read-only register
+     - none
+   * - access that starts while the core is in reset
+     - none, ends without a request
+   * - access under way when ``rst_n`` falls
+     - any effect on a register is cleared by the core's reset, but a table
+       write that was already made stays, because the tables have no reset
+
+Clocks, modes and resets
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - func
+     - shift
+     - Drives
+   * - ``clk``
+     - ``clk``, lower west
+     - 7.466 ns
+     - 40 ns
+     - the partitions and every register of the top but the APB side
+   * - ``pclk``
+     - ``pclk``, lower west
+     - 20 ns, asynchronous to ``clk``
+     - 40 ns
+     - the pclk side of ``cqm_apb``
+
+In ``func``, ``scan_en`` is 0. In ``shift``, ``scan_en`` is 1, both clocks run
+at 25 MHz, every clock gate is on through its test pin, and ``rst_n`` and
+``presetn`` are held high so that every internal reset is inactive. Both
+modes are timed with 225 ps of setup and 50 ps of hold uncertainty, at the
+slow corner (1.08 V, 125 C) with 5% OCV, and for hold also at the fast
+corner.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Source
+     - Synchronizer
+     - Effect
+   * - core
+     - ``rst_n``
+     - ``cqm_reset_sync`` on ``clk``, one in the top and one in each
+       partition
+     - resets every register on ``clk``
+   * - APB
+     - ``presetn``
+     - ``cqm_reset_sync`` on ``pclk``
+     - resets the pclk side of ``cqm_apb``
+   * - core-reset level
+     - ``rst_n``
+     - ``cqm_reset_sync`` on ``pclk``
+     - drops the APB request and ends every access with ``pslverr`` while
+       the core is in reset
+
+Every reset asserts asynchronously and releases through its synchronizer.
+The partitions and the top may leave reset one edge apart. Nothing depends on
+that, because the top starts a port only after its partition raises ready,
+and the first tick comes ``SLOT_PERIOD`` cycles later. The minimum lengths,
+and what each reset clears and keeps, are in *Draba-CQM interface*, section
+Resets.
+
+Timing budgets
+--------------
+
+.. list-table:: Top pins (the specification's)
+   :header-rows: 1
+
+   * - Pins
+     - Input delay
+     - Output delay
+     - Clock
+   * - ``evtN_*``
+     - 3.0 ns
+     - 3.0 ns
+     - ``clk``
+   * - ``relN_*``
+     - 3.7 ns
+     - 3.7 ns
+     - ``clk``
+   * - APB
+     - 9 ns
+     - 9 ns
+     - ``pclk``
+
+Inputs are driven by ``sg13g2_buf_4``. Outputs carry 10 fF, and the release
+outputs 20 fF.
+
+The partition budgets must hold in all four placements, so we derive them at
+the farthest partition, ``u_port3``. A crossing is one partition and one
+channel, about 670 um. An ``sg13g2_buf_4`` driving that length of average
+wire takes about 0.35 ns at the slow corner, so we budget 0.8 ns from pin to
+pin, which leaves room for the port buffers and the lane multiplexers.
+
+.. list-table:: Partition budgets (derived, estimate)
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Worst placement
+   * - ``nb_in_*`` to the tap registers
+     - input delay 3.5 ns
+     - ``u_port3``: station 0.6 ns, 0.15 ns to ``u_port0``, three crossings
+       2.4 ns, total 3.15 ns
+   * - ``nb_in_*`` to ``nb_out_*``, ``sb_in_*`` to ``sb_out_*``
+     - 0.8 ns pin to pin
+     - every placement
+   * - release and lane registers to ``sb_out_*``
+     - output delay 3.1 ns
+     - ``u_port3``: three crossings 2.4 ns, 0.45 ns to the pin registers,
+       0.2 ns setup, total 3.05 ns
+   * - every input, hold
+     - 0 ns minimum delay
+     -
+
+A cycle has 7.24 ns after setup uncertainty. The taps keep 3.74 ns after
+their pins and the lane registers 4.14 ns before theirs, where a pin buffer
+and a register need far less. The feedthrough budget is set as an output
+delay of 2.94 ns on ``nb_out_*`` and an input delay of 3.34 ns on
+``sb_in_*``, which leaves 0.8 ns between the pins. The spare time inside the
+partition also covers the 5% derate on the roughly 2 ns of clock latency that
+``u_port3`` does not share with the top's pin registers (about 0.2 ns). The
+true slack of each hop comes from flat timing of both levels.
+
+Floorplan
+---------
+
+The block is a column about twice as tall as wide, between the packet buffer
+and the MAC array. The top region is at the south end with the pins, and the
+four partitions are stacked above it with ``u_port0`` nearest the pins.
+
+Partition
+~~~~~~~~~
+
+.. list-table:: Partition macros (from the kit's abstracts)
+   :header-rows: 1
+
+   * - Instance
+     - Macro size (um)
+     - With 12 um halo (um2)
+   * - ``u_state``
+     - 784.48 x 118.78
+     - 115,435
+   * - ``u_head``, ``u_tail``, ``u_next``
+     - 419.95 x 136.97 each
+     - 71,463 each
+   * - total
+     -
+     - 329,822
+
+The macros form two rows. ``u_state`` and ``u_head`` sit along the south edge,
+flipped so that their pins face north. ``u_next`` and ``u_tail`` sit along the
+north edge, in that order from the west, with their pins facing south. The
+logic fills the band between the rows, which both rows' pins face. With
+``u_next`` to the west and neither macro mirrored, the tail's queue outputs
+(data bits 7:0) lie 225 to 373 um from the next-link address pins. That is
+the shortest of the possible arrangements, and the 0.3 ns wire term assumes
+it. Every other arrangement but its mirror image puts the farthest pins 405
+to 663 um apart. A 12 um halo around each macro leaves room for the wiring
+that leaves its pin edge.
+
+The south row is 1,252 um wide with halos. The partition's ports and
+feedthroughs need a corridor on the east side that is free of macros in both
+rows, because the macros block Metal1 to Metal4 and the partition has no
+vertical signal layer above them. Each end of the corridor carries 223 pins
+(167 of ``nb`` and 56 of ``sb``). They alternate between Metal4 and Metal2,
+each layer using every second track (0.96 um), so the pins of one end span
+107 um. The width of the corridor is set by the wires behind the pins. All
+223 feedthroughs run the height of the partition, and the 167 ``nb`` bits
+also branch to the taps. A corridor of 200 um has about 416 tracks on each of
+Metal2 and Metal4, so the feedthroughs take about a quarter of them and leave
+the rest for the taps, the lane multiplexers and the pin access of the
+buffers. With small margins kept clear inside the outline (0.96 um at the
+sides, one row at the top and bottom), the core is 1,458 um wide, which
+leaves 6 um of slack beside the south row.
+
+The height follows from the utilization. The cells of a partition are
+estimated at 300,000 um2. At the specification's starting utilization of 52%
+they need 576,900 um2, and with the macros and halos the core needs about
+906,700 um2, or about 622 um of height at 1,458 um. We plan an outline of
+1,460 by 640 um, with a core of 1,458 by 632.5 um (167 rows of 3.78 um). That
+leaves a logic band about 310 um high between the macro rows, and 300,000 um2
+of cells over the 592,500 um2 left after macros and halos is 51%. The outline
+is set again from the first placed partition at RTL freeze.
+
+Top region and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top region is 1,460 by 440 um. Its three macros do not fit in one row, so
+``u_profile_high`` and ``u_map`` form a row along the south (1,249 um with
+halos) and ``u_profile_low`` a second row above it. Both rows end at the west
+edge of the partitions' corridor. The two rows take 286 um of height, which
+leaves about 150 um for the pin registers along the south edge and the
+northbound station along the north edge, under ``u_port0``'s corridor. The
+top's 10,000 cells, at the partition's average cell size, are about
+167,000 um2, or 48% of the 348,600 um2 left after macros and halos. The buses
+cross the top's macro rows on TopMetal1.
+
+.. list-table:: Outline (estimate)
+   :header-rows: 1
+
+   * - Direction
+     - Parts
+     - um
+   * - width
+     - west strip 40, partitions 1,460, east margin 30
+     - 1,530
+   * - height
+     - top region 440, four 30 um channels, four partitions of 640, north
+       margin 10
+     - 3,130
+
+The channels between the top region and ``u_port0`` and between the
+partitions are 30 um wide, the specification's maximum, and hold no cells.
+Because one hardened partition is placed four times, the ``nb_out_*`` pins of
+one partition lie straight below the ``nb_in_*`` pins of the next, and a
+channel is crossed by straight wires.
+
+The 40 um strip along the west edge carries the clock trunk, the resets,
+``scan_en`` and the scan wiring to the partitions, about 20 long signals, with
+their buffers.
+
+Pins
+~~~~
+
+Event and release pins are on the south edge, port 0 at the west end. Each
+port's group follows the queue manager's and the scheduler's order:
+``evtN_valid``, ``evtN_data``, ``evtN_ready``, then ``relN_valid``,
+``relN_data``, ``relN_credit``. APB, clock, reset and scan pins are on the
+lower west edge.
+
+The partition's ``nb_in_*`` and ``sb_out_*`` pins are on its south edge and
+``nb_out_*`` and ``sb_in_*`` on its north edge, all in the corridor, with each
+output straight above or below its input. ``clk``, ``rst_n``, ``scan_en``,
+``scan_in[1:0]``, ``scan_out[1:0]`` and ``port_id[1:0]`` are on its west edge.
+
+Clock tree
+----------
+
+The ``clk`` tree starts at the lower west pin and runs up the west strip. It
+taps the ``clk`` pins of the four partitions and the top's own registers and
+macros. The four partitions are the same hardened block, so their internal
+insertion delays are equal. The top balances the four partition pins against
+each other and against its own sinks, taking each partition's insertion delay
+from its timing view. ``pclk`` has a small tree of its own in the top region
+near the APB pins.
+
+Clock gates (``cqm_clock_gate``) are used for register banks that load
+only now and then, such as the bitmap groups, the configuration registers,
+the counters and the lookup's message registers.
+
+Power grid
+----------
+
+Chip power arrives on TopMetal2. Inside a partition the grid is on Metal5 and
+TopMetal1, with the partition's supply pins on TopMetal1. TopMetal1 straps
+cover the whole partition and reach the standard-cell rails through stacked
+vias. The macros bring their supplies out on vertical Metal4 stripes, so
+Metal5 straps run across each macro, connect to those stripes, and join the
+TopMetal1 straps above. The top's grid is on TopMetal1 and TopMetal2, and it
+joins each partition's TopMetal1 from TopMetal2. The top's macros are
+strapped on Metal5 in the same way.
+
+The drops of the two levels add, so the specification's static IR-drop limit
+of 3% per rail is split as 1.5% inside each partition and 1.5% in the top.
+
+Scan
+----
+
+Scan flops replace plain ones after the floorplan, and the chains are
+stitched by location after the first global placement. No chain crosses a
+clock domain.
+
+.. list-table:: Chains
+   :header-rows: 1
+
+   * - ``scan_in``, ``scan_out`` bits
+     - Level
+     - Clock
+   * - 2N and 2N+1
+     - partition N
+     - ``clk``
+   * - 8
+     - top
+     - ``clk``
+   * - 9
+     - top
+     - ``pclk``
+
+The flops of the reset synchronizers stay out of the chains. With ``rst_n``
+and ``presetn`` held high during test they hold 1, so no scanned value can
+reset the block when ``scan_en`` falls.
+
+Slot count
+----------
+
+``SLOTS`` is the sizing parameter of ``cqm_port`` and sets the bitmap, the
+search and the lap length. It is planned at 256. After the first synthesis it
+may be set anywhere from 128 to 256 in steps of 16, which keeps the bitmap
+in whole groups of 16 slots with one summary bit each. Throughput does not
+change, because the pipelines and tables are the same.
+
+What changes is the granularity. The longest exact departure is ``255 * P``
+slots, 60,945 at 256 slots and 28,305 at 128. To reach the same time with a
+smaller wheel, software sets a longer ``SLOT_PERIOD`` in proportion to
+``239 / P``, so the slots become coarser.
