@@ -1,0 +1,17 @@
+# draba_cqm, scan shift mode
+
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name pclk -period 40.0 [get_ports pclk]
+
+# Scan shift holds scan_en high, which selects the chains and forces every clock
+# gate on through its test pin.
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] cqm_common.sdc]
+
+# boundary drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports {rel*_valid rel*_data}]
+
+source [file join [file dirname [info script]] draba_cqm.ports.sdc]

@@ -1,0 +1,92 @@
+{
+  "top": "draba_cqm",
+  "files": [
+    "rtl/cqm_pkg.sv",
+    "rtl/cqm_sram_1p_256x64.sv",
+    "rtl/cqm_sram_2p_256x16.sv",
+    "rtl/cqm_clock_gate.sv",
+    "rtl/cqm_sync.sv",
+    "rtl/cqm_reset_sync.sv",
+    "rtl/cqm_bitmap.sv",
+    "rtl/cqm_relink.sv",
+    "rtl/cqm_shaper.sv",
+    "rtl/cqm_release.sv",
+    "rtl/cqm_port_bus.sv",
+    "rtl/cqm_port.sv",
+    "rtl/cqm_sram_1p_256x32.sv",
+    "rtl/cqm_apb.sv",
+    "rtl/cqm_regs.sv",
+    "rtl/cqm_timebase.sv",
+    "rtl/cqm_ingress.sv",
+    "rtl/cqm_lookup.sv",
+    "rtl/cqm_egress.sv",
+    "rtl/draba_cqm.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.466,
+      "target_ns": 7.466
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tb_draba_cqm",
+    "files": [
+      "tb/tb_draba_cqm.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=latency",
+      "+test=workload",
+      "+test=laps",
+      "+test=credit_stall",
+      "+test=collisions",
+      "+test=registers",
+      "+test=resets",
+      "+test=reset_random",
+      "+test=apb_reset_sweep"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/cqm_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x16_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "cqm_port"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/draba_cqm/config.mk",
+    "sdc": [
+      "constraints/draba_cqm.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_op_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
