@@ -1,0 +1,54 @@
+// Event pin registers and two-entry buffer of one port
+module cqm_ingress (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        event_valid,
+  input  logic [27:0] event_data,
+  output logic        event_ready,
+  input  logic        partition_ready,
+  input  logic        issue,
+  output logic        head_valid,
+  output logic [27:0] head_data,
+  output logic        accepted
+);
+
+  logic [27:0] entry [2];
+  logic        write_pointer;
+  logic        read_pointer;
+  logic [1:0]  count;
+  logic [1:0]  count_next;
+  logic        accept;
+
+  assign accept = event_valid & event_ready;
+  assign count_next = count + {1'b0, accept} - {1'b0, issue};
+  assign head_valid = count != 2'd0;
+  assign head_data = entry[read_pointer];
+
+  // buffer entries load straight from the pins
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      entry[write_pointer] <= event_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      count <= 2'd0;
+      event_ready <= 1'b0;
+      accepted <= 1'b0;
+    end else begin
+      if (accept) begin
+        write_pointer <= ~write_pointer;
+      end
+      if (issue) begin
+        read_pointer <= ~read_pointer;
+      end
+      count <= count_next;
+      event_ready <= partition_ready & (count_next != 2'd2);
+      accepted <= accept;
+    end
+  end
+
+endmodule
