@@ -11,9 +11,9 @@ gives everything that can be seen at the pins and registers, with exact cycle
 counts, so that a testbench can be written from it alone. The plan explains
 how the design is built.
 
-All numbers below hold for ``SLOTS`` = 256, the value in use, unless a formula
+All numbers below hold for ``SLOTS`` = 128, the value in use, unless a formula
 is given. ``LAG_MAX`` is 16 and the lap length is ``P = SLOTS - 1 - LAG_MAX``
-(239).
+(111).
 
 Pins
 ----
@@ -266,7 +266,7 @@ registered at or before that edge, modulo 2^16). With ``L16 = 16 * length``:
    ``W = 0`` if ``X >= L16``; infinite if ``r = 0``; else
    ``W = ceil((L16 - X) * inv / 2^20)``.
 5. Departure ``D`` is the chosen bucket's ``W``. If ``D > H`` (infinite
-   included) with ``H = 255 * P`` (60,945), the departure is clamped to
+   included) with ``H = 255 * P`` (28,305), the departure is clamped to
    ``D = H``, the grade is 2 and the port's clamp counter counts it. Otherwise
    the grade is 0 for the committed bucket and 1 for the excess bucket.
 6. Charge: the chosen credit falls by ``L16`` and saturates at -2^23. The
@@ -312,7 +312,7 @@ slots that it owes. Once releases resume, it catches up at one slot per cycle.
 Queues linked meanwhile keep their exact departure slots; the only effect of
 the lag is that releases leave later than their slots, in order. This holds
 while the distance from the held wheel slot, ``D`` plus the owed slots, is
-below ``256 * P`` (61,184 slots). A larger distance is cut to
+below ``256 * P`` (28,416 slots). A larger distance is cut to
 ``256 * P - 1``, so such a queue leaves early, by the excess. The owed count is
 16 bits wide, so credits must not be held back for more than 32,768 slots.
 

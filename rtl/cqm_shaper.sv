@@ -1,0 +1,568 @@
+// Dual token-bucket shaper: per event we read the queue state, refill and charge the committed and
+// excess buckets, and turn the wait of the chosen bucket into a departure slot and a bucket of the
+// wheel. The state table is single-port and is shared, in priority order, by event reads, the
+// write-back of the last update, the clear after reset and the scrub that sets the aged flags.
+// The last update is also kept in registers and bypasses the table for a later event on the same
+// queue, because its write-back can land after that event's read.
+module cqm_shaper
+  import cqm_pkg::*;
+#(
+  parameter int SLOTS = 256,
+  localparam int SLOT_BITS = $clog2(SLOTS)
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          event_valid,
+  input  logic [27:0]                   event_data,
+  input  logic [127:0]                  profile_data,
+  input  logic                          tick,
+  input  logic [TIME_WIDTH-1:0]         time_next,
+  input  logic [TIME_WIDTH-1:0]         cur_time_next,
+  input  logic [SLOT_BITS-1:0]          cur_next,
+  input  logic                          release_valid,
+  input  logic [QUEUE_WIDTH-1:0]        release_queue,
+  output logic [1:0]                    release_grade,
+  output logic                          insert_soon,
+  output logic                          insert_valid,
+  output logic [SLOT_BITS-1:0]          insert_bucket,
+  output logic [QUEUE_WIDTH-1:0]        insert_queue,
+  output logic [LAPS_WIDTH-1:0]         insert_laps,
+  output logic [1:0]                    hold_valid,
+  output logic [1:0][SLOT_BITS-1:0]     hold_slot,
+  output logic                          ready,
+  output logic                          clamp,
+  output logic                          drop
+);
+
+  localparam int LAP_LENGTH = SLOTS - 1 - LAG_MAX;
+  localparam int HORIZON = 255 * LAP_LENGTH;
+  localparam int DELTA_MAX = 256 * LAP_LENGTH - 1;
+  localparam int RECIPROCAL = (2 ** RECIPROCAL_SHIFT + LAP_LENGTH - 1) / LAP_LENGTH;
+  localparam int CREDIT_BITS = 24;
+  localparam int WAIT_BITS = 26;
+  localparam logic signed [CREDIT_BITS-1:0] CREDIT_FLOOR = {1'b1, {(CREDIT_BITS - 1){1'b0}}};
+  localparam logic [TIME_WIDTH-1:0] ELAPSED_MAX = 16'd32768;
+
+  typedef struct packed {
+    logic [1:0]             kind;
+    logic [1:0]             color;
+    logic [15:0]            length;
+    logic [QUEUE_WIDTH-1:0] queue;
+  } event_t;
+
+  typedef struct packed {
+    logic signed [CREDIT_BITS-1:0] committed;
+    logic signed [CREDIT_BITS-1:0] excess;
+    logic [TIME_WIDTH-1:0]         last;
+  } state_t;
+
+  // Profile entry
+  logic [19:0] cir;
+  logic [19:0] eir;
+  logic [21:0] cbs;
+  logic [20:0] inv_cir;
+  logic [20:0] inv_eir;
+  logic [21:0] ebs;
+
+  assign cir = profile_data[19:0];
+  assign eir = profile_data[39:20];
+  assign cbs = profile_data[61:40];
+  assign inv_cir = profile_data[84:64];
+  assign inv_eir = profile_data[105:85];
+  assign ebs = profile_data[127:106];
+
+  // State table
+  logic   state_enable;
+  logic   state_write;
+  logic [7:0] state_address;
+  state_t state_write_data;
+  state_t state_read_data;
+
+  cqm_sram_1p_256x64 u_state (
+    .clk        (clk),
+    .enable     (state_enable),
+    .write      (state_write),
+    .address    (state_address),
+    .write_data (state_write_data),
+    .read_data  (state_read_data)
+  );
+
+  // Flag arrays
+  logic [255:0] linked;
+  logic [255:0] aged;
+  logic [255:0][1:0] grades;
+
+  // Pipeline registers, named by the step that loads them
+  logic   read_valid;
+
+  logic   state_valid;
+  state_t state_word;
+
+  logic   elapse_valid;
+  logic [TIME_WIDTH-1:0] elapse_now;
+  logic [TIME_WIDTH-1:0] elapse_slots;
+  logic   elapse_bypass;
+  logic signed [CREDIT_BITS-1:0] elapse_committed;
+  logic signed [CREDIT_BITS-1:0] elapse_excess;
+
+  logic   product_valid;
+  event_t product_event;
+  logic [TIME_WIDTH-1:0] product_now;
+  logic signed [CREDIT_BITS-1:0] product_committed;
+  logic signed [CREDIT_BITS-1:0] product_excess;
+  logic [24:0] product_committed_add;
+  logic [24:0] product_excess_add;
+
+  logic   refill_valid;
+  logic [1:0] refill_color;
+  logic [QUEUE_WIDTH-1:0] refill_queue;
+  logic [TIME_WIDTH-1:0] refill_now;
+  logic   refill_writes;
+  logic   refill_insert;
+  logic [19:0] refill_length16;
+  logic signed [CREDIT_BITS-1:0] refill_committed;
+  logic signed [CREDIT_BITS-1:0] refill_excess;
+  logic   refill_committed_ok;
+  logic   refill_excess_ok;
+  logic [23:0] refill_committed_need;
+  logic [23:0] refill_excess_need;
+
+  logic   wait_valid;
+  logic [1:0] wait_color;
+  logic [QUEUE_WIDTH-1:0] wait_queue;
+  logic [TIME_WIDTH-1:0] wait_now;
+  logic   wait_writes;
+  logic   wait_insert;
+  logic   wait_committed_ok;
+  logic   wait_excess_ok;
+  logic [WAIT_BITS:0] wait_committed;
+  logic [WAIT_BITS:0] wait_excess;
+  logic signed [CREDIT_BITS-1:0] wait_committed_refilled;
+  logic signed [CREDIT_BITS-1:0] wait_excess_refilled;
+  logic signed [CREDIT_BITS-1:0] wait_committed_charged;
+  logic signed [CREDIT_BITS-1:0] wait_excess_charged;
+
+  logic   depart_valid;
+  logic [QUEUE_WIDTH-1:0] depart_queue;
+  logic [1:0] depart_grade;
+  logic [15:0] depart_delta;
+  logic [SLOT_BITS-1:0] depart_snap;
+
+  logic   divide_valid;
+  logic [QUEUE_WIDTH-1:0] divide_queue;
+  logic [15:0] divide_delta;
+  logic [LAPS_WIDTH-1:0] divide_laps;
+  logic [SLOT_BITS-1:0] divide_snap;
+
+  // Last update, also the write-back buffer
+  logic   record_writes;
+  logic [QUEUE_WIDTH-1:0] record_queue;
+  logic [TIME_WIDTH-1:0] record_now;
+  logic signed [CREDIT_BITS-1:0] record_committed;
+  logic signed [CREDIT_BITS-1:0] record_excess;
+  logic   writeback_pending;
+
+  // State clear and scrub
+  logic   init_done;
+  logic [7:0] init_index;
+  logic   scrub_due;
+  logic [7:0] scrub_index;
+  logic   scrub_read;
+  logic   scrub_blocked;
+  logic   scrub_read_valid;
+  logic   scrub_read_blocked;
+  logic [QUEUE_WIDTH-1:0] scrub_read_queue;
+  logic   scrub_check_valid;
+  logic [QUEUE_WIDTH-1:0] scrub_check_queue;
+  logic [TIME_WIDTH-1:0] scrub_check_last;
+  logic   scrub_age;
+
+  // The top issues at most one event every four cycles, so the tap holds an event until its
+  // refill step and the profile until its wait step. Those steps read the taps directly.
+  event_t tap_event;
+
+  assign tap_event = event_data;
+
+  // State table port: event reads first, then the write-back, the clear and the scrub
+  assign scrub_read = scrub_due && !event_valid && !writeback_pending && init_done;
+
+  always_comb begin
+    state_enable = event_valid || writeback_pending || !init_done || scrub_read;
+    state_write = 1'b0;
+    state_address = scrub_index;
+    state_write_data = '{committed: record_committed, excess: record_excess, last: record_now};
+    if (event_valid) begin
+      state_address = tap_event.queue;
+    end else if (writeback_pending) begin
+      state_write = 1'b1;
+      state_address = record_queue;
+    end else if (!init_done) begin
+      state_write = 1'b1;
+      state_address = init_index;
+      state_write_data = '0;
+    end
+  end
+
+  // Read address applied
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      state_valid <= 1'b0;
+    end else begin
+      read_valid <= event_valid;
+      state_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      state_word <= state_read_data;
+    end
+  end
+
+  // Elapsed slots since the last update
+  logic   elapse_hit;
+  logic [TIME_WIDTH-1:0] elapse_last;
+  logic [TIME_WIDTH-1:0] elapse_age;
+
+  assign elapse_hit = record_writes && record_queue == tap_event.queue;
+  assign elapse_last = elapse_hit ? record_now : state_word.last;
+  assign elapse_age = time_next - elapse_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      elapse_valid <= 1'b0;
+    end else begin
+      elapse_valid <= state_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state_valid) begin
+      elapse_now <= time_next;
+      elapse_slots <= (aged[tap_event.queue] || elapse_age[TIME_WIDTH-1]) ? ELAPSED_MAX : elapse_age;
+      elapse_bypass <= elapse_hit;
+      elapse_committed <= state_word.committed;
+      elapse_excess <= state_word.excess;
+    end
+  end
+
+  // Refill products, saturated where the sum must exceed any burst size
+  logic [35:0] committed_product;
+  logic [35:0] excess_product;
+
+  assign committed_product = cir * elapse_slots;
+  assign excess_product = eir * elapse_slots;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= elapse_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (elapse_valid) begin
+      product_event <= tap_event;
+      product_now <= elapse_now;
+      product_committed <= elapse_bypass ? record_committed : elapse_committed;
+      product_excess <= elapse_bypass ? record_excess : elapse_excess;
+      product_committed_add <= (|committed_product[35:24]) ? 25'h1000000 : {1'b0, committed_product[23:0]};
+      product_excess_add <= (|excess_product[35:24]) ? 25'h1000000 : {1'b0, excess_product[23:0]};
+    end
+  end
+
+  // Refill, duplicate check and the need of each bucket
+  logic signed [25:0] committed_sum;
+  logic signed [25:0] excess_sum;
+  logic signed [CREDIT_BITS-1:0] committed_refilled;
+  logic signed [CREDIT_BITS-1:0] excess_refilled;
+  logic signed [CREDIT_BITS:0] length16;
+  logic signed [CREDIT_BITS:0] committed_need;
+  logic signed [CREDIT_BITS:0] excess_need;
+  logic   duplicate;
+  logic   reserved;
+  logic   is_link;
+  logic   is_charge;
+  logic   unshaped;
+
+  assign committed_sum = 26'(product_committed) + $signed({1'b0, product_committed_add});
+  assign excess_sum = 26'(product_excess) + $signed({1'b0, product_excess_add});
+  assign committed_refilled = (committed_sum > $signed({4'b0, cbs})) ? CREDIT_BITS'(cbs) : committed_sum[CREDIT_BITS-1:0];
+  assign excess_refilled = (excess_sum > $signed({4'b0, ebs})) ? CREDIT_BITS'(ebs) : excess_sum[CREDIT_BITS-1:0];
+  assign length16 = $signed({5'b0, product_event.length, 4'b0});
+  assign committed_need = length16 - 25'(committed_refilled);
+  assign excess_need = length16 - 25'(excess_refilled);
+
+  assign is_link = product_event.kind == TYPE_LINK;
+  assign is_charge = product_event.kind == TYPE_CHARGE;
+  assign reserved = !is_link && !is_charge;
+  assign unshaped = product_event.color == COLOR_UNSHAPED;
+  assign duplicate = is_link && linked[product_event.queue] && !(release_valid && release_queue == product_event.queue);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refill_valid <= 1'b0;
+      drop <= 1'b0;
+    end else begin
+      refill_valid <= product_valid;
+      drop <= product_valid && (reserved || duplicate);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      refill_color <= product_event.color;
+      refill_queue <= product_event.queue;
+      refill_now <= product_now;
+      refill_writes <= (is_charge || (is_link && !duplicate)) && !unshaped;
+      refill_insert <= is_link && !duplicate;
+      refill_length16 <= {product_event.length, 4'b0};
+      refill_committed <= committed_refilled;
+      refill_excess <= excess_refilled;
+      refill_committed_ok <= (committed_need <= 0);
+      refill_excess_ok <= (excess_need <= 0);
+      refill_committed_need <= (committed_need <= 0) ? '0 : committed_need[23:0];
+      refill_excess_need <= (excess_need <= 0) ? '0 : excess_need[23:0];
+    end
+  end
+
+  // Last update: queue and time now, credits after the charge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_writes <= 1'b0;
+    end else if (product_valid) begin
+      record_writes <= (is_charge || (is_link && !duplicate)) && !unshaped;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      record_queue <= product_event.queue;
+      record_now <= product_now;
+    end
+  end
+
+  // Wait products, rounded up to whole slots, and the charged credits
+  logic [45:0] committed_wait_product;
+  logic [45:0] excess_wait_product;
+  logic signed [CREDIT_BITS:0] committed_charged;
+  logic signed [CREDIT_BITS:0] excess_charged;
+
+  assign committed_wait_product = refill_committed_need * inv_cir + 46'hFFFFF;
+  assign excess_wait_product = refill_excess_need * inv_eir + 46'hFFFFF;
+  assign committed_charged = 25'(refill_committed) - $signed({5'b0, refill_length16});
+  assign excess_charged = 25'(refill_excess) - $signed({5'b0, refill_length16});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_valid <= 1'b0;
+    end else begin
+      wait_valid <= refill_valid;
+    end
+  end
+
+  // A bucket with no rate never refills: its wait is the infinite bit above the count
+  always_ff @(posedge clk) begin
+    if (refill_valid) begin
+      wait_color <= refill_color;
+      wait_queue <= refill_queue;
+      wait_now <= refill_now;
+      wait_writes <= refill_writes;
+      wait_insert <= refill_insert;
+      wait_committed_ok <= refill_committed_ok;
+      wait_excess_ok <= refill_excess_ok;
+      wait_committed <= {!refill_committed_ok && cir == '0, committed_wait_product[45:20]};
+      wait_excess <= {!refill_excess_ok && eir == '0, excess_wait_product[45:20]};
+      wait_committed_refilled <= refill_committed;
+      wait_excess_refilled <= refill_excess;
+      wait_committed_charged <= (committed_charged < 25'(CREDIT_FLOOR)) ? CREDIT_FLOOR : committed_charged[CREDIT_BITS-1:0];
+      wait_excess_charged <= (excess_charged < 25'(CREDIT_FLOOR)) ? CREDIT_FLOOR : excess_charged[CREDIT_BITS-1:0];
+    end
+  end
+
+  // Bucket choice, departure and distance from the next current slot
+  logic   use_excess;
+  logic   shaped;
+  logic [WAIT_BITS:0] chosen_wait;
+  logic   clamped;
+  logic [15:0] departure;
+  logic [15:0] behind;
+  logic signed [17:0] distance;
+  logic [15:0] delta;
+
+  always_comb begin
+    case (wait_color)
+      COLOR_GREEN: use_excess = !wait_committed_ok && (wait_excess_ok || wait_excess < wait_committed);
+      COLOR_YELLOW: use_excess = 1'b1;
+      COLOR_COMMITTED: use_excess = 1'b0;
+      default: use_excess = 1'b0;
+    endcase
+  end
+
+  assign shaped = wait_color != COLOR_UNSHAPED;
+  assign chosen_wait = use_excess ? wait_excess : wait_committed;
+  assign clamped = shaped && chosen_wait > (WAIT_BITS + 1)'(HORIZON);
+  assign departure = !shaped ? '0 : clamped ? 16'(HORIZON) : chosen_wait[15:0];
+
+  // A slot time up to 16 behind the current slot is a departure already due, not one far ahead
+  assign behind = wait_now - cur_time_next;
+  assign distance = $signed({2'b0, departure}) + ((&behind[15:4]) ? $signed({2'b11, behind}) : $signed({2'b00, behind}));
+  assign delta = (distance < 0) ? '0 : (distance > 18'(DELTA_MAX)) ? 16'(DELTA_MAX) : distance[15:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      depart_valid <= 1'b0;
+      writeback_pending <= 1'b0;
+      clamp <= 1'b0;
+    end else begin
+      depart_valid <= wait_valid && wait_insert;
+      clamp <= wait_valid && wait_insert && clamped;
+      if (wait_valid && wait_writes) begin
+        writeback_pending <= 1'b1;
+      end else if (!event_valid) begin
+        writeback_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wait_valid) begin
+      depart_queue <= wait_queue;
+      depart_grade <= !shaped ? GRADE_UNSHAPED : clamped ? GRADE_CLAMPED : use_excess ? GRADE_EXCESS : GRADE_COMMITTED;
+      depart_delta <= delta;
+      depart_snap <= cur_next;
+    end
+    if (wait_valid && wait_writes) begin
+      record_committed <= use_excess ? wait_committed_refilled : wait_committed_charged;
+      record_excess <= use_excess ? wait_excess_charged : wait_excess_refilled;
+    end
+  end
+
+  assign insert_soon = depart_valid;
+
+  // Division by the lap length: reciprocal multiply, then the remainder
+  logic [33:0] quotient_product;
+
+  assign quotient_product = depart_delta * 18'(RECIPROCAL);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divide_valid <= 1'b0;
+    end else begin
+      divide_valid <= depart_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (depart_valid) begin
+      divide_queue <= depart_queue;
+      divide_delta <= depart_delta;
+      divide_laps <= quotient_product[RECIPROCAL_SHIFT +: LAPS_WIDTH];
+      divide_snap <= depart_snap;
+    end
+  end
+
+  logic [15:0] offset;
+  logic [SLOT_BITS:0] bucket_sum;
+
+  assign offset = divide_delta - divide_laps * 16'(LAP_LENGTH);
+  assign bucket_sum = (SLOT_BITS + 1)'(divide_snap) + (SLOT_BITS + 1)'(offset);
+  assign insert_valid = divide_valid;
+  assign insert_queue = divide_queue;
+  assign insert_laps = divide_laps;
+  assign insert_bucket = (bucket_sum >= (SLOT_BITS + 1)'(SLOTS)) ? SLOT_BITS'(bucket_sum - (SLOT_BITS + 1)'(SLOTS)) : SLOT_BITS'(bucket_sum);
+
+  // The drain may not pass the slot that a departure in flight was measured from
+  assign hold_valid = {divide_valid, depart_valid};
+  assign hold_slot = {divide_snap, depart_snap};
+
+  // Flag arrays: a new link wins over a release clear, an update wins over the scrub
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      linked <= '0;
+    end else begin
+      for (int q = 0; q < 256; q++) begin
+        if (product_valid && is_link && !duplicate && product_event.queue == QUEUE_WIDTH'(q)) begin
+          linked[q] <= 1'b1;
+        end else if (release_valid && release_queue == QUEUE_WIDTH'(q)) begin
+          linked[q] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aged <= '1;
+    end else begin
+      for (int q = 0; q < 256; q++) begin
+        if (refill_valid && refill_writes && refill_queue == QUEUE_WIDTH'(q)) begin
+          aged[q] <= 1'b0;
+        end else if (scrub_age && scrub_check_queue == QUEUE_WIDTH'(q)) begin
+          aged[q] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (depart_valid) begin
+      grades[depart_queue] <= depart_grade;
+    end
+  end
+
+  assign release_grade = grades[release_queue];
+
+  // State clear after reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_index <= '0;
+      init_done <= 1'b0;
+    end else if (!init_done) begin
+      init_index <= init_index + 1'b1;
+      init_done <= init_index == 8'hFF;
+    end
+  end
+
+  assign ready = init_done;
+
+  // Scrub, one queue per slot: a queue with an update between its read and its write-back is skipped
+  assign scrub_blocked = ((read_valid || state_valid || elapse_valid) && tap_event.queue == scrub_index)
+                      || (product_valid && product_event.queue == scrub_index)
+                      || (refill_valid && refill_queue == scrub_index)
+                      || (wait_valid && wait_queue == scrub_index)
+                      || (writeback_pending && record_queue == scrub_index);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scrub_due <= 1'b0;
+      scrub_index <= '0;
+      scrub_read_valid <= 1'b0;
+      scrub_check_valid <= 1'b0;
+    end else begin
+      scrub_due <= tick || (scrub_due && !scrub_read);
+      scrub_index <= scrub_index + QUEUE_WIDTH'(scrub_read);
+      scrub_read_valid <= scrub_read;
+      scrub_check_valid <= scrub_read_valid && !scrub_read_blocked;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scrub_read) begin
+      scrub_read_queue <= scrub_index;
+      scrub_read_blocked <= scrub_blocked;
+    end
+    if (scrub_read_valid) begin
+      scrub_check_queue <= scrub_read_queue;
+      scrub_check_last <= state_read_data.last;
+    end
+  end
+
+  logic [TIME_WIDTH-1:0] scrub_elapsed;
+
+  assign scrub_elapsed = time_next - scrub_check_last;
+  assign scrub_age = scrub_check_valid && scrub_elapsed[TIME_WIDTH-1];
+
+endmodule
