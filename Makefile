@@ -1,0 +1,270 @@
+# Draba-CQM build: synthesis, floorplan, power grid and placement of the port
+# partition and the top. Every stage keeps a content key of its inputs and is
+# redone only when that key changes.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := flow
+.DELETE_ON_ERROR:
+
+THREADS ?= 4
+BUILD := build
+FLOW := flow
+PYTHON ?= python3
+
+include tools/tools.mk
+
+# kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SLOW_LIB_FILES := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+sram_lef = $(KIT_DIR)/sg13g2_sram/lef/$(1).lef
+sram_slow_lib = $(KIT_DIR)/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib
+
+# corners of the timing views: standard cells, then SRAMs
+CELL_LIB_slow := $(SLOW_LIB_FILES)
+CELL_LIB_typ := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIB_fast := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_CORNER_slow := slow_1p08V_125C
+SRAM_CORNER_typ := typ_1p20V_25C
+SRAM_CORNER_fast := fast_1p32V_m55C
+VIEW_CORNERS := slow typ fast
+
+# Latches, probes and cells without a scan twin stay out of synthesis. The
+# wrapped clock gate is instantiated by hand and so still appears.
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* \
+  sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_dlygate* \
+  sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+LAYOUT_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 \
+  sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 \
+  sg13g2_ebufn_* sg13g2_einvn_*
+
+# design inputs: the file lists of design.json and designs/, or with STUB=1 a
+# stand-in design under build/stub
+STUB ?= 0
+design_list = $(if $(filter 1,$(STUB)),$(BUILD)/stub/$(1),$(1))
+rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call design_list,$(1)))
+RTL_FILES_draba_cqm = $(call rtl_files,design.json)
+RTL_FILES_cqm_port = $(call rtl_files,designs/cqm_port.json)
+SDC_FILES = $(wildcard constraints/*.sdc)
+sdc_file = constraints/$(1).$(2).sdc
+
+# the constraints source the sign-off SDC procedures for port budgets
+SDC_READ_DIR := /opt/signoff
+
+setting = $(shell sed -n 's/^$(2) *= *//p' $(FLOW)/$(1)/config.mk)
+
+LEVELS := cqm_port draba_cqm
+STAGES := floorplan pdn place_global place_detail
+PARTITION_LEF := $(BUILD)/cqm_port/views/cqm_port.lef
+PARTITION_SLOW_LIB := $(BUILD)/cqm_port/views/cqm_port_slow.lib
+LAYOUT_LEFS_draba_cqm := $(PARTITION_LEF)
+LAYOUT_LIBS_draba_cqm := $(PARTITION_SLOW_LIB)
+
+COMMON_SCRIPTS := $(FLOW)/settings.tcl $(FLOW)/read_design.tcl $(FLOW)/timing_setup.tcl \
+  $(FLOW)/checks.tcl $(FLOW)/tracks.tcl tools/tools.mk
+STAGE_SCRIPTS_floorplan := $(FLOW)/floorplan.tcl $(FLOW)/scan_rules.tcl $(FLOW)/scan_replace.tcl $(FLOW)/pins.py $(FLOW)/settings.py
+STAGE_SCRIPTS_pdn := $(FLOW)/pdn.tcl
+STAGE_SCRIPTS_place_global := $(FLOW)/place_global.tcl $(FLOW)/report_timing.tcl
+STAGE_SCRIPTS_place_detail := $(FLOW)/place_detail.tcl $(FLOW)/report_timing.tcl
+PREVIOUS_floorplan := synth
+PREVIOUS_pdn := floorplan
+PREVIOUS_place_global := pdn
+PREVIOUS_place_detail := place_global
+
+.PHONY: FORCE flow synth views ci-flow check-floorplan test-check-floorplan images notes clean-flow
+FORCE:
+
+# environment of every tool run for level $(1), stage $(2)
+level_env = DESIGN=$(1) SETTINGS=$(FLOW)/$(1)/config.mk FLOW_DIR=$(FLOW) THREADS=$(THREADS) \
+  PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) CELL_LIBS=$(SLOW_LIB_FILES) \
+  MACRO_LEFS="$(foreach m,$(call setting,$(1),MACRO_MASTERS),$(call sram_lef,$(m)))" BLOCK_LEFS="$(LAYOUT_LEFS_$(1))" BLOCK_LIBS="$(LAYOUT_LIBS_$(1))" \
+  MACRO_LIBS="$(foreach m,$(call setting,$(1),MACRO_MASTERS),$(call sram_slow_lib,$(m)))" \
+  SDC_FUNC=$(call sdc_file,$(1),func) SDC_READ_DIR=$(SDC_READ_DIR) SYNCHRONIZERS=$(BUILD)/$(1)/synth/synchronizers.txt \
+  STAGE_DIR=$(BUILD)/$(1)/$(2)
+
+# run one stage: the recipe's log, run time and the lines the flow marks
+define run_stage
+	@mkdir -p $(BUILD)/$(1)/$(2)
+	@echo "== $(1) $(2)"
+	@start=$$$$(date +%s); \
+	if ! $(3) > $(BUILD)/$(1)/$(2)/log 2>&1; then tail -30 $(BUILD)/$(1)/$(2)/log; echo "== $(1) $(2) FAILED, log $(BUILD)/$(1)/$(2)/log"; exit 1; fi; \
+	echo "$$$$(( $$$$(date +%s) - start )) s" > $(BUILD)/$(1)/$(2)/runtime.txt; \
+	grep -E '^(FLOW-CHECK [a-z]+|utilization|timing|scan):' $(BUILD)/$(1)/$(2)/log || true; \
+	echo "== $(1) $(2) done in $$$$(cat $(BUILD)/$(1)/$(2)/runtime.txt)"
+endef
+
+define level_rules
+$(BUILD)/$(1)/synth/key: FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $$@ $(RTL_FILES_$(1)) $(SDC_FILES) $(FLOW)/$(1)/config.mk \
+	  $(SYNTHESIS_FILES) tools/tools.mk $(FLOW)/cell_report.py "TOOLS=$(TOOL_VERSIONS)" "DONT_USE=$(SYNTH_DONT_USE)"
+
+$(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/synth/key
+	@rm -rf $(BUILD)/$(1)/synth/stages
+	$(call run_stage,$(1),synth,$(call level_env,$(1),synth) SYNTH_DIR=$(BUILD)/$(1)/synth \
+	  RTL_FILES="$(RTL_FILES_$(1))" SYNTH_SDC=$(call sdc_file,$(1),func) \
+	  BLACKBOXES="$(call setting,$(1),SYNTH_BLACKBOXES)" DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	  $(RUN_SYNTHESIS))
+	@$(PYTHON) $(FLOW)/cell_report.py $$@ $(1) $(BUILD)/$(1)/synth/cells.txt
+
+$(1).synth: $(BUILD)/$(1)/synth/netlist.v
+endef
+
+# layout stage $(2) of level $(1)
+define stage_rules
+$(BUILD)/$(1)/$(2)/key: $(if $(filter synth,$(PREVIOUS_$(2))),$(BUILD)/$(1)/synth/netlist.v,$(BUILD)/$(1)/$(PREVIOUS_$(2))/stage.odb) \
+  $(LAYOUT_LEFS_$(1)) $(LAYOUT_LIBS_$(1)) FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $$@ \
+	  $(if $(filter synth,$(PREVIOUS_$(2))),$(BUILD)/$(1)/synth/netlist.v $(BUILD)/$(1)/synth/synchronizers.txt,$(BUILD)/$(1)/$(PREVIOUS_$(2))/stage.odb) \
+	  $(LAYOUT_LEFS_$(1)) $(LAYOUT_LIBS_$(1)) \
+	  $(SDC_FILES) $(FLOW)/$(1)/config.mk $(COMMON_SCRIPTS) $(STAGE_SCRIPTS_$(2)) \
+	  "TOOLS=$(TOOL_VERSIONS)" "DONT_USE=$(LAYOUT_DONT_USE)"
+
+$(BUILD)/$(1)/$(2)/stage.odb: $(BUILD)/$(1)/$(2)/key
+	$(if $(filter floorplan,$(2)),@mkdir -p $(BUILD)/$(1)/floorplan && $(PYTHON) $(FLOW)/pins.py --settings $(FLOW)/$(1)/config.mk \
+	  --netlist $(BUILD)/$(1)/synth/netlist.v --top $(1) --kind $(if $(filter cqm_port,$(1)),partition,top) \
+	  --output $(BUILD)/$(1)/floorplan/pins.tcl)
+	$(call run_stage,$(1),$(2),$(call level_env,$(1),$(2)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+	  NETLIST=$(BUILD)/$(1)/synth/netlist.v PINS_TCL=$(BUILD)/$(1)/floorplan/pins.tcl \
+	  INPUT_ODB=$(BUILD)/$(1)/$(PREVIOUS_$(2))/stage.odb STAGE_ODB=$$@ STAGE_DEF=$(BUILD)/$(1)/$(2)/stage.def \
+	  $(RUN_LAYOUT) $(FLOW)/$(2).tcl)
+
+$(1).$(2): $(BUILD)/$(1)/$(2)/stage.odb
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+.PHONY: $(foreach level,$(LEVELS),$(level).synth $(level).check-floorplan $(level).equivalence \
+  $(foreach stage,$(STAGES),$(level).$(stage)))
+
+# outline and pins of the partition, for placing it in the top
+define abstract_rules
+$(BUILD)/cqm_port/abstract/key: $(BUILD)/cqm_port/pdn/stage.odb FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $$@ $(BUILD)/cqm_port/pdn/stage.odb $(FLOW)/abstract.tcl $(COMMON_SCRIPTS) "TOOLS=$(TOOL_VERSIONS)"
+
+$(PARTITION_LEF): $(BUILD)/cqm_port/abstract/key
+	@mkdir -p $(BUILD)/cqm_port/views
+	$(call run_stage,cqm_port,abstract,$(call level_env,cqm_port,abstract) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+	  INPUT_ODB=$(BUILD)/cqm_port/pdn/stage.odb ABSTRACT_LEF=$$@ $(RUN_LAYOUT) $(FLOW)/abstract.tcl)
+
+$(BUILD)/cqm_port/views/key: $(BUILD)/cqm_port/place_detail/stage.odb FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $$@ $(BUILD)/cqm_port/place_detail/stage.odb $(FLOW)/views.tcl $(SDC_FILES) \
+	  $(COMMON_SCRIPTS) "TOOLS=$(TOOL_VERSIONS)"
+
+endef
+$(eval $(abstract_rules))
+
+# Each corner's view is written in a session of its own. With several corners
+# loaded, every view would take the slow clock-to-output delays.
+define view_rules
+$(BUILD)/cqm_port/views/cqm_port_$(1).lib: $(BUILD)/cqm_port/views/key
+	@mkdir -p $(BUILD)/cqm_port/views
+	$(call run_stage,cqm_port,views_$(1),$(call level_env,cqm_port,views_$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+	  CELL_LIBS=$(CELL_LIB_$(1)) \
+	  MACRO_LIBS="$(foreach m,$(call setting,cqm_port,MACRO_MASTERS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_$(SRAM_CORNER_$(1)).lib)" \
+	  INPUT_ODB=$(BUILD)/cqm_port/place_detail/stage.odb SDC_VIEWS=$(call sdc_file,cqm_port,views) \
+	  VIEW_CORNER=$(1) VIEW_LIB=$$@ $(RUN_LAYOUT) $(FLOW)/views.tcl)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(corner))))
+
+views: $(PARTITION_LEF) $(foreach corner,$(VIEW_CORNERS),$(BUILD)/cqm_port/views/cqm_port_$(corner).lib)
+
+# pictures of the placed levels, drawn by OpenROAD
+define image_rules
+$(BUILD)/$(1)/place_detail/image.key: $(BUILD)/$(1)/place_detail/stage.odb FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $$@ $(BUILD)/$(1)/place_detail/stage.def $(FLOW)/image.tcl $(LAYOUT_LEFS_$(1))
+
+$(BUILD)/$(1)/place_detail/placed.png: $(BUILD)/$(1)/place_detail/image.key
+	@echo "== $(1) picture"
+	@$(call level_env,$(1),place_detail) IMAGE_DEF=$(BUILD)/$(1)/place_detail/stage.def IMAGE_PNG=$$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS) $(FLOW)/image.tcl \
+	  > $(BUILD)/$(1)/place_detail/image.log 2>&1 || { tail -20 $(BUILD)/$(1)/place_detail/image.log; exit 1; }
+	@test -s $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call image_rules,$(level))))
+
+images: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place_detail/placed.png)
+
+# floorplan and scan targets of a placed level
+check_floorplan_command = $(PYTHON) scripts/check_floorplan.py --def $(2) --settings $(FLOW)/$(1)/config.mk \
+  --netlist $(BUILD)/$(1)/synth/netlist.v --top $(1) --synchronizers $(BUILD)/$(1)/synth/synchronizers.txt \
+  --limits signoff/$(1).limits.toml --lef $(TECH_LEF) --lef $(SC_LEF) \
+  $(foreach m,$(call setting,$(1),MACRO_MASTERS),--lef $(call sram_lef,$(m))) $(foreach l,$(LAYOUT_LEFS_$(1)),--lef $(l))
+
+define check_rules
+$(1).check-floorplan: $(BUILD)/$(1)/place_detail/stage.odb
+	$(call check_floorplan_command,$(1),$(BUILD)/$(1)/place_detail/stage.def) | tee $(BUILD)/$(1)/place_detail/check_floorplan.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+
+check-floorplan: $(foreach level,$(LEVELS),$(level).check-floorplan)
+
+# Each case spoils a copy of the partition's placed DEF. The check must fail on
+# it with the message that the case expects.
+FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_*.json)
+test-check-floorplan: $(BUILD)/cqm_port/place_detail/stage.odb
+	@mkdir -p $(BUILD)/flow_tests
+	@for case in $(FLOORPLAN_CASES); do \
+	  name=$$(basename $$case .json); \
+	  expect=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["expect"])' $$case); \
+	  $(PYTHON) tests/cases/floorplan_mutate.py $$case $(BUILD)/cqm_port/place_detail/stage.def \
+	    $(BUILD)/flow_tests/$$name.def $(BUILD)/cqm_port/synth/synchronizers.txt || exit 1; \
+	  if $(call check_floorplan_command,cqm_port,$(BUILD)/flow_tests/$$name.def) > $(BUILD)/flow_tests/$$name.txt 2>&1; then \
+	    echo "FAIL $$name: the check passed a bad floorplan"; exit 1; \
+	  fi; \
+	  if ! grep -q -F -- "$$expect" $(BUILD)/flow_tests/$$name.txt; then \
+	    echo "FAIL $$name: the check failed without the expected message"; cat $(BUILD)/flow_tests/$$name.txt; exit 1; \
+	  fi; \
+	  echo "ok   $$name: $$(grep -m1 '^FAIL' $(BUILD)/flow_tests/$$name.txt)"; \
+	done
+
+# equivalence of the last netlist of a level's flow against its RTL
+EQUIVALENCE_WALL_SECONDS ?= 600
+define equivalence_rules
+$(BUILD)/$(1)/equivalence/key: $(BUILD)/$(1)/place_detail/stage.odb FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $$@ $(BUILD)/$(1)/place_detail/netlist.v $(RTL_FILES_$(1)) \
+	  $(EQUIVALENCE_FILES) tools/tools.mk "TOOLS=$(TOOL_VERSIONS)"
+
+$(BUILD)/$(1)/equivalence/passed: $(BUILD)/$(1)/equivalence/key
+	@echo "== $(1) equivalence"
+	@rm -f $$@
+	$(RUN_EQUIVALENCE) --top $(1) --netlist $(BUILD)/$(1)/place_detail/netlist.v \
+	  --stages $(BUILD)/$(1)/synth/stages --output $(BUILD)/$(1)/equivalence/run \
+	  --lib $(SLOW_LIB_FILES) $(foreach m,$(call setting,$(1),MACRO_MASTERS),--lib $(call sram_slow_lib,$(m))) \
+	  $(foreach b,$(call setting,$(1),SYNTH_BLACKBOXES),--blackbox $(b)) \
+	  $(foreach c,$(call setting,$(1),EQUIVALENCE_CLOCKS),--clock $(c)) \
+	  --remove-port scan_out --constant scan_en=0 --threads $(THREADS) --wall-seconds $(EQUIVALENCE_WALL_SECONDS) \
+	  $(RTL_FILES_$(1))
+	@date > $$@
+
+$(1).equivalence: $(BUILD)/$(1)/equivalence/passed
+endef
+$(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
+
+# stable names for sign-off: the synthesized netlist and the placed DEF
+define handoff_rules
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth/netlist.v
+	cp $$< $$@
+
+$(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/place_detail/stage.odb
+	cp $(BUILD)/$(1)/place_detail/stage.def $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# CI: the partition through placement with its checks, equivalence and views,
+# and the top's synthesis
+ci-flow: cqm_port.place_detail cqm_port.equivalence cqm_port.check-floorplan test-check-floorplan views \
+  $(BUILD)/cqm_port/synth.v $(BUILD)/cqm_port/placed.def draba_cqm.synth $(BUILD)/draba_cqm/synth.v
+
+notes:
+	@$(PYTHON) $(FLOW)/notes.py $(BUILD) $(BUILD)/flow_notes.txt $(LEVELS)
+
+synth: cqm_port.synth draba_cqm.synth
+
+clean-flow:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/flow_tests $(BUILD)/flow_notes.txt
+
+flow: cqm_port.place_detail views draba_cqm.place_detail check-floorplan images \
+  $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v $(BUILD)/$(level)/placed.def)

@@ -1,0 +1,64 @@
+# Top level settings, by stage of the flow
+
+# synthesis
+SYNTH_BLACKBOXES = cqm_port
+MACRO_MASTERS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# floorplan: a 40 um west strip, the top region at the south, four partitions above
+DIE_AREA = 0 0 1530 3340
+CORE_AREA = 0.96 7.56 1529.28 3334.86
+# The top's outline follows the partitions, so its utilization has only a
+# ceiling, for routing.
+UTILIZATION_MIN_PCT = 0
+UTILIZATION_MAX_PCT = 60
+REGION_TOP_Y = 442.26
+MACRO_HALO = 12
+MACRO_CHANNEL = 20
+MACRO_ROW_END_X = 1299.36
+MACRO_ROW_SOUTH = *u_profile_high* *u_map*
+MACRO_ROW_NORTH = *u_profile_low*
+MACRO_ROW_NORTH_TOP = 442.26
+
+# Endpoints left untimed for now: the partitions' scan outputs are tied until
+# their chains are stitched, and the partition view has no check on rst_n, which
+# the partition bounds itself.
+UNCONSTRAINED_ALLOWED = scan_out\[[0-7]\] u_port*/rst_n
+
+# partitions, south to north, on the site and track grids of the top
+PARTITION_STACK = u_port0 u_port1 u_port2 u_port3
+PARTITION_ORIGIN = 40.32 472.5
+PARTITION_PITCH = 721.98
+PARTITION_ORIENTATION = R0
+
+# pins
+PIN_SOUTH_GROUPS = 4
+PIN_SOUTH_ORDER = evtN_valid evtN_data evtN_ready relN_valid relN_data relN_credit
+PIN_SOUTH_SPAN = 40.32 1299.36
+PIN_SOUTH_LAYER = Metal4
+PIN_SOUTH_PITCH = 1.92
+PIN_WEST = clk rst_n pclk presetn psel penable pwrite paddr pwdata pstrb pprot prdata pready pslverr scan_en scan_in scan_out
+PIN_WEST_LAYER = Metal3
+PIN_WEST_PITCH = 2.52
+PIN_WEST_START = 20.16
+
+# routing layers
+MIN_ROUTING_LAYER = Metal2
+MAX_ROUTING_LAYER = TopMetal1
+
+# power grid: straps are layer:width:pitch:offset in um
+PDN_PIN_LAYERS = TopMetal2
+PDN_CORE_STRAPS = TopMetal1:2.2:75.6:13.6 TopMetal2:2.2:75.6:13.6
+PDN_CORE_CONNECTS = Metal1:TopMetal1 TopMetal1:TopMetal2
+PDN_SRAM_STRAP = Metal5:2.0:20:8
+PDN_SRAM_CONNECTS = Metal4:Metal5 Metal5:TopMetal1
+PDN_BLOCK_CONNECTS = TopMetal1:TopMetal2
+
+# placement
+PLACE_DENSITY = 0.55
+
+# scan, after the floorplan
+SCAN_FLOPS = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
+SCAN_ENABLE_PORT = scan_en
+
+# equivalence
+EQUIVALENCE_CLOCKS = clk pclk

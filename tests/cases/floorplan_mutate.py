@@ -1,0 +1,77 @@
+#!/usr/bin/env python3
+"""Writes a bad copy of a placed DEF, as one floorplan case describes it."""
+
+import fnmatch
+import json
+import re
+import sys
+
+
+def statement_of(text, section, name):
+    """Span of the first statement of a DEF section whose name matches a glob pattern."""
+    body = re.search(r"^%s \d+ ;.*?^END %s" % (section, section), text, re.M | re.S)
+    for match in re.finditer(r"^\s*- (\S+) .*?;", body.group(0), re.M | re.S):
+        if fnmatch.fnmatchcase(match.group(1).replace("\\", ""), name):
+            return body.start() + match.start(), body.start() + match.end(), match.group(1).replace("\\", "")
+    sys.exit("%s has nothing named %s" % (section, name))
+
+
+def move_pin(text, edit):
+    start, end, _ = statement_of(text, "PINS", edit["name"])
+    statement = text[start:end]
+
+    def shift(match):
+        return "%s ( %d %d )" % (match.group(1), int(match.group(2)) + edit["dx"], int(match.group(3)) + edit["dy"])
+
+    statement = re.sub(r"(PLACED|FIXED) \( (-?\d+) (-?\d+) \)", shift, statement)
+    return text[:start] + statement + text[end:]
+
+
+def set_orientation(text, edit):
+    start, end, _ = statement_of(text, "COMPONENTS", edit["name"])
+    statement = re.sub(r"(\+ (?:PLACED|FIXED|FIRM) \( -?\d+ -?\d+ \)) \S+", r"\1 %s" % edit["orientation"], text[start:end])
+    return text[:start] + statement + text[end:]
+
+
+def set_master(text, edit):
+    start, end, _ = statement_of(text, "COMPONENTS", edit["name"])
+    statement = re.sub(r"^(\s*- \S+) \S+", r"\1 %s" % edit["master"], text[start:end])
+    return text[:start] + statement + text[end:]
+
+
+def move_into_macro(text, edit):
+    """Puts a cell 100 um inside the corner of a macro, which lies in its keep-out."""
+    macro_start, macro_end, _ = statement_of(text, "COMPONENTS", edit["macro"])
+    corner = re.search(r"(?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", text[macro_start:macro_end])
+    x, y = int(corner.group(1)) + 100000, int(corner.group(2)) + 5040
+    start, end, _ = statement_of(text, "COMPONENTS", edit["name"])
+    statement = re.sub(r"(PLACED|FIXED) \( -?\d+ -?\d+ \)", r"\1 ( %d %d )" % (x, y), text[start:end])
+    return text[:start] + statement + text[end:]
+
+
+EDITS = {
+    "move_pin": move_pin,
+    "set_orientation": set_orientation,
+    "set_master": set_master,
+    "move_into_macro": move_into_macro,
+}
+
+
+def main():
+    case_file, def_in, def_out, synchronizers = sys.argv[1:5]
+    with open(synchronizers) as handle:
+        reset_syncs = [line.split()[1] for line in handle if line.startswith("cqm_reset_sync ")]
+    if not reset_syncs:
+        sys.exit("no reset synchronizer listed in %s" % synchronizers)
+    with open(case_file) as handle:
+        case = json.loads(handle.read().replace("@reset_sync", reset_syncs[0]))
+    with open(def_in) as handle:
+        text = handle.read()
+    for edit in case["edits"]:
+        text = EDITS[edit["kind"]](text, edit)
+    with open(def_out, "w") as handle:
+        handle.write(text)
+
+
+if __name__ == "__main__":
+    main()
