@@ -67,8 +67,10 @@ module cqm_apb (
     .q     (acknowledge_synced)
   );
 
+  // The synchronized request reads 1 while the core leaves reset, so that the
+  // edge detect below cannot see a request that was raised before the reset.
   cqm_sync #(
-    .RESET_VALUE (1'b0)
+    .RESET_VALUE (1'b1)
   ) u_request_sync (
     .clk   (clk),
     .rst_n (core_rst_n),
