@@ -301,8 +301,16 @@ to its exact slot; it does not reach the pins between laps.
 
 Queues are released in the order of the slots in which they are due, and
 queues due in one slot in the order in which they were linked into it. A
-queue that comes back from a lap is linked into its slot when its previous
-pass comes due, so it may follow queues linked into that slot earlier. Each
+queue is due in its slot ``T``, unless the wheel has already reached ``T``
+when the queue's bucket is chosen. It is then due in the wheel's current slot
+and joins that bucket behind the queues already in it. The bucket is chosen
+at edge ``e_acc + 9``, against the wheel's slot after that edge, which is
+the ``SLOT_TIME`` after edge ``e_acc + 6`` while the wheel is not held. For
+example, with ticks every 10 cycles, a queue with ``D = 0`` whose event is
+accepted 5 cycles before a tick is due in the slot after ``now``, behind the
+queues that are already waiting there. A queue that comes back from a lap is
+linked into its slot when its previous pass comes due, so it may follow
+queues linked into that slot earlier. Each
 port releases at most one queue every two cycles and only while it has
 credit.
 

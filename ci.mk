@@ -1,0 +1,22 @@
+# Checks run on every landing: the function checks of both levels, the
+# model's self-test, the partition's flow with its checks, and the early
+# sign-off of both levels on what the flow placed.
+
+CI_OUT := $(BUILD)/ci
+CI_JOBS ?= $(THREADS)
+SIGNOFF ?= signoff
+
+.PHONY: ci ci-model ci-function ci-early
+
+ci: ci-model ci-function ci-flow ci-early
+
+ci-model:
+	$(PYTHON) tests/model/test_cqm_model.py
+
+ci-function:
+	$(SIGNOFF) run signoff/cqm_port.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/cqm_port.function
+	$(SIGNOFF) run signoff/draba_cqm.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/draba_cqm.function
+
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/cqm_port.toml --early $(BUILD)/cqm_port/placed.def -j $(CI_JOBS) --out $(CI_OUT)/cqm_port.early
+	$(SIGNOFF) run signoff/draba_cqm.toml --early $(BUILD)/draba_cqm/placed.def -j $(CI_JOBS) --out $(CI_OUT)/draba_cqm.early
