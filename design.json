@@ -53,17 +53,20 @@
       "tb/tb_draba_cqm.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=latency",
       "+test=workload",
       "+test=laps",
       "+test=credit_stall",
       "+test=collisions",
+      "+test=shaping",
       "+test=registers",
       "+test=resets",
-      "+test=reset_random",
-      "+test=apb_reset_sweep"
+      "+test=apb_reset_sweep",
+      "+test=reset_random"
     ]
   },
   "spec": "doc/interface.rst",

@@ -41,7 +41,9 @@
       "tb/tb_draba_cqm.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_port0",
     "plusargs": [
       "+test=latency",
@@ -49,10 +51,11 @@
       "+test=laps",
       "+test=credit_stall",
       "+test=collisions",
+      "+test=shaping",
       "+test=registers",
       "+test=resets",
-      "+test=reset_random",
-      "+test=apb_reset_sweep"
+      "+test=apb_reset_sweep",
+      "+test=reset_random"
     ]
   },
   "spec": "doc/interface.rst",
