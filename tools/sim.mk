@@ -1,0 +1,39 @@
+# Top-level testbench in the four-state simulator (poppy)
+#   make -f tools/sim.mk sim-bench           every test, four states
+#   make -f tools/sim.mk sim-random-start    random two-state start of the design, then both resets
+
+include tb/bench.mk
+
+SIM_DIR ?= build/tb/poppy
+SIM_SEED ?= 1
+SIM_RANDOM_SEEDS ?= 1 2 3
+SIM_FLAGS := --threads 1 --build-threads $(BENCH_JOBS) --cache $(SIM_DIR)/cache +define+FUNCTIONAL
+
+.PHONY: sim-bench sim-random-start $(BENCH_TESTS:%=sim-%)
+
+$(SIM_DIR)/files.f: $(BENCH_SOURCES) $(DESIGN_SOURCES) $(KIT_MODELS)
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(BENCH_SOURCES) $(KIT_MODELS) $(DESIGN_SOURCES) > $@
+
+$(BENCH_TESTS:%=sim-%): sim-%: $(SIM_DIR)/files.f $(BENCH_DATA)
+	@poppy sim $(SIM_FLAGS) -f $< --top $(BENCH_TOP) --seed $(SIM_SEED) \
+	  +test=$* +period_ns=$(BENCH_PERIOD_NS) > $(SIM_DIR)/$*.log 2>&1; \
+	  echo "exit $$?" >> $(SIM_DIR)/$*.log; \
+	  printf '%-16s %-10s %s\n' $* "$$(grep -x 'BENCH PASS\|BENCH FAIL' $(SIM_DIR)/$*.log | tail -1)" "$$(tail -1 $(SIM_DIR)/$*.log)"
+
+# a run passes when it prints BENCH PASS and the simulator exits 0, so a failed assertion inside the design counts
+sim-bench: $(BENCH_TESTS:%=sim-%)
+	@! grep -L -x 'exit 0' $(BENCH_TESTS:%=$(SIM_DIR)/%.log) | grep .
+	@! grep -l 'BENCH FAIL' $(BENCH_TESTS:%=$(SIM_DIR)/%.log)
+
+sim-random-start: $(SIM_DIR)/files.f $(BENCH_DATA)
+	@for seed in $(SIM_RANDOM_SEEDS); do \
+	  poppy sim $(SIM_FLAGS) -f $< --top $(BENCH_TOP) --seed $$seed \
+	    --two-state=random:$$seed --two-state-module draba_cqm \
+	    +test=reset_random +period_ns=$(BENCH_PERIOD_NS) > $(SIM_DIR)/random_start_$$seed.log 2>&1; \
+	  echo "exit $$?" >> $(SIM_DIR)/random_start_$$seed.log; \
+	  printf 'random start %-4s %-10s %s\n' $$seed "$$(grep -x 'BENCH PASS\|BENCH FAIL' $(SIM_DIR)/random_start_$$seed.log | tail -1)" \
+	    "$$(tail -1 $(SIM_DIR)/random_start_$$seed.log)"; \
+	done
+	@! grep -L -x 'exit 0' $(SIM_DIR)/random_start_*.log | grep .
+	@! grep -L -x 'BENCH PASS' $(SIM_DIR)/random_start_*.log | grep .
