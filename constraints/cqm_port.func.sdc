@@ -11,5 +11,8 @@ source [file join [file dirname [info script]] cqm_common.sdc]
 # boundary drive and load
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
+# A bus output drives the next partition's input net up the corridor, which
+# flat timing measured at up to 0.17 pF, not the 10 fF of a pin.
+set_load 0.170 [get_ports {nb_out_* sb_out_*}]
 
 source [file join [file dirname [info script]] cqm_port.ports.sdc]
