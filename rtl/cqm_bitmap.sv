@@ -16,6 +16,7 @@ module cqm_bitmap
   input  logic                                rst_n,
   input  logic                                scan_en,
   input  logic                                tick,
+  input  logic                                state_clear,
   output logic [TIME_WIDTH-1:0]               time_next,
   output logic [TIME_WIDTH-1:0]               cur_time_next,
   output logic [SLOT_BITS-1:0]                cur_next,
@@ -159,7 +160,10 @@ module cqm_bitmap
     logic group_clk;
     logic [GROUP_WIDTH-1:0] bits;
 
-    assign group_load = |set_mask[g*GROUP_WIDTH +: GROUP_WIDTH] || |clear_mask[g*GROUP_WIDTH +: GROUP_WIDTH];
+    // The groups are also clocked and cleared while the state table is cleared after reset. A reset
+    // that is already low when simulation starts gives the flops no falling edge, and without
+    // clock edges they would keep their start values.
+    assign group_load = state_clear || |set_mask[g*GROUP_WIDTH +: GROUP_WIDTH] || |clear_mask[g*GROUP_WIDTH +: GROUP_WIDTH];
 
     cqm_clock_gate u_clock_gate (
       .clk         (clk),
@@ -173,7 +177,7 @@ module cqm_bitmap
       if (!rst_n) begin
         bits <= '0;
       end else begin
-        bits <= set_mask[g*GROUP_WIDTH +: GROUP_WIDTH] | occupied[g*GROUP_WIDTH +: GROUP_WIDTH];
+        bits <= state_clear ? '0 : set_mask[g*GROUP_WIDTH +: GROUP_WIDTH] | occupied[g*GROUP_WIDTH +: GROUP_WIDTH];
       end
     end
 

@@ -166,6 +166,7 @@ module cqm_port
     .rst_n         (reset_n),
     .scan_en       (scan_en),
     .tick          (tick),
+    .state_clear   (!ready),
     .time_next     (time_next),
     .cur_time_next (cur_time_next),
     .cur_next      (cur_next),

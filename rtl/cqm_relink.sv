@@ -378,10 +378,20 @@ module cqm_relink
   assign lap_reserved = (LAP_INDEX_BITS + 2)'(lap_count) + (LAP_INDEX_BITS + 2)'(pop_b_valid) + (LAP_INDEX_BITS + 2)'(lap_push);
   assign pop_allowed = !pop_a_live && credit_count > CREDIT_WIDTH'(pop_b_valid) && lap_reserved < (LAP_INDEX_BITS + 2)'(LAP_DEPTH);
 
+  // The checks start with the first reset, because the state before it is unknown or random.
+  // Nothing else reads this flag, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Ordering the forwarding relies on
-  assert property (@(posedge clk) disable iff (!rst_n) event_valid |-> !insert_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) pop_b_valid && insert_valid && insert_bucket == pop_b_bucket |-> !insert_empty);
-  assert property (@(posedge clk) disable iff (!rst_n) !(next_b_enable && next_a_enable && next_a_address == next_b_address));
-  assert property (@(posedge clk) disable iff (!rst_n) !(head_b_enable && head_a_enable && head_a_address == head_b_address));
+  assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) event_valid |-> !insert_valid);
+  assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) pop_b_valid && insert_valid && insert_bucket == pop_b_bucket |-> !insert_empty);
+  assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) !(next_b_enable && next_a_enable && next_a_address == next_b_address));
+  assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) !(head_b_enable && head_a_enable && head_a_address == head_b_address));
 
 endmodule

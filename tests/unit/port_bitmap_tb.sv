@@ -16,6 +16,7 @@ module port_bitmap_tb;
   initial #1 rst_n = 1'b0;
 
   logic                      tick;
+  logic                      state_clear;
   logic [15:0]               time_next;
   logic [15:0]               cur_time_next;
   logic [SLOT_BITS-1:0]      cur_next;
@@ -36,6 +37,7 @@ module port_bitmap_tb;
     .rst_n         (rst_n),
     .scan_en       (1'b0),
     .tick          (tick),
+    .state_clear   (state_clear),
     .time_next     (time_next),
     .cur_time_next (cur_time_next),
     .cur_next      (cur_next),
@@ -80,6 +82,7 @@ module port_bitmap_tb;
       hold_slot[h] = SLOT_BITS'((cur + $urandom_range(0, 3)) % SLOTS);
     end
     pop_allowed = $urandom_range(0, 99) < 70;
+    state_clear = cycles % 10000 >= 9996;
   endtask
 
   // Expected outputs for the cycle, then the model's next state
@@ -136,7 +139,7 @@ module port_bitmap_tb;
     stalls += int'(!advance && (slot_time != cur_time || tick));
     hold_stops += int'(found && !occupied[slot]);
     for (int i = 0; i < SLOTS; i++) begin
-      occupancy[i] = occupied[i] || (set_valid && set_slot == i);
+      occupancy[i] = !state_clear && (occupied[i] || (set_valid && set_slot == i));
     end
     drain = slot;
     cur = last;
@@ -165,6 +168,7 @@ module port_bitmap_tb;
     stalls = 0;
     hold_stops = 0;
     tick = 1'b0;
+    state_clear = 1'b0;
     set_valid = 1'b0;
     clear_valid = 1'b0;
     hold_valid = '0;

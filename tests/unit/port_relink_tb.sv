@@ -43,12 +43,14 @@ module port_relink_tb;
   logic [7:0]             release_queue;
   logic                   relink_hold_valid;
   logic [SLOT_BITS-1:0]   relink_hold_slot;
+  logic                   state_clear = 1'b1;
 
   cqm_bitmap #(.SLOTS(SLOTS)) u_bitmap (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (1'b0),
     .tick          (tick),
+    .state_clear   (state_clear),
     .time_next     (time_next),
     .cur_time_next (cur_time_next),
     .cur_next      (cur_next),
@@ -346,7 +348,9 @@ module port_relink_tb;
     delta_mode = 0;
     run(4);
     rst_n = 1'b1;
-    run(20);
+    run(8);
+    state_clear = 1'b0;
+    run(12);
 
     // Eight queues into one bucket, then released back to back
     delta_mode = 2;

@@ -1,7 +1,7 @@
 #!/bin/sh
 # Port partition unit testbenches in Verilator, at SLOTS 256 and 128
 cd "$(dirname "$0")/../.." || exit 1
-out=build/rtl_port/unit
+out=${UNIT_PORT_OUT:-build/rtl_port/unit}
 mkdir -p "$out"
 passed=0
 failed=0
