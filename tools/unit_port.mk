@@ -10,7 +10,7 @@ UNIT_PORT_OUT := build/rtl_port/unit
 unit-port: unit-port-poppy unit-port-verilator
 
 unit-port-verilator:
-	tests/unit/run_verilator.sh
+	UNIT_PORT_OUT=$(UNIT_PORT_OUT) tests/unit/run_verilator.sh
 
 unit-port-poppy:
 	@mkdir -p $(UNIT_PORT_OUT)
