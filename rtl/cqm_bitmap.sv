@@ -20,6 +20,11 @@ module cqm_bitmap
   output logic [TIME_WIDTH-1:0]               time_next,
   output logic [TIME_WIDTH-1:0]               cur_time_next,
   output logic [SLOT_BITS-1:0]                cur_next,
+  output logic [TIME_WIDTH-1:0]               wheel_time,
+  output logic [SLOT_BITS-1:0]                wheel_slot,
+  output logic [SLOT_BITS-1:0]                wheel_lag,
+  output logic                                wheel_advance,
+  output logic [SLOT_BITS-1:0]                drain_slot,
   input  logic                                set_valid,
   input  logic [SLOT_BITS-1:0]                set_slot,
   input  logic                                clear_valid,
@@ -73,6 +78,11 @@ module cqm_bitmap
   assign cur_next = advance ? cur_plus : cur;
   assign time_next = slot_time + TIME_WIDTH'(tick);
   assign cur_time_next = cur_time + TIME_WIDTH'(advance);
+  assign wheel_time = cur_time;
+  assign wheel_slot = cur;
+  assign wheel_lag = lag;
+  assign wheel_advance = advance;
+  assign drain_slot = drain;
 
   // Candidate slots
   logic [SLOTS-1:0] clear_mask;

@@ -9,10 +9,12 @@ module cqm_ingress (
   input  logic        issue,
   output logic        head_valid,
   output logic [27:0] head_data,
+  output logic [3:0]  head_delay,
   output logic        accepted
 );
 
   logic [27:0] entry [2];
+  logic [3:0]  entry_delay [2];
   logic        write_pointer;
   logic        read_pointer;
   logic [1:0]  count;
@@ -23,11 +25,26 @@ module cqm_ingress (
   assign count_next = count + {1'b0, accept} - {1'b0, issue};
   assign head_valid = count != 2'd0;
   assign head_data = entry[read_pointer];
+  assign head_delay = entry_delay[read_pointer];
 
   // buffer entries load straight from the pins
   always_ff @(posedge clk) begin
     if (accept) begin
       entry[write_pointer] <= event_data;
+    end
+  end
+
+  // Edges that each entry waits beyond the first. The partition takes the slot time of an event
+  // at its issue, so it needs this to go back to the slot time of the acceptance.
+  for (genvar index = 0; index < 2; index++) begin : g_delay
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_delay[index] <= '0;
+      end else if (accept && write_pointer == 1'(index)) begin
+        entry_delay[index] <= '0;
+      end else if (entry_delay[index] != '1) begin
+        entry_delay[index] <= entry_delay[index] + 1'b1;
+      end
     end
   end
 

@@ -11,6 +11,7 @@ module cqm_lookup (
 
   input  logic [3:0]       head_valid,
   input  logic [3:0][27:0] head_data,
+  input  logic [3:0][3:0]  head_delay,
   output logic [3:0]       issue,
   input  logic             tick,
   input  logic [3:0]       credit,
@@ -35,6 +36,7 @@ module cqm_lookup (
   output logic             nb_event_valid,
   output logic [1:0]       nb_event_port,
   output logic [27:0]      nb_event_data,
+  output logic [3:0]       nb_event_delay,
   output logic             nb_profile_valid,
   output logic [1:0]       nb_profile_port,
   output logic [127:0]     nb_profile_data,
@@ -196,6 +198,7 @@ module cqm_lookup (
   always_ff @(posedge event_clock) begin
     nb_event_port <= grant_port;
     nb_event_data <= issue_data;
+    nb_event_delay <= head_delay[grant_port];
   end
 
   always_ff @(posedge profile_clock) begin

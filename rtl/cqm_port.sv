@@ -14,6 +14,7 @@ module cqm_port
   input  logic         nb_in_event_valid,
   input  logic [1:0]   nb_in_event_port,
   input  logic [27:0]  nb_in_event_data,
+  input  logic [3:0]   nb_in_event_delay,
   input  logic         nb_in_profile_valid,
   input  logic [1:0]   nb_in_profile_port,
   input  logic [127:0] nb_in_profile_data,
@@ -22,6 +23,7 @@ module cqm_port
   output logic         nb_out_event_valid,
   output logic [1:0]   nb_out_event_port,
   output logic [27:0]  nb_out_event_data,
+  output logic [3:0]   nb_out_event_delay,
   output logic         nb_out_profile_valid,
   output logic [1:0]   nb_out_profile_port,
   output logic [127:0] nb_out_profile_data,
@@ -55,6 +57,7 @@ module cqm_port
 
   logic                    event_valid;
   logic [27:0]             event_data;
+  logic [3:0]              event_delay;
   logic [127:0]            profile_data;
   logic                    tick;
   logic                    credit_pulse;
@@ -73,8 +76,13 @@ module cqm_port
   logic [SLOT_BITS-1:0]    clear_slot;
   logic [SLOT_BITS-1:0]    probe_slot;
   logic                    probe_set;
-  logic [1:0]              shaper_hold_valid;
-  logic [1:0][SLOT_BITS-1:0] shaper_hold_slot;
+  logic [TIME_WIDTH-1:0]   wheel_time;
+  logic [SLOT_BITS-1:0]    wheel_slot;
+  logic [SLOT_BITS-1:0]    wheel_lag;
+  logic                    wheel_advance;
+  logic [SLOT_BITS-1:0]    drain_slot;
+  logic [4:0]              shaper_hold_valid;
+  logic [4:0][SLOT_BITS-1:0] shaper_hold_slot;
   logic                    relink_hold_valid;
   logic [SLOT_BITS-1:0]    relink_hold_slot;
   logic                    pop_allowed;
@@ -101,6 +109,7 @@ module cqm_port
     .nb_in_event_valid    (nb_in_event_valid),
     .nb_in_event_port     (nb_in_event_port),
     .nb_in_event_data     (nb_in_event_data),
+    .nb_in_event_delay     (nb_in_event_delay),
     .nb_in_profile_valid  (nb_in_profile_valid),
     .nb_in_profile_port   (nb_in_profile_port),
     .nb_in_profile_data   (nb_in_profile_data),
@@ -109,6 +118,7 @@ module cqm_port
     .nb_out_event_valid   (nb_out_event_valid),
     .nb_out_event_port    (nb_out_event_port),
     .nb_out_event_data    (nb_out_event_data),
+    .nb_out_event_delay    (nb_out_event_delay),
     .nb_out_profile_valid (nb_out_profile_valid),
     .nb_out_profile_port  (nb_out_profile_port),
     .nb_out_profile_data  (nb_out_profile_data),
@@ -126,6 +136,7 @@ module cqm_port
     .sb_out_drop          (sb_out_drop),
     .event_valid          (event_valid),
     .event_data           (event_data),
+    .event_delay           (event_delay),
     .profile_data         (profile_data),
     .tick                 (tick),
     .credit_pulse         (credit_pulse),
@@ -141,11 +152,17 @@ module cqm_port
     .rst_n         (reset_n),
     .event_valid   (event_valid),
     .event_data    (event_data),
+    .event_delay    (event_delay),
     .profile_data  (profile_data),
     .tick          (tick),
     .time_next     (time_next),
     .cur_time_next (cur_time_next),
     .cur_next      (cur_next),
+    .wheel_time    (wheel_time),
+    .wheel_slot    (wheel_slot),
+    .wheel_lag     (wheel_lag),
+    .wheel_advance (wheel_advance),
+    .drain_slot    (drain_slot),
     .release_valid (release_valid),
     .release_queue (release_queue),
     .release_grade (release_grade),
@@ -161,7 +178,7 @@ module cqm_port
     .drop          (drop)
   );
 
-  cqm_bitmap #(.SLOTS(SLOTS)) u_bitmap (
+  cqm_bitmap #(.SLOTS(SLOTS), .HOLDS(6)) u_bitmap (
     .clk           (clk),
     .rst_n         (reset_n),
     .scan_en       (scan_en),
@@ -170,6 +187,11 @@ module cqm_port
     .time_next     (time_next),
     .cur_time_next (cur_time_next),
     .cur_next      (cur_next),
+    .wheel_time    (wheel_time),
+    .wheel_slot    (wheel_slot),
+    .wheel_lag     (wheel_lag),
+    .wheel_advance (wheel_advance),
+    .drain_slot    (drain_slot),
     .set_valid     (set_valid),
     .set_slot      (set_slot),
     .clear_valid   (clear_valid),

@@ -7,6 +7,7 @@ module cqm_port_bus (
   input  logic         nb_in_event_valid,
   input  logic [1:0]   nb_in_event_port,
   input  logic [27:0]  nb_in_event_data,
+  input  logic [3:0]   nb_in_event_delay,
   input  logic         nb_in_profile_valid,
   input  logic [1:0]   nb_in_profile_port,
   input  logic [127:0] nb_in_profile_data,
@@ -15,6 +16,7 @@ module cqm_port_bus (
   output logic         nb_out_event_valid,
   output logic [1:0]   nb_out_event_port,
   output logic [27:0]  nb_out_event_data,
+  output logic [3:0]   nb_out_event_delay,
   output logic         nb_out_profile_valid,
   output logic [1:0]   nb_out_profile_port,
   output logic [127:0] nb_out_profile_data,
@@ -34,6 +36,7 @@ module cqm_port_bus (
 
   output logic         event_valid,
   output logic [27:0]  event_data,
+  output logic [3:0]   event_delay,
   output logic [127:0] profile_data,
   output logic         tick,
   output logic         credit_pulse,
@@ -48,6 +51,7 @@ module cqm_port_bus (
   assign nb_out_event_valid = nb_in_event_valid;
   assign nb_out_event_port = nb_in_event_port;
   assign nb_out_event_data = nb_in_event_data;
+  assign nb_out_event_delay = nb_in_event_delay;
   assign nb_out_profile_valid = nb_in_profile_valid;
   assign nb_out_profile_port = nb_in_profile_port;
   assign nb_out_profile_data = nb_in_profile_data;
@@ -76,6 +80,7 @@ module cqm_port_bus (
   always_ff @(posedge clk) begin
     if (event_match) begin
       event_data <= nb_in_event_data;
+      event_delay <= nb_in_event_delay;
     end
     if (profile_match) begin
       profile_data <= nb_in_profile_data;

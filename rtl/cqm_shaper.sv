@@ -14,11 +14,17 @@ module cqm_shaper
   input  logic                          rst_n,
   input  logic                          event_valid,
   input  logic [27:0]                   event_data,
+  input  logic [3:0]                    event_delay,
   input  logic [127:0]                  profile_data,
   input  logic                          tick,
   input  logic [TIME_WIDTH-1:0]         time_next,
   input  logic [TIME_WIDTH-1:0]         cur_time_next,
   input  logic [SLOT_BITS-1:0]          cur_next,
+  input  logic [TIME_WIDTH-1:0]         wheel_time,
+  input  logic [SLOT_BITS-1:0]          wheel_slot,
+  input  logic [SLOT_BITS-1:0]          wheel_lag,
+  input  logic                          wheel_advance,
+  input  logic [SLOT_BITS-1:0]          drain_slot,
   input  logic                          release_valid,
   input  logic [QUEUE_WIDTH-1:0]        release_queue,
   output logic [1:0]                    release_grade,
@@ -27,8 +33,8 @@ module cqm_shaper
   output logic [SLOT_BITS-1:0]          insert_bucket,
   output logic [QUEUE_WIDTH-1:0]        insert_queue,
   output logic [LAPS_WIDTH-1:0]         insert_laps,
-  output logic [1:0]                    hold_valid,
-  output logic [1:0][SLOT_BITS-1:0]     hold_slot,
+  output logic [4:0]                    hold_valid,
+  output logic [4:0][SLOT_BITS-1:0]     hold_slot,
   output logic                          ready,
   output logic                          clamp,
   output logic                          drop
@@ -42,6 +48,7 @@ module cqm_shaper
   localparam int WAIT_BITS = 26;
   localparam logic signed [CREDIT_BITS-1:0] CREDIT_FLOOR = {1'b1, {(CREDIT_BITS - 1){1'b0}}};
   localparam logic [TIME_WIDTH-1:0] ELAPSED_MAX = 16'd32768;
+  localparam int DELAY_SPAN = 15;
 
   typedef struct packed {
     logic [1:0]             kind;
@@ -107,6 +114,7 @@ module cqm_shaper
 
   logic   product_valid;
   event_t product_event;
+  logic [3:0] product_delay;
   logic [TIME_WIDTH-1:0] product_now;
   logic signed [CREDIT_BITS-1:0] product_committed;
   logic signed [CREDIT_BITS-1:0] product_excess;
@@ -114,6 +122,7 @@ module cqm_shaper
   logic [24:0] product_excess_add;
 
   logic   refill_valid;
+  logic [3:0] refill_delay;
   logic [1:0] refill_color;
   logic [QUEUE_WIDTH-1:0] refill_queue;
   logic [TIME_WIDTH-1:0] refill_now;
@@ -128,6 +137,7 @@ module cqm_shaper
   logic [23:0] refill_excess_need;
 
   logic   wait_valid;
+  logic [3:0] wait_delay;
   logic [1:0] wait_color;
   logic [QUEUE_WIDTH-1:0] wait_queue;
   logic [TIME_WIDTH-1:0] wait_now;
@@ -183,6 +193,45 @@ module cqm_shaper
 
   assign tap_event = event_data;
 
+  // Ticks and releases of the last edges. An event that waited in the top's buffer is taken as of
+  // its acceptance. The ticks of its delay do not count towards its slot time, and a release of its
+  // queue during the delay leaves the queue still linked for it.
+  logic [DELAY_SPAN-2:0] tick_history;
+  logic [DELAY_SPAN-2:0] release_history_valid;
+  logic [DELAY_SPAN-2:0][QUEUE_WIDTH-1:0] release_history_queue;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick_history <= '0;
+      release_history_valid <= '0;
+    end else begin
+      tick_history <= {tick_history[DELAY_SPAN-3:0], tick};
+      release_history_valid <= {release_history_valid[DELAY_SPAN-3:0], release_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_history_queue <= {release_history_queue[DELAY_SPAN-3:0], release_queue};
+  end
+
+  // Slot periods of 8 cycles or more leave at most two ticks in a delay
+  logic [DELAY_SPAN-1:0] recent_ticks;
+  logic [1:0] delay_ticks;
+  logic [TIME_WIDTH-1:0] event_now;
+
+  assign recent_ticks = {tick_history, tick};
+
+  always_comb begin
+    delay_ticks = '0;
+    for (int k = 0; k < DELAY_SPAN; k++) begin
+      if (4'(k) < event_delay && recent_ticks[k]) begin
+        delay_ticks = delay_ticks + 1'b1;
+      end
+    end
+  end
+
+  assign event_now = time_next - TIME_WIDTH'(delay_ticks);
+
   // State table port: event reads first, then the write-back, the clear and the scrub
   assign scrub_read = scrub_due && !event_valid && !writeback_pending && init_done;
 
@@ -227,7 +276,7 @@ module cqm_shaper
 
   assign elapse_hit = record_writes && record_queue == tap_event.queue;
   assign elapse_last = elapse_hit ? record_now : state_word.last;
-  assign elapse_age = time_next - elapse_last;
+  assign elapse_age = event_now - elapse_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -239,7 +288,7 @@ module cqm_shaper
 
   always_ff @(posedge clk) begin
     if (state_valid) begin
-      elapse_now <= time_next;
+      elapse_now <= event_now;
       elapse_slots <= (aged[tap_event.queue] || elapse_age[TIME_WIDTH-1]) ? ELAPSED_MAX : elapse_age;
       elapse_bypass <= elapse_hit;
       elapse_committed <= state_word.committed;
@@ -265,6 +314,7 @@ module cqm_shaper
   always_ff @(posedge clk) begin
     if (elapse_valid) begin
       product_event <= tap_event;
+      product_delay <= event_delay;
       product_now <= elapse_now;
       product_committed <= elapse_bypass ? record_committed : elapse_committed;
       product_excess <= elapse_bypass ? record_excess : elapse_excess;
@@ -299,7 +349,22 @@ module cqm_shaper
   assign is_charge = product_event.kind == TYPE_CHARGE;
   assign reserved = !is_link && !is_charge;
   assign unshaped = product_event.color == COLOR_UNSHAPED;
-  assign duplicate = is_link && linked[product_event.queue] && !(release_valid && release_queue == product_event.queue);
+
+  logic released_now;
+  logic released_in_delay;
+
+  assign released_now = release_valid && release_queue == product_event.queue;
+
+  always_comb begin
+    released_in_delay = released_now && product_delay != '0;
+    for (int k = 1; k < DELAY_SPAN; k++) begin
+      if (4'(k) < product_delay && release_history_valid[k-1] && release_history_queue[k-1] == product_event.queue) begin
+        released_in_delay = 1'b1;
+      end
+    end
+  end
+
+  assign duplicate = is_link && ((linked[product_event.queue] && !released_now) || released_in_delay);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -313,6 +378,7 @@ module cqm_shaper
 
   always_ff @(posedge clk) begin
     if (product_valid) begin
+      refill_delay <= product_delay;
       refill_color <= product_event.color;
       refill_queue <= product_event.queue;
       refill_now <= product_now;
@@ -366,6 +432,7 @@ module cqm_shaper
   // A bucket with no rate never refills: its wait is the infinite bit above the count
   always_ff @(posedge clk) begin
     if (refill_valid) begin
+      wait_delay <= refill_delay;
       wait_color <= refill_color;
       wait_queue <= refill_queue;
       wait_now <= refill_now;
@@ -381,6 +448,91 @@ module cqm_shaper
       wait_excess_charged <= (excess_charged < 25'(CREDIT_FLOOR)) ? CREDIT_FLOOR : excess_charged[CREDIT_BITS-1:0];
     end
   end
+
+  // Wheel slot of the bucket choice. An event without delay is measured against the wheel's slot
+  // after its departure step. A delayed event reaches that step later, so we step back over the
+  // wheel's advances of its delay. From its tap on, the drain is held at a slot no later than that
+  // one, so that it cannot pass it first. An event that waited more than seven edges has its
+  // choice edge before the tap, and a drain that had already passed the slot there is taken
+  // instead.
+  logic [6:0] advance_history;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      advance_history <= '0;
+    end else begin
+      advance_history <= {advance_history[5:0], wheel_advance};
+    end
+  end
+
+  logic [2:0] tap_advances;
+  logic [2:0] tap_back;
+  logic [SLOT_BITS-1:0] tap_slot;
+
+  always_comb begin
+    tap_advances = '0;
+    for (int j = 0; j < 7; j++) begin
+      if (5'(j + 7) < {1'b0, event_delay} && advance_history[j]) begin
+        tap_advances = tap_advances + 1'b1;
+      end
+    end
+  end
+
+  assign tap_back = (SLOT_BITS'(tap_advances) > wheel_lag) ? 3'(wheel_lag) : tap_advances;
+  assign tap_slot = (wheel_slot >= SLOT_BITS'(tap_back)) ? wheel_slot - SLOT_BITS'(tap_back) : wheel_slot + SLOT_BITS'(SLOTS) - SLOT_BITS'(tap_back);
+
+  // One lane from the tap to the elapse step, one from the product step to the departure step
+  logic   early_delayed;
+  logic [2:0] early_back;
+  logic [SLOT_BITS-1:0] early_slot;
+  logic   late_delayed;
+  logic [2:0] late_back;
+  logic [SLOT_BITS-1:0] late_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_delayed <= 1'b0;
+      late_delayed <= 1'b0;
+    end else begin
+      if (event_valid) begin
+        early_delayed <= event_delay != '0;
+      end
+      if (elapse_valid) begin
+        late_delayed <= early_delayed;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (event_valid) begin
+      early_back <= tap_back;
+      early_slot <= tap_slot;
+    end
+    if (elapse_valid) begin
+      late_back <= early_back;
+      late_slot <= early_slot;
+    end
+  end
+
+  logic [2:0] choice_advances;
+  logic [3:0] choice_back;
+  logic [TIME_WIDTH-1:0] choice_time;
+  logic [SLOT_BITS-1:0] choice_slot;
+
+  always_comb begin
+    choice_advances = '0;
+    for (int j = 0; j < 6; j++) begin
+      if (4'(j + 1) < wait_delay && advance_history[j]) begin
+        choice_advances = choice_advances + 1'b1;
+      end
+    end
+  end
+
+  assign choice_back = {1'b0, choice_advances} + {1'b0, late_back};
+  assign choice_time = (wait_delay == '0) ? cur_time_next : wheel_time - TIME_WIDTH'(choice_back);
+  assign choice_slot = (wait_delay == '0) ? cur_next
+                     : (wheel_slot >= SLOT_BITS'(choice_back)) ? wheel_slot - SLOT_BITS'(choice_back)
+                     : wheel_slot + SLOT_BITS'(SLOTS) - SLOT_BITS'(choice_back);
 
   // Bucket choice, departure and distance from the next current slot
   logic   use_excess;
@@ -407,7 +559,7 @@ module cqm_shaper
   assign departure = !shaped ? '0 : clamped ? 16'(HORIZON) : chosen_wait[15:0];
 
   // A slot time up to 16 behind the current slot is a departure already due, not one far ahead
-  assign behind = wait_now - cur_time_next;
+  assign behind = wait_now - choice_time;
   assign distance = $signed({2'b0, departure}) + ((&behind[15:4]) ? $signed({2'b11, behind}) : $signed({2'b00, behind}));
   assign delta = (distance < 0) ? '0 : (distance > 18'(DELTA_MAX)) ? 16'(DELTA_MAX) : distance[15:0];
 
@@ -432,7 +584,7 @@ module cqm_shaper
       depart_queue <= wait_queue;
       depart_grade <= !shaped ? GRADE_UNSHAPED : clamped ? GRADE_CLAMPED : use_excess ? GRADE_EXCESS : GRADE_COMMITTED;
       depart_delta <= delta;
-      depart_snap <= cur_next;
+      depart_snap <= choice_slot;
     end
     if (wait_valid && wait_writes) begin
       record_committed <= use_excess ? wait_committed_refilled : wait_committed_charged;
@@ -475,8 +627,16 @@ module cqm_shaper
   assign insert_bucket = (bucket_sum >= (SLOT_BITS + 1)'(SLOTS)) ? SLOT_BITS'(bucket_sum - (SLOT_BITS + 1)'(SLOTS)) : SLOT_BITS'(bucket_sum);
 
   // The drain may not pass the slot that a departure in flight was measured from
-  assign hold_valid = {divide_valid, depart_valid};
-  assign hold_slot = {divide_snap, depart_snap};
+  assign hold_valid[0] = depart_valid;
+  assign hold_slot[0] = depart_snap;
+  assign hold_valid[1] = divide_valid;
+  assign hold_slot[1] = divide_snap;
+  assign hold_valid[2] = early_delayed && (read_valid || state_valid || elapse_valid);
+  assign hold_slot[2] = early_slot;
+  assign hold_valid[3] = late_delayed && (product_valid || refill_valid || wait_valid);
+  assign hold_slot[3] = late_slot;
+  assign hold_valid[4] = event_valid && event_delay >= 4'd7;
+  assign hold_slot[4] = drain_slot;
 
   // Flag arrays: a new link wins over a release clear, an update wins over the scrub
   always_ff @(posedge clk or negedge rst_n) begin

@@ -173,6 +173,7 @@ module draba_cqm (
   // per-port pin logic
   logic [3:0]       head_valid;
   logic [3:0][27:0] head_data;
+  logic [3:0][3:0]  head_delay;
   logic [3:0]       issue;
   logic [3:0]       credit;
 
@@ -187,6 +188,7 @@ module draba_cqm (
       .issue           (issue[port]),
       .head_valid      (head_valid[port]),
       .head_data       (head_data[port]),
+      .head_delay       (head_delay[port]),
       .accepted        (event_accepted[port])
     );
 
@@ -218,6 +220,7 @@ module draba_cqm (
   logic [3:0]         north_event_valid;
   logic [3:0][1:0]    north_event_port;
   logic [3:0][27:0]   north_event_data;
+  logic [3:0][3:0]    north_event_delay;
   logic [3:0]         north_profile_valid;
   logic [3:0][1:0]    north_profile_port;
   logic [3:0][127:0]  north_profile_data;
@@ -230,6 +233,7 @@ module draba_cqm (
     .scan_en               (scan_en),
     .head_valid            (head_valid),
     .head_data             (head_data),
+    .head_delay             (head_delay),
     .issue                 (issue),
     .tick                  (tick),
     .credit                (credit),
@@ -251,6 +255,7 @@ module draba_cqm (
     .nb_event_valid        (north_event_valid[0]),
     .nb_event_port         (north_event_port[0]),
     .nb_event_data         (north_event_data[0]),
+    .nb_event_delay         (north_event_delay[0]),
     .nb_profile_valid      (north_profile_valid[0]),
     .nb_profile_port       (north_profile_port[0]),
     .nb_profile_data       (north_profile_data[0]),
@@ -314,6 +319,8 @@ module draba_cqm (
     .nb_out_event_port    (north_event_port[1]),
     .nb_in_event_data     (north_event_data[0]),
     .nb_out_event_data    (north_event_data[1]),
+    .nb_in_event_delay     (north_event_delay[0]),
+    .nb_out_event_delay    (north_event_delay[1]),
     .nb_in_profile_valid  (north_profile_valid[0]),
     .nb_out_profile_valid (north_profile_valid[1]),
     .nb_in_profile_port   (north_profile_port[0]),
@@ -349,6 +356,8 @@ module draba_cqm (
     .nb_out_event_port    (north_event_port[2]),
     .nb_in_event_data     (north_event_data[1]),
     .nb_out_event_data    (north_event_data[2]),
+    .nb_in_event_delay     (north_event_delay[1]),
+    .nb_out_event_delay    (north_event_delay[2]),
     .nb_in_profile_valid  (north_profile_valid[1]),
     .nb_out_profile_valid (north_profile_valid[2]),
     .nb_in_profile_port   (north_profile_port[1]),
@@ -384,6 +393,8 @@ module draba_cqm (
     .nb_out_event_port    (north_event_port[3]),
     .nb_in_event_data     (north_event_data[2]),
     .nb_out_event_data    (north_event_data[3]),
+    .nb_in_event_delay     (north_event_delay[2]),
+    .nb_out_event_delay    (north_event_delay[3]),
     .nb_in_profile_valid  (north_profile_valid[2]),
     .nb_out_profile_valid (north_profile_valid[3]),
     .nb_in_profile_port   (north_profile_port[2]),
@@ -419,6 +430,8 @@ module draba_cqm (
     .nb_out_event_port    (),
     .nb_in_event_data     (north_event_data[3]),
     .nb_out_event_data    (),
+    .nb_in_event_delay     (north_event_delay[3]),
+    .nb_out_event_delay    (),
     .nb_in_profile_valid  (north_profile_valid[3]),
     .nb_out_profile_valid (),
     .nb_in_profile_port   (north_profile_port[3]),

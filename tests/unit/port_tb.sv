@@ -21,6 +21,7 @@ module port_tb;
   logic         nb_in_event_valid;
   logic [1:0]   nb_in_event_port;
   logic [27:0]  nb_in_event_data;
+  logic [3:0]   nb_in_event_delay;
   logic         nb_in_profile_valid;
   logic [1:0]   nb_in_profile_port;
   logic [127:0] nb_in_profile_data;
@@ -29,6 +30,7 @@ module port_tb;
   logic         nb_out_event_valid;
   logic [1:0]   nb_out_event_port;
   logic [27:0]  nb_out_event_data;
+  logic [3:0]   nb_out_event_delay;
   logic         nb_out_profile_valid;
   logic [1:0]   nb_out_profile_port;
   logic [127:0] nb_out_profile_data;
@@ -56,6 +58,7 @@ module port_tb;
     .nb_in_event_valid    (nb_in_event_valid),
     .nb_in_event_port     (nb_in_event_port),
     .nb_in_event_data     (nb_in_event_data),
+    .nb_in_event_delay    (nb_in_event_delay),
     .nb_in_profile_valid  (nb_in_profile_valid),
     .nb_in_profile_port   (nb_in_profile_port),
     .nb_in_profile_data   (nb_in_profile_data),
@@ -64,6 +67,7 @@ module port_tb;
     .nb_out_event_valid   (nb_out_event_valid),
     .nb_out_event_port    (nb_out_event_port),
     .nb_out_event_data    (nb_out_event_data),
+    .nb_out_event_delay   (nb_out_event_delay),
     .nb_out_profile_valid (nb_out_profile_valid),
     .nb_out_profile_port  (nb_out_profile_port),
     .nb_out_profile_data  (nb_out_profile_data),
@@ -123,6 +127,7 @@ module port_tb;
   logic [27:0] accepted_data [RING];
   int     accepted_now [RING];
   int     accepted_after6 [RING];
+  int     accepted_delay [RING];
   bit     expect_drop [RING];
   bit     expect_clamp [RING];
 
@@ -130,6 +135,7 @@ module port_tb;
   bit     station_event [RING];
   logic [1:0] station_event_port [RING];
   logic [27:0] station_event_data [RING];
+  logic [3:0] station_event_delay [RING];
   bit     station_profile [RING];
   logic [1:0] station_profile_port [RING];
   logic [127:0] station_profile_data [RING];
@@ -142,6 +148,7 @@ module port_tb;
   int     slot_period;
   int     next_tick;
   int     last_accept;
+  int     last_station;
   bit     exact;
   int     errors;
   int     releases;
@@ -296,7 +303,7 @@ module port_tb;
         end
       end
     end
-    if (nb_out_event_data !== nb_in_event_data || nb_out_profile_data !== nb_in_profile_data || nb_out_tick !== nb_in_tick
+    if (nb_out_event_data !== nb_in_event_data || nb_out_event_delay !== nb_in_event_delay || nb_out_profile_data !== nb_in_profile_data || nb_out_tick !== nb_in_tick
         || nb_out_credit !== nb_in_credit || nb_out_event_valid !== nb_in_event_valid || nb_out_profile_valid !== nb_in_profile_valid
         || nb_out_event_port !== nb_in_event_port || nb_out_profile_port !== nb_in_profile_port) begin
       fail("northbound bus not passed through");
@@ -355,7 +362,8 @@ module port_tb;
       next_tick = edge_count + slot_period;
     end
 
-    // Events: now after e+2, evaluation at e+8 when every release up to e+8 is known
+    // Events: now after e+2, evaluation at e+8 when every release up to e+8 is known. The drop
+    // and clamp lanes follow the delay in the top's buffer.
     for (int age = 0; age < RING; age++) begin
       slot = age;
       if (accepted[slot] && edge_count == accepted_edge[slot] + 2) begin
@@ -366,11 +374,13 @@ module port_tb;
       end
       if (accepted[slot] && edge_count == accepted_edge[slot] + 8) begin
         evaluate(slot);
+      end
+      if (accepted[slot] && edge_count == accepted_edge[slot] + 8 + accepted_delay[slot]) begin
         if (sb_out_drop[PORT] !== expect_drop[slot]) begin
           fail($sformatf("event at %0d: drop %b, expected %b", accepted_edge[slot], sb_out_drop[PORT], expect_drop[slot]));
         end
       end
-      if (accepted[slot] && edge_count == accepted_edge[slot] + 10) begin
+      if (accepted[slot] && edge_count == accepted_edge[slot] + 10 + accepted_delay[slot]) begin
         if (sb_out_clamp[PORT] !== expect_clamp[slot]) begin
           fail($sformatf("event at %0d: clamp %b, expected %b", accepted_edge[slot], sb_out_clamp[PORT], expect_clamp[slot]));
         end
@@ -383,6 +393,7 @@ module port_tb;
     nb_in_event_valid <= station_event[slot];
     nb_in_event_port <= station_event_port[slot];
     nb_in_event_data <= station_event[slot] ? station_event_data[slot] : 28'($urandom);
+    nb_in_event_delay <= station_event[slot] ? station_event_delay[slot] : 4'($urandom);
     nb_in_profile_valid <= station_profile[slot];
     nb_in_profile_port <= station_profile_port[slot];
     nb_in_profile_data <= station_profile[slot] ? station_profile_data[slot] : {4{$urandom}};
@@ -405,20 +416,26 @@ module port_tb;
     end
   end
 
-  // Accept an event at the current edge: station at e+1, profile at e+4
-  task automatic accept(logic [1:0] kind, logic [1:0] color, logic [15:0] length, logic [7:0] queue);
+  // Accept an event at the current edge: station at e+1, profile at e+4, both later by the
+  // edges that the event waits in the top's buffer
+  task automatic accept(logic [1:0] kind, logic [1:0] color, logic [15:0] length, logic [7:0] queue, int delay = 0);
     int slot;
+    int issue;
     slot = edge_count % RING;
+    issue = edge_count + 1 + delay;
     accepted[slot] = 1'b1;
     accepted_edge[slot] = edge_count;
     accepted_data[slot] = {kind, color, length, queue};
-    station_event[(edge_count + 1) % RING] = 1'b1;
-    station_event_port[(edge_count + 1) % RING] = 2'(PORT);
-    station_event_data[(edge_count + 1) % RING] = {kind, color, length, queue};
-    station_profile[(edge_count + 4) % RING] = 1'b1;
-    station_profile_port[(edge_count + 4) % RING] = 2'(PORT);
-    station_profile_data[(edge_count + 4) % RING] = profile_word(profile_of[queue]);
+    accepted_delay[slot] = delay;
+    station_event[issue % RING] = 1'b1;
+    station_event_port[issue % RING] = 2'(PORT);
+    station_event_data[issue % RING] = {kind, color, length, queue};
+    station_event_delay[issue % RING] = 4'(delay);
+    station_profile[(issue + 3) % RING] = 1'b1;
+    station_profile_port[(issue + 3) % RING] = 2'(PORT);
+    station_profile_data[(issue + 3) % RING] = profile_word(profile_of[queue]);
     last_accept = edge_count;
+    last_station = issue;
   endtask
 
   // An event of another port on the bus, which our taps must ignore
@@ -468,6 +485,7 @@ module port_tb;
     slot_period = 16;
     next_tick = -1;
     last_accept = -100;
+    last_station = -100;
     exact = 1'b1;
     errors = 0;
     releases = 0;
@@ -619,6 +637,24 @@ module port_tb;
                8'(q));
       end else if ($urandom_range(0, 9) == 0) begin
         foreign_event();
+      end
+      if (sb_out_release_valid[PORT] === 1'b1) begin
+        pending_credits++;
+      end
+      edges(1);
+    end
+
+    // Random traffic through a full buffer: each event waits for the issue four edges after the
+    // one before it, up to the fourteen edges that contention in the top can give
+    for (int i = 0; i < 6000; i++) begin
+      int delay;
+      delay = (last_station + 4 > edge_count + 1) ? last_station + 3 - edge_count : 0;
+      if (delay <= 14 && $urandom_range(0, 99) < 40) begin
+        q = ($urandom_range(0, 2) == 0) ? accepted_data[last_accept % RING][7:0] : $urandom_range(0, 63);
+        accept(($urandom_range(0, 9) == 0) ? 2'($urandom_range(2, 3)) : ($urandom_range(0, 3) == 0) ? 2'd1 : 2'd0,
+               2'($urandom_range(0, 3)),
+               ($urandom_range(0, 9) == 0) ? 16'($urandom) : 16'($urandom_range(64, 1518)),
+               8'(q), delay);
       end
       if (sb_out_release_valid[PORT] === 1'b1) begin
         pending_credits++;
