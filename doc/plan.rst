@@ -337,8 +337,9 @@ feedthroughs are buffered, not registered.
      - Bits
    * - ``nb``
      - event message
-     - ``nb_*_event_valid``, ``nb_*_event_port``, ``nb_*_event_data``
-     - 1 + 2 + 28
+     - ``nb_*_event_valid``, ``nb_*_event_port``, ``nb_*_event_data``,
+       ``nb_*_event_delay``
+     - 1 + 2 + 28 + 4
    * - ``nb``
      - profile message
      - ``nb_*_profile_valid``, ``nb_*_profile_port``,
@@ -355,7 +356,7 @@ feedthroughs are buffered, not registered.
    * - ``nb``
      - total
      -
-     - 167
+     - 171
    * - ``sb``
      - release lanes, valid and 10 data bits per port
      - ``sb_*_release_valid``, ``sb_*_release_data``
@@ -377,6 +378,13 @@ An earlier version of this plan had four event-credit lanes on ``sb``. They
 were replaced by the clamp and drop lanes, which feed the top's counters. The
 partition takes one event every four cycles without back-pressure, and the
 issue spacing in the top is all the flow control that events need.
+
+The event message also carries the number of cycles that the event waited in
+the top's event buffer (``event_delay``, 0 to 15). An event is evaluated at
+the slot time of its acceptance at the pins, so the partition takes the
+ticks of that wait out of ``now`` and chooses the bucket against the wheel as
+it stood then. Without it, a tick during the wait linked the event one slot
+late and out of order.
 
 Every ``nb`` signal is launched from the northbound station, a register bank
 in the top under the partitions' corridor. Every ``sb`` signal is captured by
@@ -402,7 +410,7 @@ Laps
 ~~~~
 
 The wheel has ``SLOTS`` buckets. With ``LAG_MAX`` = 16, the lap length is
-``P = SLOTS - 17``, which is 239 at ``SLOTS`` = 256. An event with departure
+``P = SLOTS - 17``, which is 111 at ``SLOTS`` = 128, the value in use. An event with departure
 ``D`` has departure slot ``T = now + D``. We compute the bucket distance
 ``d = T - cur_time``, where ``cur_time`` is the slot time of the wheel's
 current slot. The queue is linked ``d mod P`` buckets after the current slot
@@ -410,9 +418,9 @@ with lap count ``d div P``. When a queue with laps left comes due, it is not
 released. It is linked again ``P`` slots after the bucket that it came from,
 with one lap less.
 
-For example, ``D`` = 500 with nothing owed gives ``d`` = 500, so the queue
-goes 22 buckets ahead with two laps. It comes back twice, 239 slots apart,
-and leaves at slot ``now + 22 + 478``, which is ``T``.
+For example, ``D`` = 250 with nothing owed gives ``d`` = 250, so the queue
+goes 28 buckets ahead with two laps. It comes back twice, 111 slots apart,
+and leaves at slot ``now + 28 + 222``, which is ``T``.
 
 The due buckets run from the drain pointer to the current slot, at most 17 of
 them. A new queue lands between the current slot and ``P - 1`` =
@@ -440,7 +448,7 @@ not add to the next.
 
 The distance is a 16-bit difference and the lap count has eight bits. The
 departure therefore stays exact while ``D`` plus the owed ticks is below
-``256 * P`` (61,184 slots at ``SLOTS`` = 256).
+``256 * P`` (28,416 slots at ``SLOTS`` = 128).
 
 In-flight insertions
 ~~~~~~~~~~~~~~~~~~~~
@@ -677,11 +685,11 @@ that leaves its pin edge.
 The south row is 1,252 um wide with halos. The partition's ports and
 feedthroughs need a corridor on the east side that is free of macros in both
 rows, because the macros block Metal1 to Metal4 and the partition has no
-vertical signal layer above them. Each end of the corridor carries 223 pins
-(167 of ``nb`` and 56 of ``sb``). They alternate between Metal4 and Metal2,
+vertical signal layer above them. Each end of the corridor carries 227 pins
+(171 of ``nb`` and 56 of ``sb``). They alternate between Metal4 and Metal2,
 each layer using every second track (0.96 um), so the pins of one end span
 107 um. The width of the corridor is set by the wires behind the pins. All
-223 feedthroughs run the height of the partition, and the 167 ``nb`` bits
+227 feedthroughs run the height of the partition, and the 171 ``nb`` bits
 also branch to the taps. A corridor of 200 um has about 416 tracks on each of
 Metal2 and Metal4, so the feedthroughs take about a quarter of them and leave
 the rest for the taps, the lane multiplexers and the pin access of the
@@ -695,8 +703,13 @@ they need 576,900 um2, and with the macros and halos the core needs about
 906,700 um2, or about 622 um of height at 1,458 um. We plan an outline of
 1,460 by 640 um, with a core of 1,458 by 632.5 um (167 rows of 3.78 um). That
 leaves a logic band about 310 um high between the macro rows, and 300,000 um2
-of cells over the 592,500 um2 left after macros and halos is 51%. The outline
-is set again from the first placed partition at RTL freeze.
+of cells over the 592,500 um2 left after macros and halos is 51%.
+
+The first placed partition (``SLOTS`` = 128) had 356,212 um2 of cells after
+the scan swap, 58.4% of the rows at 640 um. We therefore added 14 rows, and
+the partition is now 1,460 by 692 um. It starts at 51.8% of its 687,106 um2
+of free rows, and the top grows to 1,530 by 3,340 um. The run record
+"Partition outline" in ``runs/`` gives the figures.
 
 Top region and outline
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -722,7 +735,7 @@ cross the top's macro rows on TopMetal1.
      - 1,530
    * - height
      - top region 440, four 30 um channels, four partitions of 640, north
-       margin 10
+       margin 10 (the partitions are now 692 um, and the height 3,340)
      - 3,130
 
 The channels between the top region and ``u_port0`` and between the
@@ -810,8 +823,8 @@ Slot count
 ----------
 
 ``SLOTS`` is the sizing parameter of ``cqm_port`` and sets the bitmap, the
-search and the lap length. It is planned at 256. After the first synthesis it
-may be set anywhere from 128 to 256 in steps of 16, which keeps the bitmap
+search and the lap length. It was planned at 256, and it may be set anywhere
+from 128 to 256 in steps of 16, which keeps the bitmap
 in whole groups of 16 slots with one summary bit each. Throughput does not
 change, because the pipelines and tables are the same.
 
@@ -819,3 +832,8 @@ What changes is the granularity. The longest exact departure is ``255 * P``
 slots, 60,945 at 256 slots and 28,305 at 128. To reach the same time with a
 smaller wheel, software sets a longer ``SLOT_PERIOD`` in proportion to
 ``239 / P``, so the slots become coarser.
+
+The first synthesis gave 27,600 logic cells at 256 and 23,100 at 128. Both
+are over the planned 18,000, so ``SLOTS`` is 128, the value nearest the plan.
+The run record "First synthesis and the slot count" in ``runs/`` has the
+figures.
