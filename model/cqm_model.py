@@ -3,7 +3,7 @@
 from dataclasses import dataclass, field, replace
 
 # sizes
-SLOTS = 256
+SLOTS = 128
 LAG_MAX = 16
 LAP_BITS = 8
 SLOT_TIME_BITS = 16
@@ -23,6 +23,9 @@ LINK_TO_RELEASE = 5
 EVENT_TO_RELEASE = 17
 DUPLICATE_WINDOW = 8
 RESET_TO_FIRST_TICK = 1
+BUCKET_CHOICE = 9
+CHOICE_SLOT_EDGE = 6
+CREDIT_TO_RELEASE = 10
 
 # event fields
 TYPE_LINK = 0
@@ -219,6 +222,40 @@ def release_slot(now, departure):
     return now + departure
 
 
+def due_slot(slot, wheel_slot):
+    """Slot in which a link is due, given the wheel's slot when its bucket is chosen."""
+    return wheel_slot if slot <= wheel_slot else slot
+
+
+def credit_count(count, credit, release):
+    """Credit count after one cycle; a credit and a release together leave it unchanged."""
+    return min(CREDIT_COUNT_MAX, count + int(credit) - int(release))
+
+
+def period_start_choices(ticks_spanned):
+    """Slots whose period may be the first to take a SLOT_PERIOD write that spans these ticks."""
+    if not ticks_spanned:
+        return []
+    return [slot + 1 for slot in ticks_spanned] + [ticks_spanned[-1] + 2]
+
+
+class Tables:
+    """Map and profile tables, which no reset clears."""
+
+    def __init__(self):
+        self.words = {}
+
+    def write(self, table, index, value):
+        self.words[(table, index)] = value
+
+    def read(self, table, index):
+        return self.words.get((table, index))
+
+    def write_cut_by_reset(self, table, index, value):
+        """A write whose access a reset cut: the entry keeps the old word or takes the new one, whole."""
+        return {self.read(table, index), value}
+
+
 class TimeBase:
     """Tick edges after a reset whose first synchronizer stage saw rst_n high at edge r."""
 
@@ -239,6 +276,15 @@ class TimeBase:
             self.ticks.append(self.ticks[-1] + period)
         return self.ticks[slot]
 
+    def ticks_between(self, first_edge, last_edge):
+        """Slots whose ticks fall after first_edge and at or before last_edge."""
+        slot = self.slot_after(first_edge) + 1
+        spanned = []
+        while self.tick(slot) <= last_edge:
+            spanned.append(slot)
+            slot += 1
+        return spanned
+
     def slot_after(self, edge):
         slot = 0
         while self.tick(slot + 1) <= edge:
@@ -247,6 +293,10 @@ class TimeBase:
 
     def now(self, accept_edge):
         return self.slot_after(accept_edge + 2)
+
+    def choice_slot(self, accept_edge):
+        """The wheel's slot at the bucket choice of an event, while the wheel keeps up."""
+        return self.slot_after(accept_edge + CHOICE_SLOT_EDGE)
 
 
 @dataclass
@@ -273,8 +323,12 @@ class PortWheel:
     released: list = field(default_factory=list)
 
     def link(self, queue, now, departure, grade):
+        """A link whose bucket is chosen while the wheel stands at self.current."""
         offset, laps = park(departure, self.slots)
-        self._append(Entry(queue, now + offset, laps, grade, self.order, now + departure))
+        first = now + offset
+        if laps == 0:
+            first = due_slot(first, self.current)
+        self._append(Entry(queue, first, laps, grade, self.order, max(now + departure, first)))
 
     def _append(self, entry):
         self.order += 1
@@ -288,7 +342,8 @@ class PortWheel:
             self.current += 1
 
     def grant(self, count):
-        self.credits = min(CREDIT_COUNT_MAX, self.credits + count)
+        for _ in range(count):
+            self.credits = credit_count(self.credits, True, False)
 
     def step(self):
         """One drain step: a relink or a release from the oldest due bucket."""
@@ -305,7 +360,7 @@ class PortWheel:
                 if self.credits == 0:
                     return None
                 bucket.pop(0)
-                self.credits -= 1
+                self.credits = credit_count(self.credits, False, True)
                 self.released.append((entry.queue, self.drain, entry.grade))
                 return entry
             self.buckets.pop(self.drain, None)

@@ -164,7 +164,7 @@ def main():
     arguments = parser.parse_args()
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
-    for slots in (256, 128):
+    for slots in (128, 256):
         write_words(out / f"arith_s{slots}.hex",
                     f"event arithmetic, SLOTS {slots}: {ARITH_WORDS} words a record",
                     arith_cases(slots, 400, arguments.seed + slots))

@@ -13,10 +13,18 @@ package cqm_tb_pkg;
   localparam int SLOT_PERIOD_MIN = 8;
   localparam int TICK_TO_RELEASE = 7;
   localparam int LINK_EMPTY_BUCKET = 12;
+  localparam int LINK_BUSY_BOUND = 14;
   localparam int LINK_TO_RELEASE = 5;
   localparam int EVENT_TO_RELEASE = 17;
   localparam int DUPLICATE_WINDOW = 8;
+  localparam int CHOICE_SLOT_EDGE = 6;
+  localparam int NEAR_WINDOW = 13;
+  localparam int RELINK_WINDOW = 64;
+  localparam int LAG_MARGIN = 3;
   localparam int CREDIT_COUNT_MAX = 15;
+  localparam int CREDIT_TO_RELEASE = 10;
+  localparam int ARBITRATION_SLACK = 3;
+  localparam int PROGRESS_BOUND = 32;
   localparam logic [31:0] ID_VALUE = 32'h43514D01;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -335,6 +343,46 @@ module tb_draba_cqm;
     return next_tick + (slot - slot_now - 1) * period_reg;
   endfunction
 
+  // A SLOT_PERIOD write whose access spans a tick: the new period starts after one of these ticks.
+  // The tick schedule stays open until a probe release tells which.
+  longint period_choices [$];
+  int     period_choice_value;
+
+  function automatic longint choice_base(longint first);
+    return tick_edge.exists(first) ? tick_edge[first] : next_tick + (first - slot_now - 1) * period_reg;
+  endfunction
+
+  function automatic longint choice_tick(longint first, longint slot);
+    if (slot <= first)
+      return tick_edge.exists(slot) ? tick_edge[slot] : choice_base(slot);
+    return choice_base(first) + (slot - first) * period_choice_value;
+  endfunction
+
+  function automatic longint choice_slot_after(longint first, longint at_edge);
+    longint slot;
+    if (at_edge >= choice_base(first))
+      return first + (at_edge - choice_base(first)) / period_choice_value;
+    slot = 0;
+    while (tick_edge.exists(slot + 1) && tick_edge[slot + 1] <= at_edge)
+      slot++;
+    return slot;
+  endfunction
+
+  function automatic void adopt_period_choice(longint first);
+    longint slot;
+    slot = first;
+    while (choice_tick(first, slot + 1) <= edge_count) begin
+      slot++;
+      tick_edge[slot] = choice_tick(first, slot);
+    end
+    for (longint later = slot + 1; tick_edge.exists(later); later++)
+      tick_edge.delete(later);
+    slot_now = slot;
+    next_tick = choice_tick(first, slot + 1);
+    period_choices.delete();
+    tick_known = 1'b1;
+  endfunction
+
   // tables as written over APB, and the last table write for race checks
   logic [31:0] map_table [256];
   logic [63:0] profile_low [256];
@@ -353,22 +401,42 @@ module tb_draba_cqm;
   bit          race_old_known = 1'b0;
   longint      table_busy_edges [$];
 
+  // a table write cut by a reset: the entry holds the old or the new word until read back
+  bit          doubt_active = 1'b0;
+  bit          doubt_is_profile;
+  int          doubt_index;
+  bit          doubt_old_known;
+  logic [63:0] doubt_old_low;
+  logic [63:0] doubt_old_high;
+  logic [63:0] doubt_new_low;
+  logic [63:0] doubt_new_high;
+
   // per-port scoreboard
   typedef struct {
     longint e_acc;
     logic [27:0] data;
     longint now;
+    longint choice_slot;
+    bit     wheel_exact;
+    int     issue_delay;
   } inflight_t;
 
   typedef struct {
     int     queue;
     longint slot;
+    longint due;
+    longint due_hi;
     int     grade;
     longint e_acc;
     longint departure;
     longint first_pass;
-    bit     late;
-    bit     ambiguous;
+    longint choice_slot;
+    longint choice_hi;
+    int     delay;
+    longint drained_below;
+    bit     reached;
+    bit     near;
+    bit     wheel_exact;
     bit     has_alternative;
     longint alternative_slot;
     int     alternative_grade;
@@ -381,7 +449,16 @@ module tb_draba_cqm;
     logic [27:0] data;
     longint at_edge;
     int     tag;
+    int     patience;
+    int     shown;
   } offer_t;
+
+  // an accepted event until it leaves the port's buffer for the shared lookup
+  typedef struct {
+    longint accept;
+    longint base;
+    longint issue;
+  } buffered_t;
 
   qstate_t   queue_state [PORTS][QUEUES];
   longint    queue_last_abs [PORTS][QUEUES];
@@ -389,14 +466,20 @@ module tb_draba_cqm;
   inflight_t inflight [PORTS][$];
   entry_t    pending [PORTS][$];
   offer_t    offers [PORTS][$];
+  buffered_t buffered [PORTS][$];
   longint    count_events [PORTS];
   longint    count_releases [PORTS];
   longint    count_clamps [PORTS];
   longint    count_drops [PORTS];
   int        credit_upper [PORTS];
-  longint    credit_pulses_young [PORTS][$];
-  longint    credit_mature [PORTS];
+  int        credit_lower [PORTS];
+  longint    credit_young [PORTS][$];
+  longint    credit_deadline [PORTS];
+  longint    credit_deadline_pulse [PORTS];
+  longint    credit_kept_until [PORTS];
+  int        credit_checks [PORTS];
   longint    last_release [PORTS];
+  longint    ready_loose_until [PORTS];
   longint    accept_history [PORTS][$];
   longint    settle_until [PORTS];
   bit        ready_seen [PORTS];
@@ -410,9 +493,9 @@ module tb_draba_cqm;
   bit        sched_auto [PORTS];
   bit        sched_grant_on_ready [PORTS];
   int        sched_delay [PORTS][$];
+  longint    sched_pulse_edges [PORTS][$];
   int        next_tag = 1;
   int        release_log [PORTS][$];
-  longint    stall_slot [PORTS];
   longint    credit_ok_since [PORTS];
   bit        stuck_reported [PORTS];
   bit        reset_applied = 1'b0;
@@ -424,7 +507,7 @@ module tb_draba_cqm;
   int     tick_latency_count [PORTS];
   int     event_latency_count [PORTS];
 
-  // exact-expectation tags set by tests: 1 from the tick, 2 from the event
+  // exact-expectation tags set by tests: 1 from the tick, 2 from the event, 3 a tick probe
   int     tag_kind [int];
 
   function automatic void model_core_reset();
@@ -445,18 +528,25 @@ module tb_draba_cqm;
       count_clamps[port] = 0;
       count_drops[port] = 0;
       credit_upper[port] = 0;
-      credit_pulses_young[port].delete();
-      credit_mature[port] = 0;
+      credit_lower[port] = 0;
+      credit_young[port].delete();
+      credit_deadline[port] = -1;
+      credit_kept_until[port] = -1;
       last_release[port] = -100;
+      buffered[port].delete();
+      ready_loose_until[port] = 0;
       accept_history[port].delete();
       settle_until[port] = 0;
       ready_seen[port] = 1'b0;
       burst_running[port] = 1'b0;
-      stall_slot[port] = -1;
+      burst_full_seen[port] = 1'b0;
+      burst_last_accept[port] = -100;
+      credit_checks[port] = 0;
       credit_ok_since[port] = -1;
       stuck_reported[port] = 1'b0;
       sched_owed[port] = 0;
       sched_delay[port].delete();
+      sched_pulse_edges[port].delete();
       release_log[port].delete();
     end
     core_reset_count++;
@@ -464,6 +554,7 @@ module tb_draba_cqm;
     core_active = 1'b0;
     core_assert_edge = edge_count;
     tick_known = 1'b0;
+    period_choices.delete();
     period_reg = SLOT_PERIOD_RESET;
     slot_now = 0;
     race_active = 1'b0;
@@ -471,8 +562,8 @@ module tb_draba_cqm;
 
   task automatic finish_run();
     for (int port = 0; port < PORTS; port++)
-      $display("port %0d: %0d events, %0d releases, %0d drops, %0d clamps", port, count_events[port],
-               count_releases[port], count_drops[port], count_clamps[port]);
+      $display("port %0d: %0d events, %0d releases, %0d drops, %0d clamps, %0d credit waits", port,
+               count_events[port], count_releases[port], count_drops[port], count_clamps[port], credit_checks[port]);
     $display("%s: %0d clk edges", test_name, edge_count);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -490,12 +581,52 @@ module tb_draba_cqm;
     return entry.e_acc + LINK_EMPTY_BUCKET;
   endfunction
 
+  // The bucket is chosen against the wheel's slot, which is the slot time of the choice edge
+  // less three edges while the wheel keeps up. A link whose slot the wheel has reached is due in
+  // the wheel's slot. A lagging wheel, or an event that waited in the buffer or behind a table
+  // access, leaves the due slot open between its own slot and the latest the choice can see.
+  // A held wheel stands no lower than the oldest link still waiting, and a link 256 laps or more
+  // ahead of it is cut to 256 laps less one slot.
+  function automatic entry_t placed(entry_t entry);
+    longint due_tick;
+    longint reach;
+    reach = 256 * lap - 1;
+    entry.reached = entry.wheel_exact && entry.slot <= entry.choice_slot;
+    entry.due = entry.wheel_exact ? max2(entry.slot, entry.choice_slot) : entry.slot;
+    entry.due_hi = max2(entry.slot, entry.choice_hi);
+    if (!entry.wheel_exact && entry.slot - entry.drained_below > reach)
+      entry.due = entry.drained_below + reach;
+    if (!entry.wheel_exact && entry.slot - entry.choice_hi > reach)
+      entry.due_hi = entry.choice_hi + reach;
+    due_tick = tick_of(entry.due);
+    entry.near = !entry.reached && (due_tick < 0 || due_tick <= entry.e_acc + NEAR_WINDOW + entry.delay);
+    return entry;
+  endfunction
+
+  // slot time after an edge, from the ticks seen so far and those to come
+  function automatic longint slot_at(longint at_edge);
+    longint slot;
+    slot = slot_now;
+    if (at_edge >= edge_count) begin
+      while (tick_of(slot + 1) <= at_edge)
+        slot++;
+    end else begin
+      while (slot > 0 && tick_edge.exists(slot) && tick_edge[slot] > at_edge)
+        slot--;
+    end
+    return slot;
+  endfunction
+
   function automatic longint earliest(entry_t entry);
     longint due;
-    due = tick_of(entry.slot);
+    due = tick_of(entry.due);
     if (due < 0)
       return -1;
     return max2(due + TICK_TO_RELEASE, entry.e_acc + EVENT_TO_RELEASE);
+  endfunction
+
+  function automatic bit lapped(entry_t entry);
+    return entry.departure >= lap;
   endfunction
 
   function automatic bit passes_near(entry_t entry, longint slot);
@@ -540,53 +671,106 @@ module tb_draba_cqm;
     return 1'b0;
   endfunction
 
-  // whether another pending entry of the port must leave before this one
+  // oldest due slot among the port's pending links, or -1
+  function automatic longint oldest_due(int port);
+    longint oldest;
+    oldest = -1;
+    for (int index = 0; index < pending[port].size(); index++)
+      if (oldest < 0 || pending[port][index].due < oldest)
+        oldest = pending[port][index].due;
+    return oldest;
+  endfunction
+
+  // releases close to LAG_MAX slots behind the time base may have stopped the wheel
+  function automatic bit lag_possible(int port);
+    longint oldest;
+    oldest = oldest_due(port);
+    return oldest >= 0 && oldest <= slot_now - (LAG_MAX - LAG_MARGIN);
+  endfunction
+
+  // Whether another pending link of the port must leave before this one. Links go into a bucket
+  // in event order. A lapped queue goes into its last bucket when its previous pass comes due,
+  // so against a direct link it is judged only well clear of that tick.
   function automatic bit must_precede(entry_t other, entry_t entry);
-    longint due;
-    if (other.slot < entry.slot) begin
-      if (other.late || other.ambiguous) begin
-        due = tick_of(entry.slot);
-        if (due >= 0 && due <= arrival(other) + 4)
-          return 1'b0;
-      end
+    longint previous;
+    if (other.due_hi < entry.due)
       return 1'b1;
-    end
-    if (other.slot == entry.slot && other.first_pass == other.slot && entry.first_pass == entry.slot)
+    if (other.due != other.due_hi || entry.due != entry.due_hi || other.due != entry.due)
+      return 1'b0;
+    if (!lapped(other) && !lapped(entry))
       return other.e_acc < entry.e_acc;
+    if (!lapped(other)) begin
+      previous = tick_of(entry.slot - lap);
+      return previous >= 0 && other.e_acc + LINK_BUSY_BOUND < previous;
+    end
+    if (!lapped(entry)) begin
+      previous = tick_of(other.slot - lap);
+      return previous >= 0 && entry.wheel_exact && other.slot - lap < entry.drained_below
+             && entry.e_acc > previous + RELINK_WINDOW;
+    end
     return 1'b0;
   endfunction
 
   // expected edge of a release when nothing contends, or -1
   function automatic longint exact_edge(int port, entry_t entry, int index);
     longint expected;
-    longint due;
-    if (!tick_known || entry.ambiguous || entry.has_alternative)
+    if (!tick_known || entry.near || !entry.wheel_exact || entry.has_alternative || entry.due != entry.due_hi
+        || entry.delay > 0)
       return -1;
-    due = tick_of(entry.slot);
-    expected = entry.late ? entry.e_acc + EVENT_TO_RELEASE : due + TICK_TO_RELEASE;
+    expected = entry.reached ? entry.e_acc + EVENT_TO_RELEASE : tick_of(entry.due) + TICK_TO_RELEASE;
     if (expected < settle_until[port])
       return -1;
     if (last_release[port] > expected - 8)
       return -1;
-    if (credit_mature[port] - (count_releases[port] - 1) < 1)
+    if (credit_lower[port] < 1)
       return -1;
     if (other_port_active(port, expected - 30, expected) || own_port_active(port, expected - 30, expected, entry.e_acc))
       return -1;
     if (table_busy(expected - 30, expected))
       return -1;
-    if (entry.late && own_port_active(port, entry.e_acc - 8, entry.e_acc + 4, entry.e_acc))
+    if (entry.reached && own_port_active(port, entry.e_acc - 8, entry.e_acc + 4, entry.e_acc))
       return -1;
     for (int other = 0; other < pending[port].size(); other++) begin
       if (other == index)
         continue;
-      if (pending[port][other].slot < entry.slot)
+      if (pending[port][other].due <= entry.due_hi)
         return -1;
-      if (pending[port][other].slot == entry.slot && pending[port][other].e_acc < entry.e_acc)
-        return -1;
-      if (passes_near(pending[port][other], entry.slot))
+      if (passes_near(pending[port][other], entry.due))
         return -1;
     end
     return expected;
+  endfunction
+
+  // The probe left at its tick plus TICK_TO_RELEASE under exactly one of the open schedules.
+  // Its slot and its queue's last update follow that schedule.
+  function automatic longint settle_period_choice(int port, entry_t entry, longint edge_now);
+    longint now;
+    longint slot;
+    longint matched_slot;
+    int     fits;
+    longint matched;
+    fits = 0;
+    foreach (period_choices[index]) begin
+      now = choice_slot_after(period_choices[index], entry.e_acc + 2);
+      slot = now + entry.departure;
+      if (choice_tick(period_choices[index], slot) + TICK_TO_RELEASE == edge_now) begin
+        fits++;
+        matched = period_choices[index];
+        matched_slot = slot;
+        queue_state[port][entry.queue].last = int'(now & 16'hFFFF);
+        queue_last_abs[port][entry.queue] = now;
+      end
+    end
+    if (fits != 1) begin
+      fail($sformatf("port %0d: tick probe left at edge %0d, which fits %0d of %0d tick schedules", port, edge_now,
+                     fits, period_choices.size()));
+      matched = period_choices[period_choices.size() - 1];
+      matched_slot = entry.slot;
+    end
+    if (trace)
+      $display("period %0d applies after the tick of slot %0d", period_choice_value, matched);
+    adopt_period_choice(matched);
+    return matched_slot;
   endfunction
 
   function automatic void take_release(int port, longint edge_now, logic [9:0] data);
@@ -594,14 +778,12 @@ module tb_draba_cqm;
     int     grade;
     int     found;
     entry_t entry;
+    entry_t other_side;
     longint due;
     longint expected;
 
     queue = data[7:0];
     grade = data[9:8];
-    if (credit_upper[port] <= 0)
-      fail($sformatf("port %0d: release of queue %0d at edge %0d without credit", port, queue, edge_now));
-    credit_upper[port]--;
     if (edge_now - last_release[port] < 2)
       fail($sformatf("port %0d: releases at edges %0d and %0d", port, last_release[port], edge_now));
     count_releases[port]++;
@@ -620,13 +802,22 @@ module tb_draba_cqm;
     end
     entry = pending[port][found];
 
-    // table race: pick the alternative that fits
+    // a tick probe settles which tick took a new slot period
+    if (tag_kind.exists(entry.tag) && tag_kind[entry.tag] == 3 && period_choices.size() > 0) begin
+      entry.slot = settle_period_choice(port, entry, edge_now);
+      entry.due = entry.slot;
+      entry.due_hi = entry.slot;
+      entry.first_pass = entry.slot;
+    end
+
+    // table race: pick the side that fits
     if (entry.has_alternative) begin
-      due = tick_of(entry.alternative_slot);
-      if (entry.alternative_slot != entry.slot && due >= 0 && edge_now >= due + TICK_TO_RELEASE
-          && (tick_of(entry.slot) < 0 || edge_now < tick_of(entry.slot) + TICK_TO_RELEASE
-              || entry.alternative_slot > entry.slot)) begin
-        entry.slot = entry.alternative_slot;
+      other_side = entry;
+      other_side.slot = entry.alternative_slot;
+      other_side = placed(other_side);
+      if (other_side.slot != entry.slot && earliest(other_side) >= 0 && edge_now >= earliest(other_side)
+          && (earliest(entry) < 0 || edge_now < earliest(entry) || other_side.due > entry.due)) begin
+        entry = other_side;
         entry.grade = entry.alternative_grade;
         entry.main_state = entry.alternative_state;
       end
@@ -639,10 +830,10 @@ module tb_draba_cqm;
       fail($sformatf("port %0d: queue %0d released with grade %0d, expected %0d", port, queue, grade, entry.grade));
 
     // never before its slot, never before the event path allows
-    due = tick_of(entry.slot);
+    due = tick_of(entry.due);
     if (tick_known && (due < 0 || edge_now < due + TICK_TO_RELEASE))
       fail($sformatf("port %0d: queue %0d released at edge %0d before slot %0d (tick at %0d)",
-                     port, queue, edge_now, entry.slot, due));
+                     port, queue, edge_now, entry.due, due));
     if (edge_now < entry.e_acc + EVENT_TO_RELEASE)
       fail($sformatf("port %0d: queue %0d released at edge %0d, event accepted at %0d",
                      port, queue, edge_now, entry.e_acc));
@@ -650,34 +841,35 @@ module tb_draba_cqm;
     // fixed latency without contention
     expected = exact_edge(port, entry, found);
     if (trace)
-      $display("release port %0d queue %3d edge %0d slot %0d tick %0d accepted %0d departure %0d%s", port, queue,
-               edge_now, entry.slot, due, entry.e_acc, entry.departure, expected >= 0 ? " exact" : "");
+      $display("release port %0d queue %3d edge %0d due %0d tick %0d accepted %0d departure %0d%0s", port, queue,
+               edge_now, entry.due, due, entry.e_acc, entry.departure, expected >= 0 ? " exact" : "");
     if (expected >= 0 && edge_now != expected)
-      fail($sformatf("port %0d: queue %0d (slot %0d, %s) released at edge %0d, expected %0d",
-                     port, queue, entry.slot, entry.late ? "due at link" : "parked", edge_now, expected));
+      fail($sformatf("port %0d: queue %0d (due %0d, %0s) released at edge %0d, expected %0d", port, queue,
+                     entry.due, entry.reached ? "slot reached at the choice" : "linked ahead", edge_now, expected));
     if (expected >= 0 && tag_kind.exists(entry.tag)) begin
-      if (tag_kind[entry.tag] == 1 && !entry.late) begin
+      if (tag_kind[entry.tag] == 1 && !entry.reached) begin
         tick_latency_max = max2(tick_latency_max, edge_now - due);
         tick_latency_count[port]++;
       end
-      if (tag_kind[entry.tag] == 2 && entry.late) begin
+      if (tag_kind[entry.tag] == 2 && entry.reached) begin
         event_latency_max = max2(event_latency_max, edge_now - entry.e_acc);
         event_latency_count[port]++;
       end
-    end else if (tag_kind.exists(entry.tag)) begin
+    end else if (tag_kind.exists(entry.tag) && tag_kind[entry.tag] != 3) begin
       fail($sformatf("port %0d: queue %0d of a latency probe met contention", port, queue));
     end
 
     // order
     for (int other = 0; other < pending[port].size(); other++) begin
       if (other != found && must_precede(pending[port][other], entry))
-        fail($sformatf("port %0d: queue %0d (slot %0d) left at edge %0d ahead of queue %0d (slot %0d)",
-                       port, queue, entry.slot, edge_now, pending[port][other].queue, pending[port][other].slot));
+        fail($sformatf("port %0d: queue %0d (due %0d) left at edge %0d ahead of queue %0d (due %0d)",
+                       port, queue, entry.due, edge_now, pending[port][other].queue, pending[port][other].due));
     end
 
     pending[port].delete(found);
     queue_state[port][queue].linked = 1'b0;
     last_release[port] = edge_now;
+    stuck_reported[port] = 1'b0;
     release_log[port].push_back(queue);
     if (sched_auto[port])
       sched_delay[port].push_back(1 + $urandom_range(0, 5));
@@ -764,8 +956,15 @@ module tb_draba_cqm;
     entry.e_acc = item.e_acc;
     entry.departure = outcome.departure;
     entry.first_pass = item.now + outcome.departure % lap;
-    entry.late = tick_of(entry.slot) >= 0 && tick_of(entry.slot) <= item.e_acc + DUPLICATE_WINDOW;
-    entry.ambiguous = !entry.late && tick_of(entry.slot) < arrival(entry) + 2;
+    entry.choice_slot = item.choice_slot;
+    entry.delay = item.issue_delay + (table_busy(item.e_acc - 4, item.e_acc + 10) ? 2 : 0)
+                  + (other_port_active(port, item.e_acc - 8, item.e_acc + 4) ? ARBITRATION_SLACK : 0);
+    entry.choice_hi = entry.delay > 0 ? slot_at(item.e_acc + CHOICE_SLOT_EDGE + entry.delay) : item.choice_slot;
+    entry.wheel_exact = item.wheel_exact;
+    entry.drained_below = oldest_due(port);
+    if (entry.drained_below < 0 || entry.drained_below > item.choice_slot)
+      entry.drained_below = item.choice_slot;
+    entry = placed(entry);
     entry.has_alternative = other_outcome.departure != outcome.departure || other_outcome.grade != outcome.grade
                             || other_outcome.state.committed != outcome.state.committed
                             || other_outcome.state.excess != outcome.state.excess;
@@ -778,8 +977,9 @@ module tb_draba_cqm;
       queue_unresolved[port][queue] = 1'b1;
     pending[port].push_back(entry);
     if (trace)
-      $display("link   port %0d queue %3d accepted %0d now %0d departure %0d slot %0d grade %0d%s", port, queue,
-               item.e_acc, item.now, outcome.departure, entry.slot, entry.grade, entry.late ? " due" : "");
+      $display("link   port %0d queue %3d accepted %0d now %0d departure %0d slot %0d due %0d grade %0d%0s%0s", port,
+               queue, item.e_acc, item.now, outcome.departure, entry.slot, entry.due, entry.grade,
+               entry.reached ? " reached" : "", entry.wheel_exact ? " " : " lagging");
   endfunction
 
   // the pending entry for a queue, or -1
@@ -837,27 +1037,35 @@ module tb_draba_cqm;
         void'(sched_delay[port].pop_front());
         sched_owed[port]++;
       end
-      if (sched_owed[port] > 0 && !sched_hold[port]) begin
+      if (sched_pulse_edges[port].size() > 0 && sched_pulse_edges[port][0] <= edge_now + 1) begin
+        rel_credit[port] <= sched_pulse_edges[port][0] == edge_now + 1;
+        void'(sched_pulse_edges[port].pop_front());
+      end else if (sched_owed[port] > 0 && !sched_hold[port]) begin
         rel_credit[port] <= 1'b1;
         sched_owed[port]--;
       end else begin
         rel_credit[port] <= 1'b0;
       end
 
-      // event offers
+      // event offers; an impatient one is withdrawn if the port has not taken it in time
+      if (offers[port].size() > 0 && offers[port][0].patience > 0 && offers[port][0].shown >= offers[port][0].patience)
+        void'(offers[port].pop_front());
       if (offers[port].size() > 0) begin
         if (offers[port][0].at_edge < 0 || offers[port][0].at_edge == edge_now + 1) begin
           evt_valid[port] <= 1'b1;
           evt_data[port] <= offers[port][0].data;
+          offers[port][0].shown++;
         end else begin
           if (offers[port][0].at_edge <= edge_now) begin
             fail($sformatf("port %0d: timed event for edge %0d not accepted", port, offers[port][0].at_edge));
             offers[port].pop_front();
           end
           evt_valid[port] <= 1'b0;
+          evt_data[port] <= 28'($urandom);
         end
       end else begin
         evt_valid[port] <= 1'b0;
+        evt_data[port] <= 28'($urandom);
       end
     end
     -> cycle_done;
@@ -872,13 +1080,93 @@ module tb_draba_cqm;
     return recent;
   endfunction
 
+  // a due link that would have left by now, with nothing unsettled in the wheel ahead of it
+  function automatic bit release_waiting(int port, longint edge_now);
+    longint ready_at;
+    if (!tick_known || lag_possible(port) || edge_now < settle_until[port])
+      return 1'b0;
+    for (int index = 0; index < pending[port].size(); index++) begin
+      if (lapped(pending[port][index]) && passes_near(pending[port][index], slot_now + 2))
+        return 1'b0;
+    end
+    for (int index = 0; index < pending[port].size(); index++) begin
+      ready_at = earliest(pending[port][index]);
+      if (ready_at >= 0 && ready_at <= edge_now - (pending[port][index].near ? 12 : 4)
+          && !pending[port][index].has_alternative)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // The buffer holds two events. Each leaves it at the edge after its acceptance, or four edges
+  // after the one before, and evt_ready shows the room after the previous edge. Ports that issue
+  // together take turns at the shared lookup, which may hold an event up to three more edges,
+  // and a table access may hold the pipeline, which leaves ready unchecked for a while.
+  function automatic int buffer_accept(int port, longint edge_now);
+    buffered_t item;
+    item.accept = edge_now;
+    item.base = edge_now + 1;
+    if (buffered[port].size() > 0)
+      item.base = max2(item.base, buffered[port][buffered[port].size() - 1].issue + 4);
+    item.issue = item.base;
+    buffered[port].push_back(item);
+    return int'(item.base - edge_now - 1);
+  endfunction
+
+  function automatic bit lookup_contended(int port, longint edge_now);
+    for (int other = 0; other < PORTS; other++)
+      if (other != port)
+        for (int index = 0; index < buffered[other].size(); index++)
+          if (buffered[other][index].base >= edge_now - 2 * ARBITRATION_SLACK && buffered[other][index].base <= edge_now)
+            return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void check_buffer(int port, longint edge_now);
+    int waiting;
+    int latest;
+    while (buffered[port].size() > 0 && buffered[port][0].issue < edge_now - 16)
+      void'(buffered[port].pop_front());
+    if (table_busy(edge_now - 8, edge_now + 2))
+      ready_loose_until[port] = edge_now + 16;
+    waiting = 0;
+    latest = -1;
+    for (int index = 0; index < buffered[port].size(); index++) begin
+      if (buffered[port][index].issue > edge_now - 1)
+        waiting++;
+      else
+        latest = index;
+    end
+    if (!ready_seen[port] || !core_active || edge_now <= ready_loose_until[port])
+      return;
+    if (sample_ready[port] && waiting >= 2)
+      fail($sformatf("port %0d: evt_ready is 1 at edge %0d with two events in the buffer", port, edge_now));
+    if (sample_ready[port] || waiting >= 2)
+      return;
+
+    // the event that the model let go last is still in the buffer
+    if (waiting == 1 && latest >= 0 && edge_now - buffered[port][latest].base <= ARBITRATION_SLACK
+        && lookup_contended(port, edge_now)) begin
+      buffered[port][latest].issue = edge_now;
+      for (int index = latest + 1; index < buffered[port].size(); index++) begin
+        buffered[port][index].base = max2(buffered[port][index].accept + 1, buffered[port][index - 1].issue + 4);
+        buffered[port][index].issue = max2(buffered[port][index].issue, buffered[port][index].base);
+      end
+    end else begin
+      fail($sformatf("port %0d: evt_ready is 0 at edge %0d with %0d event in the buffer", port, edge_now, waiting));
+      ready_loose_until[port] = edge_now + 16;
+    end
+  endfunction
+
   function automatic void port_cycle(int port, longint edge_now);
     inflight_t item;
     longint    oldest;
     longint    due;
     longint    quiet;
     int        pending_count;
-    bit        credit_ok;
+    bit        credit_in;
+    bit        release_out;
+    int        upper_before;
 
     // ready
     if ((!sample_rst_n || !core_active) && sample_ready[port] && edge_now > core_assert_edge + 1)
@@ -897,6 +1185,8 @@ module tb_draba_cqm;
       fail($sformatf("port %0d: evt_ready is 0 at edge %0d with %0d events accepted in 20 edges",
                      port, edge_now, recent_accepts(port, edge_now, 20)));
 
+    check_buffer(port, edge_now);
+
     // acceptance at this edge
     if (sample_accept[port]) begin
       if (!core_active || !ready_seen[port])
@@ -904,6 +1194,9 @@ module tb_draba_cqm;
       item.e_acc = edge_now;
       item.data = evt_data[port];
       item.now = 0;
+      item.choice_slot = 0;
+      item.wheel_exact = 1'b0;
+      item.issue_delay = buffer_accept(port, edge_now);
       inflight[port].push_back(item);
       count_events[port]++;
       accept_history[port].push_back(edge_now);
@@ -934,33 +1227,74 @@ module tb_draba_cqm;
       burst_running[port] = 1'b1;
     end
 
-    // credits counted at this edge
-    if (sample_credit[port] && sample_rst_n) begin
-      credit_upper[port] = credit_upper[port] >= CREDIT_COUNT_MAX ? CREDIT_COUNT_MAX : credit_upper[port] + 1;
-      if (ready_seen[port])
-        credit_pulses_young[port].push_back(edge_now);
-    end
-    while (credit_pulses_young[port].size() > 0 && credit_pulses_young[port][0] <= edge_now - 32) begin
-      void'(credit_pulses_young[port].pop_front());
-      credit_mature[port]++;
-    end
-
-    // slot time of events accepted two edges ago
+    // slot time of events accepted two edges ago, and the wheel's slot at their bucket choice
     for (int index = 0; index < inflight[port].size(); index++) begin
-      if (inflight[port][index].e_acc + 2 == edge_now) begin
+      if (inflight[port][index].e_acc + 2 == edge_now)
         inflight[port][index].now = slot_now;
+      if (inflight[port][index].e_acc + CHOICE_SLOT_EDGE == edge_now) begin
+        inflight[port][index].choice_slot = slot_now;
+        inflight[port][index].wheel_exact = tick_known && !lag_possible(port) && edge_now >= settle_until[port];
       end
     end
 
-    // releases leaving at this edge
+    // releases and credits at this edge
+    credit_in = sample_credit[port] && sample_rst_n && core_active;
+    release_out = 1'b0;
     if (rel_valid[port] === 1'b1) begin
       if (!core_active)
         fail($sformatf("port %0d: release at edge %0d while the core is in reset", port, edge_now));
       else
-        take_release(port, edge_now, rel_data[port]);
+        release_out = 1'b1;
     end else if (rel_valid[port] !== 1'b0 && core_active) begin
       fail($sformatf("port %0d: rel_valid is unknown at edge %0d", port, edge_now));
     end
+    if (release_out && credit_upper[port] < 1)
+      fail($sformatf("port %0d: release of queue %0d at edge %0d without credit", port, rel_data[port][7:0], edge_now));
+    if (release_out)
+      take_release(port, edge_now, rel_data[port]);
+    if (release_out && credit_deadline[port] >= 0)
+      credit_deadline[port] = -1;
+    if (credit_deadline[port] >= 0 && edge_now > credit_deadline[port]) begin
+      fail($sformatf("port %0d: no release within %0d edges of the credit sampled at edge %0d",
+                     port, CREDIT_TO_RELEASE, credit_deadline_pulse[port]));
+      credit_deadline[port] = -1;
+    end
+
+    // the count: a credit and a release in one cycle leave it as it was, and a full count loses the credit
+    upper_before = credit_upper[port];
+    if (credit_in && upper_before == 0 && !release_out && credit_deadline[port] < 0
+        && release_waiting(port, edge_now)) begin
+      credit_deadline[port] = edge_now + CREDIT_TO_RELEASE;
+      credit_deadline_pulse[port] = edge_now;
+      credit_checks[port]++;
+    end
+    credit_upper[port] = upper_before + int'(credit_in) - int'(release_out);
+    if (credit_upper[port] > CREDIT_COUNT_MAX)
+      credit_upper[port] = CREDIT_COUNT_MAX;
+    if (credit_upper[port] < 0)
+      credit_upper[port] = 0;
+
+    // The bound keeps a credit that met a full count if a release follows within two edges,
+    // because the count may take the credit an edge or two after the pin.
+    if (release_out && credit_kept_until[port] >= edge_now && credit_upper[port] < CREDIT_COUNT_MAX)
+      credit_upper[port]++;
+    if (release_out)
+      credit_kept_until[port] = -1;
+    if (credit_in && upper_before >= CREDIT_COUNT_MAX && !release_out)
+      credit_kept_until[port] = edge_now + 2;
+
+    // a lower bound that counts a credit once it has had time to reach the count
+    if (credit_in && ready_seen[port] && !(upper_before >= CREDIT_COUNT_MAX && !release_out))
+      credit_young[port].push_back(edge_now);
+    while (credit_young[port].size() > 0 && credit_young[port][0] <= edge_now - CREDIT_TO_RELEASE) begin
+      void'(credit_young[port].pop_front());
+      if (credit_lower[port] < CREDIT_COUNT_MAX)
+        credit_lower[port]++;
+    end
+    if (release_out && credit_lower[port] > 0)
+      credit_lower[port]--;
+    if (credit_lower[port] > credit_upper[port])
+      credit_lower[port] = credit_upper[port];
 
     // events whose duplicate window has closed
     while (inflight[port].size() > 0 && inflight[port][0].e_acc + DUPLICATE_WINDOW <= edge_now) begin
@@ -974,31 +1308,29 @@ module tb_draba_cqm;
     if (!tick_known)
       return;
 
-    // a stall of credits makes the wheel lag, and it catches up afterwards
+    // a wheel that may have stopped catches up after the backlog has gone
+    oldest = oldest_due(port);
+    if (lag_possible(port))
+      settle_until[port] = max2(settle_until[port], edge_now + 2 * (slot_now - oldest) + 4 * pending[port].size() + 200);
+
+    // a due queue with credit leaves in bounded time, and soon once the wheel keeps up
     oldest = -1;
     for (int index = 0; index < pending[port].size(); index++) begin
-      due = earliest(pending[port][index]);
-      if (due >= 0 && due <= edge_now && (oldest < 0 || due < oldest))
+      due = tick_of(pending[port][index].due_hi);
+      if (due < 0)
+        continue;
+      due = max2(due + TICK_TO_RELEASE, pending[port][index].e_acc + EVENT_TO_RELEASE + pending[port][index].delay)
+            + (pending[port][index].near ? NEAR_WINDOW : 0);
+      if (due <= edge_now && (oldest < 0 || due < oldest))
         oldest = due;
     end
-    if (oldest >= 0 && credit_upper[port] <= 0) begin
-      if (stall_slot[port] < 0)
-        stall_slot[port] = slot_now;
-      settle_until[port] = max2(settle_until[port], edge_now + 2 * (slot_now - stall_slot[port] + LAG_MAX)
-                                                    + 4 * pending[port].size() + 300);
-    end else begin
-      stall_slot[port] = -1;
-    end
-
-    // a due queue with credit leaves in bounded time
-    credit_ok = credit_mature[port] - count_releases[port] >= 1;
-    if (!credit_ok)
+    if (credit_lower[port] < 1)
       credit_ok_since[port] = -1;
     else if (credit_ok_since[port] < 0)
       credit_ok_since[port] = edge_now;
-    if (oldest >= 0 && credit_ok && edge_now >= settle_until[port] && !stuck_reported[port]) begin
+    if (oldest >= 0 && credit_lower[port] >= 1 && edge_now >= settle_until[port] && !stuck_reported[port]) begin
       quiet = edge_now - max2(max2(oldest, last_release[port]), credit_ok_since[port]);
-      if (quiet > 400) begin
+      if (quiet > (lag_possible(port) ? 400 : PROGRESS_BOUND)) begin
         stuck_reported[port] = 1'b1;
         fail($sformatf("port %0d: no release for %0d edges with a due queue and credit", port, quiet));
       end
@@ -1015,10 +1347,12 @@ module tb_draba_cqm;
       @(cycle_done);
   endtask
 
-  function automatic int offer(int port, logic [27:0] data, longint at_edge = -1, int kind = 0);
+  function automatic int offer(int port, logic [27:0] data, longint at_edge = -1, int kind = 0, int patience = 0);
     offer_t item;
     item.data = data;
     item.at_edge = at_edge;
+    item.patience = patience;
+    item.shown = 0;
     item.tag = next_tag++;
     if (kind != 0)
       tag_kind[item.tag] = kind;
@@ -1049,7 +1383,7 @@ module tb_draba_cqm;
       waited++;
       if (waited > limit_cycles) begin
         for (int port = 0; port < PORTS; port++)
-          $display("port %0d: slot %0d (tick schedule %s), credit at most %0d, last release at edge %0d",
+          $display("port %0d: slot %0d (tick schedule %0s), credit at most %0d, last release at edge %0d",
                    port, slot_now, tick_known ? "known" : "unknown", credit_upper[port], last_release[port]);
         for (int port = 0; port < PORTS; port++)
           for (int index = 0; index < pending[port].size(); index++)
@@ -1064,6 +1398,7 @@ module tb_draba_cqm;
   // APB master
   bit          apb_abandon = 1'b0;
   bit          apb_busy = 1'b0;
+  bit          apb_started = 1'b0;
   longint      apb_start_edge;
   longint      apb_end_edge;
   bit          apb_start_active;
@@ -1076,10 +1411,12 @@ module tb_draba_cqm;
     completed = 1'b0;
     error = 1'b0;
     read_data = '0;
+    apb_started = 1'b0;
     @(posedge pclk);
     #1;
     if (presetn !== 1'b1 || apb_abandon)
       return;
+    apb_started = 1'b1;
     psel = 1'b1;
     apb_busy = 1'b1;
     penable = 1'b0;
@@ -1249,12 +1586,26 @@ module tb_draba_cqm;
       table_busy_edges.push_back(edge_count + 4);
     if (command && value[17:16] == 2'd1)
       race_end = edge_count;
+    outcome = reset_outcome(apb_start_active, apb_start_resets, apb_start_edge);
+    if (command && value[17:16] == 2'd1 && apb_started && (!completed || (error && outcome != 0))) begin
+      doubt_active = 1'b1;
+      doubt_is_profile = race_is_profile;
+      doubt_index = race_index;
+      doubt_old_known = race_old_known;
+      doubt_old_low = race_old_low;
+      doubt_old_high = race_old_high;
+      doubt_new_low = race_new_low;
+      doubt_new_high = race_new_high;
+      if (race_is_profile)
+        profile_known[race_index] = 1'b0;
+      else
+        map_known[race_index] = 1'b0;
+    end
     if (!completed) begin
       race_active = 1'b0;
       return;
     end
 
-    outcome = reset_outcome(apb_start_active, apb_start_resets, apb_start_edge);
     if (outcome == 1 && !error)
       fail($sformatf("write to 0x%03h with the core in reset ends without pslverr", address));
     if (outcome == 0 && error != (expect_error || !address_writable(address)))
@@ -1269,8 +1620,16 @@ module tb_draba_cqm;
         value = merge_bytes({16'd0, 16'(period_reg)}, data, strobes);
         period_reg = value[15:0] < SLOT_PERIOD_MIN ? SLOT_PERIOD_MIN : int'(value[15:0]);
         if (period_reg != old_period && window_first_tick <= apb_end_edge && tick_known) begin
-          $display("[%0t] note: slot period changed across a tick, the tick schedule is no longer checked", $time);
-          tick_known = 1'b0;
+          for (longint slot = slot_now; slot > 0 && tick_edge[slot] > apb_start_edge; slot--)
+            if (tick_edge[slot] <= apb_end_edge)
+              period_choices.push_front(slot);
+          if (period_choices.size() > 0) begin
+            period_choices.push_back(slot_now + 1);
+            period_choice_value = period_reg;
+            tick_known = 1'b0;
+            if (trace)
+              $display("[%0t] slot period %0d written across %0d ticks", $time, period_reg, period_choices.size() - 1);
+          end
         end
       end
       ADDR_TABLE_CTRL: begin
@@ -1388,6 +1747,53 @@ module tb_draba_cqm;
       fail($sformatf("read of 0x%03h returns 0x%08h", address, read_data));
   endtask
 
+  // read back an entry that a reset may have cut a write to, and keep what the table holds
+  task automatic serve_table_check();
+    logic [31:0] words [4];
+    logic [63:0] low;
+    logic [63:0] high;
+    bit          error;
+    bit          new_fits;
+    bit          old_fits;
+    if (!doubt_active)
+      return;
+    serve_write(ADDR_TABLE_CTRL, {14'd0, 2'd2, 7'd0, doubt_is_profile, 8'(doubt_index)}, 4'hF, 1'b0);
+    for (int index = 0; index < 4; index++) begin
+      table_data_known[index] = 1'b0;
+      words[index] = '0;
+    end
+    for (int index = 0; index < (doubt_is_profile ? 4 : 1); index++)
+      serve_read(ADDR_TABLE_DATA + 4 * index, words[index], error);
+    low = {words[1], words[0]};
+    high = {words[3], words[2]};
+    if (doubt_is_profile) begin
+      new_fits = low === doubt_new_low && high === doubt_new_high;
+      old_fits = doubt_old_known && low === doubt_old_low && high === doubt_old_high;
+    end else begin
+      new_fits = words[0] === doubt_new_low[31:0];
+      old_fits = doubt_old_known && words[0] === doubt_old_low[31:0];
+    end
+    if (!new_fits && !old_fits)
+      fail($sformatf("%0s entry %0d after a write cut by a reset is neither the old nor the new word",
+                     doubt_is_profile ? "profile" : "map", doubt_index));
+    if (trace)
+      $display("%0s entry %0d after a write cut by a reset: %0s", doubt_is_profile ? "profile" : "map", doubt_index,
+               new_fits ? "new" : "old");
+    if (doubt_is_profile) begin
+      profile_low[doubt_index] = new_fits ? doubt_new_low : doubt_old_low;
+      profile_high[doubt_index] = new_fits ? doubt_new_high : doubt_old_high;
+      profile_known[doubt_index] = new_fits || old_fits;
+    end else begin
+      map_table[doubt_index] = new_fits ? doubt_new_low[31:0] : doubt_old_low[31:0];
+      map_known[doubt_index] = new_fits || old_fits;
+    end
+    for (int index = 0; index < (doubt_is_profile ? 4 : 1); index++) begin
+      table_data_reg[index] = words[index];
+      table_data_known[index] = 1'b1;
+    end
+    doubt_active = 1'b0;
+  endtask
+
   task automatic serve_map(int index, logic [31:0] word);
     if (!table_data_known[0] || table_data_reg[0] !== word)
       serve_write(ADDR_TABLE_DATA, word, 4'hF, 1'b0);
@@ -1449,6 +1855,7 @@ module tb_draba_cqm;
         3: serve_counters();
         4: serve_profile(request.data, request.low, request.high);
         5: serve_map(request.data, request.low[31:0]);
+        6: serve_table_check();
         default: apb_access(request.write, request.address, request.data, request.strobes, served_value,
                             served_error, served_completed);
       endcase
@@ -1511,6 +1918,13 @@ module tb_draba_cqm;
     bit error;
     bit completed;
     apb_call(4, 1'b1, 12'd0, index, 4'hF, 1'b0, value, error, completed, low, high);
+  endtask
+
+  task automatic table_check();
+    logic [31:0] value;
+    bit error;
+    bit completed;
+    apb_call(6, 1'b0, 12'd0, 32'd0, 4'd0, 1'b0, value, error, completed);
   endtask
 
   task automatic reg_check(input logic [11:0] address);
@@ -1694,8 +2108,9 @@ module tb_draba_cqm;
     return 1'b1;
   endfunction
 
+  // position of the queue's latest release in the port's log, or -1
   function automatic int release_position(int port, int queue);
-    for (int index = 0; index < release_log[port].size(); index++)
+    for (int index = release_log[port].size() - 1; index >= 0; index--)
       if (release_log[port][index] == queue)
         return index;
     return -1;
@@ -1762,6 +2177,19 @@ module tb_draba_cqm;
     for (int index = 0; index < 12; index++)
       void'(offer(1, event_word(TYPE_LINK, COLOR_GREEN, 100, 64 + index)));
     wait_drained(4000);
+
+    // a slot period written across a tick starts after that tick or the next, and a probe tells which
+    for (int round = 0; round < 6; round++) begin
+      until_edge(next_tick - 6 + round % 3);
+      set_period(round % 2 == 0 ? 12 : 20);
+      if (period_choices.size() == 0)
+        fail("test construction: slot period write did not span a tick");
+      void'(offer(round % PORTS, event_word(TYPE_LINK, COLOR_GREEN, 2, 40 + round), -1, 3));
+      wait_drained(2000);
+      if (period_choices.size() > 0)
+        fail("tick probe left no release");
+      cycles(20);
+    end
 
     for (int port = 0; port < PORTS; port++) begin
       if (tick_latency_count[port] == 0 || event_latency_count[port] == 0)
@@ -1880,6 +2308,7 @@ module tb_draba_cqm;
     int     grade;
     int     found;
     longint first_slot;
+    longint cut_slot;
     longint accept_edge;
 
     start(8);
@@ -1902,6 +2331,10 @@ module tb_draba_cqm;
     map_one(0, 101, 1);
     map_one(0, 102, 1);
     map_one(0, 103, 1);
+    write_rate_profile(3, 0, 0, 0, 0);
+    map_one(1, 103, 3);
+    for (int word = 26; word < 32; word++)
+      write_map(64 + word, {4{8'd1}});
     wait_ready();
     cycles(40);
 
@@ -1944,6 +2377,30 @@ module tb_draba_cqm;
     send_at(0, event_word(TYPE_LINK, COLOR_GREEN, int'(first_slot - now_for_accept(accept_edge)), 100), accept_edge);
 
     wait_drained(600000);
+
+    // A link while the wheel is held, whose distance from the held slot reaches 256 laps, is cut
+    // to 256 laps less one slot and leaves early.
+    sched_hold[1] = 1'b1;
+    for (int index = 0; index < 20; index++)
+      void'(offer(1, event_word(TYPE_LINK, COLOR_GREEN, 3, 104 + index)));
+    wait_offers_taken();
+    until_edge(edge_count + 300 * period_reg);
+    void'(offer(1, event_word(TYPE_LINK, COLOR_GREEN, 64, 103)));
+    wait_offers_taken();
+    cycles(DUPLICATE_WINDOW + 1);
+    found = find_pending(1, 103);
+    first_slot = found >= 0 ? pending[1][found].slot : 0;
+    cut_slot = found >= 0 ? pending[1][found].due : 0;
+    if (found < 0 || pending[1][found].departure != horizon(slots))
+      fail("cut setup: queue 103 not linked at the horizon");
+    sched_hold[1] = 1'b0;
+    while (find_pending(1, 103) >= 0 && slot_now < cut_slot - 4)
+      cycles(64);
+    while (find_pending(1, 103) >= 0 && slot_now < first_slot + 8)
+      cycles(1);
+    if (slot_now < cut_slot || slot_now > cut_slot + LAG_MAX + 2 || slot_now > first_slot - 100)
+      fail($sformatf("port 1: queue 103, linked at the horizon behind a held wheel, left at slot %0d, cut slot %0d",
+                     slot_now, cut_slot));
 
     // a queue left alone for more than 65,536 slots refills as aged, though its slot time has wrapped
     while (slot_now < 65536 + 64)
@@ -2112,12 +2569,15 @@ module tb_draba_cqm;
     longint target;
     longint bucket_slot;
     longint accept_edge;
+    longint releases;
     int     queue;
+    int     found;
+    int     checks;
 
     for (int port = 0; port < PORTS; port++)
-      sched_grant_on_ready[port] = port != 3;
+      sched_grant_on_ready[port] = port != 0;
     start(16, 1'b1);
-    sched_grant_on_ready[3] = 1'b0;
+    sched_grant_on_ready[0] = 1'b0;
     write_rate_profile(1, 16, 0, 0, 0);
     write_rate_profile(2, 1 << 19, 0, (1 << 22) - 1, 0);
     write_rate_profile(4, 256, 0, 0, 0);
@@ -2128,24 +2588,93 @@ module tb_draba_cqm;
     cycles(40);
 
     // credit count saturates at 15
-    sched_auto[3] = 1'b0;
-    sched_owed[3] = 20;
+    sched_auto[0] = 1'b0;
+    sched_owed[0] = 20;
     cycles(60);
     for (int index = 0; index < 17; index++)
-      void'(offer(3, event_word(TYPE_LINK, COLOR_GREEN, 64, 64 + index)));
+      void'(offer(0, event_word(TYPE_LINK, COLOR_GREEN, 64, 64 + index)));
     wait_offers_taken();
     cycles(400);
-    if (count_releases[3] != 15)
-      fail($sformatf("port 3: %0d releases on 15 credits after 20 pulses", count_releases[3]));
-    sched_owed[3] = 1;
+    if (count_releases[0] != 15)
+      fail($sformatf("port 0: %0d releases on 15 credits after 20 pulses", count_releases[0]));
+    sched_owed[0] = 1;
     cycles(40);
-    if (count_releases[3] != 16)
-      fail($sformatf("port 3: %0d releases after one more credit", count_releases[3]));
-    sched_auto[3] = 1'b1;
-    sched_owed[3] = 14;
+    if (count_releases[0] != 16)
+      fail($sformatf("port 0: %0d releases after one more credit", count_releases[0]));
+    sched_auto[0] = 1'b1;
+    sched_owed[0] = 14;
     wait_drained(2000);
-    sched_owed[3] = 1;
+    sched_owed[0] = 1;
     cycles(40);
+
+    // a credit and a release in one cycle leave a full count full
+    sched_auto[0] = 1'b0;
+    sched_owed[0] = 20;
+    cycles(60);
+    if (credit_lower[0] != CREDIT_COUNT_MAX)
+      fail("test construction: port 0 credit count is not full");
+    releases = count_releases[0];
+    send_at(0, event_word(TYPE_LINK, COLOR_GREEN, 3, 8), edge_count + 3);
+    cycles(DUPLICATE_WINDOW + 1);
+    found = find_pending(0, 8);
+    if (found < 0) begin
+      fail("credit setup: queue not linked");
+    end else begin
+      target = tick_of(pending[0][found].due) + TICK_TO_RELEASE;
+      sched_pulse_edges[0].push_back(target);
+      until_edge(target + 2);
+      if (release_position(0, 8) < 0)
+        fail("port 0: queue 8 not released at its slot with a full count");
+    end
+    for (int index = 0; index < 16; index++)
+      void'(offer(0, event_word(TYPE_LINK, COLOR_GREEN, 1, 10 + index)));
+    wait_offers_taken();
+    cycles(100);
+    if (count_releases[0] - releases != 16)
+      fail($sformatf("port 0: %0d releases on a full count and one credit sent with a release",
+                     count_releases[0] - releases));
+
+    // a release that waits for credit leaves at most 10 edges after its credit
+    checks = credit_checks[0];
+    for (int index = 0; index < 6; index++) begin
+      sched_owed[0] = 1;
+      cycles(20);
+      void'(offer(0, event_word(TYPE_LINK, COLOR_GREEN, 2, 30 + index)));
+      cycles(30 + 13 * index);
+    end
+    if (credit_checks[0] - checks < 5)
+      fail($sformatf("test construction: %0d credits met a waiting release", credit_checks[0] - checks));
+    sched_auto[0] = 1'b1;
+    sched_owed[0] = CREDIT_COUNT_MAX;
+    wait_drained(2000);
+
+    // A link whose slot the wheel has reached is due in the wheel's slot. Three links wait for the
+    // slot of tick t. A link for the slot before, whose bucket is chosen before t, goes ahead of
+    // them, and one whose bucket is chosen after t joins behind them.
+    queue = 40;
+    for (int round = 0; round < 8; round++) begin
+      int port;
+      longint tick_slot;
+      port = round % 3;
+      tick_slot = slot_now + 4;
+      target = tick_of(tick_slot);
+      for (int index = 0; index < 3; index++) begin
+        accept_edge = target - 34 + 4 * index;
+        send_at(port, event_word(TYPE_LINK, COLOR_GREEN, int'(tick_slot - now_for_accept(accept_edge)), queue + index),
+                accept_edge);
+      end
+      accept_edge = target - 10 + round % 4;
+      send_at(port, event_word(TYPE_LINK, COLOR_GREEN, 0, queue + 3), accept_edge);
+      send_at(port, event_word(TYPE_LINK, COLOR_GREEN, 0, queue + 4), accept_edge + 4);
+      wait_drained(2000);
+      if (release_position(port, queue + 3) > release_position(port, queue)
+          || release_position(port, queue + 4) < release_position(port, queue + 2))
+        fail($sformatf("port %0d: links around the tick at edge %0d left in the order %0d %0d %0d %0d %0d", port,
+                       target, release_position(port, queue), release_position(port, queue + 1),
+                       release_position(port, queue + 2), release_position(port, queue + 3),
+                       release_position(port, queue + 4)));
+      queue = queue == 55 ? 40 : queue + 5;
+    end
 
     // two events for one queue four edges apart
     accept_edge = edge_count + 4;
@@ -2221,6 +2750,90 @@ module tb_draba_cqm;
   endtask
 
   // --------------------------------------------------------------- shaping
+  // departure that a link would get if it were accepted now, or -1 for a charge
+  function automatic longint predicted_departure(int port, logic [27:0] data);
+    qstate_t  state;
+    outcome_t outcome;
+    int       queue;
+    queue = data[7:0];
+    state = queue_state[port][queue];
+    if (slot_now + 1 - queue_last_abs[port][queue] >= ELAPSED_CAP)
+      state.aged = 1'b1;
+    outcome = evaluate(state, profile_of(port, queue, 1'b0, 1'b0), data[27:26], data[25:24], data[23:8],
+                       int'((slot_now + 1) & 16'hFFFF), slots);
+    return outcome.links ? outcome.departure : -1;
+  endfunction
+
+  // wait until every link due within the given number of slots has left
+  task automatic wait_near_drained(longint horizon_slots, int limit_cycles = 60000);
+    int  waited;
+    bit  busy;
+    waited = 0;
+    wait_offers_taken(limit_cycles);
+    do begin
+      busy = 1'b0;
+      for (int port = 0; port < PORTS; port++) begin
+        busy |= inflight[port].size() > 0;
+        for (int index = 0; index < pending[port].size(); index++)
+          busy |= pending[port][index].due <= slot_now + horizon_slots;
+      end
+      @(cycle_done);
+      if (++waited > limit_cycles) begin
+        fail("links due soon are not released");
+        busy = 1'b0;
+      end
+    end while (busy);
+    cycles(8);
+  endtask
+
+  task automatic shaping_extremes();
+    longint rates [8] = '{1, 3, 16, 255, 4096, 65535, 500000, 1048575};
+    longint bursts [5] = '{0, 1, 16000, 1 << 21, (1 << 22) - 1};
+    int     lengths [7] = '{0, 1, 64, 1500, 9000, 65535, 0};
+    longint cir;
+    longint eir;
+    longint inverses [2];
+    logic [27:0] data;
+    longint departure;
+    int     queue;
+    int     port;
+
+    for (int index = 0; index < 16; index++) begin
+      cir = rates[$urandom_range(0, 7)];
+      eir = index % 5 == 0 ? 0 : rates[$urandom_range(0, 7)];
+      inverses[0] = ((64'sd1 << 20) + cir - 1) / cir;
+      inverses[1] = eir == 0 ? longint'($urandom_range(0, (1 << 21) - 1)) : ((64'sd1 << 20) + eir - 1) / eir;
+      case (index % 4)
+        1: inverses[0] = $urandom_range(0, (1 << 21) - 1);
+        2: inverses[1] = index % 8 == 2 ? 0 : (1 << 21) - 1;
+        default: ;
+      endcase
+      write_rate_profile(48 + index, cir, eir, bursts[$urandom_range(0, 4)], bursts[$urandom_range(0, 4)],
+                         inverses[0], inverses[1]);
+    end
+    for (port = 0; port < PORTS; port++)
+      for (int word = 16; word < 64; word += word == 31 ? 17 : 1)
+        write_map(64 * port + word, {8'(48 + $urandom_range(0, 15)), 8'(48 + $urandom_range(0, 15)),
+                                     8'(48 + $urandom_range(0, 15)), 8'(48 + $urandom_range(0, 15))});
+
+    // mostly port 0, whose partition is also checked on its own
+    for (int index = 0; index < 600; index++) begin
+      port = index % 3 == 0 ? $urandom_range(1, 3) : 0;
+      queue = $urandom_range(0, 1) ? 64 + $urandom_range(0, 63) : 192 + $urandom_range(0, 63);
+      lengths[6] = $urandom_range(0, 65535);
+      data = event_word($urandom_range(0, 9) < 5 ? TYPE_LINK : ($urandom_range(0, 19) == 0 ? 3 : TYPE_CHARGE),
+                        $urandom_range(0, 3), lengths[$urandom_range(0, 6)], queue);
+      if (queue_unresolved[port][queue] || !queue_free(port, queue) && $urandom_range(0, 3) != 0)
+        continue;
+      departure = predicted_departure(port, data);
+      if (departure > 1500 && !(departure == horizon(slots) && $urandom_range(0, 15) == 0))
+        data[27:26] = TYPE_CHARGE;
+      void'(offer(port, data, -1, 0, $urandom_range(0, 3) == 0 ? $urandom_range(1, 3) : 0));
+      cycles($urandom_range(1, 12));
+    end
+    wait_near_drained(1600);
+  endtask
+
   task automatic test_shaping();
     int queue;
     int kind;
@@ -2271,6 +2884,8 @@ module tb_draba_cqm;
       end
     end
     wait_drained(40000);
+    expect_counters();
+    shaping_extremes();
     expect_counters();
   endtask
 
@@ -2352,6 +2967,15 @@ module tb_draba_cqm;
     reg_check(ADDR_TABLE_DATA);
     reg_write(ADDR_TABLE_CTRL, {13'd0, 3'b010, 7'd0, 1'b1, 8'd7}, 4'b0011);
     reg_check(ADDR_TABLE_CTRL);
+    for (int index = 0; index < 4; index++)
+      reg_write(ADDR_TABLE_DATA + 4 * index, 32'h600D_0000 + index);
+    reg_write(ADDR_TABLE_CTRL, {14'd0, 2'd3, 7'd0, 1'b1, 8'd7});
+    reg_write(ADDR_TABLE_CTRL, {14'd0, 2'd0, 7'd0, 1'b0, 8'd5});
+    for (int index = 0; index < 4; index++)
+      reg_check(ADDR_TABLE_DATA + 4 * index);
+    reg_write(ADDR_TABLE_CTRL, {14'd0, 2'd2, 7'd0, 1'b1, 8'd7});
+    for (int index = 0; index < 4; index++)
+      reg_check(ADDR_TABLE_DATA + 4 * index);
 
     // status and a running slot time
     reg_check(ADDR_STATUS);
@@ -2527,6 +3151,64 @@ module tb_draba_cqm;
   endtask
 
   // -------------------------------------------------------- APB reset sweep
+  // one reset at a given point of the next access, if that access is still under way
+  task automatic interrupt_access(bit core, int cycle_index, real offset_ns, output bit fired);
+    fired = 1'b0;
+    @(posedge psel);
+    repeat (cycle_index) @(posedge pclk);
+    #(offset_ns);
+    if (!apb_busy)
+      return;
+    fired = 1'b1;
+    if (core) begin
+      assert_core_reset();
+      repeat (3) @(negedge clk);
+      rst_n = 1'b1;
+    end else begin
+      apb_abandon = 1'b1;
+      presetn = 1'b0;
+      psel = 1'b0;
+      penable = 1'b0;
+      repeat (3) @(posedge pclk);
+      #2;
+      presetn = 1'b1;
+      apb_abandon = 1'b0;
+    end
+  endtask
+
+  // a table write cut by either reset leaves the whole old or the whole new entry
+  task automatic sweep_table_write(bit core, bit profile, int cycle_index);
+    logic [63:0] old_low;
+    logic [63:0] old_high;
+    logic [63:0] new_low;
+    logic [63:0] new_high;
+    int          index;
+    bit          reset_fired;
+
+    index = 32 + 2 * cycle_index + int'(core);
+    old_low = {$urandom, $urandom};
+    old_high = {$urandom, $urandom};
+    new_low = ~old_low;
+    new_high = {old_high[31:0], old_high[63:32]};
+    if (profile)
+      write_profile(index, old_low, old_high);
+    else
+      write_map(index, old_low[31:0]);
+    for (int word = 0; word < (profile ? 4 : 1); word++)
+      reg_write(ADDR_TABLE_DATA + 4 * word, word < 2 ? new_low[32 * word +: 32] : new_high[32 * (word - 2) +: 32]);
+    fork
+      reg_write(ADDR_TABLE_CTRL, {14'd0, 2'd1, 7'd0, profile, 8'(index)});
+      interrupt_access(core, cycle_index, 3.7 + 2.3 * (cycle_index % 5), reset_fired);
+    join
+    if (core && reset_fired) begin
+      wait_core_active();
+      cycles(3);
+    end
+    table_check();
+    if (!reset_fired && (profile ? !profile_known[index] || profile_low[index] !== new_low : map_table[index] !== new_low[31:0]))
+      fail($sformatf("undisturbed table write in sweep cycle %0d not modelled", cycle_index));
+  endtask
+
   task automatic sweep_access(bit write, bit core, int cycle_index, real offset_ns, logic [15:0] new_value);
     logic [31:0] value;
     logic [31:0] old_value;
@@ -2535,33 +3217,9 @@ module tb_draba_cqm;
     bit reset_fired;
 
     old_value = 32'(period_reg);
-    reset_fired = 1'b0;
     fork
-      begin
-        raw_access(write, ADDR_SLOT_PERIOD, {16'd0, new_value}, value, error, completed);
-      end
-      begin
-        @(posedge psel);
-        repeat (cycle_index) @(posedge pclk);
-        #(offset_ns);
-        if (apb_busy) begin
-          reset_fired = 1'b1;
-          if (core) begin
-            assert_core_reset();
-            repeat (3) @(negedge clk);
-            rst_n = 1'b1;
-          end else begin
-            apb_abandon = 1'b1;
-            presetn = 1'b0;
-            psel = 1'b0;
-            penable = 1'b0;
-            repeat (3) @(posedge pclk);
-            #2;
-            presetn = 1'b1;
-            apb_abandon = 1'b0;
-          end
-        end
-      end
+      raw_access(write, ADDR_SLOT_PERIOD, {16'd0, new_value}, value, error, completed);
+      interrupt_access(core, cycle_index, offset_ns, reset_fired);
     join
 
     if (core && reset_fired && completed && !error)
@@ -2613,6 +3271,16 @@ module tb_draba_cqm;
           foreach (offsets[index])
             sweep_access(write, core, cycle_index, offsets[index],
                          16'h1111 * (1 + (cycle_index + index) % 9) ^ 16'h0F0F);
+    for (int core = 1; core >= 0; core--)
+      for (int cycle_index = 0; cycle_index <= 8; cycle_index++)
+        sweep_table_write(core, cycle_index % 3 == 2, cycle_index);
+    for (int index = 32; index < 50; index++) begin
+      reg_write(ADDR_TABLE_CTRL, {14'd0, 2'd2, 7'd0, 1'b0, 8'(index)});
+      reg_check(ADDR_TABLE_DATA);
+      reg_write(ADDR_TABLE_CTRL, {14'd0, 2'd2, 7'd0, 1'b1, 8'(index)});
+      for (int word = 0; word < 4; word++)
+        reg_check(ADDR_TABLE_DATA + 4 * word);
+    end
     reg_write(ADDR_SLOT_PERIOD, 64);
     reg_check(ADDR_SLOT_PERIOD);
   endtask
@@ -2671,6 +3339,9 @@ module tb_draba_cqm;
       rel_credit[port] = 1'b0;
       sched_auto[port] = 1'b1;
       sched_grant_on_ready[port] = 1'b1;
+      sched_hold[port] = 1'b0;
+      tick_latency_count[port] = 0;
+      event_latency_count[port] = 0;
     end
     for (int index = 0; index < 256; index++) begin
       map_known[index] = 1'b0;

@@ -53,7 +53,7 @@ class Arithmetic(unittest.TestCase):
 
     def test_rate_zero_clamps(self):
         outcome = m.evaluate(m.QueueState(), m.Profile(), m.TYPE_LINK, m.COLOR_GREEN, 64, 5)
-        self.assertEqual((outcome.departure, outcome.grade, outcome.clamped), (60945, 2, True))
+        self.assertEqual((outcome.departure, outcome.grade, outcome.clamped), (28305, 2, True))
         self.assertEqual(outcome.state.committed, -1024)
 
     def test_charge_never_clamps(self):
@@ -126,13 +126,67 @@ class Wheel(unittest.TestCase):
         for _ in range(300):
             wheel.run_slot()
         self.assertEqual((wheel.current, wheel.drain, wheel.owed), (18, 2, 282))
-        far = wheel.current + wheel.owed + m.lap_length() - 1
-        wheel.link(queue=9, now=wheel.current + wheel.owed, departure=m.lap_length() - 1, grade=0)
+        far = wheel.current + wheel.owed + m.lap_length(256) - 1
+        wheel.link(queue=9, now=wheel.current + wheel.owed, departure=m.lap_length(256) - 1, grade=0)
         wheel.grant(15)
         for _ in range(600):
             wheel.run_slot()
         self.assertEqual([queue for queue, _, _ in wheel.released], [0, 1, 2, 9])
         self.assertEqual(wheel.released[-1][1], far)
+
+
+class DueSlot(unittest.TestCase):
+
+    def test_spec_example(self):
+        # ticks every 10 cycles: a queue with D = 0 accepted 5 cycles before a tick is due in the next slot
+        timebase = m.TimeBase(release_edge=0, period=10)
+        accept = timebase.tick(7) - 5
+        now = timebase.now(accept)
+        self.assertEqual(m.due_slot(now, timebase.choice_slot(accept)), now + 1)
+        early = timebase.tick(7) - 9
+        self.assertEqual(m.due_slot(timebase.now(early), timebase.choice_slot(early)), timebase.now(early))
+
+    def test_reached_link_joins_behind(self):
+        wheel = m.PortWheel(slots=128)
+        wheel.link(queue=1, now=0, departure=3, grade=0)
+        wheel.link(queue=2, now=0, departure=3, grade=0)
+        for _ in range(3):
+            wheel.tick()
+        wheel.link(queue=3, now=2, departure=0, grade=0)
+        wheel.link(queue=4, now=3, departure=1, grade=0)
+        wheel.grant(15)
+        for _ in range(4):
+            wheel.step()
+        for _ in range(3):
+            wheel.run_slot()
+        self.assertEqual([(queue, slot) for queue, slot, _ in wheel.released], [(1, 3), (2, 3), (3, 3), (4, 4)])
+
+
+class Credits(unittest.TestCase):
+
+    def test_count_rule(self):
+        self.assertEqual(m.credit_count(15, True, True), 15)
+        self.assertEqual(m.credit_count(15, True, False), 15)
+        self.assertEqual(m.credit_count(0, True, True), 0)
+        self.assertEqual(m.credit_count(4, False, True), 3)
+
+
+class PeriodWrite(unittest.TestCase):
+
+    def test_write_across_one_tick(self):
+        timebase = m.TimeBase(release_edge=0, period=64)
+        spanned = timebase.ticks_between(timebase.tick(3) - 6, timebase.tick(3) + 9)
+        self.assertEqual(spanned, [3])
+        self.assertEqual(m.period_start_choices(spanned), [4, 5])
+        self.assertEqual(m.period_start_choices(timebase.ticks_between(100, 110)), [])
+
+
+class TablesAcrossReset(unittest.TestCase):
+
+    def test_cut_write_is_whole(self):
+        tables = m.Tables()
+        tables.write("map", 5, 0x01020304)
+        self.assertEqual(tables.write_cut_by_reset("map", 5, 0xAABBCCDD), {0x01020304, 0xAABBCCDD})
 
 
 if __name__ == "__main__":
