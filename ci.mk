@@ -1,6 +1,7 @@
 # Checks run on every landing: the function checks of both levels, the
-# model's self-test, the partition's flow with its checks, and the early
-# sign-off of both levels on what the flow placed.
+# model's self-test, the flow with its checks, and the early sign-off of both
+# levels on what the flow placed. Mutants are drawn once, at the top, whose
+# RTL holds the partition's.
 
 CI_OUT := $(BUILD)/ci
 CI_JOBS ?= $(THREADS)
@@ -14,7 +15,7 @@ ci-model:
 	$(PYTHON) tests/model/test_cqm_model.py
 
 ci-function:
-	$(SIGNOFF) run signoff/cqm_port.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/cqm_port.function
+	$(SIGNOFF) run signoff/cqm_port.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/cqm_port.function
 	$(SIGNOFF) run signoff/draba_cqm.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/draba_cqm.function
 
 ci-early: ci-flow

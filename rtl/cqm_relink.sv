@@ -385,6 +385,8 @@ module cqm_relink
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       checks_armed <= 1'b1;
+    end else begin
+      checks_armed <= checks_armed;
     end
   end
 
