@@ -13,8 +13,10 @@ TOOL_VERSIONS := $(shell $(SYNTHESIS_TOOL) --version 2>&1 | head -1; $(LAYOUT_TO
 RUN_SYNTHESIS   = bash tools/synthesize.sh
 SYNTHESIS_FILES = tools/synthesize.sh tools/synth.tcl tools/synchronizers.tcl
 
-# layout stages are OpenROAD Tcl scripts
+# Layout stages are OpenROAD Tcl scripts. The hooks hold what the stages need
+# beyond OpenROAD's commands.
 RUN_LAYOUT = $(LAYOUT_TOOL) -exit
+LAYOUT_HOOKS = tools/layout_hooks.tcl
 
 # equivalence of a layout netlist against the RTL
 RUN_EQUIVALENCE   = python3 tools/equivalence.py
