@@ -1,6 +1,6 @@
-# Draba-CQM build: synthesis, floorplan, power grid and placement of the port
-# partition and the top. Every stage keeps a content key of its inputs and is
-# redone only when that key changes.
+# Draba-CQM build: synthesis to GDS of the port partition and the top, and
+# their sign-off. Every stage keeps a content key of its inputs and is redone
+# only when that key changes.
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -21,7 +21,11 @@ TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SLOW_LIB_FILES := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 sram_lef = $(KIT_DIR)/sg13g2_sram/lef/$(1).lef
+sram_gds = $(KIT_DIR)/sg13g2_sram/gds/$(1).gds
 sram_slow_lib = $(KIT_DIR)/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib
+SC_GDS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
+RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
 # corners of the timing views: standard cells, then SRAMs
 CELL_LIB_slow := $(SLOW_LIB_FILES)
@@ -31,6 +35,15 @@ SRAM_CORNER_slow := slow_1p08V_125C
 SRAM_CORNER_typ := typ_1p20V_25C
 SRAM_CORNER_fast := fast_1p32V_m55C
 VIEW_CORNERS := slow typ fast
+
+# Stages from the clock tree on repair setup and hold at the slow and the fast
+# corner together.
+REPAIR_CORNERS := slow fast
+CORNER_STAGES := cts global_route detailed_route eco final
+
+# Extracted capacitance of each corner over the rules' nominal one, as sign-off
+# takes it
+CAP_SCALES := slow:1.12 typ:1.0 fast:0.88
 
 # Latches, probes and cells without a scan twin stay out of synthesis. The
 # wrapped clock gate is instantiated by hand and so still appears.
@@ -57,33 +70,56 @@ SDC_READ_DIR := /opt/signoff
 setting = $(shell sed -n 's/^$(2) *= *//p' $(FLOW)/$(1)/config.mk)
 
 LEVELS := cqm_port draba_cqm
-STAGES := floorplan pdn place_global place_detail
+STAGES := floorplan pdn place_global scan_stitch place_detail cts global_route detailed_route eco final
 PARTITION_LEF := $(BUILD)/cqm_port/views/cqm_port.lef
-PARTITION_SLOW_LIB := $(BUILD)/cqm_port/views/cqm_port_slow.lib
+partition_lib = $(BUILD)/cqm_port/views/cqm_port_$(1).lib
 LAYOUT_LEFS_draba_cqm := $(PARTITION_LEF)
-LAYOUT_LIBS_draba_cqm := $(PARTITION_SLOW_LIB)
+LAYOUT_LIBS_draba_cqm := $(foreach corner,$(REPAIR_CORNERS),$(call partition_lib,$(corner)))
+BLOCK_LIBS_draba_cqm := $(call partition_lib,slow)
+BLOCK_LIB_draba_cqm = $(call partition_lib,$(1))
 
-COMMON_SCRIPTS := $(FLOW)/settings.tcl $(FLOW)/read_design.tcl $(FLOW)/timing_setup.tcl \
-  $(FLOW)/checks.tcl $(FLOW)/tracks.tcl tools/tools.mk
+COMMON_SCRIPTS := $(FLOW)/settings.tcl $(FLOW)/read_design.tcl $(FLOW)/timing_setup.tcl $(FLOW)/scan_timing.tcl \
+  $(FLOW)/checks.tcl $(FLOW)/tracks.tcl $(FLOW)/parasitics.tcl $(FLOW)/scale_spef.py tools/tools.mk $(LAYOUT_HOOKS) \
+  "CAP_SCALES=$(CAP_SCALES)"
 STAGE_SCRIPTS_floorplan := $(FLOW)/floorplan.tcl $(FLOW)/scan_rules.tcl $(FLOW)/scan_replace.tcl $(FLOW)/pins.py $(FLOW)/settings.py
 STAGE_SCRIPTS_pdn := $(FLOW)/pdn.tcl
 STAGE_SCRIPTS_place_global := $(FLOW)/place_global.tcl $(FLOW)/report_timing.tcl
+STAGE_SCRIPTS_scan_stitch := $(FLOW)/scan_stitch.tcl $(FLOW)/scan_rules.tcl
 STAGE_SCRIPTS_place_detail := $(FLOW)/place_detail.tcl $(FLOW)/report_timing.tcl
+STAGE_SCRIPTS_cts := $(FLOW)/cts.tcl $(FLOW)/hold_margin.tcl $(FLOW)/report_timing.tcl
+STAGE_SCRIPTS_global_route := $(FLOW)/global_route.tcl $(FLOW)/block_antennas.tcl
+STAGE_SCRIPTS_detailed_route := $(FLOW)/detailed_route.tcl
+STAGE_SCRIPTS_eco := $(FLOW)/eco.tcl $(FLOW)/hold_margin.tcl
+STAGE_SCRIPTS_final := $(FLOW)/final.tcl
 PREVIOUS_floorplan := synth
 PREVIOUS_pdn := floorplan
 PREVIOUS_place_global := pdn
-PREVIOUS_place_detail := place_global
+PREVIOUS_scan_stitch := place_global
+PREVIOUS_place_detail := scan_stitch
+PREVIOUS_cts := place_detail
+PREVIOUS_global_route := cts
+PREVIOUS_detailed_route := global_route
+PREVIOUS_eco := detailed_route
+PREVIOUS_final := eco
 
-.PHONY: FORCE flow synth views ci-flow check-floorplan test-check-floorplan images notes clean-flow
+.PHONY: FORCE flow synth views ci-flow signoff feed-points check-floorplan test-check-floorplan images notes clean-flow
 FORCE:
 
 # environment of every tool run for level $(1), stage $(2)
-level_env = DESIGN=$(1) SETTINGS=$(FLOW)/$(1)/config.mk FLOW_DIR=$(FLOW) THREADS=$(THREADS) \
+level_env = DESIGN=$(1) SETTINGS=$(FLOW)/$(1)/config.mk FLOW_DIR=$(FLOW) LAYOUT_HOOKS=$(LAYOUT_HOOKS) THREADS=$(THREADS) \
   PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) CELL_LIBS=$(SLOW_LIB_FILES) \
-  MACRO_LEFS="$(foreach m,$(call setting,$(1),MACRO_MASTERS),$(call sram_lef,$(m)))" BLOCK_LEFS="$(LAYOUT_LEFS_$(1))" BLOCK_LIBS="$(LAYOUT_LIBS_$(1))" \
+  MACRO_LEFS="$(foreach m,$(call setting,$(1),MACRO_MASTERS),$(call sram_lef,$(m)))" BLOCK_LEFS="$(LAYOUT_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))" \
   MACRO_LIBS="$(foreach m,$(call setting,$(1),MACRO_MASTERS),$(call sram_slow_lib,$(m)))" \
+  $(foreach corner,$(REPAIR_CORNERS),LIBS_$(corner)="$(call corner_libs,$(1),$(corner))") \
+  TIMING_CORNERS="$(if $(filter $(CORNER_STAGES),$(2)),$(REPAIR_CORNERS))" RCX_RULES=$(RCX_RULES) \
+  CAP_SCALES="$(CAP_SCALES)" PYTHON=$(PYTHON) \
   SDC_FUNC=$(call sdc_file,$(1),func) SDC_READ_DIR=$(SDC_READ_DIR) SYNCHRONIZERS=$(BUILD)/$(1)/synth/synchronizers.txt \
   STAGE_DIR=$(BUILD)/$(1)/$(2)
+
+# Liberty of level $(1) at corner $(2): cells, SRAMs, then the partition's view
+corner_libs = $(CELL_LIB_$(2)) \
+  $(foreach m,$(call setting,$(1),MACRO_MASTERS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_$(SRAM_CORNER_$(2)).lib) \
+  $(if $(BLOCK_LIB_$(1)),$(call BLOCK_LIB_$(1),$(2)))
 
 # run one stage: the recipe's log, run time and the lines the flow marks
 define run_stage
@@ -92,7 +128,7 @@ define run_stage
 	@start=$$$$(date +%s); \
 	if ! $(3) > $(BUILD)/$(1)/$(2)/log 2>&1; then tail -30 $(BUILD)/$(1)/$(2)/log; echo "== $(1) $(2) FAILED, log $(BUILD)/$(1)/$(2)/log"; exit 1; fi; \
 	echo "$$$$(( $$$$(date +%s) - start )) s" > $(BUILD)/$(1)/$(2)/runtime.txt; \
-	grep -E '^(FLOW-CHECK [a-z]+|utilization|timing|scan):' $(BUILD)/$(1)/$(2)/log || true; \
+	grep -E '^(FLOW-CHECK [a-z]+|utilization|timing|scan|clock|antenna|route|eco|floorplan):' $(BUILD)/$(1)/$(2)/log || true; \
 	echo "== $(1) $(2) done in $$$$(cat $(BUILD)/$(1)/$(2)/runtime.txt)"
 endef
 
@@ -136,23 +172,25 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
-.PHONY: $(foreach level,$(LEVELS),$(level).synth $(level).check-floorplan $(level).equivalence \
+.PHONY: $(foreach level,$(LEVELS),$(level).synth $(level).check-floorplan $(level).check-final $(level).equivalence \
   $(foreach stage,$(STAGES),$(level).$(stage)))
 
-# outline and pins of the partition, for placing it in the top
+# Outline, pins, blocked layers and timing views of the routed partition, for
+# the top. The abstract must block every layer that the partition routes on.
+PARTITION_FINAL := $(BUILD)/cqm_port/final/stage.odb
+
 define abstract_rules
-$(BUILD)/cqm_port/abstract/key: $(BUILD)/cqm_port/pdn/stage.odb FORCE
-	@$(PYTHON) $(FLOW)/stamp.py $$@ $(BUILD)/cqm_port/pdn/stage.odb $(FLOW)/abstract.tcl $(COMMON_SCRIPTS) "TOOLS=$(TOOL_VERSIONS)"
+$(BUILD)/cqm_port/abstract/key: $(PARTITION_FINAL) FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $$@ $(PARTITION_FINAL) $(FLOW)/abstract.tcl $(COMMON_SCRIPTS) "TOOLS=$(TOOL_VERSIONS)"
 
 $(PARTITION_LEF): $(BUILD)/cqm_port/abstract/key
 	@mkdir -p $(BUILD)/cqm_port/views
 	$(call run_stage,cqm_port,abstract,$(call level_env,cqm_port,abstract) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
-	  INPUT_ODB=$(BUILD)/cqm_port/pdn/stage.odb ABSTRACT_LEF=$$@ $(RUN_LAYOUT) $(FLOW)/abstract.tcl)
+	  INPUT_ODB=$(PARTITION_FINAL) ABSTRACT_LEF=$$@ $(RUN_LAYOUT) $(FLOW)/abstract.tcl)
 
-$(BUILD)/cqm_port/views/key: $(BUILD)/cqm_port/place_detail/stage.odb FORCE
-	@$(PYTHON) $(FLOW)/stamp.py $$@ $(BUILD)/cqm_port/place_detail/stage.odb $(FLOW)/views.tcl $(SDC_FILES) \
+$(BUILD)/cqm_port/views/key: $(PARTITION_FINAL) FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $$@ $(PARTITION_FINAL) $(FLOW)/views.tcl $(SDC_FILES) \
 	  $(COMMON_SCRIPTS) "TOOLS=$(TOOL_VERSIONS)"
-
 endef
 $(eval $(abstract_rules))
 
@@ -164,28 +202,49 @@ $(BUILD)/cqm_port/views/cqm_port_$(1).lib: $(BUILD)/cqm_port/views/key
 	$(call run_stage,cqm_port,views_$(1),$(call level_env,cqm_port,views_$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
 	  CELL_LIBS=$(CELL_LIB_$(1)) \
 	  MACRO_LIBS="$(foreach m,$(call setting,cqm_port,MACRO_MASTERS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_$(SRAM_CORNER_$(1)).lib)" \
-	  INPUT_ODB=$(BUILD)/cqm_port/place_detail/stage.odb SDC_VIEWS=$(call sdc_file,cqm_port,views) \
+	  INPUT_ODB=$(PARTITION_FINAL) SDC_VIEWS=$(call sdc_file,cqm_port,views) \
 	  VIEW_CORNER=$(1) VIEW_LIB=$$@ $(RUN_LAYOUT) $(FLOW)/views.tcl)
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(corner))))
 
-views: $(PARTITION_LEF) $(foreach corner,$(VIEW_CORNERS),$(BUILD)/cqm_port/views/cqm_port_$(corner).lib)
+views: $(PARTITION_LEF) $(foreach corner,$(VIEW_CORNERS),$(call partition_lib,$(corner)))
 
-# pictures of the placed levels, drawn by OpenROAD
+# GDS of a routed level, streamed by KLayout. The top takes in the partition's
+# GDS and the SRAMs' as the layouts of those macros.
+GDS_CELLS_cqm_port = $(SC_GDS) $(foreach m,$(call setting,cqm_port,MACRO_MASTERS),$(call sram_gds,$(m)))
+GDS_CELLS_draba_cqm = $(SC_GDS) $(foreach m,$(call setting,draba_cqm,MACRO_MASTERS),$(call sram_gds,$(m))) \
+  $(BUILD)/cqm_port/final.gds
+define gds_rules
+$(BUILD)/$(1)/gds/key: $(BUILD)/$(1)/final/stage.odb $(filter $(BUILD)/%,$(GDS_CELLS_$(1))) FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $$@ $(BUILD)/$(1)/final/stage.def $(FLOW)/gds.py $(GDS_CELLS_$(1)) $(LAYER_MAP)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds/key
+	$(call run_stage,$(1),gds,klayout -b -r $(FLOW)/gds.py -rd design=$(BUILD)/$(1)/final/stage.def -rd top=$(1) \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(foreach m,$(call setting,$(1),MACRO_MASTERS),$(call sram_lef,$(m))) $(LAYOUT_LEFS_$(1))" \
+	  -rd cells="$(GDS_CELLS_$(1))" -rd layer_map=$(LAYER_MAP) -rd output=$$@)
+endef
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
+
+# pictures of the placed and the routed levels, drawn by OpenROAD
+IMAGE_WIDTH_place_detail := 1600
+IMAGE_WIDTH_final := 800
+IMAGE_NAME_place_detail := placed
+IMAGE_NAME_final := routed
+IMAGE_NETS_final := Signal Clock
 define image_rules
-$(BUILD)/$(1)/place_detail/image.key: $(BUILD)/$(1)/place_detail/stage.odb FORCE
-	@$(PYTHON) $(FLOW)/stamp.py $$@ $(BUILD)/$(1)/place_detail/stage.def $(FLOW)/image.tcl $(LAYOUT_LEFS_$(1))
+$(BUILD)/$(1)/$(2)/image.key: $(BUILD)/$(1)/$(2)/stage.odb FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $$@ $(BUILD)/$(1)/$(2)/stage.def $(FLOW)/image.tcl $(LAYOUT_LEFS_$(1)) "WIDTH=$(IMAGE_WIDTH_$(2))" "NETS=$(IMAGE_NETS_$(2))"
 
-$(BUILD)/$(1)/place_detail/placed.png: $(BUILD)/$(1)/place_detail/image.key
-	@echo "== $(1) picture"
-	@$(call level_env,$(1),place_detail) IMAGE_DEF=$(BUILD)/$(1)/place_detail/stage.def IMAGE_PNG=$$@ \
+$(BUILD)/$(1)/$(2)/$(IMAGE_NAME_$(2)).png: $(BUILD)/$(1)/$(2)/image.key
+	@echo "== $(1) picture of $(2)"
+	@$(call level_env,$(1),$(2)) IMAGE_DEF=$(BUILD)/$(1)/$(2)/stage.def IMAGE_PNG=$$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$(2)) IMAGE_NETS="$(IMAGE_NETS_$(2))" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS) $(FLOW)/image.tcl \
-	  > $(BUILD)/$(1)/place_detail/image.log 2>&1 || { tail -20 $(BUILD)/$(1)/place_detail/image.log; exit 1; }
+	  > $(BUILD)/$(1)/$(2)/image.log 2>&1 || { tail -20 $(BUILD)/$(1)/$(2)/image.log; exit 1; }
 	@test -s $$@
 endef
-$(foreach level,$(LEVELS),$(eval $(call image_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach stage,place_detail final,$(eval $(call image_rules,$(level),$(stage)))))
 
-images: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place_detail/placed.png)
+images: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place_detail/placed.png $(BUILD)/$(level)/final/routed.png)
 
 # floorplan and scan targets of a placed level
 check_floorplan_command = $(PYTHON) scripts/check_floorplan.py --def $(2) --settings $(FLOW)/$(1)/config.mk \
@@ -196,10 +255,13 @@ check_floorplan_command = $(PYTHON) scripts/check_floorplan.py --def $(2) --sett
 define check_rules
 $(1).check-floorplan: $(BUILD)/$(1)/place_detail/stage.odb
 	$(call check_floorplan_command,$(1),$(BUILD)/$(1)/place_detail/stage.def) | tee $(BUILD)/$(1)/place_detail/check_floorplan.txt
+
+$(1).check-final: $(BUILD)/$(1)/final/stage.odb
+	$(call check_floorplan_command,$(1),$(BUILD)/$(1)/final/stage.def) | tee $(BUILD)/$(1)/final/check_floorplan.txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
-check-floorplan: $(foreach level,$(LEVELS),$(level).check-floorplan)
+check-floorplan: $(foreach level,$(LEVELS),$(level).check-floorplan $(level).check-final)
 
 # Each case spoils a copy of the partition's placed DEF. The check must fail on
 # it with the message that the case expects.
@@ -220,17 +282,17 @@ test-check-floorplan: $(BUILD)/cqm_port/place_detail/stage.odb
 	  echo "ok   $$name: $$(grep -m1 '^FAIL' $(BUILD)/flow_tests/$$name.txt)"; \
 	done
 
-# equivalence of the last netlist of a level's flow against its RTL
+# equivalence of the routed netlist of a level against its RTL
 EQUIVALENCE_WALL_SECONDS ?= 600
 define equivalence_rules
-$(BUILD)/$(1)/equivalence/key: $(BUILD)/$(1)/place_detail/stage.odb FORCE
-	@$(PYTHON) $(FLOW)/stamp.py $$@ $(BUILD)/$(1)/place_detail/netlist.v $(RTL_FILES_$(1)) \
+$(BUILD)/$(1)/equivalence/key: $(BUILD)/$(1)/final/stage.odb FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $$@ $(BUILD)/$(1)/final/netlist.v $(RTL_FILES_$(1)) \
 	  $(EQUIVALENCE_FILES) tools/tools.mk "TOOLS=$(TOOL_VERSIONS)"
 
 $(BUILD)/$(1)/equivalence/passed: $(BUILD)/$(1)/equivalence/key
 	@echo "== $(1) equivalence"
 	@rm -f $$@
-	$(RUN_EQUIVALENCE) --top $(1) --netlist $(BUILD)/$(1)/place_detail/netlist.v \
+	$(RUN_EQUIVALENCE) --top $(1) --netlist $(BUILD)/$(1)/final/netlist.v \
 	  --stages $(BUILD)/$(1)/synth/stages --output $(BUILD)/$(1)/equivalence/run \
 	  --lib $(SLOW_LIB_FILES) $(foreach m,$(call setting,$(1),MACRO_MASTERS),--lib $(call sram_slow_lib,$(m))) \
 	  $(foreach b,$(call setting,$(1),SYNTH_BLACKBOXES),--blackbox $(b)) \
@@ -243,20 +305,48 @@ $(1).equivalence: $(BUILD)/$(1)/equivalence/passed
 endef
 $(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
 
-# stable names for sign-off: the synthesized netlist and the placed DEF
+# stable names for sign-off: the synthesized netlist, the placed DEF and the
+# routed database, DEF and netlist
 define handoff_rules
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth/netlist.v
 	cp $$< $$@
 
 $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/place_detail/stage.odb
 	cp $(BUILD)/$(1)/place_detail/stage.def $$@
+
+$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/final/stage.odb
+	cp $(BUILD)/$(1)/final/stage.def $$@
+	cp $(BUILD)/$(1)/final/stage.odb $(BUILD)/$(1)/final.odb
+	cp $(BUILD)/$(1)/final/netlist.v $(BUILD)/$(1)/final.v
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
-# CI: the partition through placement with its checks, equivalence and views,
-# and the top's synthesis
-ci-flow: cqm_port.place_detail cqm_port.equivalence cqm_port.check-floorplan test-check-floorplan views \
-  $(BUILD)/cqm_port/synth.v $(BUILD)/cqm_port/placed.def draba_cqm.synth $(BUILD)/draba_cqm/synth.v
+# Both levels to GDS, with their netlists and DEF under stable names
+LEVEL_FILES := $(foreach level,$(LEVELS),$(foreach file,synth.v placed.def final.def final.gds,$(BUILD)/$(level)/$(file)))
+
+# CI: both levels to GDS with their checks, equivalence and pictures
+ci-flow: $(LEVEL_FILES) views check-floorplan test-check-floorplan $(foreach level,$(LEVELS),$(level).equivalence) images
+
+# Sign-off of the partition, then of the top, whose levels check reads the
+# partition's run. SIGNOFF_SCRIPTS are further commands of the project, run
+# after both. Every one of them runs, and the target fails if any failed.
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_SCRIPTS ?=
+signoff: $(LEVEL_FILES) views
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  $$script || status=1; \
+	done; \
+	exit $$status
+
+# supply feed points of both levels for the [power] tables of sign-off
+feed-points: $(BUILD)/cqm_port/final/stage.odb $(BUILD)/draba_cqm/final/stage.odb
+	@$(PYTHON) $(FLOW)/feed_points.py --top-def $(BUILD)/draba_cqm/final/stage.def \
+	  --partition-def $(BUILD)/cqm_port/final/stage.def
 
 notes:
 	@$(PYTHON) $(FLOW)/notes.py $(BUILD) $(BUILD)/flow_notes.txt $(LEVELS)
@@ -264,7 +354,10 @@ notes:
 synth: cqm_port.synth draba_cqm.synth
 
 clean-flow:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/flow_tests $(BUILD)/flow_notes.txt
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/flow_tests
 
-flow: cqm_port.place_detail views draba_cqm.place_detail check-floorplan images \
-  $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v $(BUILD)/$(level)/placed.def)
+flow: $(LEVEL_FILES) views check-floorplan images
+
+include ci.mk
+include tools/checks.mk
+SIGNOFF_SCRIPTS += $(CHECK_COMMANDS)

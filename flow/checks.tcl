@@ -138,3 +138,168 @@ proc report_utilization {} {
   puts [format "utilization: %.1f%% (cells %.0f um2 over %.0f um2 of free rows)" \
     [expr {100.0 * $cell_area / $free}] [expr {$cell_area / $area_unit}] [expr {$free / $area_unit}]]
 }
+
+# Single-input cells (buffers, inverters, delay cells) that a net tree passes
+proc is_repeater {inst} {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    }
+  }
+  expr {$inputs == 1 && ![[$inst getMaster] isSequential]}
+}
+
+proc is_clock_gate {inst} {
+  expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# A port of many loads must reach them through a tree of buffers that keeps
+# every net of it within the fanout limit.
+proc check_fanout_tree {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set nets [list $net]
+  set buffers 0
+  set worst 0
+  set leaves 0
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set loads [net_loads $net]
+    set worst [expr {max($worst, [llength $loads])}]
+    foreach load $loads {
+      set inst [$load getInst]
+      if {[is_repeater $inst]} {
+        incr buffers
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+          }
+        }
+      } else {
+        incr leaves
+      }
+    }
+  }
+  if {$worst > $::env(MAX_FANOUT)} {
+    fail_stage "$port reaches a net of $worst loads, over the limit of $::env(MAX_FANOUT)"
+  }
+  puts "FLOW-CHECK pass: $port reaches $leaves pins through $buffers buffers, at most $worst loads a net"
+}
+
+# Every register and SRAM clock pin hangs below at least one buffer of a tree,
+# and no clock net has more loads than the fanout limit.
+proc clock_roots {} {
+  set block [ord::get_db_block]
+  set roots {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend roots [[$block findBTerm [get_full_name $source]] getNet]
+    }
+  }
+  if {[llength $roots] == 0} {
+    fail_stage "no clock has a port as its source"
+  }
+  return $roots
+}
+
+proc check_clock_trees {} {
+  set bare 0
+  set crowded 0
+  set buffers 0
+  set sinks 0
+  set nets [lmap net [clock_roots] { list $net 0 }]
+  while {[llength $nets] > 0} {
+    lassign [lindex $nets 0] net depth
+    set nets [lrange $nets 1 end]
+    set loads [net_loads $net]
+    if {[llength $loads] > $::env(MAX_FANOUT)} {
+      puts "clock net [$net getName] has [llength $loads] loads"
+      incr crowded
+    }
+    foreach load $loads {
+      set inst [$load getInst]
+      if {[is_repeater $inst]} {
+        incr buffers
+        set next [expr {$depth + 1}]
+      } elseif {![is_clock_gate $inst] && ([[$inst getMaster] isSequential] || [[$inst getMaster] getType] eq "BLOCK")} {
+        incr sinks
+        if {$depth == 0} {
+          puts "clock pin [$inst getName]/[[$load getMTerm] getName] has no buffer above it"
+          incr bare
+        }
+        continue
+      } else {
+        set next 0
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [list [$iterm getNet] $next]
+        }
+      }
+    }
+  }
+  if {$bare > 0 || $crowded > 0} {
+    fail_stage "clock trees: $bare clock pins without a buffer above them, $crowded nets over $::env(MAX_FANOUT) loads"
+  }
+  puts "FLOW-CHECK pass: clock trees reach $sinks clock pins through $buffers buffers"
+}
+
+# The tree builder can leave a clock of a few registers as a bare net, at a
+# port or behind a clock gate. One buffer on such a net gives it a tree.
+proc give_small_clocks_a_tree {} {
+  set added 0
+  set nets [lmap net [clock_roots] { list $net 0 }]
+  while {[llength $nets] > 0} {
+    lassign [lindex $nets 0] net depth
+    set nets [lrange $nets 1 end]
+    set bare 0
+    foreach load [net_loads $net] {
+      set inst [$load getInst]
+      if {[is_repeater $inst]} {
+        set next [expr {$depth + 1}]
+      } elseif {![is_clock_gate $inst] && ([[$inst getMaster] isSequential] || [[$inst getMaster] getType] eq "BLOCK")} {
+        if {$depth == 0} {
+          set bare 1
+        }
+        continue
+      } else {
+        set next 0
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [list [$iterm getNet] $next]
+        }
+      }
+    }
+    if {$bare} {
+      set name [string map {[ _ ] _ . _} [$net getName]]
+      insert_buffer -net [$net getName] -buffer_cell $::env(SMALL_CLOCK_BUFFER) \
+        -buffer_name small_clock_${name} -net_name small_clock_${name}
+      incr added
+    }
+  }
+  puts "clock: $added bare clock nets given a buffer"
+}
+
+# The router's own markers, antenna violations and wiring faults of a routed level
+proc check_routing {} {
+  set markers [tool_router_markers $::env(STAGE_DIR)/drc.rpt]
+  set antennas [check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt]
+  set faults [tool_wiring_faults]
+  if {$markers < 0 || $faults < 0} {
+    fail_stage "the router's rule check or the wiring check gave no count"
+  }
+  puts "route: $markers router markers, $antennas antenna violations, $faults wiring faults"
+  return [expr {$markers + $antennas + $faults}]
+}

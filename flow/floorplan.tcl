@@ -49,7 +49,7 @@ proc place_macro_row {patterns side} {
     set width [expr {[[$inst getMaster] getWidth] / double($::dbu)}]
     set height [expr {[[$inst getMaster] getHeight] / double($::dbu)}]
     if {$side eq "south"} {
-      set y $::core_y0
+      set y [expr {$::core_y0 + $::south_rows * $::row_height}]
       set orientation MX
     } else {
       set y [expr {$::core_y0 + floor(($::north_top - $height - $::core_y0) / $::row_height) * $::row_height}]
@@ -61,12 +61,33 @@ proc place_macro_row {patterns side} {
   }
 }
 
+# Rows left free under the south SRAMs, where the wires of south edge pins
+# run to the gaps between them
+set south_rows 0
+if {[info exists ::env(MACRO_ROW_SOUTH_ROWS)]} {
+  set south_rows $::env(MACRO_ROW_SOUTH_ROWS)
+}
 set north_top $core_y1
 if {[info exists ::env(MACRO_ROW_NORTH_TOP)]} {
   set north_top $::env(MACRO_ROW_NORTH_TOP)
 }
 place_macro_row $::env(MACRO_ROW_SOUTH) south
 place_macro_row $::env(MACRO_ROW_NORTH) north
+
+# A sliver of rows between the core's west edge and an SRAM row fills with
+# cells whose wires all climb one narrow channel, which overflowed global
+# routing. Slivers narrower than MACRO_SLIVER get no cells.
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set gap [expr {([$box xMin] - [$core xMin]) / double($dbu) - $::env(MACRO_HALO)}]
+  if {$gap > 0 && $gap < $::env(MACRO_SLIVER)} {
+    odb::dbBlockage_create $block [$core xMin] [$box yMin] [$box xMin] [$box yMax]
+    puts [format "floorplan: %.1f um sliver west of %s blocked" $gap [$inst getName]]
+  }
+}
 
 # partitions stacked from the south, with plain channels between them
 if {[info exists ::env(PARTITION_STACK)]} {

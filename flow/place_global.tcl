@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/timing_setup.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 buffer_ports
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $::env(PLACE_ROUTE_DEMAND) -density $::env(PLACE_DENSITY)
 
 estimate_parasitics -placement
 repair_design

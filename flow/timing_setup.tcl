@@ -17,6 +17,9 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks} {
   rename ::$query {}
   rename ::sdc_plain_$query ::$query
 }
+source $::env(FLOW_DIR)/scan_timing.tcl
+free_scan_enable $::env(SCAN_ENABLE_PORT) $::env(SCAN_ENABLE_CLOCK)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+tool_optimization_settings

@@ -1,7 +1,11 @@
-# Timing view of the placed partition at one corner, for the top
+# Timing view of the routed partition at one corner, for the top
 source $::env(FLOW_DIR)/read_design.tcl
 read_db $::env(INPUT_ODB)
+set ::clock_tree_built 1
 read_sdc $::env(SDC_VIEWS)
+source $::env(FLOW_DIR)/scan_timing.tcl
+free_scan_enable $::env(SCAN_ENABLE_PORT) $::env(SCAN_ENABLE_CLOCK)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+source $::env(FLOW_DIR)/parasitics.tcl
+read_extracted $::env(STAGE_DIR)/view
 write_timing_model -library_name cqm_port_$::env(VIEW_CORNER) -cell_name cqm_port $::env(VIEW_LIB)

@@ -7,10 +7,11 @@ specification's routing limits, and checks utilization, SRAM keep-outs, pin
 sides and order, SRAM orientation, scan chain rules and routing layers. Every
 violation is printed and the exit status is 1; a missing input is an error too.
 
-Until the chains are stitched, every scan flop holds its own output on its scan
-input. The chain rule then checks that no synchronizer flop is a scan flop and
-that no chain link (a scan input driven by another flop or a scan_in port)
-reaches one; the count of stitched chains is reported.
+The chain rule follows each chain of SCAN_CHAINS from its scan_in port through
+buffers and scan inputs to its scan_out port. It fails on a chain that breaks,
+forks or ends elsewhere, on a flop clocked from another port than the chain's,
+on a scan flop left out of every chain, and on a synchronizer flop that is a
+scan flop, feeds a scan input or ends a chain.
 """
 
 import argparse
@@ -46,9 +47,12 @@ class Lef:
             size = re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)", body)
             kind = re.search(r"CLASS\s+(\w+)", body)
             pins = []
+            directions = {}
             for pin, pin_body in re.findall(r"PIN (\S+)\s*\n(.*?)END \1", body, re.S):
                 if re.search(r"USE\s+(POWER|GROUND)", pin_body):
                     continue
+                direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
+                directions[pin] = direction.group(1) if direction else "INOUT"
                 for rect in re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin_body):
                     pins.append(tuple(float(value) for value in rect))
             self.masters[name] = {
@@ -56,6 +60,7 @@ class Lef:
                 "height": float(size.group(2)),
                 "class": kind.group(1) if kind else "",
                 "pins": pins,
+                "directions": directions,
             }
 
     def layer_index(self, name):
@@ -85,6 +90,7 @@ class Def:
                     "orient": place.group(4) if place else None,
                 }
         self.pins = {}
+        self.ports = {}
         for statement in self.section(text, "PINS"):
             match = re.match(r"-\s+(\S+)", statement)
             layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)", statement)
@@ -93,6 +99,8 @@ class Def:
             if not match or special:
                 continue
             name = unescape(match.group(1))
+            direction = re.search(r"\+\s+DIRECTION\s+(\w+)", statement)
+            self.ports[name] = direction.group(1) if direction else "INOUT"
             if not layer or not place:
                 self.pins[name] = None
                 continue
@@ -389,59 +397,187 @@ def check_utilization(check, design, lef, settings):
         check.fail("%s, outside %.0f to %.0f%%" % (message, low, high))
 
 
-def check_chains(check, design, settings, synchronizers_path):
+def synchronizer_flops(design, synchronizers_path):
+    """Flops that stay out of every chain: all of a reset synchronizer, and
+    the first stage of a synchronizer, whose output feeds its own next stage."""
     with open(synchronizers_path) as handle:
         entries = [line.split() for line in handle if line.strip()]
-    scan_masters = set(pair.split(":")[1] for pair in settings["SCAN_FLOPS"].split())
-    driver_of = {}
-    readers_of = {}
-    for net, connections in design.nets.items():
-        for inst, pin in connections:
-            if inst == "PIN":
-                continue
-            if pin in ("Q", "Q_N"):
-                driver_of[net] = (inst, pin)
-            readers_of.setdefault(net, []).append((inst, pin))
-    net_of = {}
-    for net, connections in design.nets.items():
-        for inst, pin in connections:
-            net_of[(inst, pin)] = net
     excluded = []
+    missing = []
     for module, instance in entries:
         flops = [name for name, component in design.components.items()
                  if name.startswith(instance + ".") and re.search(r"_s?df", component["master"])]
         if not flops:
-            check.fail("chains: synchronizer %s has no flops in the layout" % instance)
+            missing.append(instance)
         for flop in flops:
             if module == "cqm_reset_sync":
                 excluded.append(flop)
                 continue
-            output = net_of.get((flop, "Q"))
-            if any(inst in flops and pin == "D" for inst, pin in readers_of.get(output, [])):
+            output = design.net_of.get((flop, "Q"))
+            if any(inst in flops and pin == "D" for inst, pin in design.loads(output)):
                 excluded.append(flop)
-    stitched = 0
-    total = 0
-    for name, component in design.components.items():
-        if component["master"] not in scan_masters:
-            continue
-        total += 1
-        scan_input = net_of.get((name, "SCD"))
-        source = driver_of.get(scan_input)
-        from_port = any(inst == "PIN" for inst, _ in design.nets.get(scan_input, []))
-        if from_port or (source and source[0] != name):
-            stitched += 1
-    bad = 0
+    return excluded, missing
+
+
+class Netlist:
+    """Connectivity of a DEF with the pin directions of its cells."""
+
+    def __init__(self, design, lef, out_gate=None):
+        self.design = design
+        self.lef = lef
+        self.out_gate = out_gate
+        design.net_of = {}
+        for net, connections in design.nets.items():
+            for inst, pin in connections:
+                design.net_of[(inst, pin)] = net
+        design.loads = self.loads
+
+    def direction(self, inst, pin):
+        master = self.lef.masters.get(self.design.components[inst]["master"], {})
+        return master.get("directions", {}).get(pin, "INOUT")
+
+    def loads(self, net):
+        return [(inst, pin) for inst, pin in self.design.nets.get(net, [])
+                if inst != "PIN" and self.direction(inst, pin) == "INPUT"]
+
+    def driver(self, net):
+        for inst, pin in self.design.nets.get(net, []):
+            if inst == "PIN":
+                if self.design.ports.get(pin) == "INPUT":
+                    return inst, pin
+            elif self.direction(inst, pin) == "OUTPUT":
+                return inst, pin
+        return None
+
+    def repeater_input(self, inst):
+        """The one input of a buffer, inverter or delay cell, else None."""
+        master = self.lef.masters[self.design.components[inst]["master"]]
+        inputs = [pin for pin, way in master["directions"].items() if way == "INPUT"]
+        outputs = [pin for pin, way in master["directions"].items() if way == "OUTPUT"]
+        if len(inputs) == 1 and len(outputs) == 1:
+            return inputs[0]
+        return None
+
+    def output_of(self, inst):
+        master = self.lef.masters[self.design.components[inst]["master"]]
+        return [pin for pin, way in master["directions"].items() if way == "OUTPUT"][0]
+
+    def clock_root(self, inst):
+        """The input port at the root of a register's clock, through buffers and clock gates."""
+        net = self.design.net_of.get((inst, "CLK"))
+        for _ in range(64):
+            source = self.driver(net)
+            if source is None:
+                return None
+            if source[0] == "PIN":
+                return source[1]
+            cell = source[0]
+            pin = "CLK" if "CLK" in self.lef.masters[self.design.components[cell]["master"]]["directions"] \
+                else self.repeater_input(cell)
+            if pin is None:
+                return None
+            net = self.design.net_of.get((cell, pin))
+        return None
+
+    def scan_reach(self, net, scan_outputs):
+        """Scan inputs and scan output ports that a net reaches through repeaters
+        and the gates of the scan outputs."""
+        found = []
+        pending = [net]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in self.design.nets.get(net, []):
+                if inst == "PIN":
+                    if pin in scan_outputs:
+                        found.append(("PIN", pin))
+                    continue
+                if self.direction(inst, pin) != "INPUT":
+                    continue
+                if pin == "SCD":
+                    found.append((inst, pin))
+                elif self.repeater_input(inst) == pin:
+                    pending.append(self.design.net_of.get((inst, self.output_of(inst))))
+                elif self.out_gate and self.design.components[inst]["master"] == self.out_gate[0] \
+                        and pin == self.out_gate[1]:
+                    pending.append(self.design.net_of.get((inst, self.out_gate[3])))
+        return found
+
+
+def check_chains(check, design, lef, settings, synchronizers_path):
+    netlist = Netlist(design, lef, settings.get("SCAN_OUT_GATE", "").split() or None)
+    excluded, missing = synchronizer_flops(design, synchronizers_path)
+    for instance in missing:
+        check.fail("chains: synchronizer %s has no flops in the layout" % instance)
+    scan_masters = set(pair.split(":")[1] for pair in settings["SCAN_FLOPS"].split())
+    scan_flops = set(name for name, component in design.components.items() if component["master"] in scan_masters)
+    bad = len(missing)
+
+    chains = [chain.split(":") for chain in settings.get("SCAN_CHAINS", "").split()]
+    scan_outputs = set(scan_out for _, _, scan_out in chains)
     for flop in excluded:
-        if design.components[flop]["master"] in scan_masters:
+        if flop in scan_flops:
             check.fail("chains: synchronizer flop %s is a scan flop" % flop)
             bad += 1
-        output = net_of.get((flop, "Q"))
-        if any(pin == "SCD" for _, pin in readers_of.get(output, [])):
+        if any(pin == "SCD" for _, pin in netlist.scan_reach(design.net_of.get((flop, "Q")), scan_outputs)):
             check.fail("chains: synchronizer flop %s drives a scan input" % flop)
             bad += 1
+
+    stitched = {}
+    for domain, scan_in, scan_out in chains:
+        label = "chain %s -> %s" % (scan_in, scan_out)
+        if design.ports.get(scan_in) != "INPUT" or design.ports.get(scan_out) != "OUTPUT":
+            check.fail("chains: %s names a port that the layout lacks" % label)
+            bad += 1
+            continue
+        order = []
+        reach = netlist.scan_reach(design.net_of.get(("PIN", scan_in)), scan_outputs)
+        while True:
+            if len(reach) != 1:
+                where = order[-1] if order else scan_in
+                if not reach:
+                    check.fail("chains: %s stops at %s, which drives no further scan input" % (label, where))
+                else:
+                    check.fail("chains: %s forks at %s into %d scan inputs" % (label, where, len(reach)))
+                bad += 1
+                break
+            inst, pin = reach[0]
+            if inst == "PIN":
+                if pin != scan_out:
+                    check.fail("chains: %s ends on %s" % (label, pin))
+                    bad += 1
+                break
+            if inst in stitched or inst in order:
+                check.fail("chains: %s meets %s a second time" % (label, inst))
+                bad += 1
+                break
+            order.append(inst)
+            reach = netlist.scan_reach(design.net_of.get((inst, "Q")), scan_outputs)
+        crossing = [flop for flop in order if netlist.clock_root(flop) != domain]
+        for flop in crossing[:5]:
+            check.fail("chains: %s takes %s, which is clocked by %s, not %s" % (
+                label, flop, netlist.clock_root(flop), domain))
+        bad += len(crossing)
+        if order and order[-1] in excluded:
+            check.fail("chains: %s ends on synchronizer flop %s" % (label, order[-1]))
+            bad += 1
+        for flop in order:
+            stitched[flop] = label
+
+    loose = sorted(scan_flops - set(stitched))
+    for flop in loose[:5]:
+        if flop not in excluded:
+            check.fail("chains: scan flop %s is in no chain" % flop)
+    bad += len([flop for flop in loose if flop not in excluded])
     if bad == 0:
-        check.ok("chains: %d synchronizer flops kept out; %d scan flops, %d stitched into chains" % (
-            len(excluded), total, stitched))
+        lengths = {}
+        for label in stitched.values():
+            lengths[label] = lengths.get(label, 0) + 1
+        check.ok("chains: %d chains as planned (%s), each within its clock; %d synchronizer flops kept out" % (
+            len(lengths), ", ".join("%s %d flops" % item for item in sorted(lengths.items())), len(excluded)))
 
 
 def check_layers(check, design, lef, settings, limits_path):
@@ -503,7 +639,7 @@ def main():
     macros = check_macros_and_halos(check, design, lef, settings, top_level)
     check_orientation(check, design, settings, macros)
     check_pins(check, design, settings, ports, top_level)
-    check_chains(check, design, settings, args.synchronizers)
+    check_chains(check, design, lef, settings, args.synchronizers)
     check_layers(check, design, lef, settings, args.limits)
     if check.failures:
         print("check_floorplan: FAIL, %d violations" % len(check.failures))

@@ -78,3 +78,8 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 
 [power]
 workload = "test=workload"
+# Feed points: the vias where the top's TopMetal2 straps cross this partition's
+# TopMetal1 straps, from the placement in the top with the fewest of them.
+# make feed-points prints them from the routed layouts.
+sources.VDD = [["TopMetal1", 1413.160, 678.880], ["TopMetal1", 1413.160, 603.280], ["TopMetal1", 1413.160, 527.680], ["TopMetal1", 1413.160, 452.080], ["TopMetal1", 1413.160, 376.480], ["TopMetal1", 1413.160, 300.880], ["TopMetal1", 1413.160, 225.280], ["TopMetal1", 1413.160, 149.680], ["TopMetal1", 1413.160, 74.080], ["TopMetal1", 1337.560, 678.880], ["TopMetal1", 1337.560, 603.280], ["TopMetal1", 1337.560, 527.680], ["TopMetal1", 1337.560, 452.080], ["TopMetal1", 1337.560, 376.480], ["TopMetal1", 1337.560, 300.880], ["TopMetal1", 1337.560, 225.280], ["TopMetal1", 1337.560, 149.680], ["TopMetal1", 1337.560, 74.080], ["TopMetal1", 1261.960, 678.880], ["TopMetal1", 1261.960, 603.280], ["TopMetal1", 1261.960, 527.680], ["TopMetal1", 1261.960, 452.080], ["TopMetal1", 1261.960, 376.480], ["TopMetal1", 1261.960, 300.880], ["TopMetal1", 1261.960, 225.280], ["TopMetal1", 1261.960, 149.680], ["TopMetal1", 1261.960, 74.080], ["TopMetal1", 1186.360, 678.880], ["TopMetal1", 1186.360, 603.280], ["TopMetal1", 1186.360, 527.680], ["TopMetal1", 1186.360, 452.080], ["TopMetal1", 1186.360, 376.480], ["TopMetal1", 1186.360, 300.880], ["TopMetal1", 1186.360, 225.280], ["TopMetal1", 1186.360, 149.680], ["TopMetal1", 1186.360, 74.080], ["TopMetal1", 1110.760, 678.880], ["TopMetal1", 1110.760, 603.280], ["TopMetal1", 1110.760, 527.680], ["TopMetal1", 1110.760, 452.080], ["TopMetal1", 1110.760, 376.480], ["TopMetal1", 1110.760, 300.880], ["TopMetal1", 1110.760, 225.280], ["TopMetal1", 1110.760, 149.680], ["TopMetal1", 1110.760, 74.080], ["TopMetal1", 1035.160, 678.880], ["TopMetal1", 1035.160, 603.280], ["TopMetal1", 1035.160, 527.680], ["TopMetal1", 1035.160, 452.080], ["TopMetal1", 1035.160, 376.480], ["TopMetal1", 1035.160, 300.880], ["TopMetal1", 1035.160, 225.280], ["TopMetal1", 1035.160, 149.680], ["TopMetal1", 1035.160, 74.080], ["TopMetal1", 959.560, 678.880], ["TopMetal1", 959.560, 603.280], ["TopMetal1", 959.560, 527.680], ["TopMetal1", 959.560, 452.080], ["TopMetal1", 959.560, 376.480], ["TopMetal1", 959.560, 300.880], ["TopMetal1", 959.560, 225.280], ["TopMetal1", 959.560, 149.680], ["TopMetal1", 959.560, 74.080], ["TopMetal1", 883.960, 678.880], ["TopMetal1", 883.960, 603.280], ["TopMetal1", 883.960, 527.680], ["TopMetal1", 883.960, 452.080], ["TopMetal1", 883.960, 376.480], ["TopMetal1", 883.960, 300.880], ["TopMetal1", 883.960, 225.280], ["TopMetal1", 883.960, 149.680], ["TopMetal1", 883.960, 74.080], ["TopMetal1", 808.360, 678.880], ["TopMetal1", 808.360, 603.280], ["TopMetal1", 808.360, 527.680], ["TopMetal1", 808.360, 452.080], ["TopMetal1", 808.360, 376.480], ["TopMetal1", 808.360, 300.880], ["TopMetal1", 808.360, 225.280], ["TopMetal1", 808.360, 149.680], ["TopMetal1", 808.360, 74.080], ["TopMetal1", 732.760, 678.880], ["TopMetal1", 732.760, 603.280], ["TopMetal1", 732.760, 527.680], ["TopMetal1", 732.760, 452.080], ["TopMetal1", 732.760, 376.480], ["TopMetal1", 732.760, 300.880], ["TopMetal1", 732.760, 225.280], ["TopMetal1", 732.760, 149.680], ["TopMetal1", 732.760, 74.080], ["TopMetal1", 657.160, 678.880], ["TopMetal1", 657.160, 603.280], ["TopMetal1", 657.160, 527.680], ["TopMetal1", 657.160, 452.080], ["TopMetal1", 657.160, 376.480], ["TopMetal1", 657.160, 300.880], ["TopMetal1", 657.160, 225.280], ["TopMetal1", 657.160, 149.680], ["TopMetal1", 657.160, 74.080], ["TopMetal1", 581.560, 678.880], ["TopMetal1", 581.560, 603.280], ["TopMetal1", 581.560, 527.680], ["TopMetal1", 581.560, 452.080], ["TopMetal1", 581.560, 376.480], ["TopMetal1", 581.560, 300.880], ["TopMetal1", 581.560, 225.280], ["TopMetal1", 581.560, 149.680], ["TopMetal1", 581.560, 74.080], ["TopMetal1", 505.960, 678.880], ["TopMetal1", 505.960, 603.280], ["TopMetal1", 505.960, 527.680], ["TopMetal1", 505.960, 452.080], ["TopMetal1", 505.960, 376.480], ["TopMetal1", 505.960, 300.880], ["TopMetal1", 505.960, 225.280], ["TopMetal1", 505.960, 149.680], ["TopMetal1", 505.960, 74.080], ["TopMetal1", 430.360, 678.880], ["TopMetal1", 430.360, 603.280], ["TopMetal1", 430.360, 527.680], ["TopMetal1", 430.360, 452.080], ["TopMetal1", 430.360, 376.480], ["TopMetal1", 430.360, 300.880], ["TopMetal1", 430.360, 225.280], ["TopMetal1", 430.360, 149.680], ["TopMetal1", 430.360, 74.080], ["TopMetal1", 354.760, 678.880], ["TopMetal1", 354.760, 603.280], ["TopMetal1", 354.760, 527.680], ["TopMetal1", 354.760, 452.080], ["TopMetal1", 354.760, 376.480], ["TopMetal1", 354.760, 300.880], ["TopMetal1", 354.760, 225.280], ["TopMetal1", 354.760, 149.680], ["TopMetal1", 354.760, 74.080], ["TopMetal1", 279.160, 678.880], ["TopMetal1", 279.160, 603.280], ["TopMetal1", 279.160, 527.680], ["TopMetal1", 279.160, 452.080], ["TopMetal1", 279.160, 376.480], ["TopMetal1", 279.160, 300.880], ["TopMetal1", 279.160, 225.280], ["TopMetal1", 279.160, 149.680], ["TopMetal1", 279.160, 74.080], ["TopMetal1", 203.560, 678.880], ["TopMetal1", 203.560, 603.280], ["TopMetal1", 203.560, 527.680], ["TopMetal1", 203.560, 452.080], ["TopMetal1", 203.560, 376.480], ["TopMetal1", 203.560, 300.880], ["TopMetal1", 203.560, 225.280], ["TopMetal1", 203.560, 149.680], ["TopMetal1", 203.560, 74.080], ["TopMetal1", 127.960, 678.880], ["TopMetal1", 127.960, 603.280], ["TopMetal1", 127.960, 527.680], ["TopMetal1", 127.960, 452.080], ["TopMetal1", 127.960, 376.480], ["TopMetal1", 127.960, 300.880], ["TopMetal1", 127.960, 225.280], ["TopMetal1", 127.960, 149.680], ["TopMetal1", 127.960, 74.080], ["TopMetal1", 52.360, 678.880], ["TopMetal1", 52.360, 603.280], ["TopMetal1", 52.360, 527.680], ["TopMetal1", 52.360, 452.080], ["TopMetal1", 52.360, 376.480], ["TopMetal1", 52.360, 300.880], ["TopMetal1", 52.360, 225.280], ["TopMetal1", 52.360, 149.680], ["TopMetal1", 52.360, 74.080], ["TopMetal1", 4.920, 74.080]]
+sources.VSS = [["TopMetal1", 1450.960, 641.080], ["TopMetal1", 1450.960, 565.480], ["TopMetal1", 1450.960, 489.880], ["TopMetal1", 1450.960, 414.280], ["TopMetal1", 1450.960, 338.680], ["TopMetal1", 1450.960, 263.080], ["TopMetal1", 1450.960, 187.480], ["TopMetal1", 1450.960, 111.880], ["TopMetal1", 1450.960, 36.280], ["TopMetal1", 1375.360, 641.080], ["TopMetal1", 1375.360, 565.480], ["TopMetal1", 1375.360, 489.880], ["TopMetal1", 1375.360, 414.280], ["TopMetal1", 1375.360, 338.680], ["TopMetal1", 1375.360, 263.080], ["TopMetal1", 1375.360, 187.480], ["TopMetal1", 1375.360, 111.880], ["TopMetal1", 1375.360, 36.280], ["TopMetal1", 1299.760, 641.080], ["TopMetal1", 1299.760, 565.480], ["TopMetal1", 1299.760, 489.880], ["TopMetal1", 1299.760, 414.280], ["TopMetal1", 1299.760, 338.680], ["TopMetal1", 1299.760, 263.080], ["TopMetal1", 1299.760, 187.480], ["TopMetal1", 1299.760, 111.880], ["TopMetal1", 1299.760, 36.280], ["TopMetal1", 1224.160, 641.080], ["TopMetal1", 1224.160, 565.480], ["TopMetal1", 1224.160, 489.880], ["TopMetal1", 1224.160, 414.280], ["TopMetal1", 1224.160, 338.680], ["TopMetal1", 1224.160, 263.080], ["TopMetal1", 1224.160, 187.480], ["TopMetal1", 1224.160, 111.880], ["TopMetal1", 1224.160, 36.280], ["TopMetal1", 1148.560, 641.080], ["TopMetal1", 1148.560, 565.480], ["TopMetal1", 1148.560, 489.880], ["TopMetal1", 1148.560, 414.280], ["TopMetal1", 1148.560, 338.680], ["TopMetal1", 1148.560, 263.080], ["TopMetal1", 1148.560, 187.480], ["TopMetal1", 1148.560, 111.880], ["TopMetal1", 1148.560, 36.280], ["TopMetal1", 1072.960, 641.080], ["TopMetal1", 1072.960, 565.480], ["TopMetal1", 1072.960, 489.880], ["TopMetal1", 1072.960, 414.280], ["TopMetal1", 1072.960, 338.680], ["TopMetal1", 1072.960, 263.080], ["TopMetal1", 1072.960, 187.480], ["TopMetal1", 1072.960, 111.880], ["TopMetal1", 1072.960, 36.280], ["TopMetal1", 997.360, 641.080], ["TopMetal1", 997.360, 565.480], ["TopMetal1", 997.360, 489.880], ["TopMetal1", 997.360, 414.280], ["TopMetal1", 997.360, 338.680], ["TopMetal1", 997.360, 263.080], ["TopMetal1", 997.360, 187.480], ["TopMetal1", 997.360, 111.880], ["TopMetal1", 997.360, 36.280], ["TopMetal1", 921.760, 641.080], ["TopMetal1", 921.760, 565.480], ["TopMetal1", 921.760, 489.880], ["TopMetal1", 921.760, 414.280], ["TopMetal1", 921.760, 338.680], ["TopMetal1", 921.760, 263.080], ["TopMetal1", 921.760, 187.480], ["TopMetal1", 921.760, 111.880], ["TopMetal1", 921.760, 36.280], ["TopMetal1", 846.160, 641.080], ["TopMetal1", 846.160, 565.480], ["TopMetal1", 846.160, 489.880], ["TopMetal1", 846.160, 414.280], ["TopMetal1", 846.160, 338.680], ["TopMetal1", 846.160, 263.080], ["TopMetal1", 846.160, 187.480], ["TopMetal1", 846.160, 111.880], ["TopMetal1", 846.160, 36.280], ["TopMetal1", 770.560, 641.080], ["TopMetal1", 770.560, 565.480], ["TopMetal1", 770.560, 489.880], ["TopMetal1", 770.560, 414.280], ["TopMetal1", 770.560, 338.680], ["TopMetal1", 770.560, 263.080], ["TopMetal1", 770.560, 187.480], ["TopMetal1", 770.560, 111.880], ["TopMetal1", 770.560, 36.280], ["TopMetal1", 694.960, 641.080], ["TopMetal1", 694.960, 565.480], ["TopMetal1", 694.960, 489.880], ["TopMetal1", 694.960, 414.280], ["TopMetal1", 694.960, 338.680], ["TopMetal1", 694.960, 263.080], ["TopMetal1", 694.960, 187.480], ["TopMetal1", 694.960, 111.880], ["TopMetal1", 694.960, 36.280], ["TopMetal1", 619.360, 641.080], ["TopMetal1", 619.360, 565.480], ["TopMetal1", 619.360, 489.880], ["TopMetal1", 619.360, 414.280], ["TopMetal1", 619.360, 338.680], ["TopMetal1", 619.360, 263.080], ["TopMetal1", 619.360, 187.480], ["TopMetal1", 619.360, 111.880], ["TopMetal1", 619.360, 36.280], ["TopMetal1", 543.760, 641.080], ["TopMetal1", 543.760, 565.480], ["TopMetal1", 543.760, 489.880], ["TopMetal1", 543.760, 414.280], ["TopMetal1", 543.760, 338.680], ["TopMetal1", 543.760, 263.080], ["TopMetal1", 543.760, 187.480], ["TopMetal1", 543.760, 111.880], ["TopMetal1", 543.760, 36.280], ["TopMetal1", 468.160, 641.080], ["TopMetal1", 468.160, 565.480], ["TopMetal1", 468.160, 489.880], ["TopMetal1", 468.160, 414.280], ["TopMetal1", 468.160, 338.680], ["TopMetal1", 468.160, 263.080], ["TopMetal1", 468.160, 187.480], ["TopMetal1", 468.160, 111.880], ["TopMetal1", 468.160, 36.280], ["TopMetal1", 392.560, 641.080], ["TopMetal1", 392.560, 565.480], ["TopMetal1", 392.560, 489.880], ["TopMetal1", 392.560, 414.280], ["TopMetal1", 392.560, 338.680], ["TopMetal1", 392.560, 263.080], ["TopMetal1", 392.560, 187.480], ["TopMetal1", 392.560, 111.880], ["TopMetal1", 392.560, 36.280], ["TopMetal1", 316.960, 641.080], ["TopMetal1", 316.960, 565.480], ["TopMetal1", 316.960, 489.880], ["TopMetal1", 316.960, 414.280], ["TopMetal1", 316.960, 338.680], ["TopMetal1", 316.960, 263.080], ["TopMetal1", 316.960, 187.480], ["TopMetal1", 316.960, 111.880], ["TopMetal1", 316.960, 36.280], ["TopMetal1", 241.360, 641.080], ["TopMetal1", 241.360, 565.480], ["TopMetal1", 241.360, 489.880], ["TopMetal1", 241.360, 414.280], ["TopMetal1", 241.360, 338.680], ["TopMetal1", 241.360, 263.080], ["TopMetal1", 241.360, 187.480], ["TopMetal1", 241.360, 111.880], ["TopMetal1", 241.360, 36.280], ["TopMetal1", 165.760, 641.080], ["TopMetal1", 165.760, 565.480], ["TopMetal1", 165.760, 489.880], ["TopMetal1", 165.760, 414.280], ["TopMetal1", 165.760, 338.680], ["TopMetal1", 165.760, 263.080], ["TopMetal1", 165.760, 187.480], ["TopMetal1", 165.760, 111.880], ["TopMetal1", 165.760, 36.280], ["TopMetal1", 90.160, 641.080], ["TopMetal1", 90.160, 565.480], ["TopMetal1", 90.160, 489.880], ["TopMetal1", 90.160, 414.280], ["TopMetal1", 90.160, 338.680], ["TopMetal1", 90.160, 263.080], ["TopMetal1", 90.160, 187.480], ["TopMetal1", 90.160, 111.880], ["TopMetal1", 90.160, 36.280], ["TopMetal1", 14.560, 641.080], ["TopMetal1", 14.560, 565.480], ["TopMetal1", 14.560, 489.880], ["TopMetal1", 14.560, 414.280], ["TopMetal1", 14.560, 338.680], ["TopMetal1", 14.560, 263.080], ["TopMetal1", 14.560, 187.480], ["TopMetal1", 14.560, 111.880], ["TopMetal1", 14.560, 36.280]]

@@ -9,9 +9,10 @@ DIE_AREA = 0 0 1460 692
 CORE_AREA = 0.96 3.78 1459.2 687.96
 UTILIZATION_PCT = 52
 UTILIZATION_MIN_PCT = 40
-UTILIZATION_MAX_PCT = 60
+UTILIZATION_MAX_PCT = 65
 CORRIDOR_WIDTH = 200
 MACRO_HALO = 12
+MACRO_SLIVER = 40
 MACRO_CHANNEL = 20
 MACRO_ROW_END_X = 1259.2
 MACRO_ROW_SOUTH = *u_state* *u_head*
@@ -39,10 +40,46 @@ PDN_SRAM_CONNECTS = Metal4:Metal5 Metal5:TopMetal1
 
 # placement
 PLACE_DENSITY = 0.62
+# demand over capacity of the global routes that placement aims at
+PLACE_ROUTE_DEMAND = 0.65
 
 # scan, after the floorplan
 SCAN_FLOPS = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
 SCAN_ENABLE_PORT = scan_en
+SCAN_ENABLE_CLOCK = clk
+
+# scan, after global placement: clock:scan input:scan output for each chain
+SCAN_CHAINS = clk:scan_in[0]:scan_out[0] clk:scan_in[1]:scan_out[1]
+SCAN_PORT_BUFFER = sg13g2_buf_2
+# gate of each scan output: cell, chain input, enable input, output
+SCAN_OUT_GATE = sg13g2_and2_1 A B X
+SCAN_OUT_PORTS = scan_out*
+SCAN_LINK_BUFFER = sg13g2_buf_2
+SCAN_LINK_BUFFER_DISTANCE = 150
+
+# repairs: area in percent that one percent of the period is worth
+OPT_AREA_PER_PERIOD = 20
+
+# clock tree and the repairs after it
+MAX_FANOUT = 8
+CTS_CLUSTER_SIZE = 8
+CTS_MAX_SKEW = 0.15
+SMALL_CLOCK_BUFFER = sg13g2_buf_4
+SETUP_MARGIN = 0.05
+HOLD_MARGIN = 0.03
+# The SDC's 0.05 ns of hold uncertainty and 0.07 more at the SRAM clock pins,
+# so that hold into the SRAMs is repaired to about 0.1 ns.
+SRAM_HOLD_UNCERTAINTY = 0.12
+# rounds of repair on extracted wires, each with margins grown by what the
+# scaled corners still lack
+ECO_ROUNDS = 2
+
+# routing: global routing capacity held back by layer, antenna repair and fill
+GRT_LAYER_ADJUSTMENTS = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
+GRT_CONGESTION_ITERATIONS = 100
+ANTENNA_DIODE = sg13g2_antennanp
+ANTENNA_RATIO_MARGIN = 30
+FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # equivalence
 EQUIVALENCE_CLOCKS = clk

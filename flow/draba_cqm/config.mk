@@ -13,16 +13,17 @@ UTILIZATION_MIN_PCT = 0
 UTILIZATION_MAX_PCT = 60
 REGION_TOP_Y = 442.26
 MACRO_HALO = 12
-MACRO_CHANNEL = 20
+MACRO_SLIVER = 40
+MACRO_CHANNEL = 60
 MACRO_ROW_END_X = 1299.36
 MACRO_ROW_SOUTH = *u_profile_high* *u_map*
+MACRO_ROW_SOUTH_ROWS = 5
 MACRO_ROW_NORTH = *u_profile_low*
 MACRO_ROW_NORTH_TOP = 442.26
 
-# Endpoints left untimed for now: the partitions' scan outputs are tied until
-# their chains are stitched, and the partition view has no check on rst_n, which
-# the partition bounds itself.
-UNCONSTRAINED_ALLOWED = scan_out\[[0-7]\] u_port*/rst_n
+# Endpoints left untimed: the partition view has no check on rst_n, which the
+# partition bounds itself.
+UNCONSTRAINED_ALLOWED = u_port*/rst_n
 
 # partitions, south to north, on the site and track grids of the top
 PARTITION_STACK = u_port0 u_port1 u_port2 u_port3
@@ -55,10 +56,47 @@ PDN_BLOCK_CONNECTS = TopMetal1:TopMetal2
 
 # placement
 PLACE_DENSITY = 0.55
+# demand over capacity of the global routes that placement aims at
+PLACE_ROUTE_DEMAND = 0.7
 
 # scan, after the floorplan
 SCAN_FLOPS = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
 SCAN_ENABLE_PORT = scan_en
+SCAN_ENABLE_CLOCK = clk
+
+# scan, after global placement: clock:scan input:scan output for each chain
+SCAN_CHAINS = clk:scan_in[8]:scan_out[8] pclk:scan_in[9]:scan_out[9]
+SCAN_PORT_BUFFER = sg13g2_buf_2
+# gate of each scan output: cell, chain input, enable input, output
+SCAN_OUT_GATE = sg13g2_and2_1 A B X
+SCAN_OUT_PORTS = scan_out*
+SCAN_LINK_BUFFER = sg13g2_buf_2
+SCAN_LINK_BUFFER_DISTANCE = 150
+
+# repairs: area in percent that one percent of the period is worth
+OPT_AREA_PER_PERIOD = 20
+
+# clock tree and the repairs after it
+MAX_FANOUT = 8
+CTS_CLUSTER_SIZE = 8
+CTS_MAX_SKEW = 0.15
+SMALL_CLOCK_BUFFER = sg13g2_buf_4
+SETUP_MARGIN = 0.05
+HOLD_MARGIN = 0.03
+# The SDC's 0.05 ns of hold uncertainty and 0.07 more at the SRAM clock pins,
+# so that hold into the SRAMs is repaired to about 0.1 ns.
+SRAM_HOLD_UNCERTAINTY = 0.12
+# rounds of repair on extracted wires, each with margins grown by what the
+# scaled corners still lack
+ECO_ROUNDS = 2
+
+# routing: global routing capacity held back by layer, antenna repair and fill
+GRT_LAYER_ADJUSTMENTS = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15 TopMetal1:0.15
+GRT_CONGESTION_ITERATIONS = 100
+ANTENNA_DIODE = sg13g2_antennanp
+ANTENNA_RATIO_MARGIN = 30
+FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+BLOCK_PIN_DIODE = sg13g2_antennanp
 
 # equivalence
 EQUIVALENCE_CLOCKS = clk pclk

@@ -49,11 +49,38 @@ def move_into_macro(text, edit):
     return text[:start] + statement + text[end:]
 
 
+def move_pin_to_net(text, edit):
+    """Takes one instance pin off its net and puts it on the net of another pin."""
+    body = re.search(r"^NETS \d+ ;.*?^END NETS", text, re.M | re.S)
+    statements = [match for match in re.finditer(r"^\s*- (\S+) (.*?);", body.group(0), re.M | re.S)]
+
+    def find(name, pin):
+        for match in statements:
+            head = match.group(2).split("+", 1)[0]
+            for token in re.finditer(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+                if token.group(2) == pin and fnmatch.fnmatchcase(token.group(1).replace("\\", ""), name):
+                    return match, token
+        sys.exit("NETS has no pin %s %s" % (name, pin))
+
+    source, token = find(edit["name"], edit["pin"])
+    target, _ = find(edit["to_name"], edit["to_pin"])
+    if source.start() == target.start():
+        sys.exit("%s %s is on that net already" % (edit["name"], edit["pin"]))
+    start = body.start() + source.start(2) + token.start()
+    end = body.start() + source.start(2) + token.end()
+    moved = token.group(0)
+    insert = body.start() + target.start(2)
+    if insert < start:
+        return text[:insert] + moved + " " + text[insert:start] + text[end:]
+    return text[:start] + text[end:insert] + moved + " " + text[insert:]
+
+
 EDITS = {
     "move_pin": move_pin,
     "set_orientation": set_orientation,
     "set_master": set_master,
     "move_into_macro": move_into_macro,
+    "move_pin_to_net": move_pin_to_net,
 }
 
 
