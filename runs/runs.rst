@@ -1,0 +1,91 @@
+Runs
+====
+
+One row for each run that decided something. Setup is at the slow corner
+with 5% OCV and 225 ps uncertainty, hold at the fast corner. Flow figures up
+to global route use estimated wires; later ones use extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - 001
+     - cqm_port
+     - synthesis, SLOTS 256 and 128
+     -
+     -
+     -
+     -
+     -
+     - 27,601 / 23,116 logic cells
+   * - 002
+     - cqm_port
+     - floorplan, 640 and 692 um tall
+     -
+     -
+     -
+     -
+     -
+     - 58.4% / 51.8%
+   * - 003
+     - cqm_port
+     - detailed placement
+     - +0.154
+     - 0
+     -
+     -
+     -
+     - 379,347 um2, 55.2%
+   * - 003
+     - draba_cqm
+     - detailed placement
+     - +0.804
+     - 0
+     -
+     -
+     -
+     - 141,608 um2, 30.2%
+   * - 004
+     - cqm_port
+     - routed, flow
+     - +0.026
+     - 0
+     - +0.046
+     - 0
+     - 0 router markers
+     - 395,550 um2, 57.8%
+   * - 004
+     - draba_cqm
+     - routed, flow
+     - +0.303
+     - 0
+     - +0.071
+     - 0
+     - 0 router markers
+     - 153,814 um2, 34.8%
+   * - 005
+     - cqm_port
+     - whole sign-off
+     - +0.148
+     - 0
+     - +0.075
+     - 0
+     - 0 (kit deck)
+     - 68.2% with macros
+   * - 006
+     - both, flat
+     - flat timing
+     - -0.310
+     - -1.843
+     - +0.072
+     -
+     -
+     -
