@@ -4,9 +4,9 @@ Draba-CQM design review
 The plan was reviewed by working concrete cases through it and recomputing
 its budgets. Each finding below has a failing case that can be shown, and
 each is fixed in the specification (*Draba-CQM plan* and *Draba-CQM
-interface*). The status says whether the tests that cover a finding are
-written yet. No result is claimed here, because results are recorded with
-the runs that make them.
+interface*). The status gives the run that last passed the covering test: the
+landing checks (``make ci``) at commit ffb563f, whose ten testbench runs all
+passed on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ the runs that make them.
        (6.43 ns of 7.466 ns at the slow corner, estimate). An event is
        linked at edge 12, or 13 when the bucket already holds queues.
      - test=latency, at every port and every phase of the time base
-     - fixed in the specification, test pending
+     - fixed; the covering runs pass (make ci, ffb563f)
    * - DR-2
      - With one insertion and one release slot per frame, a queue going
        round the wheel again took both. At full event rate every later event
@@ -41,7 +41,7 @@ the runs that make them.
        ahead of lap reinsertions, which wait in a small buffer.
      - test=workload, with queues parked for several laps
        (``op_interval_cycles`` at most 4.0, event latency within its bound)
-     - fixed in the specification, test pending
+     - fixed; the covering runs pass (make ci, ffb563f)
    * - DR-3
      - The lap count sat in the queue's own next-link entry, which the
        release reads only after the head. A queue with laps left reached the
@@ -51,7 +51,7 @@ the runs that make them.
        with its lap count.
      - test=laps, queues parked for one and for several laps and released
        on their own pass, and tests/model
-     - fixed in the specification, model test written, bench test pending
+     - fixed; the bench run and tests/model pass (make ci, ffb563f)
    * - DR-4
      - A departure of 300 slots on a 256-slot wheel was parked 255 slots
        ahead with one lap. The other 45 slots were lost, so the queue left 45
@@ -62,7 +62,7 @@ the runs that make them.
        255 laps is clamped and counted.
      - tests/model and test=laps, for departures of 0, P-1, P, P+1, several
        laps and the clamp, at ``SLOTS`` 128 and 256
-     - fixed in the specification, model test written, bench test pending
+     - fixed; the bench run and tests/model pass (make ci, ffb563f)
    * - DR-5
      - With 200 queues in one bucket the drain took about 800 cycles while
        the time base moved on. A queue parked at the farthest slot landed
@@ -76,7 +76,7 @@ the runs that make them.
      - test=credit_stall, credits held for longer than a wheel turn and
        then resumed, order and release slots checked against the model, and
        tests/model
-     - fixed in the specification, model test written, bench test pending
+     - fixed; the bench run and tests/model pass (make ci, ffb563f)
    * - DR-6
      - Reset-synchronizer flops in the scan chains could hold 0 after
        shift, so a partition reset itself when ``scan_en`` fell.
@@ -86,7 +86,8 @@ the runs that make them.
      - scripts/check_floorplan.py (no synchronizer flop in a chain) and a
        scan shift simulation that ends with ``scan_en`` falling and checks
        that no internal reset asserts
-     - fixed in the specification, checks pending
+     - fixed; both checks pass on the routed netlists (make ci and make
+       scan-shift, ffb563f)
    * - DR-7
      - Linking changes nothing at the pins, so a pins-only testbench gave
        the same link latency for a design that links in 11 cycles and one
@@ -97,7 +98,7 @@ the runs that make them.
        latency is measured from the tick, and the link latency from the
        event-to-release time of a queue with ``D`` = 0.
      - test=latency, with exact expected values at all four ports
-     - fixed in the specification, test pending
+     - fixed; the covering runs pass (make ci, ffb563f)
    * - DR-8
      - The southbound partition budget (3.04 ns inside) and the path outside
        (three crossings of 1.2 ns and 0.6 ns) used the whole 7.24 ns, and
@@ -108,7 +109,8 @@ the runs that make them.
        delay of 3.1 ns on ``sb_out_*``, taken to the true end registers,
        which leaves over 3 ns inside the partition.
      - flat timing of both levels, with the worst slack of each hop
-     - fixed in the specification, run pending
+     - open: the first flat run (runs/006) closed every hop, with 0.59 ns at
+       ``u_port3``, but found feedthroughs over 0.8 ns; not run again
    * - DR-9
      - A tick during an insertion could leave an eligible queue behind the
        drain pointer for a whole wheel turn. A queue with ``D`` = 0 chooses
@@ -119,7 +121,7 @@ the runs that make them.
      - The drain never passes a slot chosen by an insertion in flight.
      - test=collisions (a queue linked into a due slot) and test=latency at
        every phase of the time base
-     - fixed in the specification, tests pending
+     - fixed; the covering runs pass (make ci, ffb563f)
    * - DR-10
      - Queues linked while the current slot was held left early. With
        credits stopped and the slot held at 16 with 84 ticks owed, an event
@@ -132,7 +134,7 @@ the runs that make them.
        the bucket that it came from.
      - test=credit_stall and tests/model (a queue linked while the wheel is
        held with ticks owed)
-     - fixed in the specification, model test written, bench test pending
+     - fixed; the bench run and tests/model pass (make ci, ffb563f)
    * - DR-11
      - The latency run under-reported the link latency by three cycles. It
        subtracted the tick's station and tap cycles as well, and it never
@@ -142,16 +144,18 @@ the runs that make them.
        edge of a bucket that holds queues is added. The figure is 13
        against the bound of 14.
      - test=latency
-     - fixed in the specification, test pending
+     - fixed; the covering runs pass (make ci, ffb563f)
    * - DR-12
      - An APB reset during a write could corrupt a core register.
        ``presetn`` cleared the pclk-side address and data while ``clk`` was
-       capturing them.
+       capturing them. The sweep also showed that a short core reset let a
+       request raised before it reach the core afterwards as a new edge.
      - high
      - The address, data, strobes and write flag are held in registers
-       without reset, which load only between requests.
+       without reset, which load only between requests. The synchronized
+       request reads 1 while the core leaves reset, so no edge is seen.
      - test=apb_reset_sweep
-     - fixed in the specification, test pending
+     - fixed; the covering runs pass (make ci, ffb563f)
    * - DR-13
      - Release credits had no defined count at start and no reset rule.
      - medium
@@ -159,4 +163,4 @@ the runs that make them.
        ``rst_n`` and grants the first credits after it sees ``evtN_ready``.
        A credit that arrives at a count of 15 is lost.
      - test=resets and test=collisions
-     - fixed in the specification, tests pending
+     - fixed; the covering runs pass (make ci, ffb563f)
