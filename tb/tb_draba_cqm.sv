@@ -24,6 +24,7 @@ package cqm_tb_pkg;
   localparam int CREDIT_COUNT_MAX = 15;
   localparam int CREDIT_TO_RELEASE = 10;
   localparam int ARBITRATION_SLACK = 3;
+  localparam int CONTENTION_WINDOW = 20;
   localparam int PROGRESS_BOUND = 32;
   localparam logic [31:0] ID_VALUE = 32'h43514D01;
 
@@ -313,6 +314,7 @@ module tb_draba_cqm;
   bit     sample_accept [PORTS];
   bit     sample_credit [PORTS];
   bit     sample_ready [PORTS];
+  bit     sample_release [PORTS];
   bit     sample_rst_n = 1'b0;
 
   always @(posedge clk) begin
@@ -320,6 +322,7 @@ module tb_draba_cqm;
     sample_rst_n = rst_n === 1'b1;
     for (int port = 0; port < PORTS; port++) begin
       sample_ready[port] = evt_ready[port] === 1'b1;
+      sample_release[port] = rel_valid[port] === 1'b1;
       sample_accept[port] = evt_valid[port] === 1'b1 && evt_ready[port] === 1'b1;
       sample_credit[port] = rel_credit[port] === 1'b1;
     end
@@ -434,6 +437,8 @@ module tb_draba_cqm;
     longint choice_hi;
     int     delay;
     longint drained_below;
+    longint wheel_floor;
+    bit     parked;
     bit     reached;
     bit     near;
     bit     wheel_exact;
@@ -479,7 +484,9 @@ module tb_draba_cqm;
   longint    credit_kept_until [PORTS];
   int        credit_checks [PORTS];
   longint    last_release [PORTS];
+  longint    last_released_due [PORTS];
   longint    ready_loose_until [PORTS];
+  longint    arbitration_seen [PORTS];
   longint    accept_history [PORTS][$];
   longint    settle_until [PORTS];
   bit        ready_seen [PORTS];
@@ -533,8 +540,10 @@ module tb_draba_cqm;
       credit_deadline[port] = -1;
       credit_kept_until[port] = -1;
       last_release[port] = -100;
+      last_released_due[port] = 0;
       buffered[port].delete();
       ready_loose_until[port] = 0;
+      arbitration_seen[port] = -100;
       accept_history[port].delete();
       settle_until[port] = 0;
       ready_seen[port] = 1'b0;
@@ -582,11 +591,11 @@ module tb_draba_cqm;
   endfunction
 
   // The bucket is chosen against the wheel's slot, which is the slot time of the choice edge
-  // less three edges while the wheel keeps up. A link whose slot the wheel has reached is due in
-  // the wheel's slot. A lagging wheel, or an event that waited in the buffer or behind a table
-  // access, leaves the due slot open between its own slot and the latest the choice can see.
-  // A held wheel stands no lower than the oldest link still waiting, and a link 256 laps or more
-  // ahead of it is cut to 256 laps less one slot.
+  // less three edges while the wheel keeps up, also for an event that waited in the buffer. A
+  // link whose slot the wheel has reached is due in the wheel's slot. A lagging wheel leaves the
+  // due slot open between the link's own slot and the wheel's slot at the choice.
+  // A lagging wheel stands no lower than the due slot of the last release, and a link 256 laps
+  // or more ahead of it is cut to 256 laps less one slot.
   function automatic entry_t placed(entry_t entry);
     longint due_tick;
     longint reach;
@@ -594,27 +603,13 @@ module tb_draba_cqm;
     entry.reached = entry.wheel_exact && entry.slot <= entry.choice_slot;
     entry.due = entry.wheel_exact ? max2(entry.slot, entry.choice_slot) : entry.slot;
     entry.due_hi = max2(entry.slot, entry.choice_hi);
-    if (!entry.wheel_exact && entry.slot - entry.drained_below > reach)
-      entry.due = entry.drained_below + reach;
+    if (!entry.wheel_exact && entry.slot - entry.wheel_floor > reach)
+      entry.due = entry.wheel_floor + reach;
     if (!entry.wheel_exact && entry.slot - entry.choice_hi > reach)
       entry.due_hi = entry.choice_hi + reach;
     due_tick = tick_of(entry.due);
     entry.near = !entry.reached && (due_tick < 0 || due_tick <= entry.e_acc + NEAR_WINDOW + entry.delay);
     return entry;
-  endfunction
-
-  // slot time after an edge, from the ticks seen so far and those to come
-  function automatic longint slot_at(longint at_edge);
-    longint slot;
-    slot = slot_now;
-    if (at_edge >= edge_count) begin
-      while (tick_of(slot + 1) <= at_edge)
-        slot++;
-    end else begin
-      while (slot > 0 && tick_edge.exists(slot) && tick_edge[slot] > at_edge)
-        slot--;
-    end
-    return slot;
   endfunction
 
   function automatic longint earliest(entry_t entry);
@@ -626,11 +621,15 @@ module tb_draba_cqm;
   endfunction
 
   function automatic bit lapped(entry_t entry);
-    return entry.departure >= lap;
+    return entry.parked;
   endfunction
 
+  // whether a lapped queue may come due close to the slot; a link whose due slot is open may
+  // come due anywhere
   function automatic bit passes_near(entry_t entry, longint slot);
     longint pass;
+    if (entry.parked && (entry.due != entry.due_hi || entry.departure < lap))
+      return 1'b1;
     pass = entry.first_pass;
     while (pass < entry.slot) begin
       if (pass >= slot - 2 && pass <= slot)
@@ -715,7 +714,7 @@ module tb_draba_cqm;
   function automatic longint exact_edge(int port, entry_t entry, int index);
     longint expected;
     if (!tick_known || entry.near || !entry.wheel_exact || entry.has_alternative || entry.due != entry.due_hi
-        || entry.delay > 0)
+        || entry.reached && entry.delay > 0)
       return -1;
     expected = entry.reached ? entry.e_acc + EVENT_TO_RELEASE : tick_of(entry.due) + TICK_TO_RELEASE;
     if (expected < settle_until[port])
@@ -869,6 +868,7 @@ module tb_draba_cqm;
     pending[port].delete(found);
     queue_state[port][queue].linked = 1'b0;
     last_release[port] = edge_now;
+    last_released_due[port] = max2(last_released_due[port], entry.due);
     stuck_reported[port] = 1'b0;
     release_log[port].push_back(queue);
     if (sched_auto[port])
@@ -959,11 +959,15 @@ module tb_draba_cqm;
     entry.choice_slot = item.choice_slot;
     entry.delay = item.issue_delay + (table_busy(item.e_acc - 4, item.e_acc + 10) ? 2 : 0)
                   + (other_port_active(port, item.e_acc - 8, item.e_acc + 4) ? ARBITRATION_SLACK : 0);
-    entry.choice_hi = entry.delay > 0 ? slot_at(item.e_acc + CHOICE_SLOT_EDGE + entry.delay) : item.choice_slot;
+    entry.choice_hi = item.choice_slot;
     entry.wheel_exact = item.wheel_exact;
     entry.drained_below = oldest_due(port);
     if (entry.drained_below < 0 || entry.drained_below > item.choice_slot)
       entry.drained_below = item.choice_slot;
+
+    // a link more than a lap ahead of the wheel is parked, also a short one while the wheel lags
+    entry.wheel_floor = item.wheel_exact ? item.choice_slot : min2(last_released_due[port], item.choice_slot);
+    entry.parked = outcome.departure >= lap || entry.slot - entry.wheel_floor >= lap - 2;
     entry = placed(entry);
     entry.has_alternative = other_outcome.departure != outcome.departure || other_outcome.grade != outcome.grade
                             || other_outcome.state.committed != outcome.state.committed
@@ -1100,8 +1104,9 @@ module tb_draba_cqm;
 
   // The buffer holds two events. Each leaves it at the edge after its acceptance, or four edges
   // after the one before, and evt_ready shows the room after the previous edge. Ports that issue
-  // together take turns at the shared lookup, which may hold an event up to three more edges,
-  // and a table access may hold the pipeline, which leaves ready unchecked for a while.
+  // together take turns at the shared lookup, so an event may stay longer when other ports have
+  // issued lately, since a wait passes on to the events behind it. A table access may hold the
+  // pipeline, which leaves ready unchecked for a while.
   function automatic int buffer_accept(int port, longint edge_now);
     buffered_t item;
     item.accept = edge_now;
@@ -1117,7 +1122,7 @@ module tb_draba_cqm;
     for (int other = 0; other < PORTS; other++)
       if (other != port)
         for (int index = 0; index < buffered[other].size(); index++)
-          if (buffered[other][index].base >= edge_now - 2 * ARBITRATION_SLACK && buffered[other][index].base <= edge_now)
+          if (buffered[other][index].issue >= edge_now - CONTENTION_WINDOW && buffered[other][index].base <= edge_now)
             return 1'b1;
     return 1'b0;
   endfunction
@@ -1125,6 +1130,7 @@ module tb_draba_cqm;
   function automatic void check_buffer(int port, longint edge_now);
     int waiting;
     int latest;
+    int first;
     while (buffered[port].size() > 0 && buffered[port][0].issue < edge_now - 16)
       void'(buffered[port].pop_front());
     if (table_busy(edge_now - 8, edge_now + 2))
@@ -1144,11 +1150,12 @@ module tb_draba_cqm;
     if (sample_ready[port] || waiting >= 2)
       return;
 
-    // the event that the model let go last is still in the buffer
-    if (waiting == 1 && latest >= 0 && edge_now - buffered[port][latest].base <= ARBITRATION_SLACK
-        && lookup_contended(port, edge_now)) begin
-      buffered[port][latest].issue = edge_now;
-      for (int index = latest + 1; index < buffered[port].size(); index++) begin
+    // the events that the model let go last are still in the buffer
+    if (latest + waiting >= 1 && lookup_contended(port, edge_now)) begin
+      first = latest + waiting - 1;
+      buffered[port][first].issue = edge_now;
+      arbitration_seen[port] = edge_now;
+      for (int index = first + 1; index < buffered[port].size(); index++) begin
         buffered[port][index].base = max2(buffered[port][index].accept + 1, buffered[port][index - 1].issue + 4);
         buffered[port][index].issue = max2(buffered[port][index].issue, buffered[port][index].base);
       end
@@ -1169,8 +1176,10 @@ module tb_draba_cqm;
     int        upper_before;
 
     // ready
-    if ((!sample_rst_n || !core_active) && sample_ready[port] && edge_now > core_assert_edge + 1)
+    if ((!sample_rst_n || !core_active) && sample_ready[port] && edge_now > core_assert_edge)
       fail($sformatf("port %0d: evt_ready is 1 at edge %0d while the core is in reset", port, edge_now));
+    if (!core_active && sample_release[port] && edge_now > core_assert_edge)
+      fail($sformatf("port %0d: rel_valid is 1 at edge %0d while the core is in reset", port, edge_now));
     if (core_active && sample_ready[port] && !ready_seen[port]) begin
       ready_seen[port] = 1'b1;
       ready_edge[port] = edge_now;
@@ -1207,9 +1216,11 @@ module tb_draba_cqm;
       if (recent_accepts(port, edge_now, 16) > 7)
         fail($sformatf("port %0d: %0d events accepted in 16 edges", port, recent_accepts(port, edge_now, 16)));
 
-      // back-to-back offers are taken exactly every four edges once the buffer has filled
+      // back-to-back offers are taken exactly every four edges once the buffer has filled, unless
+      // other ports share the lookup
       if (burst_running[port] && burst_full_seen[port] && burst_last_accept[port] > burst_full_edge[port]
-          && edge_now - burst_last_accept[port] != 4 && !table_busy(edge_now - 12, edge_now))
+          && edge_now - burst_last_accept[port] != 4 && !table_busy(edge_now - 12, edge_now)
+          && arbitration_seen[port] < edge_now - 16 && !other_port_active(port, edge_now - 16, edge_now))
         fail($sformatf("port %0d: back-to-back events accepted %0d edges apart",
                        port, edge_now - burst_last_accept[port]));
       burst_last_accept[port] = edge_now;
@@ -2309,6 +2320,11 @@ module tb_draba_cqm;
     int     found;
     longint first_slot;
     longint cut_slot;
+    int     probe_round;
+    longint touched_slot;
+    longint probe_slots [4] = '{32768 - 60, 32768 + 600, 44000, 54000};
+    int     probe_gaps [4] = '{300, 40, 100, 140};
+    int     probe_queues [4] = '{235, 232, 238, 241};
     longint accept_edge;
 
     start(8);
@@ -2335,8 +2351,16 @@ module tb_draba_cqm;
     map_one(1, 103, 3);
     for (int word = 26; word < 32; word++)
       write_map(64 + word, {4{8'd1}});
+    for (int other = 0; other < PORTS; other++)
+      map_one(other, 90, 1);
     wait_ready();
     cycles(40);
+
+    // queue state touched now, for the background ageing checks below
+    for (int other = 0; other < PORTS; other++)
+      void'(offer(other, event_word(TYPE_CHARGE, COLOR_GREEN, 1000, 90)));
+    state_probes(20, 232);
+    touched_slot = slot_now;
 
     // one case at a time, cross-checked with the model's departure
     for (int record = 0; record < count; record++) begin
@@ -2394,21 +2418,30 @@ module tb_draba_cqm;
     if (found < 0 || pending[1][found].departure != horizon(slots))
       fail("cut setup: queue 103 not linked at the horizon");
     sched_hold[1] = 1'b0;
-    while (find_pending(1, 103) >= 0 && slot_now < cut_slot - 4)
+
+    // Meanwhile probes of queue state run while the background ageing marks the queues touched
+    // at the start, and then on those queues again, and the slot time reads as the bench counts it.
+    probe_round = 0;
+    while (find_pending(1, 103) >= 0 && slot_now < cut_slot - 4) begin
+      if (probe_round < 4 && slot_now >= touched_slot + probe_slots[probe_round]) begin
+        state_probes(probe_gaps[probe_round], probe_queues[probe_round]);
+        reg_check(ADDR_SLOT_TIME);
+        probe_round++;
+      end
       cycles(64);
+    end
     while (find_pending(1, 103) >= 0 && slot_now < first_slot + 8)
       cycles(1);
-    if (slot_now < cut_slot || slot_now > cut_slot + LAG_MAX + 2 || slot_now > first_slot - 100)
+    if (slot_now < cut_slot || slot_now > cut_slot + LAG_MAX + 4 || slot_now > first_slot - 100)
       fail($sformatf("port 1: queue 103, linked at the horizon behind a held wheel, left at slot %0d, cut slot %0d",
                      slot_now, cut_slot));
 
-    // a queue left alone for more than 65,536 slots refills as aged, though its slot time has wrapped
-    while (slot_now < 65536 + 64)
-      cycles(64);
-    void'(offer(0, event_word(TYPE_LINK, COLOR_GREEN, 1500, 16)));
-    void'(offer(2, event_word(TYPE_LINK, COLOR_GREEN, 1500, 18)));
-    void'(offer(2, event_word(TYPE_LINK, COLOR_GREEN, 1500, 22)));
-    void'(offer(1, event_word(TYPE_LINK, COLOR_GREEN, 1500, 25)));
+    // A queue left alone for more than 65,536 slots refills as aged, though its slot time has
+    // wrapped: queue 90, charged 1,000 bytes at the start, departs 100 slots out and not 1,098.
+    until_edge(tick_of(queue_last_abs[0][90] + 65536 + 2));
+    reg_check(ADDR_SLOT_TIME);
+    for (int other = 0; other < PORTS; other++)
+      void'(offer(other, event_word(TYPE_LINK, COLOR_GREEN, 100, 90)));
     wait_drained(4000);
     if (release_position(0, 101) < 0 || release_position(0, 102) < release_position(0, 101))
       fail("lapped queue 101 is not released ahead of queue 102 linked later into its slot");
@@ -2507,15 +2540,94 @@ module tb_draba_cqm;
       if (credit_upper[port] != 0)
         fail($sformatf("port %0d: credits left after the stall", port));
 
-    // credits come back
+    // credits come back, and bursts on every port meet the wheel while it catches up
     for (int port = 0; port < PORTS; port++)
       sched_hold[port] = 1'b0;
+    for (int round = 0; round < 25; round++) begin
+      if (round % 2 == 1)
+        table_read_aside(round);
+      cycles(round % 13);
+      burst_offers(3 + round % 2);
+      cycles(20 - round % 13);
+    end
+    random_traffic(800);
     cycles(1500);
     for (int port = 0; port < PORTS; port++)
       random_links(port, 12, 2, 80, 0);
     wait_drained(30000);
     expect_counters();
+
+    // Bursts of three events on all four ports at once wait in the buffers and at the shared
+    // lookup, with ticks, and the wheel's turn from its last bucket to its first, close by.
+    // Bursts of random length on all ports at random times wait longer at the lookup, also
+    // across the wheel's turn from its last bucket to its first.
+    random_traffic(6000);
+    random_traffic(3000, 0);
+    for (int round = 0; round < 8; round++) begin
+      until_edge(tick_of(slot_now + slots - slot_now % slots) - 48);
+      random_traffic(96, round % PORTS);
+    end
+    wait_drained(30000);
+
+    // A table access while they wait holds them longer.
+    for (int round = 0; round < 64; round++) begin
+      longint tick_slot;
+      longint burst_edge;
+      tick_slot = slot_now + 3;
+      if (round % 4 == 3)
+        tick_slot += slots - 1 - (slot_now + 2) % slots + round % 3;
+      burst_edge = tick_of(tick_slot) - 1 - round % 12;
+      until_edge(burst_edge - 1 - (5 * round) % 17);
+      table_read_aside(round);
+      until_edge(burst_edge);
+      burst_offers(3 + round % 2);
+      cycles(16);
+    end
+    wait_drained(30000);
+    expect_counters();
   endtask
+
+  // Short bursts at random times on every port, and now and then a table read. The quiet port
+  // gets rare bursts of three for far slots, so its wheel has nothing due while they wait.
+  task automatic random_traffic(int span, int quiet_port = -1);
+    for (int cycle = 0; cycle < span; cycle++) begin
+      for (int port = 0; port < PORTS; port++)
+        if (port == quiet_port ? offers[port].size() == 0 && $urandom_range(0, 99) < 4
+                               : offers[port].size() == 0 && $urandom_range(0, 99) < 18)
+          burst_offers_port(port, port == quiet_port ? 3 : $urandom_range(1, 4), port == quiet_port ? 40 : 0);
+      if ($urandom_range(0, 79) == 0)
+        table_read_aside(cycle);
+      @(cycle_done);
+    end
+  endtask
+
+  // a table read in the background, which holds the event pipeline for a cycle
+  task automatic table_read_aside(int index);
+    fork
+      reg_write(ADDR_TABLE_CTRL, {14'd0, 2'd2, 7'd0, 1'(index % 2), 8'(index)});
+    join_none
+  endtask
+
+  // back-to-back offers, each for a free queue due within a few slots of the given distance
+  function automatic void burst_offers_port(int port, int count, int distance = 0);
+    int queue;
+    for (int index = 0; index < count; index++) begin
+      queue = -1;
+      for (int attempt = 0; attempt < 200 && queue < 0; attempt++) begin
+        int candidate;
+        candidate = $urandom_range(0, 127);
+        if (queue_free(port, candidate))
+          queue = candidate;
+      end
+      if (queue >= 0)
+        void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, distance + $urandom_range(0, 8), queue)));
+    end
+  endfunction
+
+  function automatic void burst_offers(int count);
+    for (int port = 0; port < PORTS; port++)
+      burst_offers_port(port, count);
+  endfunction
 
   // ------------------------------------------------------------- collisions
   task automatic race_release(int port, int queue, int offset);
@@ -2581,9 +2693,12 @@ module tb_draba_cqm;
     write_rate_profile(1, 16, 0, 0, 0);
     write_rate_profile(2, 1 << 19, 0, (1 << 22) - 1, 0);
     write_rate_profile(4, 256, 0, 0, 0);
+    write_rate_profile(5, 0, 1 << 19, 0, (1 << 22) - 1);
     map_queues(0, 63, 1);
     map_queues(64, 127, 2);
     map_queues(128, 191, 4);
+    map_one(0, 72, 5);
+    map_one(3, 72, 5);
     wait_ready();
     cycles(40);
 
@@ -2689,35 +2804,49 @@ module tb_draba_cqm;
     void'(offer(3, event_word(TYPE_LINK, COLOR_UNSHAPED, 3000, 4)));
     wait_drained(3000);
 
+    // charges back to back, each seeing the one before in flight, run both credits to their floor
+    for (int port = 0; port < PORTS; port += 3) begin
+      for (int index = 0; index < 24; index++)
+        void'(offer(port, event_word(TYPE_CHARGE, COLOR_COMMITTED, 65535, 70)));
+      void'(offer(port, event_word(TYPE_LINK, COLOR_COMMITTED, 1000, 70)));
+      wait_drained(3000);
+      for (int index = 0; index < 24; index++)
+        void'(offer(port, event_word(index % 5 ? TYPE_CHARGE : TYPE_LINK, COLOR_YELLOW, 65535, 72)));
+      void'(offer(port, event_word(TYPE_LINK, COLOR_YELLOW, 1000, 72)));
+      wait_drained(3000);
+    end
+
     // release against a new link of the same queue around the duplicate window
-    for (int offset = -10; offset <= -6; offset++)
-      race_release((offset + 10) % PORTS, 10 + offset + 10, offset);
+    for (int port = 0; port < PORTS; port++)
+      for (int offset = -12; offset <= -4; offset++)
+        race_release(port, 22 + offset, offset);
 
     // insertion into a bucket while it is released, one and two queues already in it
     queue = 20;
-    for (int offset = -15; offset <= 3; offset++) begin
-      for (int depth = 1; depth <= 2; depth++) begin
-        int port;
-        int found;
-        port = (offset + 15 + depth) % PORTS;
-        accept_edge = edge_count + 2;
-        send_at(port, event_word(TYPE_LINK, COLOR_GREEN, 6, queue), accept_edge);
-        if (depth == 2)
-          send_at(port, event_word(TYPE_LINK, COLOR_GREEN, 6, queue + 1), accept_edge + 4);
-        cycles(DUPLICATE_WINDOW + 1);
-        found = find_pending(port, queue);
-        if (found < 0) begin
-          fail("bucket setup: queue not linked");
-          continue;
-        end
-        bucket_slot = pending[port][found].slot;
-        target = tick_of(bucket_slot) + offset;
-        until_edge(target - 2);
-        send_at(port, event_word(TYPE_LINK, COLOR_GREEN, int'(bucket_slot - now_for_accept(target)), queue + 2),
-                target);
-        wait_drained(2000);
-        queue = queue + 3 > 60 ? 20 : queue + 3;
+    for (int index = 0; index < 4 * 14 * 2; index++) begin
+      int offset;
+      int depth;
+      int port;
+      offset = (index / 2) % 14 - 12;
+      depth = 1 + index % 2;
+      port = index / 28;
+      accept_edge = edge_count + 2;
+      send_at(port, event_word(TYPE_LINK, COLOR_GREEN, 6, queue), accept_edge);
+      if (depth == 2)
+        send_at(port, event_word(TYPE_LINK, COLOR_GREEN, 6, queue + 1), accept_edge + 4);
+      cycles(DUPLICATE_WINDOW + 1);
+      found = find_pending(port, queue);
+      if (found < 0) begin
+        fail("bucket setup: queue not linked");
+        continue;
       end
+      bucket_slot = pending[port][found].slot;
+      target = tick_of(bucket_slot) + offset;
+      until_edge(target - 2);
+      send_at(port, event_word(TYPE_LINK, COLOR_GREEN, int'(bucket_slot - now_for_accept(target)), queue + 2),
+              target);
+      wait_drained(2000);
+      queue = queue + 3 > 60 ? 20 : queue + 3;
     end
 
     // queues linked into a due bucket that still holds waiting queues
@@ -2812,14 +2941,14 @@ module tb_draba_cqm;
                          inverses[0], inverses[1]);
     end
     for (port = 0; port < PORTS; port++)
-      for (int word = 16; word < 64; word += word == 31 ? 17 : 1)
+      for (int word = 16; word < 58; word += word == 31 ? 17 : 1)
         write_map(64 * port + word, {8'(48 + $urandom_range(0, 15)), 8'(48 + $urandom_range(0, 15)),
                                      8'(48 + $urandom_range(0, 15)), 8'(48 + $urandom_range(0, 15))});
 
     // mostly port 0, whose partition is also checked on its own
     for (int index = 0; index < 600; index++) begin
       port = index % 3 == 0 ? $urandom_range(1, 3) : 0;
-      queue = $urandom_range(0, 1) ? 64 + $urandom_range(0, 63) : 192 + $urandom_range(0, 63);
+      queue = $urandom_range(0, 1) ? 64 + $urandom_range(0, 63) : 192 + $urandom_range(0, 39);
       lengths[6] = $urandom_range(0, 65535);
       data = event_word($urandom_range(0, 9) < 5 ? TYPE_LINK : ($urandom_range(0, 19) == 0 ? 3 : TYPE_CHARGE),
                         $urandom_range(0, 3), lengths[$urandom_range(0, 6)], queue);
@@ -2834,6 +2963,51 @@ module tb_draba_cqm;
     wait_near_drained(1600);
   endtask
 
+  // every queue of every port leaves with each grade but the clamped one, at once and after a lap
+  task automatic queue_sweep();
+    int colors [5] = '{COLOR_GREEN, COLOR_YELLOW, COLOR_UNSHAPED, COLOR_GREEN, COLOR_YELLOW};
+    write_rate_profile(15, 1 << 19, 1 << 19, (1 << 22) - 1, (1 << 22) - 1);
+    write_rate_profile(13, 16, 16, 0, 0);
+    for (int word = 0; word < 256; word++)
+      write_map(word, {4{8'd15}});
+    wait_ready();
+    cycles(40);
+    foreach (colors[round]) begin
+      if (round == 3)
+        for (int word = 0; word < 256; word++)
+          write_map(word, {4{8'd13}});
+      for (int queue = 0; queue < QUEUES; queue++)
+        for (int port = 0; port < PORTS; port++)
+          void'(offer(port, event_word(TYPE_LINK, colors[round], round < 3 ? 64 : int'(lap) + 2 + queue % 3,
+                                       (queue + 64 * port) % QUEUES)));
+      wait_drained(20000);
+    end
+  endtask
+
+  // A charge, then events that must leave the queue's state alone, then after a gap a link whose
+  // departure depends on the refill over the gap. Queues 232 to 255 of every port take part.
+  task automatic state_probes(int gap_slots, int first_queue);
+    write_rate_profile(14, 1600, 0, 0, 0);
+    for (int port = 0; port < PORTS; port++)
+      for (int word = 58; word < 64; word++)
+        write_map(64 * port + word, {4{8'd14}});
+    for (int port = 0; port < PORTS; port++) begin
+      void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 8000, first_queue)));
+      void'(offer(port, event_word(TYPE_CHARGE, COLOR_UNSHAPED, 500, first_queue)));
+      void'(offer(port, event_word(2, COLOR_GREEN, 2000, first_queue)));
+      void'(offer(port, event_word(TYPE_CHARGE, COLOR_YELLOW, 100, first_queue)));
+      void'(offer(port, event_word(TYPE_LINK, COLOR_UNSHAPED, 300, first_queue + 1)));
+      void'(offer(port, event_word(TYPE_CHARGE, COLOR_COMMITTED, 3000 + 1000 * port, first_queue + 1)));
+    end
+    wait_offers_taken();
+    until_edge(edge_count + gap_slots * period_reg);
+    for (int port = 0; port < PORTS; port++) begin
+      void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 1000, first_queue)));
+      void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 900, first_queue + 1)));
+    end
+    wait_offers_taken();
+  endtask
+
   task automatic test_shaping();
     int queue;
     int kind;
@@ -2844,6 +3018,7 @@ module tb_draba_cqm;
     longint bursts [3] = '{0, 16000, 64000};
 
     start(8);
+    queue_sweep();
     for (int index = 0; index < 16; index++) begin
       longint cir;
       longint eir;
@@ -2886,6 +3061,10 @@ module tb_draba_cqm;
     wait_drained(40000);
     expect_counters();
     shaping_extremes();
+    expect_counters();
+    for (int gap = 1; gap <= 7; gap++)
+      state_probes(gap * gap, 232 + 3 * gap);
+    wait_near_drained(1600);
     expect_counters();
   endtask
 
@@ -3148,6 +3327,39 @@ module tb_draba_cqm;
     traffic_burst(20);
     wait_drained(20000);
     expect_counters();
+
+    // Core resets in heavy traffic, some in the cycle after a release has left: nothing leaves
+    // and nothing is taken while the core is in reset, and every port starts afresh.
+    for (int round = 0; round < 12; round++) begin
+      traffic_burst(10 + round);
+      cycles(40 + (37 * round) % 150);
+      if (round % 2 == 0)
+        reset_after_release(round / 2 % PORTS);
+      else
+        assert_core_reset();
+      for (int port = 0; port < PORTS; port++)
+        offers[port].delete();
+      repeat (3 + round % 3) @(negedge clk);
+      rst_n = 1'b1;
+      wait_core_active();
+      set_period(8);
+      wait_ready();
+      cycles(20);
+    end
+    traffic_burst(20);
+    wait_drained(20000);
+    expect_counters();
+  endtask
+
+  // assert rst_n right after a release of the port has left, or after a while without one
+  task automatic reset_after_release(int port);
+    int waited;
+    waited = 0;
+    while (last_release[port] != edge_count && waited < 400) begin
+      @(cycle_done);
+      waited++;
+    end
+    assert_core_reset();
   endtask
 
   // -------------------------------------------------------- APB reset sweep
