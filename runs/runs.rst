@@ -89,3 +89,12 @@ to global route use estimated wires; later ones use extracted parasitics.
      -
      -
      -
+   * - 007
+     - draba_cqm
+     - whole sign-off
+     - +0.304
+     - 0
+     - +0.075
+     - 0
+     - 4096 (metal1_pin_Offgrid)
+     - 101,599 cells, all levels
