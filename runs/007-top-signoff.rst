@@ -32,8 +32,9 @@ random starts, power and drop all passed.
    * - static IR drop of the top
      - 0.27%
 
-The DRC markers lie on the partitions' pin shapes in the merged GDS, at
-coordinates off the 5 nm grid after the partitions are placed, and are the
-next layout fix. LVS and the levels check wait for a passing whole run of the
-partition. The power and drop figures rest on the kit's SRAM views at the
+The DRC markers lie inside the kit's SRAM subcell ``RM_IHPSG13_1P_BLDRV`` of
+each partition's state SRAM (x 76 to 858 um). The top checks inside a
+partition only while the partition has no whole run that passed or is OPEN,
+so these markers, like the LVS and levels items, wait for such a partition
+run. The power and drop figures rest on the kit's SRAM views at the
 typical corner and are estimates for the SRAMs' share.
