@@ -98,3 +98,12 @@ to global route use estimated wires; later ones use extracted parasitics.
      - 0
      - 4096 (metal1_pin_Offgrid)
      - 101,599 cells, all levels
+   * - 008
+     - cqm_port
+     - whole sign-off, recorded
+     - +0.148
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 414,788 um2, 25,258 cells
