@@ -434,7 +434,6 @@ module tb_draba_cqm;
     longint departure;
     longint first_pass;
     longint choice_slot;
-    longint choice_hi;
     int     delay;
     longint drained_below;
     longint wheel_floor;
@@ -590,23 +589,23 @@ module tb_draba_cqm;
     return entry.e_acc + LINK_EMPTY_BUCKET;
   endfunction
 
-  // The bucket is chosen against the wheel's slot, which is the slot time of the choice edge
-  // less three edges while the wheel keeps up, also for an event that waited in the buffer. A
-  // link whose slot the wheel has reached is due in the wheel's slot. A lagging wheel leaves the
-  // due slot open between the link's own slot and the wheel's slot at the choice.
-  // A lagging wheel stands no lower than the due slot of the last release, and a link 256 laps
-  // or more ahead of it is cut to 256 laps less one slot.
+  // The bucket is chosen against the wheel's slot, which is the slot time three edges before
+  // the choice while the wheel keeps up, also for an event that waited in the buffer. A link
+  // whose slot the wheel has reached is due in the wheel's slot. A lagging wheel leaves the due
+  // slot open between the link's own slot and the slot time at the choice. It stands no lower
+  // than the due slot of the last release, and a link 256 laps or more ahead of it is cut to
+  // 256 laps less one slot.
   function automatic entry_t placed(entry_t entry);
     longint due_tick;
     longint reach;
     reach = 256 * lap - 1;
     entry.reached = entry.wheel_exact && entry.slot <= entry.choice_slot;
     entry.due = entry.wheel_exact ? max2(entry.slot, entry.choice_slot) : entry.slot;
-    entry.due_hi = max2(entry.slot, entry.choice_hi);
+    entry.due_hi = max2(entry.slot, entry.choice_slot);
     if (!entry.wheel_exact && entry.slot - entry.wheel_floor > reach)
       entry.due = entry.wheel_floor + reach;
-    if (!entry.wheel_exact && entry.slot - entry.choice_hi > reach)
-      entry.due_hi = entry.choice_hi + reach;
+    if (!entry.wheel_exact && entry.slot - entry.choice_slot > reach)
+      entry.due_hi = entry.choice_slot + reach;
     due_tick = tick_of(entry.due);
     entry.near = !entry.reached && (due_tick < 0 || due_tick <= entry.e_acc + NEAR_WINDOW + entry.delay);
     return entry;
@@ -959,7 +958,6 @@ module tb_draba_cqm;
     entry.choice_slot = item.choice_slot;
     entry.delay = item.issue_delay + (table_busy(item.e_acc - 4, item.e_acc + 10) ? 2 : 0)
                   + (other_port_active(port, item.e_acc - 8, item.e_acc + 4) ? ARBITRATION_SLACK : 0);
-    entry.choice_hi = item.choice_slot;
     entry.wheel_exact = item.wheel_exact;
     entry.drained_below = oldest_due(port);
     if (entry.drained_below < 0 || entry.drained_below > item.choice_slot)
@@ -2645,6 +2643,8 @@ module tb_draba_cqm;
     release_edge = tick_of(pending[port][found].slot) + TICK_TO_RELEASE;
     send_at(port, event_word(TYPE_LINK, COLOR_GREEN, 5, queue), release_edge + offset);
     wait_drained(2000);
+    void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 3, queue)));
+    wait_drained(2000);
   endtask
 
   task automatic profile_race();
@@ -2821,15 +2821,18 @@ module tb_draba_cqm;
       for (int offset = -12; offset <= -4; offset++)
         race_release(port, 22 + offset, offset);
 
-    // insertion into a bucket while it is released, one and two queues already in it
+    // Insertion into a bucket while it is released, one and two queues already in it. In every
+    // other round the new queue is the bucket's last one plus 128, whose profile takes 16 bytes
+    // a slot, so that the two differ in one bit only.
     queue = 20;
-    for (int index = 0; index < 4 * 14 * 2; index++) begin
+    for (int index = 0; index < 4 * 14 * 2 * 2; index++) begin
       int offset;
       int depth;
       int port;
-      offset = (index / 2) % 14 - 12;
+      int newcomer;
+      offset = (index / 4) % 14 - 12;
       depth = 1 + index % 2;
-      port = index / 28;
+      port = index / 56;
       accept_edge = edge_count + 2;
       send_at(port, event_word(TYPE_LINK, COLOR_GREEN, 6, queue), accept_edge);
       if (depth == 2)
@@ -2843,8 +2846,9 @@ module tb_draba_cqm;
       bucket_slot = pending[port][found].slot;
       target = tick_of(bucket_slot) + offset;
       until_edge(target - 2);
-      send_at(port, event_word(TYPE_LINK, COLOR_GREEN, int'(bucket_slot - now_for_accept(target)), queue + 2),
-              target);
+      newcomer = (index / 2) % 2 ? queue + depth - 1 + 128 : queue + 2;
+      send_at(port, event_word(TYPE_LINK, COLOR_GREEN, (newcomer >= 128 ? 16 : 1) * int'(bucket_slot - now_for_accept(target)),
+                               newcomer), target);
       wait_drained(2000);
       queue = queue + 3 > 60 ? 20 : queue + 3;
     end
@@ -2984,8 +2988,10 @@ module tb_draba_cqm;
     end
   endtask
 
-  // A charge, then events that must leave the queue's state alone, then after a gap a link whose
-  // departure depends on the refill over the gap. Queues 232 to 255 of every port take part.
+  // Two queues are charged deep. Two slots later each meets, back to back, events that must
+  // leave its state alone (unshaped, reserved, duplicate) followed by ones that use it. After a
+  // gap a link on each departs by the refill over the gap. Queues 232 to 255 of every port
+  // take part.
   task automatic state_probes(int gap_slots, int first_queue);
     write_rate_profile(14, 1600, 0, 0, 0);
     for (int port = 0; port < PORTS; port++)
@@ -2993,11 +2999,19 @@ module tb_draba_cqm;
         write_map(64 * port + word, {4{8'd14}});
     for (int port = 0; port < PORTS; port++) begin
       void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 8000, first_queue)));
-      void'(offer(port, event_word(TYPE_CHARGE, COLOR_UNSHAPED, 500, first_queue)));
-      void'(offer(port, event_word(2, COLOR_GREEN, 2000, first_queue)));
-      void'(offer(port, event_word(TYPE_CHARGE, COLOR_YELLOW, 100, first_queue)));
       void'(offer(port, event_word(TYPE_LINK, COLOR_UNSHAPED, 300, first_queue + 1)));
       void'(offer(port, event_word(TYPE_CHARGE, COLOR_COMMITTED, 3000 + 1000 * port, first_queue + 1)));
+    end
+    wait_offers_taken();
+    until_edge(edge_count + 2 * period_reg);
+    for (int port = 0; port < PORTS; port++) begin
+      void'(offer(port, event_word(TYPE_CHARGE, COLOR_UNSHAPED, 500, first_queue)));
+      void'(offer(port, event_word(TYPE_CHARGE, COLOR_YELLOW, 100, first_queue)));
+      void'(offer(port, event_word(2, COLOR_GREEN, 2000, first_queue)));
+      void'(offer(port, event_word(TYPE_CHARGE, COLOR_YELLOW, 50, first_queue)));
+      void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 100, first_queue + 1)));
+      void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 1000, first_queue + 1)));
+      void'(offer(port, event_word(TYPE_CHARGE, COLOR_COMMITTED, 200, first_queue + 1)));
     end
     wait_offers_taken();
     until_edge(edge_count + gap_slots * period_reg);
@@ -3240,11 +3254,36 @@ module tb_draba_cqm;
   task automatic test_resets();
     logic [31:0] value;
     bit error;
+    longint charge_slot;
 
     start(8);
     write_rate_profile(1, 16, 0, 0, 0);
+    write_rate_profile(2, 0, 16, 0, 0);
     map_queues(0, 127, 1);
+    for (int port = 0; port < PORTS; port++)
+      map_one(port, 121, 2);
     wait_ready();
+
+    // Queue state does not survive a core reset: queues charged deep just before it are fresh
+    // and aged again a few slots after it, at a later slot time.
+    for (int port = 0; port < PORTS; port++) begin
+      void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 65535, 120)));
+      void'(offer(port, event_word(TYPE_CHARGE, COLOR_YELLOW, 65535, 121)));
+    end
+    wait_offers_taken();
+    charge_slot = slot_now;
+    cycles(DUPLICATE_WINDOW + 2);
+    pulse_resets(1'b1, 1'b0);
+    wait_core_active();
+    set_period(8);
+    wait_ready();
+    while (slot_now < charge_slot + 3)
+      cycles(8);
+    for (int port = 0; port < PORTS; port++) begin
+      void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 1, 120)));
+      void'(offer(port, event_word(TYPE_LINK, COLOR_YELLOW, 1, 121)));
+    end
+    wait_drained(2000);
     cycles(40);
 
     // core reset alone in mid-traffic, credits pulsed while it is held
