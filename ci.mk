@@ -1,7 +1,7 @@
-# Checks run on every landing: the function checks of both levels, the
-# model's self-test, the flow with its checks, and the early sign-off of both
-# levels on what the flow placed. Mutants are drawn once, at the top, whose
-# RTL holds the partition's.
+# Checks run on every landing: the function checks of both levels (with
+# line and branch coverage), the model's self-test, the flow with its checks,
+# and the early sign-off of both levels on what the flow placed. Mutants are
+# drawn once, at the top, whose RTL holds the partition's.
 
 CI_OUT := $(BUILD)/ci
 CI_JOBS ?= $(THREADS)
@@ -15,8 +15,8 @@ ci-model:
 	$(PYTHON) tests/model/test_cqm_model.py
 
 ci-function:
-	$(SIGNOFF) run signoff/cqm_port.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/cqm_port.function
-	$(SIGNOFF) run signoff/draba_cqm.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/draba_cqm.function
+	$(SIGNOFF) run signoff/cqm_port.toml --only lock,design,bench,coverage -j $(CI_JOBS) --out $(CI_OUT)/cqm_port.function
+	$(SIGNOFF) run signoff/draba_cqm.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/draba_cqm.function
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/cqm_port.toml --early $(BUILD)/cqm_port/placed.def -j $(CI_JOBS) --out $(CI_OUT)/cqm_port.early

@@ -79,7 +79,8 @@ Worst slack of each hop
 
 The figures come from the project's flat timing (``make flat-timing``) of the
 routed levels with extracted parasitics, functional mode, setup at the slow
-corner and hold at the fast corner.
+corner and hold at the fast corner: run record 009, on the layouts built from
+commit 2a2ba06.
 
 .. list-table::
    :header-rows: 1
@@ -90,28 +91,31 @@ corner and hold at the fast corner.
      - u_port2
      - u_port3
    * - ``nb``, station to taps, setup / hold (ns)
-     - 3.071 / 0.417
-     - 2.367 / 0.584
-     - 1.393 / 0.765
-     - 0.588 / 0.938
+     - 3.548 / 0.391
+     - 3.074 / 0.506
+     - 2.661 / 0.653
+     - 2.322 / 0.787
    * - ``sb``, lane registers to pin registers, setup / hold (ns)
-     - 3.466 / 0.457
-     - 3.473 / 0.659
-     - 3.074 / 0.789
-     - 2.679 / 0.977
+     - 4.316 / 0.400
+     - 3.507 / 0.529
+     - 3.341 / 0.723
+     - 2.757 / 0.851
    * - ``nb`` feedthrough, worst pin to pin at slow (ns)
-     - 1.108
-     - 1.137
-     - 1.137
+     - 0.757
+     - 0.495
+     - 0.495
      -
    * - ``sb`` feedthrough, worst pin to pin at slow (ns)
-     - 0.619
-     - 0.606
-     - 0.580
+     - 0.545
+     - 0.545
+     - 0.545
      -
 
-Each crossing of a partition costs 0.7 to 1.0 ns on ``nb``, so the slack at
-the taps falls from 3.1 ns at ``u_port0`` to 0.6 ns at ``u_port3``. The
-``nb`` feedthroughs of the first layout were over the 0.8 ns budget on up to
-51 of 167 bits, because their output buffers had been sized for a 10 fF pin
-load. The end-to-end hops still close, with 0.59 ns at ``u_port3``.
+Each crossing of a partition now costs about 0.4 to 0.5 ns on ``nb``, so the
+slack at the taps falls from 3.5 ns at ``u_port0`` to 2.3 ns at ``u_port3``.
+All feedthroughs are inside the 0.8 ns budget; the worst, 0.757 ns, is the
+first partition's, whose ``nb_in_*`` net comes from the station in the top.
+In the first layout (run record 006) the ``nb`` feedthroughs were over the
+budget on up to 51 of 167 bits, at 1.137 ns, because their output buffers had
+been sized for a 10 fF pin load; the 0.17 pF load in the partition's
+constraints cured that, and the worst ``nb`` hop gained 1.7 ns.
