@@ -47,15 +47,14 @@ brought every feedthrough inside its 0.8 ns budget. The worst hop, station to
      - 2.757
 
 The flat slack is smaller than either level's own sign-off figure (setup
-+0.148 ns inside the partition, hold +0.075 ns at both levels), because flat
-timing sees the partitions' real clock arrivals against the top's. The worst
++0.148 ns inside the partition, hold +0.075 ns at both levels). The worst
 flat hold, +0.016 ns, is on the ``rel*_credit`` inputs at the fast corner,
 which the top's own sign-off times against the same 0 ns input delay. The
 worst setup path lies inside each partition's relink stage
 (``u_relink.pop_c_valid`` to ``u_relink.pop_a_bucket[5]``), 0.116 ns below
-the partition's own figure, because the clock pin is driven by the top's tree
-rather than by the ideal source that the partition assumes. Both are positive,
-so no ECO was made.
+the partition's own figure. Flat timing drives the partition's clock pin from
+the top's tree, and the partition's sign-off from its own port; the difference
+was not traced further. Both slacks are positive, so no ECO was made.
 
 The clock report gives the partitions' internal registers 0.75 to 0.89 ns of
 insertion at the slow corner and the top's registers 1.89 to 2.00 ns, a flat
