@@ -638,12 +638,15 @@ module tb_draba_cqm;
     return 1'b0;
   endfunction
 
+  // The accept and table histories grow in edge order, so the scans start at the newest entry
+  // and stop below the window.
   function automatic bit other_port_active(int port, longint from_edge, longint to_edge);
     for (int other = 0; other < PORTS; other++) begin
       if (other == port)
         continue;
-      for (int index = 0; index < accept_history[other].size(); index++) begin
-        if (accept_history[other][index] >= from_edge && accept_history[other][index] <= to_edge)
+      for (int index = accept_history[other].size() - 1; index >= 0 && accept_history[other][index] >= from_edge;
+           index--) begin
+        if (accept_history[other][index] <= to_edge)
           return 1'b1;
       end
     end
@@ -651,19 +654,25 @@ module tb_draba_cqm;
   endfunction
 
   function automatic bit own_port_active(int port, longint from_edge, longint to_edge, longint own_accept);
-    for (int index = 0; index < accept_history[port].size(); index++) begin
-      if (accept_history[port][index] >= from_edge && accept_history[port][index] <= to_edge
-          && accept_history[port][index] != own_accept)
+    for (int index = accept_history[port].size() - 1; index >= 0 && accept_history[port][index] >= from_edge;
+         index--) begin
+      if (accept_history[port][index] <= to_edge && accept_history[port][index] != own_accept)
         return 1'b1;
     end
     return 1'b0;
   endfunction
 
+  // an access still open at the end of the list counts from its start on
   function automatic bit table_busy(longint from_edge, longint to_edge);
-    for (int index = 0; index < table_busy_edges.size(); index += 2) begin
-      if (index + 1 == table_busy_edges.size())
-        return table_busy_edges[index] <= to_edge;
-      if (table_busy_edges[index] <= to_edge && table_busy_edges[index + 1] >= from_edge)
+    int last;
+    last = table_busy_edges.size() - 1;
+    if (table_busy_edges.size() % 2 == 1) begin
+      if (table_busy_edges[last] <= to_edge)
+        return 1'b1;
+      last--;
+    end
+    for (int index = last - 1; index >= 0 && table_busy_edges[index + 1] >= from_edge; index -= 2) begin
+      if (table_busy_edges[index] <= to_edge)
         return 1'b1;
     end
     return 1'b0;
@@ -1076,9 +1085,9 @@ module tb_draba_cqm;
   function automatic int recent_accepts(int port, longint edge_now, int span);
     int recent;
     recent = 0;
-    for (int index = 0; index < accept_history[port].size(); index++)
-      if (accept_history[port][index] > edge_now - span)
-        recent++;
+    for (int index = accept_history[port].size() - 1; index >= 0 && accept_history[port][index] > edge_now - span;
+         index--)
+      recent++;
     return recent;
   endfunction
 
@@ -2307,6 +2316,40 @@ module tb_draba_cqm;
   // ------------------------------------------------------------------- laps
   logic [31:0] lap_words [0:1023];
 
+  // While the scrub ages the queues left alone, the queues charged meanwhile must stay fresh.
+  // Every queue left alone for 33,768 slots or more is charged 300 bytes past a full bucket and
+  // linked 260 slots after the last charge, so that the scrub ages queue 90 in between. Queue 90
+  // is kept for the check at the end of the run. The link length follows the time the charges
+  // took, which puts each departure about 30 slots out and keeps few links pending.
+  task automatic scrub_window_sweep();
+    bit     chosen [PORTS][QUEUES];
+    longint charge_start;
+    longint link_length;
+    write_rate_profile(2, 16, 0, 1 << 19, 0);
+    for (int word = 0; word < 256; word++)
+      write_map(word, {4{8'd2}});
+    for (int port = 0; port < PORTS; port++)
+      map_one(port, 90, 1);
+
+    charge_start = slot_now;
+    for (int queue = 0; queue < QUEUES; queue++)
+      for (int port = 0; port < PORTS; port++) begin
+        chosen[port][queue] = queue != 90 && find_pending(port, queue) < 0
+                              && slot_now - queue_last_abs[port][queue] >= ELAPSED_CAP + 1000;
+        if (chosen[port][queue])
+          void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 32768 + 300, queue)));
+      end
+    wait_offers_taken();
+    link_length = max2(16, slot_now - charge_start - 10);
+    until_edge(edge_count + 260 * period_reg);
+
+    for (int queue = 0; queue < QUEUES; queue++)
+      for (int port = 0; port < PORTS; port++)
+        if (chosen[port][queue])
+          void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, int'(link_length), queue)));
+    wait_near_drained(1000);
+  endtask
+
   task automatic test_laps();
     string  file_name;
     int     count;
@@ -2324,6 +2367,7 @@ module tb_draba_cqm;
     int     probe_gaps [4] = '{300, 40, 100, 140};
     int     probe_queues [4] = '{235, 232, 238, 241};
     longint accept_edge;
+    bit     window_swept;
 
     start(8);
     file_name = $sformatf("tests/cases/laps_s%0d.hex", slots);
@@ -2399,6 +2443,10 @@ module tb_draba_cqm;
     send_at(0, event_word(TYPE_LINK, COLOR_GREEN, int'(first_slot - now_for_accept(accept_edge)), 100), accept_edge);
 
     wait_drained(600000);
+    if (release_position(0, 101) < 0 || release_position(0, 102) < release_position(0, 101))
+      fail("lapped queue 101 is not released ahead of queue 102 linked later into its slot");
+    if (release_position(0, 103) < 0 || release_position(0, 100) < release_position(0, 103))
+      fail("lapped queue 103 is not released ahead of queue 100 that joined it a lap later");
 
     // A link while the wheel is held, whose distance from the held slot reaches 256 laps, is cut
     // to 256 laps less one slot and leaves early.
@@ -2421,6 +2469,10 @@ module tb_draba_cqm;
     // at the start, and then on those queues again, and the slot time reads as the bench counts it.
     probe_round = 0;
     while (find_pending(1, 103) >= 0 && slot_now < cut_slot - 4) begin
+      if (!window_swept && slot_now >= touched_slot + 36000) begin
+        scrub_window_sweep();
+        window_swept = 1'b1;
+      end
       if (probe_round < 4 && slot_now >= touched_slot + probe_slots[probe_round]) begin
         state_probes(probe_gaps[probe_round], probe_queues[probe_round]);
         reg_check(ADDR_SLOT_TIME);
@@ -2441,10 +2493,6 @@ module tb_draba_cqm;
     for (int other = 0; other < PORTS; other++)
       void'(offer(other, event_word(TYPE_LINK, COLOR_GREEN, 100, 90)));
     wait_drained(4000);
-    if (release_position(0, 101) < 0 || release_position(0, 102) < release_position(0, 101))
-      fail("lapped queue 101 is not released ahead of queue 102 linked later into its slot");
-    if (release_position(0, 103) < 0 || release_position(0, 100) < release_position(0, 103))
-      fail("lapped queue 103 is not released ahead of queue 100 that joined it a lap later");
     expect_counters();
   endtask
 
@@ -2880,6 +2928,33 @@ module tb_draba_cqm;
     map_race();
     wait_drained(4000);
     expect_counters();
+    delayed_duplicates();
+  endtask
+
+  // A link held in the buffer is a duplicate when its queue leaves more than eight edges after
+  // the acceptance, also if the release lands while the link waits, and the queue is free again
+  // after that release. On every queue of every port a link with D = 0 is followed, 9 to 11
+  // edges before its release, by an unshaped charge of the next queue and a second link, which
+  // the charge holds back for three edges. A third link after the release must link again.
+  task automatic delayed_duplicates();
+    longint accept_edge;
+    int     gap;
+    for (int word = 0; word < 256; word++)
+      write_map(word, {4{8'd2}});
+
+    for (int port = 0; port < PORTS; port++)
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        gap = 9 + queue % 3;
+        accept_edge = edge_count + 4;
+        send_at(port, event_word(TYPE_LINK, COLOR_GREEN, 12, queue), accept_edge);
+        accept_edge += EVENT_TO_RELEASE - gap;
+        void'(offer(port, event_word(TYPE_CHARGE, COLOR_UNSHAPED, 12, (queue + 1) % QUEUES), accept_edge - 1));
+        void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 12, queue), accept_edge));
+        wait_drained(200);
+        void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 12, queue)));
+        wait_drained(200);
+      end
+    expect_counters();
   endtask
 
   // --------------------------------------------------------------- shaping
@@ -2988,6 +3063,33 @@ module tb_draba_cqm;
     end
   endtask
 
+  // Straight after reset every queue is charged 4 bytes past a full bucket of 32,768 bytes and
+  // linked at once, so it waits for the refill only if its own charge cleared its aged flag. A
+  // second link right behind is a duplicate. Queues are taken in pairs so that queues two apart
+  // never fall between each other's charge and link.
+  task automatic aged_flag_sweep();
+    int queue;
+    write_rate_profile(2, 16, 0, 1 << 19, 0);
+    for (int word = 0; word < 256; word++)
+      write_map(word, {4{8'd2}});
+    wait_ready();
+    cycles(40);
+
+    for (int pair = 0; pair < 128; pair++) begin
+      queue = 4 * (pair / 2) + 2 * (pair % 2);
+      for (int port = 0; port < PORTS; port++) begin
+        void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 32768 + 4, queue)));
+        void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 32768 + 4, queue + 1)));
+        void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 16, queue)));
+        void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 16, queue + 1)));
+        void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 16, queue)));
+        void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 16, queue + 1)));
+      end
+    end
+    wait_drained(20000);
+    expect_counters();
+  endtask
+
   // Two queues are charged deep. Two slots later each meets, back to back, events that must
   // leave its state alone (unshaped, reserved, duplicate) followed by ones that use it. After a
   // gap a link on each departs by the refill over the gap. Queues 232 to 255 of every port
@@ -3032,6 +3134,7 @@ module tb_draba_cqm;
     longint bursts [3] = '{0, 16000, 64000};
 
     start(8);
+    aged_flag_sweep();
     queue_sweep();
     for (int index = 0; index < 16; index++) begin
       longint cir;
@@ -3387,6 +3490,47 @@ module tb_draba_cqm;
     end
     traffic_burst(20);
     wait_drained(20000);
+    expect_counters();
+    reset_in_drain();
+  endtask
+
+  // A core reset in the middle of a bucket's drain leaves nothing of it behind. Six queues due
+  // in bucket 100 are cut off after the first has left port 0, and the first queue linked into
+  // bucket 100 after the reset must leave alone. Queues 0 to 127 refill 1 byte a slot from an
+  // empty bucket after reset, so a link of L bytes departs L slots out.
+  task automatic reset_in_drain();
+    longint due_slot;
+    longint accept_edge;
+
+    pulse_resets(1'b1, 1'b0);
+    wait_core_active();
+    set_period(8);
+    wait_ready();
+    while ((slot_now + 60) % slots != 100)
+      @(cycle_done);
+    due_slot = slot_now + 60;
+    for (int index = 0; index < 6; index++) begin
+      accept_edge = edge_count + 4 + 4 * index;
+      for (int port = 0; port < PORTS; port++)
+        void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, int'(due_slot - now_for_accept(accept_edge)), 10 + index),
+                    accept_edge));
+    end
+    until_edge(tick_of(due_slot) - 2);
+    reset_after_release(0);
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    wait_core_active();
+    set_period(8);
+    wait_ready();
+
+    while ((slot_now + 50) % slots != 100)
+      @(cycle_done);
+    due_slot = slot_now + 50;
+    accept_edge = edge_count + 4;
+    for (int port = 0; port < PORTS; port++)
+      void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, int'(due_slot - now_for_accept(accept_edge)), 20),
+                  accept_edge));
+    wait_drained(2000);
     expect_counters();
   endtask
 
