@@ -4,7 +4,7 @@ Flat timing of the final layouts
 ``make flat-timing clock-report`` timed the top with the four partitions'
 routed netlists, each partition's SPEF read at its instance, in both modes at
 the slow and fast corners. The layouts are those of the flow at commit
-2a2ba06, the same that the whole sign-off runs of records 008 and 010 read.
+2a2ba06, the same that both whole sign-off runs of record 010 read.
 
 .. code-block:: text
 
@@ -48,8 +48,11 @@ brought every feedthrough inside its 0.8 ns budget. The worst hop, station to
 
 The flat slack is smaller than either level's own sign-off figure (setup
 +0.148 ns inside the partition, hold +0.075 ns at both levels). The worst
-flat hold, +0.016 ns, is on the ``rel*_credit`` inputs at the fast corner,
-which the top's own sign-off times against the same 0 ns input delay. The
+flat hold, +0.016 ns, is on the ``rel*_credit`` inputs at the fast corner.
+The top's own sign-off (record 010) puts its worst hold elsewhere, +0.075 ns
+on the core reset synchronizer, so it reads these inputs at no less. Flat
+timing runs on the flow's extraction and not on sign-off's, and the
+difference was not traced. The
 worst setup path lies inside each partition's relink stage
 (``u_relink.pop_c_valid`` to ``u_relink.pop_a_bucket[5]``), 0.116 ns below
 the partition's own figure. Flat timing drives the partition's clock pin from

@@ -107,3 +107,30 @@ to global route use estimated wires; later ones use extracted parasitics.
      - 0
      - 0
      - 414,788 um2, 25,258 cells
+   * - 009
+     - both, flat
+     - flat timing
+     - +0.032
+     - 0
+     - +0.016
+     -
+     -
+     -
+   * - 010
+     - cqm_port
+     - whole sign-off, SIGNOFF PASS, recorded
+     - +0.148
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 414,788 um2, 25,258 cells
+   * - 010
+     - draba_cqm
+     - whole sign-off, SIGNOFF PASS, recorded
+     - +0.304
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 155,607 um2, 5,431 cells

@@ -15,3 +15,19 @@ cqm_port,setup_slack_ns,0.148222
 cqm_port,synth_cells,25258
 cqm_port,timed_endpoints,13028
 cqm_port,wire_length_um,1.43101e+06
+draba_cqm,bench_event_latency_cycles,13
+draba_cqm,bench_op_interval_cycles,4
+draba_cqm,bench_release_latency_cycles,7
+draba_cqm,cell_area_um2,155607
+draba_cqm,core_area_um2,5.0838e+06
+draba_cqm,die_area_um2,5.1102e+06
+draba_cqm,excepted_endpoints,384
+draba_cqm,exceptions,8
+draba_cqm,hold_slack_ns,0.075466
+draba_cqm,max_delays_ns,14.466
+draba_cqm,period_ns,7.466
+draba_cqm,power_mw,123.02
+draba_cqm,setup_slack_ns,0.304244
+draba_cqm,synth_cells,5431
+draba_cqm,timed_endpoints,9532
+draba_cqm,wire_length_um,816008
