@@ -15,6 +15,12 @@ PYTHON ?= python3
 include tools/tools.mk
 
 # kit
+ifeq ($(strip $(FLOW_HOME)),)
+$(error FLOW_HOME is not set: it must name the OpenROAD flow's folder that holds platforms/ihp-sg13g2)
+endif
+ifeq ($(strip $(PDK_ROOT)),)
+$(error PDK_ROOT is not set: it must name the folder that holds the ihp-sg13g2 kit)
+endif
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
