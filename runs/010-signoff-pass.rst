@@ -13,6 +13,18 @@ SIGNOFF PASS, and the excerpts are ``excerpts/cqm_port_signoff.txt`` and
    SIGNOFF PASS cqm_port: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
    SIGNOFF PASS draba_cqm: 30 passed; not applicable: frozen, rebuilt, faults, record
 
+Both levels were then run again with ``--release`` (the release bars, with
+nothing open allowed and the figures compared against ``signoff.csv``), each
+into a folder of its own. Both passed. The partition's release run leaves
+out the kit's extra DRC rules, as a release of over 10,000 cells does, but
+its whole run above ran them. Neither level's runs checked density, since
+the layouts carry no metal fill:
+
+.. code-block:: text
+
+   SIGNOFF PASS cqm_port: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS draba_cqm: 31 passed; not applicable: frozen, rebuilt, faults
+
 Two things had kept the top open since record 007. The mutants were short
 of the bar at both levels. Four new testbench cases closed that gap: a sweep
 of every queue's aged flag after reset, a second sweep inside the window
