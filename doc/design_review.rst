@@ -109,8 +109,9 @@ passed on the RTL.
        delay of 3.1 ns on ``sb_out_*``, taken to the true end registers,
        which leaves over 3 ns inside the partition.
      - flat timing of both levels, with the worst slack of each hop
-     - open: the first flat run (runs/006) closed every hop, with 0.59 ns at
-       ``u_port3``, but found feedthroughs over 0.8 ns; not run again
+     - fixed: with the 0.17 pF bus load in the partition's constraints,
+       flat timing closes every hop (2.32 ns at ``u_port3``'s taps) and every
+       feedthrough is inside 0.8 ns, at 0.757 ns worst (runs/009)
    * - DR-9
      - A tick during an insertion could leave an eligible queue behind the
        drain pointer for a whole wheel turn. A queue with ``D`` = 0 chooses
