@@ -108,7 +108,7 @@ PREVIOUS_detailed_route := global_route
 PREVIOUS_eco := detailed_route
 PREVIOUS_final := eco
 
-.PHONY: FORCE flow synth views ci-flow signoff feed-points check-floorplan test-check-floorplan images notes clean-flow
+.PHONY: FORCE flow synth views handoff ci-flow signoff feed-points check-floorplan test-check-floorplan images notes clean-flow
 FORCE:
 
 # environment of every tool run for level $(1), stage $(2)
@@ -181,39 +181,75 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(
 .PHONY: $(foreach level,$(LEVELS),$(level).synth $(level).check-floorplan $(level).check-final $(level).equivalence \
   $(foreach stage,$(STAGES),$(level).$(stage)))
 
-# Outline, pins, blocked layers and timing views of the routed partition, for
-# the top. The abstract must block every layer that the partition routes on.
+# Outline, pins, blocked layers and timing views of a routed level: the
+# partition's for the top, the top's for chip integration. The abstract must
+# block every layer that the level routes on.
 PARTITION_FINAL := $(BUILD)/cqm_port/final/stage.odb
+level_lef = $(BUILD)/$(1)/views/$(1).lef
+level_lib = $(BUILD)/$(1)/views/$(1)_$(2).lib
 
 define abstract_rules
-$(BUILD)/cqm_port/abstract/key: $(PARTITION_FINAL) FORCE
-	@$(PYTHON) $(FLOW)/stamp.py $$@ $(PARTITION_FINAL) $(FLOW)/abstract.tcl $(COMMON_SCRIPTS) "TOOLS=$(TOOL_VERSIONS)"
+$(BUILD)/$(1)/abstract/key: $(BUILD)/$(1)/final/stage.odb FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $$@ $(BUILD)/$(1)/final/stage.odb $(FLOW)/abstract.tcl $(COMMON_SCRIPTS) "TOOLS=$(TOOL_VERSIONS)"
 
-$(PARTITION_LEF): $(BUILD)/cqm_port/abstract/key
-	@mkdir -p $(BUILD)/cqm_port/views
-	$(call run_stage,cqm_port,abstract,$(call level_env,cqm_port,abstract) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
-	  INPUT_ODB=$(PARTITION_FINAL) ABSTRACT_LEF=$$@ $(RUN_LAYOUT) $(FLOW)/abstract.tcl)
+$(call level_lef,$(1)): $(BUILD)/$(1)/abstract/key
+	@mkdir -p $(BUILD)/$(1)/views
+	$(call run_stage,$(1),abstract,$(call level_env,$(1),abstract) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+	  INPUT_ODB=$(BUILD)/$(1)/final/stage.odb ABSTRACT_LEF=$$@ $(RUN_LAYOUT) $(FLOW)/abstract.tcl)
 
-$(BUILD)/cqm_port/views/key: $(PARTITION_FINAL) FORCE
-	@$(PYTHON) $(FLOW)/stamp.py $$@ $(PARTITION_FINAL) $(FLOW)/views.tcl $(SDC_FILES) \
-	  $(COMMON_SCRIPTS) "TOOLS=$(TOOL_VERSIONS)"
+$(BUILD)/$(1)/views/key: $(BUILD)/$(1)/final/stage.odb $(LAYOUT_LIBS_$(1)) FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $$@ $(BUILD)/$(1)/final/stage.odb $(FLOW)/views.tcl $(SDC_FILES) \
+	  $(COMMON_SCRIPTS) $(foreach corner,$(VIEW_CORNERS),$(call BLOCK_LIB_$(1),$(corner))) "TOOLS=$(TOOL_VERSIONS)"
 endef
-$(eval $(abstract_rules))
+$(foreach level,$(LEVELS),$(eval $(call abstract_rules,$(level))))
 
 # Each corner's view is written in a session of its own. With several corners
 # loaded, every view would take the slow clock-to-output delays.
 define view_rules
-$(BUILD)/cqm_port/views/cqm_port_$(1).lib: $(BUILD)/cqm_port/views/key
-	@mkdir -p $(BUILD)/cqm_port/views
-	$(call run_stage,cqm_port,views_$(1),$(call level_env,cqm_port,views_$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
-	  CELL_LIBS=$(CELL_LIB_$(1)) \
-	  MACRO_LIBS="$(foreach m,$(call setting,cqm_port,MACRO_MASTERS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_$(SRAM_CORNER_$(1)).lib)" \
-	  INPUT_ODB=$(PARTITION_FINAL) SDC_VIEWS=$(call sdc_file,cqm_port,views) \
-	  VIEW_CORNER=$(1) VIEW_LIB=$$@ $(RUN_LAYOUT) $(FLOW)/views.tcl)
+$(call level_lib,$(1),$(2)): $(BUILD)/$(1)/views/key
+	@mkdir -p $(BUILD)/$(1)/views
+	$(call run_stage,$(1),views_$(2),$(call level_env,$(1),views_$(2)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+	  CELL_LIBS=$(CELL_LIB_$(2)) \
+	  MACRO_LIBS="$(foreach m,$(call setting,$(1),MACRO_MASTERS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_$(SRAM_CORNER_$(2)).lib)" \
+	  BLOCK_LIBS="$(call BLOCK_LIB_$(1),$(2))" \
+	  INPUT_ODB=$(BUILD)/$(1)/final/stage.odb SDC_VIEWS=$(call sdc_file,$(1),views) \
+	  VIEW_CORNER=$(2) VIEW_LIB=$$@ $(RUN_LAYOUT) $(FLOW)/views.tcl)
 endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(corner))))
+$(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(level),$(corner)))))
 
-views: $(PARTITION_LEF) $(foreach corner,$(VIEW_CORNERS),$(call partition_lib,$(corner)))
+views: $(call level_lef,cqm_port) $(foreach corner,$(VIEW_CORNERS),$(call level_lib,cqm_port,$(corner)))
+
+# Hand-off of the top to chip integration: layout, abstract, timing views and
+# parasitics at each corner, netlists of both levels and the constraints of
+# both modes as the timer reads them. The typical corner's parasitics are the
+# rules' nominal extraction.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_MODES := func shift
+SPEF_slow := final_slow.spef
+SPEF_typ := final.spef
+SPEF_fast := final_fast.spef
+
+define handoff_sdc_rules
+$(HANDOFF)/draba_cqm.$(1).sdc: $(BUILD)/draba_cqm/final/stage.odb $(SDC_FILES) $(FLOW)/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF)
+	$(call run_stage,draba_cqm,handoff_$(1),$(call level_env,draba_cqm,handoff_$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+	  INPUT_ODB=$(BUILD)/draba_cqm/final/stage.odb MODE_SDC=$(call sdc_file,draba_cqm,$(1)) OUTPUT_SDC=$$@ \
+	  $(RUN_LAYOUT) $(FLOW)/handoff_sdc.tcl)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,$(mode))))
+
+HANDOFF_BUILT := $(BUILD)/draba_cqm/final.gds $(call level_lef,draba_cqm) \
+  $(foreach corner,$(VIEW_CORNERS),$(call level_lib,draba_cqm,$(corner))) \
+  $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
+
+handoff: $(HANDOFF_BUILT) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/draba_cqm.$(mode).sdc)
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/draba_cqm/final.gds $(call level_lef,draba_cqm) $(HANDOFF)/
+	cp $(foreach corner,$(VIEW_CORNERS),$(call level_lib,draba_cqm,$(corner))) $(HANDOFF)/
+	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/final.v $(HANDOFF)/$(level).v;)
+	$(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/$(level)/final/$(SPEF_$(corner)) $(HANDOFF)/$(level)_$(corner).spef;))
+	cd $(HANDOFF) && mv final.gds draba_cqm.gds && sha256sum $$(ls | grep -v '^MANIFEST') > MANIFEST
+	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST) files in $(HANDOFF)"
 
 # GDS of a routed level, streamed by KLayout. The top takes in the partition's
 # GDS and the SRAMs' as the layouts of those macros.

@@ -1,4 +1,4 @@
-# Timing view of the routed partition at one corner, for the top
+# Timing view of a routed level at one corner, for the level above or for chip integration
 source $::env(FLOW_DIR)/read_design.tcl
 read_db $::env(INPUT_ODB)
 set ::clock_tree_built 1
@@ -8,4 +8,4 @@ free_scan_enable $::env(SCAN_ENABLE_PORT) $::env(SCAN_ENABLE_CLOCK)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_DIR)/parasitics.tcl
 read_extracted $::env(STAGE_DIR)/view
-write_timing_model -library_name cqm_port_$::env(VIEW_CORNER) -cell_name cqm_port $::env(VIEW_LIB)
+write_timing_model -library_name $::env(DESIGN)_$::env(VIEW_CORNER) -cell_name $::env(DESIGN) $::env(VIEW_LIB)
