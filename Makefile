@@ -108,7 +108,7 @@ PREVIOUS_detailed_route := global_route
 PREVIOUS_eco := detailed_route
 PREVIOUS_final := eco
 
-.PHONY: FORCE flow synth views handoff ci-flow signoff feed-points check-floorplan test-check-floorplan images notes clean-flow
+.PHONY: FORCE flow synth views handoff formal ci-flow signoff feed-points check-floorplan test-check-floorplan images notes clean-flow
 FORCE:
 
 # environment of every tool run for level $(1), stage $(2)
@@ -218,6 +218,16 @@ endef
 $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(level),$(corner)))))
 
 views: $(call level_lef,cqm_port) $(foreach corner,$(VIEW_CORNERS),$(call level_lib,cqm_port,$(corner)))
+
+# Formal bounds on the top's event buffer: each task's verdict must match the
+# expectation in its .sby file (the tight bounds must fail).
+FORMAL_OUT := $(BUILD)/formal
+formal:
+	@rm -rf $(FORMAL_OUT) && mkdir -p $(FORMAL_OUT)
+	@cd tests/formal && sby -f --prefix $(CURDIR)/$(FORMAL_OUT)/event_wait event_wait.sby > $(CURDIR)/$(FORMAL_OUT)/event_wait.log 2>&1 \
+	  || { tail -20 $(CURDIR)/$(FORMAL_OUT)/event_wait.log; echo "formal: FAIL, log $(FORMAL_OUT)/event_wait.log"; exit 1; }
+	@sed -n 's/.*event_wait_\([a-z]*\)\] DONE (\([A-Z]*\).*/formal: task \1, \2 as expected/p' $(FORMAL_OUT)/event_wait.log
+	@echo "formal: PASS"
 
 # Hand-off of the top to chip integration: layout, abstract, timing views and
 # parasitics at each corner, netlists of both levels and the constraints of

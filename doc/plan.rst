@@ -386,6 +386,14 @@ ticks of that wait out of ``now`` and chooses the bucket against the wheel as
 it stood then. Without it, a tick during the wait linked the event one slot
 late and out of order.
 
+The wait is at most 14 edges beyond the first, so the count never saturates
+and the partition's 15 edges of tick history cover it. ``make formal`` proves
+this on the top's event buffers and issue logic (``tests/formal``), for any
+events on the four ports and register accesses to the tables that start at
+least two cycles after the last one ended. It also finds traces that reach 14,
+and 12 without table accesses, so waits of more than seven edges occur when
+all four ports are offered events back to back.
+
 Every ``nb`` signal is launched from the northbound station, a register bank
 in the top under the partitions' corridor. Every ``sb`` signal is captured by
 the registers at the pins. Inside a partition the other ends are the taps
