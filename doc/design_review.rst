@@ -165,3 +165,23 @@ passed on the RTL.
        A credit that arrives at a count of 15 is lost.
      - test=resets and test=collisions
      - fixed; the covering runs pass (make ci, ffb563f)
+   * - DR-14
+     - A link with ``D`` = 0 that waited 13 edges in the event buffer (three
+       turns lost to the other ports and one to a table read, with a charge
+       issued just before on its port) reaches its tap eight cycles after
+       that charge. The charge holds the drain only six cycles, so after a
+       wheel advance the drain moves on, the shaper finds no lag to step
+       back over, and the queue is linked one slot late, behind the queues
+       due in the next slot. A directed probe at the pins (a scratch copy of
+       the testbench on the RTL of ceef478, not committed) broke the order in
+       48 of 800 rounds at a slot period of 8 (23 and 24 at 16 and 64), one
+       slot late each time and never early. Waits of up to 12 edges kept the
+       order in every round.
+     - medium
+     - Open. The hold that the event before sets must last until the next
+       event's tap. With the wait bounded at 14 edges (``make formal``) that
+       should be nine cycles, but the spacing is not yet proved. Any fix
+       must keep the release timing that the latency runs check, and needs
+       the probe as a regression test in the testbench.
+     - the probe (not part of the testbench)
+     - open
