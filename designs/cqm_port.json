@@ -51,6 +51,7 @@
       "+test=laps",
       "+test=credit_stall",
       "+test=collisions",
+      "+test=order",
       "+test=shaping",
       "+test=registers",
       "+test=resets",

@@ -486,6 +486,7 @@ module cqm_shaper
   logic [2:0] early_back;
   logic [SLOT_BITS-1:0] early_slot;
   logic   late_delayed;
+  logic   late_settle;
   logic [2:0] late_back;
   logic [SLOT_BITS-1:0] late_slot;
 
@@ -493,6 +494,7 @@ module cqm_shaper
     if (!rst_n) begin
       early_delayed <= 1'b0;
       late_delayed <= 1'b0;
+      late_settle <= 1'b0;
     end else begin
       if (event_valid) begin
         early_delayed <= event_delay != '0;
@@ -500,6 +502,7 @@ module cqm_shaper
       if (elapse_valid) begin
         late_delayed <= early_delayed;
       end
+      late_settle <= late_delayed && wait_valid;
     end
   end
 
@@ -633,7 +636,9 @@ module cqm_shaper
   assign hold_slot[1] = divide_snap;
   assign hold_valid[2] = early_delayed && (read_valid || state_valid || elapse_valid);
   assign hold_slot[2] = early_slot;
-  assign hold_valid[3] = late_delayed && (product_valid || refill_valid || wait_valid);
+  // A port's next event can tap eight cycles after this one (a table access
+  // took one of its turns), so the hold lasts one cycle past the wait step.
+  assign hold_valid[3] = late_delayed && (product_valid || refill_valid || wait_valid) || late_settle;
   assign hold_slot[3] = late_slot;
   assign hold_valid[4] = event_valid && event_delay >= 4'd7;
   assign hold_slot[4] = drain_slot;

@@ -6,7 +6,7 @@ BENCH_DIR ?= build/tb/verilator
 BENCH_TOP := tb_draba_cqm
 BENCH_SOURCES := tb/tb_draba_cqm.sv
 BENCH_DATA := $(wildcard tests/cases/*.hex)
-BENCH_TESTS := latency workload laps credit_stall collisions shaping registers resets apb_reset_sweep reset_random
+BENCH_TESTS := latency workload laps credit_stall collisions order shaping registers resets apb_reset_sweep reset_random
 BENCH_PERIOD_NS ?= 7.466
 BENCH_JOBS ?= 3
 

@@ -2957,6 +2957,101 @@ module tb_draba_cqm;
     expect_counters();
   endtask
 
+  // ----------------------------------------------------------------- order
+  // A link with D = 0 that waits long in the event buffer still leaves ahead of the queues due
+  // in the next slot. The probed port takes three events on consecutive edges, the first at
+  // x - 1, and the other ports take one event each at x + 3 and x + 10. They come due together
+  // and win three turns ahead of the probed port twice, so the third event waits 12 edges, and
+  // 13 when a table read takes one more turn. Eight witness queues are due in the slots around
+  // the tick that the pattern is swept across.
+  int order_witness = 0;
+  int order_link = 64;
+
+  function automatic int next_order_link(int port);
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      order_link = order_link == 127 ? 64 : order_link + 1;
+      if (queue_free(port, order_link))
+        return order_link;
+    end
+    return -1;
+  endfunction
+
+  task automatic order_pattern(int port, int phase, int table_offset, bit link_ahead);
+    longint first_slot;
+    longint accept_edge;
+    longint x;
+    int     target;
+    int     found;
+    int     witness;
+    longint due;
+
+    first_slot = slot_now + 7;
+    accept_edge = edge_count + 2;
+    for (int index = 0; index < 8; index++) begin
+      send_at(port, event_word(TYPE_LINK, COLOR_GREEN, int'(first_slot + index - now_for_accept(accept_edge)),
+                               order_witness), accept_edge);
+      order_witness = (order_witness + 1) % 64;
+      accept_edge += 4;
+    end
+
+    x = tick_of(first_slot + 1) - phase;
+    void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 64, 130), x - 1));
+    if (link_ahead)
+      void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 64, next_order_link(port)), x));
+    else
+      void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 64, 131), x));
+    target = next_order_link(port);
+    void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 64, target), x + 1));
+    for (int other = 0; other < PORTS; other++) begin
+      if (other == port)
+        continue;
+      void'(offer(other, event_word(TYPE_CHARGE, COLOR_UNSHAPED, 64, 200), x + 3));
+      void'(offer(other, event_word(TYPE_CHARGE, COLOR_UNSHAPED, 64, 201), x + 10));
+    end
+    if (table_offset >= 0) begin
+      fork
+        automatic longint table_edge = x + table_offset;
+        begin
+          until_edge(table_edge);
+          reg_write(ADDR_TABLE_CTRL, {14'd0, 2'd2, 7'd0, 1'b1, 8'd2});
+        end
+      join_none
+    end
+
+    until_edge(x + 1 + DUPLICATE_WINDOW + 1);
+    found = find_pending(port, target);
+    if (found < 0) begin
+      fail($sformatf("order pattern: port %0d queue %0d not linked", port, target));
+      wait_drained(3000);
+      return;
+    end
+    due = pending[port][found].due;
+    witness = -1;
+    for (int index = 0; index < pending[port].size(); index++)
+      if (pending[port][index].due == due + 1)
+        witness = pending[port][index].queue;
+    wait_drained(3000);
+    if (witness >= 0 && release_position(port, witness) < release_position(port, target))
+      fail($sformatf("order pattern: port %0d queue %0d due %0d left after queue %0d due %0d", port, target, due,
+                     witness, due + 1));
+  endtask
+
+  task automatic test_order();
+    start(8, 1'b1);
+    write_rate_profile(1, 16, 0, 0, 0);
+    write_rate_profile(2, 1 << 19, 0, (1 << 22) - 1, 0);
+    map_queues(0, 63, 1);
+    map_queues(64, 255, 2);
+    wait_ready();
+    cycles(40);
+
+    for (int link_ahead = 0; link_ahead < 2; link_ahead++)
+      for (int table_offset = -1; table_offset < 24; table_offset++)
+        for (int phase = 0; phase < 16; phase++)
+          order_pattern((phase + table_offset + 1) % PORTS, phase, table_offset, link_ahead);
+    expect_counters();
+  endtask
+
   // --------------------------------------------------------------- shaping
   // departure that a link would get if it were accepted now, or -1 for a charge
   function automatic longint predicted_departure(int port, logic [27:0] data);
@@ -3716,6 +3811,7 @@ module tb_draba_cqm;
       "laps": test_laps();
       "credit_stall": test_credit_stall();
       "collisions": test_collisions();
+      "order": test_order();
       "shaping": test_shaping();
       "registers": test_registers();
       "resets": test_resets();

@@ -13,6 +13,7 @@ module event_wait (
   parameter bit TABLE_ACCESS = 1'b1;
   parameter int TABLE_GAP = 2;
   parameter int WAIT_BOUND = 14;
+  parameter int SPACING_BOUND = 15;
 
   // reset in the first cycle only
   logic rst_n = 1'b0;
@@ -118,6 +119,39 @@ module event_wait (
     .nb_tick               (),
     .nb_credit             ()
   );
+
+  // Since each port's last issue: cycles, and whether that event had waited
+  logic [3:0][4:0] issue_age;
+  logic [3:0]      issue_waited;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_age <= '1;
+      issue_waited <= '0;
+    end else begin
+      for (int port = 0; port < 4; port++) begin
+        if (issue[port]) begin
+          issue_age[port] <= 5'd1;
+          issue_waited[port] <= head_delay[port] != '0;
+        end else if (issue_age[port] != '1) begin
+          issue_age[port] <= issue_age[port] + 1'b1;
+        end
+      end
+    end
+  end
+
+  // An event that waited more than seven edges follows its port's last issue
+  // closely, and that event waited too, so the drain hold that it set in the
+  // partition is still on at the new event's tap.
+  always_comb begin
+    if (rst_n) begin
+      for (int port = 0; port < 4; port++) begin
+        if (issue[port] && head_delay[port] > 4'd7) begin
+          assert (issue_age[port] <= 5'(SPACING_BOUND) && issue_waited[port]);
+        end
+      end
+    end
+  end
 
   // every issued event waited at most WAIT_BOUND edges beyond the first
   always_comb begin
