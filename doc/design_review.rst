@@ -110,8 +110,8 @@ passed on the RTL.
        which leaves over 3 ns inside the partition.
      - flat timing of both levels, with the worst slack of each hop
      - fixed: with the 0.17 pF bus load in the partition's constraints,
-       flat timing closes every hop (2.32 ns at ``u_port3``'s taps) and every
-       feedthrough is inside 0.8 ns, at 0.757 ns worst (runs/009)
+       flat timing closes every hop (2.33 ns at ``u_port3``'s taps) and every
+       feedthrough is inside 0.8 ns, at 0.762 ns worst (runs/011)
    * - DR-9
      - A tick during an insertion could leave an eligible queue behind the
        drain pointer for a whole wheel turn. A queue with ``D`` = 0 chooses
@@ -168,20 +168,19 @@ passed on the RTL.
    * - DR-14
      - A link with ``D`` = 0 that waited 13 edges in the event buffer (three
        turns lost to the other ports and one to a table read, with a charge
-       issued just before on its port) reaches its tap eight cycles after
-       that charge. The charge holds the drain only six cycles, so after a
-       wheel advance the drain moves on, the shaper finds no lag to step
-       back over, and the queue is linked one slot late, behind the queues
-       due in the next slot. A directed probe at the pins (a scratch copy of
-       the testbench on the RTL of ceef478, not committed) broke the order in
-       48 of 800 rounds at a slot period of 8 (23 and 24 at 16 and 64), one
-       slot late each time and never early. Waits of up to 12 edges kept the
-       order in every round.
+       issued just before on its port) reached its tap eight cycles after
+       that charge. The charge held the drain only seven cycles, so after a
+       wheel advance the drain moved on, the shaper found no lag to step
+       back over, and the queue was linked one slot late, behind the queues
+       due in the next slot. A directed run at the pins broke the order in
+       48 of 800 patterns at a slot period of 8, one slot late each time and
+       never early.
      - medium
-     - Open. The hold that the event before sets must last until the next
-       event's tap. With the wait bounded at 14 edges (``make formal``) that
-       should be nine cycles, but the spacing is not yet proved. Any fix
-       must keep the release timing that the latency runs check, and needs
-       the probe as a regression test in the testbench.
-     - the probe (not part of the testbench)
-     - open
+     - The hold of an event that waited lasts one cycle past its wait step.
+       ``make formal`` proves that an event that waited more than seven
+       edges issues at most eight cycles after its port's last issue, whose
+       event had waited too, so the hold is still on at the new tap.
+     - test=order, which reports 96 mismatches (48 patterns, each seen by
+       the release checker and by the pattern's own check) on the RTL
+       before the fix
+     - fixed; test=order passes (runs/011)

@@ -5,8 +5,7 @@ The chip takes ``draba_cqm`` as one hard macro of 1,530 x 3,340 um, with the
 four ``cqm_port`` partitions and 19 SRAMs inside it. ``make handoff`` builds
 every level to GDS and collects what integration needs in
 ``build/handoff/``, with a ``MANIFEST`` of SHA-256 sums. The figures below
-come from the whole sign-off runs of run record 010 and the flat timing of
-run record 009.
+come from the whole sign-off runs and the flat timing of run record 011.
 
 Hand-off files
 --------------
@@ -51,7 +50,7 @@ scan chains are on the lower west edge. Signals are routed up to TopMetal1.
 ``VDD`` and ``VSS`` are 44 horizontal TopMetal2 straps each, 2.2 um wide,
 across the whole width at a pitch of 75.6 um, and alternating. The chip's
 grid must reach both ends of every strap. Fed there, the static drop is
-0.27% at the top's workload (run record 010, an estimate because the SRAMs
+0.30% at the top's workload (run record 011, an estimate because the SRAMs
 have only typical views for power).
 
 The layout carries no metal or active fill, so the kit's density rules are
@@ -69,14 +68,14 @@ Clocks and resets
      - Registers
    * - ``clk``
      - 7.466 ns
-     - 1.68 to 2.00 ns / 0.73 to 0.83 ns
+     - 1.80 to 2.01 ns / 0.76 to 0.86 ns
      - every register of the shaper, all SRAMs
    * - ``pclk``
      - 20 ns
-     - 0.32 to 0.33 ns / 0.13 to 0.14 ns
+     - 0.40 to 0.41 ns / 0.16 to 0.17 ns
      - the APB interface only
 
-The insertion figures come from flat timing (run record 009) and are taken
+The insertion figures come from flat timing (run record 011) and are taken
 midway between the early and the late arrival. ``clk`` and ``pclk`` are
 asynchronous. Every crossing between them is a four-phase request and
 acknowledge through two-flop synchronizers, so the chip may skew the two
@@ -123,7 +122,7 @@ Scan
 ----
 
 ``scan_en`` selects shift in all ten chains at once. Bits 0 to 7 are the
-partitions' chains, two in each, of 1,330 flops. Bit 8 is the top's ``clk``
+partitions' chains, two in each, of 1,330 and 1,331 flops. Bit 8 is the top's ``clk``
 chain of 1,354 flops, and bit 9 its ``pclk`` chain of 83 flops. The reset
 synchronizers' flops are in no chain. Shift is timed at 40 ns on both clocks.
 In shift, each clock gate is held open by ``scan_en``. With ``rst_n`` and

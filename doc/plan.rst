@@ -394,6 +394,15 @@ least two cycles after the last one ended. It also finds traces that reach 14,
 and 12 without table accesses, so waits of more than seven edges occur when
 all four ports are offered events back to back.
 
+Such an event reaches its tap after the wheel may have moved on, so the shaper
+relies on the drain still being held at the old slot. The event that its port
+issued before holds it until one cycle after that event's wait step.
+``make formal`` also proves that an event that waited more than seven edges
+issues at most eight cycles after its port's last issue, and that this
+earlier event waited too, so the hold has not ended when the new event taps.
+With the hold one cycle shorter, a link that waited 13 edges was linked one
+slot late (DR-14 in the review table, test=order).
+
 Every ``nb`` signal is launched from the northbound station, a register bank
 in the top under the partitions' corridor. Every ``sb`` signal is captured by
 the registers at the pins. Inside a partition the other ends are the taps

@@ -134,3 +134,30 @@ to global route use estimated wires; later ones use extracted parasitics.
      - 0
      - 0
      - 155,607 um2, 5,431 cells
+   * - 011
+     - cqm_port
+     - whole sign-off after the DR-14 fix, SIGNOFF PASS, recorded
+     - +0.121
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 422,540 um2, 25,218 cells
+   * - 011
+     - draba_cqm
+     - whole sign-off after the DR-14 fix, SIGNOFF PASS, recorded
+     - +0.383
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 158,450 um2, 5,431 cells
+   * - 011
+     - both, flat
+     - flat timing
+     - +0.218
+     - 0
+     - +0.020
+     -
+     -
+     -

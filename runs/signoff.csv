@@ -2,32 +2,32 @@ name,figure,value
 cqm_port,bench_event_latency_cycles,13
 cqm_port,bench_op_interval_cycles,4
 cqm_port,bench_release_latency_cycles,7
-cqm_port,cell_area_um2,414788
+cqm_port,cell_area_um2,422536
 cqm_port,core_area_um2,997699
 cqm_port,die_area_um2,1.01032e+06
 cqm_port,excepted_endpoints,872
 cqm_port,exceptions,6
-cqm_port,hold_slack_ns,0.075155
+cqm_port,hold_slack_ns,0.074595
 cqm_port,max_delays_ns,10.966
 cqm_port,period_ns,7.466
-cqm_port,power_mw,26.0859
-cqm_port,setup_slack_ns,0.148222
-cqm_port,synth_cells,25258
-cqm_port,timed_endpoints,13028
-cqm_port,wire_length_um,1.43101e+06
+cqm_port,power_mw,26.0721
+cqm_port,setup_slack_ns,0.120747
+cqm_port,synth_cells,25218
+cqm_port,timed_endpoints,13034
+cqm_port,wire_length_um,1.45482e+06
 draba_cqm,bench_event_latency_cycles,13
 draba_cqm,bench_op_interval_cycles,4
 draba_cqm,bench_release_latency_cycles,7
-draba_cqm,cell_area_um2,155607
+draba_cqm,cell_area_um2,158450
 draba_cqm,core_area_um2,5.0838e+06
 draba_cqm,die_area_um2,5.1102e+06
 draba_cqm,excepted_endpoints,384
 draba_cqm,exceptions,8
-draba_cqm,hold_slack_ns,0.075466
+draba_cqm,hold_slack_ns,0.059298
 draba_cqm,max_delays_ns,14.466
 draba_cqm,period_ns,7.466
-draba_cqm,power_mw,123.02
-draba_cqm,setup_slack_ns,0.304244
+draba_cqm,power_mw,123.984
+draba_cqm,setup_slack_ns,0.383003
 draba_cqm,synth_cells,5431
 draba_cqm,timed_endpoints,9532
-draba_cqm,wire_length_um,816008
+draba_cqm,wire_length_um,793576
