@@ -76,5 +76,12 @@ setup +0.218 ns at the slow corner (inside ``u_port3``'s shaper) and hold
 +0.020 ns at the fast corner (``evt3_data[2]`` into the pin registers), every
 feedthrough inside 0.8 ns, every ``clk`` register within 0.3 ns of the flat
 mean, all ten scan chains shifted with 0 wrong bits, and 0 unknown outputs
-from X. The runs against the release bars (record 010) were not repeated on
-this RTL.
+from X.
+
+Both levels were then run against the release bars (``--release``, each into
+a folder of its own, figures compared against ``signoff.csv``):
+
+.. code-block:: text
+
+   SIGNOFF PASS cqm_port: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS draba_cqm: 31 passed; not applicable: frozen, rebuilt, faults
