@@ -21,3 +21,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.225]
+
+# Outline at RTL freeze: 1,460 x 692 um, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1010320

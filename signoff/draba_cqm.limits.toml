@@ -63,3 +63,8 @@ max = 14
 [[goal]]
 figure = "bench_release_latency_cycles"
 max = 8
+
+# Outline at RTL freeze: 1,530 x 3,340 um, four partitions with 30 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 5110200
