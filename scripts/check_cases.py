@@ -14,8 +14,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
 import scan_chains  # noqa: E402
 
-SOURCES = {"partition": ("cqm_port/final.v", "cqm_port", "CHECK_PARTITION_NETLIST"),
-           "top": ("draba_cqm/final.v", "draba_cqm", "CHECK_TOP_NETLIST")}
+# source under the build folder, its top, the variable that names it and the spoiled copy
+SOURCES = {"partition": ("cqm_port/final.v", "cqm_port", "CHECK_PARTITION_NETLIST", "cqm_port.v"),
+           "top": ("draba_cqm/final.v", "draba_cqm", "CHECK_TOP_NETLIST", "draba_cqm.v"),
+           "flat": ("flat/draba_cqm.v", "draba_cqm", "FLAT_CANDIDATE", "draba_cqm_spoiled.v")}
 
 
 class CaseError(Exception):
@@ -39,6 +41,14 @@ def set_pin(text, instance, pin, net):
     return text[:start] + block + text[end:]
 
 
+def pin_net(text, instance, pin):
+    start, end = instance_span(text, instance)
+    match = re.search(r"\.%s\(([^()]*)\)" % re.escape(pin), text[start:end])
+    if not match:
+        raise CaseError("%s has no pin %s" % (instance, pin))
+    return match.group(1)
+
+
 def chain_flops(module, modules, chain):
     level = scan_chains.Level(module, modules)
     order = []
@@ -46,10 +56,11 @@ def chain_flops(module, modules, chain):
     return order
 
 
-# A case names its spoils by level ("partition" or "top"). Flops are counted
+# A case names its spoils by level ("partition", "top" or "flat"). Flops are counted
 # from 1 along a chain: "cut" ties the Nth flop's scan input to 0, "skip"
 # joins its successor to its scan input, and "feed" drives a pin from its Q.
-# "join" moves a pin to the net of another instance's pin.
+# "join" moves a pin to the net of another instance's pin, "swap" exchanges the nets
+# of two pins of one instance and "remove" deletes an instance.
 def spoil(source, module_name, edits):
     with open(source) as handle:
         text = handle.read()
@@ -77,23 +88,30 @@ def spoil(source, module_name, edits):
         elif kind == "disconnect":
             instance, pin = arguments
             text = set_pin(text, instance, pin, "")
+        elif kind == "swap":
+            instance, first, second = arguments
+            first_net, second_net = pin_net(text, instance, first), pin_net(text, instance, second)
+            text = set_pin(set_pin(text, instance, first, second_net), instance, second, first_net)
+        elif kind == "remove":
+            start, end = instance_span(text, arguments)
+            text = text[:start] + text[end:]
         else:
             raise CaseError("unknown spoil %s" % kind)
     return text
 
 
-def run_case(path, make, build, out):
+def run_case(path, make, build, out, paths):
     name = os.path.splitext(os.path.basename(path))[0]
     with open(path) as handle:
         case = json.load(handle)
     folder = os.path.join(out, name)
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
-    variables = {"CHECK_OUT": folder}
+    variables = {"CHECK_OUT": folder, "FLAT_OUT": folder}
     for level, edits in case.get("spoil", {}).items():
-        source, module_name, variable = SOURCES[level]
-        source = os.path.join(build, source)
-        target = os.path.join(folder, os.path.basename(source).replace("final", module_name))
+        source, module_name, variable, copy = SOURCES[level]
+        source = paths.get(level, os.path.join(build, source))
+        target = os.path.join(folder, copy)
         with open(target, "w") as handle:
             handle.write(spoil(source, module_name, edits))
         variables[variable] = target
@@ -116,13 +134,15 @@ def main():
     parser.add_argument("--make", required=True)
     parser.add_argument("--build", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--source", action="append", default=[], help="LEVEL=PATH, in place of the one under --build")
     parser.add_argument("cases", nargs="+")
     args = parser.parse_args()
+    paths = dict(item.split("=", 1) for item in args.source)
 
     bad = 0
     for path in args.cases:
         try:
-            line = run_case(path, args.make, args.build, args.out)
+            line = run_case(path, args.make, args.build, args.out, paths)
         except (CaseError, scan_chains.ChainError, netlist.NetlistError, KeyError, IndexError, OSError) as error:
             line = "FAIL %s: the case could not be set up: %s" % (path, error)
         print(line)
