@@ -12,6 +12,7 @@ CHECK_TOP := draba_cqm
 CHECK_PARTITION_NETLIST ?= $(BUILD)/cqm_port/final.v
 CHECK_TOP_NETLIST ?= $(BUILD)/draba_cqm/final.v
 CHECK_SPEF_INSTANCES ?= u_port0 u_port1 u_port2 u_port3
+CHECK_PARTITION_PORTS_SDC ?= constraints/cqm_port.ports.sdc
 FEEDTHROUGH_BUDGET_NS := 0.8
 CLOCK_SPREAD_LIMIT_NS ?= 0.3
 
@@ -32,7 +33,7 @@ CHECK_KIT_MODELS := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_DIR)/sg
 # The simulator's build of the netlists takes about 170 MB, so each run removes its own.
 CHECK_SIM_FLAGS := --threads 1 --build-threads $(THREADS) -nospecify +define+FUNCTIONAL
 
-.PHONY: flat-timing clock-report scan-shift xcheck test-checks
+.PHONY: flat-timing budget-table clock-report scan-shift xcheck test-checks
 
 # flat timing: one session for each mode and corner
 define flat_session_rules
@@ -44,7 +45,7 @@ $(CHECK_OUT)/flat/$(1)_$(2)/figures.txt: $(CHECK_LEVEL_FILES) FORCE
 	  PARTITION=$(CHECK_PARTITION) TOP=$(CHECK_TOP) \
 	  PARTITION_NETLIST=$(CHECK_PARTITION_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 	  SPEF_INSTANCES="$(CHECK_SPEF_INSTANCES)" PARTITION_SPEF=$(subst CORNER,$(2),$(CHECK_PARTITION_SPEF)) \
-	  TOP_SPEF=$(subst CORNER,$(2),$(CHECK_TOP_SPEF)) \
+	  TOP_SPEF=$(subst CORNER,$(2),$(CHECK_TOP_SPEF)) PARTITION_PORTS_SDC=$(CHECK_PARTITION_PORTS_SDC) \
 	  $(CHECK_TIMEOUT) $(CHECK_TIMER) -exit -threads $(THREADS) scripts/flat_timing.tcl > $$(@D)/log 2>&1 \
 	  || { grep -E 'ERROR|Error' $$(@D)/log | head -5; tail -3 $$(@D)/log; echo "flat-timing: FAIL, session $(1) $(2), log $$(@D)/log"; exit 1; }
 endef
@@ -55,6 +56,15 @@ FLAT_FIGURES := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),
 flat-timing: $(FLAT_FIGURES)
 	@$(PYTHON) scripts/flat_summary.py --dir $(CHECK_OUT)/flat --corners $(CHECK_CORNERS) --modes $(CHECK_MODES) \
 	  --feedthrough-budget $(FEEDTHROUGH_BUDGET_NS)
+
+# the partition's port budget table, with the flat slack of each group in every placement
+BUDGET_TABLE ?= doc/port_budgets.rst
+budget-table: flat-timing
+	@$(PYTHON) scripts/budget_table.py --csv $(CHECK_OUT)/flat/flat.csv --sdc constraints/$(CHECK_PARTITION).func.sdc \
+	  --ports-sdc $(CHECK_PARTITION_PORTS_SDC) --partition $(CHECK_PARTITION) \
+	  --setup-corner $(firstword $(CHECK_CORNERS)) --hold-corner $(lastword $(CHECK_CORNERS)) \
+	  --feedthrough 'nb_in_*:nb_out_*' --feedthrough 'sb_in_*:sb_out_*' \
+	  --feedthrough-budget $(FEEDTHROUGH_BUDGET_NS) --output $(BUDGET_TABLE)
 
 clock-report: $(foreach corner,$(CHECK_CORNERS),$(CHECK_OUT)/flat/func_$(corner)/figures.txt)
 	@mkdir -p $(CHECK_OUT)/clock
