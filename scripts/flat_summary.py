@@ -65,6 +65,7 @@ def main():
                     "hops": read_table(os.path.join(folder, "hops.tsv")),
                     "feeds": read_table(os.path.join(folder, "feedthroughs.tsv")),
                     "files": open(os.path.join(folder, "files.txt")).read().split("\n"),
+                    "groups": read_table(os.path.join(folder, "partition_pins.tsv")) if mode == "func" else [],
                 }
     except (CheckError, OSError) as error:
         print("flat-timing: FAIL %s" % error)
@@ -127,6 +128,40 @@ def main():
                 text += "  %s -> %s" % (worst["startpoint"], worst["endpoint"])
             lines.append(text)
         lines.append("")
+
+    # port groups of the partitions
+    lines.append("Partition port groups, func mode: worst slack ns of the paths through each group's pins")
+    header = "%-8s %-9s" % ("instance", "group")
+    for corner in args.corners:
+        header += " %7s %7s" % (corner[:4] + " su", corner[:4] + " ho")
+    lines.append(header + "  worst setup path at %s" % args.corners[0])
+    groups = {}
+    for corner in args.corners:
+        for row in sessions["func", corner]["groups"]:
+            groups.setdefault((row["group"], row["partition"]), {})[corner, row["check"]] = row
+    for (group, partition), found in groups.items():
+        text = "%-8s %-9s" % (partition, group)
+        for corner in args.corners:
+            for check in ("setup", "hold"):
+                row = found.get((corner, check))
+                if row is None:
+                    failures.append("func %s: no %s row for %s %s" % (corner, check, partition, group))
+                    text += " %7s" % "missing"
+                    continue
+                rows.append(["func", corner, "partition pins", group, partition, check, row["slack_ns"], "0",
+                             row["startpoint"], row["endpoint"]])
+                if row["slack_ns"] == "none":
+                    text += " %7s" % "-"
+                    continue
+                slack = number(row["slack_ns"], "func %s %s %s" % (corner, partition, group))
+                text += " %7.3f" % slack
+                if slack < 0:
+                    failures.append("func %s: %s through %s/%s %.3f ns" % (corner, check, partition, row["pattern"], slack))
+        worst = found.get((args.corners[0], "setup"))
+        if worst and worst["startpoint"] != "-":
+            text += "  %s -> %s" % (worst["startpoint"], worst["endpoint"])
+        lines.append(text)
+    lines.append("")
 
     # feedthroughs
     lines.append("Feedthroughs, func mode: worst pin to pin delay in ns against the %.2f ns budget (bits measured)"

@@ -58,6 +58,24 @@ set ::clock_tree_built 1
 need_file sdc $::env(CHECK_SDC)
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
+
+# port groups of the partition, one for each pattern that its port budgets name
+need_file "partition budgets" $::env(PARTITION_PORTS_SDC)
+set handle [open $::env(PARTITION_PORTS_SDC)]
+set budgets [read $handle]
+close $handle
+regsub -all -line {^\s*#.*$} $budgets "" budgets
+set port_patterns {}
+foreach {match names} [regexp -all -inline {get_ports\s+\{?([^\]\}]+)\}?\]} $budgets] {
+  foreach pattern $names {
+    if {[lsearch -exact $port_patterns $pattern] < 0} {
+      lappend port_patterns $pattern
+    }
+  }
+}
+if {[llength $port_patterns] == 0} {
+  error "flat timing: $::env(PARTITION_PORTS_SDC) names no ports"
+}
 close $read_files
 
 # Drivers without parasitics that still have loads: a SPEF that was not read,
@@ -183,6 +201,40 @@ foreach {name direction ports mode} $pin_groups {
 }
 close $hops
 close $hop_report
+
+# Worst path through each port group of each partition. Setup and hold are both
+# written at each corner. A group with no timed path through it (outputs that drive
+# nothing, tied inputs, hold under a false path) is written as none.
+if {$::env(CHECK_MODE) eq "func"} {
+  set groups [open $out/partition_pins.tsv w]
+  puts $groups "partition\tgroup\tpattern\tbits\tcheck\tslack_ns\tstartpoint\tendpoint"
+  foreach partition $partitions {
+    foreach pattern $port_patterns {
+      set pins [get_pins -quiet $partition/$pattern]
+      if {[llength $pins] == 0} {
+        error "flat timing: the partition's port budgets name $pattern, which $partition lacks"
+      }
+      set group [string trimright $pattern *_]
+      foreach {check delay} {setup max hold min} {
+        set worst ""
+        foreach end [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+          if {$worst eq "" || [$end slack] < [$worst slack]} {
+            set worst $end
+          }
+        }
+        set row [list $partition $group $pattern [llength $pins] $check]
+        if {$worst eq ""} {
+          lappend row none - -
+        } else {
+          lappend row [format %.4f [get_property $worst slack]] [get_full_name [get_property $worst startpoint]] \
+            [get_full_name [get_property $worst endpoint]]
+        }
+        puts $groups [join $row "\t"]
+      }
+    }
+  }
+  close $groups
+}
 
 # Feedthroughs: the late arrival at each output pin less that at its input pin,
 # rise and fall apart. A bit whose input is tied off or whose output drives
