@@ -72,7 +72,11 @@ One set of partition budgets holds in all four placements: an input delay of
 pin to pin through each feedthrough. The plan derives them from the worst
 placement, ``u_port3``. Each bus output of a partition drives the next
 partition's input net, so the partition is built with a load of 0.17 pF on
-``nb_out_*`` and ``sb_out_*``.
+``nb_out_*`` and ``sb_out_*``. The page Partition port budgets lists every
+port group of the partition with its budget, its load or drive and the worst
+flat slack through its pins in each placement. Note that a path through a
+feedthrough group counts too, so the northbound setup slack there is that of
+the longest hop, to the taps of ``u_port3``, in every placement.
 
 Worst slack of each hop
 -----------------------
