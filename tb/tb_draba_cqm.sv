@@ -3587,6 +3587,7 @@ module tb_draba_cqm;
     wait_drained(20000);
     expect_counters();
     reset_in_drain();
+    reset_between_edges();
   endtask
 
   // A core reset in the middle of a bucket's drain leaves nothing of it behind. Six queues due
@@ -3638,6 +3639,78 @@ module tb_draba_cqm;
       waited++;
     end
     assert_core_reset();
+  endtask
+
+  // Core resets asserted between edges, at points across the clock period, each with a release
+  // due at the next edge and an event offered there on every port. Then queues wait in the
+  // wheel's last group of buckets when rst_n falls, and more resets fall in every cycle of the
+  // state clear that follows while events wait at every port.
+  task automatic reset_between_edges();
+    real    fractions [6] = '{0.05, 0.25, 0.47, 0.55, 0.75, 0.95};
+    longint slot;
+    longint release_edge;
+    longint accept_edge;
+
+    foreach (fractions[round]) begin
+      slot = slot_now + 6;
+      accept_edge = edge_count + 3;
+      for (int port = 0; port < PORTS; port++)
+        void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, int'(slot - now_for_accept(accept_edge + port)), 30 + round),
+                    accept_edge + port));
+      release_edge = tick_of(slot) + TICK_TO_RELEASE;
+      until_edge(release_edge - 2);
+      for (int port = 0; port < PORTS; port++)
+        void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 5, 40 + round), -1, 0, 1));
+      @(posedge clk);
+      #(fractions[round] * period_ns);
+      if (edge_count != release_edge - 1)
+        fail("test construction: reset not placed before a release");
+      assert_core_reset();
+      repeat (3) @(negedge clk);
+      rst_n = 1'b1;
+      wait_core_active();
+      set_period(8);
+      wait_ready();
+      cycles(20);
+    end
+
+    // queues wait in buckets 116 to 122 when rst_n falls
+    while (slot_now % slots != 60)
+      @(cycle_done);
+    for (int port = 0; port < PORTS; port++)
+      for (int index = 0; index < 4; index++)
+        void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 56 + 2 * index, 50 + index)));
+    wait_offers_taken();
+    cycles(DUPLICATE_WINDOW + 8);
+    @(posedge clk);
+    #(2.3);
+    assert_core_reset();
+    for (int clear_cycle = 0; clear_cycle < 258; clear_cycle++) begin
+      repeat (3) @(negedge clk);
+      rst_n = 1'b1;
+      if (clear_cycle == 0)
+        for (int port = 0; port < PORTS; port++)
+          for (int index = 0; index < 3; index++)
+            void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 3 + index, 60 + index)));
+      repeat (clear_cycle + 1) @(negedge clk);
+      #(1.1);
+      assert_core_reset();
+    end
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    wait_core_active();
+    set_period(8);
+    wait_ready();
+    wait_offers_taken();
+
+    // the same buckets again
+    while (slot_now % slots != 60)
+      @(cycle_done);
+    for (int port = 0; port < PORTS; port++)
+      for (int index = 0; index < 4; index++)
+        void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 56 + 2 * index, 70 + index)));
+    wait_drained(4000);
+    expect_counters();
   endtask
 
   // -------------------------------------------------------- APB reset sweep
