@@ -49,6 +49,7 @@
       "+test=latency",
       "+test=workload",
       "+test=laps",
+      "+test=ageing",
       "+test=credit_stall",
       "+test=collisions",
       "+test=order",

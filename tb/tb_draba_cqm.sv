@@ -2496,6 +2496,73 @@ module tb_draba_cqm;
     expect_counters();
   endtask
 
+  // ----------------------------------------------------------------- ageing
+  // The aged flags are set in the background whatever the traffic. Ports 0 and 1 take one event
+  // in every slot, timed so that the state table is busy at the first edge at which a tick lets
+  // the background pass read it, four edges after the tick. Port 0's unshaped charge, accepted
+  // one edge after the tick, reads there, and port 1's charge, accepted six edges before the
+  // next tick, writes back there. At a slot period of 8 no third port can be timed like that.
+  // Queues 64 to 79 of every port are charged 300 bytes past a full bucket before the load and
+  // left alone for more than 65,536 slots, so a link of 100 bytes must leave at once, as aged,
+  // and not some 400 slots later.
+  localparam int AGEING_FIRST = 64;
+  localparam int AGEING_QUEUES = 16;
+
+  task automatic test_ageing();
+    longint oldest;
+    longint newest;
+    longint load_start;
+    longint load_end;
+    longint tick_at;
+    longint charged [PORTS][AGEING_QUEUES];
+    int     index;
+
+    start(8);
+    write_rate_profile(1, 16, 0, 1 << 19, 0);
+    map_queues(0, 127, 1);
+    wait_ready();
+    cycles(40);
+
+    for (int queue = AGEING_FIRST; queue < AGEING_FIRST + AGEING_QUEUES; queue++)
+      for (int port = 0; port < PORTS; port++)
+        void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 32768 + 300, queue)));
+    wait_offers_taken();
+    cycles(DUPLICATE_WINDOW + 1);
+    oldest = queue_last_abs[0][AGEING_FIRST];
+    newest = oldest;
+    for (int queue = 0; queue < AGEING_QUEUES; queue++)
+      for (int port = 0; port < PORTS; port++) begin
+        charged[port][queue] = queue_last_abs[port][AGEING_FIRST + queue];
+        oldest = min2(oldest, charged[port][queue]);
+        newest = max2(newest, charged[port][queue]);
+      end
+
+    // quiet until the first of them can age, then the load, whose last slots carry the links
+    load_start = oldest + ELAPSED_CAP - 4;
+    load_end = newest + 2 * ELAPSED_CAP + 1 + AGEING_QUEUES;
+    for (longint slot = load_start; slot < load_end; slot++) begin
+      tick_at = tick_of(slot);
+      until_edge(tick_at - 4);
+      index = int'(slot - (load_end - AGEING_QUEUES));
+      if (index < 0) begin
+        void'(offer(0, event_word(TYPE_CHARGE, COLOR_UNSHAPED, 64, 0), tick_at + 1));
+        void'(offer(1, event_word(TYPE_CHARGE, COLOR_GREEN, 0, 1), tick_at + 2));
+      end else begin
+        for (int port = 0; port < PORTS; port++)
+          void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 100, AGEING_FIRST + index), tick_at + 1 + port));
+      end
+    end
+    wait_offers_taken();
+    cycles(EVENT_TO_RELEASE + PROGRESS_BOUND);
+    for (int queue = 0; queue < AGEING_QUEUES; queue++)
+      for (int port = 0; port < PORTS; port++)
+        if (release_position(port, AGEING_FIRST + queue) < 0)
+          fail($sformatf("port %0d: queue %0d, charged at slot %0d and left alone under load, does not refill as aged",
+                         port, AGEING_FIRST + queue, charged[port][queue]));
+    wait_drained(8000);
+    expect_counters();
+  endtask
+
   // ----------------------------------------------------------- credit stall
   typedef struct {
     int port;
@@ -3882,6 +3949,7 @@ module tb_draba_cqm;
       "latency": test_latency();
       "workload": test_workload();
       "laps": test_laps();
+      "ageing": test_ageing();
       "credit_stall": test_credit_stall();
       "collisions": test_collisions();
       "order": test_order();
@@ -3931,7 +3999,7 @@ module tb_draba_cqm;
     longint watchdog_ns;
     name = "latency";
     void'($value$plusargs("test=%s", name));
-    watchdog_ns = name == "laps" ? 6_000_000 : 2_000_000;
+    watchdog_ns = name == "laps" || name == "ageing" ? 6_000_000 : 2_000_000;
     #(watchdog_ns * 1.0);
     fail($sformatf("watchdog: %s still running after %0d ns", name, watchdog_ns));
     finish_run();
