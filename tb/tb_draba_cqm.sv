@@ -2496,6 +2496,73 @@ module tb_draba_cqm;
     expect_counters();
   endtask
 
+  // ----------------------------------------------------------------- ageing
+  // The aged flags are set in the background whatever the traffic. Ports 0 and 1 take one event
+  // in every slot, timed so that the state table is busy at the first edge at which a tick lets
+  // the background pass read it, four edges after the tick. Port 0's unshaped charge, accepted
+  // one edge after the tick, reads there, and port 1's charge, accepted six edges before the
+  // next tick, writes back there. At a slot period of 8 no third port can be timed like that.
+  // Queues 64 to 79 of every port are charged 300 bytes past a full bucket before the load and
+  // left alone for more than 65,536 slots, so a link of 100 bytes must leave at once, as aged,
+  // and not some 400 slots later.
+  localparam int AGEING_FIRST = 64;
+  localparam int AGEING_QUEUES = 16;
+
+  task automatic test_ageing();
+    longint oldest;
+    longint newest;
+    longint load_start;
+    longint load_end;
+    longint tick_at;
+    longint charged [PORTS][AGEING_QUEUES];
+    int     index;
+
+    start(8);
+    write_rate_profile(1, 16, 0, 1 << 19, 0);
+    map_queues(0, 127, 1);
+    wait_ready();
+    cycles(40);
+
+    for (int queue = AGEING_FIRST; queue < AGEING_FIRST + AGEING_QUEUES; queue++)
+      for (int port = 0; port < PORTS; port++)
+        void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 32768 + 300, queue)));
+    wait_offers_taken();
+    cycles(DUPLICATE_WINDOW + 1);
+    oldest = queue_last_abs[0][AGEING_FIRST];
+    newest = oldest;
+    for (int queue = 0; queue < AGEING_QUEUES; queue++)
+      for (int port = 0; port < PORTS; port++) begin
+        charged[port][queue] = queue_last_abs[port][AGEING_FIRST + queue];
+        oldest = min2(oldest, charged[port][queue]);
+        newest = max2(newest, charged[port][queue]);
+      end
+
+    // quiet until the first of them can age, then the load, whose last slots carry the links
+    load_start = oldest + ELAPSED_CAP - 4;
+    load_end = newest + 2 * ELAPSED_CAP + 1 + AGEING_QUEUES;
+    for (longint slot = load_start; slot < load_end; slot++) begin
+      tick_at = tick_of(slot);
+      until_edge(tick_at - 4);
+      index = int'(slot - (load_end - AGEING_QUEUES));
+      if (index < 0) begin
+        void'(offer(0, event_word(TYPE_CHARGE, COLOR_UNSHAPED, 64, 0), tick_at + 1));
+        void'(offer(1, event_word(TYPE_CHARGE, COLOR_GREEN, 0, 1), tick_at + 2));
+      end else begin
+        for (int port = 0; port < PORTS; port++)
+          void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 100, AGEING_FIRST + index), tick_at + 1 + port));
+      end
+    end
+    wait_offers_taken();
+    cycles(EVENT_TO_RELEASE + PROGRESS_BOUND);
+    for (int queue = 0; queue < AGEING_QUEUES; queue++)
+      for (int port = 0; port < PORTS; port++)
+        if (release_position(port, AGEING_FIRST + queue) < 0)
+          fail($sformatf("port %0d: queue %0d, charged at slot %0d and left alone under load, does not refill as aged",
+                         port, AGEING_FIRST + queue, charged[port][queue]));
+    wait_drained(8000);
+    expect_counters();
+  endtask
+
   // ----------------------------------------------------------- credit stall
   typedef struct {
     int port;
@@ -3587,6 +3654,7 @@ module tb_draba_cqm;
     wait_drained(20000);
     expect_counters();
     reset_in_drain();
+    reset_between_edges();
   endtask
 
   // A core reset in the middle of a bucket's drain leaves nothing of it behind. Six queues due
@@ -3638,6 +3706,78 @@ module tb_draba_cqm;
       waited++;
     end
     assert_core_reset();
+  endtask
+
+  // Core resets asserted between edges, at points across the clock period, each with a release
+  // due at the next edge and an event offered there on every port. Then queues wait in the
+  // wheel's last group of buckets when rst_n falls, and more resets fall in every cycle of the
+  // state clear that follows while events wait at every port.
+  task automatic reset_between_edges();
+    real    fractions [6] = '{0.05, 0.25, 0.47, 0.55, 0.75, 0.95};
+    longint slot;
+    longint release_edge;
+    longint accept_edge;
+
+    foreach (fractions[round]) begin
+      slot = slot_now + 6;
+      accept_edge = edge_count + 3;
+      for (int port = 0; port < PORTS; port++)
+        void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, int'(slot - now_for_accept(accept_edge + port)), 30 + round),
+                    accept_edge + port));
+      release_edge = tick_of(slot) + TICK_TO_RELEASE;
+      until_edge(release_edge - 2);
+      for (int port = 0; port < PORTS; port++)
+        void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 5, 40 + round), -1, 0, 1));
+      @(posedge clk);
+      #(fractions[round] * period_ns);
+      if (edge_count != release_edge - 1)
+        fail("test construction: reset not placed before a release");
+      assert_core_reset();
+      repeat (3) @(negedge clk);
+      rst_n = 1'b1;
+      wait_core_active();
+      set_period(8);
+      wait_ready();
+      cycles(20);
+    end
+
+    // queues wait in buckets 116 to 122 when rst_n falls
+    while (slot_now % slots != 60)
+      @(cycle_done);
+    for (int port = 0; port < PORTS; port++)
+      for (int index = 0; index < 4; index++)
+        void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 56 + 2 * index, 50 + index)));
+    wait_offers_taken();
+    cycles(DUPLICATE_WINDOW + 8);
+    @(posedge clk);
+    #(2.3);
+    assert_core_reset();
+    for (int clear_cycle = 0; clear_cycle < 258; clear_cycle++) begin
+      repeat (3) @(negedge clk);
+      rst_n = 1'b1;
+      if (clear_cycle == 0)
+        for (int port = 0; port < PORTS; port++)
+          for (int index = 0; index < 3; index++)
+            void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 3 + index, 60 + index)));
+      repeat (clear_cycle + 1) @(negedge clk);
+      #(1.1);
+      assert_core_reset();
+    end
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    wait_core_active();
+    set_period(8);
+    wait_ready();
+    wait_offers_taken();
+
+    // the same buckets again
+    while (slot_now % slots != 60)
+      @(cycle_done);
+    for (int port = 0; port < PORTS; port++)
+      for (int index = 0; index < 4; index++)
+        void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 56 + 2 * index, 70 + index)));
+    wait_drained(4000);
+    expect_counters();
   endtask
 
   // -------------------------------------------------------- APB reset sweep
@@ -3809,6 +3949,7 @@ module tb_draba_cqm;
       "latency": test_latency();
       "workload": test_workload();
       "laps": test_laps();
+      "ageing": test_ageing();
       "credit_stall": test_credit_stall();
       "collisions": test_collisions();
       "order": test_order();
@@ -3858,7 +3999,7 @@ module tb_draba_cqm;
     longint watchdog_ns;
     name = "latency";
     void'($value$plusargs("test=%s", name));
-    watchdog_ns = name == "laps" ? 6_000_000 : 2_000_000;
+    watchdog_ns = name == "laps" || name == "ageing" ? 6_000_000 : 2_000_000;
     #(watchdog_ns * 1.0);
     fail($sformatf("watchdog: %s still running after %0d ns", name, watchdog_ns));
     finish_run();
