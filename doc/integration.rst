@@ -2,97 +2,266 @@ Draba-CQM integration notes
 ===========================
 
 The chip takes ``draba_cqm`` as one hard macro of 1,530 x 3,340 um, with the
-four ``cqm_port`` partitions and 19 SRAMs inside it. ``make handoff`` builds
-every level to GDS and collects what integration needs in
-``build/handoff/``, with a ``MANIFEST`` of SHA-256 sums. The figures below
-come from the whole sign-off runs and the flat timing of run record 011.
+four ``cqm_port`` partitions (``u_port0`` to ``u_port3``, stacked from the
+south) and 19 SRAMs inside it. What the block does at its pins and registers
+is specified in *Draba-CQM interface*. This page gives what the chip needs
+around it. The figures come from the whole sign-off runs and the flat timing
+of run record 012, on the layouts that the hand-off files below are built
+from.
 
 Hand-off files
 --------------
 
+``make handoff`` builds both levels to GDS and collects the files below in
+``build/handoff/``. Each file comes from the target or flow stage named beside
+it, and ``MANIFEST`` holds the SHA-256 sum of every other file, so a release
+can be checked after it has been copied. ``NAME`` stands for ``draba_cqm`` and
+for ``cqm_port``.
+
 .. list-table::
    :header-rows: 1
+   :widths: 30 45 25
 
    * - File
      - Contents
-   * - ``draba_cqm.gds``
-     - the routed top, merged with the partitions' and the SRAMs' layouts
-       and the kit's standard cells
-   * - ``draba_cqm.lef``
-     - outline, signal and supply pins, and the blocked layers
-   * - ``draba_cqm_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing models at the kit's slow, typical and fast corners, each
-       written in a session with one corner loaded
-   * - ``draba_cqm.v``, ``cqm_port.v``
-     - routed netlists; the top instantiates ``cqm_port`` four times
-   * - ``draba_cqm_CORNER.spef``, ``cqm_port_CORNER.spef``
-     - extracted parasitics of each level; the partition's file is read at
-       each of ``u_port0`` to ``u_port3``
-   * - ``draba_cqm.func.sdc``, ``draba_cqm.shift.sdc``
-     - the constraints of both modes as the timer reads them
+     - Made by
+   * - ``draba_cqm.gds``, ``cqm_port.gds``
+     - the routed and filled layouts. The top's contains the partition's
+       layout, the SRAMs' and the kit's standard cells, so it stands alone.
+     - ``make``, GDS and fill stages
+   * - ``NAME.lef``
+     - outline, signal pins with their antenna areas, supply pins and
+       blocked layers
+     - abstract stage
+   * - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
+     - timing views at the kit's slow (1.08 V, 125 C), typical (1.20 V,
+       25 C) and fast (1.32 V, -40 C) corners
+     - views stage, one session for each corner
+   * - ``NAME.v``
+     - routed netlists. The top instantiates ``cqm_port`` four times.
+     - final stage
+   * - ``NAME_slow.spef``, ``NAME_typ.spef``, ``NAME_fast.spef``
+     - extracted parasitics. The typical file is the rules' nominal
+       extraction, and the slow and fast files carry its capacitance times
+       1.12 and 0.88, as sign-off reads them. The partition's file is read
+       at each of ``u_port0`` to ``u_port3``.
+     - final stage
+   * - ``NAME.func.sdc``, ``NAME.shift.sdc``
+     - the constraints of both modes as the timer reads them, written back
+       so that they stand without the sign-off procedures that the
+       project's own files source
+     - hand-off sessions of each mode (``flow/handoff_sdc.tcl``)
+   * - ``draba_cqm_flat.v``
+     - one netlist of the top with the four partitions inlined under their
+       instance names, so that cells read like ``u_port2._33839_``. The
+       equivalence checker proves it equal to the two routed netlists above.
+     - ``make flat-netlist``, proved by ``make flat-equivalence``
+   * - ``draba_cqm_pin_order.txt``
+     - every signal pin of the top with its edge, rank, layer and shape
+       (see Pin order)
+     - ``make pin-order``
+   * - ``integration.rst``, ``interface.rst``, ``bus_plan.rst``,
+       ``port_budgets.rst``
+     - these notes, *Draba-CQM interface*, the bus plan and the partition's
+       port budgets
+     - copied from ``doc/``
+   * - ``MANIFEST``
+     - SHA-256 of every file above
+     - ``make handoff``
 
-The timing models are written from a constraint file without drive on the
-clock pins, so they carry no driver delay that the chip's own clock tree
-would count again. They leave out the exceptions that name ``-through`` or
-``-to`` points, as the timer warns when it writes them, so a path that such an
-exception relaxes can read tighter in the model than in the block. Flat
-timing with the netlists and parasitics above is the reference.
+The partition's files are there so that the top can be timed and checked
+level by level. The reference for timing is flat timing with both netlists
+and the SPEF of each level, the partition's read at each of its four
+instances, which is what ``make flat-timing`` does.
+
+What the timing views leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views are written from constraints without drive on the clock pins, so
+they carry no driver delay that the chip's own clock tree would count again.
+They carry the block's clock insertion as minimum and maximum clock tree
+paths on ``clk`` and ``pclk``, so that the chip's tree builder can balance the
+block's pins against its own sinks.
+
+* Path exceptions that name ``-through`` or ``-to`` points are left out, as
+  the timer warns when it writes the views. A path that such an exception
+  relaxes can read tighter in a view than in the block.
+* The fill is not seen. Neither the extraction nor the views count its
+  coupling.
+* Each view holds one corner. It is written in a session with only that
+  corner loaded, because with several loaded every view would take the slow
+  clock-to-output delays. Pair each view with the same corner of the chip's
+  own libraries.
+* The views carry no power. The block's power, 124 mW for the top with its
+  four partitions at the typical corner in the workload run, and its static
+  drop rest on the kit SRAMs' power views, which exist at the typical corner
+  only, so both are estimates.
 
 Pins and supplies
 -----------------
 
-Event and release pins are on the south edge, port 0 at the west end, each
-port's group in the order of the queue manager and the scheduler
-(``evtN_valid``, ``evtN_data``, ``evtN_ready``, then ``relN_valid``,
-``relN_data``, ``relN_credit``). APB, both clocks, both resets and the ten
-scan chains are on the lower west edge. Signals are routed up to TopMetal1.
+The meaning, width and clock of every pin are given in *Draba-CQM
+interface*, section Pins. Every signal pin lies on the south or the lower west
+edge, and the top's signals are routed up to TopMetal1.
 
-``VDD`` and ``VSS`` are 44 horizontal TopMetal2 straps each, 2.2 um wide,
-across the whole width at a pitch of 75.6 um, and alternating. The chip's
-grid must reach both ends of every strap. Fed there, the static drop is
-0.30% at the top's workload (run record 011, an estimate because the SRAMs
-have only typical views for power).
+.. list-table::
+   :header-rows: 1
 
-The layout carries no metal or active fill, so the kit's density rules are
-left to the chip's fill.
+   * - Pins
+     - Count
+     - Edge
+     - Layer
+   * - ``evtN_valid``, ``evtN_data``, ``evtN_ready``, ``relN_valid``,
+       ``relN_data``, ``relN_credit`` (N = 0 to 3)
+     - 168, 42 for each port
+     - south, 1.92 um apart within a port
+     - Metal4
+   * - APB, ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - 113
+     - west, 2.52 um apart from y = 20.16 um
+     - Metal3
+   * - ``VDD``, ``VSS``
+     - 44 straps each
+     - across the whole width, fed at both ends
+     - TopMetal2
 
-Clocks and resets
------------------
+``VDD`` and ``VSS`` are horizontal TopMetal2 straps, 2.2 um wide, at a pitch
+of 75.6 um and alternating. The abstract blocks every layer over the whole
+block, TopMetal2 included, so the chip routes nothing across it and its grid
+must reach both ends of every strap, on the west and the east edge (88 strap
+ends on each net). Fed there, the static drop in the top is 0.30% at its
+workload, against the 1.5% that the top may take of the specification's 3%.
+
+Pin order
+---------
+
+``make pin-order`` writes ``build/draba_cqm/final/pin_order.txt`` from the
+routed DEF of the top and holds it to the pin rules of the specification. The
+hand-off copy is ``draba_cqm_pin_order.txt``. The file is plain text with one
+line for each signal pin, so that two releases can be compared with ``diff``.
+Its first line names the script and the DEF that it was written from, with
+the DEF's SHA-256. The second gives the die in um and the supply pins, which
+are left out because they are the straps described under Pins and supplies.
+Columns: pin (name with bit index), direction, edge (south, west, north,
+east), rank (from 1 at the west end of the south and north edges and at the
+south end of the west and east edges), layer, x and y (centre in um), width
+and height (um). Lines are sorted by edge and then by rank.
+
+On the current layout the 168 event and release pins are south ranks 1 to
+168, port 0 first (ranks 1 to 42), and the 113 APB, clock, reset and scan
+pins are west ranks 1 to 113, from ``clk`` at y 20.16 um to ``scan_out[9]``
+at 302.40 um. Within each port the order is ``evtN_valid``, ``evtN_data``,
+``evtN_ready``, ``relN_valid``, ``relN_data``, ``relN_credit``, with bus bit 0
+at the west. The check fails when a pin is missing, unknown or on the wrong
+edge, when the ports or the pins within a port are out of order, when an APB,
+clock, reset or scan pin lies above the top region (y 442.26 um), or when the
+file does not match the DEF that it names.
+
+Fill and density
+----------------
+
+Both levels carry metal fill (Metal1 to TopMetal2) and Activ and GatPoly
+fill from the kit's own fill generator, each level's fill in its own top
+cell. The partitions' fill leaves bands free for the top's TopMetal2 straps.
+The extraction and the timing views do not see the fill. The density of each
+layer after fill is given in run record 012.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Pin
-     - Period
+     - Period, func / shift
      - Insertion, slow / fast corner
      - Registers
    * - ``clk``
-     - 7.466 ns
+     - 7.466 ns / 40 ns
      - 1.80 to 2.01 ns / 0.76 to 0.86 ns
      - every register of the shaper, all SRAMs
    * - ``pclk``
-     - 20 ns
+     - 20 ns / 40 ns
      - 0.40 to 0.41 ns / 0.16 to 0.17 ns
-     - the APB interface only
+     - the APB side of the bus interface only
 
-The insertion figures come from flat timing (run record 011) and are taken
-midway between the early and the late arrival. ``clk`` and ``pclk`` are
-asynchronous. Every crossing between them is a four-phase request and
-acknowledge through two-flop synchronizers, so the chip may skew the two
-clocks freely.
+Insertion is counted from the pin to each register, midway between the early
+and the late arrival, in flat timing. ``clk`` and ``pclk`` are asynchronous.
+Every crossing between them is a four-phase request and acknowledge through
+two-flop synchronizers, so the chip may skew the two clocks freely.
 
-``rst_n`` and ``presetn`` are active low, asserted asynchronously and
-released through two-flop synchronizers inside the block. Each must stay low
-for at least three cycles of its clock. The reset pins are constrained to
-7.0 ns from the pin to every synchronizer, so the chip's reset tree must
-deliver them within the remaining budget of its own.
+Resets
+------
+
+``rst_n`` and ``presetn`` are active low. Each is asserted asynchronously and
+released through two-flop reset synchronizers inside the block. On ``clk``
+there is one in the top and one in each partition, and on ``pclk`` one for
+each reset. The chip may therefore assert and release them at any time
+relative to either clock. Inside the block each reset pin reaches its
+synchronizers within 7.0 ns, a bound of the constraints in place of a clock
+check. The minimum lengths below are those of *Draba-CQM interface*, section
+Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 37 37
+
+   * - Reset alone
+     - Minimum low
+     - Clears
+     - What the other domain sees
+   * - ``rst_n``
+     - 3 ``clk`` cycles
+     - every register on ``clk``: queue state, links, wheels, release
+       credits, counters and ``SLOT_PERIOD`` (back to 64). The map and
+       profile tables and the APB side keep their contents.
+     - The APB side holds a copy of the core reset, which falls at once and
+       rises two ``pclk`` edges after ``rst_n``. Meanwhile it drops its
+       request and ends every access, one under way included, with
+       ``pslverr`` = 1.
+   * - ``presetn``
+     - 3 ``pclk`` cycles
+     - the APB side only: request, ``pready``, ``pslverr`` and ``prdata``.
+       The acknowledge synchronizer resets to 1, so no new request starts
+       before the core's acknowledge has been seen low.
+     - The core sees the request fall. An access that it has already taken
+       completes whole, because the address and data are held in registers
+       without reset. Shaping goes on undisturbed.
+
+While ``presetn`` is 0, ``psel`` is ignored and ``pready`` and ``pslverr``
+are 0. After ``rst_n`` every partition clears its state table, and
+``evtN_ready`` stays 0 until that is done (about 260 cycles). ``relN_credit``
+is ignored while the core is in reset. A request that was left high across a
+core reset is never carried out, because the core's edge detector resets to
+"seen". The queue manager must resend a link event for every queue that it
+still wants shaped, since all links are lost.
+
+Release credits after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port keeps a credit count from 0 to 15, which is 0 after every core
+reset. Every cycle in which ``relN_credit`` is 1 adds one credit, and every
+release takes one. A credit and a release in the same cycle leave the count
+unchanged, also at 15. A credit that arrives at 15 in a cycle without a
+release is lost. A release leaves only while the count is above zero, and a
+waiting release leaves at most 10 edges after the edge that samples its
+credit pulse.
+
+The scheduler grants the first credits. After every core reset it empties its
+release buffer, waits until it sees ``evtN_ready`` = 1, and then pulses
+``relN_credit`` once for each free buffer entry, at most 15. Credits pulsed
+before that may be lost. From then on it returns one credit for each
+release that it takes out of its buffer.
 
 Port timing
 -----------
 
-The budgets below are at the block's pins and are met at every corner with
-an ``sg13g2_buf_4`` driving each input and 10 fF on each output (20 fF on the
-release outputs).
+The budgets below are at the block's pins and are met at every corner with an
+``sg13g2_buf_4`` driving each input and 10 fF on each output (20 fF on
+``relN_valid`` and ``relN_data``). The budgets of the partition's own ports,
+with the flat slack of each port group in every placement, are on the page
+*Partition port budgets*, which ``make budget-table`` generates.
 
 .. list-table::
    :header-rows: 1
@@ -115,17 +284,65 @@ release outputs).
      - 9.0 / 0.0 ns
    * - ``scan_in``, ``scan_out``
      - ``clk`` (bits 0 to 8), ``pclk`` (bit 9)
-     - a quarter of the period
-     - a quarter of the period
+     - a quarter of the period / 0.0 ns
+     - a quarter of the period / 0.0 ns
+
+Note that the delays count from the clock at a reference register inside the
+block, not from the clock pin. The constraints take the register whose clock
+arrival is nearest the mean arrival over the clock's registers, and the
+hand-off constraints name it with ``-reference_pin``. For ``clk`` in the top
+this is ``g_port[0].u_ingress.entry[0][20]$_DFFE_PP_/CLK``, a register of port
+0's event buffer. In flat timing the same rule picks its register among the
+``clk`` registers of both levels.
+
+Hold at the event inputs is the tightest margin at the pins. With a minimum
+input delay of 0.0 ns, ``evtN_valid`` and ``evtN_data`` must not change before
+the block's clock has reached the reference register. In flat timing at the
+fast corner that arrival is 0.727 ns after the edge at the ``clk`` pin, and
+the worst event input (``evt3_data[2]`` into port 3's event buffer) then
+meets hold by 0.020 ns. A chip register clocked at the same instant as the
+block's ``clk`` pin must therefore give at least 0.71 ns of clock-to-output
+and wire delay at the fast corner, and more by as much as its own clock leads
+the block's pin.
+``relN_credit`` counts from the same reference. The timing views carry a
+setup and a hold constraint on each input against its clock pin, which a chip
+timed with the views checks.
 
 Scan
 ----
 
-``scan_en`` selects shift in all ten chains at once. Bits 0 to 7 are the
-partitions' chains, two in each, of 1,330 and 1,331 flops. Bit 8 is the top's ``clk``
-chain of 1,354 flops, and bit 9 its ``pclk`` chain of 83 flops. The reset
-synchronizers' flops are in no chain. Shift is timed at 40 ns on both clocks.
-In shift, each clock gate is held open by ``scan_en``. With ``rst_n`` and
-``presetn`` held high, the project's scan shift run on the routed netlists
-(``make scan-shift``) sees no internal reset assert during shift or after
-``scan_en`` falls.
+``scan_en`` selects shift in all ten chains at once. In shift both clocks run
+at 25 MHz (40 ns), ``rst_n`` and ``presetn`` are held high and every clock
+gate is held open by ``scan_en``. No chain crosses a clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bit (N = 0 to 3)
+     - Chain
+     - Clock
+     - Flops
+   * - 2N
+     - first chain of ``u_portN``
+     - ``clk``
+     - 1,330
+   * - 2N + 1
+     - second chain of ``u_portN``
+     - ``clk``
+     - 1,331
+   * - 8
+     - top
+     - ``clk``
+     - 1,354
+   * - 9
+     - top
+     - ``pclk``
+     - 83
+
+The flops of the seven reset synchronizers are in no chain. With both resets
+held high, the project's scan shift run on the routed netlists
+(``make scan-shift``) shifts every chain with no wrong bit and sees no
+internal reset assert during shift or after ``scan_en`` falls. Each
+``scan_out`` is gated with ``scan_en``, so it stays 0 in functional operation.
+Hold from ``scan_en`` is not checked, so the tester must change ``scan_en``
+only while the clocks stand between shift and capture.
