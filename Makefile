@@ -7,7 +7,11 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := flow
 .DELETE_ON_ERROR:
 
-THREADS ?= 4
+# Every layout stage runs on LAYOUT_THREADS, whatever the machine, since the
+# placer's and the router's results can depend on the count. Other jobs take
+# THREADS.
+override LAYOUT_THREADS := 8
+THREADS ?= 8
 BUILD := build
 FLOW := flow
 PYTHON ?= python3
@@ -45,7 +49,7 @@ VIEW_CORNERS := slow typ fast
 # Stages from the clock tree on repair setup and hold at the slow and the fast
 # corner together.
 REPAIR_CORNERS := slow fast
-CORNER_STAGES := cts global_route detailed_route eco final
+CORNER_STAGES := cts global_route detailed_route eco final fill_timing
 
 # Extracted capacitance of each corner over the rules' nominal one, as sign-off
 # takes it
@@ -108,11 +112,11 @@ PREVIOUS_detailed_route := global_route
 PREVIOUS_eco := detailed_route
 PREVIOUS_final := eco
 
-.PHONY: FORCE flow synth views handoff formal ci-flow signoff feed-points check-floorplan test-check-floorplan images notes clean-flow
+.PHONY: FORCE flow synth views handoff fill-timing formal ci-flow signoff feed-points check-floorplan test-check-floorplan images notes clean-flow
 FORCE:
 
 # environment of every tool run for level $(1), stage $(2)
-level_env = DESIGN=$(1) SETTINGS=$(FLOW)/$(1)/config.mk FLOW_DIR=$(FLOW) LAYOUT_HOOKS=$(LAYOUT_HOOKS) THREADS=$(THREADS) \
+level_env = DESIGN=$(1) SETTINGS=$(FLOW)/$(1)/config.mk FLOW_DIR=$(FLOW) LAYOUT_HOOKS=$(LAYOUT_HOOKS) THREADS=$(LAYOUT_THREADS) \
   PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) CELL_LIBS=$(SLOW_LIB_FILES) \
   MACRO_LEFS="$(foreach m,$(call setting,$(1),MACRO_MASTERS),$(call sram_lef,$(m)))" BLOCK_LEFS="$(LAYOUT_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))" \
   MACRO_LIBS="$(foreach m,$(call setting,$(1),MACRO_MASTERS),$(call sram_slow_lib,$(m)))" \
@@ -141,7 +145,8 @@ endef
 define level_rules
 $(BUILD)/$(1)/synth/key: FORCE
 	@$(PYTHON) $(FLOW)/stamp.py $$@ $(RTL_FILES_$(1)) $(SDC_FILES) $(FLOW)/$(1)/config.mk \
-	  $(SYNTHESIS_FILES) tools/tools.mk $(FLOW)/cell_report.py "TOOLS=$(TOOL_VERSIONS)" "DONT_USE=$(SYNTH_DONT_USE)"
+	  $(SYNTHESIS_FILES) tools/tools.mk $(FLOW)/cell_report.py "TOOLS=$(TOOL_VERSIONS)" "DONT_USE=$(SYNTH_DONT_USE)" \
+	  "THREADS=$(LAYOUT_THREADS)"
 
 $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/synth/key
 	@rm -rf $(BUILD)/$(1)/synth/stages
@@ -162,7 +167,7 @@ $(BUILD)/$(1)/$(2)/key: $(if $(filter synth,$(PREVIOUS_$(2))),$(BUILD)/$(1)/synt
 	  $(if $(filter synth,$(PREVIOUS_$(2))),$(BUILD)/$(1)/synth/netlist.v $(BUILD)/$(1)/synth/synchronizers.txt,$(BUILD)/$(1)/$(PREVIOUS_$(2))/stage.odb) \
 	  $(LAYOUT_LEFS_$(1)) $(LAYOUT_LIBS_$(1)) \
 	  $(SDC_FILES) $(FLOW)/$(1)/config.mk $(COMMON_SCRIPTS) $(STAGE_SCRIPTS_$(2)) \
-	  "TOOLS=$(TOOL_VERSIONS)" "DONT_USE=$(LAYOUT_DONT_USE)"
+	  "TOOLS=$(TOOL_VERSIONS)" "DONT_USE=$(LAYOUT_DONT_USE)" "THREADS=$(LAYOUT_THREADS)"
 
 $(BUILD)/$(1)/$(2)/stage.odb: $(BUILD)/$(1)/$(2)/key
 	$(if $(filter floorplan,$(2)),@mkdir -p $(BUILD)/$(1)/floorplan && $(PYTHON) $(FLOW)/pins.py --settings $(FLOW)/$(1)/config.mk \
@@ -229,10 +234,11 @@ formal:
 	@sed -n 's/.*event_wait_\([a-z]*\)\] DONE (\([A-Z]*\).*/formal: task \1, \2 as expected/p' $(FORMAL_OUT)/event_wait.log
 	@echo "formal: PASS"
 
-# Hand-off of the top to chip integration: layout, abstract, timing views and
-# parasitics at each corner, netlists of both levels and the constraints of
-# both modes as the timer reads them. The typical corner's parasitics are the
-# rules' nominal extraction.
+# Hand-off to chip integration: for the top and for the partition, the filled
+# GDS, abstract, timing views at each corner and the constraints of both modes
+# as the timer reads them; netlists and parasitics of both levels; the flat
+# netlist; the partition's budgets, the pin order and the bus plan. The typical
+# corner's parasitics are the rules' nominal extraction.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func shift
 SPEF_slow := final_slow.spef
@@ -240,25 +246,29 @@ SPEF_typ := final.spef
 SPEF_fast := final_fast.spef
 
 define handoff_sdc_rules
-$(HANDOFF)/draba_cqm.$(1).sdc: $(BUILD)/draba_cqm/final/stage.odb $(SDC_FILES) $(FLOW)/handoff_sdc.tcl
+$(HANDOFF)/$(1).$(2).sdc: $(BUILD)/$(1)/final/stage.odb $(SDC_FILES) $(FLOW)/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF)
-	$(call run_stage,draba_cqm,handoff_$(1),$(call level_env,draba_cqm,handoff_$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
-	  INPUT_ODB=$(BUILD)/draba_cqm/final/stage.odb MODE_SDC=$(call sdc_file,draba_cqm,$(1)) OUTPUT_SDC=$$@ \
+	$(call run_stage,$(1),handoff_$(2),$(call level_env,$(1),handoff_$(2)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+	  INPUT_ODB=$(BUILD)/$(1)/final/stage.odb MODE_SDC=$(call sdc_file,$(1),$(2)) OUTPUT_SDC=$$@ \
 	  $(RUN_LAYOUT) $(FLOW)/handoff_sdc.tcl)
 endef
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,$(mode))))
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,$(level),$(mode)))))
 
-HANDOFF_BUILT := $(BUILD)/draba_cqm/final.gds $(call level_lef,draba_cqm) \
-  $(foreach corner,$(VIEW_CORNERS),$(call level_lib,draba_cqm,$(corner))) \
-  $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
+HANDOFF_BUILT := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(call level_lef,$(level)) \
+  $(foreach corner,$(VIEW_CORNERS),$(call level_lib,$(level),$(corner))) $(BUILD)/$(level)/final.def) \
+  $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level).$(mode).sdc))
+HANDOFF_DOCS := doc/integration.rst doc/interface.rst doc/bus_plan.rst doc/port_budgets.rst
 
-handoff: $(HANDOFF_BUILT) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/draba_cqm.$(mode).sdc)
+handoff: $(HANDOFF_BUILT) flat-equivalence pin-order
 	@mkdir -p $(HANDOFF)
-	cp $(BUILD)/draba_cqm/final.gds $(call level_lef,draba_cqm) $(HANDOFF)/
-	cp $(foreach corner,$(VIEW_CORNERS),$(call level_lib,draba_cqm,$(corner))) $(HANDOFF)/
+	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/final.gds $(HANDOFF)/$(level).gds;)
+	$(foreach level,$(LEVELS),cp $(call level_lef,$(level)) $(foreach corner,$(VIEW_CORNERS),$(call level_lib,$(level),$(corner))) $(HANDOFF)/;)
 	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/final.v $(HANDOFF)/$(level).v;)
 	$(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/$(level)/final/$(SPEF_$(corner)) $(HANDOFF)/$(level)_$(corner).spef;))
-	cd $(HANDOFF) && mv final.gds draba_cqm.gds && sha256sum $$(ls | grep -v '^MANIFEST') > MANIFEST
+	cp $(FLAT_NETLIST) $(HANDOFF)/draba_cqm_flat.v
+	cp $(PIN_ORDER) $(HANDOFF)/draba_cqm_pin_order.txt
+	cp $(HANDOFF_DOCS) $(HANDOFF)/
+	cd $(HANDOFF) && sha256sum $$(ls | grep -v '^MANIFEST$$') > MANIFEST
 	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST) files in $(HANDOFF)"
 
 # GDS of a routed level, streamed by KLayout. The top takes in the partition's
@@ -270,12 +280,47 @@ define gds_rules
 $(BUILD)/$(1)/gds/key: $(BUILD)/$(1)/final/stage.odb $(filter $(BUILD)/%,$(GDS_CELLS_$(1))) FORCE
 	@$(PYTHON) $(FLOW)/stamp.py $$@ $(BUILD)/$(1)/final/stage.def $(FLOW)/gds.py $(GDS_CELLS_$(1)) $(LAYER_MAP)
 
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds/key
+$(BUILD)/$(1)/gds/routed.gds: $(BUILD)/$(1)/gds/key
 	$(call run_stage,$(1),gds,klayout -b -r $(FLOW)/gds.py -rd design=$(BUILD)/$(1)/final/stage.def -rd top=$(1) \
 	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(foreach m,$(call setting,$(1),MACRO_MASTERS),$(call sram_lef,$(m))) $(LAYOUT_LEFS_$(1))" \
 	  -rd cells="$(GDS_CELLS_$(1))" -rd layer_map=$(LAYER_MAP) -rd output=$$@)
 endef
 $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
+
+# Metal, Activ and GatPoly fill by the kit's own generator, run in place. The
+# partition's fill leaves room for the top's TopMetal2 straps, so it reads the
+# top's settings too.
+KIT_FILLER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py
+KIT_FILL_MACROS := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/macros/sg13g2_filler_*.lym)
+FILL_SETTINGS_cqm_port := $(FLOW)/draba_cqm/config.mk
+define fill_rules
+$(BUILD)/$(1)/fill/key: $(BUILD)/$(1)/gds/routed.gds FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $$@ $(BUILD)/$(1)/gds/routed.gds $(FLOW)/fill.py $(FLOW)/settings.py \
+	  $(FLOW)/$(1)/config.mk $(FILL_SETTINGS_$(1)) $(KIT_FILLER) $(KIT_FILL_MACROS)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/fill/key
+	@rm -rf $(BUILD)/$(1)/fill/work
+	$(call run_stage,$(1),fill,$(PYTHON) $(FLOW)/fill.py --input $(BUILD)/$(1)/gds/routed.gds --output $$@ --top $(1) \
+	  --settings $(FLOW)/$(1)/config.mk $(if $(FILL_SETTINGS_$(1)),--top-settings $(FILL_SETTINGS_$(1))) \
+	  --work $(BUILD)/$(1)/fill/work --filler $(KIT_FILLER))
+	@rm -f $(BUILD)/$(1)/fill/work/*.gds
+endef
+$(foreach level,$(LEVELS),$(eval $(call fill_rules,$(level))))
+
+# Extraction does not read the GDS fill. This estimate draws the fill into a
+# copy of the routed database as a grounded net and times it again.
+define fill_timing_rules
+$(BUILD)/$(1)/fill_timing/report.txt: $(BUILD)/$(1)/final.gds $(FLOW)/fill_timing.tcl $(FLOW)/fill_cap.py
+	$(call run_stage,$(1),fill_timing,$(call level_env,$(1),fill_timing) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+	  INPUT_ODB=$(BUILD)/$(1)/final/stage.odb FILL_SHAPES=$(BUILD)/$(1)/fill/work/shapes.txt \
+	  $(RUN_LAYOUT) $(FLOW)/fill_timing.tcl)
+	grep -h '^timing:' $(BUILD)/$(1)/fill_timing/log > $$@
+	$(PYTHON) $(FLOW)/fill_cap.py $(BUILD)/$(1)/fill_timing/without_fill.spef $(BUILD)/$(1)/fill_timing/with_fill.spef >> $$@
+	@cat $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call fill_timing_rules,$(level))))
+
+fill-timing: $(foreach level,$(LEVELS),$(BUILD)/$(level)/fill_timing/report.txt)
 
 # pictures of the placed and the routed levels, drawn by OpenROAD
 IMAGE_WIDTH_place_detail := 1600
@@ -290,7 +335,7 @@ $(BUILD)/$(1)/$(2)/image.key: $(BUILD)/$(1)/$(2)/stage.odb FORCE
 $(BUILD)/$(1)/$(2)/$(IMAGE_NAME_$(2)).png: $(BUILD)/$(1)/$(2)/image.key
 	@echo "== $(1) picture of $(2)"
 	@$(call level_env,$(1),$(2)) IMAGE_DEF=$(BUILD)/$(1)/$(2)/stage.def IMAGE_PNG=$$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$(2)) IMAGE_NETS="$(IMAGE_NETS_$(2))" \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS) $(FLOW)/image.tcl \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(LAYOUT_THREADS) $(FLOW)/image.tcl \
 	  > $(BUILD)/$(1)/$(2)/image.log 2>&1 || { tail -20 $(BUILD)/$(1)/$(2)/image.log; exit 1; }
 	@test -s $$@
 endef
@@ -377,7 +422,8 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 LEVEL_FILES := $(foreach level,$(LEVELS),$(foreach file,synth.v placed.def final.def final.gds,$(BUILD)/$(level)/$(file)))
 
 # CI: both levels to GDS with their checks, equivalence and pictures
-ci-flow: $(LEVEL_FILES) views check-floorplan test-check-floorplan $(foreach level,$(LEVELS),$(level).equivalence) images
+ci-flow: $(LEVEL_FILES) views check-floorplan test-check-floorplan $(foreach level,$(LEVELS),$(level).equivalence) images \
+  pin-order test-pin-order flat-equivalence test-flat-netlist
 
 # Sign-off of the partition, then of the top, whose levels check reads the
 # partition's run. SIGNOFF_SCRIPTS are further commands of the project, run
@@ -413,3 +459,6 @@ flow: $(LEVEL_FILES) views check-floorplan images
 include ci.mk
 include tools/checks.mk
 SIGNOFF_SCRIPTS += $(CHECK_COMMANDS)
+include tools/flat.mk
+include handoff.mk
+SIGNOFF_SCRIPTS += $(foreach target,check-floorplan pin-order flat-equivalence fill-timing,$(MAKE)\ --no-print-directory\ -f\ $(firstword $(MAKEFILE_LIST))\ $(target))

@@ -7,6 +7,10 @@ synth = "build/cqm_port/synth.v"
 def = "build/cqm_port/final.def"
 gds = "build/cqm_port/final.gds"
 
+# The kit's density rules, on the filled GDS
+[decks]
+density = true
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cqm_port.func.sdc"]

@@ -7,6 +7,10 @@ synth = "build/draba_cqm/synth.v"
 def = "build/draba_cqm/final.def"
 gds = "build/draba_cqm/final.gds"
 
+# The kit's density rules, on the filled GDS
+[decks]
+density = true
+
 [[mode]]
 name = "func"
 sdc = ["constraints/draba_cqm.func.sdc"]

@@ -79,7 +79,22 @@ GRT_LAYER_ADJUSTMENTS = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
 GRT_CONGESTION_ITERATIONS = 100
 ANTENNA_DIODE = sg13g2_antennanp
 ANTENNA_RATIO_MARGIN = 30
-FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# Decap cells fill the rows where they fit. Besides the decoupling, they
+# carry four times the Metal1 of plain fill cells, which the density rules need.
+FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 
 # equivalence
 EQUIVALENCE_CLOCKS = clk
+
+# metal, Activ and GatPoly fill of the GDS, in um. The SRAMs' own layers stay
+# unfilled over them, and TopMetal2 stays clear where the top's straps cross.
+FILL_EDGE_MARGIN = 2.0
+FILL_PIN_MARGIN = 5.0
+FILL_MACRO_MARGIN = 1.0
+FILL_STRAP_SPACE = 3.05
+FILL_PASSES = 0:0:all 0:3.25:top 0:6.5:top 0:9.75:top
+FILL_TOPMETAL_ROWS = 13.05 13.05
+FILL_PASS_SPACE = Metal:1.0 TopMetal:3.05
+FILL_SRAM_LAYERS = Activ GatPoly Metal1 Metal2 Metal3 Metal4
+FILL_PIN_LAYERS = Metal2 Metal3 Metal4
+FILL_SUPPLY_PIN_LAYERS = TopMetal1

@@ -1,0 +1,51 @@
+# Setup and hold of the routed level with its GDS fill in the extraction
+source $::env(FLOW_DIR)/read_design.tcl
+read_db $::env(INPUT_ODB)
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/timing_setup.tcl
+source $::env(FLOW_DIR)/parasitics.tcl
+
+# functional mode, as sign-off times it
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
+
+proc report_slack {label} {
+  foreach corner $::env(TIMING_CORNERS) {
+    puts [format "timing: %s %s %s setup wns %.3f ns tns %.3f ns hold wns %.3f ns tns %.3f ns" $::env(DESIGN) $label $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+}
+
+read_extracted $::env(STAGE_DIR)/without_fill
+report_slack "without fill"
+
+# Fill is floating metal. Drawn here as one grounded net, its coupling counts
+# in full, so the slack is a bound on what the fill costs.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set fill_net [odb::dbNet_create $block FILL]
+$fill_net setSpecial
+$fill_net setSigType GROUND
+set fill_wire [odb::dbSWire_create $fill_net ROUTED]
+set shapes 0
+set channel [open $::env(FILL_SHAPES)]
+while {[gets $channel line] >= 0} {
+  lassign $line name x1 y1 x2 y2
+  if {![string match *Metal* $name]} {
+    continue
+  }
+  odb::dbSBox_create $fill_wire [$tech findLayer $name] $x1 $y1 $x2 $y2 STRIPE
+  incr shapes
+}
+close $channel
+if {$shapes == 0} {
+  error "no metal fill in $::env(FILL_SHAPES)"
+}
+puts "fill: $shapes metal fill shapes on net FILL"
+
+read_extracted $::env(STAGE_DIR)/with_fill
+report_slack "with fill"
+foreach corner $::env(TIMING_CORNERS) {
+  report_checks -corner $corner -path_delay max -sort_by_slack -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+    > $::env(STAGE_DIR)/setup_paths_$corner.rpt
+}
