@@ -85,5 +85,5 @@ workload = "test=workload"
 # Feed points: the vias where the top's TopMetal2 straps cross this partition's
 # TopMetal1 straps, from the placement in the top with the fewest of them.
 # make feed-points prints them from the routed layouts.
-sources.VDD = [["TopMetal1", 1413.160, 678.880], ["TopMetal1", 1413.160, 603.280], ["TopMetal1", 1413.160, 527.680], ["TopMetal1", 1413.160, 452.080], ["TopMetal1", 1413.160, 376.480], ["TopMetal1", 1413.160, 300.880], ["TopMetal1", 1413.160, 225.280], ["TopMetal1", 1413.160, 149.680], ["TopMetal1", 1413.160, 74.080], ["TopMetal1", 1337.560, 678.880], ["TopMetal1", 1337.560, 603.280], ["TopMetal1", 1337.560, 527.680], ["TopMetal1", 1337.560, 452.080], ["TopMetal1", 1337.560, 376.480], ["TopMetal1", 1337.560, 300.880], ["TopMetal1", 1337.560, 225.280], ["TopMetal1", 1337.560, 149.680], ["TopMetal1", 1337.560, 74.080], ["TopMetal1", 1261.960, 678.880], ["TopMetal1", 1261.960, 603.280], ["TopMetal1", 1261.960, 527.680], ["TopMetal1", 1261.960, 452.080], ["TopMetal1", 1261.960, 376.480], ["TopMetal1", 1261.960, 300.880], ["TopMetal1", 1261.960, 225.280], ["TopMetal1", 1261.960, 149.680], ["TopMetal1", 1261.960, 74.080], ["TopMetal1", 1186.360, 678.880], ["TopMetal1", 1186.360, 603.280], ["TopMetal1", 1186.360, 527.680], ["TopMetal1", 1186.360, 452.080], ["TopMetal1", 1186.360, 376.480], ["TopMetal1", 1186.360, 300.880], ["TopMetal1", 1186.360, 225.280], ["TopMetal1", 1186.360, 149.680], ["TopMetal1", 1186.360, 74.080], ["TopMetal1", 1110.760, 678.880], ["TopMetal1", 1110.760, 603.280], ["TopMetal1", 1110.760, 527.680], ["TopMetal1", 1110.760, 452.080], ["TopMetal1", 1110.760, 376.480], ["TopMetal1", 1110.760, 300.880], ["TopMetal1", 1110.760, 225.280], ["TopMetal1", 1110.760, 149.680], ["TopMetal1", 1110.760, 74.080], ["TopMetal1", 1035.160, 678.880], ["TopMetal1", 1035.160, 603.280], ["TopMetal1", 1035.160, 527.680], ["TopMetal1", 1035.160, 452.080], ["TopMetal1", 1035.160, 376.480], ["TopMetal1", 1035.160, 300.880], ["TopMetal1", 1035.160, 225.280], ["TopMetal1", 1035.160, 149.680], ["TopMetal1", 1035.160, 74.080], ["TopMetal1", 959.560, 678.880], ["TopMetal1", 959.560, 603.280], ["TopMetal1", 959.560, 527.680], ["TopMetal1", 959.560, 452.080], ["TopMetal1", 959.560, 376.480], ["TopMetal1", 959.560, 300.880], ["TopMetal1", 959.560, 225.280], ["TopMetal1", 959.560, 149.680], ["TopMetal1", 959.560, 74.080], ["TopMetal1", 883.960, 678.880], ["TopMetal1", 883.960, 603.280], ["TopMetal1", 883.960, 527.680], ["TopMetal1", 883.960, 452.080], ["TopMetal1", 883.960, 376.480], ["TopMetal1", 883.960, 300.880], ["TopMetal1", 883.960, 225.280], ["TopMetal1", 883.960, 149.680], ["TopMetal1", 883.960, 74.080], ["TopMetal1", 808.360, 678.880], ["TopMetal1", 808.360, 603.280], ["TopMetal1", 808.360, 527.680], ["TopMetal1", 808.360, 452.080], ["TopMetal1", 808.360, 376.480], ["TopMetal1", 808.360, 300.880], ["TopMetal1", 808.360, 225.280], ["TopMetal1", 808.360, 149.680], ["TopMetal1", 808.360, 74.080], ["TopMetal1", 732.760, 678.880], ["TopMetal1", 732.760, 603.280], ["TopMetal1", 732.760, 527.680], ["TopMetal1", 732.760, 452.080], ["TopMetal1", 732.760, 376.480], ["TopMetal1", 732.760, 300.880], ["TopMetal1", 732.760, 225.280], ["TopMetal1", 732.760, 149.680], ["TopMetal1", 732.760, 74.080], ["TopMetal1", 657.160, 678.880], ["TopMetal1", 657.160, 603.280], ["TopMetal1", 657.160, 527.680], ["TopMetal1", 657.160, 452.080], ["TopMetal1", 657.160, 376.480], ["TopMetal1", 657.160, 300.880], ["TopMetal1", 657.160, 225.280], ["TopMetal1", 657.160, 149.680], ["TopMetal1", 657.160, 74.080], ["TopMetal1", 581.560, 678.880], ["TopMetal1", 581.560, 603.280], ["TopMetal1", 581.560, 527.680], ["TopMetal1", 581.560, 452.080], ["TopMetal1", 581.560, 376.480], ["TopMetal1", 581.560, 300.880], ["TopMetal1", 581.560, 225.280], ["TopMetal1", 581.560, 149.680], ["TopMetal1", 581.560, 74.080], ["TopMetal1", 505.960, 678.880], ["TopMetal1", 505.960, 603.280], ["TopMetal1", 505.960, 527.680], ["TopMetal1", 505.960, 452.080], ["TopMetal1", 505.960, 376.480], ["TopMetal1", 505.960, 300.880], ["TopMetal1", 505.960, 225.280], ["TopMetal1", 505.960, 149.680], ["TopMetal1", 505.960, 74.080], ["TopMetal1", 430.360, 678.880], ["TopMetal1", 430.360, 603.280], ["TopMetal1", 430.360, 527.680], ["TopMetal1", 430.360, 452.080], ["TopMetal1", 430.360, 376.480], ["TopMetal1", 430.360, 300.880], ["TopMetal1", 430.360, 225.280], ["TopMetal1", 430.360, 149.680], ["TopMetal1", 430.360, 74.080], ["TopMetal1", 354.760, 678.880], ["TopMetal1", 354.760, 603.280], ["TopMetal1", 354.760, 527.680], ["TopMetal1", 354.760, 452.080], ["TopMetal1", 354.760, 376.480], ["TopMetal1", 354.760, 300.880], ["TopMetal1", 354.760, 225.280], ["TopMetal1", 354.760, 149.680], ["TopMetal1", 354.760, 74.080], ["TopMetal1", 279.160, 678.880], ["TopMetal1", 279.160, 603.280], ["TopMetal1", 279.160, 527.680], ["TopMetal1", 279.160, 452.080], ["TopMetal1", 279.160, 376.480], ["TopMetal1", 279.160, 300.880], ["TopMetal1", 279.160, 225.280], ["TopMetal1", 279.160, 149.680], ["TopMetal1", 279.160, 74.080], ["TopMetal1", 203.560, 678.880], ["TopMetal1", 203.560, 603.280], ["TopMetal1", 203.560, 527.680], ["TopMetal1", 203.560, 452.080], ["TopMetal1", 203.560, 376.480], ["TopMetal1", 203.560, 300.880], ["TopMetal1", 203.560, 225.280], ["TopMetal1", 203.560, 149.680], ["TopMetal1", 203.560, 74.080], ["TopMetal1", 127.960, 678.880], ["TopMetal1", 127.960, 603.280], ["TopMetal1", 127.960, 527.680], ["TopMetal1", 127.960, 452.080], ["TopMetal1", 127.960, 376.480], ["TopMetal1", 127.960, 300.880], ["TopMetal1", 127.960, 225.280], ["TopMetal1", 127.960, 149.680], ["TopMetal1", 127.960, 74.080], ["TopMetal1", 52.360, 678.880], ["TopMetal1", 52.360, 603.280], ["TopMetal1", 52.360, 527.680], ["TopMetal1", 52.360, 452.080], ["TopMetal1", 52.360, 376.480], ["TopMetal1", 52.360, 300.880], ["TopMetal1", 52.360, 225.280], ["TopMetal1", 52.360, 149.680], ["TopMetal1", 52.360, 74.080], ["TopMetal1", 4.920, 74.080]]
-sources.VSS = [["TopMetal1", 1450.960, 641.080], ["TopMetal1", 1450.960, 565.480], ["TopMetal1", 1450.960, 489.880], ["TopMetal1", 1450.960, 414.280], ["TopMetal1", 1450.960, 338.680], ["TopMetal1", 1450.960, 263.080], ["TopMetal1", 1450.960, 187.480], ["TopMetal1", 1450.960, 111.880], ["TopMetal1", 1450.960, 36.280], ["TopMetal1", 1375.360, 641.080], ["TopMetal1", 1375.360, 565.480], ["TopMetal1", 1375.360, 489.880], ["TopMetal1", 1375.360, 414.280], ["TopMetal1", 1375.360, 338.680], ["TopMetal1", 1375.360, 263.080], ["TopMetal1", 1375.360, 187.480], ["TopMetal1", 1375.360, 111.880], ["TopMetal1", 1375.360, 36.280], ["TopMetal1", 1299.760, 641.080], ["TopMetal1", 1299.760, 565.480], ["TopMetal1", 1299.760, 489.880], ["TopMetal1", 1299.760, 414.280], ["TopMetal1", 1299.760, 338.680], ["TopMetal1", 1299.760, 263.080], ["TopMetal1", 1299.760, 187.480], ["TopMetal1", 1299.760, 111.880], ["TopMetal1", 1299.760, 36.280], ["TopMetal1", 1224.160, 641.080], ["TopMetal1", 1224.160, 565.480], ["TopMetal1", 1224.160, 489.880], ["TopMetal1", 1224.160, 414.280], ["TopMetal1", 1224.160, 338.680], ["TopMetal1", 1224.160, 263.080], ["TopMetal1", 1224.160, 187.480], ["TopMetal1", 1224.160, 111.880], ["TopMetal1", 1224.160, 36.280], ["TopMetal1", 1148.560, 641.080], ["TopMetal1", 1148.560, 565.480], ["TopMetal1", 1148.560, 489.880], ["TopMetal1", 1148.560, 414.280], ["TopMetal1", 1148.560, 338.680], ["TopMetal1", 1148.560, 263.080], ["TopMetal1", 1148.560, 187.480], ["TopMetal1", 1148.560, 111.880], ["TopMetal1", 1148.560, 36.280], ["TopMetal1", 1072.960, 641.080], ["TopMetal1", 1072.960, 565.480], ["TopMetal1", 1072.960, 489.880], ["TopMetal1", 1072.960, 414.280], ["TopMetal1", 1072.960, 338.680], ["TopMetal1", 1072.960, 263.080], ["TopMetal1", 1072.960, 187.480], ["TopMetal1", 1072.960, 111.880], ["TopMetal1", 1072.960, 36.280], ["TopMetal1", 997.360, 641.080], ["TopMetal1", 997.360, 565.480], ["TopMetal1", 997.360, 489.880], ["TopMetal1", 997.360, 414.280], ["TopMetal1", 997.360, 338.680], ["TopMetal1", 997.360, 263.080], ["TopMetal1", 997.360, 187.480], ["TopMetal1", 997.360, 111.880], ["TopMetal1", 997.360, 36.280], ["TopMetal1", 921.760, 641.080], ["TopMetal1", 921.760, 565.480], ["TopMetal1", 921.760, 489.880], ["TopMetal1", 921.760, 414.280], ["TopMetal1", 921.760, 338.680], ["TopMetal1", 921.760, 263.080], ["TopMetal1", 921.760, 187.480], ["TopMetal1", 921.760, 111.880], ["TopMetal1", 921.760, 36.280], ["TopMetal1", 846.160, 641.080], ["TopMetal1", 846.160, 565.480], ["TopMetal1", 846.160, 489.880], ["TopMetal1", 846.160, 414.280], ["TopMetal1", 846.160, 338.680], ["TopMetal1", 846.160, 263.080], ["TopMetal1", 846.160, 187.480], ["TopMetal1", 846.160, 111.880], ["TopMetal1", 846.160, 36.280], ["TopMetal1", 770.560, 641.080], ["TopMetal1", 770.560, 565.480], ["TopMetal1", 770.560, 489.880], ["TopMetal1", 770.560, 414.280], ["TopMetal1", 770.560, 338.680], ["TopMetal1", 770.560, 263.080], ["TopMetal1", 770.560, 187.480], ["TopMetal1", 770.560, 111.880], ["TopMetal1", 770.560, 36.280], ["TopMetal1", 694.960, 641.080], ["TopMetal1", 694.960, 565.480], ["TopMetal1", 694.960, 489.880], ["TopMetal1", 694.960, 414.280], ["TopMetal1", 694.960, 338.680], ["TopMetal1", 694.960, 263.080], ["TopMetal1", 694.960, 187.480], ["TopMetal1", 694.960, 111.880], ["TopMetal1", 694.960, 36.280], ["TopMetal1", 619.360, 641.080], ["TopMetal1", 619.360, 565.480], ["TopMetal1", 619.360, 489.880], ["TopMetal1", 619.360, 414.280], ["TopMetal1", 619.360, 338.680], ["TopMetal1", 619.360, 263.080], ["TopMetal1", 619.360, 187.480], ["TopMetal1", 619.360, 111.880], ["TopMetal1", 619.360, 36.280], ["TopMetal1", 543.760, 641.080], ["TopMetal1", 543.760, 565.480], ["TopMetal1", 543.760, 489.880], ["TopMetal1", 543.760, 414.280], ["TopMetal1", 543.760, 338.680], ["TopMetal1", 543.760, 263.080], ["TopMetal1", 543.760, 187.480], ["TopMetal1", 543.760, 111.880], ["TopMetal1", 543.760, 36.280], ["TopMetal1", 468.160, 641.080], ["TopMetal1", 468.160, 565.480], ["TopMetal1", 468.160, 489.880], ["TopMetal1", 468.160, 414.280], ["TopMetal1", 468.160, 338.680], ["TopMetal1", 468.160, 263.080], ["TopMetal1", 468.160, 187.480], ["TopMetal1", 468.160, 111.880], ["TopMetal1", 468.160, 36.280], ["TopMetal1", 392.560, 641.080], ["TopMetal1", 392.560, 565.480], ["TopMetal1", 392.560, 489.880], ["TopMetal1", 392.560, 414.280], ["TopMetal1", 392.560, 338.680], ["TopMetal1", 392.560, 263.080], ["TopMetal1", 392.560, 187.480], ["TopMetal1", 392.560, 111.880], ["TopMetal1", 392.560, 36.280], ["TopMetal1", 316.960, 641.080], ["TopMetal1", 316.960, 565.480], ["TopMetal1", 316.960, 489.880], ["TopMetal1", 316.960, 414.280], ["TopMetal1", 316.960, 338.680], ["TopMetal1", 316.960, 263.080], ["TopMetal1", 316.960, 187.480], ["TopMetal1", 316.960, 111.880], ["TopMetal1", 316.960, 36.280], ["TopMetal1", 241.360, 641.080], ["TopMetal1", 241.360, 565.480], ["TopMetal1", 241.360, 489.880], ["TopMetal1", 241.360, 414.280], ["TopMetal1", 241.360, 338.680], ["TopMetal1", 241.360, 263.080], ["TopMetal1", 241.360, 187.480], ["TopMetal1", 241.360, 111.880], ["TopMetal1", 241.360, 36.280], ["TopMetal1", 165.760, 641.080], ["TopMetal1", 165.760, 565.480], ["TopMetal1", 165.760, 489.880], ["TopMetal1", 165.760, 414.280], ["TopMetal1", 165.760, 338.680], ["TopMetal1", 165.760, 263.080], ["TopMetal1", 165.760, 187.480], ["TopMetal1", 165.760, 111.880], ["TopMetal1", 165.760, 36.280], ["TopMetal1", 90.160, 641.080], ["TopMetal1", 90.160, 565.480], ["TopMetal1", 90.160, 489.880], ["TopMetal1", 90.160, 414.280], ["TopMetal1", 90.160, 338.680], ["TopMetal1", 90.160, 263.080], ["TopMetal1", 90.160, 187.480], ["TopMetal1", 90.160, 111.880], ["TopMetal1", 90.160, 36.280], ["TopMetal1", 14.560, 641.080], ["TopMetal1", 14.560, 565.480], ["TopMetal1", 14.560, 489.880], ["TopMetal1", 14.560, 414.280], ["TopMetal1", 14.560, 338.680], ["TopMetal1", 14.560, 263.080], ["TopMetal1", 14.560, 187.480], ["TopMetal1", 14.560, 111.880], ["TopMetal1", 14.560, 36.280]]
+sources.VDD = [["TopMetal1", 1413.160, 644.860], ["TopMetal1", 1413.160, 569.260], ["TopMetal1", 1413.160, 493.660], ["TopMetal1", 1413.160, 418.060], ["TopMetal1", 1413.160, 342.460], ["TopMetal1", 1413.160, 266.860], ["TopMetal1", 1413.160, 191.260], ["TopMetal1", 1413.160, 115.660], ["TopMetal1", 1413.160, 40.060], ["TopMetal1", 1337.560, 644.860], ["TopMetal1", 1337.560, 569.260], ["TopMetal1", 1337.560, 493.660], ["TopMetal1", 1337.560, 418.060], ["TopMetal1", 1337.560, 342.460], ["TopMetal1", 1337.560, 266.860], ["TopMetal1", 1337.560, 191.260], ["TopMetal1", 1337.560, 115.660], ["TopMetal1", 1337.560, 40.060], ["TopMetal1", 1261.960, 644.860], ["TopMetal1", 1261.960, 569.260], ["TopMetal1", 1261.960, 493.660], ["TopMetal1", 1261.960, 418.060], ["TopMetal1", 1261.960, 342.460], ["TopMetal1", 1261.960, 266.860], ["TopMetal1", 1261.960, 191.260], ["TopMetal1", 1261.960, 115.660], ["TopMetal1", 1261.960, 40.060], ["TopMetal1", 1186.360, 644.860], ["TopMetal1", 1186.360, 569.260], ["TopMetal1", 1186.360, 493.660], ["TopMetal1", 1186.360, 418.060], ["TopMetal1", 1186.360, 342.460], ["TopMetal1", 1186.360, 266.860], ["TopMetal1", 1186.360, 191.260], ["TopMetal1", 1186.360, 115.660], ["TopMetal1", 1186.360, 40.060], ["TopMetal1", 1110.760, 644.860], ["TopMetal1", 1110.760, 569.260], ["TopMetal1", 1110.760, 493.660], ["TopMetal1", 1110.760, 418.060], ["TopMetal1", 1110.760, 342.460], ["TopMetal1", 1110.760, 266.860], ["TopMetal1", 1110.760, 191.260], ["TopMetal1", 1110.760, 115.660], ["TopMetal1", 1110.760, 40.060], ["TopMetal1", 1035.160, 644.860], ["TopMetal1", 1035.160, 569.260], ["TopMetal1", 1035.160, 493.660], ["TopMetal1", 1035.160, 418.060], ["TopMetal1", 1035.160, 342.460], ["TopMetal1", 1035.160, 266.860], ["TopMetal1", 1035.160, 191.260], ["TopMetal1", 1035.160, 115.660], ["TopMetal1", 1035.160, 40.060], ["TopMetal1", 959.560, 644.860], ["TopMetal1", 959.560, 569.260], ["TopMetal1", 959.560, 493.660], ["TopMetal1", 959.560, 418.060], ["TopMetal1", 959.560, 342.460], ["TopMetal1", 959.560, 266.860], ["TopMetal1", 959.560, 191.260], ["TopMetal1", 959.560, 115.660], ["TopMetal1", 959.560, 40.060], ["TopMetal1", 883.960, 644.860], ["TopMetal1", 883.960, 569.260], ["TopMetal1", 883.960, 493.660], ["TopMetal1", 883.960, 418.060], ["TopMetal1", 883.960, 342.460], ["TopMetal1", 883.960, 266.860], ["TopMetal1", 883.960, 191.260], ["TopMetal1", 883.960, 115.660], ["TopMetal1", 883.960, 40.060], ["TopMetal1", 808.360, 644.860], ["TopMetal1", 808.360, 569.260], ["TopMetal1", 808.360, 493.660], ["TopMetal1", 808.360, 418.060], ["TopMetal1", 808.360, 342.460], ["TopMetal1", 808.360, 266.860], ["TopMetal1", 808.360, 191.260], ["TopMetal1", 808.360, 115.660], ["TopMetal1", 808.360, 40.060], ["TopMetal1", 732.760, 644.860], ["TopMetal1", 732.760, 569.260], ["TopMetal1", 732.760, 493.660], ["TopMetal1", 732.760, 418.060], ["TopMetal1", 732.760, 342.460], ["TopMetal1", 732.760, 266.860], ["TopMetal1", 732.760, 191.260], ["TopMetal1", 732.760, 115.660], ["TopMetal1", 732.760, 40.060], ["TopMetal1", 657.160, 644.860], ["TopMetal1", 657.160, 569.260], ["TopMetal1", 657.160, 493.660], ["TopMetal1", 657.160, 418.060], ["TopMetal1", 657.160, 342.460], ["TopMetal1", 657.160, 266.860], ["TopMetal1", 657.160, 191.260], ["TopMetal1", 657.160, 115.660], ["TopMetal1", 657.160, 40.060], ["TopMetal1", 581.560, 644.860], ["TopMetal1", 581.560, 569.260], ["TopMetal1", 581.560, 493.660], ["TopMetal1", 581.560, 418.060], ["TopMetal1", 581.560, 342.460], ["TopMetal1", 581.560, 266.860], ["TopMetal1", 581.560, 191.260], ["TopMetal1", 581.560, 115.660], ["TopMetal1", 581.560, 40.060], ["TopMetal1", 505.960, 644.860], ["TopMetal1", 505.960, 569.260], ["TopMetal1", 505.960, 493.660], ["TopMetal1", 505.960, 418.060], ["TopMetal1", 505.960, 342.460], ["TopMetal1", 505.960, 266.860], ["TopMetal1", 505.960, 191.260], ["TopMetal1", 505.960, 115.660], ["TopMetal1", 505.960, 40.060], ["TopMetal1", 430.360, 644.860], ["TopMetal1", 430.360, 569.260], ["TopMetal1", 430.360, 493.660], ["TopMetal1", 430.360, 418.060], ["TopMetal1", 430.360, 342.460], ["TopMetal1", 430.360, 266.860], ["TopMetal1", 430.360, 191.260], ["TopMetal1", 430.360, 115.660], ["TopMetal1", 430.360, 40.060], ["TopMetal1", 354.760, 644.860], ["TopMetal1", 354.760, 569.260], ["TopMetal1", 354.760, 493.660], ["TopMetal1", 354.760, 418.060], ["TopMetal1", 354.760, 342.460], ["TopMetal1", 354.760, 266.860], ["TopMetal1", 354.760, 191.260], ["TopMetal1", 354.760, 115.660], ["TopMetal1", 354.760, 40.060], ["TopMetal1", 279.160, 644.860], ["TopMetal1", 279.160, 569.260], ["TopMetal1", 279.160, 493.660], ["TopMetal1", 279.160, 418.060], ["TopMetal1", 279.160, 342.460], ["TopMetal1", 279.160, 266.860], ["TopMetal1", 279.160, 191.260], ["TopMetal1", 279.160, 115.660], ["TopMetal1", 279.160, 40.060], ["TopMetal1", 203.560, 644.860], ["TopMetal1", 203.560, 569.260], ["TopMetal1", 203.560, 493.660], ["TopMetal1", 203.560, 418.060], ["TopMetal1", 203.560, 342.460], ["TopMetal1", 203.560, 266.860], ["TopMetal1", 203.560, 191.260], ["TopMetal1", 203.560, 115.660], ["TopMetal1", 203.560, 40.060], ["TopMetal1", 127.960, 644.860], ["TopMetal1", 127.960, 569.260], ["TopMetal1", 127.960, 493.660], ["TopMetal1", 127.960, 418.060], ["TopMetal1", 127.960, 342.460], ["TopMetal1", 127.960, 266.860], ["TopMetal1", 127.960, 191.260], ["TopMetal1", 127.960, 115.660], ["TopMetal1", 127.960, 40.060], ["TopMetal1", 52.360, 644.860], ["TopMetal1", 52.360, 569.260], ["TopMetal1", 52.360, 493.660], ["TopMetal1", 52.360, 418.060], ["TopMetal1", 52.360, 342.460], ["TopMetal1", 52.360, 266.860], ["TopMetal1", 52.360, 191.260], ["TopMetal1", 52.360, 115.660], ["TopMetal1", 52.360, 40.060], ["TopMetal1", 4.920, 115.660], ["TopMetal1", 4.920, 40.060]]
+sources.VSS = [["TopMetal1", 1450.960, 644.860], ["TopMetal1", 1450.960, 569.260], ["TopMetal1", 1450.960, 493.660], ["TopMetal1", 1450.960, 418.060], ["TopMetal1", 1450.960, 342.460], ["TopMetal1", 1450.960, 266.860], ["TopMetal1", 1450.960, 191.260], ["TopMetal1", 1450.960, 115.660], ["TopMetal1", 1450.960, 40.060], ["TopMetal1", 1375.360, 644.860], ["TopMetal1", 1375.360, 569.260], ["TopMetal1", 1375.360, 493.660], ["TopMetal1", 1375.360, 418.060], ["TopMetal1", 1375.360, 342.460], ["TopMetal1", 1375.360, 266.860], ["TopMetal1", 1375.360, 191.260], ["TopMetal1", 1375.360, 115.660], ["TopMetal1", 1375.360, 40.060], ["TopMetal1", 1299.760, 644.860], ["TopMetal1", 1299.760, 569.260], ["TopMetal1", 1299.760, 493.660], ["TopMetal1", 1299.760, 418.060], ["TopMetal1", 1299.760, 342.460], ["TopMetal1", 1299.760, 266.860], ["TopMetal1", 1299.760, 191.260], ["TopMetal1", 1299.760, 115.660], ["TopMetal1", 1299.760, 40.060], ["TopMetal1", 1224.160, 644.860], ["TopMetal1", 1224.160, 569.260], ["TopMetal1", 1224.160, 493.660], ["TopMetal1", 1224.160, 418.060], ["TopMetal1", 1224.160, 342.460], ["TopMetal1", 1224.160, 266.860], ["TopMetal1", 1224.160, 191.260], ["TopMetal1", 1224.160, 115.660], ["TopMetal1", 1224.160, 40.060], ["TopMetal1", 1148.560, 644.860], ["TopMetal1", 1148.560, 569.260], ["TopMetal1", 1148.560, 493.660], ["TopMetal1", 1148.560, 418.060], ["TopMetal1", 1148.560, 342.460], ["TopMetal1", 1148.560, 266.860], ["TopMetal1", 1148.560, 191.260], ["TopMetal1", 1148.560, 115.660], ["TopMetal1", 1148.560, 40.060], ["TopMetal1", 1072.960, 644.860], ["TopMetal1", 1072.960, 569.260], ["TopMetal1", 1072.960, 493.660], ["TopMetal1", 1072.960, 418.060], ["TopMetal1", 1072.960, 342.460], ["TopMetal1", 1072.960, 266.860], ["TopMetal1", 1072.960, 191.260], ["TopMetal1", 1072.960, 115.660], ["TopMetal1", 1072.960, 40.060], ["TopMetal1", 997.360, 644.860], ["TopMetal1", 997.360, 569.260], ["TopMetal1", 997.360, 493.660], ["TopMetal1", 997.360, 418.060], ["TopMetal1", 997.360, 342.460], ["TopMetal1", 997.360, 266.860], ["TopMetal1", 997.360, 191.260], ["TopMetal1", 997.360, 115.660], ["TopMetal1", 997.360, 40.060], ["TopMetal1", 921.760, 644.860], ["TopMetal1", 921.760, 569.260], ["TopMetal1", 921.760, 493.660], ["TopMetal1", 921.760, 418.060], ["TopMetal1", 921.760, 342.460], ["TopMetal1", 921.760, 266.860], ["TopMetal1", 921.760, 191.260], ["TopMetal1", 921.760, 115.660], ["TopMetal1", 921.760, 40.060], ["TopMetal1", 846.160, 644.860], ["TopMetal1", 846.160, 569.260], ["TopMetal1", 846.160, 493.660], ["TopMetal1", 846.160, 418.060], ["TopMetal1", 846.160, 342.460], ["TopMetal1", 846.160, 266.860], ["TopMetal1", 846.160, 191.260], ["TopMetal1", 846.160, 115.660], ["TopMetal1", 846.160, 40.060], ["TopMetal1", 770.560, 644.860], ["TopMetal1", 770.560, 569.260], ["TopMetal1", 770.560, 493.660], ["TopMetal1", 770.560, 418.060], ["TopMetal1", 770.560, 342.460], ["TopMetal1", 770.560, 266.860], ["TopMetal1", 770.560, 191.260], ["TopMetal1", 770.560, 115.660], ["TopMetal1", 770.560, 40.060], ["TopMetal1", 694.960, 644.860], ["TopMetal1", 694.960, 569.260], ["TopMetal1", 694.960, 493.660], ["TopMetal1", 694.960, 418.060], ["TopMetal1", 694.960, 342.460], ["TopMetal1", 694.960, 266.860], ["TopMetal1", 694.960, 191.260], ["TopMetal1", 694.960, 115.660], ["TopMetal1", 694.960, 40.060], ["TopMetal1", 619.360, 644.860], ["TopMetal1", 619.360, 569.260], ["TopMetal1", 619.360, 493.660], ["TopMetal1", 619.360, 418.060], ["TopMetal1", 619.360, 342.460], ["TopMetal1", 619.360, 266.860], ["TopMetal1", 619.360, 191.260], ["TopMetal1", 619.360, 115.660], ["TopMetal1", 619.360, 40.060], ["TopMetal1", 543.760, 644.860], ["TopMetal1", 543.760, 569.260], ["TopMetal1", 543.760, 493.660], ["TopMetal1", 543.760, 418.060], ["TopMetal1", 543.760, 342.460], ["TopMetal1", 543.760, 266.860], ["TopMetal1", 543.760, 191.260], ["TopMetal1", 543.760, 115.660], ["TopMetal1", 543.760, 40.060], ["TopMetal1", 468.160, 644.860], ["TopMetal1", 468.160, 569.260], ["TopMetal1", 468.160, 493.660], ["TopMetal1", 468.160, 418.060], ["TopMetal1", 468.160, 342.460], ["TopMetal1", 468.160, 266.860], ["TopMetal1", 468.160, 191.260], ["TopMetal1", 468.160, 115.660], ["TopMetal1", 468.160, 40.060], ["TopMetal1", 392.560, 644.860], ["TopMetal1", 392.560, 569.260], ["TopMetal1", 392.560, 493.660], ["TopMetal1", 392.560, 418.060], ["TopMetal1", 392.560, 342.460], ["TopMetal1", 392.560, 266.860], ["TopMetal1", 392.560, 191.260], ["TopMetal1", 392.560, 115.660], ["TopMetal1", 392.560, 40.060], ["TopMetal1", 316.960, 644.860], ["TopMetal1", 316.960, 569.260], ["TopMetal1", 316.960, 493.660], ["TopMetal1", 316.960, 418.060], ["TopMetal1", 316.960, 342.460], ["TopMetal1", 316.960, 266.860], ["TopMetal1", 316.960, 191.260], ["TopMetal1", 316.960, 115.660], ["TopMetal1", 316.960, 40.060], ["TopMetal1", 241.360, 644.860], ["TopMetal1", 241.360, 569.260], ["TopMetal1", 241.360, 493.660], ["TopMetal1", 241.360, 418.060], ["TopMetal1", 241.360, 342.460], ["TopMetal1", 241.360, 266.860], ["TopMetal1", 241.360, 191.260], ["TopMetal1", 241.360, 115.660], ["TopMetal1", 241.360, 40.060], ["TopMetal1", 165.760, 644.860], ["TopMetal1", 165.760, 569.260], ["TopMetal1", 165.760, 493.660], ["TopMetal1", 165.760, 418.060], ["TopMetal1", 165.760, 342.460], ["TopMetal1", 165.760, 266.860], ["TopMetal1", 165.760, 191.260], ["TopMetal1", 165.760, 115.660], ["TopMetal1", 165.760, 40.060], ["TopMetal1", 90.160, 644.860], ["TopMetal1", 90.160, 569.260], ["TopMetal1", 90.160, 493.660], ["TopMetal1", 90.160, 418.060], ["TopMetal1", 90.160, 342.460], ["TopMetal1", 90.160, 266.860], ["TopMetal1", 90.160, 191.260], ["TopMetal1", 90.160, 115.660], ["TopMetal1", 90.160, 40.060], ["TopMetal1", 14.560, 644.860], ["TopMetal1", 14.560, 569.260], ["TopMetal1", 14.560, 493.660], ["TopMetal1", 14.560, 418.060], ["TopMetal1", 14.560, 342.460], ["TopMetal1", 14.560, 266.860], ["TopMetal1", 14.560, 191.260], ["TopMetal1", 14.560, 115.660], ["TopMetal1", 14.560, 40.060]]
