@@ -184,3 +184,46 @@ passed on the RTL.
        the release checker and by the pattern's own check) on the RTL
        before the fix
      - fixed; test=order passes (runs/011)
+
+Surviving mutants
+-----------------
+
+Sign-off draws 30 random mutants of the RTL at each level and runs the
+testbench against each. Four survived the eleven runs of run record 011, and
+one more attempt at a test from the pins was made for each. The ``resets``
+run now also asserts ``rst_n`` at six points between edges with an event
+offered and a release due at every port, and in each of the 258 cycles of
+the state clear while events wait. The new ``ageing`` run loads ports 0 and 1
+so that the state table is busy in the first cycle after every tick for about
+32,800 slots, and then expects queues left alone for over 65,536 slots to
+refill as aged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Mutant
+     - Result
+     - Reason
+   * - Second flop of a partition's reset synchronizer without its
+       asynchronous reset (top)
+     - survives
+     - The partition runs one edge longer after ``rst_n`` falls, but the
+       top's own synchronizer has already put the pin registers, the lookup
+       and the northbound station into reset, so nothing from that edge
+       reaches a pin, and the state clear that follows erases it.
+   * - Bitmap state clear's enable inverted (top)
+     - survives
+     - The inversion only moves clock pulses of the bitmap groups, which
+       hold zero from the partition's reset during the clear and reload the
+       bits that they already hold after ready.
+   * - Scrub gives up when the cycle after a tick is busy (top)
+     - caught by ``+test=ageing`` when drawn in port 0 or 1
+     - The aged queues do not refill and a due queue waits 33 edges without
+       a release. Only two ports can keep the table busy after every tick
+       at a slot period of 8, so the mutant in port 2 or 3 still survives.
+   * - Bitmap group 7 without reset (partition)
+     - survives
+     - The group is loaded with zeros at every edge of the partition's reset
+       and of the state clear after it, and nothing reads the bitmap before
+       ready, so the missing asynchronous clear cannot be seen at the pins.

@@ -79,9 +79,7 @@ GRT_LAYER_ADJUSTMENTS = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
 GRT_CONGESTION_ITERATIONS = 100
 ANTENNA_DIODE = sg13g2_antennanp
 ANTENNA_RATIO_MARGIN = 30
-# Decap cells fill the rows where they fit. Besides the decoupling, they
-# carry four times the Metal1 of plain fill cells, which the density rules need.
-FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
+FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # equivalence
 EQUIVALENCE_CLOCKS = clk
