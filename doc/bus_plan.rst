@@ -83,8 +83,8 @@ Worst slack of each hop
 
 The figures come from the project's flat timing (``make flat-timing``) of the
 routed levels with extracted parasitics, functional mode, setup at the slow
-corner and hold at the fast corner: run record 011, on the layouts built from
-commit 70245f9.
+corner and hold at the fast corner: run record 012, on the filled layouts of
+the RTL of commit 70245f9 with the partitions stacked at 718.2 um.
 
 .. list-table::
    :header-rows: 1
@@ -95,29 +95,29 @@ commit 70245f9.
      - u_port2
      - u_port3
    * - ``nb``, station to taps, setup / hold (ns)
-     - 3.493 / 0.422
-     - 3.083 / 0.558
-     - 2.687 / 0.686
-     - 2.325 / 0.821
+     - 3.569 / 0.386
+     - 3.157 / 0.507
+     - 2.807 / 0.644
+     - 2.429 / 0.777
    * - ``sb``, lane registers to pin registers, setup / hold (ns)
-     - 4.483 / 0.366
-     - 3.004 / 0.560
-     - 3.187 / 0.739
-     - 2.610 / 0.902
+     - 4.361 / 0.363
+     - 3.480 / 0.568
+     - 3.329 / 0.793
+     - 2.657 / 0.921
    * - ``nb`` feedthrough, worst pin to pin at slow (ns)
-     - 0.762
+     - 0.744
      - 0.480
      - 0.480
      -
    * - ``sb`` feedthrough, worst pin to pin at slow (ns)
-     - 0.609
-     - 0.597
+     - 0.617
+     - 0.596
      - 0.593
      -
 
 Each crossing of a partition now costs about 0.4 to 0.5 ns on ``nb``, so the
-slack at the taps falls from 3.5 ns at ``u_port0`` to 2.3 ns at ``u_port3``.
-All feedthroughs are inside the 0.8 ns budget. The worst, 0.762 ns, is the
+slack at the taps falls from 3.6 ns at ``u_port0`` to 2.4 ns at ``u_port3``.
+All feedthroughs are inside the 0.8 ns budget. The worst, 0.744 ns, is the
 first partition's, whose ``nb_in_*`` net comes from the station in the top.
 In the first layout (run record 006) the ``nb`` feedthroughs were over the
 budget on up to 51 of 167 bits, at 1.137 ns, because their output buffers had

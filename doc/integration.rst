@@ -163,9 +163,19 @@ Fill and density
 
 Both levels carry metal fill (Metal1 to TopMetal2) and Activ and GatPoly
 fill from the kit's own fill generator, each level's fill in its own top
-cell. The partitions' fill leaves bands free for the top's TopMetal2 straps.
-The extraction and the timing views do not see the fill. The density of each
-layer after fill is given in run record 012.
+cell. The partitions' fill leaves bands free for the top's TopMetal2 straps,
+and the top's fill keeps out of the partitions. The macro is filled to 2 um
+from its edge on every layer, so the chip's fill need not reach inside it.
+The extraction and the timing views do not see the fill. Drawn as a grounded
+net in a trial extraction, it cost at most 25 ps of setup in the top and 5 ps
+in a partition (``make fill-timing``, run record 012).
+
+After fill the macro meets the kit's global density rules for Activ (35.9%),
+GatPoly (21.4%), TopMetal1 (29.7%) and TopMetal2 (35.1%). Metal1 to Metal5
+stay below the 35% global minimum (31.1%, 21.1%, 23.1%, 23.4% and 20.2%), and
+Metal2 to Metal5 fall under the 25% minimum in many 800 um windows (worst
+18.9%, 21.6%, 20.4% and 17.9%). The chip's fill cannot reach inside the
+macro, so these rules stay open for the block (run record 012).
 
 Clocks
 ------
@@ -179,11 +189,11 @@ Clocks
      - Registers
    * - ``clk``
      - 7.466 ns / 40 ns
-     - 1.80 to 2.01 ns / 0.76 to 0.86 ns
+     - 1.80 to 2.06 ns / 0.77 to 0.85 ns
      - every register of the shaper, all SRAMs
    * - ``pclk``
      - 20 ns / 40 ns
-     - 0.40 to 0.41 ns / 0.16 to 0.17 ns
+     - 0.39 to 0.40 ns / 0.16 ns
      - the APB side of the bus interface only
 
 Insertion is counted from the pin to each register, midway between the early
@@ -298,10 +308,10 @@ this is ``g_port[0].u_ingress.entry[0][20]$_DFFE_PP_/CLK``, a register of port
 Hold at the event inputs is the tightest margin at the pins. With a minimum
 input delay of 0.0 ns, ``evtN_valid`` and ``evtN_data`` must not change before
 the block's clock has reached the reference register. In flat timing at the
-fast corner that arrival is 0.727 ns after the edge at the ``clk`` pin, and
-the worst event input (``evt3_data[2]`` into port 3's event buffer) then
-meets hold by 0.020 ns. A chip register clocked at the same instant as the
-block's ``clk`` pin must therefore give at least 0.71 ns of clock-to-output
+fast corner that arrival is 0.734 ns after the edge at the ``clk`` pin, and
+the worst event input (``evt2_data[24]`` into port 2's event buffer) then
+meets hold by 0.031 ns. A chip register clocked at the same instant as the
+block's ``clk`` pin must therefore give at least 0.70 ns of clock-to-output
 and wire delay at the fast corner, and more by as much as its own clock leads
 the block's pin.
 ``relN_credit`` counts from the same reference. The timing views carry a
