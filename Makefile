@@ -222,21 +222,7 @@ $(call level_lib,$(1),$(2)): $(BUILD)/$(1)/views/key
 endef
 $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(level),$(corner)))))
 
-# The partition's SPICE netlist lets the top's LVS compare the partition inside
-# it, whose own sign-off stays open on the global density rules.
-PARTITION_CDL := $(BUILD)/cqm_port/views/cqm_port.cdl
-CDL_MASTERS := $(KIT_DIR)/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl \
-  $(foreach m,$(call setting,cqm_port,MACRO_MASTERS),$(KIT_DIR)/sg13g2_sram/cdl/$(m).cdl)
-define cdl_rules
-$(PARTITION_CDL): $(BUILD)/cqm_port/final/stage.odb $(FLOW)/cdl.tcl
-	@mkdir -p $(BUILD)/cqm_port/views
-	$(call run_stage,cqm_port,cdl,$(call level_env,cqm_port,cdl) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
-	  INPUT_ODB=$(BUILD)/cqm_port/final/stage.odb CDL_MASTERS="$(CDL_MASTERS)" OUTPUT_CDL=$(PARTITION_CDL) \
-	  $(RUN_LAYOUT) $(FLOW)/cdl.tcl)
-endef
-$(eval $(cdl_rules))
-
-views: $(call level_lef,cqm_port) $(foreach corner,$(VIEW_CORNERS),$(call level_lib,cqm_port,$(corner))) $(PARTITION_CDL)
+views: $(call level_lef,cqm_port) $(foreach corner,$(VIEW_CORNERS),$(call level_lib,cqm_port,$(corner)))
 
 # Formal bounds on the top's event buffer: each task's verdict must match the
 # expectation in its .sby file (the tight bounds must fail).

@@ -7,9 +7,13 @@ synth = "build/cqm_port/synth.v"
 def = "build/cqm_port/final.def"
 gds = "build/cqm_port/final.gds"
 
-# The kit's density rules, on the filled GDS
+# The partition's density is judged in the top's run, which reads the filled
+# partitions whole. With a density rule open here the top could no longer take
+# the partition as checked, and would check it flat: the kit SRAMs' own
+# metal1_pin_Offgrid markers then fail its DRC, and its LVS extraction did not
+# end within the hour allowed (run record 012).
 [decks]
-density = true
+density = false
 
 [[mode]]
 name = "func"

@@ -7,12 +7,9 @@ synth = "build/draba_cqm/synth.v"
 def = "build/draba_cqm/final.def"
 gds = "build/draba_cqm/final.gds"
 
-# The kit's density rules, on the filled GDS
+# The kit's density rules, on the filled GDS, partitions included
 [decks]
 density = true
-# The partitions are checked inside the top, flat, so the extra rules would
-# take over an hour. They ran clean on the partition's own GDS.
-extra_rules = false
 
 [[mode]]
 name = "func"
@@ -67,9 +64,6 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 name = "cqm_port"
 lef = "build/cqm_port/views/cqm_port.lef"
 gds = "build/cqm_port/final.gds"
-# The partition's own run stays open on the global density rules, so the top's
-# LVS compares it against its SPICE netlist.
-netlist = "build/cqm_port/views/cqm_port.cdl"
 lib = { slow = "build/cqm_port/views/cqm_port_slow.lib", typical = "build/cqm_port/views/cqm_port_typ.lib", fast = "build/cqm_port/views/cqm_port_fast.lib" }
 
 [[crossing]]

@@ -88,7 +88,9 @@ EQUIVALENCE_CLOCKS = clk
 # unfilled over them, and TopMetal2 stays clear where the top's straps cross.
 FILL_EDGE_MARGIN = 2.0
 FILL_PIN_MARGIN = 5.0
-FILL_MACRO_MARGIN = 1.0
+# More than the 1.1 um that GatPoly fill keeps from an SRAM's own NWell,
+# which reaches its outline
+FILL_MACRO_MARGIN = 2.0
 FILL_STRAP_SPACE = 3.05
 FILL_PASSES = 0:0:all 0:3.25:top 0:6.5:top 0:9.75:top
 FILL_TOPMETAL_ROWS = 13.05 13.05

@@ -105,7 +105,9 @@ EQUIVALENCE_CLOCKS = clk pclk
 # their own GDS, so the top's fill keeps out of their outlines.
 FILL_EDGE_MARGIN = 2.0
 FILL_PIN_MARGIN = 5.0
-FILL_MACRO_MARGIN = 1.0
+# More than the 1.1 um that GatPoly fill keeps from an SRAM's own NWell,
+# which reaches its outline
+FILL_MACRO_MARGIN = 2.0
 FILL_STRAP_SPACE = 3.05
 FILL_PASSES = 0:0:all
 FILL_TOPMETAL_ROWS = 13.05 13.05
