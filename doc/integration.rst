@@ -92,7 +92,7 @@ block's pins against its own sinks.
   corner loaded, because with several loaded every view would take the slow
   clock-to-output delays. Pair each view with the same corner of the chip's
   own libraries.
-* The views carry no power. The block's power, 124 mW for the top with its
+* The views carry no power. The block's power, 123.6 mW for the top with its
   four partitions at the typical corner in the workload run, and its static
   drop rest on the kit SRAMs' power views, which exist at the typical corner
   only, so both are estimates.
@@ -130,7 +130,7 @@ edge, and the top's signals are routed up to TopMetal1.
 of 75.6 um and alternating. The abstract blocks every layer over the whole
 block, TopMetal2 included, so the chip routes nothing across it and its grid
 must reach both ends of every strap, on the west and the east edge (88 strap
-ends on each net). Fed there, the static drop in the top is 0.30% at its
+ends on each net). Fed there, the static drop in the top is 0.29% at its
 workload, against the 1.5% that the top may take of the specification's 3%.
 
 Pin order
@@ -167,14 +167,14 @@ cell. The partitions' fill leaves bands free for the top's TopMetal2 straps,
 and the top's fill keeps out of the partitions. The macro is filled to 2 um
 from its edge on every layer, so the chip's fill need not reach inside it.
 The extraction and the timing views do not see the fill. Drawn as a grounded
-net in a trial extraction, it cost at most 25 ps of setup in the top and 5 ps
+net in a trial extraction, it cost at most 24 ps of setup in the top and 5 ps
 in a partition (``make fill-timing``, run record 012).
 
-After fill the macro meets the kit's global density rules for Activ (35.9%),
-GatPoly (21.4%), TopMetal1 (29.7%) and TopMetal2 (35.1%). Metal1 to Metal5
-stay below the 35% global minimum (31.1%, 21.1%, 23.1%, 23.4% and 20.2%), and
+After fill the macro meets the kit's global density rules for Activ (35.8%),
+GatPoly (21.3%), TopMetal1 (29.7%) and TopMetal2 (35.1%). Metal1 to Metal5
+stay below the 35% global minimum (31.0%, 21.0%, 23.0%, 23.2% and 20.2%), and
 Metal2 to Metal5 fall under the 25% minimum in many 800 um windows (worst
-18.9%, 21.6%, 20.4% and 17.9%). The chip's fill cannot reach inside the
+18.9%, 21.4%, 20.3% and 17.9%). The chip's fill cannot reach inside the
 macro, so these rules stay open for the block (run record 012).
 
 Clocks

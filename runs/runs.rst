@@ -161,3 +161,30 @@ to global route use estimated wires; later ones use extracted parasitics.
      -
      -
      -
+   * - 012
+     - cqm_port
+     - fill, whole sign-off, SIGNOFF PASS, recorded
+     - +0.121
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 422,540 um2, 25,218 cells
+   * - 012
+     - draba_cqm
+     - fill, whole sign-off with density, SIGNOFF OPEN (Metal1 to Metal5 density), recorded
+     - +0.208
+     - 0
+     - +0.073
+     - 0
+     - 9 density rules open
+     - 158,014 um2, 5,431 cells
+   * - 012
+     - both, flat
+     - flat timing; fill drawn as ground costs 5 / 24 ps
+     - +0.176
+     - 0
+     - +0.031
+     -
+     -
+     -

@@ -18,16 +18,16 @@ cqm_port,wire_length_um,1.45482e+06
 draba_cqm,bench_event_latency_cycles,13
 draba_cqm,bench_op_interval_cycles,4
 draba_cqm,bench_release_latency_cycles,7
-draba_cqm,cell_area_um2,158450
+draba_cqm,cell_area_um2,158014
 draba_cqm,core_area_um2,5.0838e+06
 draba_cqm,die_area_um2,5.1102e+06
 draba_cqm,excepted_endpoints,384
 draba_cqm,exceptions,8
-draba_cqm,hold_slack_ns,0.059298
+draba_cqm,hold_slack_ns,0.072972
 draba_cqm,max_delays_ns,14.466
 draba_cqm,period_ns,7.466
-draba_cqm,power_mw,123.984
-draba_cqm,setup_slack_ns,0.383003
+draba_cqm,power_mw,123.595
+draba_cqm,setup_slack_ns,0.207846
 draba_cqm,synth_cells,5431
 draba_cqm,timed_endpoints,9532
-draba_cqm,wire_length_um,793576
+draba_cqm,wire_length_um,831883
