@@ -295,7 +295,7 @@ KIT_FILL_MACROS := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/macr
 FILL_SETTINGS_cqm_port := $(FLOW)/draba_cqm/config.mk
 define fill_rules
 $(BUILD)/$(1)/fill/key: $(BUILD)/$(1)/gds/routed.gds FORCE
-	@$(PYTHON) $(FLOW)/stamp.py $$@ $(BUILD)/$(1)/gds/routed.gds $(FLOW)/fill.py $(FLOW)/settings.py \
+	@$(PYTHON) $(FLOW)/stamp.py $$@ $(BUILD)/$(1)/gds/routed.gds $(FLOW)/fill.py $(FLOW)/metal_fill.py $(FLOW)/settings.py \
 	  $(FLOW)/$(1)/config.mk $(FILL_SETTINGS_$(1)) $(KIT_FILLER) $(KIT_FILL_MACROS)
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/fill/key

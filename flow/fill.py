@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Metal, Activ and GatPoly fill of a routed level by the kit's own fill generator."""
+"""Fill of a routed level: Activ, GatPoly, TopMetal1 and TopMetal2 by the kit's
+own fill generator, Metal1 to Metal5 by metal_fill at the kit's fill rules."""
 
 import argparse
 import hashlib
@@ -9,6 +10,7 @@ import sys
 
 import klayout.db as db
 
+from metal_fill import FILLER as METAL_FILLER, FillRules, metal_fill
 from settings import numbers, read_settings
 
 # layers by (layer, datatype): drawn, pin, fill and no-fill marker
@@ -19,6 +21,7 @@ LAYERS = {
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 DRAWN, PIN, FILLER, NOFILL = 0, 2, 22, 23
 EDGE_SEAL = (39, 0)
+TRANS = (26, 0)
 
 
 def fail(message):
@@ -72,6 +75,12 @@ def main():
     macro_margin = float(settings["FILL_MACRO_MARGIN"])
     strap_space = float(settings["FILL_STRAP_SPACE"])
     sram_layers = settings["FILL_SRAM_LAYERS"].split()
+    try:
+        rules = FillRules(settings)
+    except (KeyError, ValueError) as error:
+        fail("metal fill settings: %s" % error)
+    if METAL_FILLER != FILLER:
+        fail("the metal fill datatype differs from the kit's")
     os.makedirs(args.work, exist_ok=True)
 
     layout = db.Layout()
@@ -167,6 +176,8 @@ def main():
     environment["PDK"] = "ihp-sg13g2"
     environment["KLAYOUT_PATH"] = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout")
 
+    # The generator fills Activ, GatPoly and TopMetal only ("no_metal"):
+    # Metal1 to Metal5 are filled after it, at the kit's fill rules.
     # The generator puts its tiles on one grid from the origin. A later pass
     # shifts the work copy by part of a step and fills only what the earlier
     # ones left, at the generator's own spacing to their tiles; "top" passes
@@ -215,10 +226,9 @@ def main():
         pass_output = os.path.join(args.work, "pass%d_filled.gds" % number)
         work.write(pass_input)
         command = ["klayout", "-n", "sg13g2", "-zz", "-r", args.filler, "-rd", "output_file=" + pass_output]
-        if number > 1:
+        command += ["-rd", "no_metal"]
+        if number > 1 or layers == "top":
             command += ["-rd", "no_activ"]
-        if layers == "top":
-            command += ["-rd", "no_metal"]
         command.append(pass_input)
         with open(os.path.join(args.work, "pass%d.log" % number), "w") as log:
             result = subprocess.run(command, env=environment, stdout=log, stderr=subprocess.STDOUT)
@@ -262,6 +272,13 @@ def main():
         if new_tiles == 0 and number == 1:
             fail("the kit's fill script placed no fill")
 
+    # Metal1 to Metal5, drawn flat in the level's top cell on the fill datatype
+    try:
+        metal = metal_fill(layout, top, scratch, scratch_top, {name: keep_out[name] for name in rules.layers},
+                           dict(LAYERS, TRANS=TRANS[0]), inner, rules, print)
+    except ValueError as error:
+        fail(str(error))
+
     # Fill cells come back under the level's name, so that the partition's
     # and the top's never merge, and sit in the level's own top cell.
     fill_cells = {}
@@ -283,6 +300,12 @@ def main():
                     for polygon in region.transformed(trans).each():
                         box = polygon.bbox()
                         listing.write("%s %d %d %d %d\n" % (layer_names[layer_number], box.left, box.bottom, box.right, box.top))
+        for name, boxes in metal.items():
+            shapes = top.shapes(layout.layer(LAYERS[name], FILLER))
+            counts["%s metal fill" % name] = len(boxes)
+            for box in boxes:
+                shapes.insert(db.Box(*box))
+                listing.write("%s %d %d %d %d\n" % ((name,) + box))
 
     save = db.SaveLayoutOptions()
     save.format = "GDS2"

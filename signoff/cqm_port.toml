@@ -7,13 +7,10 @@ synth = "build/cqm_port/synth.v"
 def = "build/cqm_port/final.def"
 gds = "build/cqm_port/final.gds"
 
-# The partition's density is judged in the top's run, which reads the filled
-# partitions whole. With a density rule open here the top could no longer take
-# the partition as checked, and would check it flat: the kit SRAMs' own
-# metal1_pin_Offgrid markers then fail its DRC, and its LVS extraction did not
-# end within the hour allowed (run record 012).
+# The kit's density rules after fill: the partition is signed off with its
+# fill, and the top takes it as checked.
 [decks]
-density = false
+density = true
 
 [[mode]]
 name = "func"

@@ -113,6 +113,21 @@ FILL_PASSES = 0:0:all
 FILL_TOPMETAL_ROWS = 13.05 13.05
 FILL_PASS_SPACE = Metal:1.0 TopMetal:3.05
 FILL_SRAM_LAYERS = Activ GatPoly Metal1 Metal2 Metal3 Metal4
+# Metal1 to Metal5 fill (flow/metal_fill.py) at the rules of the decks that
+# sign-off runs: 0.42 um from drawn metal (MFil.c), 1.0 um from TRANS (MFil.d),
+# 1.0 to 5.0 um wide (M*Fil.a1, MFil.a2), 0.42 um between fill shapes
+# (M*Fil.b), on the 0.005 um grid. FILL_METAL_SPACE sets each layer's
+# fill-to-fill space; every pair of FILL_METAL_SIZES is a rectangle that is
+# fitted, the largest area first. Widths 1.35, 1.8, 2.3 and 2.8 um fit the
+# gaps of 4 to 7 free routing tracks.
+FILL_METAL_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5
+FILL_METAL_GRID = 0.005
+FILL_METAL_TO_METAL = 0.42
+FILL_METAL_TO_TRANS = 1.0
+FILL_METAL_WIDTH = 1.0 5.0
+FILL_METAL_MIN_SPACE = 0.42
+FILL_METAL_SPACE = Metal1:0.42 Metal2:0.42 Metal3:0.42 Metal4:0.9 Metal5:1.2
+FILL_METAL_SIZES = 5.0 3.8 2.8 2.3 1.8 1.35 1.0
 FILL_PIN_LAYERS = Metal2 Metal3 Metal4
 FILL_SUPPLY_PIN_LAYERS = TopMetal1 TopMetal2
 FILL_BLOCK_CELL = cqm_port
