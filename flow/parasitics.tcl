@@ -51,4 +51,9 @@ proc read_extracted {stem {nominal 0}} {
       read_spef ${stem}_$corner.spef
     }
   }
+  # a stage that read the port budgets moves the output delays that count
+  # from a reference pin (timing_setup.tcl); a timing view's session has none
+  if {[info procs match_reference_arrivals] ne ""} {
+    match_reference_arrivals
+  }
 }
