@@ -276,13 +276,14 @@ handoff: $(HANDOFF_BUILT) flat-equivalence pin-order
 GDS_CELLS_cqm_port = $(SC_GDS) $(foreach m,$(call setting,cqm_port,MACRO_MASTERS),$(call sram_gds,$(m)))
 GDS_CELLS_draba_cqm = $(SC_GDS) $(foreach m,$(call setting,draba_cqm,MACRO_MASTERS),$(call sram_gds,$(m))) \
   $(BUILD)/cqm_port/final.gds
+gds_lefs = $(TECH_LEF) $(SC_LEF) $(foreach m,$(call setting,$(1),MACRO_MASTERS),$(call sram_lef,$(m))) $(LAYOUT_LEFS_$(1))
 define gds_rules
 $(BUILD)/$(1)/gds/key: $(BUILD)/$(1)/final/stage.odb $(filter $(BUILD)/%,$(GDS_CELLS_$(1))) FORCE
 	@$(PYTHON) $(FLOW)/stamp.py $$@ $(BUILD)/$(1)/final/stage.def $(FLOW)/gds.py $(GDS_CELLS_$(1)) $(LAYER_MAP)
 
 $(BUILD)/$(1)/gds/routed.gds: $(BUILD)/$(1)/gds/key
 	$(call run_stage,$(1),gds,klayout -b -r $(FLOW)/gds.py -rd design=$(BUILD)/$(1)/final/stage.def -rd top=$(1) \
-	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(foreach m,$(call setting,$(1),MACRO_MASTERS),$(call sram_lef,$(m))) $(LAYOUT_LEFS_$(1))" \
+	  -rd lefs="$(call gds_lefs,$(1))" \
 	  -rd cells="$(GDS_CELLS_$(1))" -rd layer_map=$(LAYER_MAP) -rd output=$$@)
 endef
 $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
@@ -294,15 +295,17 @@ KIT_FILLER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py
 KIT_FILL_MACROS := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/macros/sg13g2_filler_*.lym)
 FILL_SETTINGS_cqm_port := $(FLOW)/draba_cqm/config.mk
 define fill_rules
-$(BUILD)/$(1)/fill/key: $(BUILD)/$(1)/gds/routed.gds FORCE
+$(BUILD)/$(1)/fill/key: $(BUILD)/$(1)/gds/routed.gds $(BUILD)/$(1)/final/stage.odb FORCE
 	@$(PYTHON) $(FLOW)/stamp.py $$@ $(BUILD)/$(1)/gds/routed.gds $(FLOW)/fill.py $(FLOW)/metal_fill.py $(FLOW)/settings.py \
-	  $(FLOW)/$(1)/config.mk $(FILL_SETTINGS_$(1)) $(KIT_FILLER) $(KIT_FILL_MACROS)
+	  $(FLOW)/$(1)/config.mk $(FILL_SETTINGS_$(1)) $(KIT_FILLER) $(KIT_FILL_MACROS) \
+	  $(BUILD)/$(1)/final/fill_guard_nets.txt $(BUILD)/$(1)/final/stage.def $(LAYER_MAP) $(call gds_lefs,$(1))
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/fill/key
 	@rm -rf $(BUILD)/$(1)/fill/work
 	$(call run_stage,$(1),fill,$(PYTHON) $(FLOW)/fill.py --input $(BUILD)/$(1)/gds/routed.gds --output $$@ --top $(1) \
 	  --settings $(FLOW)/$(1)/config.mk $(if $(FILL_SETTINGS_$(1)),--top-settings $(FILL_SETTINGS_$(1))) \
-	  --work $(BUILD)/$(1)/fill/work --filler $(KIT_FILLER))
+	  --work $(BUILD)/$(1)/fill/work --filler $(KIT_FILLER) --guard-nets $(BUILD)/$(1)/final/fill_guard_nets.txt \
+	  --def $(BUILD)/$(1)/final/stage.def --lefs "$(call gds_lefs,$(1))" --layer-map $(LAYER_MAP))
 	@rm -f $(BUILD)/$(1)/fill/work/*.gds
 endef
 $(foreach level,$(LEVELS),$(eval $(call fill_rules,$(level))))

@@ -10,7 +10,7 @@ import sys
 
 import klayout.db as db
 
-from metal_fill import FILLER as METAL_FILLER, FillRules, metal_fill
+from metal_fill import FILLER as METAL_FILLER, FillRules, guard_shapes, metal_fill
 from settings import numbers, read_settings
 
 # layers by (layer, datatype): drawn, pin, fill and no-fill marker
@@ -67,6 +67,10 @@ def main():
     parser.add_argument("--top-settings", help="the top's settings, for a partition under its straps")
     parser.add_argument("--work", required=True)
     parser.add_argument("--filler", required=True, help="the kit's fill script")
+    parser.add_argument("--guard-nets", required=True, help="nets that the metal fill keeps further from")
+    parser.add_argument("--def", dest="def_path", required=True, help="the routed DEF, for the guarded nets' wires")
+    parser.add_argument("--lefs", required=True, help="the LEF files of the DEF")
+    parser.add_argument("--layer-map", required=True)
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -274,8 +278,10 @@ def main():
 
     # Metal1 to Metal5, drawn flat in the level's top cell on the fill datatype
     try:
+        guard, listed, seen = guard_shapes(args.def_path, args.lefs.split(), args.layer_map, args.guard_nets, layout.dbu)
+        print("fill: %d of the %d guarded nets have wires in the DEF" % (seen, listed))
         metal = metal_fill(layout, top, scratch, scratch_top, {name: keep_out[name] for name in rules.layers},
-                           dict(LAYERS, TRANS=TRANS[0]), inner, rules, print)
+                           dict(LAYERS, TRANS=TRANS[0]), inner, rules, print, guard)
     except ValueError as error:
         fail(str(error))
 

@@ -14,6 +14,22 @@ proc report_slack {label} {
       [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
       [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
   }
+  # Feedthroughs from port to port: their budget is 0.8 ns pin to pin, so
+  # what the fill takes from their slack it adds to their delay.
+  set corner [lindex $::env(TIMING_CORNERS) 0]
+  foreach {from to} {nb_in_* nb_out_* sb_in_* sb_out_*} {
+    set ins [get_ports -quiet $from]
+    set outs [get_ports -quiet $to]
+    if {[llength $ins] == 0 || [llength $outs] == 0} {
+      continue
+    }
+    set worst [lindex [find_timing_paths -corner $corner -path_delay max -from $ins -to $outs] 0]
+    if {$worst eq ""} {
+      error "no path from $from to $to"
+    }
+    puts [format "timing: %s %s %s feedthrough %s to %s setup wns %.3f ns" $::env(DESIGN) $label $corner \
+      $from $to [sta::time_sta_ui [$worst slack]]]
+  }
 }
 
 read_extracted $::env(STAGE_DIR)/without_fill

@@ -22,6 +22,50 @@ from settings import numbers
 FILLER = 22
 NOFILL = 23
 TEXT = 25
+# the metal stack from the bottom: a guarded wire on TopMetal1 keeps fill off
+# the Metal5 under it
+STACK = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
+
+def guard_shapes(def_path, lefs, layer_map, nets_path, dbu):
+    """Wires of the nets listed in nets_path, from the routed DEF: {layer number: Region}."""
+    names = set()
+    with open(nets_path) as listing:
+        for line in listing:
+            if line.strip() and not line.startswith("#"):
+                names.add(line.split()[0])
+    if not names:
+        raise ValueError("%s lists no nets" % nets_path)
+    config = db.LEFDEFReaderConfiguration()
+    config.map_file = layer_map
+    config.lef_files = lefs
+    config.read_lef_with_def = False
+    config.paths_relative_to_cwd = True
+    config.macro_resolution_mode = 1
+    config.net_property_name = "NET"
+    config.produce_cell_outlines = False
+    config.produce_placement_blockages = False
+    config.produce_regions = False
+    config.dbu = dbu
+    options = db.LoadLayoutOptions()
+    options.lefdef_config = config
+    layout = db.Layout()
+    layout.dbu = dbu
+    layout.read(def_path, options)
+    top = layout.top_cell()
+    found = {}
+    seen = set()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        region = db.Region()
+        for shape in top.shapes(index).each():
+            name = shape.property("NET")
+            if name is not None and str(name) in names:
+                region.insert(shape.polygon)
+                seen.add(str(name))
+        if not region.is_empty():
+            found.setdefault(info.layer, db.Region()).insert(region)
+    return found, len(names), len(seen)
 
 
 class FillRules:
@@ -39,6 +83,8 @@ class FillRules:
             name, value = item.split(":")
             self.space[name] = float(value)
         self.sizes = sorted(float(value) for value in settings["FILL_METAL_SIZES"].split())
+        self.guard_space = float(settings["FILL_GUARD_SPACE"])
+        self.guard_neighbour = float(settings["FILL_GUARD_NEIGHBOUR"])
         self.check()
 
     def check(self):
@@ -111,12 +157,16 @@ def fill_layer(free, sizes, space, number, rule_space):
     return [polygon.bbox() for polygon in kept.each()], tiles.count() - kept.count()
 
 
-def metal_fill(layout, top, scratch, scratch_top, keep_out, layers, die, rules, log):
+def metal_fill(layout, top, scratch, scratch_top, keep_out, layers, die, rules, log, guard=None):
     """Fill Metal1 to Metal5 of a level.
 
     layout/top: the level's layout; scratch/scratch_top: its top-cell shapes and
     standard cells, without SRAMs and partitions; keep_out: a region per layer
     name in the level's units; layers: layer numbers by name; die: the die box.
+    guard: {layer number: Region} of the wires that the fill keeps further
+    from: FILL_GUARD_SPACE on their own layer, FILL_GUARD_NEIGHBOUR beyond
+    their edges on the layers above and below (TopMetal1 counts as the layer
+    above Metal5).
     Returns {layer name: [(left, bottom, right, top) of each fill rectangle in the level's units]}.
     """
     grid = rules.grid
@@ -146,6 +196,15 @@ def metal_fill(layout, top, scratch, scratch_top, keep_out, layers, die, rules, 
             grow = int(round(rules.to_trans / layout.dbu))
             blocked.insert(trans_layer.sized(grow, grow, 3))
         blocked.insert(keep_out.get(name, db.Region()))
+        if guard:
+            own = int(round(rules.guard_space / layout.dbu))
+            near = int(round(rules.guard_neighbour / layout.dbu))
+            position = STACK.index(name)
+            for other in STACK[max(position - 1, 0):position + 2]:
+                wires = guard.get(layers[other])
+                if wires is not None:
+                    grow = own if other == name else near
+                    blocked.insert(wires.sized(grow, grow, 3))
         free = (db.Region(die) - blocked).transformed(to_grid)
         # rounding to the grid may move an edge by half a unit outward: take one unit back
         free = free.sized(-1)

@@ -128,6 +128,15 @@ FILL_METAL_WIDTH = 1.0 5.0
 FILL_METAL_MIN_SPACE = 0.42
 FILL_METAL_SPACE = Metal1:0.42 Metal2:0.42 Metal3:0.42 Metal4:0.9 Metal5:1.2
 FILL_METAL_SIZES = 5.0 3.8 2.8 2.3 1.8 1.35 1.0
+# The metal fill keeps off the layers above and below the clock nets and the
+# nets under FILL_GUARD_SLACK of setup slack (the list that the final stage
+# writes), over and under their wires (FILL_GUARD_NEIGHBOUR beyond their
+# edges), and FILL_GUARD_SPACE from them on their own layer. Fill over and
+# under a wire is what cost the slack: a wider space on the wire's own layer
+# bought nothing more (run record 013).
+FILL_GUARD_SLACK = 0.3
+FILL_GUARD_SPACE = 0.42
+FILL_GUARD_NEIGHBOUR = 0.0
 FILL_PIN_LAYERS = Metal2 Metal3 Metal4
 FILL_SUPPLY_PIN_LAYERS = TopMetal1 TopMetal2
 FILL_BLOCK_CELL = cqm_port
