@@ -83,8 +83,9 @@ Worst slack of each hop
 
 The figures come from the project's flat timing (``make flat-timing``) of the
 routed levels with extracted parasitics, functional mode, setup at the slow
-corner and hold at the fast corner: run record 012, on the filled layouts of
-the RTL of commit 70245f9 with the partitions stacked at 718.2 um.
+corner and hold at the fast corner: run record 013, on the layouts of the RTL
+of commit 70245f9 with the partitions stacked at 718.2 um and the metal fill
+at the decks' rules. The extraction does not see the fill.
 
 .. list-table::
    :header-rows: 1
@@ -95,30 +96,36 @@ the RTL of commit 70245f9 with the partitions stacked at 718.2 um.
      - u_port2
      - u_port3
    * - ``nb``, station to taps, setup / hold (ns)
-     - 3.569 / 0.386
-     - 3.157 / 0.507
-     - 2.807 / 0.644
-     - 2.429 / 0.777
+     - 3.623 / 0.403
+     - 3.108 / 0.579
+     - 2.794 / 0.699
+     - 2.428 / 0.836
    * - ``sb``, lane registers to pin registers, setup / hold (ns)
-     - 4.361 / 0.363
-     - 3.480 / 0.568
-     - 3.329 / 0.793
-     - 2.657 / 0.921
+     - 4.260 / 0.394
+     - 3.691 / 0.555
+     - 3.078 / 0.796
+     - 2.615 / 0.917
    * - ``nb`` feedthrough, worst pin to pin at slow (ns)
-     - 0.744
+     - 0.789
      - 0.480
-     - 0.480
+     - 0.479
      -
    * - ``sb`` feedthrough, worst pin to pin at slow (ns)
-     - 0.617
-     - 0.596
-     - 0.593
+     - 0.609
+     - 0.600
+     - 0.594
      -
 
 Each crossing of a partition now costs about 0.4 to 0.5 ns on ``nb``, so the
 slack at the taps falls from 3.6 ns at ``u_port0`` to 2.4 ns at ``u_port3``.
-All feedthroughs are inside the 0.8 ns budget. The worst, 0.744 ns, is the
+All feedthroughs are inside the 0.8 ns budget. The worst, 0.789 ns, is the
 first partition's, whose ``nb_in_*`` net comes from the station in the top.
+It was 0.744 ns in run record 012. Since then the ECO stages of both levels
+time an output delay's reference pin as sign-off does, and no longer repair
+paths that only the flow's timer read short (flow notes, Repair on extracted
+wires). The metal fill, drawn as ground in the partition's extraction, adds 0.006 ns to
+the worst ``nb`` and ``sb`` feedthrough (``make fill-timing``, run record 013),
+which leaves the worst at 0.795 ns.
 In the first layout (run record 006) the ``nb`` feedthroughs were over the
 budget on up to 51 of 167 bits, at 1.137 ns, because their output buffers had
 been sized for a 10 fF pin load; the 0.17 pF load in the partition's

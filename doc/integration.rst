@@ -6,7 +6,7 @@ four ``cqm_port`` partitions (``u_port0`` to ``u_port3``, stacked from the
 south) and 19 SRAMs inside it. What the block does at its pins and registers
 is specified in *Draba-CQM interface*. This page gives what the chip needs
 around it. The figures come from the whole sign-off runs and the flat timing
-of run record 012, on the layouts that the hand-off files below are built
+of run record 013, on the layouts that the hand-off files below are built
 from.
 
 Hand-off files
@@ -161,21 +161,42 @@ file does not match the DEF that it names.
 Fill and density
 ----------------
 
-Both levels carry metal fill (Metal1 to TopMetal2) and Activ and GatPoly
-fill from the kit's own fill generator, each level's fill in its own top
-cell. The partitions' fill leaves bands free for the top's TopMetal2 straps,
-and the top's fill keeps out of the partitions. The macro is filled to 2 um
-from its edge on every layer, so the chip's fill need not reach inside it.
-The extraction and the timing views do not see the fill. Drawn as a grounded
-net in a trial extraction, it cost at most 24 ps of setup in the top and 5 ps
-in a partition (``make fill-timing``, run record 012).
+Both levels carry fill in their own top cells. Activ, GatPoly, TopMetal1
+and TopMetal2 come from the kit's own fill generator; Metal1 to Metal5 from
+the project's fill at the decks' own rules (0.42 um from metal, rectangles of
+1 to 5 um fitted to the gaps). The partitions' fill leaves bands free for the
+top's TopMetal2 straps, and the top's fill keeps out of the partitions. The
+macro is filled to 2 um from its edge on every layer, so the chip's fill need
+not reach inside it. The fill keeps off the layers over and under the clock
+nets and the nets with less than 0.3 ns of setup slack.
 
-After fill the macro meets the kit's global density rules for Activ (35.8%),
-GatPoly (21.3%), TopMetal1 (29.7%) and TopMetal2 (35.1%). Metal1 to Metal5
-stay below the 35% global minimum (31.0%, 21.0%, 23.0%, 23.2% and 20.2%), and
-Metal2 to Metal5 fall under the 25% minimum in many 800 um windows (worst
-18.9%, 21.4%, 20.3% and 17.9%). The chip's fill cannot reach inside the
-macro, so these rules stay open for the block (run record 012).
+Both levels pass the kit's density rules in their own sign-off runs, the
+global ones and those over every 800 um window (run record 013). Global
+densities of the top with its four partitions, as sign-off's deck read them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Density
+     - Bounds
+   * - Activ / GatPoly
+     - 35.8% / 21.3%
+     - 35 to 55% / at least 15%
+   * - Metal1 to Metal5
+     - 48.3%, 41.7%, 41.4%, 46.0% and 47.0%
+     - 35 to 60%
+   * - TopMetal1 / TopMetal2
+     - 29.6% / 35.1%
+     - 25 to 70%
+
+The extraction and the timing views do not see the fill. Drawn as a grounded
+net in a trial extraction (``make fill-timing``, run record 013), which bounds
+its coupling from above, it adds 13.9% to the partition's net capacitance and
+15.7% to the top's, and takes 0.042 ns of setup from the partition's worst
+path, 0.125 ns from the top's and 0.006 ns from the worst feedthroughs;
+hold loses nothing in the partition and 0.014 ns in the top at the fast
+corner.
 
 Clocks
 ------
@@ -189,7 +210,7 @@ Clocks
      - Registers
    * - ``clk``
      - 7.466 ns / 40 ns
-     - 1.80 to 2.06 ns / 0.77 to 0.85 ns
+     - 1.90 to 2.26 ns / 0.79 to 0.90 ns
      - every register of the shaper, all SRAMs
    * - ``pclk``
      - 20 ns / 40 ns
@@ -308,12 +329,14 @@ this is ``g_port[0].u_ingress.entry[0][20]$_DFFE_PP_/CLK``, a register of port
 Hold at the event inputs is the tightest margin at the pins. With a minimum
 input delay of 0.0 ns, ``evtN_valid`` and ``evtN_data`` must not change before
 the block's clock has reached the reference register. In flat timing at the
-fast corner that arrival is 0.734 ns after the edge at the ``clk`` pin, and
-the worst event input (``evt2_data[24]`` into port 2's event buffer) then
-meets hold by 0.031 ns. A chip register clocked at the same instant as the
-block's ``clk`` pin must therefore give at least 0.70 ns of clock-to-output
+fast corner that arrival is 0.786 ns after the edge at the ``clk`` pin, and
+the worst event input (``evt2_data[4]`` into port 2's event buffer) then
+meets hold by 0.018 ns. A chip register clocked at the same instant as the
+block's ``clk`` pin must therefore give at least 0.77 ns of clock-to-output
 and wire delay at the fast corner, and more by as much as its own clock leads
-the block's pin.
+the block's pin. The metal fill, drawn as ground in the top's extraction,
+takes 0.014 ns of the top's hold at the fast corner (run record 013), so give
+the chip's side some margin beyond this.
 ``relN_credit`` counts from the same reference. The timing views carry a
 setup and a hold constraint on each input against its clock pin, which a chip
 timed with the views checks.

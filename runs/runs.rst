@@ -188,3 +188,30 @@ to global route use estimated wires; later ones use extracted parasitics.
      -
      -
      -
+   * - 013
+     - cqm_port
+     - metal fill at the decks' rules, density rules on, whole sign-off, SIGNOFF PASS, recorded
+     - +0.102
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 422,309 um2, 25,218 cells
+   * - 013
+     - draba_cqm
+     - metal fill at the decks' rules, whole sign-off with density, SIGNOFF PASS, recorded
+     - +0.349
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 155,962 um2, 5,431 cells
+   * - 013
+     - both, flat
+     - flat timing; fill drawn as ground costs 0.042 / 0.125 ns of setup
+     - +0.219
+     - 0
+     - +0.018
+     -
+     -
+     -
