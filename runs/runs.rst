@@ -215,3 +215,12 @@ to global route use estimated wires; later ones use extracted parasitics.
      -
      -
      -
+   * - 014
+     - both
+     - release 1.0: clean clone of d98164e, ``make signoff`` and ``--release`` at both levels, SIGNOFF PASS
+     - +0.102 / +0.349
+     - 0
+     - +0.075 / +0.072
+     - 0
+     - 0
+     - same DEF and GDS sums as 013
