@@ -465,3 +465,15 @@ SIGNOFF_SCRIPTS += $(CHECK_COMMANDS)
 include tools/flat.mk
 include handoff.mk
 SIGNOFF_SCRIPTS += $(foreach target,check-floorplan pin-order flat-equivalence fill-timing,$(MAKE)\ --no-print-directory\ -f\ $(firstword $(MAKEFILE_LIST))\ $(target))
+
+# Release 1.0, rebuilt from its commit in a folder of its own: the start of the
+# frozen check (outline, ports, pins and pin order) and the power baseline.
+RELEASE_1_0 := d98164ed913e7b48f3cf0726e9bb22b2fc30bd75
+RELEASE_1_0_DIR := $(BUILD)/release-1.0
+.PHONY: release-1.0
+release-1.0: $(RELEASE_1_0_DIR)/src/.commit
+	$(MAKE) -C $(RELEASE_1_0_DIR)/src flow
+$(RELEASE_1_0_DIR)/src/.commit:
+	rm -rf $(RELEASE_1_0_DIR)/src && mkdir -p $(RELEASE_1_0_DIR)/src
+	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_DIR)/src
+	echo $(RELEASE_1_0) >$@

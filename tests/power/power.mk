@@ -1,0 +1,26 @@
+# Activity of the workload run: register load rates and SRAM enables
+#   make -f tests/power/power.mk power-activity
+
+include tb/bench.mk
+
+POWER_DIR ?= build/power
+POWER_BINARY := $(POWER_DIR)/obj/V$(BENCH_TOP)
+POWER_NETLISTS ?= build/cqm_port/synth.v build/draba_cqm/synth.v
+PYTHON ?= python3
+
+.PHONY: power-activity
+
+$(POWER_BINARY): $(BENCH_SOURCES) $(DESIGN_SOURCES) $(KIT_MODELS) tests/power/trace.sv
+	@mkdir -p $(POWER_DIR)
+	$(VERILATOR) $(VERILATOR_FLAGS) --trace --Mdir $(POWER_DIR)/obj $(BENCH_SOURCES) tests/power/trace.sv \
+	  $(KIT_MODELS) $(DESIGN_SOURCES) > $(POWER_DIR)/build.log 2>&1 || (tail -40 $(POWER_DIR)/build.log; exit 1)
+
+$(POWER_DIR)/workload.vcd: $(POWER_BINARY) $(BENCH_DATA)
+	$(POWER_BINARY) +test=workload +period_ns=$(BENCH_PERIOD_NS) +vcd=$@ > $(POWER_DIR)/workload.log 2>&1
+	@grep -x 'BENCH PASS' $(POWER_DIR)/workload.log
+
+power-activity: $(POWER_DIR)/workload.vcd $(POWER_NETLISTS)
+	$(PYTHON) tests/power/activity.py --vcd $< --scope tb_draba_cqm.dut --partition u_port0 \
+	  --partition-netlist $(word 1,$(POWER_NETLISTS)) --top-netlist $(word 2,$(POWER_NETLISTS)) \
+	  --output $(POWER_DIR)/activity.txt
+	@cat $(POWER_DIR)/activity.txt
