@@ -790,9 +790,150 @@ each other and against its own sinks, taking each partition's insertion delay
 from its timing view. ``pclk`` has a small tree of its own in the top region
 near the APB pins.
 
-Clock gates (``cqm_clock_gate``) are used for register banks that load
-only now and then, such as the bitmap groups, the configuration registers,
-the counters and the lookup's message registers.
+Clock gating
+------------
+
+A register bank that loads on a small share of the edges is clocked through
+a clock gate (``cqm_clock_gate``, the kit's ``sg13g2_slgcp_1``). The gate's
+latch is open while the clock is low, so the enable must settle before the
+rising edge at the gate's clock pin. That pin sees the edge earlier than the
+registers below it by the delay of the gated subtree, about 0.2 ns at the
+slow corner for 16 to 32 registers behind two buffer levels. Every enable
+below therefore comes straight from registers through at most a group
+compare and an AND-OR, and no enable is taken from an SRAM output or a
+port budget of more than 3.5 ns. The test pin of every gate is ``scan_en``,
+so that in ``shift`` every gate is on and the chains shift through gated
+and free registers alike. In capture (``scan_en`` at 0) the gates follow
+their enables, as in functional mode.
+
+A gate replaces the register's hold multiplexer where its enable equals the
+register's load condition. Where one gate serves a group of registers with
+different load conditions, such as 16 queues of a flag array, its enable is
+the OR of the group's conditions and each register keeps its own condition
+inside the group. A gate that is on while its registers hold therefore
+changes nothing, so every gated design is equal to the 1.0 RTL with the
+gates read as enables. A register with an asynchronous reset resets through
+its reset pin whatever its gate does, and after reset every enable is 0
+until its valid register is set, except the state clear's.
+
+Register groups of the partition. The load rates are the share of edges on
+which a group takes a new value in the workload run (``make power-activity``,
+run record 015).
+
+.. list-table:: Gated groups, ``cqm_port``
+   :header-rows: 1
+   :widths: 30 8 36 10
+
+   * - Group
+     - Flops
+     - Gate enable
+     - Load rate
+   * - shaper ``state_word``
+     - 64
+     - ``read_valid``
+     - 0.091
+   * - shaper ``elapse_*`` data
+     - 81
+     - ``state_valid``
+     - 0.087
+   * - shaper ``product_*`` data, ``late_back``, ``late_slot``
+     - 156
+     - ``elapse_valid``
+     - 0.174
+   * - shaper ``refill_*`` data, ``record_queue``, ``record_now``
+     - 174
+     - ``product_valid``
+     - 0.174
+   * - shaper ``wait_*`` data
+     - 184
+     - ``refill_valid``
+     - 0.174
+   * - shaper ``depart_*`` data
+     - 33
+     - ``wait_valid``
+     - 0.174
+   * - shaper ``record_committed``, ``record_excess``
+     - 48
+     - ``wait_valid & wait_writes``
+     - 0.015
+   * - shaper ``divide_*`` data
+     - 39
+     - ``depart_valid``
+     - 0.174
+   * - shaper ``early_back``, ``early_slot``
+     - 10
+     - ``event_valid``
+     - 0.087
+   * - shaper scrub index, read and check registers
+     - 41
+     - ``scrub_read``, ``scrub_read_valid``
+     - 0.122
+   * - shaper state clear counter
+     - 9
+     - ``!init_done``
+     - 0.025
+   * - shaper ``linked``, 16 groups of 16 queues
+     - 256
+     - link in ``product_*`` or release of a queue of the group
+     - 0.262 (any queue)
+   * - shaper ``aged``, 16 groups of 16 queues
+     - 256
+     - refill or scrub check of a queue of the group
+     - 0.012 (any queue)
+   * - shaper ``grades``, 16 groups of 16 queues
+     - 512
+     - ``depart_valid`` for a queue of the group
+     - 0.000 (any queue)
+   * - relink insertion, append, pop stages a to d, context
+     - 180
+     - the valid of the stage before (``event_valid | lap_take`` for insertion)
+     - 0.087 to 0.188
+   * - relink lap buffer, 4 entries
+     - 92
+     - ``lap_push`` to the entry
+     - 0.015
+   * - port bus event and profile taps
+     - 158
+     - the tap's match of valid and port
+     - 0.174 and 0.000
+   * - release lane data
+     - 10
+     - ``release_valid``
+     - 0.174
+   * - bitmap ``slot_time``
+     - 16
+     - ``tick``
+     - 0.124
+   * - bitmap slot groups (1.0)
+     - 128
+     - set, clear or state clear in the group
+     - 0.022
+
+About 2,430 of the partition's 2,663 flip-flops are then behind a gate. Left
+on the free clock are the valid and control bits, the shifting histories of
+ticks, releases and wheel advances (``release_history_queue`` takes a new
+value on 69% of the edges), the bitmap's wheel pointers, whose load
+conditions are deep in the first-slot search, ``release_queue``, whose load
+condition comes from the head table's output, and the lap buffer's indices.
+
+In the top, the ingress buffers' entries (eight gates of 28, enable
+``accept`` to that entry), the register block's clk-side copy of an APB
+access and its read hold, the slot period and the time base's slot count
+(``tick``) are gated, next to the 1.0 gates of the lookup's map word and
+northbound messages, the configuration words and the counters. The pclk
+side of ``cqm_apb`` and the top's pipeline registers that load on every
+edge stay as they are.
+
+The SRAM chip enables are already asserted only on edges that read or
+write. One read is not taken. The head table's port B is read for every pop,
+but for a bucket being drained the pop takes the head from the pipeline, on
+10.1% of the edges in the workload run. It stays, because the enable feeds
+the macro's pins, which the equivalence proof against 1.0 compares, and the
+read costs about 0.2 mW (14.2 pJ a read in the kit's typical view).
+
+The tree is built through the gates. Each gate is placed near the registers
+that it drives, so that its clock pin is close to its subtree and the
+enable's setup keeps the margin above.
 
 Power grid
 ----------
