@@ -477,3 +477,5 @@ $(RELEASE_1_0_DIR)/src/.commit:
 	rm -rf $(RELEASE_1_0_DIR)/src && mkdir -p $(RELEASE_1_0_DIR)/src
 	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_DIR)/src
 	echo $(RELEASE_1_0) >$@
+
+include tools/rtl_equivalence.mk

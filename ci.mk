@@ -1,21 +1,23 @@
 # Checks run on every landing: the function checks of both levels (with
 # line and branch coverage), the model's self-test, the formal bounds on the
-# event buffer's wait, the flow with its checks, and the early sign-off of
-# both levels on what the flow placed. Mutants are drawn once, at the top,
-# whose RTL holds the partition's.
+# event buffer's wait, the RTL against release 1.0, the flow with its checks,
+# and the early sign-off of both levels on what the flow placed. Mutants are
+# drawn once, at the top, whose RTL holds the partition's.
 
 CI_OUT := $(BUILD)/ci
 CI_JOBS ?= $(THREADS)
 SIGNOFF ?= signoff
 
-.PHONY: ci ci-model ci-formal ci-function ci-early
+.PHONY: ci ci-model ci-formal ci-function ci-rtl-equivalence ci-early
 
-ci: ci-model ci-formal ci-function ci-flow ci-early
+ci: ci-model ci-formal ci-function ci-rtl-equivalence ci-flow ci-early
 
 ci-model:
 	$(PYTHON) tests/model/test_cqm_model.py
 
 ci-formal: formal
+
+ci-rtl-equivalence: rtl-equivalence test-rtl-equivalence
 
 ci-function:
 	$(SIGNOFF) run signoff/cqm_port.toml --only lock,design,bench,coverage -j $(CI_JOBS) --out $(CI_OUT)/cqm_port.function
