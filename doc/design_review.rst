@@ -185,6 +185,61 @@ passed on the RTL.
        before the fix
      - fixed; test=order passes (runs/011)
 
+Clock gating review
+-------------------
+
+The clock gating plan (*Draba-CQM plan*, section Clock gating) was reviewed
+in the same way before its RTL was written, against the 1.0 RTL, the kit's
+views of ``sg13g2_slgcp_1`` and the 1.0 partition layout. The reviewer's
+runs were short simulations of the kit's gate model and timing reports of
+the 1.0 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - CG-1
+     - The time base's slot count was to be gated with ``tick``. That
+       register is set at the same edge as the count steps, so the gate
+       would open one edge late and ``SLOT_TIME`` would freeze or lag.
+       ``tests/unit/top_timebase_tb.sv`` failed on both readings of the plan.
+     - high
+     - The gate's enable is ``remaining == 0``, the count's own load
+       condition.
+     - ``make -f tools/unit_top.mk unit-top`` (top_timebase_tb) and
+       ``make rtl-equivalence`` at the top
+     - fixed; see run record 016
+   * - CG-2
+     - In simulation, a gated register with an asynchronous reset kept its
+       start value when the reset was already low at time zero, because it
+       saw neither a reset edge nor a clock. In a two-state random start the
+       state clear did not run on two seeds of eight, and ``linked``,
+       ``aged`` and ``SLOT_PERIOD`` started random.
+     - medium
+     - Every gate of registers with a reset is also open while the reset is
+       asserted, as the 1.0 register block's gates were.
+     - ``make -f tools/sim.mk sim-reset-start``, eight two-state random
+       starts with both resets low from time zero, which fails on all eight
+       with the reset terms taken out of the gates
+     - fixed; see run record 016
+   * - CG-3
+     - The plan's rule for enable timing did not hold for pop stage a,
+       whose enable is ``pop_start`` from the first-slot search (7.41 ns at
+       the slow corner in 1.0), and the early edge at a gate was given as
+       0.2 ns where the 1.0 layout shows 0.29 to 0.43 ns for 16 registers.
+     - low
+     - Pop stage a's bucket stays on the free clock. The plan gives the
+       measured early edge, and names the 1.0 bitmap groups as the one
+       enable that rests on timing alone.
+     - sign-off's gating checks (slack) at both levels and flat timing
+     - fixed; see run record 016
+
 Surviving mutants
 -----------------
 

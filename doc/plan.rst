@@ -797,11 +797,15 @@ A register bank that loads on a small share of the edges is clocked through
 a clock gate (``cqm_clock_gate``, the kit's ``sg13g2_slgcp_1``). The gate's
 latch is open while the clock is low, so the enable must settle before the
 rising edge at the gate's clock pin. That pin sees the edge earlier than the
-registers below it by the delay of the gated subtree, about 0.2 ns at the
-slow corner for 16 to 32 registers behind two buffer levels. Every enable
-below therefore comes straight from registers through at most a group
-compare and an AND-OR, and no enable is taken from an SRAM output or a
-port budget of more than 3.5 ns. The test pin of every gate is ``scan_en``,
+registers below it by the delay of the gated subtree. In the 1.0 layout this
+was 0.29 to 0.43 ns at the slow corner for the bitmap's groups of 16, and a
+group of 150 to 180 registers needs a third buffer level under the fanout
+limit of 8, which puts it near 0.6 to 0.8 ns. Every new enable below
+therefore comes straight from registers through at most a group compare and
+an AND-OR, or from a pin with a budget of 3.5 ns at most, and no enable is
+taken from an SRAM output or from the first-slot search. The 1.0 bitmap
+groups, whose enable passes the occupancy probe, are the one exception, and
+their margin (1.26 ns in 1.0) rests on timing alone. The test pin of every gate is ``scan_en``,
 so that in ``shift`` every gate is on and the chains shift through gated
 and free registers alike. In capture (``scan_en`` at 0) the gates follow
 their enables, as in functional mode.
@@ -813,8 +817,11 @@ the OR of the group's conditions and each register keeps its own condition
 inside the group. A gate that is on while its registers hold therefore
 changes nothing, so every gated design is equal to the 1.0 RTL with the
 gates read as enables. A register with an asynchronous reset resets through
-its reset pin whatever its gate does, and after reset every enable is 0
-until its valid register is set, except the state clear's.
+its reset pin whatever its gate does. Its gate is still kept open while the
+reset is asserted (``| !rst_n`` in the enable), because in simulation a
+reset that is already low at time zero gives no falling edge, and a gate
+that is shut would leave the register at its start value. After reset every
+enable is 0 until its valid register is set, except the state clear's.
 
 Register groups of the partition. The load rates are the share of edges on
 which a group takes a new value in the workload run (``make power-activity``,
@@ -884,8 +891,8 @@ run record 015).
      - 512
      - ``depart_valid`` for a queue of the group
      - 0.000 (any queue)
-   * - relink insertion, append, pop stages a to d, context
-     - 180
+   * - relink insertion, append, pop stages b to d, context
+     - 170
      - the valid of the stage before (``event_valid | lap_take`` for insertion)
      - 0.087 to 0.188
    * - relink lap buffer, 4 entries
@@ -909,17 +916,18 @@ run record 015).
      - set, clear or state clear in the group
      - 0.022
 
-About 2,430 of the partition's 2,663 flip-flops are then behind a gate. Left
+About 2,440 of the partition's 2,663 flip-flops are then behind a gate. Left
 on the free clock are the valid and control bits, the shifting histories of
 ticks, releases and wheel advances (``release_history_queue`` takes a new
 value on 69% of the edges), the bitmap's wheel pointers, whose load
-conditions are deep in the first-slot search, ``release_queue``, whose load
+conditions are deep in the first-slot search, pop stage a's bucket, which
+loads on ``pop_start`` from that search, ``release_queue``, whose load
 condition comes from the head table's output, and the lap buffer's indices.
 
 In the top, the ingress buffers' entries (eight gates of 28, enable
 ``accept`` to that entry), the register block's clk-side copy of an APB
 access and its read hold, the slot period and the time base's slot count
-(``tick``) are gated, next to the 1.0 gates of the lookup's map word and
+(on ``remaining == 0``, the edge at which ``tick`` is set) are gated, next to the 1.0 gates of the lookup's map word and
 northbound messages, the configuration words and the counters. The pclk
 side of ``cqm_apb`` and the top's pipeline registers that load on every
 edge stay as they are.
