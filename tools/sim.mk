@@ -37,3 +37,25 @@ sim-random-start: $(SIM_DIR)/files.f $(BENCH_DATA)
 	done
 	@! grep -L -x 'exit 0' $(SIM_DIR)/random_start_*.log | grep .
 	@! grep -L -x 'BENCH PASS' $(SIM_DIR)/random_start_*.log | grep .
+
+# Random two-state start with both resets low from time zero: a gated register
+# with a reset then sees neither a reset edge nor, if its gate is shut, a clock.
+RESET_START_SEEDS ?= 1 2 3 4 5 6 7 8
+RESET_START_SOURCES ?= $(DESIGN_SOURCES)
+
+.PHONY: sim-reset-start
+
+$(SIM_DIR)/reset_start.f: tests/reset/reset_start_tb.sv $(RESET_START_SOURCES) $(KIT_MODELS)
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' tests/reset/reset_start_tb.sv $(KIT_MODELS) $(RESET_START_SOURCES) > $@
+
+sim-reset-start: $(SIM_DIR)/reset_start.f
+	@for seed in $(RESET_START_SEEDS); do \
+	  poppy sim $(SIM_FLAGS) -f $< --top reset_start_tb --seed $$seed \
+	    --two-state=random:$$seed --two-state-module draba_cqm > $(SIM_DIR)/reset_start_$$seed.log 2>&1; \
+	  echo "exit $$?" >> $(SIM_DIR)/reset_start_$$seed.log; \
+	  printf 'reset start %-4s %-18s %s\n' $$seed "$$(grep -x 'RESET START PASS\|RESET START FAIL' $(SIM_DIR)/reset_start_$$seed.log | tail -1)" \
+	    "$$(tail -1 $(SIM_DIR)/reset_start_$$seed.log)"; \
+	done
+	@! grep -L -x 'exit 0' $(RESET_START_SEEDS:%=$(SIM_DIR)/reset_start_%.log) | grep .
+	@! grep -L -x 'RESET START PASS' $(RESET_START_SEEDS:%=$(SIM_DIR)/reset_start_%.log) | grep .
