@@ -14,7 +14,7 @@ module cqm_ingress (
   output logic        accepted
 );
 
-  logic [27:0] entry [2];
+  logic [1:0][27:0] entry;
   logic [3:0]  entry_delay [2];
   logic        write_pointer;
   logic        read_pointer;

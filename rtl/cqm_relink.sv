@@ -413,8 +413,7 @@ module cqm_relink
 
   // Lap buffer entries, each on its own gate
   for (genvar index = 0; index < LAP_DEPTH; index++) begin : gen_lap
-    logic      move_clk;
-    lap_move_t move;
+    logic move_clk;
 
     cqm_clock_gate u_move_gate (
       .clk         (clk),
@@ -424,10 +423,8 @@ module cqm_relink
     );
 
     always_ff @(posedge move_clk) begin
-      move <= lap_pushed;
+      lap_moves[index] <= lap_pushed;
     end
-
-    assign lap_moves[index] = move;
   end
 
   // Pop admission: one start every second cycle, a credit and a lap buffer entry for each pop in flight

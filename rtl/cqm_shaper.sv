@@ -95,7 +95,7 @@ module cqm_shaper
     .read_data  (state_read_data)
   );
 
-  // Flag arrays, assembled from their gated groups
+  // Flag arrays, each group of 16 queues on its own gates
   localparam int FLAG_GROUPS = 16;
   localparam int FLAG_WIDTH = 256 / FLAG_GROUPS;
 
@@ -728,9 +728,6 @@ module cqm_shaper
     logic linked_clk;
     logic aged_clk;
     logic grades_clk;
-    logic [FLAG_WIDTH-1:0] group_linked;
-    logic [FLAG_WIDTH-1:0] group_aged;
-    logic [FLAG_WIDTH-1:0][1:0] group_grades;
 
     assign linked_load = (product_valid && product_event.queue[7:4] == GROUP) || (release_valid && release_queue[7:4] == GROUP) || !rst_n;
     assign aged_load = (refill_valid && refill_queue[7:4] == GROUP) || (scrub_check_valid && scrub_check_queue[7:4] == GROUP) || !rst_n;
@@ -757,45 +754,35 @@ module cqm_shaper
       .gated_clk   (grades_clk)
     );
 
-    always_ff @(posedge linked_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        group_linked <= '0;
-      end else begin
-        for (int k = 0; k < FLAG_WIDTH; k++) begin
-          if (link_set && product_event.queue == {GROUP, 4'(k)}) begin
-            group_linked[k] <= 1'b1;
-          end else if (release_valid && release_queue == {GROUP, 4'(k)}) begin
-            group_linked[k] <= 1'b0;
-          end
+    for (genvar k = 0; k < FLAG_WIDTH; k++) begin : gen_queue
+      localparam logic [QUEUE_WIDTH-1:0] QUEUE = QUEUE_WIDTH'(g * FLAG_WIDTH + k);
+
+      always_ff @(posedge linked_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          linked[QUEUE] <= 1'b0;
+        end else if (link_set && product_event.queue == QUEUE) begin
+          linked[QUEUE] <= 1'b1;
+        end else if (release_valid && release_queue == QUEUE) begin
+          linked[QUEUE] <= 1'b0;
+        end
+      end
+
+      always_ff @(posedge aged_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          aged[QUEUE] <= 1'b1;
+        end else if (refill_valid && refill_writes && refill_queue == QUEUE) begin
+          aged[QUEUE] <= 1'b0;
+        end else if (scrub_age && scrub_check_queue == QUEUE) begin
+          aged[QUEUE] <= 1'b1;
+        end
+      end
+
+      always_ff @(posedge grades_clk) begin
+        if (depart_queue[3:0] == QUEUE[3:0]) begin
+          grades[QUEUE] <= depart_grade;
         end
       end
     end
-
-    always_ff @(posedge aged_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        group_aged <= '1;
-      end else begin
-        for (int k = 0; k < FLAG_WIDTH; k++) begin
-          if (refill_valid && refill_writes && refill_queue == {GROUP, 4'(k)}) begin
-            group_aged[k] <= 1'b0;
-          end else if (scrub_age && scrub_check_queue == {GROUP, 4'(k)}) begin
-            group_aged[k] <= 1'b1;
-          end
-        end
-      end
-    end
-
-    always_ff @(posedge grades_clk) begin
-      for (int k = 0; k < FLAG_WIDTH; k++) begin
-        if (depart_queue[3:0] == 4'(k)) begin
-          group_grades[k] <= depart_grade;
-        end
-      end
-    end
-
-    assign linked[g*FLAG_WIDTH +: FLAG_WIDTH] = group_linked;
-    assign aged[g*FLAG_WIDTH +: FLAG_WIDTH] = group_aged;
-    assign grades[g*FLAG_WIDTH +: FLAG_WIDTH] = group_grades;
   end
 
   assign release_grade = grades[release_queue];
