@@ -19,7 +19,7 @@ rtl_equivalence_command = $(RUN_RTL_EQUIVALENCE) --top $(1) --list $(RTL_EQUIVAL
   $(foreach lib,$(call rtl_equivalence_libs,$(1)),--lib $(lib)) \
   $(foreach b,$(call setting,$(1),SYNTH_BLACKBOXES),--blackbox $(b)) \
   $(foreach c,$(call setting,$(1),EQUIVALENCE_CLOCKS),--clock $(c)) \
-  --constant scan_en=0 --threads $(RTL_EQUIVALENCE_THREADS) --wall-seconds $(RTL_EQUIVALENCE_WALL_SECONDS) $(3)
+  --constant scan_en=0 --race-hold --threads $(RTL_EQUIVALENCE_THREADS) --wall-seconds $(RTL_EQUIVALENCE_WALL_SECONDS) $(3)
 
 .PHONY: rtl-equivalence test-rtl-equivalence $(foreach level,$(LEVELS),$(level).rtl-equivalence)
 

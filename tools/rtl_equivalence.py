@@ -92,6 +92,11 @@ def prove(args, name, root, files, netlist, stages, work):
     # turned off, and glitches and crossings go unchecked here.
     if len(args.clock) > 1:
         job.append("control_rule: off")
+    # A gate that is open during reset passes the edge at which the synchronized reset
+    # ends. The register stays cleared only if the reset outlasts that edge, which is
+    # the removal check of sign-off's timing, so the proof takes the clear as winning.
+    if args.race_hold:
+        job.append("race: hold")
     with open(os.path.join(folder, "job.yaml"), "w") as handle:
         handle.write("\n".join(job) + "\n")
 
@@ -121,6 +126,7 @@ def main():
     parser.add_argument("--constant", action="append", default=[], help="NAME=VALUE")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall-seconds", type=int, default=900)
+    parser.add_argument("--race-hold", action="store_true", help="a clear that ends at an edge wins over it")
     parser.add_argument("--expect", choices=["equivalent", "not-equivalent"], default="equivalent")
     args = parser.parse_args()
 
