@@ -434,10 +434,11 @@ ci-flow: $(LEVEL_FILES) views check-floorplan test-check-floorplan $(foreach lev
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_SCRIPTS ?=
-signoff: $(LEVEL_FILES) views
+SIGNOFF_FLAGS ?=
+signoff: $(LEVEL_FILES) views release-1.0
 	@status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  $$script || status=1; \
@@ -470,9 +471,10 @@ SIGNOFF_SCRIPTS += $(foreach target,check-floorplan pin-order flat-equivalence f
 # frozen check (outline, ports, pins and pin order) and the power baseline.
 RELEASE_1_0 := d98164ed913e7b48f3cf0726e9bb22b2fc30bd75
 RELEASE_1_0_DIR := $(BUILD)/release-1.0
+RELEASE_1_0_DEFS := $(foreach level,$(LEVELS),$(RELEASE_1_0_DIR)/src/build/$(level)/final.def)
 .PHONY: release-1.0
 release-1.0: $(RELEASE_1_0_DIR)/src/.commit
-	$(MAKE) -C $(RELEASE_1_0_DIR)/src flow
+	$(MAKE) -C $(RELEASE_1_0_DIR)/src $(foreach level,$(LEVELS),build/$(level)/final.def)
 $(RELEASE_1_0_DIR)/src/.commit:
 	rm -rf $(RELEASE_1_0_DIR)/src && mkdir -p $(RELEASE_1_0_DIR)/src
 	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_DIR)/src

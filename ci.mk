@@ -8,9 +8,9 @@ CI_OUT := $(BUILD)/ci
 CI_JOBS ?= $(THREADS)
 SIGNOFF ?= signoff
 
-.PHONY: ci ci-model ci-formal ci-function ci-rtl-equivalence ci-early
+.PHONY: ci ci-model ci-formal ci-function ci-rtl-equivalence ci-reset-start ci-early
 
-ci: ci-model ci-formal ci-function ci-rtl-equivalence ci-flow ci-early
+ci: ci-model ci-formal ci-function ci-rtl-equivalence ci-reset-start ci-flow ci-early
 
 ci-model:
 	$(PYTHON) tests/model/test_cqm_model.py
@@ -18,6 +18,9 @@ ci-model:
 ci-formal: formal
 
 ci-rtl-equivalence: rtl-equivalence test-rtl-equivalence
+
+ci-reset-start:
+	$(MAKE) -f tools/sim.mk sim-reset-start
 
 ci-function:
 	$(SIGNOFF) run signoff/cqm_port.toml --only lock,design,bench,coverage -j $(CI_JOBS) --out $(CI_OUT)/cqm_port.function

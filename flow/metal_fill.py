@@ -1,17 +1,4 @@
-"""Metal1 to Metal5 fill of a routed level at the kit's fill rules.
-
-The free area of a layer is the die less every shape of that layer (drawn,
-pin, any datatype), each grown by the fill-to-metal spacing, less the
-keep-outs that the caller gives. Rectangles are fitted into it one size after
-another, from the largest area down: every pair of the sizes in the settings,
-so that a gap between wires takes the width that fits it. Each free polygon
-takes its own origin (KLayout's fill with a local origin), and each size fills
-only what the larger ones left, less their fill-to-fill space.
-
-The work is done in a scratch layout whose database unit is the kit's
-manufacturing grid, so that every fill edge lies on that grid. The layers are
-filled in processes of their own.
-"""
+"""Metal1 to Metal5 fill of a routed level at the kit's fill rules."""
 
 import multiprocessing
 
@@ -169,6 +156,7 @@ def metal_fill(layout, top, scratch, scratch_top, keep_out, layers, die, rules, 
     above Metal5).
     Returns {layer name: [(left, bottom, right, top) of each fill rectangle in the level's units]}.
     """
+    # Fill is fitted on the manufacturing grid, so that every fill edge lies on it
     grid = rules.grid
     scale = layout.dbu / grid
     if abs(scale * round(1 / scale) - 1) > 1e-9:

@@ -1,7 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit d98164e, tagged ``v1.0``. Its layouts are those of run
+Release 1.0 is commit d98164e. A fresh clone lists no tags, so the release is named
+by its commit alone. Its layouts are those of run
 record 013 (commit 9d91508 and later change only documents). Every figure
 below comes from a clean clone of d98164e with an empty ``build/``, on the
 machine of the earlier runs, in the runs named here.

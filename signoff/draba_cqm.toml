@@ -105,3 +105,18 @@ workload = "test=workload"
 # make feed-points prints them from the routed layout.
 sources.VDD = [["TopMetal2", 1.000, 3309.760], ["TopMetal2", 1529.000, 3309.760], ["TopMetal2", 1.000, 3234.160], ["TopMetal2", 1529.000, 3234.160], ["TopMetal2", 1.000, 3158.560], ["TopMetal2", 1529.000, 3158.560], ["TopMetal2", 1.000, 3082.960], ["TopMetal2", 1529.000, 3082.960], ["TopMetal2", 1.000, 3007.360], ["TopMetal2", 1529.000, 3007.360], ["TopMetal2", 1.000, 2931.760], ["TopMetal2", 1529.000, 2931.760], ["TopMetal2", 1.000, 2856.160], ["TopMetal2", 1529.000, 2856.160], ["TopMetal2", 1.000, 2780.560], ["TopMetal2", 1529.000, 2780.560], ["TopMetal2", 1.000, 2704.960], ["TopMetal2", 1529.000, 2704.960], ["TopMetal2", 1.000, 2629.360], ["TopMetal2", 1529.000, 2629.360], ["TopMetal2", 1.000, 2553.760], ["TopMetal2", 1529.000, 2553.760], ["TopMetal2", 1.000, 2478.160], ["TopMetal2", 1529.000, 2478.160], ["TopMetal2", 1.000, 2402.560], ["TopMetal2", 1529.000, 2402.560], ["TopMetal2", 1.000, 2326.960], ["TopMetal2", 1529.000, 2326.960], ["TopMetal2", 1.000, 2251.360], ["TopMetal2", 1529.000, 2251.360], ["TopMetal2", 1.000, 2175.760], ["TopMetal2", 1529.000, 2175.760], ["TopMetal2", 1.000, 2100.160], ["TopMetal2", 1529.000, 2100.160], ["TopMetal2", 1.000, 2024.560], ["TopMetal2", 1529.000, 2024.560], ["TopMetal2", 1.000, 1948.960], ["TopMetal2", 1529.000, 1948.960], ["TopMetal2", 1.000, 1873.360], ["TopMetal2", 1529.000, 1873.360], ["TopMetal2", 1.000, 1797.760], ["TopMetal2", 1529.000, 1797.760], ["TopMetal2", 1.000, 1722.160], ["TopMetal2", 1529.000, 1722.160], ["TopMetal2", 1.000, 1646.560], ["TopMetal2", 1529.000, 1646.560], ["TopMetal2", 1.000, 1570.960], ["TopMetal2", 1529.000, 1570.960], ["TopMetal2", 1.000, 1495.360], ["TopMetal2", 1529.000, 1495.360], ["TopMetal2", 1.000, 1419.760], ["TopMetal2", 1529.000, 1419.760], ["TopMetal2", 1.000, 1344.160], ["TopMetal2", 1529.000, 1344.160], ["TopMetal2", 1.000, 1268.560], ["TopMetal2", 1529.000, 1268.560], ["TopMetal2", 1.000, 1192.960], ["TopMetal2", 1529.000, 1192.960], ["TopMetal2", 1.000, 1117.360], ["TopMetal2", 1529.000, 1117.360], ["TopMetal2", 1.000, 1041.760], ["TopMetal2", 1529.000, 1041.760], ["TopMetal2", 1.000, 966.160], ["TopMetal2", 1529.000, 966.160], ["TopMetal2", 1.000, 890.560], ["TopMetal2", 1529.000, 890.560], ["TopMetal2", 1.000, 814.960], ["TopMetal2", 1529.000, 814.960], ["TopMetal2", 1.000, 739.360], ["TopMetal2", 1529.000, 739.360], ["TopMetal2", 1.000, 663.760], ["TopMetal2", 1529.000, 663.760], ["TopMetal2", 1.000, 588.160], ["TopMetal2", 1529.000, 588.160], ["TopMetal2", 1.000, 512.560], ["TopMetal2", 1529.000, 512.560], ["TopMetal2", 1.000, 436.960], ["TopMetal2", 1529.000, 436.960], ["TopMetal2", 1.000, 361.360], ["TopMetal2", 1529.000, 361.360], ["TopMetal2", 1.000, 285.760], ["TopMetal2", 1529.000, 285.760], ["TopMetal2", 1.000, 210.160], ["TopMetal2", 1529.000, 210.160], ["TopMetal2", 1.000, 134.560], ["TopMetal2", 1529.000, 134.560], ["TopMetal2", 1.000, 58.960], ["TopMetal2", 1529.000, 58.960]]
 sources.VSS = [["TopMetal2", 1.000, 3271.960], ["TopMetal2", 1529.000, 3271.960], ["TopMetal2", 1.000, 3196.360], ["TopMetal2", 1529.000, 3196.360], ["TopMetal2", 1.000, 3120.760], ["TopMetal2", 1529.000, 3120.760], ["TopMetal2", 1.000, 3045.160], ["TopMetal2", 1529.000, 3045.160], ["TopMetal2", 1.000, 2969.560], ["TopMetal2", 1529.000, 2969.560], ["TopMetal2", 1.000, 2893.960], ["TopMetal2", 1529.000, 2893.960], ["TopMetal2", 1.000, 2818.360], ["TopMetal2", 1529.000, 2818.360], ["TopMetal2", 1.000, 2742.760], ["TopMetal2", 1529.000, 2742.760], ["TopMetal2", 1.000, 2667.160], ["TopMetal2", 1529.000, 2667.160], ["TopMetal2", 1.000, 2591.560], ["TopMetal2", 1529.000, 2591.560], ["TopMetal2", 1.000, 2515.960], ["TopMetal2", 1529.000, 2515.960], ["TopMetal2", 1.000, 2440.360], ["TopMetal2", 1529.000, 2440.360], ["TopMetal2", 1.000, 2364.760], ["TopMetal2", 1529.000, 2364.760], ["TopMetal2", 1.000, 2289.160], ["TopMetal2", 1529.000, 2289.160], ["TopMetal2", 1.000, 2213.560], ["TopMetal2", 1529.000, 2213.560], ["TopMetal2", 1.000, 2137.960], ["TopMetal2", 1529.000, 2137.960], ["TopMetal2", 1.000, 2062.360], ["TopMetal2", 1529.000, 2062.360], ["TopMetal2", 1.000, 1986.760], ["TopMetal2", 1529.000, 1986.760], ["TopMetal2", 1.000, 1911.160], ["TopMetal2", 1529.000, 1911.160], ["TopMetal2", 1.000, 1835.560], ["TopMetal2", 1529.000, 1835.560], ["TopMetal2", 1.000, 1759.960], ["TopMetal2", 1529.000, 1759.960], ["TopMetal2", 1.000, 1684.360], ["TopMetal2", 1529.000, 1684.360], ["TopMetal2", 1.000, 1608.760], ["TopMetal2", 1529.000, 1608.760], ["TopMetal2", 1.000, 1533.160], ["TopMetal2", 1529.000, 1533.160], ["TopMetal2", 1.000, 1457.560], ["TopMetal2", 1529.000, 1457.560], ["TopMetal2", 1.000, 1381.960], ["TopMetal2", 1529.000, 1381.960], ["TopMetal2", 1.000, 1306.360], ["TopMetal2", 1529.000, 1306.360], ["TopMetal2", 1.000, 1230.760], ["TopMetal2", 1529.000, 1230.760], ["TopMetal2", 1.000, 1155.160], ["TopMetal2", 1529.000, 1155.160], ["TopMetal2", 1.000, 1079.560], ["TopMetal2", 1529.000, 1079.560], ["TopMetal2", 1.000, 1003.960], ["TopMetal2", 1529.000, 1003.960], ["TopMetal2", 1.000, 928.360], ["TopMetal2", 1529.000, 928.360], ["TopMetal2", 1.000, 852.760], ["TopMetal2", 1529.000, 852.760], ["TopMetal2", 1.000, 777.160], ["TopMetal2", 1529.000, 777.160], ["TopMetal2", 1.000, 701.560], ["TopMetal2", 1529.000, 701.560], ["TopMetal2", 1.000, 625.960], ["TopMetal2", 1529.000, 625.960], ["TopMetal2", 1.000, 550.360], ["TopMetal2", 1529.000, 550.360], ["TopMetal2", 1.000, 474.760], ["TopMetal2", 1529.000, 474.760], ["TopMetal2", 1.000, 399.160], ["TopMetal2", 1529.000, 399.160], ["TopMetal2", 1.000, 323.560], ["TopMetal2", 1529.000, 323.560], ["TopMetal2", 1.000, 247.960], ["TopMetal2", 1529.000, 247.960], ["TopMetal2", 1.000, 172.360], ["TopMetal2", 1529.000, 172.360], ["TopMetal2", 1.000, 96.760], ["TopMetal2", 1529.000, 96.760], ["TopMetal2", 1.000, 21.160], ["TopMetal2", 1529.000, 21.160]]
+
+# Release 1.1: 1.0's outline, ports, pins and pin order, built from the 1.0 commit by make release-1.0
+[frozen]
+start = "build/release-1.0/src/build/draba_cqm/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.1 drops into the chip where 1.0 was placed"
+
+# Release 1.1 goals: power 25% below 1.0, and no more cell area than 1.0 (run record 013)
+[[goal]]
+figure = "power_mw"
+max = 96
+
+[[goal]]
+figure = "cell_area_um2"
+max = 155963

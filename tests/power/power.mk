@@ -24,3 +24,15 @@ power-activity: $(POWER_DIR)/workload.vcd $(POWER_NETLISTS)
 	  --partition-netlist $(word 1,$(POWER_NETLISTS)) --top-netlist $(word 2,$(POWER_NETLISTS)) \
 	  --output $(POWER_DIR)/activity.txt
 	@cat $(POWER_DIR)/activity.txt
+
+# sign-off's per-instance power of each level, by cell class and unit
+POWER_SIGNOFF ?= build/signoff
+POWER_LEVELS ?= cqm_port draba_cqm
+
+.PHONY: power-classes
+
+power-classes:
+	@for level in $(POWER_LEVELS); do \
+	  $(PYTHON) tests/power/power_classes.py --instances $(POWER_SIGNOFF)/$$level/power/instances.tsv \
+	    --netlist build/$$level/final.v --label $$level || exit 1; \
+	done
