@@ -185,3 +185,15 @@ not pair, so they now keep their 1.0 names. Flat timing failed the
 feedthrough budget in ``u_port0``: 7 of 171 northbound bits took up to
 0.848 ns against 0.80 ns at the slow corner. These three items are open,
 and the layouts are rebuilt from the renamed RTL.
+
+Clock tree
+----------
+
+The tree is built through the gates. ``make clock-report`` (excerpts in
+runs/excerpts/clock_report_gating.txt) puts the partition's internal
+insertion at the slow corner at 0.848 ns mean with a spread of 0.063 ns in
+1.0, and at 1.136 ns with a spread of 0.108 ns gated. Flat, every clk
+register lay within 0.313 ns (1.0) and 0.231 ns (gated) of each other, and
+both runs passed the 0.300 ns bound to the flat mean. The scan shift
+simulation and fill timing of the gated layouts were not run to the end in
+this record, because the flat timing check before them failed.
