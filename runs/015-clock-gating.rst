@@ -194,6 +194,12 @@ runs/excerpts/clock_report_gating.txt) puts the partition's internal
 insertion at the slow corner at 0.848 ns mean with a spread of 0.063 ns in
 1.0, and at 1.136 ns with a spread of 0.108 ns gated. Flat, every clk
 register lay within 0.313 ns (1.0) and 0.231 ns (gated) of each other, and
-both runs passed the 0.300 ns bound to the flat mean. The scan shift
-simulation and fill timing of the gated layouts were not run to the end in
-this record, because the flat timing check before them failed.
+both runs passed the 0.300 ns bound to the flat mean.
+
+The other own checks of that ``make signoff`` on the gated layouts: the scan
+shift simulation passed through all ten chains with the gates in place (0
+wrong bits), and the four-state run, the floorplan checks, the pin order and
+the flat netlist equivalence passed. Fill timing failed in the partition.
+With the fill drawn as ground, setup at the slow corner fell from +0.087 to
+-0.083 ns (flow timer, capacitance +12.96%). That is open, next to the
+feedthrough budget and the mutant bar.
