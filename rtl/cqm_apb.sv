@@ -20,6 +20,7 @@ module cqm_apb (
 
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   output logic        access,
   output logic        access_write,
   output logic [9:0]  access_address,
@@ -141,17 +142,33 @@ module cqm_apb (
   // The copy is taken at most three clk edges after the request rises, far
   // inside the time a presetn pulse needs before the held registers can load
   // again.
-  always_ff @(posedge clk) begin
-    if (take) begin
-      access_write <= held_write;
-      access_address <= held_address;
-      access_write_data <= held_write_data;
-      access_strobe <= held_strobe;
-    end
-    if (access) begin
-      read_hold <= access_read_data;
-      error_hold <= access_error;
-    end
+  logic copy_clk;
+  logic hold_clk;
+
+  cqm_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  cqm_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    access_write <= held_write;
+    access_address <= held_address;
+    access_write_data <= held_write_data;
+    access_strobe <= held_strobe;
+  end
+
+  always_ff @(posedge hold_clk) begin
+    read_hold <= access_read_data;
+    error_hold <= access_error;
   end
 
   // The edge detect resets to 1, so a request left high across a core reset

@@ -148,15 +148,31 @@ module cqm_bitmap
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_time <= '0;
       cur_time <= '0;
       cur <= '0;
       drain <= '0;
     end else begin
-      slot_time <= time_next;
       cur_time <= cur_time_next;
       cur <= cur_next;
       drain <= drain_next;
+    end
+  end
+
+  // The slot time moves only on a tick. Its gate is open during reset, as the groups' are.
+  logic slot_clk;
+
+  cqm_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (tick || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_time <= '0;
+    end else begin
+      slot_time <= time_next;
     end
   end
 

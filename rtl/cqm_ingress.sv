@@ -2,6 +2,7 @@
 module cqm_ingress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        event_valid,
   input  logic [27:0] event_data,
   output logic        event_ready,
@@ -13,7 +14,7 @@ module cqm_ingress (
   output logic        accepted
 );
 
-  logic [27:0] entry [2];
+  logic [1:0][27:0] entry;
   logic [3:0]  entry_delay [2];
   logic        write_pointer;
   logic        read_pointer;
@@ -27,10 +28,19 @@ module cqm_ingress (
   assign head_data = entry[read_pointer];
   assign head_delay = entry_delay[read_pointer];
 
-  // buffer entries load straight from the pins
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      entry[write_pointer] <= event_data;
+  // buffer entries load straight from the pins, each on its own gate
+  for (genvar index = 0; index < 2; index++) begin : g_entry
+    logic entry_clk;
+
+    cqm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (accept && write_pointer == 1'(index)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[index] <= event_data;
     end
   end
 

@@ -105,6 +105,7 @@ module cqm_port
   cqm_port_bus u_bus (
     .clk                  (clk),
     .rst_n                (reset_n),
+    .scan_en              (scan_en),
     .port_id              (port_id),
     .nb_in_event_valid    (nb_in_event_valid),
     .nb_in_event_port     (nb_in_event_port),
@@ -150,6 +151,7 @@ module cqm_port
   cqm_shaper #(.SLOTS(SLOTS)) u_shaper (
     .clk           (clk),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .event_valid   (event_valid),
     .event_data    (event_data),
     .event_delay    (event_delay),
@@ -208,6 +210,7 @@ module cqm_port
   cqm_relink #(.SLOTS(SLOTS)) u_relink (
     .clk           (clk),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .event_valid   (insert_valid),
     .event_bucket  (insert_bucket),
     .event_queue   (insert_queue),
@@ -232,6 +235,7 @@ module cqm_port
   cqm_release u_release (
     .clk                (clk),
     .rst_n              (reset_n),
+    .scan_en            (scan_en),
     .credit_pulse       (credit_pulse),
     .release_load       (release_load),
     .release_load_queue (release_load_queue),

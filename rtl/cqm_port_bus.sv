@@ -2,6 +2,7 @@
 module cqm_port_bus (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [1:0]   port_id,
 
   input  logic         nb_in_event_valid,
@@ -77,14 +78,30 @@ module cqm_port_bus (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (event_match) begin
-      event_data <= nb_in_event_data;
-      event_delay <= nb_in_event_delay;
-    end
-    if (profile_match) begin
-      profile_data <= nb_in_profile_data;
-    end
+  logic event_clk;
+  logic profile_clk;
+
+  cqm_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (event_match),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  cqm_clock_gate u_profile_gate (
+    .clk         (clk),
+    .enable      (profile_match),
+    .test_enable (scan_en),
+    .gated_clk   (profile_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
+    event_data <= nb_in_event_data;
+    event_delay <= nb_in_event_delay;
+  end
+
+  always_ff @(posedge profile_clk) begin
+    profile_data <= nb_in_profile_data;
   end
 
   // Lanes: our own lane from our registers, the others passed on

@@ -109,10 +109,19 @@ module cqm_regs (
 
   assign period_written = (slot_period & ~write_mask[15:0]) | (access_write_data[15:0] & write_mask[15:0]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic period_clk;
+
+  cqm_clock_gate u_period_gate (
+    .clk         (clk),
+    .enable      ((write_access & (access_address == WORD_SLOT_PERIOD)) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (period_clk)
+  );
+
+  always_ff @(posedge period_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_period <= 16'd64;
-    end else if (write_access & (access_address == WORD_SLOT_PERIOD)) begin
+    end else begin
       slot_period <= (period_written < 16'd8) ? 16'd8 : period_written;
     end
   end

@@ -4,6 +4,7 @@ module cqm_release
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    credit_pulse,
   input  logic                    release_load,
   input  logic [QUEUE_WIDTH-1:0]  release_load_queue,
@@ -32,13 +33,26 @@ module cqm_release
     if (!rst_n) begin
       release_valid <= 1'b0;
       lane_valid <= 1'b0;
-      lane_data <= '0;
     end else begin
       release_valid <= release_load;
       lane_valid <= release_valid;
-      if (release_valid) begin
-        lane_data <= {release_grade, release_queue};
-      end
+    end
+  end
+
+  logic lane_clk;
+
+  cqm_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (release_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_data <= '0;
+    end else begin
+      lane_data <= {release_grade, release_queue};
     end
   end
 

@@ -12,6 +12,7 @@ module cqm_relink
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    event_valid,
   input  logic [SLOT_BITS-1:0]    event_bucket,
   input  logic [QUEUE_WIDTH-1:0]  event_queue,
@@ -183,11 +184,20 @@ module cqm_relink
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic insert_clk;
+
+  cqm_clock_gate u_insert_gate (
+    .clk         (clk),
+    .enable      (event_valid || lap_take),
+    .test_enable (scan_en),
+    .gated_clk   (insert_clk)
+  );
+
+  always_ff @(posedge insert_clk) begin
     if (event_valid) begin
       insert_bucket <= event_bucket;
       insert_entry <= '{queue: event_queue, laps: event_laps};
-    end else if (lap_take) begin
+    end else begin
       insert_bucket <= lap_moves[lap_read_index].bucket;
       insert_entry <= lap_moves[lap_read_index].entry;
     end
@@ -208,11 +218,18 @@ module cqm_relink
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (insert_valid) begin
-      append_bucket <= insert_bucket;
-      append_entry <= insert_entry;
-    end
+  logic append_clk;
+
+  cqm_clock_gate u_append_gate (
+    .clk         (clk),
+    .enable      (insert_valid),
+    .test_enable (scan_en),
+    .gated_clk   (append_clk)
+  );
+
+  always_ff @(posedge append_clk) begin
+    append_bucket <= insert_bucket;
+    append_entry <= insert_entry;
   end
 
   // Empty bucket: head and tail written at once
@@ -266,16 +283,23 @@ module cqm_relink
     end
   end
 
+  logic pop_b_clk;
+
+  cqm_clock_gate u_pop_b_gate (
+    .clk         (clk),
+    .enable      (pop_a_live),
+    .test_enable (scan_en),
+    .gated_clk   (pop_b_clk)
+  );
+
   // The head of a bucket being drained comes from the pop ahead, not from the head table
-  always_ff @(posedge clk) begin
-    if (pop_a_live) begin
-      pop_b_bucket <= pop_a_bucket;
-      pop_b_from_next <= pop_a_same_c && !pop_c_override;
-      pop_b_from_forward <= pop_a_same_c ? pop_c_override : pop_a_same_d ? !pop_d_last : context_valid && context_bucket == pop_a_bucket;
-      pop_b_forward <= pop_a_same_c ? pop_c_successor : pop_a_same_d ? pop_d_successor : context_head;
-      pop_b_tail_forward <= tail_a_write && tail_a_address == 8'(pop_a_bucket);
-      pop_b_tail_queue <= tail_a_write_data[7:0];
-    end
+  always_ff @(posedge pop_b_clk) begin
+    pop_b_bucket <= pop_a_bucket;
+    pop_b_from_next <= pop_a_same_c && !pop_c_override;
+    pop_b_from_forward <= pop_a_same_c ? pop_c_override : pop_a_same_d ? !pop_d_last : context_valid && context_bucket == pop_a_bucket;
+    pop_b_forward <= pop_a_same_c ? pop_c_successor : pop_a_same_d ? pop_d_successor : context_head;
+    pop_b_tail_forward <= tail_a_write && tail_a_address == 8'(pop_a_bucket);
+    pop_b_tail_queue <= tail_a_write_data[7:0];
   end
 
   // Pop stage b: head and tail compared
@@ -296,16 +320,23 @@ module cqm_relink
     end
   end
 
+  logic pop_c_clk;
+
+  cqm_clock_gate u_pop_c_gate (
+    .clk         (clk),
+    .enable      (pop_b_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pop_c_clk)
+  );
+
   // An insertion that appends behind the popped tail becomes its successor
-  always_ff @(posedge clk) begin
-    if (pop_b_valid) begin
-      pop_c_bucket <= pop_b_bucket;
-      pop_c_head <= pop_b_head;
-      pop_c_last <= pop_b_raw_last && !pop_b_appended;
-      pop_c_override <= pop_b_raw_last && pop_b_appended;
-      pop_c_pending <= pop_b_raw_last && insert_valid && insert_bucket == pop_b_bucket;
-      pop_c_successor <= pop_b_appended_entry;
-    end
+  always_ff @(posedge pop_c_clk) begin
+    pop_c_bucket <= pop_b_bucket;
+    pop_c_head <= pop_b_head;
+    pop_c_last <= pop_b_raw_last && !pop_b_appended;
+    pop_c_override <= pop_b_raw_last && pop_b_appended;
+    pop_c_pending <= pop_b_raw_last && insert_valid && insert_bucket == pop_b_bucket;
+    pop_c_successor <= pop_b_appended_entry;
   end
 
   // Pop stage c: successor read, bitmap clear, lap move
@@ -326,17 +357,33 @@ module cqm_relink
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop_c_valid) begin
-      pop_d_bucket <= pop_c_bucket;
-      pop_d_last <= pop_c_last;
-      pop_d_override <= pop_c_override;
-      pop_d_forward <= pop_c_successor;
-    end
+  logic pop_d_clk;
+
+  cqm_clock_gate u_pop_d_gate (
+    .clk         (clk),
+    .enable      (pop_c_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pop_d_clk)
+  );
+
+  always_ff @(posedge pop_d_clk) begin
+    pop_d_bucket <= pop_c_bucket;
+    pop_d_last <= pop_c_last;
+    pop_d_override <= pop_c_override;
+    pop_d_forward <= pop_c_successor;
   end
 
   // Pop stage d: successor known, kept as the bucket head
   assign pop_d_successor = pop_d_override ? pop_d_forward : next_b_read_data;
+
+  logic context_clk;
+
+  cqm_clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      (pop_d_valid),
+    .test_enable (scan_en),
+    .gated_clk   (context_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -346,11 +393,9 @@ module cqm_relink
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop_d_valid) begin
-      context_bucket <= pop_d_bucket;
-      context_head <= pop_d_successor;
-    end
+  always_ff @(posedge context_clk) begin
+    context_bucket <= pop_d_bucket;
+    context_head <= pop_d_successor;
   end
 
   // Lap buffer
@@ -366,9 +411,19 @@ module cqm_relink
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lap_push) begin
-      lap_moves[lap_write_index] <= lap_pushed;
+  // Lap buffer entries, each on its own gate
+  for (genvar index = 0; index < LAP_DEPTH; index++) begin : gen_lap
+    logic move_clk;
+
+    cqm_clock_gate u_move_gate (
+      .clk         (clk),
+      .enable      (lap_push && lap_write_index == LAP_INDEX_BITS'(index)),
+      .test_enable (scan_en),
+      .gated_clk   (move_clk)
+    );
+
+    always_ff @(posedge move_clk) begin
+      lap_moves[index] <= lap_pushed;
     end
   end
 

@@ -12,6 +12,7 @@ module cqm_shaper
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          event_valid,
   input  logic [27:0]                   event_data,
   input  logic [3:0]                    event_delay,
@@ -94,7 +95,10 @@ module cqm_shaper
     .read_data  (state_read_data)
   );
 
-  // Flag arrays
+  // Flag arrays, each group of 16 queues on its own gates
+  localparam int FLAG_GROUPS = 16;
+  localparam int FLAG_WIDTH = 256 / FLAG_GROUPS;
+
   logic [255:0] linked;
   logic [255:0] aged;
   logic [255:0][1:0] grades;
@@ -263,10 +267,17 @@ module cqm_shaper
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      state_word <= state_read_data;
-    end
+  logic state_clk;
+
+  cqm_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    state_word <= state_read_data;
   end
 
   // Elapsed slots since the last update
@@ -286,14 +297,21 @@ module cqm_shaper
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state_valid) begin
-      elapse_now <= event_now;
-      elapse_slots <= (aged[tap_event.queue] || elapse_age[TIME_WIDTH-1]) ? ELAPSED_MAX : elapse_age;
-      elapse_bypass <= elapse_hit;
-      elapse_committed <= state_word.committed;
-      elapse_excess <= state_word.excess;
-    end
+  logic elapse_clk;
+
+  cqm_clock_gate u_elapse_gate (
+    .clk         (clk),
+    .enable      (state_valid),
+    .test_enable (scan_en),
+    .gated_clk   (elapse_clk)
+  );
+
+  always_ff @(posedge elapse_clk) begin
+    elapse_now <= event_now;
+    elapse_slots <= (aged[tap_event.queue] || elapse_age[TIME_WIDTH-1]) ? ELAPSED_MAX : elapse_age;
+    elapse_bypass <= elapse_hit;
+    elapse_committed <= state_word.committed;
+    elapse_excess <= state_word.excess;
   end
 
   // Refill products, saturated where the sum must exceed any burst size
@@ -311,16 +329,23 @@ module cqm_shaper
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (elapse_valid) begin
-      product_event <= tap_event;
-      product_delay <= event_delay;
-      product_now <= elapse_now;
-      product_committed <= elapse_bypass ? record_committed : elapse_committed;
-      product_excess <= elapse_bypass ? record_excess : elapse_excess;
-      product_committed_add <= (|committed_product[35:24]) ? 25'h1000000 : {1'b0, committed_product[23:0]};
-      product_excess_add <= (|excess_product[35:24]) ? 25'h1000000 : {1'b0, excess_product[23:0]};
-    end
+  logic product_clk;
+
+  cqm_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (elapse_valid),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product_event <= tap_event;
+    product_delay <= event_delay;
+    product_now <= elapse_now;
+    product_committed <= elapse_bypass ? record_committed : elapse_committed;
+    product_excess <= elapse_bypass ? record_excess : elapse_excess;
+    product_committed_add <= (|committed_product[35:24]) ? 25'h1000000 : {1'b0, committed_product[23:0]};
+    product_excess_add <= (|excess_product[35:24]) ? 25'h1000000 : {1'b0, excess_product[23:0]};
   end
 
   // Refill, duplicate check and the need of each bucket
@@ -376,22 +401,29 @@ module cqm_shaper
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      refill_delay <= product_delay;
-      refill_color <= product_event.color;
-      refill_queue <= product_event.queue;
-      refill_now <= product_now;
-      refill_writes <= (is_charge || (is_link && !duplicate)) && !unshaped;
-      refill_insert <= is_link && !duplicate;
-      refill_length16 <= {product_event.length, 4'b0};
-      refill_committed <= committed_refilled;
-      refill_excess <= excess_refilled;
-      refill_committed_ok <= (committed_need <= 0);
-      refill_excess_ok <= (excess_need <= 0);
-      refill_committed_need <= (committed_need <= 0) ? '0 : committed_need[23:0];
-      refill_excess_need <= (excess_need <= 0) ? '0 : excess_need[23:0];
-    end
+  logic refill_clk;
+
+  cqm_clock_gate u_refill_gate (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (scan_en),
+    .gated_clk   (refill_clk)
+  );
+
+  always_ff @(posedge refill_clk) begin
+    refill_delay <= product_delay;
+    refill_color <= product_event.color;
+    refill_queue <= product_event.queue;
+    refill_now <= product_now;
+    refill_writes <= (is_charge || (is_link && !duplicate)) && !unshaped;
+    refill_insert <= is_link && !duplicate;
+    refill_length16 <= {product_event.length, 4'b0};
+    refill_committed <= committed_refilled;
+    refill_excess <= excess_refilled;
+    refill_committed_ok <= (committed_need <= 0);
+    refill_excess_ok <= (excess_need <= 0);
+    refill_committed_need <= (committed_need <= 0) ? '0 : committed_need[23:0];
+    refill_excess_need <= (excess_need <= 0) ? '0 : excess_need[23:0];
   end
 
   // Last update: queue and time now, credits after the charge
@@ -403,11 +435,9 @@ module cqm_shaper
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      record_queue <= product_event.queue;
-      record_now <= product_now;
-    end
+  always_ff @(posedge refill_clk) begin
+    record_queue <= product_event.queue;
+    record_now <= product_now;
   end
 
   // Wait products, rounded up to whole slots, and the charged credits
@@ -429,24 +459,31 @@ module cqm_shaper
     end
   end
 
+  logic wait_clk;
+
+  cqm_clock_gate u_wait_gate (
+    .clk         (clk),
+    .enable      (refill_valid),
+    .test_enable (scan_en),
+    .gated_clk   (wait_clk)
+  );
+
   // A bucket with no rate never refills: its wait is the infinite bit above the count
-  always_ff @(posedge clk) begin
-    if (refill_valid) begin
-      wait_delay <= refill_delay;
-      wait_color <= refill_color;
-      wait_queue <= refill_queue;
-      wait_now <= refill_now;
-      wait_writes <= refill_writes;
-      wait_insert <= refill_insert;
-      wait_committed_ok <= refill_committed_ok;
-      wait_excess_ok <= refill_excess_ok;
-      wait_committed <= {!refill_committed_ok && cir == '0, committed_wait_product[45:20]};
-      wait_excess <= {!refill_excess_ok && eir == '0, excess_wait_product[45:20]};
-      wait_committed_refilled <= refill_committed;
-      wait_excess_refilled <= refill_excess;
-      wait_committed_charged <= (committed_charged < 25'(CREDIT_FLOOR)) ? CREDIT_FLOOR : committed_charged[CREDIT_BITS-1:0];
-      wait_excess_charged <= (excess_charged < 25'(CREDIT_FLOOR)) ? CREDIT_FLOOR : excess_charged[CREDIT_BITS-1:0];
-    end
+  always_ff @(posedge wait_clk) begin
+    wait_delay <= refill_delay;
+    wait_color <= refill_color;
+    wait_queue <= refill_queue;
+    wait_now <= refill_now;
+    wait_writes <= refill_writes;
+    wait_insert <= refill_insert;
+    wait_committed_ok <= refill_committed_ok;
+    wait_excess_ok <= refill_excess_ok;
+    wait_committed <= {!refill_committed_ok && cir == '0, committed_wait_product[45:20]};
+    wait_excess <= {!refill_excess_ok && eir == '0, excess_wait_product[45:20]};
+    wait_committed_refilled <= refill_committed;
+    wait_excess_refilled <= refill_excess;
+    wait_committed_charged <= (committed_charged < 25'(CREDIT_FLOOR)) ? CREDIT_FLOOR : committed_charged[CREDIT_BITS-1:0];
+    wait_excess_charged <= (excess_charged < 25'(CREDIT_FLOOR)) ? CREDIT_FLOOR : excess_charged[CREDIT_BITS-1:0];
   end
 
   // Wheel slot of the bucket choice. An event without delay is measured against the wheel's slot
@@ -506,15 +543,23 @@ module cqm_shaper
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (event_valid) begin
-      early_back <= tap_back;
-      early_slot <= tap_slot;
-    end
-    if (elapse_valid) begin
-      late_back <= early_back;
-      late_slot <= early_slot;
-    end
+  logic early_clk;
+
+  cqm_clock_gate u_early_gate (
+    .clk         (clk),
+    .enable      (event_valid),
+    .test_enable (scan_en),
+    .gated_clk   (early_clk)
+  );
+
+  always_ff @(posedge early_clk) begin
+    early_back <= tap_back;
+    early_slot <= tap_slot;
+  end
+
+  always_ff @(posedge product_clk) begin
+    late_back <= early_back;
+    late_slot <= early_slot;
   end
 
   logic [2:0] choice_advances;
@@ -582,17 +627,33 @@ module cqm_shaper
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (wait_valid) begin
-      depart_queue <= wait_queue;
-      depart_grade <= !shaped ? GRADE_UNSHAPED : clamped ? GRADE_CLAMPED : use_excess ? GRADE_EXCESS : GRADE_COMMITTED;
-      depart_delta <= delta;
-      depart_snap <= choice_slot;
-    end
-    if (wait_valid && wait_writes) begin
-      record_committed <= use_excess ? wait_committed_refilled : wait_committed_charged;
-      record_excess <= use_excess ? wait_excess_charged : wait_excess_refilled;
-    end
+  logic depart_clk;
+  logic record_clk;
+
+  cqm_clock_gate u_depart_gate (
+    .clk         (clk),
+    .enable      (wait_valid),
+    .test_enable (scan_en),
+    .gated_clk   (depart_clk)
+  );
+
+  cqm_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (wait_valid && wait_writes),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge depart_clk) begin
+    depart_queue <= wait_queue;
+    depart_grade <= !shaped ? GRADE_UNSHAPED : clamped ? GRADE_CLAMPED : use_excess ? GRADE_EXCESS : GRADE_COMMITTED;
+    depart_delta <= delta;
+    depart_snap <= choice_slot;
+  end
+
+  always_ff @(posedge record_clk) begin
+    record_committed <= use_excess ? wait_committed_refilled : wait_committed_charged;
+    record_excess <= use_excess ? wait_excess_charged : wait_excess_refilled;
   end
 
   assign insert_soon = depart_valid;
@@ -610,13 +671,20 @@ module cqm_shaper
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (depart_valid) begin
-      divide_queue <= depart_queue;
-      divide_delta <= depart_delta;
-      divide_laps <= quotient_product[RECIPROCAL_SHIFT +: LAPS_WIDTH];
-      divide_snap <= depart_snap;
-    end
+  logic divide_clk;
+
+  cqm_clock_gate u_divide_gate (
+    .clk         (clk),
+    .enable      (depart_valid),
+    .test_enable (scan_en),
+    .gated_clk   (divide_clk)
+  );
+
+  always_ff @(posedge divide_clk) begin
+    divide_queue <= depart_queue;
+    divide_delta <= depart_delta;
+    divide_laps <= quotient_product[RECIPROCAL_SHIFT +: LAPS_WIDTH];
+    divide_snap <= depart_snap;
   end
 
   logic [15:0] offset;
@@ -643,49 +711,97 @@ module cqm_shaper
   assign hold_valid[4] = event_valid && event_delay >= 4'd7;
   assign hold_slot[4] = drain_slot;
 
-  // Flag arrays: a new link wins over a release clear, an update wins over the scrub
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      linked <= '0;
-    end else begin
-      for (int q = 0; q < 256; q++) begin
-        if (product_valid && is_link && !duplicate && product_event.queue == QUEUE_WIDTH'(q)) begin
-          linked[q] <= 1'b1;
-        end else if (release_valid && release_queue == QUEUE_WIDTH'(q)) begin
-          linked[q] <= 1'b0;
+  // Flag arrays: a new link wins over a release clear, an update wins over the scrub. Each group
+  // of 16 queues has its own gates, opened for any operation on a queue of the group, and every
+  // flag keeps its own condition inside. Gates of registers with a reset are also open during
+  // reset, because a reset that is already low when simulation starts has no edge.
+  logic link_set;
+
+  assign link_set = product_valid && is_link && !duplicate;
+
+  for (genvar g = 0; g < FLAG_GROUPS; g++) begin : gen_flags
+    localparam logic [3:0] GROUP = 4'(g);
+
+    logic linked_load;
+    logic aged_load;
+    logic grades_load;
+    logic linked_clk;
+    logic aged_clk;
+    logic grades_clk;
+
+    assign linked_load = (product_valid && product_event.queue[7:4] == GROUP) || (release_valid && release_queue[7:4] == GROUP) || !rst_n;
+    assign aged_load = (refill_valid && refill_queue[7:4] == GROUP) || (scrub_check_valid && scrub_check_queue[7:4] == GROUP) || !rst_n;
+    assign grades_load = depart_valid && depart_queue[7:4] == GROUP;
+
+    cqm_clock_gate u_linked_gate (
+      .clk         (clk),
+      .enable      (linked_load),
+      .test_enable (scan_en),
+      .gated_clk   (linked_clk)
+    );
+
+    cqm_clock_gate u_aged_gate (
+      .clk         (clk),
+      .enable      (aged_load),
+      .test_enable (scan_en),
+      .gated_clk   (aged_clk)
+    );
+
+    cqm_clock_gate u_grades_gate (
+      .clk         (clk),
+      .enable      (grades_load),
+      .test_enable (scan_en),
+      .gated_clk   (grades_clk)
+    );
+
+    for (genvar k = 0; k < FLAG_WIDTH; k++) begin : gen_queue
+      localparam logic [QUEUE_WIDTH-1:0] QUEUE = QUEUE_WIDTH'(g * FLAG_WIDTH + k);
+
+      always_ff @(posedge linked_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          linked[QUEUE] <= 1'b0;
+        end else if (link_set && product_event.queue == QUEUE) begin
+          linked[QUEUE] <= 1'b1;
+        end else if (release_valid && release_queue == QUEUE) begin
+          linked[QUEUE] <= 1'b0;
         end
       end
-    end
-  end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      aged <= '1;
-    end else begin
-      for (int q = 0; q < 256; q++) begin
-        if (refill_valid && refill_writes && refill_queue == QUEUE_WIDTH'(q)) begin
-          aged[q] <= 1'b0;
-        end else if (scrub_age && scrub_check_queue == QUEUE_WIDTH'(q)) begin
-          aged[q] <= 1'b1;
+      always_ff @(posedge aged_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          aged[QUEUE] <= 1'b1;
+        end else if (refill_valid && refill_writes && refill_queue == QUEUE) begin
+          aged[QUEUE] <= 1'b0;
+        end else if (scrub_age && scrub_check_queue == QUEUE) begin
+          aged[QUEUE] <= 1'b1;
         end
       end
-    end
-  end
 
-  always_ff @(posedge clk) begin
-    if (depart_valid) begin
-      grades[depart_queue] <= depart_grade;
+      always_ff @(posedge grades_clk) begin
+        if (depart_queue[3:0] == QUEUE[3:0]) begin
+          grades[QUEUE] <= depart_grade;
+        end
+      end
     end
   end
 
   assign release_grade = grades[release_queue];
 
   // State clear after reset
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic init_clk;
+
+  cqm_clock_gate u_init_gate (
+    .clk         (clk),
+    .enable      (!init_done || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (init_clk)
+  );
+
+  always_ff @(posedge init_clk or negedge rst_n) begin
     if (!rst_n) begin
       init_index <= '0;
       init_done <= 1'b0;
-    end else if (!init_done) begin
+    end else begin
       init_index <= init_index + 1'b1;
       init_done <= init_index == 8'hFF;
     end
@@ -703,26 +819,56 @@ module cqm_shaper
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scrub_due <= 1'b0;
-      scrub_index <= '0;
       scrub_read_valid <= 1'b0;
       scrub_check_valid <= 1'b0;
     end else begin
       scrub_due <= tick || (scrub_due && !scrub_read);
-      scrub_index <= scrub_index + QUEUE_WIDTH'(scrub_read);
       scrub_read_valid <= scrub_read;
       scrub_check_valid <= scrub_read_valid && !scrub_read_blocked;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (scrub_read) begin
-      scrub_read_queue <= scrub_index;
-      scrub_read_blocked <= scrub_blocked;
+  logic scrub_index_clk;
+  logic scrub_read_clk;
+  logic scrub_check_clk;
+
+  cqm_clock_gate u_scrub_index_gate (
+    .clk         (clk),
+    .enable      (scrub_read || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (scrub_index_clk)
+  );
+
+  cqm_clock_gate u_scrub_read_gate (
+    .clk         (clk),
+    .enable      (scrub_read),
+    .test_enable (scan_en),
+    .gated_clk   (scrub_read_clk)
+  );
+
+  cqm_clock_gate u_scrub_check_gate (
+    .clk         (clk),
+    .enable      (scrub_read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (scrub_check_clk)
+  );
+
+  always_ff @(posedge scrub_index_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scrub_index <= '0;
+    end else begin
+      scrub_index <= scrub_index + 1'b1;
     end
-    if (scrub_read_valid) begin
-      scrub_check_queue <= scrub_read_queue;
-      scrub_check_last <= state_read_data.last;
-    end
+  end
+
+  always_ff @(posedge scrub_read_clk) begin
+    scrub_read_queue <= scrub_index;
+    scrub_read_blocked <= scrub_blocked;
+  end
+
+  always_ff @(posedge scrub_check_clk) begin
+    scrub_check_queue <= scrub_read_queue;
+    scrub_check_last <= state_read_data.last;
   end
 
   logic [TIME_WIDTH-1:0] scrub_elapsed;

@@ -107,6 +107,7 @@ module draba_cqm (
     .pslverr           (pslverr),
     .clk               (clk),
     .core_rst_n        (core_rst_n),
+    .scan_en           (scan_en),
     .access            (access),
     .access_write      (access_write),
     .access_address    (access_address),
@@ -158,6 +159,7 @@ module draba_cqm (
   cqm_timebase u_timebase (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .slot_period (slot_period),
     .tick        (tick),
     .slot_time   (slot_time)
@@ -181,6 +183,7 @@ module draba_cqm (
     cqm_ingress u_ingress (
       .clk             (clk),
       .rst_n           (core_rst_n),
+      .scan_en         (scan_en),
       .event_valid     (event_valid[port]),
       .event_data      (event_data[port]),
       .event_ready     (event_ready[port]),

@@ -32,6 +32,7 @@ module event_wait (
     cqm_ingress u_ingress (
       .clk             (clk),
       .rst_n           (rst_n),
+      .scan_en         (1'b0),
       .event_valid     (event_valid[port]),
       .event_data      (event_data[port]),
       .event_ready     (event_ready[port]),

@@ -70,6 +70,7 @@ module port_relink_tb;
   cqm_relink #(.SLOTS(SLOTS)) u_relink (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .event_valid   (event_valid),
     .event_bucket  (event_bucket),
     .event_queue   (event_queue),

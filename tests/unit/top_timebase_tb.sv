@@ -22,6 +22,7 @@ module top_timebase_tb;
   cqm_timebase dut (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (1'b0),
     .slot_period (slot_period),
     .tick        (tick),
     .slot_time   (slot_time)
