@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/read_design.tcl
 read_db $::env(INPUT_ODB)
 source $::env(FLOW_DIR)/timing_setup.tcl
 source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/feedthrough_drive.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
@@ -20,6 +21,7 @@ estimate_parasitics -placement
 report_clock_skew > $::env(STAGE_DIR)/skew.rpt
 
 repair_design
+buffer_feedthrough_inputs $::env(FEEDTHROUGH_INPUT_PINS) $::env(FEEDTHROUGH_INPUT_BUFFER) $::env(MACRO_HALO)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

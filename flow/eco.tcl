@@ -16,6 +16,16 @@ proc report_corners {label} {
   }
 }
 
+# A feedthrough is an input buffer, a lane multiplexer and an output buffer,
+# and its slack is what the 0.8 ns budget leaves, which no repair can raise.
+# With the feedthroughs setting the worst slack, the repair stopped short of
+# the paths inside the level, so they are left out of this session alone.
+# The final stage and sign-off time them as the constraints say.
+foreach pair $::env(ECO_FEEDTHROUGHS) {
+  lassign [split $pair :] from to
+  set_false_path -from [get_ports $from] -to [get_ports $to]
+}
+
 read_extracted $::env(STAGE_DIR)/routed
 report_corners "routed before repair"
 
@@ -35,7 +45,7 @@ proc report_limit_violations {report} {
 proc worst_slacks {} {
   list [sta::worst_slack -max] [sta::worst_slack -min]
 }
-set setup_margin $::env(SETUP_MARGIN)
+set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(HOLD_MARGIN)
 
 # Slew and load limits are kept with the room that the largest scale takes:
@@ -54,10 +64,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   lassign [worst_slacks] setup hold
   report_corners "repair round $round"
   set limits [report_limit_violations $::env(STAGE_DIR)/electrical_round_$round.rpt]
-  if {$setup >= $::env(SETUP_MARGIN) && $hold >= $::env(HOLD_MARGIN) && $limits == 0} {
+  if {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(HOLD_MARGIN) && $limits == 0} {
     break
   }
-  set setup_margin [expr {$::env(SETUP_MARGIN) + max(0.0, $nominal_setup - $setup)}]
+  set setup_margin [expr {$::env(ECO_SETUP_MARGIN) + max(0.0, $nominal_setup - $setup)}]
   set hold_margin [expr {$::env(HOLD_MARGIN) + max(0.0, $nominal_hold - $hold)}]
   puts [format "eco: next margins setup %.3f ns hold %.3f ns" $setup_margin $hold_margin]
 }

@@ -65,6 +65,8 @@ MAX_FANOUT = 8
 CTS_CLUSTER_SIZE = 8
 CTS_MAX_SKEW = 0.15
 SMALL_CLOCK_BUFFER = sg13g2_buf_4
+FEEDTHROUGH_INPUT_PINS =
+FEEDTHROUGH_INPUT_BUFFER = sg13g2_buf_8
 SETUP_MARGIN = 0.05
 HOLD_MARGIN = 0.03
 # The SDC's 0.05 ns of hold uncertainty and 0.07 more at the SRAM clock pins,
@@ -73,6 +75,11 @@ SRAM_HOLD_UNCERTAINTY = 0.12
 # rounds of repair on extracted wires, each with margins grown by what the
 # scaled corners still lack
 ECO_ROUNDS = 2
+# The ECO keeps 0.3 ns of setup in hand inside the partition: the GDS fill,
+# drawn after it, took up to 0.17 ns from the slot search into pop_a_bucket
+# (run record 016).
+ECO_SETUP_MARGIN = 0.3
+ECO_FEEDTHROUGHS = nb_in_*:nb_out_* sb_in_*:sb_out_*
 
 # routing: global routing capacity held back by layer, antenna repair and fill
 GRT_LAYER_ADJUSTMENTS = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15

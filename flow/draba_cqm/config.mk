@@ -81,6 +81,9 @@ MAX_FANOUT = 8
 CTS_CLUSTER_SIZE = 8
 CTS_MAX_SKEW = 0.15
 SMALL_CLOCK_BUFFER = sg13g2_buf_4
+# northbound inputs of the first partition, driven from the station in the top region
+FEEDTHROUGH_INPUT_PINS = u_port0/nb_in_*
+FEEDTHROUGH_INPUT_BUFFER = sg13g2_buf_8
 SETUP_MARGIN = 0.05
 HOLD_MARGIN = 0.03
 # The SDC's 0.05 ns of hold uncertainty and 0.07 more at the SRAM clock pins,
@@ -89,6 +92,8 @@ SRAM_HOLD_UNCERTAINTY = 0.12
 # rounds of repair on extracted wires, each with margins grown by what the
 # scaled corners still lack
 ECO_ROUNDS = 2
+ECO_SETUP_MARGIN = 0.05
+ECO_FEEDTHROUGHS =
 
 # routing: global routing capacity held back by layer, antenna repair and fill
 GRT_LAYER_ADJUSTMENTS = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15 TopMetal1:0.15
