@@ -36,3 +36,18 @@ power-classes:
 	  $(PYTHON) tests/power/power_classes.py --instances $(POWER_SIGNOFF)/$$level/power/instances.tsv \
 	    --netlist build/$$level/final.v --label $$level || exit 1; \
 	done
+
+# flip-flops behind a clock gate in each routed level; the spoiled netlist must fail
+GATED_LEVELS ?= build/cqm_port/final.v build/draba_cqm/final.v
+
+.PHONY: gated-share test-gated-share
+
+gated-share:
+	@for netlist in $(GATED_LEVELS); do \
+	  $(PYTHON) tests/power/gated_share.py --netlist $$netlist --clock clk --clock pclk --label $$netlist || exit 1; \
+	done
+
+test-gated-share:
+	@if $(PYTHON) tests/power/gated_share.py --netlist tests/cases/gated_share_untraced.v --clock clk --label spoiled > /dev/null 2>&1; \
+	  then echo "test-gated-share: FAIL, the untraced clock passed"; exit 1; fi
+	@echo "test-gated-share: PASS, the untraced clock fails"
