@@ -1,6 +1,7 @@
 # Top-level testbench in the four-state simulator (poppy)
 #   make -f tools/sim.mk sim-bench           every test, four states
 #   make -f tools/sim.mk sim-random-start    random two-state start of the design, then both resets
+#   make -f tools/sim.mk sim-extra-bench     the queue state bench in Verilator, each of its runs
 
 include tb/bench.mk
 
@@ -59,3 +60,32 @@ sim-reset-start: $(SIM_DIR)/reset_start.f
 	done
 	@! grep -L -x 'exit 0' $(RESET_START_SEEDS:%=$(SIM_DIR)/reset_start_%.log) | grep .
 	@! grep -L -x 'RESET START PASS' $(RESET_START_SEEDS:%=$(SIM_DIR)/reset_start_%.log) | grep .
+
+# Queue state bench (aged flags of every flag group, excess write-back) in Verilator. Each run
+# leaves a different queue of every group idle and takes about 14 s.
+EXTRA_BENCH_TOP := queue_state_tb
+EXTRA_BENCH_SOURCES := tests/bench/queue_state_tb.sv
+EXTRA_BENCH_RUNS := idle_queue=15 idle_queue=0
+EXTRA_BENCH_DIR ?= build/tb/queue_state
+EXTRA_BENCH_BINARY := $(EXTRA_BENCH_DIR)/obj/V$(EXTRA_BENCH_TOP)
+
+.PHONY: sim-extra-bench
+
+$(EXTRA_BENCH_BINARY): $(EXTRA_BENCH_SOURCES) $(DESIGN_SOURCES) $(KIT_MODELS)
+	@mkdir -p $(EXTRA_BENCH_DIR)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -O2 --build-jobs $(BENCH_JOBS) \
+	  --top-module $(EXTRA_BENCH_TOP) --Mdir $(EXTRA_BENCH_DIR)/obj $(EXTRA_BENCH_SOURCES) $(KIT_MODELS) $(DESIGN_SOURCES) \
+	  > $(EXTRA_BENCH_DIR)/build.log 2>&1 || (tail -40 $(EXTRA_BENCH_DIR)/build.log; exit 1)
+
+sim-extra-bench: $(EXTRA_BENCH_BINARY)
+	@for run in $(EXTRA_BENCH_RUNS); do \
+	  start=$$(date +%s.%N); \
+	  $(EXTRA_BENCH_BINARY) +$$run +period_ns=$(BENCH_PERIOD_NS) > $(EXTRA_BENCH_DIR)/$$run.log 2>&1; \
+	  echo "exit $$?" >> $(EXTRA_BENCH_DIR)/$$run.log; \
+	  end=$$(date +%s.%N); \
+	  printf '%-16s %-10s %6.1f s\n' $$run "$$(grep -x 'BENCH PASS\|BENCH FAIL' $(EXTRA_BENCH_DIR)/$$run.log | tail -1)" \
+	    $$(echo "$$end - $$start" | bc); \
+	done
+	@! grep -L -x 'exit 0' $(EXTRA_BENCH_RUNS:%=$(EXTRA_BENCH_DIR)/%.log) | grep .
+	@! grep -L -x 'BENCH PASS' $(EXTRA_BENCH_RUNS:%=$(EXTRA_BENCH_DIR)/%.log) | grep .
+	@! grep -l 'BENCH FAIL\|%Error' $(EXTRA_BENCH_RUNS:%=$(EXTRA_BENCH_DIR)/%.log)
