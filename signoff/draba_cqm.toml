@@ -120,3 +120,9 @@ max = 96
 [[goal]]
 figure = "cell_area_um2"
 max = 155963
+
+# Aged flags of every flag group and the excess write-back; each run leaves another queue of every group idle
+[[extra_bench]]
+top = "queue_state_tb"
+files = ["tests/bench/queue_state_tb.sv"]
+plusargs = ["+idle_queue=15", "+idle_queue=0"]
