@@ -4,7 +4,10 @@ read_db $::env(INPUT_ODB)
 source $::env(FLOW_DIR)/timing_setup.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/feedthrough_drive.tcl
+source $::env(FLOW_DIR)/clock_gate_placement.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+place_clock_gates $::env(CLOCK_GATE_DISTANCE)
+detailed_placement
 estimate_parasitics -placement
 
 # The kit's fanout limit of 8 binds the leaves. The builder spaces its own
@@ -17,6 +20,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing_setup.tcl
 source $::env(FLOW_DIR)/hold_margin.tcl
 widen_sram_hold
+widen_input_hold $::env(HOLD_INPUT_PORTS)
 estimate_parasitics -placement
 report_clock_skew > $::env(STAGE_DIR)/skew.rpt
 

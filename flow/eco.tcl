@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/hold_margin.tcl
 source $::env(FLOW_DIR)/parasitics.tcl
 source $::env(FLOW_DIR)/checks.tcl
 widen_sram_hold
+widen_input_hold $::env(HOLD_INPUT_PORTS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 proc report_corners {label} {

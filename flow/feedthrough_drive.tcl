@@ -4,7 +4,8 @@
 # input pin slows the partition's input buffer too: a small driver at the end
 # of a long top wire took u_port0's northbound bits to 0.848 ns. Each input
 # that the patterns name therefore gets a buffer of its own just outside the
-# partition's halo, facing the pin.
+# partition's halo, facing the pin. The buffers are kept from the repairs,
+# which took out two thirds of them as buffers that no failing path needed.
 proc buffer_feedthrough_inputs {patterns buffer_cell halo} {
   if {[llength $patterns] == 0} {
     return
@@ -41,8 +42,9 @@ proc buffer_feedthrough_inputs {patterns buffer_cell halo} {
         3 { set y [expr {[$outline yMax] + $offset}] }
       }
       set pin [get_pins "$instance_name/[[$iterm getMTerm] getName]"]
-      insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name feed_drive -net_name feed_drive
+      set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name feed_drive -net_name feed_drive]
+      set_dont_touch $buffer
       incr count
     }
     if {$matched == 0} {

@@ -65,6 +65,8 @@ MAX_FANOUT = 8
 CTS_CLUSTER_SIZE = 8
 CTS_MAX_SKEW = 0.15
 SMALL_CLOCK_BUFFER = sg13g2_buf_4
+# a clock gate further than this from its registers' centroid is moved there, um
+CLOCK_GATE_DISTANCE = 20
 FEEDTHROUGH_INPUT_PINS =
 FEEDTHROUGH_INPUT_BUFFER = sg13g2_buf_8
 SETUP_MARGIN = 0.05
@@ -72,6 +74,8 @@ HOLD_MARGIN = 0.03
 # The SDC's 0.05 ns of hold uncertainty and 0.07 more at the SRAM clock pins,
 # so that hold into the SRAMs is repaired to about 0.1 ns.
 SRAM_HOLD_UNCERTAINTY = 0.12
+# inputs whose registers take that margin too (flow notes)
+HOLD_INPUT_PORTS =
 # rounds of repair on extracted wires, each with margins grown by what the
 # scaled corners still lack
 ECO_ROUNDS = 2

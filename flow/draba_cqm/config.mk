@@ -81,6 +81,8 @@ MAX_FANOUT = 8
 CTS_CLUSTER_SIZE = 8
 CTS_MAX_SKEW = 0.15
 SMALL_CLOCK_BUFFER = sg13g2_buf_4
+# a clock gate further than this from its registers' centroid is moved there, um
+CLOCK_GATE_DISTANCE = 20
 # northbound inputs of the first partition, driven from the station in the top region
 FEEDTHROUGH_INPUT_PINS = u_port0/nb_in_*
 FEEDTHROUGH_INPUT_BUFFER = sg13g2_buf_8
@@ -89,6 +91,8 @@ HOLD_MARGIN = 0.03
 # The SDC's 0.05 ns of hold uncertainty and 0.07 more at the SRAM clock pins,
 # so that hold into the SRAMs is repaired to about 0.1 ns.
 SRAM_HOLD_UNCERTAINTY = 0.12
+# inputs whose registers take that margin too (flow notes)
+HOLD_INPUT_PORTS = evt*_valid evt*_data rel*_credit
 # rounds of repair on extracted wires, each with margins grown by what the
 # scaled corners still lack
 ECO_ROUNDS = 2
