@@ -1,4 +1,4 @@
-// Queue state across the state table: aged flags of each flag group and the excess credit write-back
+// Queue state across the state table: aged and grade flags of each flag group and the excess credit write-back
 `timescale 1ns/1ps
 
 module queue_state_tb;
@@ -29,9 +29,11 @@ module queue_state_tb;
   localparam int COLOR_GREEN = 0;
   localparam int COLOR_YELLOW = 1;
   localparam int COLOR_COMMITTED = 2;
+  localparam int COLOR_UNSHAPED = 3;
   localparam int GRADE_COMMITTED = 0;
   localparam int GRADE_EXCESS = 1;
   localparam int GRADE_CLAMPED = 2;
+  localparam int GRADE_UNSHAPED = 3;
 
   // Profiles: 1 committed only, 2 both buckets, each 100 bytes deep at 1 byte per slot
   localparam int PROFILE_COMMITTED = 1;
@@ -43,6 +45,10 @@ module queue_state_tb;
   // Excess write-back queues
   localparam int EXCESS_FIRST = 100;
   localparam int EXCESS_QUEUES = 4;
+
+  // Grade flag run
+  localparam int HALF_GROUP = 8;
+  localparam int BLOCK = 4;
 
   // Aged flag run
   localparam longint CHARGE_SLOT = 32600;
@@ -196,6 +202,8 @@ module queue_state_tb;
 
   expect_t expected [PORTS][$];
   offer_t  offers [PORTS][$];
+  int      planned_grade [PORTS][QUEUES];
+  longint  clamp_count [PORTS];
   longint  accepted_count [PORTS];
   longint  released_count [PORTS];
   int      credit_return [PORTS];
@@ -221,6 +229,28 @@ module queue_state_tb;
     if (rate == 0)
       return -1;
     return ((need - credit) * inverse + (64'sd1 << 20) - 1) >>> 20;
+  endfunction
+
+  // Grade of a queue in its grade run: the upper half of each group takes committed and excess,
+  // the lower half also clamped, changing from block to block and from group to group
+  function automatic int grade_plan(int queue);
+    int kinds;
+    kinds = queue % GROUP_SIZE < HALF_GROUP ? 3 : 2;
+    return (queue / GROUP_SIZE + queue % GROUP_SIZE / BLOCK) % kinds;
+  endfunction
+
+  // At one byte per slot and its exact inverse, a frame waits its length less the refilled credit in bytes
+  function automatic int frame_for(int port, int queue, bit use_excess, longint now, longint delay);
+    int     profile;
+    longint elapsed;
+    longint credit;
+    profile = profile_of[port][queue];
+    elapsed = state[port][queue].aged ? ELAPSED_CAP : min2(ELAPSED_CAP, (now - state[port][queue].last) & 16'hFFFF);
+    if (use_excess)
+      credit = min2(profile_ebs[profile], state[port][queue].excess + profile_eir[profile] * elapsed);
+    else
+      credit = min2(profile_cbs[profile], state[port][queue].committed + profile_cir[profile] * elapsed);
+    return int'(delay + (credit >>> 4));
   endfunction
 
   // Event arithmetic of the interface specification, applied at acceptance
@@ -253,46 +283,57 @@ module queue_state_tb;
       return;
     end
 
-    // refill
-    elapsed = state[port][queue].aged ? ELAPSED_CAP : min2(ELAPSED_CAP, (now - state[port][queue].last) & 16'hFFFF);
-    committed = min2(profile_cbs[profile], state[port][queue].committed + profile_cir[profile] * elapsed);
-    excess = min2(profile_ebs[profile], state[port][queue].excess + profile_eir[profile] * elapsed);
+    // unshaped: no bucket and no change of state
+    if (color == COLOR_UNSHAPED) begin
+      departure = 0;
+      grade = GRADE_UNSHAPED;
+    end else begin
+      // refill
+      elapsed = state[port][queue].aged ? ELAPSED_CAP : min2(ELAPSED_CAP, (now - state[port][queue].last) & 16'hFFFF);
+      committed = min2(profile_cbs[profile], state[port][queue].committed + profile_cir[profile] * elapsed);
+      excess = min2(profile_ebs[profile], state[port][queue].excess + profile_eir[profile] * elapsed);
 
-    // bucket choice
-    wait_committed = wait_of(committed, profile_cir[profile], profile_inv_cir[profile], need);
-    wait_excess = wait_of(excess, profile_eir[profile], profile_inv_eir[profile], need);
-    if (color == COLOR_YELLOW)
-      use_excess = 1'b1;
-    else if (color == COLOR_COMMITTED)
-      use_excess = 1'b0;
-    else if (committed >= need)
-      use_excess = 1'b0;
-    else if (excess >= need)
-      use_excess = 1'b1;
-    else
-      use_excess = wait_committed < 0 || (wait_excess >= 0 && wait_excess < wait_committed);
+      // bucket choice
+      wait_committed = wait_of(committed, profile_cir[profile], profile_inv_cir[profile], need);
+      wait_excess = wait_of(excess, profile_eir[profile], profile_inv_eir[profile], need);
+      if (color == COLOR_YELLOW)
+        use_excess = 1'b1;
+      else if (color == COLOR_COMMITTED)
+        use_excess = 1'b0;
+      else if (committed >= need)
+        use_excess = 1'b0;
+      else if (excess >= need)
+        use_excess = 1'b1;
+      else
+        use_excess = wait_committed < 0 || (wait_excess >= 0 && wait_excess < wait_committed);
 
-    departure = use_excess ? wait_excess : wait_committed;
-    grade = use_excess ? GRADE_EXCESS : GRADE_COMMITTED;
-    if (departure < 0 || departure > HORIZON) begin
-      departure = HORIZON;
-      grade = GRADE_CLAMPED;
+      departure = use_excess ? wait_excess : wait_committed;
+      grade = use_excess ? GRADE_EXCESS : GRADE_COMMITTED;
+      if (departure < 0 || departure > HORIZON) begin
+        departure = HORIZON;
+        grade = GRADE_CLAMPED;
+      end
+
+      // charge
+      if (use_excess)
+        excess = excess - need < CREDIT_MIN ? CREDIT_MIN : excess - need;
+      else
+        committed = committed - need < CREDIT_MIN ? CREDIT_MIN : committed - need;
+      state[port][queue].committed = committed;
+      state[port][queue].excess = excess;
+      state[port][queue].last = now;
+      state[port][queue].aged = 1'b0;
     end
-
-    // charge
-    if (use_excess)
-      excess = excess - need < CREDIT_MIN ? CREDIT_MIN : excess - need;
-    else
-      committed = committed - need < CREDIT_MIN ? CREDIT_MIN : committed - need;
-    state[port][queue].committed = committed;
-    state[port][queue].excess = excess;
-    state[port][queue].last = now;
-    state[port][queue].aged = 1'b0;
 
     if (kind != TYPE_LINK)
       return;
     if (grade == GRADE_CLAMPED)
+      clamp_count[port]++;
+    if (planned_grade[port][queue] >= 0 && grade != planned_grade[port][queue])
+      fail($sformatf("port %0d: queue %0d takes grade %0d, planned %0d", port, queue, grade, planned_grade[port][queue]));
+    else if (planned_grade[port][queue] < 0 && grade == GRADE_CLAMPED)
       fail($sformatf("port %0d: queue %0d clamps, which the bench does not plan for", port, queue));
+    planned_grade[port][queue] = -1;
 
     // A link whose slot comes due before the bucket choice leaves with the event latency
     item.queue = queue;
@@ -489,7 +530,7 @@ module queue_state_tb;
     write_profile(PROFILE_BOTH, RATE, RATE, BURST, BURST);
     for (int port = 0; port < PORTS; port++)
       for (int queue = 0; queue < QUEUES; queue += 4)
-        write_map(port, queue, queue == EXCESS_FIRST ? PROFILE_BOTH : PROFILE_COMMITTED);
+        write_map(port, queue, queue == EXCESS_FIRST || grade_plan(queue) == GRADE_EXCESS ? PROFILE_BOTH : PROFILE_COMMITTED);
 
     do
       reg_read(ADDR_STATUS, value);
@@ -538,6 +579,59 @@ module queue_state_tb;
     until_drained(base + 20 * FRAME * PERIOD_FAST);
   endtask
 
+  // One half of every group is linked with the planned grades, one queue per slot, and then the
+  // other half is linked unshaped, so that each flag sees departures of its group and of its
+  // position in other groups with another grade before its own release. A clamped link (yellow
+  // without an excess rate) waits the horizon. The idle queue is left alone for the aged run.
+  task automatic grade_half(int half);
+    int     links [$];
+    int     unshaped [$];
+    longint first;
+    longint delay;
+    longint slot;
+    longint accept;
+    longint limit;
+    int     queue;
+    int     grade;
+    logic [27:0] data;
+
+    for (queue = 0; queue < QUEUES; queue++) begin
+      if (queue % GROUP_SIZE == idle_queue)
+        continue;
+      if (queue % GROUP_SIZE / HALF_GROUP == half)
+        links.push_back(queue);
+      else
+        unshaped.push_back(queue);
+    end
+
+    first = slot_at(edge_count) + 2;
+    delay = links.size() + unshaped.size() + 8;
+    foreach (links[index]) begin
+      queue = links[index];
+      slot = first + index;
+      for (int port = 0; port < PORTS; port++) begin
+        accept = tick_of(slot) + 3 + port;
+        grade = grade_plan(queue);
+        if (grade == GRADE_COMMITTED)
+          data = event_word(TYPE_LINK, COLOR_COMMITTED, frame_for(port, queue, 1'b0, slot_at(accept + 2), delay), queue);
+        else if (grade == GRADE_EXCESS)
+          data = event_word(TYPE_LINK, COLOR_YELLOW, frame_for(port, queue, 1'b1, slot_at(accept + 2), delay), queue);
+        else
+          data = event_word(TYPE_LINK, COLOR_YELLOW, FRAME, queue);
+        planned_grade[port][queue] = grade;
+        offer(port, data, accept);
+      end
+    end
+    foreach (unshaped[index]) begin
+      slot = first + links.size() + index;
+      for (int port = 0; port < PORTS; port++)
+        offer(port, event_word(TYPE_LINK, COLOR_UNSHAPED, FRAME, unshaped[index]), tick_of(slot) + 3 + port);
+    end
+
+    limit = tick_of(first + links.size() + unshaped.size() + (half == 0 ? HORIZON : delay) + 16);
+    until_drained(limit);
+  endtask
+
   // Every queue but the idle one of each group is charged deep and linked some 500 slots later,
   // by which time the idle queue, untouched since reset, has been aged by the scrub. A linked
   // queue must still wait for its own refill, one byte per slot, in its own slot.
@@ -575,8 +669,8 @@ module queue_state_tb;
       if (value != 32'(released_count[port]))
         fail($sformatf("port %0d: RELEASE_COUNT %0d, expected %0d", port, value, released_count[port]));
       reg_read(ADDR_CLAMP_COUNT + 4 * port, value);
-      if (value != 0)
-        fail($sformatf("port %0d: CLAMP_COUNT %0d, expected 0", port, value));
+      if (value != 32'(clamp_count[port]))
+        fail($sformatf("port %0d: CLAMP_COUNT %0d, expected %0d", port, value, clamp_count[port]));
       reg_read(ADDR_DROP_COUNT + 4 * port, value);
       if (value != 0)
         fail($sformatf("port %0d: DROP_COUNT %0d, expected 0", port, value));
@@ -598,7 +692,10 @@ module queue_state_tb;
       evt_valid[port] = 1'b0;
       evt_data[port] = '0;
       rel_credit[port] = 1'b0;
+      clamp_count[port] = 0;
       accepted_count[port] = 0;
+      for (int queue = 0; queue < QUEUES; queue++)
+        planned_grade[port][queue] = -1;
       released_count[port] = 0;
       credit_return[port] = 0;
     end
@@ -609,6 +706,9 @@ module queue_state_tb;
     start();
     excess_writeback();
     $display("excess write-back done at slot %0d", slot_at(edge_count));
+    grade_half(1);
+    grade_half(0);
+    $display("grades done at slot %0d", slot_at(edge_count));
     aged_groups();
     $display("aged groups done at slot %0d, idle queue %0d of each group", slot_at(edge_count), idle_queue);
     check_counters();
