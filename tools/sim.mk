@@ -61,8 +61,8 @@ sim-reset-start: $(SIM_DIR)/reset_start.f
 	@! grep -L -x 'exit 0' $(RESET_START_SEEDS:%=$(SIM_DIR)/reset_start_%.log) | grep .
 	@! grep -L -x 'RESET START PASS' $(RESET_START_SEEDS:%=$(SIM_DIR)/reset_start_%.log) | grep .
 
-# Queue state bench (aged flags of every flag group, excess write-back) in Verilator. Each run
-# leaves a different queue of every group idle and takes about 14 s.
+# Queue state bench (aged and grade flags of every flag group, excess write-back) in Verilator.
+# Each run leaves a different queue of every group idle and takes about 14 s.
 EXTRA_BENCH_TOP := queue_state_tb
 EXTRA_BENCH_SOURCES := tests/bench/queue_state_tb.sv
 EXTRA_BENCH_RUNS := idle_queue=15 idle_queue=0
