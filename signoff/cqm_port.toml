@@ -103,3 +103,9 @@ max = 19.5
 [[goal]]
 figure = "cell_area_um2"
 max = 422309
+
+# Queue state bench of the top, which reaches the partition as tb_draba_cqm.dut.u_port*
+[[extra_bench]]
+top = "queue_state_tb"
+files = ["tests/bench/queue_state_tb.sv"]
+plusargs = ["+idle_queue=15", "+idle_queue=0"]

@@ -121,7 +121,7 @@ max = 96
 figure = "cell_area_um2"
 max = 155963
 
-# Aged flags of every flag group and the excess write-back; each run leaves another queue of every group idle
+# Aged and grade flags of every flag group and the excess write-back. Each run leaves another queue of every group idle.
 [[extra_bench]]
 top = "queue_state_tb"
 files = ["tests/bench/queue_state_tb.sv"]
