@@ -33,7 +33,18 @@ CHECK_KIT_MODELS := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_DIR)/sg
 # The simulator's build of the netlists takes about 170 MB, so each run removes its own.
 CHECK_SIM_FLAGS := --threads 1 --build-threads $(THREADS) -nospecify +define+FUNCTIONAL
 
-.PHONY: flat-timing budget-table clock-report scan-shift xcheck test-checks
+.PHONY: flat-timing budget-table clock-report scan-shift xcheck test-checks clock-gate-distance
+
+# distance of each clock gate from its registers in both routed levels
+clock-gate-distance: $(CHECK_LEVEL_FILES)
+	@mkdir -p $(CHECK_OUT)/gates
+	@LEVEL_DEF=$(BUILD)/$(CHECK_PARTITION)/final.def CHECK_LEFS="$(CHECK_LEFS)" \
+	  $(CHECK_TIMEOUT) $(CHECK_TIMER) -exit -threads 2 scripts/clock_gate_distance.tcl > $(CHECK_OUT)/gates/$(CHECK_PARTITION).log 2>&1 \
+	  || { tail -3 $(CHECK_OUT)/gates/$(CHECK_PARTITION).log; exit 1; }
+	@LEVEL_DEF=$(BUILD)/$(CHECK_TOP)/final.def CHECK_LEFS="$(CHECK_LEFS) $(BUILD)/$(CHECK_PARTITION)/views/$(CHECK_PARTITION).lef" \
+	  $(CHECK_TIMEOUT) $(CHECK_TIMER) -exit -threads 2 scripts/clock_gate_distance.tcl > $(CHECK_OUT)/gates/$(CHECK_TOP).log 2>&1 \
+	  || { tail -3 $(CHECK_OUT)/gates/$(CHECK_TOP).log; exit 1; }
+	@grep -h -A5 'clock gates, distance' $(CHECK_OUT)/gates/$(CHECK_PARTITION).log $(CHECK_OUT)/gates/$(CHECK_TOP).log
 
 # flat timing: one session for each mode and corner
 define flat_session_rules
