@@ -3,6 +3,7 @@
 # event buffer's wait, the RTL against release 1.0, the flow with its checks,
 # and the early sign-off of both levels on what the flow placed. Mutants are
 # drawn once, at the top, whose RTL holds the partition's.
+# Under make -j4 the function checks run beside the flow, which takes longest.
 
 CI_OUT := $(BUILD)/ci
 CI_JOBS ?= $(THREADS)
