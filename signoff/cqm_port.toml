@@ -107,5 +107,6 @@ max = 422309
 # Queue state bench of the top, which reaches the partition as tb_draba_cqm.dut.u_port*
 [[extra_bench]]
 top = "queue_state_tb"
-files = ["tests/bench/queue_state_tb.sv"]
+files = ["rtl/cqm_sram_1p_256x32.sv", "rtl/cqm_apb.sv", "rtl/cqm_regs.sv", "rtl/cqm_timebase.sv", "rtl/cqm_ingress.sv",
+         "rtl/cqm_lookup.sv", "rtl/cqm_egress.sv", "rtl/draba_cqm.sv", "tests/bench/queue_state_tb.sv"]
 plusargs = ["+idle_queue=15", "+idle_queue=0"]
