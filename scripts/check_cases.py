@@ -60,7 +60,9 @@ def chain_flops(module, modules, chain):
 # from 1 along a chain: "cut" ties the Nth flop's scan input to 0, "skip"
 # joins its successor to its scan input, and "feed" drives a pin from its Q.
 # "join" moves a pin to the net of another instance's pin, "swap" exchanges the nets
-# of two pins of one instance and "remove" deletes an instance.
+# of two pins of one instance, "swap_cell" does so on the first instance of a cell
+# under a name prefix, whose generated name moves with every layout, and "remove"
+# deletes an instance.
 def spoil(source, module_name, edits):
     with open(source) as handle:
         text = handle.read()
@@ -90,6 +92,14 @@ def spoil(source, module_name, edits):
             text = set_pin(text, instance, pin, "")
         elif kind == "swap":
             instance, first, second = arguments
+            first_net, second_net = pin_net(text, instance, first), pin_net(text, instance, second)
+            text = set_pin(set_pin(text, instance, first, second_net), instance, second, first_net)
+        elif kind == "swap_cell":
+            prefix, cell, first, second = arguments
+            found = [item for item in module.instances if item.name.startswith(prefix) and item.cell == cell]
+            if not found:
+                raise CaseError("no %s instance under %s" % (cell, prefix))
+            instance = found[0].name
             first_net, second_net = pin_net(text, instance, first), pin_net(text, instance, second)
             text = set_pin(set_pin(text, instance, first, second_net), instance, second, first_net)
         elif kind == "remove":
