@@ -83,9 +83,9 @@ Worst slack of each hop
 
 The figures come from the project's flat timing (``make flat-timing``) of the
 routed levels with extracted parasitics, functional mode, setup at the slow
-corner and hold at the fast corner: run record 013, on the layouts of the RTL
-of commit 70245f9 with the partitions stacked at 718.2 um and the metal fill
-at the decks' rules. The extraction does not see the fill.
+corner and hold at the fast corner: run record 016, on the layouts of the
+clock gated RTL of release 1.1 with the partitions stacked at 718.2 um and
+the metal fill at the decks' rules. The extraction does not see the fill.
 
 .. list-table::
    :header-rows: 1
@@ -96,36 +96,42 @@ at the decks' rules. The extraction does not see the fill.
      - u_port2
      - u_port3
    * - ``nb``, station to taps, setup / hold (ns)
-     - 3.623 / 0.403
-     - 3.108 / 0.579
-     - 2.794 / 0.699
-     - 2.428 / 0.836
+     - 4.058 / 0.305
+     - 3.694 / 0.438
+     - 3.264 / 0.588
+     - 2.881 / 0.726
    * - ``sb``, lane registers to pin registers, setup / hold (ns)
-     - 4.260 / 0.394
-     - 3.691 / 0.555
-     - 3.078 / 0.796
-     - 2.615 / 0.917
+     - 3.554 / 0.390
+     - 2.764 / 0.605
+     - 2.987 / 0.749
+     - 2.166 / 0.941
    * - ``nb`` feedthrough, worst pin to pin at slow (ns)
-     - 0.789
-     - 0.480
-     - 0.479
+     - 0.499
+     - 0.491
+     - 0.491
      -
    * - ``sb`` feedthrough, worst pin to pin at slow (ns)
-     - 0.609
-     - 0.600
-     - 0.594
+     - 0.604
+     - 0.589
+     - 0.587
      -
 
-Each crossing of a partition now costs about 0.4 to 0.5 ns on ``nb``, so the
-slack at the taps falls from 3.6 ns at ``u_port0`` to 2.4 ns at ``u_port3``.
-All feedthroughs are inside the 0.8 ns budget. The worst, 0.789 ns, is the
-first partition's, whose ``nb_in_*`` net comes from the station in the top.
-It was 0.744 ns in run record 012. Since then the ECO stages of both levels
-time an output delay's reference pin as sign-off does, and no longer repair
-paths that only the flow's timer read short (flow notes, Repair on extracted
-wires). The metal fill, drawn as ground in the partition's extraction, adds 0.006 ns to
-the worst ``nb`` and ``sb`` feedthrough (``make fill-timing``, run record 013),
-which leaves the worst at 0.795 ns.
+Each crossing of a partition costs about 0.4 ns on ``nb``, so the slack at
+the taps falls from 4.1 ns at ``u_port0`` to 2.9 ns at ``u_port3``. All
+feedthroughs are inside the 0.8 ns budget, the worst being the southbound
+one of ``u_port0`` at 0.604 ns. The northbound inputs of ``u_port0`` are the
+only feedthrough inputs that the top's own logic drives, from the station.
+With the gated RTL the top drove some of them from a ``sg13g2_buf_1`` into
+0.16 pF of wire, whose 1.0 ns edge slowed the partition's own input buffer
+and took that feedthrough to 0.848 ns (run record 015). Each of the 171
+inputs now has a ``sg13g2_buf_8`` of its own just outside the partition's
+halo, placed in the clock tree stage and kept from the repairs
+(``FEEDTHROUGH_INPUT_PINS``, flow notes), and ``u_port0`` now takes 0.499 ns
+like the others. The metal fill, drawn as ground in the partition's
+extraction, adds 0.011 ns to the worst ``nb`` feedthrough and 0.004 ns to
+the worst ``sb`` one (``make fill-timing``, run record 016), which leaves the
+worst at 0.608 ns.
+
 In the first layout (run record 006) the ``nb`` feedthroughs were over the
 budget on up to 51 of 167 bits, at 1.137 ns, because their output buffers had
 been sized for a 10 fF pin load; the 0.17 pF load in the partition's

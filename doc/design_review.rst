@@ -282,3 +282,53 @@ refill as aged.
      - The group is loaded with zeros at every edge of the partition's reset
        and of the state clear after it, and nothing reads the bitmap before
        ready, so the missing asynchronous clear cannot be seen at the pins.
+
+The clock gated RTL of release 1.1 moves the top's draw, and the twelve runs
+caught 25 of its 30 random mutants, one short of the bar. Two of the five
+survivors came from the gating itself, because a flag group or a pipeline
+register now loads only when its own operation comes. The queue state bench
+(``tests/bench/queue_state_tb.sv``, two runs of about 13 s) was written for
+them. It charges every queue of each flag group but one deep at a rate of
+one byte per slot, lets the scrub age the idle one, and then expects each
+charged queue to wait out its debt to the exact edge. A second pair of
+yellow frames on one queue checks the excess credit written back after the
+first. Before that, half of every group is linked with committed, excess and
+clamped grades that change from queue to queue, and the rest of the group
+unshaped, so that each grade flag sees later departures of its group and of
+its position in other groups before its own release. Each of its runs leaves another queue of every group idle, so the two
+together cover all 256 queues. Sign-off counts an extra bench in the mutant
+check of an ordinary run, but not at a release, where the twelve runs of
+the locked testbench bind alone (run record 016).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Mutant (gated RTL, top)
+     - Result
+     - Reason
+   * - A flag's scrub compare stuck at 1 in ``u_port0``, so the queue ages
+       with any queue of its group
+     - caught by the queue state bench
+     - The twelve runs never charge a queue of a group while another queue
+       of the same group is aged by the scrub. The bench's charged queues
+       refill as aged and leave 4,000 to 12,000 edges early, on every one of the
+       256 queues where the compare was stuck by hand.
+   * - Bit 21 of ``refill_excess`` stuck at 1 in ``u_port2``
+     - caught by the queue state bench
+     - The stuck bit spoils only the excess credit written back, so the next
+       yellow frame of the queue finds a full bucket. In the twelve runs the
+       excess rate refills the bucket before the next frame.
+   * - A grade flag's queue compare stuck at 1 or inverted, and a grades
+       gate's test enable inverted (partition)
+     - caught by the queue state bench
+     - A flag written by another queue's departure gives its release the
+       other queue's grade, which the twelve runs did not show. The bench failed on each of 19
+       hand-made copies (positions 0, 7 and 15 of groups 0, 10 and 15, and
+       the gate of group 10).
+   * - Clock of a grades gate inverted in ``u_port1``, group 8
+     - survives
+     - The grade registers load the same value half a cycle early. A release
+       reads a queue's grade at most 7 edges after a new link of that queue
+       is accepted, and a new link writes the grade 10 edges after it, so no
+       sequence at the pins sees the difference.

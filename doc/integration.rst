@@ -6,8 +6,8 @@ four ``cqm_port`` partitions (``u_port0`` to ``u_port3``, stacked from the
 south) and 19 SRAMs inside it. What the block does at its pins and registers
 is specified in *Draba-CQM interface*. This page gives what the chip needs
 around it. The figures come from the whole sign-off runs and the flat timing
-of run record 013, on the layouts that the hand-off files below are built
-from.
+of run record 016 (release 1.1), on the layouts that the hand-off files below
+are built from.
 
 Hand-off files
 --------------
@@ -92,7 +92,7 @@ block's pins against its own sinks.
   corner loaded, because with several loaded every view would take the slow
   clock-to-output delays. Pair each view with the same corner of the chip's
   own libraries.
-* The views carry no power. The block's power, 123.6 mW for the top with its
+* The views carry no power. The block's power, 60.8 mW for the top with its
   four partitions at the typical corner in the workload run, and its static
   drop rest on the kit SRAMs' power views, which exist at the typical corner
   only, so both are estimates.
@@ -171,7 +171,7 @@ not reach inside it. The fill keeps off the layers over and under the clock
 nets and the nets with less than 0.3 ns of setup slack.
 
 Both levels pass the kit's density rules in their own sign-off runs, the
-global ones and those over every 800 um window (run record 013). Global
+global ones and those over every 800 um window (run record 016). Global
 densities of the top with its four partitions, as sign-off's deck read them:
 
 .. list-table::
@@ -181,22 +181,21 @@ densities of the top with its four partitions, as sign-off's deck read them:
      - Density
      - Bounds
    * - Activ / GatPoly
-     - 35.8% / 21.3%
+     - 35.4% / 21.8%
      - 35 to 55% / at least 15%
    * - Metal1 to Metal5
-     - 48.3%, 41.7%, 41.4%, 46.0% and 47.0%
+     - 49.0%, 43.4%, 41.9%, 44.7% and 46.1%
      - 35 to 60%
    * - TopMetal1 / TopMetal2
-     - 29.6% / 35.1%
+     - 29.7% / 35.1%
      - 25 to 70%
 
 The extraction and the timing views do not see the fill. Drawn as a grounded
-net in a trial extraction (``make fill-timing``, run record 013), which bounds
-its coupling from above, it adds 13.9% to the partition's net capacitance and
-15.7% to the top's, and takes 0.042 ns of setup from the partition's worst
-path, 0.125 ns from the top's and 0.006 ns from the worst feedthroughs;
-hold loses nothing in the partition and 0.014 ns in the top at the fast
-corner.
+net in a trial extraction (``make fill-timing``, run record 016), which bounds
+its coupling from above, it adds 13.9% to the partition's net capacitance
+and 15.8% to the top's, and takes 0.043 ns of setup from the partition's
+worst path, 0.195 ns from the top's and at most 0.011 ns from the
+feedthroughs. Hold loses nothing at the fast corner in either level.
 
 Clocks
 ------
@@ -210,11 +209,11 @@ Clocks
      - Registers
    * - ``clk``
      - 7.466 ns / 40 ns
-     - 1.90 to 2.26 ns / 0.79 to 0.90 ns
+     - 1.86 to 2.16 ns / 0.77 to 0.87 ns
      - every register of the shaper, all SRAMs
    * - ``pclk``
      - 20 ns / 40 ns
-     - 0.39 to 0.40 ns / 0.16 ns
+     - 0.40 to 0.41 ns / 0.16 to 0.17 ns
      - the APB side of the bus interface only
 
 Insertion is counted from the pin to each register, midway between the early
@@ -322,21 +321,21 @@ Note that the delays count from the clock at a reference register inside the
 block, not from the clock pin. The constraints take the register whose clock
 arrival is nearest the mean arrival over the clock's registers, and the
 hand-off constraints name it with ``-reference_pin``. For ``clk`` in the top
-this is ``g_port[0].u_ingress.entry[0][20]$_DFFE_PP_/CLK``, a register of port
-0's event buffer. In flat timing the same rule picks its register among the
-``clk`` registers of both levels.
+this is ``u_lookup.nb_event_data[10]$_DFF_P_/CLK``, a register of the
+northbound station. In flat timing the same rule picks its register among
+the ``clk`` registers of both levels.
 
-Hold at the event inputs is the tightest margin at the pins. With a minimum
-input delay of 0.0 ns, ``evtN_valid`` and ``evtN_data`` must not change before
-the block's clock has reached the reference register. In flat timing at the
-fast corner that arrival is 0.786 ns after the edge at the ``clk`` pin, and
-the worst event input (``evt2_data[4]`` into port 2's event buffer) then
-meets hold by 0.018 ns. A chip register clocked at the same instant as the
-block's ``clk`` pin must therefore give at least 0.77 ns of clock-to-output
-and wire delay at the fast corner, and more by as much as its own clock leads
-the block's pin. The metal fill, drawn as ground in the top's extraction,
-takes 0.014 ns of the top's hold at the fast corner (run record 013), so give
-the chip's side some margin beyond this.
+Hold at the event inputs is the tightest margin at the ``clk`` pins. With a
+minimum input delay of 0.0 ns, ``evtN_valid`` and ``evtN_data`` must not
+change before the block's clock has reached the reference register. In flat
+timing at the fast corner that arrival is 0.760 ns after the edge at the
+``clk`` pin, and the worst event input (``evt0_data[0]`` into port 0's event
+buffer) then meets hold by 0.086 ns. A chip register clocked at the same
+instant as the block's ``clk`` pin must therefore give at least 0.67 ns of
+clock-to-output and wire delay at the fast corner, and more by as much as
+its own clock leads the block's pin. The metal fill, drawn as ground in the
+top's extraction, took no hold from the top at the fast corner (run record
+016).
 ``relN_credit`` counts from the same reference. The timing views carry a
 setup and a hold constraint on each input against its clock pin, which a chip
 timed with the views checks.
