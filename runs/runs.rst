@@ -224,3 +224,48 @@ to global route use estimated wires; later ones use extracted parasitics.
      - 0
      - 0
      - same DEF and GDS sums as 013
+   * - 015
+     - cqm_port
+     - clock gated RTL, whole sign-off, SIGNOFF PASS
+     - +0.098
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 395,156 um2
+   * - 015
+     - draba_cqm
+     - clock gated RTL, whole sign-off, SIGNOFF FAIL (mutants, rtl)
+     - +0.358
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 153,440 um2
+   * - 016
+     - cqm_port
+     - release 1.1, whole sign-off with the queue state bench, SIGNOFF PASS, recorded
+     - +0.101
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 392,308 um2, 22,229 cells
+   * - 016
+     - draba_cqm
+     - release 1.1, whole sign-off with the queue state bench, SIGNOFF PASS, recorded
+     - +0.589
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 154,939 um2, 4,670 cells
+   * - 016
+     - both, flat
+     - flat timing; fill drawn as ground costs 0.043 / 0.195 ns of setup
+     - +0.225
+     - 0
+     - +0.067
+     -
+     -
+     -
