@@ -461,4 +461,6 @@ Open
 * Power and IR drop rest on the SRAMs' typical views, so they are
   estimates. The SRAMs are now about half of the partition's power and two
   thirds of the top's own, and no clock gate reaches them.
-* CI with ``make -j4 ci`` has not yet been timed with nothing else running.
+* None at CI: ``.ci/run`` (``make -j4 ci``) passed on a clean clone of commit
+  4bea55d with nothing else running, in 1,117 s, against 1,893 s for the
+  last landing run one step after another.
