@@ -1,0 +1,41 @@
+Release runs
+============
+
+A release is one commit, judged from a clean clone of it with an empty
+``build/``. The steps, in order:
+
+1. ``signoff lock``: the locked files of the clone against the lock.
+2. ``make signoff THREADS=8``: rebuilds both levels from the committed files
+   and runs the whole sign-off of the partition and of the top, with the
+   project's own checks.
+3. ``signoff run signoff/LEVEL.toml --release`` for ``cqm_port`` and then
+   ``draba_cqm``, each with its own ``--out``. At a release only the locked
+   testbench counts for coverage and mutants; ``[[extra_bench]]`` entries do
+   not.
+4. ``make handoff`` and ``sha256sum -c MANIFEST`` in ``build/handoff``.
+
+``scripts/release_run.sh COMMIT`` runs these steps and writes each step's
+log, exit status and time to ``/var/cache/draba-cqm/release-COMMIT/logs``.
+
+Where the clone goes
+--------------------
+
+Sign-off's lock check compares the project with the lock that lies beside
+the project's own folder (``signoff help``). The clone must therefore be made
+in the same parent folder as the working checkout: the script makes it there,
+as ``release-COMMIT``, and links its ``build/`` to a folder under
+``/var/cache/draba-cqm``. A clone made anywhere else has no lock beside it,
+and its lock check reads "not applicable" instead of PASS, as happened for
+release 1.1 (run record 016), whose clone lay under ``/var/cache``.
+
+Checked for run record 017: a clone of main in the checkout's parent folder
+gave ``PASS lock 3 of 3 items passed`` at both levels, and a clone under
+``/var/cache/draba-cqm`` gave ``N/A lock``.
+
+What the run record gives
+-------------------------
+
+The commit, the verdict and time of each step, the DEF and GDS sums of both
+levels against the recorded run, the figures of both levels from
+``report.json``, and the hand-off's ``MANIFEST`` sums, as in run records 014
+and 016.
