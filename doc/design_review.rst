@@ -332,3 +332,75 @@ the locked testbench bind alone (run record 016).
        reads a queue's grade at most 7 edges after a new link of that queue
        is accepted, and a new link writes the grade 10 edges after it, so no
        sequence at the pins sees the difference.
+
+Release testbench review
+------------------------
+
+The release run of 1.1 (run record 016) was reviewed against the release
+bars. Its findings, and one found later by a probe of the design:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R5-1
+     - At a release the locked testbench binds alone and catches 25 of the
+       gated top's 30 random mutants, against a bar of 26. None of its runs
+       charges a queue while the scrub ages another queue of its group,
+       sees the excess credit that a yellow frame writes back, or sees a
+       grade flag written by another queue's departure.
+     - high
+     - A candidate for the locked testbench (``tests/bench/candidate``,
+       commit f79a800) takes these checks in as phases of the ``ageing``,
+       ``laps`` and ``shaping`` runs; its diff against the locked copy is
+       additions only.
+     - ``make candidate-signoff``: 27 of 30 and 17 of 20 at the top, 28 and
+       18 at the partition, by the candidate alone; ``make
+       candidate-mutants``
+     - open until the lock takes the candidate (run record 017)
+   * - R5-2
+     - The locked testbench reads the reference model's case files
+       (``tests/cases/arith_s*.hex``, ``laps_s*.hex``), which were not locked.
+     - medium
+     - The lock now holds them, unchanged.
+     - ``signoff lock``
+     - fixed
+   * - R5-3
+     - The release run's clean clone lay under ``/var/cache``, with no lock
+       beside it, so its lock check read "not applicable".
+     - medium
+     - ``scripts/release_run.sh`` clones beside the working checkout
+       (``doc/release.rst``).
+     - a clone there gave PASS lock at both levels (run record 017)
+     - fixed; to be used at the next release
+   * - R5-4
+     - The flat clock spread is 0.299 ns against the project's 0.3 ns limit,
+       and flat setup with the fill estimate is +0.030 ns.
+     - low
+     - None yet: to be watched at the next layout change.
+     - ``make clock-report``, ``make fill-timing``
+     - open (run record 016)
+   * - R5-5
+     - When about 200 queues of a port come back from their laps into one
+       bucket, the relink engine re-links them one at a time while queues
+       due meanwhile wait: they left 190 to 200 edges after their due tick,
+       and the testbench's progress check (32 edges) failed on all four
+       ports. The specification bounds no such case.
+     - low
+     - None in the RTL. The candidate's phases spread their departures.
+       A bound for crowded buckets, or a statement that there is none,
+       belongs in the specification.
+     - a probe (run record 017), not a committed run
+     - open
+
+The candidate leaves three of the top's random mutants alive, the ones
+listed above: a grades gate's clock inverted, the second flop of a
+partition's reset synchronizer without its reset, and the bitmap clear's
+enable inverted. In the mutated netlist the last one inverts the enable of
+the eight bitmap groups' clock gates alone, not the clear of their bits.

@@ -269,3 +269,12 @@ to global route use estimated wires; later ones use extracted parasitics.
      -
      -
      -
+   * - 017
+     - both
+     - candidate testbench alone: design, bench, coverage, mutants 28 / 30 and 27 / 30
+     -
+     -
+     -
+     -
+     -
+     -
