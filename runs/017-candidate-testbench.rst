@@ -246,3 +246,10 @@ project's own folder, so ``scripts/release_run.sh`` makes the clone beside
 the working checkout (``doc/release.rst``). A clone of main there gave
 ``PASS lock 3 of 3 items passed`` at both levels; a clone under
 ``/var/cache/draba-cqm`` gave ``N/A lock``.
+
+Landing checks
+--------------
+
+``make -j4 ci``, which now also builds the candidate and runs its twelve runs
+and ``make test-drop-extra-bench``, passed through ``.ci/run`` on a clean
+clone of commit d766f09 with an empty ``HOME`` in 1,136 s.
