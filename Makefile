@@ -481,4 +481,4 @@ $(RELEASE_1_0_DIR)/src/.commit:
 	echo $(RELEASE_1_0) >$@
 
 include tools/rtl_equivalence.mk
-include tests/bench/candidate.mk
+include tests/bench/mutants.mk

@@ -1,5 +1,5 @@
 # Top-level testbench in Verilator
-#   make -f tb/bench.mk bench            build and run every test
+#   make -f tb/bench.mk bench            build and run every test, with the time of each and of all
 #   make -f tb/bench.mk bench-latency    one test
 
 BENCH_DIR ?= build/tb/verilator
@@ -40,7 +40,9 @@ $(BENCH_TESTS:%=bench-%): bench-%: $(BENCH_BINARY) $(BENCH_DATA)
 	$(BENCH_BINARY) +test=$* +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/logs/$*.log 2>&1; \
 	end=$$(date +%s.%N); \
 	last=$$(grep -v '^- \|^\s*$$' $(BENCH_DIR)/logs/$*.log | tail -1); \
-	printf '%-16s %-12s %6.2f s\n' $* "$$last" $$(echo "$$end - $$start" | bc)
+	printf '%-16s %-12s %6.2f s\n' $* "$$last" $$(echo "$$end - $$start" | bc); \
+	echo "$$end - $$start" | bc > $(BENCH_DIR)/logs/$*.seconds
 
 bench: $(BENCH_TESTS:%=bench-%)
+	@printf '%-16s %-12s %6.2f s\n' all "" $$(cat $(BENCH_TESTS:%=$(BENCH_DIR)/logs/%.seconds) | paste -sd+ | bc)
 	@! grep -l 'BENCH FAIL\|%Error' $(BENCH_DIR)/logs/*.log

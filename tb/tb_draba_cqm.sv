@@ -2494,6 +2494,363 @@ module tb_draba_cqm;
       void'(offer(other, event_word(TYPE_LINK, COLOR_GREEN, 100, 90)));
     wait_drained(4000);
     expect_counters();
+
+    // queue state: aged flags of every flag group, with another idle position than the ageing
+    // run's, so that the ageing run's idle queues are charged here;
+    // the queues of the state probes go back to the profile of the other queues
+    for (int other = 0; other < PORTS; other++)
+      for (int word = 58; word < 64; word++)
+        write_map(64 * other + word, {4{8'd2}});
+    aged_phase("laps", 0, FLAG_GROUP - 1, -1, -1, FLAG_GROUPS);
+  endtask
+
+  // ------------------------------------------------------ queue state phases
+  // The aged, linked and grade flags are kept in groups of 16 queues, each flag under its own
+  // queue compare and each group under its own clock gate. These phases follow runs that leave
+  // the flags in a known state: the aged flag phase comes after the ageing and the laps runs,
+  // where queues have been left alone long enough for the scrub to age them, and the excess and
+  // grade phases come after the shaping run. The choices are made in functions and the tasks
+  // only wait.
+
+  localparam int     FLAG_GROUP = 16;
+  localparam int     FLAG_GROUPS = QUEUES / FLAG_GROUP;
+  localparam longint AGED_PHASE_PREPARE = 2000;
+  localparam longint AGED_PHASE_CHARGING = 160;
+  localparam longint AGED_PHASE_SCRUB = 400;
+  localparam longint AGED_PHASE_EARLIEST = 6000;
+  localparam longint AGED_PHASE_DEPARTURE = 48;
+  localparam int     AGED_PHASE_LINK_BYTES = 16;
+  localparam int     PHASE_SPACING = 4;
+  localparam int     QUEUE_STATE_FRAME = 100;
+  localparam int     QUEUE_STATE_PROFILE = 5;
+  localparam int     EXCESS_FIRST = 128;
+  localparam int     EXCESS_QUEUES = 4;
+  localparam longint GRADE_DELAY = 48;
+  // The shaping run leaves links parked near the horizon, so its phases wait for the links due
+  // within this many slots, as the shaping run does.
+  localparam longint PHASE_NEAR = 1600;
+
+  bit     phase_chosen [PORTS][QUEUES];
+  int     phase_log_start [PORTS];
+  int     phase_targets [PORTS];
+  int     phase_groups [PORTS];
+  int     phase_unshaped [PORTS];
+  longint phase_link_edge [PORTS][QUEUES];
+  int     phase_idle [PORTS][FLAG_GROUPS];
+
+  function automatic bit phase_skipped(int queue, int skip_first, int skip_last);
+    return queue >= skip_first && queue <= skip_last;
+  endfunction
+
+  // credit of one bucket in bytes that an event seeing the given slot time would find
+  function automatic longint refilled_at(int port, int queue, bit excess_bucket, longint now_slot);
+    qstate_t  state;
+    outcome_t outcome;
+    state = queue_state[port][queue];
+    if (now_slot - queue_last_abs[port][queue] >= ELAPSED_CAP)
+      state.aged = 1'b1;
+    outcome = evaluate(state, profile_of(port, queue, 1'b0, 1'b0), TYPE_CHARGE,
+                       excess_bucket ? COLOR_YELLOW : COLOR_COMMITTED, 0, int'(now_slot & 16'hFFFF), slots);
+    return (excess_bucket ? outcome.state.excess : outcome.state.committed) >>> 4;
+  endfunction
+
+  // A queue whose last update lies behind the given slot by ELAPSED_CAP slots or more, and by
+  // less than the wrap of the 16-bit slot time, is aged by the scrub when the scrub reaches it.
+  function automatic bit scrub_ages(int port, int queue, longint from_slot, longint to_slot);
+    longint last;
+    last = queue_last_abs[port][queue];
+    return from_slot - last >= ELAPSED_CAP && to_slot - last < 65536 - 64;
+  endfunction
+
+  // The idle position of every flag group, the skipped queues aside, takes a charge of no bytes,
+  // so that the scrub ages it again in the window of the aged flag phase at the end of the run.
+  function automatic void aged_phase_touch(int idle_position, int skip_first, int skip_last);
+    for (int port = 0; port < PORTS; port++)
+      for (int queue = 0; queue < QUEUES; queue++)
+        if (queue % FLAG_GROUP == idle_position && !phase_skipped(queue, skip_first, skip_last))
+          void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 0, queue)));
+  endfunction
+
+  task automatic aged_phase_prepare(int idle_position, int skip_first, int skip_last);
+    aged_phase_touch(idle_position, skip_first, skip_last);
+    wait_offers_taken();
+  endtask
+
+  // the slot of the links: a full scrub pass after the charges and after the idle queues can age
+  function automatic longint aged_phase_link_slot(int idle_position, int skip_first, int skip_last,
+                                                  longint charge_slot);
+    longint link_slot;
+    longint ready_slot;
+    link_slot = charge_slot + AGED_PHASE_CHARGING + AGED_PHASE_SCRUB;
+    for (int port = 0; port < PORTS; port++)
+      for (int idle = 0; idle < QUEUES; idle++) begin
+        if (idle % FLAG_GROUP != idle_position)
+          continue;
+        ready_slot = queue_last_abs[port][idle] + ELAPSED_CAP + AGED_PHASE_SCRUB;
+        if (ready_slot > link_slot && ready_slot <= charge_slot + AGED_PHASE_EARLIEST && queue_free(port, idle)
+            && !phase_skipped(idle, skip_first, skip_last))
+          link_slot = ready_slot;
+      end
+    return link_slot;
+  endfunction
+
+  // Every free queue of a group whose idle queue the scrub ages before the links is charged at
+  // an edge of its own, so that its link, as many slots after link_slot as the charge is after
+  // charge_slot, to the edge, departs AGED_PHASE_DEPARTURE slots out, well inside a lap. A
+  // queue already too deep in deficit for that is left out. The lengths assume a committed
+  // rate of one byte a slot.
+  function automatic void aged_phase_charges(int idle_position, int avoid_position, int skip_first, int skip_last,
+                                             longint charge_slot, longint link_slot);
+    longint charge_edge;
+    longint gap_slots;
+    int     index;
+    int     position;
+    longint at_edge;
+    longint length;
+    charge_edge = tick_of(charge_slot) + 3;
+    gap_slots = link_slot - charge_slot;
+    for (int port = 0; port < PORTS; port++) begin
+      phase_targets[port] = 0;
+      phase_groups[port] = 0;
+      phase_log_start[port] = release_log[port].size();
+      for (int group = 0; group < FLAG_GROUPS; group++)
+        phase_idle[port][group] = -1;
+      // the idle queue of each group: the given position, else the first other one that the scrub
+      // ages in the window, other than the avoided position
+      for (int step = 0; step < QUEUES; step++) begin
+        int queue;
+        position = (step % FLAG_GROUP + idle_position) % FLAG_GROUP;
+        queue = FLAG_GROUP * (step / FLAG_GROUP) + position;
+        if (phase_idle[port][queue / FLAG_GROUP] >= 0 || position != idle_position && position == avoid_position)
+          continue;
+        if (queue_free(port, queue) && !phase_skipped(queue, skip_first, skip_last)
+            && scrub_ages(port, queue, link_slot - AGED_PHASE_SCRUB, link_slot + AGED_PHASE_DEPARTURE)) begin
+          phase_idle[port][queue / FLAG_GROUP] = position;
+          phase_groups[port]++;
+          if (position != idle_position)
+            $display("aged flag phase: port %0d group %0d takes queue %0d as its idle queue", port, queue / FLAG_GROUP, queue);
+        end
+      end
+      // one loop over all queues, which stays a loop in the compiled bench
+      index = 0;
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        phase_chosen[port][queue] = phase_idle[port][queue / FLAG_GROUP] >= 0
+                                    && queue % FLAG_GROUP != phase_idle[port][queue / FLAG_GROUP]
+                                    && queue_free(port, queue) && !phase_skipped(queue, skip_first, skip_last);
+        if (!phase_chosen[port][queue])
+          continue;
+        at_edge = charge_edge + PHASE_SPACING * index + port;
+        length = refilled_at(port, queue, 1'b0, now_for_accept(at_edge)) + gap_slots + AGED_PHASE_DEPARTURE
+                 - AGED_PHASE_LINK_BYTES;
+        if (length < 0) begin
+          phase_chosen[port][queue] = 1'b0;
+          continue;
+        end
+        if (profile_of(port, queue, 1'b0, 1'b0).cir != 16 || length > 65535) begin
+          fail($sformatf("test construction: port %0d queue %0d needs a charge of %0d bytes at a committed rate of %0d",
+                         port, queue, length, profile_of(port, queue, 1'b0, 1'b0).cir));
+          phase_chosen[port][queue] = 1'b0;
+          continue;
+        end
+        void'(offer(port, event_word(TYPE_CHARGE, COLOR_COMMITTED, int'(length), queue), at_edge));
+        phase_link_edge[port][queue] = at_edge + gap_slots * period_reg;
+        phase_targets[port]++;
+        index++;
+      end
+    end
+  endfunction
+
+  function automatic void aged_phase_links();
+    for (int port = 0; port < PORTS; port++)
+      for (int queue = 0; queue < QUEUES; queue++)
+        if (phase_chosen[port][queue])
+          void'(offer(port, event_word(TYPE_LINK, COLOR_COMMITTED, AGED_PHASE_LINK_BYTES, queue),
+                      phase_link_edge[port][queue]));
+  endfunction
+
+  // A charged queue that leaves in the first half of its departure refilled as if aged. Returns
+  // whether charged queues are still to leave.
+  function automatic bit aged_phase_watch();
+    int queue;
+    bit waiting;
+    waiting = 1'b0;
+    for (int port = 0; port < PORTS; port++) begin
+      for (; phase_log_start[port] < release_log[port].size(); phase_log_start[port]++) begin
+        queue = release_log[port][phase_log_start[port]];
+        if (phase_chosen[port][queue] && edge_count < phase_link_edge[port][queue]
+                                                      + AGED_PHASE_DEPARTURE * period_reg / 2)
+          fail($sformatf("port %0d: queue %0d, charged while the scrub aged queue %0d of its group, refills as aged",
+                         port, queue, FLAG_GROUP * (queue / FLAG_GROUP) + phase_idle[port][queue / FLAG_GROUP]));
+        if (phase_chosen[port][queue])
+          phase_chosen[port][queue] = 1'b0;
+      end
+      for (queue = 0; queue < QUEUES; queue++)
+        waiting |= phase_chosen[port][queue];
+    end
+    return waiting;
+  endfunction
+
+  function automatic void aged_phase_report(string run_name, int idle_position, int least_groups);
+    for (int port = 0; port < PORTS; port++) begin
+      $display("aged flag phase after the %s run: port %0d, %0d queues in %0d groups, idle position %0d", run_name,
+               port, phase_targets[port], phase_groups[port], idle_position);
+      for (int group = 0; group < FLAG_GROUPS; group++)
+        if (phase_idle[port][group] < 0)
+          $display("aged flag phase after the %s run: port %0d group %0d left out, queue %0d last updated in slot %0d",
+                   run_name, port, group, FLAG_GROUP * group + idle_position,
+                   queue_last_abs[port][FLAG_GROUP * group + idle_position]);
+      if (phase_groups[port] < least_groups)
+        fail($sformatf("test construction: port %0d: the aged flag phase reaches %0d groups, planned %0d", port,
+                       phase_groups[port], least_groups));
+    end
+  endfunction
+
+  // Every queue of a group but the idle one is charged with a deficit that lasts past the link,
+  // the scrub is given a full pass in which it ages the idle queue, and then every charged queue
+  // is linked. Each must wait for its own refill: its aged flag, cleared by its charge, stays
+  // clear while the scrub ages another queue of its group. Groups whose idle queue the scrub
+  // does not age in that window, and queues in use, are left out and counted; a group whose
+  // idle position is in use takes another idle queue, never the avoided position. Charges and
+  // links are offered at fixed edges, four edges apart on each port.
+  task automatic aged_phase(string run_name, int idle_position, int avoid_position, int skip_first, int skip_last,
+                            int least_groups);
+    longint charge_slot;
+    longint link_slot;
+    int     waited;
+    if (!tick_known)
+      fail("test construction: the aged flag phase needs a known tick schedule");
+    charge_slot = slot_now + 2;
+    link_slot = aged_phase_link_slot(idle_position, skip_first, skip_last, charge_slot);
+    aged_phase_charges(idle_position, avoid_position, skip_first, skip_last, charge_slot, link_slot);
+    wait_offers_taken();
+    if (slot_now + AGED_PHASE_SCRUB > link_slot)
+      fail($sformatf("test construction: charges taken at slot %0d leave the scrub no full pass before slot %0d",
+                     slot_now, link_slot));
+    aged_phase_links();
+    waited = 0;
+    while (aged_phase_watch() && waited < 40000) begin
+      @(cycle_done);
+      waited++;
+    end
+    wait_drained(8000);
+    aged_phase_report(run_name, idle_position, least_groups);
+    expect_counters();
+  endtask
+
+  // Both buckets of every free queue are filled before the excess and grade phases: a charge of
+  // no bytes under a profile that refills 32,768 bytes a slot brings each bucket to its burst
+  // of 100 bytes, whatever the shaping run left. Then that profile becomes the profile of the
+  // phases, whose buckets hold 100 bytes and refill one byte a slot.
+  function automatic void refresh_offers();
+    for (int port = 0; port < PORTS; port++)
+      for (int queue = 0; queue < QUEUES; queue++)
+        if (queue_free(port, queue) && find_pending(port, queue) < 0)
+          void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 0, queue)));
+  endfunction
+
+  task automatic queue_state_refresh();
+    write_rate_profile(QUEUE_STATE_PROFILE, 1 << 19, 1 << 19, 1600, 1600);
+    for (int word = 0; word < 256; word++)
+      write_map(word, {4{8'(QUEUE_STATE_PROFILE)}});
+    cycles(40);
+    refresh_offers();
+    wait_offers_taken();
+    cycles(DUPLICATE_WINDOW + 8);
+    write_rate_profile(QUEUE_STATE_PROFILE, 16, 16, 1600, 1600);
+    cycles(40);
+  endtask
+
+  // Excess write-back: a yellow frame empties the excess bucket, and a second yellow frame some
+  // slots later must wait for the excess refill of those slots alone. Then a green frame
+  // charged to the committed bucket leaves the excess bucket full for a yellow frame behind it.
+  // Both buckets hold 100 bytes and refill one byte a slot.
+  function automatic void excess_check_free();
+    for (int port = 0; port < PORTS; port++)
+      for (int queue = EXCESS_FIRST; queue < EXCESS_FIRST + EXCESS_QUEUES; queue++)
+        if (!queue_free(port, queue) || find_pending(port, queue) >= 0)
+          fail($sformatf("test construction: port %0d: queue %0d in use before the excess phase", port, queue));
+  endfunction
+
+  function automatic void excess_offers(int kind, int color, int queue);
+    for (int port = 0; port < PORTS; port++)
+      void'(offer(port, event_word(kind, color, QUEUE_STATE_FRAME, queue)));
+  endfunction
+
+  function automatic void excess_check_released();
+    for (int port = 0; port < PORTS; port++)
+      for (int queue = EXCESS_FIRST; queue < EXCESS_FIRST + EXCESS_QUEUES; queue++)
+        if (release_position(port, queue) < 0)
+          fail($sformatf("port %0d: queue %0d of the excess phase never released", port, queue));
+  endfunction
+
+  task automatic excess_writeback();
+    int gaps [EXCESS_QUEUES] = '{2, 9, 37, 83};
+    excess_check_free();
+    for (int index = 0; index < EXCESS_QUEUES; index++) begin
+      excess_offers(TYPE_LINK, COLOR_YELLOW, EXCESS_FIRST + index);
+      wait_near_drained(PHASE_NEAR, 2000);
+      until_edge(edge_count + gaps[index] * period_reg);
+      excess_offers(TYPE_LINK, COLOR_YELLOW, EXCESS_FIRST + index);
+      wait_near_drained(PHASE_NEAR, 20 * QUEUE_STATE_FRAME * period_reg);
+    end
+    excess_offers(TYPE_CHARGE, COLOR_GREEN, EXCESS_FIRST);
+    excess_offers(TYPE_LINK, COLOR_GREEN, EXCESS_FIRST);
+    excess_offers(TYPE_LINK, COLOR_YELLOW, EXCESS_FIRST + 1);
+    wait_near_drained(PHASE_NEAR, 20 * QUEUE_STATE_FRAME * period_reg);
+    excess_check_released();
+    expect_counters();
+  endtask
+
+  // Grade flags: group by group, the queues of one half of the group are linked with a grade
+  // that changes from block to block of four and from group to group, committed or excess,
+  // departing GRADE_DELAY slots out, and the queues of the other half are linked unshaped and
+  // leave at once. Before its own release each flag has seen departures of its group with
+  // another grade, and departures of its position in the next groups with the other grade.
+  // Queues in use, and queues whose bucket is more than GRADE_DELAY bytes in deficit, stay out
+  // and are counted.
+  function automatic void grade_offers(int half);
+    bit     excess_bucket;
+    longint length;
+    for (int port = 0; port < PORTS; port++) begin
+      phase_targets[port] = 0;
+      phase_unshaped[port] = 0;
+      // the queues of a group in order, its graded half first
+      for (int step = 0; step < QUEUES; step++) begin
+        int queue;
+        queue = FLAG_GROUP * (step / FLAG_GROUP) + (step % FLAG_GROUP + (half == 1 ? FLAG_GROUP / 2 : 0)) % FLAG_GROUP;
+        if (!queue_free(port, queue) || find_pending(port, queue) >= 0)
+          continue;
+        if (queue % FLAG_GROUP / (FLAG_GROUP / 2) != half) begin
+          void'(offer(port, event_word(TYPE_LINK, COLOR_UNSHAPED, QUEUE_STATE_FRAME, queue)));
+          phase_unshaped[port]++;
+          continue;
+        end
+        excess_bucket = (queue / FLAG_GROUP + queue % FLAG_GROUP / 4) % 2 == 1;
+        length = GRADE_DELAY + refilled_at(port, queue, excess_bucket, slot_now + 1);
+        if (length < 0)
+          continue;
+        void'(offer(port, event_word(TYPE_LINK, excess_bucket ? COLOR_YELLOW : COLOR_COMMITTED, int'(length), queue)));
+        phase_targets[port]++;
+      end
+    end
+  endfunction
+
+  function automatic void grade_report(int half);
+    for (int port = 0; port < PORTS; port++) begin
+      $display("grade flag phase, half %0d: port %0d, %0d links with a grade, %0d unshaped", half, port,
+               phase_targets[port], phase_unshaped[port]);
+      if (phase_targets[port] < QUEUES / 2 - 8)
+        fail($sformatf("test construction: port %0d: %0d graded links in half %0d", port, phase_targets[port], half));
+    end
+  endfunction
+
+  task automatic grade_phase();
+    for (int half = 1; half >= 0; half--) begin
+      grade_offers(half);
+      wait_near_drained(PHASE_NEAR, 40000);
+      grade_report(half);
+      expect_counters();
+    end
   endtask
 
   // ----------------------------------------------------------------- ageing
@@ -2537,6 +2894,11 @@ module tb_draba_cqm;
         newest = max2(newest, charged[port][queue]);
       end
 
+    // queue state: the idle position of each flag group is touched once in the quiet slots
+    map_queues(128, 255, 1);
+    until_edge(tick_of(oldest + AGED_PHASE_PREPARE));
+    aged_phase_prepare(FLAG_GROUP - 1, AGEING_FIRST, AGEING_FIRST + AGEING_QUEUES - 1);
+
     // quiet until the first of them can age, then the load, whose last slots carry the links
     load_start = oldest + ELAPSED_CAP - 4;
     load_end = newest + 2 * ELAPSED_CAP + 1 + AGEING_QUEUES;
@@ -2561,6 +2923,9 @@ module tb_draba_cqm;
                          port, AGEING_FIRST + queue, charged[port][queue]));
     wait_drained(8000);
     expect_counters();
+
+    // queue state: aged flags of every flag group but that of the queues above
+    aged_phase("ageing", FLAG_GROUP - 1, -1, AGEING_FIRST, AGEING_FIRST + AGEING_QUEUES - 1, FLAG_GROUPS - 1);
   endtask
 
   // ----------------------------------------------------------- credit stall
@@ -3345,6 +3710,11 @@ module tb_draba_cqm;
       state_probes(gap * gap, 232 + 3 * gap);
     wait_near_drained(1600);
     expect_counters();
+
+    // queue state: excess write-back and the grade flags of every flag group
+    queue_state_refresh();
+    excess_writeback();
+    grade_phase();
   endtask
 
   // -------------------------------------------------------------- registers
