@@ -482,3 +482,4 @@ $(RELEASE_1_0_DIR)/src/.commit:
 
 include tools/rtl_equivalence.mk
 include tests/bench/mutants.mk
+include tests/bench/crowded_bucket.mk
