@@ -1,6 +1,7 @@
 # Short departures behind a crowded wheel bucket, in the simulator
 #   make crowded-bucket          crowd of 200 and of 100 per port, with their FIGURE lines
-#   make test-crowded-bucket     a phantom queue must fail the run at its end check
+#   make test-crowded-bucket     a phantom queue must fail the run at its end check, and a
+#                                bound cut to half must fail the lateness check
 
 include tb/bench.mk
 
@@ -38,3 +39,7 @@ test-crowded-bucket: $(CROWD_BINARY)
 	@grep -x 'BENCH FAIL' $(CROWD_BUILD)/phantom.log
 	@grep 'ERROR port 0: queue $(CROWD_PHANTOM) .* never released' $(CROWD_BUILD)/phantom.log
 	@test "$$(grep -c 'ERROR' $(CROWD_BUILD)/phantom.log)" = 1 || { echo "the phantom run raised other errors"; grep 'ERROR' $(CROWD_BUILD)/phantom.log; exit 1; }
+	$(CROWD_BINARY) +bound_percent=50 +errors_shown=1000 +period_ns=$(CROWD_PERIOD_NS) > $(CROWD_BUILD)/half_bound.log 2>&1 || true
+	@grep -x 'BENCH FAIL' $(CROWD_BUILD)/half_bound.log
+	@grep 'ERROR port .*released .* edges late, bound' $(CROWD_BUILD)/half_bound.log | head -2
+	@grep 'ERROR port .*short departure .* edges late, bound .* queues and' $(CROWD_BUILD)/half_bound.log

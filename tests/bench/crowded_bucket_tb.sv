@@ -134,9 +134,11 @@ module crowded_bucket_tb;
 
   int error_count = 0;
 
+  int errors_shown = 30;
+
   function automatic void fail(string message);
     error_count++;
-    if (error_count <= 30)
+    if (error_count <= errors_shown)
       $display("[%0t] ERROR %s", $time, message);
   endfunction
 
@@ -241,12 +243,15 @@ module crowded_bucket_tb;
     offers[port].push_back(item);
   endfunction
 
+  // +bound_percent scales both bounds, so that a bound known to be too tight can be tried
+  longint bound_percent = 100;
+
   function automatic longint bound_of(longint count);
-    return FULL_RATE_EDGES * (count - 1) + BOUND_FIXED;
+    return (FULL_RATE_EDGES * (count - 1) + BOUND_FIXED) * bound_percent / 100;
   endfunction
 
   function automatic longint event_bound_of(longint count, longint events);
-    return RELINK_EDGES * (count - 1) + EVENT_EDGES * events + BOUND_FIXED;
+    return (RELINK_EDGES * (count - 1) + EVENT_EDGES * events + BOUND_FIXED) * bound_percent / 100;
   endfunction
 
   function automatic longint min2(longint first, longint second);
@@ -683,6 +688,8 @@ module crowded_bucket_tb;
     crowd_slot = -1;
     void'($value$plusargs("crowd=%d", crowd));
     void'($value$plusargs("phantom_queue=%d", phantom_queue));
+    void'($value$plusargs("bound_percent=%d", bound_percent));
+    void'($value$plusargs("errors_shown=%d", errors_shown));
     bound = bound_of(crowd);
     if (crowd < 1 || crowd > CROWD_MAX) begin
       fail($sformatf("crowd %0d does not fit the link window (1 to %0d)", crowd, CROWD_MAX));
