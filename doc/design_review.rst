@@ -387,16 +387,17 @@ bars. Its findings, and one found later by a probe of the design:
      - ``make clock-report``, ``make fill-timing``
      - open (run record 016)
    * - R5-5
-     - When about 200 queues of a port come back from their laps into one
-       bucket, the relink engine re-links them one at a time while queues
-       due meanwhile wait: they left 190 to 200 edges after their due tick,
-       and the testbench's progress check (32 edges) failed on all four
-       ports. The specification bounds no such case.
+     - When many queues of a port come back from their laps into one
+       bucket, the relink engine relinks them one at a time, at 2 to 4
+       edges a queue, while queues due meanwhile wait. From the RTL, a due
+       queue behind ``N`` such queues leaves at most ``4(N - 1) + 5`` edges
+       late, with credit available. The specification bounds no such case.
      - low
-     - None in the RTL. The candidate's phases spread their departures.
-       A bound for crowded buckets, or a statement that there is none,
-       belongs in the specification.
-     - a probe (run record 017), not a committed run
+     - None in the RTL. The bound is stated in the interface's Latency
+       section and in the integration notes. Whether the design should
+       bound ``N`` is open.
+     - ``make crowded-bucket``: 502 edges at ``N`` = 200 and 264 at ``N`` =
+       100, against bounds of 801 and 401 (run record 018)
      - open
 
 The candidate leaves three of the top's random mutants alive, the ones

@@ -284,6 +284,22 @@ release buffer, waits until it sees ``evtN_ready`` = 1, and then pulses
 before that may be lost. From then on it returns one credit for each
 release that it takes out of its buffer.
 
+Release latency behind crowded buckets
+--------------------------------------
+
+A release leaves 7 edges after its slot's tick only when no other queue is
+ahead of it. Queues whose departures lie more than one lap (111 slots) ahead
+come back from their laps into the bucket of their slot one lap early, and
+many queues of a port with the same departure slot meet there. The bucket is
+then relinked one queue at a time, at 2 to 4 edges a queue, and every queue
+that comes due meanwhile waits. A due queue behind ``N`` such queues leaves
+at most ``4(N - 1) + 5`` edges late, with credit available (interface,
+Latency). The crowded-bucket bench measured 502 edges behind 200 queues on
+each of the four ports (run record 018). The block does not bound ``N``.
+Where the queue manager links many queues of one port with the same long
+departure, the scheduler must allow for releases this late, or the departures
+should be spread over several slots.
+
 Port timing
 -----------
 

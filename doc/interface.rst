@@ -392,6 +392,19 @@ queues is added to give the bound's figure (13).
 The tick for slot ``k`` is registered at edge ``t(k)`` (below); a queue with
 departure slot ``T`` leaves at ``t(T) + 7`` when nothing is ahead of it.
 
+Queues ahead of it hold it back. The release pipeline pops one queue at a
+time, at most every second edge. A queue that sits alone in its bucket takes
+3 edges, because a pop started on the bucket that it empties is dropped. A
+queue that comes back from a lap takes 2 to 4 edges: it is not released but
+linked again through the insertion pipeline, which serves events first, and
+the release pipeline waits whenever the four-entry lap buffer is full. With
+credit available, a queue that comes due while a bucket of ``N`` lapped
+queues is drained ahead of it therefore leaves at most ``4(N - 1) + 5``
+edges after ``t(T) + 7``. Nothing bounds ``N`` (all 256 queues of a port can
+share one bucket, which gives 1,025 edges). The crowded-bucket bench
+measured 502 edges at ``N`` = 200 and 264 at ``N`` = 100, with one event a
+slot on every port (``make crowded-bucket``, run record 018).
+
 Time base
 ~~~~~~~~~
 

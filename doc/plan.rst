@@ -415,8 +415,13 @@ Insertion and release are two pipelines on separate ports of each two-port
 table, insertion on port A and release on port B. Each can start an
 operation every two cycles, in the cycle in which its input is ready. There
 is no fixed frame. Events take the insertion pipeline ahead of lap
-reinsertions, which wait in a small buffer. Events and laps each come at most
-once every four cycles, so neither pipeline is full. Forwarding covers an
+reinsertions, which wait in a buffer of four entries. Events come at most
+once every four cycles. Laps come as fast as the release pipeline pops
+lapped queues, every second cycle while a bucket of them drains, and the
+insertion pipeline takes one only in a cycle that no event can claim. The
+release pipeline then waits for room in the lap buffer, so a bucket of
+``N`` lapped queues holds it for 2 to 4 cycles a queue, and queues due
+behind it leave late by as much (run record 018). Forwarding covers an
 insertion and a release on one bucket and on one table address, so no result
 depends on what a macro does when both ports meet on one address.
 
