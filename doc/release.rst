@@ -9,9 +9,12 @@ A release is one commit, judged from a clean clone of it with an empty
    and runs the whole sign-off of the partition and of the top, with the
    project's own checks.
 3. ``signoff run signoff/LEVEL.toml --release`` for ``cqm_port`` and then
-   ``draba_cqm``, each with its own ``--out`` and with ``--record``, which
-   writes the level's figures to the clone's ``runs/signoff.csv``; that
-   file is then copied to the working checkout. At a release only the locked
+   ``draba_cqm``, each with its own ``--out``. Their record check holds the
+   main figures to within 2% of the committed ``runs/signoff.csv``. Sign-off
+   refuses ``--record`` in a release run ("CI and releases compare figures
+   with the record; write it in a run of your own"), so the record is
+   written beforehand, by ``make signoff SIGNOFF_FLAGS=--record`` on the
+   working checkout, and committed. At a release only the locked
    testbench counts for coverage and mutants; ``[[extra_bench]]`` entries do
    not.
 4. ``make handoff`` and ``sha256sum -c MANIFEST`` in ``build/handoff``.

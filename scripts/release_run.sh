@@ -1,7 +1,7 @@
 #!/bin/bash
 # Release run of one commit from a clean clone: the lock, make signoff, signoff run --release at
-# both levels (with --record, so that the clone's runs/signoff.csv holds the release figures),
-# the hand-off and its MANIFEST.
+# both levels, the hand-off and its MANIFEST. The release runs' record check compares their
+# figures with the committed runs/signoff.csv; sign-off refuses --record together with --release.
 #
 #   scripts/release_run.sh COMMIT [THREADS]
 #
@@ -47,7 +47,7 @@ step() {
 step lock signoff lock
 step signoff make signoff THREADS=$threads
 for level in cqm_port draba_cqm; do
-  step release_$level signoff run signoff/$level.toml --release --record -j $threads --out build/signoff_release/$level
+  step release_$level signoff run signoff/$level.toml --release -j $threads --out build/signoff_release/$level
 done
 step handoff make handoff THREADS=$threads
 step manifest bash -c "cd build/handoff && sha256sum -c MANIFEST"
