@@ -356,14 +356,14 @@ bars. Its findings, and one found later by a probe of the design:
        sees the excess credit that a yellow frame writes back, or sees a
        grade flag written by another queue's departure.
      - high
-     - A candidate for the locked testbench (``tests/bench/candidate``,
-       commit f79a800) takes these checks in as phases of the ``ageing``,
-       ``laps`` and ``shaping`` runs; its diff against the locked copy is
-       additions only.
-     - ``make candidate-signoff``: 27 of 30 and 17 of 20 at the top, 28 and
-       18 at the partition, by the candidate alone; ``make
-       candidate-mutants``
-     - open until the lock takes the candidate (run record 017)
+     - A candidate for the locked testbench (commit f79a800) took these
+       checks in as phases of the ``ageing``, ``laps`` and ``shaping``
+       runs; its diff against the locked copy was additions only. The lock
+       has taken it in, and ``tb/`` is synced (commit 9387076).
+     - release run of 6b30a84: 27 of 30 and 17 of 20 at the top, 28 and 18
+       at the partition, by the locked testbench alone; ``make
+       bench-mutants``
+     - closed (run record 018)
    * - R5-2
      - The locked testbench reads the reference model's case files
        (``tests/cases/arith_s*.hex``, ``laps_s*.hex``), which were not locked.
@@ -400,8 +400,16 @@ bars. Its findings, and one found later by a probe of the design:
        100, against bounds of 801 and 401 (run record 018)
      - open
 
-The candidate leaves three of the top's random mutants alive, the ones
+At the release run of 6b30a84 (run record 018) the locked testbench leaves
+the three random mutants of the top that the candidate left alive, the ones
 listed above: a grades gate's clock inverted, the second flop of a
 partition's reset synchronizer without its reset, and the bitmap clear's
 enable inverted. In the mutated netlist the last one inverts the enable of
 the eight bitmap groups' clock gates alone, not the clear of their bits.
+
+The control draw of that release run left ``u_port3.u_shaper.init_index[1]``
+inverted, ``u_port2.u_relink.pop_d_valid`` without reset and
+``scrub_blocked`` stuck at 0 alive at the top, and at the partition the
+reset synchronizer's second flop without reset and ``pop_b_raw_last &&
+insert_valid`` stuck at 1 in the logic of ``u_relink.pop_c_pending``. These
+were not analyzed; both levels meet the control bar.

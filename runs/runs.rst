@@ -278,3 +278,12 @@ to global route use estimated wires; later ones use extracted parasitics.
      -
      -
      -
+   * - 018
+     - both
+     - release run of 6b30a84 with the locked testbench alone: SIGNOFF PASS at --release, mutants 28 / 30 and 27 / 30
+     - +0.101 / +0.589
+     - 0
+     - +0.076 / +0.073
+     - 0
+     - 0
+     - unchanged from 016
