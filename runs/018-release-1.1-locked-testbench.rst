@@ -219,6 +219,14 @@ corrected. A backlog of due queues that sit alone in their buckets drains at
 dropped. The interface's Latency section, the integration notes and the
 README now state the bound.
 
+Landing checks
+--------------
+
+``.ci/run`` (``make -j4 ci``, now with ``bench-mutants``, ``crowded-bucket``
+and ``test-crowded-bucket``) passed on a clean clone of commit 31b7ff8, with
+nothing else running, in 1,173 s. The commit after it adds this paragraph
+and nothing else.
+
 Open
 ----
 
