@@ -49,7 +49,7 @@ VIEW_CORNERS := slow typ fast
 # Stages from the clock tree on repair setup and hold at the slow and the fast
 # corner together.
 REPAIR_CORNERS := slow fast
-CORNER_STAGES := cts global_route detailed_route eco final fill_timing
+CORNER_STAGES := cts global_route detailed_route eco fill_eco final fill_timing
 
 # Extracted capacitance of each corner over the rules' nominal one, as sign-off
 # takes it
@@ -80,7 +80,7 @@ SDC_READ_DIR := /opt/signoff
 setting = $(shell sed -n 's/^$(2) *= *//p' $(FLOW)/$(1)/config.mk)
 
 LEVELS := cqm_port draba_cqm
-STAGES := floorplan pdn place_global scan_stitch place_detail cts global_route detailed_route eco final
+STAGES := floorplan pdn place_global scan_stitch place_detail cts global_route detailed_route eco fill_eco final
 PARTITION_LEF := $(BUILD)/cqm_port/views/cqm_port.lef
 partition_lib = $(BUILD)/cqm_port/views/cqm_port_$(1).lib
 LAYOUT_LEFS_draba_cqm := $(PARTITION_LEF)
@@ -93,14 +93,15 @@ COMMON_SCRIPTS := $(FLOW)/settings.tcl $(FLOW)/read_design.tcl $(FLOW)/timing_se
   "CAP_SCALES=$(CAP_SCALES)"
 STAGE_SCRIPTS_floorplan := $(FLOW)/floorplan.tcl $(FLOW)/scan_rules.tcl $(FLOW)/scan_replace.tcl $(FLOW)/pins.py $(FLOW)/settings.py
 STAGE_SCRIPTS_pdn := $(FLOW)/pdn.tcl
-STAGE_SCRIPTS_place_global := $(FLOW)/place_global.tcl $(FLOW)/report_timing.tcl
+STAGE_SCRIPTS_place_global := $(FLOW)/place_global.tcl $(FLOW)/spares.tcl $(FLOW)/spare_sites.py $(FLOW)/report_timing.tcl
 STAGE_SCRIPTS_scan_stitch := $(FLOW)/scan_stitch.tcl $(FLOW)/scan_rules.tcl
 STAGE_SCRIPTS_place_detail := $(FLOW)/place_detail.tcl $(FLOW)/report_timing.tcl
-STAGE_SCRIPTS_cts := $(FLOW)/cts.tcl $(FLOW)/feedthrough_drive.tcl $(FLOW)/clock_gate_placement.tcl $(FLOW)/hold_margin.tcl $(FLOW)/report_timing.tcl
+STAGE_SCRIPTS_cts := $(FLOW)/cts.tcl $(FLOW)/spares.tcl $(FLOW)/feedthrough_drive.tcl $(FLOW)/clock_gate_placement.tcl $(FLOW)/hold_margin.tcl $(FLOW)/report_timing.tcl
 STAGE_SCRIPTS_global_route := $(FLOW)/global_route.tcl $(FLOW)/block_antennas.tcl
 STAGE_SCRIPTS_detailed_route := $(FLOW)/detailed_route.tcl
-STAGE_SCRIPTS_eco := $(FLOW)/eco.tcl $(FLOW)/hold_margin.tcl
-STAGE_SCRIPTS_final := $(FLOW)/final.tcl
+STAGE_SCRIPTS_eco := $(FLOW)/eco.tcl $(FLOW)/hold_margin.tcl $(FLOW)/fill_nets.tcl
+STAGE_SCRIPTS_fill_eco := $(FLOW)/fill_eco.tcl $(FLOW)/eco.tcl $(FLOW)/hold_margin.tcl $(FLOW)/fill_nets.tcl
+STAGE_SCRIPTS_final := $(FLOW)/final.tcl $(FLOW)/fill_nets.tcl
 PREVIOUS_floorplan := synth
 PREVIOUS_pdn := floorplan
 PREVIOUS_place_global := pdn
@@ -110,7 +111,8 @@ PREVIOUS_cts := place_detail
 PREVIOUS_global_route := cts
 PREVIOUS_detailed_route := global_route
 PREVIOUS_eco := detailed_route
-PREVIOUS_final := eco
+PREVIOUS_fill_eco := eco
+PREVIOUS_final := fill_eco
 
 .PHONY: FORCE flow synth views handoff fill-timing formal ci-flow signoff feed-points check-floorplan test-check-floorplan images notes clean-flow
 FORCE:
@@ -159,13 +161,16 @@ $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/synth/key
 $(1).synth: $(BUILD)/$(1)/synth/netlist.v
 endef
 
+# The second ECO reads the fill of the first one's GDS.
+fill_shapes = $(if $(filter fill_eco,$(2)),$(BUILD)/$(1)/eco_fill/shapes.txt)
+
 # layout stage $(2) of level $(1)
 define stage_rules
 $(BUILD)/$(1)/$(2)/key: $(if $(filter synth,$(PREVIOUS_$(2))),$(BUILD)/$(1)/synth/netlist.v,$(BUILD)/$(1)/$(PREVIOUS_$(2))/stage.odb) \
-  $(LAYOUT_LEFS_$(1)) $(LAYOUT_LIBS_$(1)) FORCE
+  $(LAYOUT_LEFS_$(1)) $(LAYOUT_LIBS_$(1)) $(call fill_shapes,$(1),$(2)) FORCE
 	@$(PYTHON) $(FLOW)/stamp.py $$@ \
 	  $(if $(filter synth,$(PREVIOUS_$(2))),$(BUILD)/$(1)/synth/netlist.v $(BUILD)/$(1)/synth/synchronizers.txt,$(BUILD)/$(1)/$(PREVIOUS_$(2))/stage.odb) \
-	  $(LAYOUT_LEFS_$(1)) $(LAYOUT_LIBS_$(1)) \
+	  $(LAYOUT_LEFS_$(1)) $(LAYOUT_LIBS_$(1)) $(call fill_shapes,$(1),$(2)) \
 	  $(SDC_FILES) $(FLOW)/$(1)/config.mk $(COMMON_SCRIPTS) $(STAGE_SCRIPTS_$(2)) \
 	  "TOOLS=$(TOOL_VERSIONS)" "DONT_USE=$(LAYOUT_DONT_USE)" "THREADS=$(LAYOUT_THREADS)"
 
@@ -176,6 +181,7 @@ $(BUILD)/$(1)/$(2)/stage.odb: $(BUILD)/$(1)/$(2)/key
 	$(call run_stage,$(1),$(2),$(call level_env,$(1),$(2)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
 	  NETLIST=$(BUILD)/$(1)/synth/netlist.v PINS_TCL=$(BUILD)/$(1)/floorplan/pins.tcl \
 	  INPUT_ODB=$(BUILD)/$(1)/$(PREVIOUS_$(2))/stage.odb STAGE_ODB=$$@ STAGE_DEF=$(BUILD)/$(1)/$(2)/stage.def \
+	  $(if $(call fill_shapes,$(1),$(2)),FILL_SHAPES=$(call fill_shapes,$(1),$(2))) \
 	  $(RUN_LAYOUT) $(FLOW)/$(2).tcl)
 
 $(1).$(2): $(BUILD)/$(1)/$(2)/stage.odb
@@ -310,10 +316,33 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/fill/key
 endef
 $(foreach level,$(LEVELS),$(eval $(call fill_rules,$(level))))
 
+# The same GDS and fill of the first ECO's layout, whose metal fill the second
+# ECO repairs with. Only the fill's shapes are kept.
+define eco_fill_rules
+$(BUILD)/$(1)/eco_fill/key: $(BUILD)/$(1)/eco/stage.odb $(filter $(BUILD)/%,$(GDS_CELLS_$(1))) FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $$@ $(BUILD)/$(1)/eco/stage.def $(BUILD)/$(1)/eco/fill_guard_nets.txt $(FLOW)/gds.py \
+	  $(GDS_CELLS_$(1)) $(LAYER_MAP) $(FLOW)/fill.py $(FLOW)/metal_fill.py $(FLOW)/settings.py \
+	  $(FLOW)/$(1)/config.mk $(FILL_SETTINGS_$(1)) $(KIT_FILLER) $(KIT_FILL_MACROS) $(call gds_lefs,$(1))
+
+$(BUILD)/$(1)/eco_fill/routed.gds: $(BUILD)/$(1)/eco_fill/key
+	$(call run_stage,$(1),eco_gds,klayout -b -r $(FLOW)/gds.py -rd design=$(BUILD)/$(1)/eco/stage.def -rd top=$(1) \
+	  -rd lefs="$(call gds_lefs,$(1))" -rd cells="$(GDS_CELLS_$(1))" -rd layer_map=$(LAYER_MAP) -rd output=$$@)
+
+$(BUILD)/$(1)/eco_fill/shapes.txt: $(BUILD)/$(1)/eco_fill/routed.gds
+	@rm -rf $(BUILD)/$(1)/eco_fill/work
+	$(call run_stage,$(1),eco_fill,$(PYTHON) $(FLOW)/fill.py --input $$< --output $(BUILD)/$(1)/eco_fill/filled.gds --top $(1) \
+	  --settings $(FLOW)/$(1)/config.mk $(if $(FILL_SETTINGS_$(1)),--top-settings $(FILL_SETTINGS_$(1))) \
+	  --work $(BUILD)/$(1)/eco_fill/work --filler $(KIT_FILLER) --guard-nets $(BUILD)/$(1)/eco/fill_guard_nets.txt \
+	  --def $(BUILD)/$(1)/eco/stage.def --lefs "$(call gds_lefs,$(1))" --layer-map $(LAYER_MAP))
+	cp $(BUILD)/$(1)/eco_fill/work/shapes.txt $$@
+	@rm -f $(BUILD)/$(1)/eco_fill/work/*.gds $(BUILD)/$(1)/eco_fill/filled.gds
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_fill_rules,$(level))))
+
 # Extraction does not read the GDS fill. This estimate draws the fill into a
 # copy of the routed database as a grounded net and times it again.
 define fill_timing_rules
-$(BUILD)/$(1)/fill_timing/report.txt: $(BUILD)/$(1)/final.gds $(FLOW)/fill_timing.tcl $(FLOW)/fill_cap.py
+$(BUILD)/$(1)/fill_timing/report.txt: $(BUILD)/$(1)/final.gds $(FLOW)/fill_timing.tcl $(FLOW)/fill_nets.tcl $(FLOW)/fill_cap.py
 	$(call run_stage,$(1),fill_timing,$(call level_env,$(1),fill_timing) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
 	  INPUT_ODB=$(BUILD)/$(1)/final/stage.odb FILL_SHAPES=$(BUILD)/$(1)/fill/work/shapes.txt \
 	  $(RUN_LAYOUT) $(FLOW)/fill_timing.tcl)

@@ -14,6 +14,8 @@ estimate_parasitics -placement
 # buffers on this kit, so no distance between them is given.
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}[tool_clock_tree_options]
 give_small_clocks_a_tree
+source $::env(FLOW_DIR)/spares.tcl
+protect_spares 1
 
 # Port budgets follow the tree from here on.
 set ::clock_tree_built 1
@@ -21,6 +23,7 @@ source $::env(FLOW_DIR)/timing_setup.tcl
 source $::env(FLOW_DIR)/hold_margin.tcl
 widen_sram_hold
 widen_input_hold $::env(HOLD_INPUT_PORTS)
+limit_layout_transition
 estimate_parasitics -placement
 report_clock_skew > $::env(STAGE_DIR)/skew.rpt
 

@@ -6,8 +6,10 @@ source $::env(FLOW_DIR)/timing_setup.tcl
 source $::env(FLOW_DIR)/hold_margin.tcl
 source $::env(FLOW_DIR)/parasitics.tcl
 source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/fill_nets.tcl
 widen_sram_hold
 widen_input_hold $::env(HOLD_INPUT_PORTS)
+limit_layout_transition
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 proc report_corners {label} {
@@ -16,6 +18,30 @@ proc report_corners {label} {
       [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
   }
 }
+
+# After the first ECO, a second one repairs with the metal fill that the GDS
+# of the first one took, so that the last repair of the level sees the fill's
+# capacitance. The fill is drawn anew from the layout that it leaves.
+if {[info exists ::env(FILL_SHAPES)]} {
+  draw_fill_net $::env(FILL_SHAPES)
+}
+
+read_extracted $::env(STAGE_DIR)/routed
+report_corners "routed before repair"
+
+# Slew, load and size limits keep the room that the largest scale takes:
+# 1.12 leaves 100 (1 - 1 / 1.12) = 11% of each limit in hand.
+set largest 1.0
+foreach entry $::env(CAP_SCALES) {
+  set largest [expr {max($largest, [lindex [split $entry :] 1])}]
+}
+set limit_margin [expr {int(ceil(100.0 * (1.0 - 1.0 / $largest)))}]
+
+# A first round at the plain margins takes in the feedthroughs, whose input
+# buffers can be too weak for the wire that routing gave them.
+tool_repair_routed $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $limit_margin
+read_extracted $::env(STAGE_DIR)/feedthroughs
+report_corners "feedthrough round"
 
 # A feedthrough is an input buffer, a lane multiplexer and an output buffer,
 # and its slack is what the 0.8 ns budget leaves, which no repair can raise.
@@ -26,9 +52,6 @@ foreach pair $::env(ECO_FEEDTHROUGHS) {
   lassign [split $pair :] from to
   set_false_path -from [get_ports $from] -to [get_ports $to]
 }
-
-read_extracted $::env(STAGE_DIR)/routed
-report_corners "routed before repair"
 
 # The repair extracts at the rules' nominal capacitance. Where the scaled
 # corners read short of the margins, the next round's margins take in the gap
@@ -49,14 +72,6 @@ proc worst_slacks {} {
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(HOLD_MARGIN)
 
-# Slew and load limits are kept with the room that the largest scale takes:
-# 1.12 leaves 100 (1 - 1 / 1.12) = 11% of each limit in hand.
-set largest 1.0
-foreach entry $::env(CAP_SCALES) {
-  set largest [expr {max($largest, [lindex [split $entry :] 1])}]
-}
-set limit_margin [expr {int(ceil(100.0 * (1.0 - 1.0 / $largest)))}]
-
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   tool_repair_routed $setup_margin $hold_margin $limit_margin
   read_extracted $::env(STAGE_DIR)/repaired 1
@@ -71,6 +86,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set setup_margin [expr {$::env(ECO_SETUP_MARGIN) + max(0.0, $nominal_setup - $setup)}]
   set hold_margin [expr {$::env(HOLD_MARGIN) + max(0.0, $nominal_hold - $hold)}]
   puts [format "eco: next margins setup %.3f ns hold %.3f ns" $setup_margin $hold_margin]
+}
+write_fill_guard_nets $::env(STAGE_DIR)/fill_guard_nets.txt $::env(FILL_GUARD_SLACK)
+if {[info exists ::env(FILL_SHAPES)]} {
+  remove_fill_net
 }
 global_connect
 set faults [check_routing]

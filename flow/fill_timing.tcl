@@ -37,27 +37,8 @@ report_slack "without fill"
 
 # Fill is floating metal. Drawn here as one grounded net, its coupling counts
 # in full, so the slack is a bound on what the fill costs.
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set fill_net [odb::dbNet_create $block FILL]
-$fill_net setSpecial
-$fill_net setSigType GROUND
-set fill_wire [odb::dbSWire_create $fill_net ROUTED]
-set shapes 0
-set channel [open $::env(FILL_SHAPES)]
-while {[gets $channel line] >= 0} {
-  lassign $line name x1 y1 x2 y2
-  if {![string match *Metal* $name]} {
-    continue
-  }
-  odb::dbSBox_create $fill_wire [$tech findLayer $name] $x1 $y1 $x2 $y2 STRIPE
-  incr shapes
-}
-close $channel
-if {$shapes == 0} {
-  error "no metal fill in $::env(FILL_SHAPES)"
-}
-puts "fill: $shapes metal fill shapes on net FILL"
+source $::env(FLOW_DIR)/fill_nets.tcl
+draw_fill_net $::env(FILL_SHAPES)
 
 read_extracted $::env(STAGE_DIR)/with_fill
 report_slack "with fill"

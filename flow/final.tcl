@@ -29,49 +29,6 @@ foreach corner $::env(TIMING_CORNERS) {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(STAGE_DIR)/electrical.rpt
 
-# Nets that the metal fill keeps further from (flow/fill.py): every clock
-# net, and every net whose worst setup slack at either corner is under
-# FILL_GUARD_SLACK. A path under that slack has all of its nets in the list.
-proc write_fill_guard_nets {listing limit} {
-  set found {}
-  foreach net [sta::find_all_clk_nets] {
-    dict set found [get_full_name $net] clock
-  }
-  set slack_nets 0
-  foreach net [get_nets *] {
-    set name [get_full_name $net]
-    if {[dict exists $found $name]} {
-      continue
-    }
-    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-    foreach port [get_ports -quiet -of_objects $net -filter "direction == input"] {
-      lappend drivers [sta::get_port_pin_error port $port]
-    }
-    set worst ""
-    foreach driver $drivers {
-      foreach vertex [$driver vertices] {
-        set worst_path [sta::vertex_worst_slack_path $vertex max]
-        if {$worst_path eq "NULL" || $worst_path eq ""} {
-          continue
-        }
-        set slack [sta::time_sta_ui [$worst_path slack]]
-        if {$worst eq "" || $slack < $worst} {
-          set worst $slack
-        }
-      }
-    }
-    if {$worst ne "" && $worst < $limit} {
-      dict set found $name [format %.3f $worst]
-      incr slack_nets
-    }
-  }
-  set channel [open $listing w]
-  puts $channel "# Written by flow/final.tcl: clock nets, and nets under $limit ns of setup slack"
-  dict for {name why} $found {
-    puts $channel "$name $why"
-  }
-  close $channel
-  puts "fill: [expr {[dict size $found] - $slack_nets}] clock nets and $slack_nets nets under $limit ns kept further from the metal fill"
-}
+source $::env(FLOW_DIR)/fill_nets.tcl
 write_fill_guard_nets $::env(STAGE_DIR)/fill_guard_nets.txt $::env(FILL_GUARD_SLACK)
 report_clock_skew > $::env(STAGE_DIR)/skew.rpt

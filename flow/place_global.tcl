@@ -4,6 +4,7 @@ read_db $::env(INPUT_ODB)
 source $::env(FLOW_DIR)/timing_setup.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+limit_layout_transition
 buffer_ports
 global_placement -timing_driven -routability_driven -routability_target_rc_metric $::env(PLACE_ROUTE_DEMAND) -density $::env(PLACE_DENSITY)
 
@@ -15,6 +16,9 @@ puts [format "timing: %s place_global before timing repair setup wns %.3f ns tns
 report_checks -path_delay max -sort_by_slack -group_path_count 5 -fields {slew cap fanout} -digits 3 \
   > $::env(STAGE_DIR)/setup_paths_before_repair.rpt
 repair_timing -setup
+
+source $::env(FLOW_DIR)/spares.tcl
+insert_spares
 global_connect
 
 source $::env(FLOW_DIR)/checks.tcl

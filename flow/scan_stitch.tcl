@@ -237,6 +237,7 @@ foreach inst [$block getInsts] {
 }
 
 global_connect
+limit_layout_transition
 estimate_parasitics -placement
 repair_design
 source $::env(FLOW_DIR)/checks.tcl

@@ -101,3 +101,11 @@ free_scan_enable $::env(SCAN_ENABLE_PORT) $::env(SCAN_ENABLE_CLOCK)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 tool_optimization_settings
+
+# Repairs in the layout keep every edge under LAYOUT_MAX_TRANSITION. On a
+# slower edge the corners' capacitance scale costs far more delay than the
+# repair's own nominal extraction shows (a 1.7 ns edge on a 500 um net read
+# 0.4 ns apart).
+proc limit_layout_transition {} {
+  set_max_transition $::env(LAYOUT_MAX_TRANSITION) [current_design]
+}

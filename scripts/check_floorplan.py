@@ -572,12 +572,29 @@ def check_chains(check, design, lef, settings, synchronizers_path):
         if flop not in excluded:
             check.fail("chains: scan flop %s is in no chain" % flop)
     bad += len([flop for flop in loose if flop not in excluded])
+
+    # Spare flops stay plain flops, out of the chains: a flop without a scan
+    # twin must be a synchronizer's or a spare of the island mix.
+    plain_masters = set(pair.split(":")[0] for pair in settings["SCAN_FLOPS"].split())
+    mix = dict(item.split(":", 1) for item in settings.get("SPARE_MIX", "").split())
+    spares = set()
+    for name, component in design.components.items():
+        match = re.match(r"spare_\d+_(\w+)$", name)
+        if match and mix.get(match.group(1)) == component["master"]:
+            spares.add(name)
+            if component["master"] in scan_masters:
+                check.fail("chains: spare %s is a scan flop" % name)
+                bad += 1
+        elif component["master"] in plain_masters and name not in excluded:
+            check.fail("chains: flop %s is in no chain and neither a synchronizer's nor a spare" % name)
+            bad += 1
+    spare_flops = len([name for name in spares if design.components[name]["master"] in plain_masters])
     if bad == 0:
         lengths = {}
         for label in stitched.values():
             lengths[label] = lengths.get(label, 0) + 1
-        check.ok("chains: %d chains as planned (%s), each within its clock; %d synchronizer flops kept out" % (
-            len(lengths), ", ".join("%s %d flops" % item for item in sorted(lengths.items())), len(excluded)))
+        check.ok("chains: %d chains as planned (%s), each within its clock; %d synchronizer flops and %d spare flops kept out" % (
+            len(lengths), ", ".join("%s %d flops" % item for item in sorted(lengths.items())), len(excluded), spare_flops))
 
 
 def check_layers(check, design, lef, settings, limits_path):

@@ -48,6 +48,26 @@ SCAN_FLOPS = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg1
 SCAN_ENABLE_PORT = scan_en
 SCAN_ENABLE_CLOCK = clk
 
+# Spare cells, inserted after global placement (flow/spares.tcl, doc/plan.rst
+# section Spare cells). Each island holds one cell of every kind below.
+SPARE_MIX = nand2:sg13g2_nand2_2 nor2:sg13g2_nor2_2 mux2:sg13g2_mux2_1 flop:sg13g2_dfrbpq_1 gate:sg13g2_slgcp_1 tielo:sg13g2_tielo tiehi:sg13g2_tiehi
+# kind, pin and tie of every input: the flop is held in reset, and the
+# tie-low cell carries eight loads, the fanout limit
+SPARE_TIES = nand2 A high nand2 B high nor2 A low nor2 B low mux2 A0 low mux2 A1 low mux2 S high flop D high flop RESET_B low flop CLK clock gate GATE low gate SCE low gate CLK low
+SPARE_CLOCK_PORT = clk
+# every logic cell within SPARE_RADIUS (um, Manhattan) of an island; the
+# islands are planned SPARE_PLAN_MARGIN closer, for legalization and repair
+SPARE_RADIUS = 100
+SPARE_PLAN_MARGIN = 5
+SPARE_GRID = 10
+SPARE_SHARE = 1.0 2.0
+SPARE_ISLANDS = 64
+# clear of the SRAMs' halos and of the 20 um channels between them
+SPARE_MACRO_SPACE = 15
+# no islands in the east port corridor
+SPARE_KEEP_OUT = 1259.2:0:1460:692
+SPARE_EXEMPT_AREAS = 1259.2:0:1460:692
+
 # scan, after global placement: clock:scan input:scan output for each chain
 SCAN_CHAINS = clk:scan_in[0]:scan_out[0] clk:scan_in[1]:scan_out[1]
 SCAN_PORT_BUFFER = sg13g2_buf_2
@@ -71,6 +91,8 @@ FEEDTHROUGH_INPUT_PINS =
 FEEDTHROUGH_INPUT_BUFFER = sg13g2_buf_8
 SETUP_MARGIN = 0.05
 HOLD_MARGIN = 0.03
+# edge rate that the repairs keep to, ns (flow/timing_setup.tcl)
+LAYOUT_MAX_TRANSITION = 1.0
 # The SDC's 0.05 ns of hold uncertainty and 0.07 more at the SRAM clock pins,
 # so that hold into the SRAMs is repaired to about 0.1 ns.
 SRAM_HOLD_UNCERTAINTY = 0.12

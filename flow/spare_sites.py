@@ -1,0 +1,131 @@
+#!/usr/bin/env python3
+"""Island sites for spare cells, chosen to cover the placed logic."""
+
+import argparse
+import sys
+
+
+def fail(message):
+    print("spares: FAIL %s" % message)
+    sys.exit(1)
+
+
+def read_layout(path):
+    cells, rows, keep_out = [], [], []
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            try:
+                values = [float(value) for value in fields[1:]]
+            except ValueError:
+                fail("%s:%d: unparsed line %r" % (path, number, line))
+            if fields[0] == "cell" and len(values) == 2:
+                cells.append(tuple(values))
+            elif fields[0] == "row" and len(values) == 4:
+                rows.append(tuple(values))
+            elif fields[0] in ("macro", "blockage") and len(values) == 4:
+                keep_out.append(tuple(values))
+            else:
+                fail("%s:%d: unparsed line %r" % (path, number, line))
+    if not cells or not rows:
+        fail("%s holds %d cells and %d rows" % (path, len(cells), len(rows)))
+    return cells, rows, keep_out
+
+
+def read_areas(text):
+    areas = []
+    for item in text.split():
+        try:
+            area = tuple(float(value) for value in item.split(":"))
+        except ValueError:
+            area = ()
+        if len(area) != 4:
+            fail("area %r is not x1:y1:x2:y2" % item)
+        areas.append(area)
+    return areas
+
+
+def inside(x, y, box, grow=0.0):
+    return box[0] - grow <= x <= box[2] + grow and box[1] - grow <= y <= box[3] + grow
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--layout", required=True, help="cells, rows, macros and blockages, in um")
+    parser.add_argument("--radius", type=float, required=True, help="Manhattan reach of an island, um")
+    parser.add_argument("--grid", type=float, required=True, help="pitch of the candidate sites, um")
+    parser.add_argument("--macro-space", type=float, required=True, help="clearance from macros and blockages, um")
+    parser.add_argument("--half-width", type=float, required=True, help="row length an island needs on either side, um")
+    parser.add_argument("--keep-out", default="", help="x1:y1:x2:y2 areas that take no island")
+    parser.add_argument("--exempt", default="", help="x1:y1:x2:y2 areas whose cells need no island")
+    parser.add_argument("--islands", type=int, required=True, help="most islands")
+    args = parser.parse_args()
+
+    cells, rows, keep_out = read_layout(args.layout)
+    areas = read_areas(args.keep_out)
+    exempt = read_areas(args.exempt)
+    cells = [cell for cell in cells if not any(inside(cell[0], cell[1], area) for area in exempt)]
+
+    # candidate sites on rows, clear of macros, blockages and keep-out areas
+    x_low = min(row[0] for row in rows)
+    x_high = max(row[2] for row in rows)
+    y_low = min(row[1] for row in rows)
+    y_high = max(row[3] for row in rows)
+    sites = []
+    y = y_low + args.grid / 2
+    while y < y_high:
+        x = x_low + args.grid / 2
+        while x < x_high:
+            on_row = any(row[1] <= y <= row[3] and row[0] <= x - args.half_width and x + args.half_width <= row[2]
+                         for row in rows)
+            clear = not any(inside(x, y, box, args.macro_space) for box in keep_out)
+            allowed = not any(inside(x, y, area) for area in areas)
+            if on_row and clear and allowed:
+                sites.append((x, y))
+            x += args.grid
+        y += args.grid
+    if not sites:
+        fail("no candidate site for an island")
+
+    # cells by bucket, so that each site looks only at its neighbourhood
+    bucket = args.grid
+    buckets = {}
+    for index, (x, y) in enumerate(cells):
+        buckets.setdefault((int(x // bucket), int(y // bucket)), []).append(index)
+    reach = int(args.radius // bucket) + 1
+    reached = []
+    for x, y in sites:
+        column, row = int(x // bucket), int(y // bucket)
+        found = set()
+        for dx in range(-reach, reach + 1):
+            for dy in range(-reach + abs(dx) - 1, reach - abs(dx) + 2):
+                for index in buckets.get((column + dx, row + dy), ()):
+                    cx, cy = cells[index]
+                    if abs(cx - x) + abs(cy - y) <= args.radius:
+                        found.add(index)
+        reached.append(found)
+
+    # Greedy cover: each island goes where it reaches the most cells that no
+    # island reaches yet, until every cell is reached or the count is spent.
+    covered = set()
+    chosen = []
+    while len(chosen) < args.islands and len(covered) < len(cells):
+        best, gain = None, 0
+        for index, found in enumerate(reached):
+            new = len(found - covered)
+            if new > gain:
+                best, gain = index, new
+        if best is None:
+            break
+        chosen.append(best)
+        covered |= reached[best]
+
+    for index in chosen:
+        print("island %.3f %.3f %d" % (sites[index][0], sites[index][1], len(reached[index])))
+    print("cover %d %d" % (len(covered), len(cells)))
+
+
+if __name__ == "__main__":
+    main()
