@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Clock arrivals of the flat sessions, by level and flat."""
+"""Clock arrivals of the flat sessions, and the clock skew of the paths across the level boundary."""
 
 import argparse
+import collections
 import csv
 import os
 import statistics
@@ -10,6 +11,12 @@ import sys
 
 class CheckError(Exception):
     pass
+
+
+Path = collections.namedtuple("Path", "direction kind check slack skew launch capture")
+
+CLASSES = {("north", "register"): "north, tap registers", ("north", "gate"): "north, clock gate enables",
+           ("south", "register"): "south, pin registers", ("south", "gate"): "south, clock gate enables"}
 
 
 def read_session(folder):
@@ -42,6 +49,36 @@ def read_session(folder):
     return figures, pins
 
 
+def read_boundary(folder):
+    path = os.path.join(folder, "boundary.tsv")
+    if not os.path.exists(path):
+        raise CheckError("%s is missing" % path)
+    paths = []
+    with open(path) as lines:
+        for row in csv.DictReader(lines, delimiter="\t"):
+            try:
+                slack = float(row["slack_ns"])
+                skew = float(row["capture_ns"]) - float(row["launch_ns"])
+            except (TypeError, ValueError):
+                raise CheckError("%s: unparsed row %r" % (path, row))
+            if row["check"] not in ("setup", "hold") or abs(skew) > 1e6:
+                raise CheckError("%s: unparsed row %r" % (path, row))
+            paths.append(Path(row["direction"], row["kind"], row["check"], slack, skew, row["launch_pin"], row["capture_pin"]))
+    return paths
+
+
+def class_figures(paths):
+    setup = [path for path in paths if path.check == "setup"]
+    hold = [path for path in paths if path.check == "hold"]
+    return [len({(path.launch, path.capture) for path in paths}),
+            min(path.slack for path in setup) if setup else None,
+            min(path.slack for path in hold) if hold else None,
+            min(path.skew for path in paths),
+            max(path.skew for path in paths),
+            min(path.slack - path.skew for path in setup) if setup else None,
+            min(path.slack + path.skew for path in hold) if hold else None]
+
+
 def stats(values):
     return min(values), statistics.fmean(values), max(values), max(values) - min(values)
 
@@ -50,17 +87,24 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--flat", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--spread-limit", type=float, required=True)
+    parser.add_argument("--north-skew", type=float, nargs=2, required=True, metavar=("EARLY", "LATE"),
+                        help="window of capture minus launch arrival, top registers into the partitions, ns")
+    parser.add_argument("--south-skew", type=float, nargs=2, required=True, metavar=("EARLY", "LATE"),
+                        help="the same from the partitions into the top's registers")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
+    budgets = {"north": args.north_skew, "south": args.south_skew}
     lines = ["Clock clk of draba_cqm, flat with extracted parasitics. Arrivals are taken midway between",
-             "the early and the late arrival, which leaves out the 5% derate; insertion is from the clk pin.", ""]
+             "the early and the late arrival, which leaves out the 5% derate; insertion is from the clk pin.",
+             "Skew is the capture register's arrival less the launch register's.", ""]
     rows = []
+    boundary_rows = []
     failures = []
     for corner in args.corners:
         try:
             figures, pins = read_session(os.path.join(args.flat, "func_%s" % corner))
+            boundary = read_boundary(os.path.join(args.flat, "func_%s" % corner))
         except (CheckError, OSError) as error:
             print("clock-report: FAIL %s" % error)
             return 1
@@ -101,23 +145,54 @@ def main():
         pclk = [(early + late) / 2 for pin, clock, kind, early, late in pins if clock == "pclk"]
         add("pclk registers", pclk, "insertion")
 
-        mean = statistics.fmean(flat)
-        worst = max(middle, key=lambda pin: abs(middle[pin] - mean))
         lines.append("  late insertion, derated: at most %.3f ns (%s)" % (max(late_of.values()), max(late_of, key=late_of.get)))
-        lines.append("  farthest from the flat mean: %s, %+.3f ns" % (worst, middle[worst] - mean))
         skew_report = figures.get("clock_skew_report", "")
         parts = [part.split() for part in skew_report.split("|")]
         if len(parts) >= 3 and parts[-1][-2:] == ["setup", "skew"]:
             lines.append("  the timer's report_clock_skew: %s ns, from %s to %s" % (parts[-1][0], parts[1][-2], parts[2][-2]))
-        if abs(middle[worst] - mean) > args.spread_limit:
-            failures.append("%s: %s is %+.3f ns from the flat mean, over %.3f" % (
-                corner, worst, middle[worst] - mean, args.spread_limit))
+        lines.append("  for information only, not limited: flat spread %.3f ns (latest less earliest clk register)" % stats(flat)[3])
+        lines.append("")
+
+        # paths across the level boundary
+        lines.append("  %-26s %6s %9s %9s %9s %9s %9s %9s" % (
+            "boundary paths", "pairs", "setup", "hold", "skew", "skew", "setup at", "hold at"))
+        lines.append("  %-26s %6s %9s %9s %9s %9s %9s %9s" % (
+            "", "", "slack ns", "slack ns", "min ns", "max ns", "0 skew", "0 skew"))
+        for (direction, kind), label in CLASSES.items():
+            chosen = [path for path in boundary if (path.direction, path.kind) == (direction, kind)]
+            if chosen:
+                figures_row = class_figures(chosen)
+                lines.append("  %-26s %6d" % (label, figures_row[0]) + "".join(
+                    " %9s" % "-" if value is None else " %+9.3f" % value for value in figures_row[1:]))
+                boundary_rows.append([corner, direction, kind, figures_row[0]] + [
+                    "" if value is None else "%.4f" % value for value in figures_row[1:]])
+        for direction, (early, late) in budgets.items():
+            chosen = [path for path in boundary if path.direction == direction]
+            if not chosen:
+                failures.append("%s: no %sbound register path across the level boundary" % (corner, direction))
+                continue
+            first = min(chosen, key=lambda path: path.skew)
+            last = max(chosen, key=lambda path: path.skew)
+            lines.append("  %sbound skew %+.3f to %+.3f ns, budget %+.3f to %+.3f" % (
+                direction, first.skew, last.skew, early, late))
+            if first.skew < early:
+                failures.append("%s: %sbound skew under the budget's early edge %+.3f, %+.3f ns from %s to %s" % (
+                    corner, direction, early, first.skew, first.launch, first.capture))
+            if last.skew > late:
+                failures.append("%s: %sbound skew over the budget's late edge %+.3f, %+.3f ns from %s to %s" % (
+                    corner, direction, late, last.skew, last.launch, last.capture))
+        # The budget was derived for the two buses alone.
+        for path in boundary:
+            if path.direction not in budgets:
+                failures.append("%s: no skew budget for the path from %s to %s" % (corner, path.launch, path.capture))
+                break
         lines.append("")
 
     for failure in failures:
         lines.append("FAIL " + failure)
-    lines.append("clock-report: %s (every clk register within %.3f ns of the flat mean)" % (
-        "FAIL" if failures else "PASS", args.spread_limit))
+    lines.append("clock-report: %s (skew across the level boundary, northbound within %+.3f to %+.3f ns and "
+                 "southbound within %+.3f to %+.3f ns at %s)" % (
+                     "FAIL" if failures else "PASS", *args.north_skew, *args.south_skew, " and ".join(args.corners)))
     os.makedirs(args.output, exist_ok=True)
     with open(os.path.join(args.output, "summary.txt"), "w") as output:
         output.write("\n".join(lines) + "\n")
@@ -125,6 +200,11 @@ def main():
         writer = csv.writer(output)
         writer.writerow(["corner", "group", "measure", "registers", "min_ns", "mean_ns", "max_ns", "spread_ns"])
         writer.writerows(rows)
+    with open(os.path.join(args.output, "boundary.csv"), "w", newline="") as output:
+        writer = csv.writer(output)
+        writer.writerow(["corner", "direction", "capture", "pairs", "setup_ns", "hold_ns", "skew_min_ns", "skew_max_ns",
+                         "setup_zero_skew_ns", "hold_zero_skew_ns"])
+        writer.writerows(boundary_rows)
     print("\n".join(lines))
     return 1 if failures else 0
 

@@ -307,5 +307,57 @@ if {$::env(CHECK_MODE) eq "func"} {
   close $clocks
 }
 
+# Register paths across the level boundary, with the clock arrival at both ends,
+# midway between early and late. Each endpoint keeps up to 20 paths, so that every
+# register that launches into it is seen and not only the worst.
+if {$::env(CHECK_MODE) eq "func"} {
+  proc owner {name} {
+    set first [lindex [split $name /] 0]
+    expr {[lsearch -exact $::partitions $first] >= 0 ? $first : $::env(TOP)}
+  }
+  proc middle {pin} {
+    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+  }
+  set boundary [open $out/boundary.tsv w]
+  puts $boundary "direction\tkind\tcheck\tslack_ns\tlaunch_pin\tcapture_pin\tlaunch_ns\tcapture_ns"
+  set launches [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict lappend launches [owner [get_full_name $pin]] $pin
+  }
+  foreach partition $partitions {
+    set inputs [get_pins -filter "direction == input" $partition/*]
+    set outputs [get_pins -filter "direction == output" $partition/*]
+    foreach {from through} [list [dict get $launches $::env(TOP)] $inputs [dict get $launches $partition] $outputs] {
+      foreach {check delay} {setup max hold min} {
+        foreach end [find_timing_paths -from $from -through $through -path_delay $delay \
+            -group_path_count 100000 -endpoint_path_count 20 -unique_paths_to_endpoint] {
+          # Paths to output ports have no capture clock pin and are timed
+          # against the port budgets instead.
+          set capture [get_property $end endpoint_clock_pin]
+          if {$capture eq ""} {
+            continue
+          }
+          set start [get_property $end startpoint]
+          set launch [lindex [get_pins -of_objects [get_cells -of_objects $start] -filter "is_clock == 1"] 0]
+          set launch_owner [owner [get_full_name $start]]
+          set capture_owner [owner [get_full_name $capture]]
+          if {$launch_owner eq $::env(TOP) && $capture_owner ne $::env(TOP)} {
+            set direction north
+          } elseif {$launch_owner ne $::env(TOP) && $capture_owner eq $::env(TOP)} {
+            set direction south
+          } else {
+            set direction across
+          }
+          set kind [expr {[get_property [get_cells -of_objects $capture] is_clock_gate] ? "gate" : "register"}]
+          puts $boundary [join [list $direction $kind $check \
+            [format %.4f [get_property $end slack]] [get_full_name $launch] [get_full_name $capture] \
+            [format %.4f [middle $launch]] [format %.4f [middle $capture]]] "\t"]
+        }
+      }
+    }
+  }
+  close $boundary
+}
+
 figure complete 1
 close $figures
