@@ -14,7 +14,10 @@ CHECK_TOP_NETLIST ?= $(BUILD)/draba_cqm/final.v
 CHECK_SPEF_INSTANCES ?= u_port0 u_port1 u_port2 u_port3
 CHECK_PARTITION_PORTS_SDC ?= constraints/cqm_port.ports.sdc
 FEEDTHROUGH_BUDGET_NS := 0.8
-CLOCK_SPREAD_LIMIT_NS ?= 0.3
+# Skew windows across the level boundary, capture less launch clock arrival in ns,
+# northbound from the top's registers into the partitions and southbound back
+CLOCK_SKEW_NORTH_NS ?= -2.73 0.16
+CLOCK_SKEW_SOUTH_NS ?= -1.69 0.35
 
 # Routed levels, and the parasitics that the final stage extracts and scales for
 # each corner (CORNER stands for its name).
@@ -80,7 +83,7 @@ budget-table: flat-timing
 clock-report: $(foreach corner,$(CHECK_CORNERS),$(CHECK_OUT)/flat/func_$(corner)/figures.txt)
 	@mkdir -p $(CHECK_OUT)/clock
 	@$(PYTHON) scripts/clock_report.py --flat $(CHECK_OUT)/flat --corners $(CHECK_CORNERS) \
-	  --spread-limit $(CLOCK_SPREAD_LIMIT_NS) --output $(CHECK_OUT)/clock
+	  --north-skew $(CLOCK_SKEW_NORTH_NS) --south-skew $(CLOCK_SKEW_SOUTH_NS) --output $(CHECK_OUT)/clock
 
 # scan shift of the routed netlists, with the chain lengths traced from them
 $(CHECK_OUT)/scan/chains.svh: $(CHECK_LEVEL_FILES) scripts/scan_chains.py scripts/netlist.py
