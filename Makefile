@@ -511,4 +511,5 @@ $(RELEASE_1_0_DIR)/src/.commit:
 
 include tools/rtl_equivalence.mk
 include tests/bench/mutants.mk
+include tests/bench/candidate.mk
 include tests/bench/crowded_bucket.mk

@@ -1,0 +1,43 @@
+# Candidate testbench for the lock: a copy of tb/tb_draba_cqm.sv with the bucket drain and scrub
+# starvation runs, built through tb/bench.mk. Its hand-made mutants go through the rules of
+# tests/bench/mutants.mk with the candidate's sources.
+#   make candidate-bench             the locked runs and the bucket drain run on the RTL
+#   make candidate-mutants           each hand-made mutant must fail its runs with its message
+#   make test-candidate-mutants      the target must fail on a patch that changes a comment only
+#   make candidate-scrub-starvation  the scrub starvation run, which fails on the RTL
+
+CANDIDATE_SOURCES := tests/bench/candidate/tb_draba_cqm.sv
+CANDIDATE_DIR := $(BUILD)/candidate
+CANDIDATE_RUNS := $(shell sed -n 's/^BENCH_TESTS := //p' tb/bench.mk) bucket_drain
+CANDIDATE_MUTANTS := pop_pending
+CANDIDATE_RUNS_pop_pending := bucket_drain
+CANDIDATE_TEXT_pop_pending := at two edges a queue
+
+candidate_bench = $(MAKE) --no-print-directory -f tb/bench.mk BENCH_SOURCES=$(CANDIDATE_SOURCES) \
+  BENCH_DIR=$(CANDIDATE_DIR)/bench BENCH_JOBS=$(THREADS)
+candidate_mutants = $(MAKE) --no-print-directory BENCH_SOURCES=$(CANDIDATE_SOURCES) \
+  MUTANT_BUILD=$(CANDIDATE_DIR)/mutants BENCH_MUTANTS="$(CANDIDATE_MUTANTS)" \
+  $(foreach name,$(CANDIDATE_MUTANTS) comment_only,MUTANT_RUNS_$(name)="$(CANDIDATE_RUNS_$(name))" \
+  MUTANT_TEXT_$(name)="$(CANDIDATE_TEXT_$(name))")
+
+.PHONY: candidate-bench candidate-mutants test-candidate-mutants candidate-scrub-starvation
+
+candidate-bench:
+	$(candidate_bench) BENCH_TESTS="$(CANDIDATE_RUNS)" bench
+
+candidate-mutants:
+	$(candidate_mutants) bench-mutants
+
+# The comment-only copy must pass the bucket drain run, so the target fails.
+CANDIDATE_RUNS_comment_only := bucket_drain
+CANDIDATE_TEXT_comment_only := at two edges a queue
+
+test-candidate-mutants:
+	mkdir -p $(CANDIDATE_DIR)/mutants
+	! $(candidate_mutants) bench-mutant-comment_only > $(CANDIDATE_DIR)/mutants/comment_only.log 2>&1
+	grep -q "comment_only: the bucket_drain run misses the mutant" $(CANDIDATE_DIR)/mutants/comment_only.log
+
+# A queue that gets an unshaped charge in the same phase of every slot is never aged by the scrub,
+# and its slot time wraps. The run fails on the RTL as it stands.
+candidate-scrub-starvation:
+	$(candidate_bench) BENCH_TESTS=scrub_starvation bench
