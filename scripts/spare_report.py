@@ -1,0 +1,423 @@
+#!/usr/bin/env python3
+"""Counts the spare cell islands of a routed level and checks their share, reach and ties."""
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from settings import numbers, read_settings  # noqa: E402
+
+SPARE_NAME = re.compile(r"^spare_(\d+)_([A-Za-z0-9]+)$")
+FILL_MASTERS = ("sg13g2_fill_*", "sg13g2_decap_*")
+ANTENNA_MASTERS = ("sg13g2_antennanp",)
+CLOCK_NET_NAMES = ("clk", "pclk", "clknet_*")
+CLOCK_PINS = ("CLK",)
+BEYOND_SHOWN = 5
+
+COMPONENT_KEYWORDS = {"SOURCE", "PLACED", "FIXED", "COVER", "FIRM", "UNPLACED", "WEIGHT", "HALO",
+                      "ROUTEHALO", "REGION", "PROPERTY", "EEQMASTER", "GENERATE", "MASKSHIFT"}
+NET_KEYWORDS = {"USE", "ROUTED", "FIXED", "COVER", "NOSHIELD", "SOURCE", "WEIGHT", "NONDEFAULTRULE",
+                "PROPERTY", "ORIGINAL", "PATTERN", "ESTCAP", "FIXEDBUMP", "FREQUENCY", "SHIELDNET", "XTALK"}
+ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+
+
+class Failure(Exception):
+    pass
+
+
+class Report:
+    def __init__(self, level):
+        self.level = level
+        self.failures = []
+
+    def figure(self, name, value):
+        print("spares: %s %s %s" % (self.level, name, value))
+
+    def fail(self, reason):
+        self.failures.append(reason)
+
+
+def matches(name, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+# LEF views
+
+def read_lefs(paths):
+    masters = {}
+    for path in paths:
+        try:
+            with open(path) as handle:
+                text = handle.read()
+        except OSError as error:
+            raise Failure("cannot read LEF %s (%s)" % (path, error.strerror))
+        for name, body in re.findall(r"^\s*MACRO\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, re.M)
+            kind = re.search(r"^\s*CLASS\s+(\w+)", body, re.M)
+            pins = {}
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
+                if re.search(r"USE\s+(POWER|GROUND)", pin_body):
+                    continue
+                direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
+                pins[pin] = direction.group(1) if direction else "INOUT"
+            masters[name] = {
+                "size": (float(size.group(1)), float(size.group(2))) if size else None,
+                "class": kind.group(1) if kind else "",
+                "pins": pins,
+            }
+    return masters
+
+
+def is_tie(master):
+    """A tie cell drives outputs and has no input."""
+    directions = set(master["pins"].values())
+    return master["class"] == "CORE" and directions == {"OUTPUT"}
+
+
+# DEF sections
+
+def section_statements(text, name, path):
+    """Statements of one DEF section, each as (first line number, lines), and the declared count."""
+    start = re.search(r"^%s (\d+) ;\s*$" % name, text, re.M)
+    if not start:
+        raise Failure("%s has no %s section" % (path, name))
+    end = re.search(r"^END %s\s*$" % name, text[start.end():], re.M)
+    if not end:
+        raise Failure("%s section of %s has no end" % (name, path))
+    first_line = text.count("\n", 0, start.end()) + 2
+    body = text[start.end():start.end() + end.start()].split("\n")[1:]
+    statements = []
+    current = None
+    for offset, line in enumerate(body):
+        line = line.strip()
+        if not line:
+            continue
+        if current is None:
+            if not line.startswith("- "):
+                raise Failure("%s line %d of %s cannot be read: %s" % (path, first_line + offset, name, line[:80]))
+            current = (first_line + offset, [])
+        current[1].append(line)
+        if line.endswith(";"):
+            statements.append(current)
+            current = None
+    if current is not None:
+        raise Failure("%s line %d of %s has no closing ';'" % (path, current[0], name))
+    if len(statements) != int(start.group(1)):
+        raise Failure("%s declares %s %s but holds %d" % (path, name, start.group(1), len(statements)))
+    return statements
+
+
+def attributes(rest, keywords, where):
+    """Splits the '+ KEYWORD ...' part of a statement and refuses unknown keywords."""
+    if not rest:
+        return []
+    if not rest.startswith("+"):
+        raise Failure("%s cannot be read at '%s'" % (where, rest[:60]))
+    found = []
+    for part in re.split(r"(?:^|\s)\+\s+", rest)[1:]:
+        words = part.split()
+        if not words or words[0] not in keywords:
+            raise Failure("%s has an unknown attribute '+ %s'" % (where, part[:40]))
+        found.append(words)
+    return found
+
+
+def read_components(statements, path, units):
+    components = {}
+    for line_number, lines in statements:
+        where = "%s line %d of COMPONENTS" % (path, line_number)
+        if any(not line.startswith(("+", ";")) for line in lines[1:]):
+            raise Failure("%s cannot be read" % where)
+        match = re.match(r"^-\s+(\S+)\s+(\S+)\s*(.*?)\s*;$", " ".join(lines))
+        if not match:
+            raise Failure("%s cannot be read" % where)
+        place = None
+        for words in attributes(match.group(3), COMPONENT_KEYWORDS, where):
+            if words[0] in ("PLACED", "FIXED", "COVER", "FIRM"):
+                if len(words) != 6 or words[1] != "(" or words[4] != ")" or words[5] not in ORIENTATIONS:
+                    raise Failure("%s has a placement that cannot be read" % where)
+                place = (int(words[2]) / units, int(words[3]) / units, words[5])
+        components[unescape(match.group(1))] = {"master": match.group(2), "place": place, "line": line_number}
+    return components
+
+
+CONNECTIONS = re.compile(r"^-\s+(\S+)((?:\s+\(\s*\S+\s+\S+(?:\s+\+\s+SYNTHESIZED)?\s*\))*)\s*(.*?)\s*;$", re.S)
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\+\s+SYNTHESIZED)?\s*\)")
+GEOMETRY_WORD = re.compile(r"^[\w.*()\-\[\]]+$")
+
+
+def read_nets(statements, path):
+    nets = {}
+    for line_number, lines in statements:
+        where = "%s line %d of NETS" % (path, line_number)
+        if any(not line.startswith(("(", "+", "NEW ", ";")) for line in lines[1:]):
+            bad = next(line for line in lines[1:] if not line.startswith(("(", "+", "NEW ", ";")))
+            raise Failure("%s holds a line that cannot be read: %s" % (where, bad[:80]))
+        match = CONNECTIONS.match(" ".join(lines))
+        if not match:
+            raise Failure("%s cannot be read" % where)
+        for words in attributes(match.group(3), NET_KEYWORDS, where):
+            if words[0] in ("ROUTED", "FIXED", "COVER", "NOSHIELD") and not all(GEOMETRY_WORD.match(word) for word in words):
+                raise Failure("%s holds wiring that cannot be read" % where)
+        pins = []
+        for instance, pin in CONNECTION.findall(match.group(2)):
+            if instance == "*":
+                raise Failure("%s connects every instance's %s, which is not read" % (where, pin))
+            pins.append((unescape(instance), pin))
+        nets[unescape(match.group(1))] = pins
+    return nets
+
+
+def read_def(path):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise Failure("cannot read DEF %s (%s)" % (path, error.strerror))
+    design = re.search(r"^DESIGN (\S+) ;", text, re.M)
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    if not design or not units:
+        raise Failure("%s has no DESIGN or UNITS line" % path)
+    components = read_components(section_statements(text, "COMPONENTS", path), path, float(units.group(1)))
+    nets = read_nets(section_statements(text, "NETS", path), path)
+    return design.group(1), components, nets
+
+
+# settings
+
+def read_spare_settings(path):
+    if not os.path.isfile(path):
+        raise Failure("cannot read settings %s" % path)
+    settings = read_settings(path)
+    missing = [name for name in ("SPARE_MIX", "SPARE_RADIUS", "SPARE_SHARE", "SPARE_EXEMPT_AREAS") if name not in settings]
+    if missing:
+        raise Failure("%s does not set %s" % (path, " ".join(missing)))
+    mix = {}
+    for word in settings["SPARE_MIX"].split():
+        kind, _, master = word.partition(":")
+        if not kind or not master or kind in mix:
+            raise Failure("SPARE_MIX entry '%s' is not a new kind:master" % word)
+        mix[kind] = master
+    if not mix:
+        raise Failure("SPARE_MIX is empty")
+    try:
+        radius = float(settings["SPARE_RADIUS"])
+        share = numbers(settings["SPARE_SHARE"])
+        areas = []
+        for word in settings["SPARE_EXEMPT_AREAS"].split():
+            corners = [float(value) for value in word.split(":")]
+            if len(corners) != 4:
+                raise ValueError(word)
+            areas.append((min(corners[0], corners[2]), min(corners[1], corners[3]),
+                          max(corners[0], corners[2]), max(corners[1], corners[3])))
+    except ValueError as error:
+        raise Failure("spare settings in %s cannot be read (%s)" % (path, error))
+    if len(share) != 2 or share[0] > share[1]:
+        raise Failure("SPARE_SHARE must be a minimum and a maximum percentage, not '%s'" % settings["SPARE_SHARE"])
+    return mix, radius, share, areas
+
+
+# checks
+
+def centre(component, master):
+    x, y, orient = component["place"]
+    width, height = master["size"]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return x + width / 2, y + height / 2
+
+
+def check(report, design, components, nets, masters, mix, radius, share, areas):
+    if design != report.level:
+        report.fail("the DEF holds %s, not %s" % (design, report.level))
+
+    # masters and placement
+    unsized = sorted({item["master"] for item in components.values()
+                      if item["master"] not in masters or masters[item["master"]]["size"] is None})
+    if unsized:
+        raise Failure("no LEF size for %s" % " ".join(unsized[:8]))
+    for kind, master in mix.items():
+        if master not in masters:
+            raise Failure("SPARE_MIX kind %s names %s, which no LEF holds" % (kind, master))
+    tie_kinds = {kind for kind, master in mix.items() if is_tie(masters[master])}
+    if not tie_kinds:
+        report.fail("SPARE_MIX has no tie cell")
+
+    # spares by island
+    islands = {}
+    spares = {}
+    for name, item in components.items():
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        if not match or match.group(2) not in mix:
+            report.fail("spare %s has no island and kind of SPARE_MIX" % name)
+            continue
+        island, kind = int(match.group(1)), match.group(2)
+        if item["master"] != mix[kind]:
+            report.fail("spare %s is a %s, not the %s of its kind" % (name, item["master"], mix[kind]))
+        if item["place"] is None:
+            raise Failure("spare %s is not placed" % name)
+        islands.setdefault(island, {})[kind] = name
+        spares[name] = (island, kind)
+
+    area = lambda name: masters[components[name]["master"]]["size"][0] * masters[components[name]["master"]]["size"][1]
+    report.figure("spares", len(spares))
+    for kind in mix:
+        report.figure("spares_%s" % kind, sum(1 for _, found in spares.values() if found == kind))
+    report.figure("spare_area_um2", "%.1f" % sum(area(name) for name in spares))
+    report.figure("islands", len(islands))
+    complete = {}
+    for island in sorted(islands):
+        lacking = [kind for kind in mix if kind not in islands[island]]
+        if lacking:
+            report.figure("incomplete_island", "%d lacks %s" % (island, " ".join(lacking)))
+            report.fail("island %d is incomplete, it lacks %s" % (island, " ".join(lacking)))
+            continue
+        points = [centre(components[name], masters[components[name]["master"]]) for name in islands[island].values()]
+        complete[island] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+    report.figure("islands_complete", len(complete))
+    if not spares:
+        report.fail("the level has no spare cell")
+
+    # logic cells and share
+    cells = [name for name, item in components.items() if masters[item["master"]]["class"] == "CORE"]
+    logic = [name for name in cells if name not in spares
+             and not matches(components[name]["master"], FILL_MASTERS + ANTENNA_MASTERS)
+             and not is_tie(masters[components[name]["master"]])]
+    report.figure("logic_cells", len(logic))
+    report.figure("logic_area_um2", "%.1f" % sum(area(name) for name in logic))
+    percent = 100.0 * len(spares) / len(logic) if logic else 0.0
+    report.figure("share_percent", "%.2f" % percent)
+    if logic:
+        report.figure("share_area_percent", "%.2f" % (100.0 * sum(area(name) for name in spares) / sum(area(name) for name in logic)))
+    if not share[0] <= percent <= share[1]:
+        report.fail("spare share %.2f%% is outside SPARE_SHARE %g to %g%%" % (percent, share[0], share[1]))
+
+    # coverage
+    covered = [name for name in cells if name not in spares and not matches(components[name]["master"], FILL_MASTERS)]
+    unplaced = [name for name in covered if components[name]["place"] is None]
+    if unplaced:
+        raise Failure("%d cells are not placed, %s first" % (len(unplaced), unplaced[0]))
+    centres = list(complete.values())
+    worst = (0.0, None)
+    beyond = []
+    exempt = {}
+    exempt_area = 0.0
+    for name in covered:
+        x, y = centre(components[name], masters[components[name]["master"]])
+        distance = min((abs(x - cx) + abs(y - cy) for cx, cy in centres), default=float("inf"))
+        if distance <= radius:
+            if distance > worst[0]:
+                worst = (distance, name)
+            continue
+        if any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in areas):
+            master = components[name]["master"]
+            exempt[master] = exempt.get(master, 0) + 1
+            exempt_area += area(name)
+            continue
+        beyond.append((distance, name, x, y))
+        if distance > worst[0]:
+            worst = (distance, name)
+    report.figure("covered_cells", len(covered) - sum(exempt.values()))
+    report.figure("worst_distance_um", "%.1f%s" % (worst[0], " (%s)" % worst[1] if worst[1] else ""))
+    report.figure("beyond_radius", len(beyond))
+    for distance, name, x, y in sorted(beyond, reverse=True)[:BEYOND_SHOWN]:
+        report.figure("beyond", "%s %s at (%.1f, %.1f) %.1f um" % (name, components[name]["master"], x, y, distance))
+    report.figure("left_out_cells", sum(exempt.values()))
+    report.figure("left_out_area_um2", "%.1f" % exempt_area)
+    for master in sorted(exempt):
+        report.figure("left_out_%s" % master, exempt[master])
+    if not centres:
+        report.fail("no complete island")
+    elif beyond:
+        report.fail("%d cells beyond %g um of a complete island" % (len(beyond), radius))
+
+    # wiring
+    net_of = {}
+    for net, pins in nets.items():
+        for instance, pin in pins:
+            net_of[(instance, pin)] = net
+
+    def clock_net(net):
+        if matches(net, CLOCK_NET_NAMES):
+            return True
+        return any(pin in CLOCK_PINS and instance not in spares and instance != "PIN" for instance, pin in nets[net])
+
+    used = {}
+    mis_tied = {}
+    for name, (island, kind) in sorted(spares.items()):
+        pins = masters[components[name]["master"]]["pins"]
+        for pin, direction in sorted(pins.items()):
+            net = net_of.get((name, pin))
+            if direction == "OUTPUT" and kind not in tie_kinds:
+                if net is not None:
+                    used.setdefault(name, "output %s drives %s" % (pin, net))
+                continue
+            if direction == "OUTPUT":
+                if net is None:
+                    continue
+                others = [(instance, other) for instance, other in nets[net] if (instance, other) != (name, pin)]
+                strangers = [item for item in others if spares.get(item[0], (None,))[0] != island]
+                if strangers:
+                    fault = "tie %s reaches %s %s" % (net, strangers[0][0], strangers[0][1])
+                    target = used if not strangers[0][0].startswith("spare_") else mis_tied
+                    target.setdefault(name, fault)
+                continue
+            if net is None:
+                mis_tied.setdefault(name, "input %s is on no net" % pin)
+                continue
+            if pin in CLOCK_PINS and clock_net(net):
+                continue
+            others = [(instance, other) for instance, other in nets[net] if (instance, other) != (name, pin)]
+            ties = [instance for instance, _ in others if spares.get(instance) in [(island, tie) for tie in tie_kinds]]
+            strangers = [item for item in others if spares.get(item[0], (None,))[0] != island]
+            if strangers and not strangers[0][0].startswith("spare_"):
+                used.setdefault(name, "input %s on %s, which reaches %s %s" % (pin, net, strangers[0][0], strangers[0][1]))
+            elif strangers:
+                mis_tied.setdefault(name, "input %s on %s, which reaches %s of another island" % (pin, net, strangers[0][0]))
+            elif len(ties) != 1:
+                mis_tied.setdefault(name, "input %s on %s, which no tie of island %d drives" % (pin, net, island))
+    report.figure("used_spares", len(used))
+    for name in sorted(used):
+        report.figure("used", "%s %s" % (name, used[name]))
+    report.figure("mis_tied_spares", len(mis_tied))
+    for name in sorted(mis_tied):
+        report.figure("mis_tied", "%s %s" % (name, mis_tied[name]))
+    if used:
+        report.fail("%d used spares, %s first" % (len(used), sorted(used)[0]))
+    if mis_tied:
+        report.fail("%d mis-tied spares, %s first" % (len(mis_tied), sorted(mis_tied)[0]))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the level")
+    parser.add_argument("--settings", required=True, help="the level's config.mk")
+    parser.add_argument("--lef", action="append", required=True, help="LEF view, repeated")
+    parser.add_argument("--level", required=True, help="level name, the DEF's design")
+    args = parser.parse_args()
+
+    report = Report(args.level)
+    try:
+        mix, radius, share, areas = read_spare_settings(args.settings)
+        masters = read_lefs(args.lef)
+        design, components, nets = read_def(args.def_file)
+        check(report, design, components, nets, masters, mix, radius, share, areas)
+    except Failure as failure:
+        report.fail(str(failure))
+    if report.failures:
+        print("spare-report: FAIL %s" % "; ".join(report.failures))
+        sys.exit(1)
+    print("spare-report: PASS")
+
+
+if __name__ == "__main__":
+    main()
