@@ -10,9 +10,11 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
 from settings import numbers, read_settings  # noqa: E402
 
-SPARE_NAME = re.compile(r"^spare_(\d+)_([A-Za-z0-9]+)$")
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\w+)$")
 FILL_MASTERS = ("sg13g2_fill_*", "sg13g2_decap_*")
 ANTENNA_MASTERS = ("sg13g2_antennanp",)
+# A spare flop or clock gate may take its CLK pin from a clock port or the
+# clock tree instead of a tie, so that a fix needs no new clock wire.
 CLOCK_NET_NAMES = ("clk", "pclk", "clknet_*")
 CLOCK_PINS = ("CLK",)
 BEYOND_SHOWN = 5
@@ -84,7 +86,7 @@ def is_tie(master):
 # DEF sections
 
 def section_statements(text, name, path):
-    """Statements of one DEF section, each as (first line number, lines), and the declared count."""
+    """Statements of one DEF section, each as its first line number and its lines."""
     start = re.search(r"^%s (\d+) ;\s*$" % name, text, re.M)
     if not start:
         raise Failure("%s has no %s section" % (path, name))
@@ -141,10 +143,11 @@ def read_components(statements, path, units):
         place = None
         for words in attributes(match.group(3), COMPONENT_KEYWORDS, where):
             if words[0] in ("PLACED", "FIXED", "COVER", "FIRM"):
-                if len(words) != 6 or words[1] != "(" or words[4] != ")" or words[5] not in ORIENTATIONS:
+                if (len(words) != 6 or words[1] != "(" or words[4] != ")" or words[5] not in ORIENTATIONS
+                        or not all(re.fullmatch(r"-?\d+", word) for word in words[2:4])):
                     raise Failure("%s has a placement that cannot be read" % where)
                 place = (int(words[2]) / units, int(words[3]) / units, words[5])
-        components[unescape(match.group(1))] = {"master": match.group(2), "place": place, "line": line_number}
+        components[unescape(match.group(1))] = {"master": match.group(2), "place": place}
     return components
 
 
@@ -226,165 +229,200 @@ def read_spare_settings(path):
 
 # checks
 
-def centre(component, master):
-    x, y, orient = component["place"]
-    width, height = master["size"]
-    if orient in ("E", "W", "FE", "FW"):
-        width, height = height, width
-    return x + width / 2, y + height / 2
+class Level:
+    """Cells of a routed level with their LEF views, and the settings of its spares."""
+
+    def __init__(self, components, nets, masters, mix):
+        self.components = components
+        self.nets = nets
+        self.masters = masters
+        self.mix = mix
+        self.tie_kinds = {kind for kind, master in mix.items() if is_tie(masters[master])}
+        self.spares = {}
+        self.islands = {}
+
+    def master(self, name):
+        return self.masters[self.components[name]["master"]]
+
+    def area(self, name):
+        width, height = self.master(name)["size"]
+        return width * height
+
+    def centre(self, name):
+        x, y, orient = self.components[name]["place"]
+        width, height = self.master(name)["size"]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return x + width / 2, y + height / 2
 
 
-def check(report, design, components, nets, masters, mix, radius, share, areas):
-    if design != report.level:
-        report.fail("the DEF holds %s, not %s" % (design, report.level))
-
-    # masters and placement
-    unsized = sorted({item["master"] for item in components.values()
-                      if item["master"] not in masters or masters[item["master"]]["size"] is None})
+def check_masters(report, level):
+    unsized = sorted({item["master"] for item in level.components.values()
+                      if item["master"] not in level.masters or level.masters[item["master"]]["size"] is None})
     if unsized:
         raise Failure("no LEF size for %s" % " ".join(unsized[:8]))
-    for kind, master in mix.items():
-        if master not in masters:
-            raise Failure("SPARE_MIX kind %s names %s, which no LEF holds" % (kind, master))
-    tie_kinds = {kind for kind, master in mix.items() if is_tie(masters[master])}
-    if not tie_kinds:
+    if not level.tie_kinds:
         report.fail("SPARE_MIX has no tie cell")
 
-    # spares by island
-    islands = {}
-    spares = {}
-    for name, item in components.items():
+
+def check_islands(report, level):
+    """Sorts the spares into islands and returns the centre of every complete one."""
+    for name, item in level.components.items():
         if not name.startswith("spare_"):
             continue
         match = SPARE_NAME.match(name)
-        if not match or match.group(2) not in mix:
+        if not match or match.group(2) not in level.mix:
             report.fail("spare %s has no island and kind of SPARE_MIX" % name)
             continue
         island, kind = int(match.group(1)), match.group(2)
-        if item["master"] != mix[kind]:
-            report.fail("spare %s is a %s, not the %s of its kind" % (name, item["master"], mix[kind]))
+        if item["master"] != level.mix[kind]:
+            report.fail("spare %s is a %s, not the %s of its kind" % (name, item["master"], level.mix[kind]))
         if item["place"] is None:
             raise Failure("spare %s is not placed" % name)
-        islands.setdefault(island, {})[kind] = name
-        spares[name] = (island, kind)
+        level.islands.setdefault(island, {})[kind] = name
+        level.spares[name] = (island, kind)
 
-    area = lambda name: masters[components[name]["master"]]["size"][0] * masters[components[name]["master"]]["size"][1]
-    report.figure("spares", len(spares))
-    for kind in mix:
-        report.figure("spares_%s" % kind, sum(1 for _, found in spares.values() if found == kind))
-    report.figure("spare_area_um2", "%.1f" % sum(area(name) for name in spares))
-    report.figure("islands", len(islands))
-    complete = {}
-    for island in sorted(islands):
-        lacking = [kind for kind in mix if kind not in islands[island]]
-        if lacking:
-            report.figure("incomplete_island", "%d lacks %s" % (island, " ".join(lacking)))
-            report.fail("island %d is incomplete, it lacks %s" % (island, " ".join(lacking)))
-            continue
-        points = [centre(components[name], masters[components[name]["master"]]) for name in islands[island].values()]
-        complete[island] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-    report.figure("islands_complete", len(complete))
-    if not spares:
+    report.figure("spares", len(level.spares))
+    for kind in level.mix:
+        report.figure("spares_%s" % kind, sum(1 for _, found in level.spares.values() if found == kind))
+    report.figure("spare_area_um2", "%.1f" % sum(level.area(name) for name in level.spares))
+    report.figure("islands", len(level.islands))
+    if not level.spares:
         report.fail("the level has no spare cell")
 
-    # logic cells and share
-    cells = [name for name, item in components.items() if masters[item["master"]]["class"] == "CORE"]
-    logic = [name for name in cells if name not in spares
-             and not matches(components[name]["master"], FILL_MASTERS + ANTENNA_MASTERS)
-             and not is_tie(masters[components[name]["master"]])]
-    report.figure("logic_cells", len(logic))
-    report.figure("logic_area_um2", "%.1f" % sum(area(name) for name in logic))
-    percent = 100.0 * len(spares) / len(logic) if logic else 0.0
-    report.figure("share_percent", "%.2f" % percent)
-    if logic:
-        report.figure("share_area_percent", "%.2f" % (100.0 * sum(area(name) for name in spares) / sum(area(name) for name in logic)))
-    if not share[0] <= percent <= share[1]:
-        report.fail("spare share %.2f%% is outside SPARE_SHARE %g to %g%%" % (percent, share[0], share[1]))
+    complete = {}
+    for island in sorted(level.islands):
+        members = level.islands[island]
+        points = [level.centre(name) for name in members.values()]
+        x, y = sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)
+        lacking = [kind for kind in level.mix if kind not in members]
+        if lacking:
+            report.figure("island", "%d at (%.1f, %.1f) lacks %s" % (island, x, y, " ".join(lacking)))
+            report.fail("island %d is incomplete, it lacks %s" % (island, " ".join(lacking)))
+            continue
+        report.figure("island", "%d at (%.1f, %.1f) complete" % (island, x, y))
+        complete[island] = (x, y)
+    report.figure("islands_complete", len(complete))
+    return complete
 
-    # coverage
-    covered = [name for name in cells if name not in spares and not matches(components[name]["master"], FILL_MASTERS)]
-    unplaced = [name for name in covered if components[name]["place"] is None]
+
+def check_share(report, level, share):
+    """The share counts spare cells, ties included, against logic cells."""
+    logic = [name for name, item in level.components.items()
+             if level.masters[item["master"]]["class"] == "CORE" and name not in level.spares
+             and not matches(item["master"], FILL_MASTERS + ANTENNA_MASTERS) and not is_tie(level.master(name))]
+    logic_area = sum(level.area(name) for name in logic)
+    report.figure("logic_cells", len(logic))
+    report.figure("logic_area_um2", "%.1f" % logic_area)
+    percent = 100.0 * len(level.spares) / len(logic) if logic else 0.0
+    report.figure("share_percent", "%.2f" % percent)
+    if logic_area:
+        report.figure("share_area_percent", "%.2f" % (100.0 * sum(level.area(name) for name in level.spares) / logic_area))
+    if not share[0] <= percent <= share[1]:
+        report.fail("spare share %.2f%% of %d logic cells is outside SPARE_SHARE %g to %g%%"
+                    % (percent, len(logic), share[0], share[1]))
+
+
+def check_coverage(report, level, complete, radius, areas):
+    """Cells beyond the radius count against the level unless they lie in an exempt area."""
+    covered = [name for name, item in level.components.items()
+               if level.masters[item["master"]]["class"] == "CORE" and name not in level.spares
+               and not matches(item["master"], FILL_MASTERS)]
+    unplaced = [name for name in covered if level.components[name]["place"] is None]
     if unplaced:
         raise Failure("%d cells are not placed, %s first" % (len(unplaced), unplaced[0]))
+
     centres = list(complete.values())
+    if not centres:
+        report.figure("checked_cells", len(covered))
+        report.fail("no complete island, so none of %d cells is covered" % len(covered))
+        return
     worst = (0.0, None)
     beyond = []
-    exempt = {}
-    exempt_area = 0.0
+    left_out = {}
+    left_out_area = 0.0
     for name in covered:
-        x, y = centre(components[name], masters[components[name]["master"]])
-        distance = min((abs(x - cx) + abs(y - cy) for cx, cy in centres), default=float("inf"))
-        if distance <= radius:
-            if distance > worst[0]:
-                worst = (distance, name)
+        x, y = level.centre(name)
+        distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+        if distance > radius and any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in areas):
+            master = level.components[name]["master"]
+            left_out[master] = left_out.get(master, 0) + 1
+            left_out_area += level.area(name)
             continue
-        if any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in areas):
-            master = components[name]["master"]
-            exempt[master] = exempt.get(master, 0) + 1
-            exempt_area += area(name)
-            continue
-        beyond.append((distance, name, x, y))
+        if distance > radius:
+            beyond.append((distance, name, x, y))
         if distance > worst[0]:
             worst = (distance, name)
-    report.figure("covered_cells", len(covered) - sum(exempt.values()))
+
+    report.figure("checked_cells", len(covered) - sum(left_out.values()))
     report.figure("worst_distance_um", "%.1f%s" % (worst[0], " (%s)" % worst[1] if worst[1] else ""))
     report.figure("beyond_radius", len(beyond))
     for distance, name, x, y in sorted(beyond, reverse=True)[:BEYOND_SHOWN]:
-        report.figure("beyond", "%s %s at (%.1f, %.1f) %.1f um" % (name, components[name]["master"], x, y, distance))
-    report.figure("left_out_cells", sum(exempt.values()))
-    report.figure("left_out_area_um2", "%.1f" % exempt_area)
-    for master in sorted(exempt):
-        report.figure("left_out_%s" % master, exempt[master])
-    if not centres:
-        report.fail("no complete island")
-    elif beyond:
+        report.figure("beyond", "%s %s at (%.1f, %.1f) %.1f um" % (name, level.components[name]["master"], x, y, distance))
+    report.figure("left_out_cells", sum(left_out.values()))
+    report.figure("left_out_area_um2", "%.1f" % left_out_area)
+    for master in sorted(left_out):
+        report.figure("left_out_%s" % master, left_out[master])
+    if beyond:
         report.fail("%d cells beyond %g um of a complete island" % (len(beyond), radius))
 
-    # wiring
+
+def check_wiring(report, level):
+    """Every spare must be open at its outputs and tied within its own island at its inputs."""
     net_of = {}
-    for net, pins in nets.items():
+    for net, pins in level.nets.items():
         for instance, pin in pins:
             net_of[(instance, pin)] = net
+
+    def island_of(instance):
+        return level.spares.get(instance, (None, None))[0]
+
+    def is_logic(instance):
+        """A pin of logic or a port, as opposed to another island's spare or a tie cell."""
+        if instance == "PIN":
+            return True
+        if instance not in level.components:
+            raise Failure("a net connects %s, which COMPONENTS does not hold" % instance)
+        return not instance.startswith("spare_") and not is_tie(level.master(instance))
 
     def clock_net(net):
         if matches(net, CLOCK_NET_NAMES):
             return True
-        return any(pin in CLOCK_PINS and instance not in spares and instance != "PIN" for instance, pin in nets[net])
+        return any(pin in CLOCK_PINS and instance != "PIN" and instance not in level.spares
+                   for instance, pin in level.nets[net])
 
     used = {}
     mis_tied = {}
-    for name, (island, kind) in sorted(spares.items()):
-        pins = masters[components[name]["master"]]["pins"]
-        for pin, direction in sorted(pins.items()):
+    for name, (island, kind) in sorted(level.spares.items()):
+        for pin, direction in sorted(level.master(name)["pins"].items()):
             net = net_of.get((name, pin))
-            if direction == "OUTPUT" and kind not in tie_kinds:
+            tie = kind in level.tie_kinds
+            if direction == "OUTPUT" and not tie:
                 if net is not None:
-                    used.setdefault(name, "output %s drives %s" % (pin, net))
-                continue
-            if direction == "OUTPUT":
-                if net is None:
-                    continue
-                others = [(instance, other) for instance, other in nets[net] if (instance, other) != (name, pin)]
-                strangers = [item for item in others if spares.get(item[0], (None,))[0] != island]
-                if strangers:
-                    fault = "tie %s reaches %s %s" % (net, strangers[0][0], strangers[0][1])
-                    target = used if not strangers[0][0].startswith("spare_") else mis_tied
-                    target.setdefault(name, fault)
+                    others = [item for item in level.nets[net] if item != (name, pin)]
+                    reach = ", which reaches %s %s" % others[0] if others else ""
+                    used.setdefault(name, "output %s on %s%s" % (pin, net, reach))
                 continue
             if net is None:
-                mis_tied.setdefault(name, "input %s is on no net" % pin)
+                if direction != "OUTPUT":
+                    mis_tied.setdefault(name, "input %s is on no net" % pin)
                 continue
-            if pin in CLOCK_PINS and clock_net(net):
+            if direction != "OUTPUT" and pin in CLOCK_PINS and clock_net(net):
                 continue
-            others = [(instance, other) for instance, other in nets[net] if (instance, other) != (name, pin)]
-            ties = [instance for instance, _ in others if spares.get(instance) in [(island, tie) for tie in tie_kinds]]
-            strangers = [item for item in others if spares.get(item[0], (None,))[0] != island]
-            if strangers and not strangers[0][0].startswith("spare_"):
-                used.setdefault(name, "input %s on %s, which reaches %s %s" % (pin, net, strangers[0][0], strangers[0][1]))
+
+            others = [(instance, other) for instance, other in level.nets[net] if (instance, other) != (name, pin)]
+            strangers = [(instance, other) for instance, other in others if island_of(instance) != island]
+            ties = [instance for instance, _ in others if level.spares.get(instance, (None, None))[1] in level.tie_kinds
+                    and island_of(instance) == island]
+            logic = [item for item in strangers if is_logic(item[0])]
+            role = "tie" if tie else "input %s" % pin
+            if logic:
+                used.setdefault(name, "%s on %s, which reaches %s %s" % (role, net, *logic[0]))
             elif strangers:
-                mis_tied.setdefault(name, "input %s on %s, which reaches %s of another island" % (pin, net, strangers[0][0]))
-            elif len(ties) != 1:
-                mis_tied.setdefault(name, "input %s on %s, which no tie of island %d drives" % (pin, net, island))
+                mis_tied.setdefault(name, "%s on %s, which reaches %s %s outside island %d" % (role, net, *strangers[0], island))
+            elif not tie and len(ties) != 1:
+                mis_tied.setdefault(name, "input %s on %s, which is not driven by exactly one tie of island %d" % (pin, net, island))
+
     report.figure("used_spares", len(used))
     for name in sorted(used):
         report.figure("used", "%s %s" % (name, used[name]))
@@ -410,7 +448,18 @@ def main():
         mix, radius, share, areas = read_spare_settings(args.settings)
         masters = read_lefs(args.lef)
         design, components, nets = read_def(args.def_file)
-        check(report, design, components, nets, masters, mix, radius, share, areas)
+        if design != args.level:
+            report.fail("the DEF holds %s, not %s" % (design, args.level))
+        for kind, master in mix.items():
+            if master not in masters:
+                raise Failure("SPARE_MIX kind %s names %s, which no LEF holds" % (kind, master))
+        level = Level(components, nets, masters, mix)
+
+        check_masters(report, level)
+        complete = check_islands(report, level)
+        check_share(report, level, share)
+        check_coverage(report, level, complete, radius, areas)
+        check_wiring(report, level)
     except Failure as failure:
         report.fail(str(failure))
     if report.failures:
