@@ -494,6 +494,7 @@ include tools/checks.mk
 SIGNOFF_SCRIPTS += $(CHECK_COMMANDS)
 include tools/flat.mk
 include handoff.mk
+include spares.mk
 SIGNOFF_SCRIPTS += $(foreach target,check-floorplan pin-order flat-equivalence fill-timing,$(MAKE)\ --no-print-directory\ -f\ $(firstword $(MAKEFILE_LIST))\ $(target))
 
 # Release 1.0, rebuilt from its commit in a folder of its own: the start of the
