@@ -115,8 +115,8 @@ Island count
 
 A Manhattan radius R covers a square of 2R² turned by 45 degrees, so islands
 on the matching lattice cover an area A with at least A / 2R² of them. At
-R = 100 um each island covers 0.02 mm², and with eight cells an island the
-share follows as below.
+R = 100 um each island covers 0.02 mm². The share below is for islands of
+seven and of eight cells.
 
 .. list-table::
    :header-rows: 1
@@ -131,15 +131,15 @@ share follows as below.
      - 0.998 mm²
      - 50
      - 25,331
-     - 1.6%
+     - 1.4% and 1.6%
    * - ``draba_cqm``, south region
      - 0.664 mm²
      - 33
      - 6,796
-     - 3.9%
+     - 3.4% and 3.9%
 
-A trial placement of islands on that lattice, clipped to the core, needed
-62 islands at the partition (1.96%, worst distance 94.3 um) and 39 at the
-top (4.59%) with the west strip beside the partitions exempt. The top meets
-the 2% ceiling only at a radius near 200 um (16 islands, 1.88%), or with a
-smaller mix or a higher ceiling.
+A trial placement of eight-cell islands on that lattice, clipped to the
+core, needed 62 islands at the partition (1.96%, worst distance 94.3 um) and
+39 at the top (4.59%) with the west strip beside the partitions exempt. The
+top meets the 2% ceiling only at a radius near 200 um (16 islands, 1.88%),
+or with a wider exempt area or a higher ceiling.
