@@ -95,7 +95,7 @@ STAGE_SCRIPTS_floorplan := $(FLOW)/floorplan.tcl $(FLOW)/scan_rules.tcl $(FLOW)/
 STAGE_SCRIPTS_pdn := $(FLOW)/pdn.tcl
 STAGE_SCRIPTS_place_global := $(FLOW)/place_global.tcl $(FLOW)/spares.tcl $(FLOW)/spare_sites.py $(FLOW)/report_timing.tcl
 STAGE_SCRIPTS_scan_stitch := $(FLOW)/scan_stitch.tcl $(FLOW)/scan_rules.tcl
-STAGE_SCRIPTS_place_detail := $(FLOW)/place_detail.tcl $(FLOW)/report_timing.tcl
+STAGE_SCRIPTS_place_detail := $(FLOW)/place_detail.tcl $(FLOW)/spares.tcl $(FLOW)/report_timing.tcl
 STAGE_SCRIPTS_cts := $(FLOW)/cts.tcl $(FLOW)/spares.tcl $(FLOW)/feedthrough_drive.tcl $(FLOW)/clock_gate_placement.tcl $(FLOW)/hold_margin.tcl $(FLOW)/report_timing.tcl
 STAGE_SCRIPTS_global_route := $(FLOW)/global_route.tcl $(FLOW)/block_antennas.tcl
 STAGE_SCRIPTS_detailed_route := $(FLOW)/detailed_route.tcl
@@ -352,7 +352,16 @@ $(BUILD)/$(1)/fill_timing/report.txt: $(BUILD)/$(1)/final.gds $(FLOW)/fill_timin
 endef
 $(foreach level,$(LEVELS),$(eval $(call fill_timing_rules,$(level))))
 
+# Both levels timed flat in functional mode on their parasitics with the
+# fill, as the flat sessions of the routed levels are timed without it
+FILL_FLAT := $(BUILD)/checks_fill
 fill-timing: $(foreach level,$(LEVELS),$(BUILD)/$(level)/fill_timing/report.txt)
+	@$(MAKE) --no-print-directory CHECK_OUT=$(FILL_FLAT) \
+	  CHECK_PARTITION_SPEF=$(BUILD)/cqm_port/fill_timing/with_fill_CORNER.spef \
+	  CHECK_TOP_SPEF=$(BUILD)/draba_cqm/fill_timing/with_fill_CORNER.spef \
+	  $(FILL_FLAT)/flat/func_slow/figures.txt $(FILL_FLAT)/flat/func_fast/figures.txt
+	@$(PYTHON) scripts/flat_summary.py --dir $(FILL_FLAT)/flat --corners slow fast --modes func \
+	  --feedthrough-budget $(FEEDTHROUGH_BUDGET_NS)
 
 # pictures of the placed and the routed levels, drawn by OpenROAD
 IMAGE_WIDTH_place_detail := 1600

@@ -55,9 +55,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--layout", required=True, help="cells, rows, macros and blockages, in um")
     parser.add_argument("--radius", type=float, required=True, help="Manhattan reach of an island, um")
+    parser.add_argument("--inner-radius", type=float, required=True,
+                        help="reach that islands left over after full cover bring cells within, um")
     parser.add_argument("--grid", type=float, required=True, help="pitch of the candidate sites, um")
     parser.add_argument("--macro-space", type=float, required=True, help="clearance from macros and blockages, um")
     parser.add_argument("--half-width", type=float, required=True, help="row length an island needs on either side, um")
+    parser.add_argument("--spacing", type=float, required=True, help="least Manhattan distance between islands, um")
     parser.add_argument("--keep-out", default="", help="x1:y1:x2:y2 areas that take no island")
     parser.add_argument("--exempt", default="", help="x1:y1:x2:y2 areas whose cells need no island")
     parser.add_argument("--islands", type=int, required=True, help="most islands")
@@ -78,8 +81,9 @@ def main():
     while y < y_high:
         x = x_low + args.grid / 2
         while x < x_high:
-            on_row = any(row[1] <= y <= row[3] and row[0] <= x - args.half_width and x + args.half_width <= row[2]
-                         for row in rows)
+            spans = [row for row in rows if row[0] <= x - args.half_width and x + args.half_width <= row[2]]
+            lower = [row for row in spans if row[1] <= y < row[3]]
+            on_row = bool(lower) and any(row[1] == lower[0][3] or row[3] == lower[0][1] for row in spans)
             clear = not any(inside(x, y, box, args.macro_space) for box in keep_out)
             allowed = not any(inside(x, y, area) for area in areas)
             if on_row and clear and allowed:
@@ -94,37 +98,55 @@ def main():
     buckets = {}
     for index, (x, y) in enumerate(cells):
         buckets.setdefault((int(x // bucket), int(y // bucket)), []).append(index)
-    reach = int(args.radius // bucket) + 1
-    reached = []
-    for x, y in sites:
-        column, row = int(x // bucket), int(y // bucket)
-        found = set()
-        for dx in range(-reach, reach + 1):
-            for dy in range(-reach + abs(dx) - 1, reach - abs(dx) + 2):
-                for index in buckets.get((column + dx, row + dy), ()):
-                    cx, cy = cells[index]
-                    if abs(cx - x) + abs(cy - y) <= args.radius:
-                        found.add(index)
-        reached.append(found)
+
+    def reach_of(radius):
+        steps = int(radius // bucket) + 1
+        reached = []
+        for x, y in sites:
+            column, row = int(x // bucket), int(y // bucket)
+            found = set()
+            for dx in range(-steps, steps + 1):
+                for dy in range(-steps + abs(dx) - 1, steps - abs(dx) + 2):
+                    for index in buckets.get((column + dx, row + dy), ()):
+                        cx, cy = cells[index]
+                        if abs(cx - x) + abs(cy - y) <= radius:
+                            found.add(index)
+            reached.append(found)
+        return reached
 
     # Greedy cover: each island goes where it reaches the most cells that no
     # island reaches yet, until every cell is reached or the count is spent.
-    covered = set()
+    # Islands left over then bring the cells nearest the edge of the reach
+    # within the inner radius, as legalization and repair move cells later.
     chosen = []
-    while len(chosen) < args.islands and len(covered) < len(cells):
-        best, gain = None, 0
-        for index, found in enumerate(reached):
-            new = len(found - covered)
-            if new > gain:
-                best, gain = index, new
-        if best is None:
-            break
-        chosen.append(best)
-        covered |= reached[best]
+
+    def cover(reached, covered):
+        while len(chosen) < args.islands and len(covered) < len(cells):
+            best, gain = None, 0
+            for index, found in enumerate(reached):
+                x, y = sites[index]
+                if any(abs(x - sites[other][0]) + abs(y - sites[other][1]) < args.spacing for other in chosen):
+                    continue
+                new = len(found - covered)
+                if new > gain:
+                    best, gain = index, new
+            if best is None:
+                break
+            chosen.append(best)
+            covered |= reached[best]
+        return covered
+
+    outer = reach_of(args.radius)
+    covered = cover(outer, set())
+    inner = reach_of(args.inner_radius)
+    near = set()
+    for index in chosen:
+        near |= inner[index]
+    near = cover(inner, near)
 
     for index in chosen:
-        print("island %.3f %.3f %d" % (sites[index][0], sites[index][1], len(reached[index])))
-    print("cover %d %d" % (len(covered), len(cells)))
+        print("island %.3f %.3f %d" % (sites[index][0], sites[index][1], len(outer[index])))
+    print("cover %d %d %d" % (len(covered), len(near), len(cells)))
 
 
 if __name__ == "__main__":

@@ -70,39 +70,57 @@ proc insert_spares {} {
   }
 
   set sites [exec $::env(PYTHON) $::env(FLOW_DIR)/spare_sites.py --layout $layout \
-    --radius [expr {$::env(SPARE_RADIUS) - $::env(SPARE_PLAN_MARGIN)}] --grid $::env(SPARE_GRID) \
-    --macro-space $::env(SPARE_MACRO_SPACE) --half-width [expr {$width / 4.0 + 2.0}] \
+    --radius [expr {$::env(SPARE_RADIUS) - $::env(SPARE_PLAN_MARGIN)}] \
+    --inner-radius [expr {$::env(SPARE_RADIUS) - 2 * $::env(SPARE_PLAN_MARGIN)}] --grid $::env(SPARE_GRID) \
+    --macro-space $::env(SPARE_MACRO_SPACE) --half-width [expr {$width / 4.0 + 21.0}] --spacing 60 \
     --keep-out $::env(SPARE_KEEP_OUT) --exempt $::env(SPARE_EXEMPT_AREAS) --islands $::env(SPARE_ISLANDS)]
 
   set clock_net [[$block findBTerm $::env(SPARE_CLOCK_PORT)] getNet]
-  set row_height [[lindex [$block getRows] 0] getSite]
-  set row_height [$row_height getHeight]
+  set rows [$block getRows]
   set island 0
   foreach line [split $sites \n] {
-    lassign $line word x y
+    lassign $line word x y total
     if {$word eq "cover"} {
-      puts "spares: islands reach $x of $y logic cells within [expr {$::env(SPARE_RADIUS) - $::env(SPARE_PLAN_MARGIN)}] um"
+      puts "spares: islands reach $x of $total logic cells within [expr {$::env(SPARE_RADIUS) - $::env(SPARE_PLAN_MARGIN)}] um\
+        and $y within [expr {$::env(SPARE_RADIUS) - 2 * $::env(SPARE_PLAN_MARGIN)}] um"
       continue
     }
     if {$word ne "island"} {
       error "spares: unparsed line '$line' from the site search"
     }
 
-    # two rows of cells about the site, for legalization to settle
+    # Two rows of cells on the site grid about the site, fixed until the
+    # rest is legalized round them. Left to the legalizer, islands in
+    # crowded places moved up to 60 um.
     set cells [dict create]
     set left [expr {round($x * $dbu - $width * $dbu / 4.0)}]
-    set bottom [expr {round($y * $dbu) - $row_height}]
+    set lower [spare_row $rows [expr {round($y * $dbu)}] $left [expr {$left + round($width * $dbu / 2.0) + 20 * $dbu}]]
+    if {$lower eq ""} {
+      error "spares: no row spans island $island at ($x, $y)"
+    }
+    set upper [spare_row $rows [[$lower getBBox] yMax] $left [expr {$left + round($width * $dbu / 2.0) + 20 * $dbu}]]
+    if {$upper eq ""} {
+      set upper [spare_row $rows [expr {[[$lower getBBox] yMin] - 1}] $left [expr {$left + round($width * $dbu / 2.0) + 20 * $dbu}]]
+    }
+    if {$upper eq ""} {
+      error "spares: island $island at ($x, $y) has a single row"
+    }
+    set row $lower
     set along 0
     foreach kind [dict keys $masters] {
       set master [dict get $masters $kind]
       set inst [odb::dbInst_create $block $master "spare_${island}_${kind}"]
       if {$along > $width * $dbu / 2.0} {
         set along 0
-        incr bottom $row_height
+        set row $upper
       }
-      $inst setLocation [expr {$left + $along}] $bottom
-      $inst setPlacementStatus PLACED
-      incr along [$master getWidth]
+      set site [[$row getSite] getWidth]
+      set origin [[$row getBBox] xMin]
+      set column [expr {$origin + (($left - $origin) / $site) * $site + $along}]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $column [[$row getBBox] yMin]
+      $inst setPlacementStatus LOCKED
+      incr along [expr {(([$master getWidth] + $site - 1) / $site) * $site}]
       dict set cells $kind $inst
     }
 
@@ -136,6 +154,23 @@ proc insert_spares {} {
   }
   protect_spares
   puts "spares: $island islands of [dict size $masters] cells"
+}
+
+# the row that holds height y and spans x0 to x1, in database units
+proc spare_row {rows y x0 x1} {
+  foreach row $rows {
+    set box [$row getBBox]
+    if {[$box yMin] <= $y && $y < [$box yMax] && [$box xMin] <= $x0 && $x1 <= [$box xMax]} {
+      return $row
+    }
+  }
+  return ""
+}
+
+proc release_spares {} {
+  foreach inst [spare_instances] {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # Repairs leave spares and their tie nets alone. A spare flop stays free

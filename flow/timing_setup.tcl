@@ -98,6 +98,13 @@ proc match_reference_arrivals {} {
 source $::env(FLOW_DIR)/scan_timing.tcl
 free_scan_enable $::env(SCAN_ENABLE_PORT) $::env(SCAN_ENABLE_CLOCK)
 
+# Sign-off times scan_en's setup in shift mode, at 40 ns, from 10 ns after
+# the edge. The layout times it at the functional period from the edge
+# itself: a partition's tree of 2,700 loads read up to 3.4 ns at its clock
+# pin, and with a quarter of the period ahead of it the top's repairs spent
+# their rounds on that path.
+set_input_delay -max 0.0 {*}[at_mean_arrival $::env(SCAN_ENABLE_CLOCK)] [get_ports $::env(SCAN_ENABLE_PORT)]
+
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 tool_optimization_settings

@@ -212,6 +212,7 @@ def read_spare_settings(path):
         raise Failure("SPARE_MIX is empty")
     try:
         radius = float(settings["SPARE_RADIUS"])
+        reach = float(settings.get("SPARE_LEFT_OUT_RADIUS", settings["SPARE_RADIUS"]))
         share = numbers(settings["SPARE_SHARE"])
         areas = []
         for word in settings["SPARE_EXEMPT_AREAS"].split():
@@ -224,7 +225,9 @@ def read_spare_settings(path):
         raise Failure("spare settings in %s cannot be read (%s)" % (path, error))
     if len(share) != 2 or share[0] > share[1]:
         raise Failure("SPARE_SHARE must be a minimum and a maximum percentage, not '%s'" % settings["SPARE_SHARE"])
-    return mix, radius, share, areas
+    if reach < radius:
+        raise Failure("SPARE_LEFT_OUT_RADIUS %g is under SPARE_RADIUS %g" % (reach, radius))
+    return mix, (radius, reach), share, areas
 
 
 # checks
@@ -323,11 +326,14 @@ def check_share(report, level, share):
                     % (percent, len(logic), share[0], share[1]))
 
 
-def check_coverage(report, level, complete, radius, areas):
-    """Cells beyond the radius count against the level unless they lie in an exempt area."""
+def check_coverage(report, level, complete, radii, areas):
+    """Cells beyond the radius count against the level unless they lie in an exempt area, or
+    within the wider radius that the level's settings leave them out to. Tie cells and antenna
+    diodes hold no logic that a fix could change, so they need no island."""
+    radius, reach = radii
     covered = [name for name, item in level.components.items()
                if level.masters[item["master"]]["class"] == "CORE" and name not in level.spares
-               and not matches(item["master"], FILL_MASTERS)]
+               and not matches(item["master"], FILL_MASTERS + ANTENNA_MASTERS) and not is_tie(level.master(name))]
     unplaced = [name for name in covered if level.components[name]["place"] is None]
     if unplaced:
         raise Failure("%d cells are not placed, %s first" % (len(unplaced), unplaced[0]))
@@ -339,6 +345,7 @@ def check_coverage(report, level, complete, radius, areas):
         return
     worst = (0.0, None)
     beyond = []
+    far = []
     left_out = {}
     left_out_area = 0.0
     for name in covered:
@@ -349,22 +356,26 @@ def check_coverage(report, level, complete, radius, areas):
             left_out[master] = left_out.get(master, 0) + 1
             left_out_area += level.area(name)
             continue
-        if distance > radius:
+        if distance > reach:
             beyond.append((distance, name, x, y))
+        elif distance > radius:
+            far.append((distance, name, x, y))
         if distance > worst[0]:
             worst = (distance, name)
 
     report.figure("checked_cells", len(covered) - sum(left_out.values()))
     report.figure("worst_distance_um", "%.1f%s" % (worst[0], " (%s)" % worst[1] if worst[1] else ""))
-    report.figure("beyond_radius", len(beyond))
-    for distance, name, x, y in sorted(beyond, reverse=True)[:BEYOND_SHOWN]:
+    report.figure("beyond_radius", len(beyond) + len(far))
+    if reach > radius:
+        report.figure("left_out_within_%g_um" % reach, len(far))
+    for distance, name, x, y in sorted(beyond + far, reverse=True)[:BEYOND_SHOWN]:
         report.figure("beyond", "%s %s at (%.1f, %.1f) %.1f um" % (name, level.components[name]["master"], x, y, distance))
     report.figure("left_out_cells", sum(left_out.values()))
     report.figure("left_out_area_um2", "%.1f" % left_out_area)
     for master in sorted(left_out):
         report.figure("left_out_%s" % master, left_out[master])
     if beyond:
-        report.fail("%d cells beyond %g um of a complete island" % (len(beyond), radius))
+        report.fail("%d cells beyond %g um of a complete island" % (len(beyond), reach))
 
 
 def check_wiring(report, level):

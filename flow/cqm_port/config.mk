@@ -58,10 +58,10 @@ SPARE_CLOCK_PORT = clk
 # every logic cell within SPARE_RADIUS (um, Manhattan) of an island; the
 # islands are planned SPARE_PLAN_MARGIN closer, for legalization and repair
 SPARE_RADIUS = 100
-SPARE_PLAN_MARGIN = 5
+SPARE_PLAN_MARGIN = 10
 SPARE_GRID = 10
 SPARE_SHARE = 1.0 2.0
-SPARE_ISLANDS = 64
+SPARE_ISLANDS = 70
 # clear of the SRAMs' halos and of the 20 um channels between them
 SPARE_MACRO_SPACE = 15
 # no islands in the east port corridor

@@ -74,10 +74,15 @@ SPARE_CLOCK_PORT = clk
 # every logic cell within SPARE_RADIUS (um, Manhattan) of an island; the
 # islands are planned SPARE_PLAN_MARGIN closer, for legalization and repair
 SPARE_RADIUS = 100
-SPARE_PLAN_MARGIN = 5
+SPARE_PLAN_MARGIN = 10
 SPARE_GRID = 10
 SPARE_SHARE = 1.0 2.0
 SPARE_ISLANDS = 18
+# The top's logic lies thinly round its SRAMs: bringing all of it within
+# 100 um takes about 35 islands, 3.5% of its logic cells, over the 2%
+# ceiling. Cells between 100 and 200 um from an island are left out of the
+# reach and counted (doc/plan.rst, section Spare cells).
+SPARE_LEFT_OUT_RADIUS = 200
 # Clear of the SRAMs' halos and of the 60 um channels between them
 SPARE_MACRO_SPACE = 32
 # no islands beside the partitions (west strip) or in the northbound station
