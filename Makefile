@@ -95,13 +95,13 @@ STAGE_SCRIPTS_floorplan := $(FLOW)/floorplan.tcl $(FLOW)/scan_rules.tcl $(FLOW)/
 STAGE_SCRIPTS_pdn := $(FLOW)/pdn.tcl
 STAGE_SCRIPTS_place_global := $(FLOW)/place_global.tcl $(FLOW)/spares.tcl $(FLOW)/spare_sites.py $(FLOW)/report_timing.tcl
 STAGE_SCRIPTS_scan_stitch := $(FLOW)/scan_stitch.tcl $(FLOW)/scan_rules.tcl
-STAGE_SCRIPTS_place_detail := $(FLOW)/place_detail.tcl $(FLOW)/spares.tcl $(FLOW)/report_timing.tcl
+STAGE_SCRIPTS_place_detail := $(FLOW)/place_detail.tcl $(FLOW)/report_timing.tcl
 STAGE_SCRIPTS_cts := $(FLOW)/cts.tcl $(FLOW)/spares.tcl $(FLOW)/feedthrough_drive.tcl $(FLOW)/clock_gate_placement.tcl $(FLOW)/hold_margin.tcl $(FLOW)/report_timing.tcl
 STAGE_SCRIPTS_global_route := $(FLOW)/global_route.tcl $(FLOW)/block_antennas.tcl
 STAGE_SCRIPTS_detailed_route := $(FLOW)/detailed_route.tcl
 STAGE_SCRIPTS_eco := $(FLOW)/eco.tcl $(FLOW)/hold_margin.tcl $(FLOW)/fill_nets.tcl
 STAGE_SCRIPTS_fill_eco := $(FLOW)/fill_eco.tcl $(FLOW)/eco.tcl $(FLOW)/hold_margin.tcl $(FLOW)/fill_nets.tcl
-STAGE_SCRIPTS_final := $(FLOW)/final.tcl $(FLOW)/fill_nets.tcl
+STAGE_SCRIPTS_final := $(FLOW)/final.tcl $(FLOW)/fill_nets.tcl $(FLOW)/spares.tcl
 PREVIOUS_floorplan := synth
 PREVIOUS_pdn := floorplan
 PREVIOUS_place_global := pdn
@@ -464,7 +464,7 @@ LEVEL_FILES := $(foreach level,$(LEVELS),$(foreach file,synth.v placed.def final
 
 # CI: both levels to GDS with their checks, equivalence and pictures
 ci-flow: $(LEVEL_FILES) views check-floorplan test-check-floorplan $(foreach level,$(LEVELS),$(level).equivalence) images \
-  pin-order test-pin-order flat-equivalence test-flat-netlist
+  pin-order test-pin-order flat-equivalence test-flat-netlist spare-report test-spare-report
 
 # Sign-off of the partition, then of the top, whose levels check reads the
 # partition's run. SIGNOFF_SCRIPTS are further commands of the project, run
@@ -504,7 +504,7 @@ SIGNOFF_SCRIPTS += $(CHECK_COMMANDS)
 include tools/flat.mk
 include handoff.mk
 include spares.mk
-SIGNOFF_SCRIPTS += $(foreach target,check-floorplan pin-order flat-equivalence fill-timing,$(MAKE)\ --no-print-directory\ -f\ $(firstword $(MAKEFILE_LIST))\ $(target))
+SIGNOFF_SCRIPTS += $(foreach target,check-floorplan pin-order flat-equivalence fill-timing spare-report,$(MAKE)\ --no-print-directory\ -f\ $(firstword $(MAKEFILE_LIST))\ $(target))
 
 # Release 1.0, rebuilt from its commit in a folder of its own: the start of the
 # frozen check (outline, ports, pins and pin order) and the power baseline.

@@ -6,6 +6,10 @@ source $::env(FLOW_DIR)/timing_setup.tcl
 source $::env(FLOW_DIR)/checks.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Spares leave the lock that held them in place through the repairs, so that
+# the level's only fixed cells are its macros.
+source $::env(FLOW_DIR)/spares.tcl
+release_spares
 write_db $::env(STAGE_ODB)
 write_def $::env(STAGE_DEF)
 write_verilog $::env(STAGE_DIR)/netlist.v

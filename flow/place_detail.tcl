@@ -5,8 +5,6 @@ source $::env(FLOW_DIR)/timing_setup.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 detailed_placement
-source $::env(FLOW_DIR)/spares.tcl
-release_spares
 optimize_mirroring
 check_placement -verbose
 

@@ -73,25 +73,26 @@ proc insert_spares {} {
     --radius [expr {$::env(SPARE_RADIUS) - $::env(SPARE_PLAN_MARGIN)}] \
     --inner-radius [expr {$::env(SPARE_RADIUS) - 2 * $::env(SPARE_PLAN_MARGIN)}] --grid $::env(SPARE_GRID) \
     --macro-space $::env(SPARE_MACRO_SPACE) --half-width [expr {$width / 4.0 + 21.0}] --spacing 60 \
-    --keep-out $::env(SPARE_KEEP_OUT) --exempt $::env(SPARE_EXEMPT_AREAS) --islands $::env(SPARE_ISLANDS)]
+    --box [format %.2f:-4:%.2f:8 [expr {-$width / 4.0}] [expr {$width / 4.0 + 6.0}]] \
+    --keep-out $::env(SPARE_KEEP_OUT) --exempt $::env(SPARE_EXEMPT_AREAS) {*}[spare_left_out] --islands $::env(SPARE_ISLANDS)]
 
   set clock_net [[$block findBTerm $::env(SPARE_CLOCK_PORT)] getNet]
   set rows [$block getRows]
   set island 0
   foreach line [split $sites \n] {
-    lassign $line word x y total
+    lassign $line word x y total unreached
     if {$word eq "cover"} {
       puts "spares: islands reach $x of $total logic cells within [expr {$::env(SPARE_RADIUS) - $::env(SPARE_PLAN_MARGIN)}] um\
-        and $y within [expr {$::env(SPARE_RADIUS) - 2 * $::env(SPARE_PLAN_MARGIN)}] um"
+        and $y within [expr {$::env(SPARE_RADIUS) - 2 * $::env(SPARE_PLAN_MARGIN)}] um, and $unreached beyond their bound"
       continue
     }
     if {$word ne "island"} {
       error "spares: unparsed line '$line' from the site search"
     }
 
-    # Two rows of cells on the site grid about the site, fixed until the
-    # rest is legalized round them. Left to the legalizer, islands in
-    # crowded places moved up to 60 um.
+    # Two rows of cells on the site grid about the site, locked until the
+    # final stage. Left to the legalizer, islands in crowded places moved up
+    # to 60 um, and the clock tree stage's repairs moved spares up to 117 um.
     set cells [dict create]
     set left [expr {round($x * $dbu - $width * $dbu / 4.0)}]
     set lower [spare_row $rows [expr {round($y * $dbu)}] $left [expr {$left + round($width * $dbu / 2.0) + 20 * $dbu}]]
@@ -154,6 +155,15 @@ proc insert_spares {} {
   }
   protect_spares
   puts "spares: $island islands of [dict size $masters] cells"
+}
+
+# cells of the left-out areas may lie as far as SPARE_LEFT_OUT_RADIUS
+proc spare_left_out {} {
+  if {$::env(SPARE_LEFT_OUT_AREAS) eq ""} {
+    return {}
+  }
+  list --left-out $::env(SPARE_LEFT_OUT_AREAS) \
+    --left-out-radius [expr {$::env(SPARE_LEFT_OUT_RADIUS) - $::env(SPARE_PLAN_MARGIN)}]
 }
 
 # the row that holds height y and spans x0 to x1, in database units

@@ -580,10 +580,13 @@ def check_chains(check, design, lef, settings, synchronizers_path):
     spares = set()
     for name, component in design.components.items():
         match = re.match(r"spare_\d+_(\w+)$", name)
-        if match and mix.get(match.group(1)) == component["master"]:
+        if match and match.group(1) in mix:
             spares.add(name)
-            if component["master"] in scan_masters:
-                check.fail("chains: spare %s is a scan flop" % name)
+            if component["master"] != mix[match.group(1)]:
+                check.fail("chains: spare %s is a %s, not the mix's %s" % (name, component["master"], mix[match.group(1)]))
+                bad += 1
+            if name in stitched:
+                check.fail("chains: spare %s is in %s" % (name, stitched[name]))
                 bad += 1
         elif component["master"] in plain_masters and name not in excluded:
             check.fail("chains: flop %s is in no chain and neither a synchronizer's nor a spare" % name)

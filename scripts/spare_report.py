@@ -195,6 +195,17 @@ def read_def(path):
 
 # settings
 
+def read_areas(text):
+    areas = []
+    for word in text.split():
+        corners = [float(value) for value in word.split(":")]
+        if len(corners) != 4:
+            raise ValueError(word)
+        areas.append((min(corners[0], corners[2]), min(corners[1], corners[3]),
+                      max(corners[0], corners[2]), max(corners[1], corners[3])))
+    return areas
+
+
 def read_spare_settings(path):
     if not os.path.isfile(path):
         raise Failure("cannot read settings %s" % path)
@@ -214,13 +225,7 @@ def read_spare_settings(path):
         radius = float(settings["SPARE_RADIUS"])
         reach = float(settings.get("SPARE_LEFT_OUT_RADIUS", settings["SPARE_RADIUS"]))
         share = numbers(settings["SPARE_SHARE"])
-        areas = []
-        for word in settings["SPARE_EXEMPT_AREAS"].split():
-            corners = [float(value) for value in word.split(":")]
-            if len(corners) != 4:
-                raise ValueError(word)
-            areas.append((min(corners[0], corners[2]), min(corners[1], corners[3]),
-                          max(corners[0], corners[2]), max(corners[1], corners[3])))
+        areas = [read_areas(settings["SPARE_EXEMPT_AREAS"]), read_areas(settings.get("SPARE_LEFT_OUT_AREAS", ""))]
     except ValueError as error:
         raise Failure("spare settings in %s cannot be read (%s)" % (path, error))
     if len(share) != 2 or share[0] > share[1]:
@@ -327,10 +332,11 @@ def check_share(report, level, share):
 
 
 def check_coverage(report, level, complete, radii, areas):
-    """Cells beyond the radius count against the level unless they lie in an exempt area, or
-    within the wider radius that the level's settings leave them out to. Tie cells and antenna
-    diodes hold no logic that a fix could change, so they need no island."""
+    """Cells beyond the radius count against the level unless they lie in an exempt area, or in a
+    left-out area within the wider radius that the level's settings give it. Tie cells and
+    antenna diodes hold no logic that a fix could change, so they need no island."""
     radius, reach = radii
+    exempt, wider = areas
     covered = [name for name, item in level.components.items()
                if level.masters[item["master"]]["class"] == "CORE" and name not in level.spares
                and not matches(item["master"], FILL_MASTERS + ANTENNA_MASTERS) and not is_tie(level.master(name))]
@@ -351,12 +357,13 @@ def check_coverage(report, level, complete, radii, areas):
     for name in covered:
         x, y = level.centre(name)
         distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
-        if distance > radius and any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in areas):
+        if distance > radius and any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in exempt):
             master = level.components[name]["master"]
             left_out[master] = left_out.get(master, 0) + 1
             left_out_area += level.area(name)
             continue
-        if distance > reach:
+        allowed = reach if any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in wider) else radius
+        if distance > allowed:
             beyond.append((distance, name, x, y))
         elif distance > radius:
             far.append((distance, name, x, y))
@@ -366,7 +373,7 @@ def check_coverage(report, level, complete, radii, areas):
     report.figure("checked_cells", len(covered) - sum(left_out.values()))
     report.figure("worst_distance_um", "%.1f%s" % (worst[0], " (%s)" % worst[1] if worst[1] else ""))
     report.figure("beyond_radius", len(beyond) + len(far))
-    if reach > radius:
+    if wider:
         report.figure("left_out_within_%g_um" % reach, len(far))
     for distance, name, x, y in sorted(beyond + far, reverse=True)[:BEYOND_SHOWN]:
         report.figure("beyond", "%s %s at (%.1f, %.1f) %.1f um" % (name, level.components[name]["master"], x, y, distance))
@@ -375,7 +382,8 @@ def check_coverage(report, level, complete, radii, areas):
     for master in sorted(left_out):
         report.figure("left_out_%s" % master, left_out[master])
     if beyond:
-        report.fail("%d cells beyond %g um of a complete island" % (len(beyond), reach))
+        report.fail("%d cells beyond %g um of a complete island%s" % (
+            len(beyond), radius, " (%g um in SPARE_LEFT_OUT_AREAS)" % reach if wider else ""))
 
 
 def check_wiring(report, level):

@@ -61,12 +61,15 @@ SPARE_RADIUS = 100
 SPARE_PLAN_MARGIN = 10
 SPARE_GRID = 10
 SPARE_SHARE = 1.0 2.0
-SPARE_ISLANDS = 70
+SPARE_ISLANDS = 64
 # clear of the SRAMs' halos and of the 20 um channels between them
 SPARE_MACRO_SPACE = 15
 # no islands in the east port corridor
 SPARE_KEEP_OUT = 1259.2:0:1460:692
+# left out of the reach: the corridor's port buffers, feedthroughs and lane
+# logic, up to 370 um east of the nearest island
 SPARE_EXEMPT_AREAS = 1259.2:0:1460:692
+SPARE_LEFT_OUT_AREAS =
 
 # scan, after global placement: clock:scan input:scan output for each chain
 SCAN_CHAINS = clk:scan_in[0]:scan_out[0] clk:scan_in[1]:scan_out[1]

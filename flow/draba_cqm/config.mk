@@ -80,16 +80,18 @@ SPARE_SHARE = 1.0 2.0
 SPARE_ISLANDS = 18
 # The top's logic lies thinly round its SRAMs: bringing all of it within
 # 100 um takes about 35 islands, 3.5% of its logic cells, over the 2%
-# ceiling. Cells between 100 and 200 um from an island are left out of the
-# reach and counted (doc/plan.rst, section Spare cells).
+# ceiling. Cells of the top region between 100 and 200 um from an island are
+# left out of the reach and counted (doc/plan.rst, section Spare cells).
+SPARE_LEFT_OUT_AREAS = 0:0:1530:442.26
 SPARE_LEFT_OUT_RADIUS = 200
 # Clear of the SRAMs' halos and of the 60 um channels between them
 SPARE_MACRO_SPACE = 32
 # no islands beside the partitions (west strip) or in the northbound station
 SPARE_KEEP_OUT = 0:442.26:40.32:3340 1299.36:380:1530:442.26
 # left out of the reach: the repeaters and diodes beside and between the
-# partitions, and the station's buffers
-SPARE_EXEMPT_AREAS = 0:442.26:1530:3340 1299.36:380:1530:442.26
+# partitions, the station's buffers, and the pin buffers of the south SRAMs
+# in the rows under them, where an island does not fit
+SPARE_EXEMPT_AREAS = 0:442.26:1530:3340 1299.36:380:1530:442.26 0:0:1530:26.46
 
 # scan, after global placement: clock:scan input:scan output for each chain
 SCAN_CHAINS = clk:scan_in[8]:scan_out[8] pclk:scan_in[9]:scan_out[9]
