@@ -411,5 +411,76 @@ The control draw of that release run left ``u_port3.u_shaper.init_index[1]``
 inverted, ``u_port2.u_relink.pop_d_valid`` without reset and
 ``scrub_blocked`` stuck at 0 alive at the top, and at the partition the
 reset synchronizer's second flop without reset and ``pop_b_raw_last &&
-insert_valid`` stuck at 1 in the logic of ``u_relink.pop_c_pending``. These
-were not analyzed; both levels meet the control bar.
+insert_valid`` stuck at 1 in the logic of ``u_relink.pop_c_pending``. Both
+levels met the control bar. The section Release 1.2 review below gives what
+each turned out to be.
+
+Release 1.2 review
+------------------
+
+Five control mutants survived the twelve locked runs in the release run of
+commit 6b30a84 (top draws 94, 101 and 110, partition draws 100 and 103). We
+looked at each from the pins of the level where it survived.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Mutant
+     - Result
+     - Reason
+   * - Bit 1 of the state clear's ``init_index`` inverted in ``u_port3``
+       (top)
+     - survives
+     - The clear then writes the addresses in the order 2, 1, 0, 3, 6, 5,
+       4, 7 and so on, which still covers all 256 entries. It also raises
+       ``init_done`` at the same edge, and nothing reads ``init_index`` after
+       that (``cqm_shaper.sv`` lines 252 to 255 and 800 to 810). No event can
+       take the table during the clear, because the ingress holds
+       ``evtN_ready`` low until the partition is ready (``cqm_ingress.sv``
+       line 299) and the write-back is held in reset. A model of the counter,
+       run for 600 edges, gave the same done pulses as the original and a
+       permutation of the 256 addresses.
+   * - ``pop_d_valid`` without its reset in ``u_port2`` (top)
+     - survives
+     - The flop keeps its old value only until the next edge, where it loads
+       ``pop_c_valid``, which is 0 in reset. The partition's synchronizer
+       holds ``reset_n`` low for at least one edge after ``rst_n`` rises, so
+       the flop is 0 when the relink engine leaves reset. Before that edge it
+       only opens the context gate and feeds ``pop_b_from_forward``, and
+       neither is used while ``context_valid`` and ``pop_a_valid`` are held
+       at 0 (``cqm_relink.sv`` lines 278 to 303 and 388 to 399).
+   * - The scrub's block for an event in its read, state or elapse step
+       stuck at 0 in ``u_port1`` (top)
+     - seen only where the RTL fails, no test
+     - The scrub then reads the old ``last`` of a queue whose event is one
+       to three cycles into the shaper. If the event writes, its refill
+       clears the aged flag after the scrub has set it (``cqm_shaper.sv``
+       lines 773 to 777). If it writes nothing, the queue had not been
+       updated, so ageing it is what the interface asks for. The outputs
+       differ only when the RTL is held off at every scrub of a queue for
+       32,768 slots. The candidate run ``scrub_starvation`` does this with
+       one unshaped charge a slot, two edges before the tick. The RTL never
+       ages the queue and fails, and the mutant passes (25.6 s). A test that
+       fails on the mutant would have to expect the fault.
+   * - Second flop of the partition's reset synchronizer without its
+       asynchronous reset (partition)
+     - survives
+     - The top-level reason holds. The partition's bench is the top's
+       testbench, built with the top's own RTL around the mutated partition,
+       so ``u_core_reset_sync`` is unchanged and takes the same ``rst_n`` pin
+       as the partitions. The partitions run one edge longer after ``rst_n``
+       falls while the pin registers, the lookup and the northbound station
+       are already in reset, and they leave reset at the same edge as before.
+       The extra edge only changes registers without reset and SRAM words,
+       which the state clear, the bitmap clear and the reset valid flags
+       cover before anything reads them.
+   * - ``pop_b_raw_last && insert_valid`` stuck at 1 in the term that sets
+       ``pop_c_pending`` (partition)
+     - caught by the candidate run ``bucket_drain``
+     - The pending flag is then set whenever the bucket register of the last
+       insertion equals the popped bucket, so the next pop of that bucket is
+       dropped as if its successor were still being linked. A bucket of 8
+       queues that all arrived in one slot drains at 3 edges a queue instead
+       of 2, and the run reports 56 errors (``release 1 of a bucket of 8 due
+       at slot 26 left at edge 1680, expected 1679``).

@@ -948,6 +948,242 @@ The tree is built through the gates. Each gate is placed near the registers
 that it drives, so that its clock pin is close to its subtree and the
 enable's setup keeps the margin above.
 
+Clock skew budget
+-----------------
+
+Each level builds its own ``clk`` tree and is signed off alone. The top's tree
+drives the four partition ``clk`` pins and takes each partition's insertion
+from its timing view, so nothing in either level's own checks sees how the
+clock at a register of one level compares with the clock at the register of
+the other level that it talks to. We budget that difference. The skew of a
+path is the clock arrival at its capturing register less the arrival at its
+launching register, each taken midway between the early and the late
+arrival, so the 5% derate stays in the slack. A positive skew adds to setup
+slack and takes the same amount from hold slack.
+
+These path classes cross the level boundary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Launch
+     - Capture
+     - Counted in the budget
+   * - northbound taps
+     - station and lookup registers in the top (``u_lookup.nb_*``)
+     - tap registers of each partition (``u_bus.*``)
+     - yes
+   * - northbound gate enables
+     - the same
+     - enables of the partition's bus clock gates (``u_bus.u_event_gate``,
+       ``u_bus.u_profile_gate``)
+     - yes
+   * - southbound lanes
+     - release and lane registers of each partition (``u_release.*``,
+       ``u_shaper.clamp``, ``u_shaper.drop``)
+     - pin registers in the top (``g_port[N].u_egress.*``)
+     - yes
+   * - scan links
+     - ``scan_in`` pin, or the last flop of a partition chain
+     - first flop of a partition chain, or ``scan_out`` pin
+     - no
+   * - resets
+     - ``rst_n`` pin
+     - each partition's own reset synchronizer
+     - no
+
+The scan chains 0 to 7 lie wholly inside one partition and chain 8 wholly in
+the top, so no chain joins a flop of one level to a flop of the other. Their
+links run between the top's pins and a partition flop, and are timed against
+the port budgets from the flat mean clock arrival. The boundary skew reaches
+them only through that mean. Their worst shift-mode hold at the fast corner is
++0.218 ns into the chains and +0.277 ns out of them, with at least 26 ns of
+setup. The resets assert asynchronously and are bounded with
+``set_max_delay -ignore_clock_latency`` and no hold check, so no clock arrival
+enters them. Each level then releases its own registers through its own
+synchronizer. No register path runs from one partition to another.
+
+The slacks below come from the flat sessions of the release 1.1 layouts
+(commit 9d4b284), with both levels' extracted parasitics, in functional mode.
+Shift mode times the same bus paths with the same hold and far more setup.
+The slack at zero skew is the setup slack less the skew, or the hold slack
+plus the skew, taken as the worst over every path of the class. On these
+layouts that worst is on the same path as the worst slack. The SDC's
+uncertainty (225 ps for setup, 50 ps for hold) is already in the slack, so the
+margin only covers what may still move the data paths after these layouts.
+For setup we keep 0.3 ns, as the partition's ECO does, because the GDS fill
+took up to 0.17 ns of setup inside the partition and 0.195 ns at the top
+(run record 016). For hold we keep 0.1 ns, the margin to which hold into the
+SRAMs and the top's input registers is repaired. The fill cost no hold at
+either level, but an ECO may still resize the feedthrough buffers that carry
+most of these paths. The allowed skew is then at least the setup margin less
+the setup slack at zero skew, and at most the hold slack at zero skew less
+the hold margin.
+
+.. list-table:: Derivation (ns)
+   :header-rows: 1
+
+   * - Class
+     - Corner
+     - Check
+     - Slack
+     - Skew
+     - Slack at zero skew
+     - Margin
+     - Allowed skew
+   * - northbound taps
+     - slow
+     - setup
+     - +2.899
+     - -0.138
+     - +3.037
+     - 0.3
+     - at least -2.737
+   * - northbound taps
+     - fast
+     - setup
+     - +5.545
+     - -0.057
+     - +5.602
+     - 0.3
+     - at least -5.302
+   * - northbound taps
+     - slow
+     - hold
+     - +0.894
+     - -0.130
+     - +0.764
+     - 0.1
+     - at most +0.664
+   * - northbound taps
+     - fast
+     - hold
+     - +0.305
+     - -0.039
+     - +0.266
+     - 0.1
+     - at most +0.166
+   * - northbound gate enables
+     - slow
+     - setup
+     - +2.881
+     - -0.675
+     - +3.555
+     - 0.3
+     - at least -3.255
+   * - northbound gate enables
+     - fast
+     - setup
+     - +5.535
+     - -0.269
+     - +5.803
+     - 0.3
+     - at least -5.503
+   * - northbound gate enables
+     - slow
+     - hold
+     - +1.638
+     - -0.783
+     - +0.855
+     - 0.1
+     - at most +0.755
+   * - northbound gate enables
+     - fast
+     - hold
+     - +0.633
+     - -0.315
+     - +0.318
+     - 0.1
+     - at most +0.218
+   * - southbound lanes
+     - slow
+     - setup
+     - +2.166
+     - +0.171
+     - +1.995
+     - 0.3
+     - at least -1.695
+   * - southbound lanes
+     - fast
+     - setup
+     - +5.198
+     - +0.068
+     - +5.131
+     - 0.3
+     - at least -4.831
+   * - southbound lanes
+     - slow
+     - hold
+     - +1.140
+     - +0.170
+     - +1.310
+     - 0.1
+     - at most +1.210
+   * - southbound lanes
+     - fast
+     - hold
+     - +0.390
+     - +0.062
+     - +0.452
+     - 0.1
+     - at most +0.352
+
+The budget is one window for each direction, rounded inward to 10 ps, and it
+applies at both corners:
+
+.. list-table:: Skew budget (capture less launch, ns)
+   :header-rows: 1
+
+   * - Direction
+     - Early edge
+     - Late edge
+   * - northbound, top into the partitions
+     - -2.73 (taps, setup, slow corner)
+     - +0.16 (taps, hold, fast corner)
+   * - southbound, partitions into the top
+     - -1.69 (lanes, setup, slow corner)
+     - +0.35 (lanes, hold, fast corner)
+
+Hold at the fast corner binds, and the northbound +0.16 ns is the tightest
+edge. In plain terms, a partition's tap registers may see the clock at most
+0.16 ns after the station registers that feed them, and the top's pin
+registers at most 0.35 ns after the lane registers. The setup edges lie more
+than 1.6 ns away from anything measured. The northbound late edge comes from
+``u_port0``, whose taps sit nearest the station and have the shortest data
+path, so the window is looser than it needs to be for the other three
+placements. The clock gate enables see 0.2 to 0.6 ns less skew than the taps,
+because a gate's clock pin sits above its subtree. Their own hold edge
+(+0.218 ns) is wider than the taps', so one window serves both.
+
+``make clock-report`` measures the skew of every register path across the
+boundary in the flat sessions and fails when a direction leaves its window at
+either corner (``CLOCK_SKEW_NORTH_NS`` and ``CLOCK_SKEW_SOUTH_NS``). On the
+release 1.1 layouts it measures:
+
+.. list-table:: Measured skew (ns)
+   :header-rows: 1
+
+   * - Direction
+     - Slow corner
+     - Fast corner
+     - Budget
+   * - northbound
+     - -0.817 to -0.069
+     - -0.330 to -0.013
+     - -2.73 to +0.16
+   * - southbound
+     - +0.040 to +0.224
+     - +0.023 to +0.085
+     - -1.69 to +0.35
+
+This leaves 0.173 ns northbound and 0.265 ns southbound at the fast corner.
+The slow corner is checked against the same window, although its own hold
+edges are +0.664 and +1.210 ns, so there the southbound skew comes within
+0.126 ns of the late edge. The flat spread of every ``clk`` register (0.299 ns
+at the slow corner) is still printed, but it is not limited. Its latest
+register is in ``u_apb``, which exchanges no data with the partitions.
+
 Power grid
 ----------
 
@@ -989,6 +1225,149 @@ clock domain.
 The flops of the reset synchronizers stay out of the chains. With ``rst_n``
 and ``presetn`` held high during test they hold 1, so no scanned value can
 reset the block when ``scan_en`` falls.
+
+Spare cells
+-----------
+
+Both levels carry islands of spare cells, so that a logic fix found after
+the base layers are made can be wired in the metal layers alone. The fixes
+this design has needed show what an island must hold. The DR-14 fix kept an
+event's hold on for one cycle more, which takes a flop and an OR gate. The
+clock gating review changed two gate enables (CG-1 and CG-2), which takes a
+few gates in front of a clock gate and sometimes a gate of its own. A
+register found without a reset takes a flop with an asynchronous reset, or
+a multiplexer that loads a constant. Every island therefore holds one cell
+of each kind below, all of the kit's ordinary cells.
+
+.. list-table:: One island
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Inputs held at
+     - Use in a fix
+   * - ``nand2``
+     - ``sg13g2_nand2_2``
+     - 1 (output 0)
+     - AND, OR with inverted inputs, or an inverter with one input tied
+   * - ``nor2``
+     - ``sg13g2_nor2_2``
+     - 0 (output 1)
+     - OR, AND with inverted inputs
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - data 0, select 1
+     - a select, an AND or OR with a constant, a synchronous clear
+   * - ``flop``
+     - ``sg13g2_dfrbpq_1``
+     - held in reset (``RESET_B`` 0, ``D`` 1), clock on ``clk``
+     - a pipeline stage or a register with an asynchronous reset
+   * - ``gate``
+     - ``sg13g2_slgcp_1``
+     - all inputs 0, clock input too
+     - a clock gate with the enable timing of the design's own gates
+   * - ``tielo``
+     - ``sg13g2_tielo``
+     - none
+     - holds the island's low inputs, and a constant 0 for a fix
+   * - ``tiehi``
+     - ``sg13g2_tiehi``
+     - none
+     - holds the island's high inputs, and a constant 1
+
+The two-input gates have double drive, so that a spare can drive the
+100 um of wire that a fix may need. Each input is tied by the island's own
+tie cells, which gives a fix a short wire to cut, and each output is left
+open. The tie-low cell carries eight loads, the fanout limit. An island
+measures 23.5 by 7.6 um (134 um2).
+
+The spare flop's clock pin is on ``clk`` from the start. The clock tree
+builder then takes it as a sink and balances it with the registers round
+it, so a fix that uses it needs no clock wire and no new clock timing. The
+builder stops at a flop it may not touch, so the flops are made dont-touch
+only once the tree is built. Every other spare is dont-touch from its
+insertion on, and so are the tie nets, so no repair removes, resizes or
+buffers them. The spare clock gate has no clock: a fix wires its ``CLK`` to
+the tree net of the registers that it gates.
+
+Spare flops are plain flops and stay out of the scan chains, which are
+stitched from scan flops only. The floorplan check (``make check-floorplan``)
+accepts a plain flop only as a synchronizer's or as a spare of the island
+mix, named ``spare_<island>_flop``, and fails on a spare that is a scan flop.
+A fix that uses a spare flop loses that flop's scan coverage, which the fix
+must then add up in its fault list.
+
+Islands are inserted after global placement (``flow/spares.tcl``). The
+flow collects the placed logic cells and the rows, macros and blockages,
+and ``flow/spare_sites.py`` picks island sites on a 10 um grid. Each site
+goes where it brings the most cells that no island reaches yet within 90 um,
+10 um less than the target of 100 um, which allows for the moves of
+legalization and repair. Islands stay at least 60 um apart. The island's
+cells are locked on the site grid while the rest is legalized round them,
+and released afterwards, because islands that the legalizer placed moved
+up to 60 um in crowded areas.
+
+Islands keep out of the places that other work needs. No site lies within
+15 um of an SRAM (32 um at the top), so the SRAM halos and the channels
+between the SRAMs stay clear. No island lies in the partition's east port
+corridor, beside the partitions at the top (the west strip and the channels
+between them) or in the top's northbound feedthrough station. The cells in
+those places are repeaters, lane multiplexers and feedthrough buffers with
+fixed budgets. They are left out of the reach and counted, and a fix there
+takes a spare from the nearest island.
+
+.. list-table:: Islands (run record 019)
+   :header-rows: 1
+
+   * - Level
+     - Islands
+     - Spares
+     - Share of logic cells
+     - Spare area
+     - Logic cells beyond 100 um
+   * - ``cqm_port``
+     - FIGURE
+     - FIGURE
+     - FIGURE
+     - FIGURE
+     - FIGURE
+   * - ``draba_cqm``
+     - FIGURE
+     - FIGURE
+     - FIGURE
+     - FIGURE
+     - FIGURE
+
+The top's 6,900 logic cells lie thinly round its three SRAMs. To bring all
+of them within 100 um of an island takes about 35 islands, 3.5% of the logic
+cells, against a share of 1% to 2%. The top keeps 18 islands within the
+share, and the cells between 100 and 200 um from an island are left out of
+the reach, counted by ``make spare-report``. Every top cell lies within
+200 um of an island.
+
+A metal-only fix goes in four steps:
+
+1. The fix is made in the RTL and resynthesized, and the changed cone is
+   mapped onto the spares of the nearest island by hand, so that the
+   equivalence check against the new netlist proves it.
+2. On the routed database, the spare inputs that the fix takes leave their
+   tie nets, the spare outputs join their loads, and the old drivers are
+   cut off. No cell moves. Only the touched nets are routed again.
+3. The fill is drawn again on the metal layers, and sign-off runs in full.
+4. The changed masks are Metal1 to Metal5 with Via1 to Via4. TopMetal1,
+   TopMetal2 and all base layers (Activ, GatPoly, implants, contacts) stay.
+
+The fix's sign-off configuration then holds a frozen table against the
+released database, so that sign-off proves the base layers unchanged::
+
+    [frozen]
+    start = "build/release-1.2/src/build/cqm_port/final.def"
+    keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+    layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+    reason = "a metal-only fix on the spare cells of release 1.2"
+
+``base_layers`` holds every cell, spares and fill cells too, in its place,
+and ``layers`` names the layers whose wires, vias and fill may change.
 
 Slot count
 ----------

@@ -73,7 +73,7 @@ proc insert_spares {} {
     --radius [expr {$::env(SPARE_RADIUS) - $::env(SPARE_PLAN_MARGIN)}] \
     --inner-radius [expr {$::env(SPARE_RADIUS) - 2 * $::env(SPARE_PLAN_MARGIN)}] --grid $::env(SPARE_GRID) \
     --macro-space $::env(SPARE_MACRO_SPACE) --half-width [expr {$width / 4.0 + 21.0}] --spacing 60 \
-    --box [format %.2f:-4:%.2f:8 [expr {-$width / 4.0}] [expr {$width / 4.0 + 6.0}]] \
+    --box=[format %.2f:-4:%.2f:8 [expr {-$width / 4.0}] [expr {$width / 4.0 + 6.0}]] \
     --keep-out $::env(SPARE_KEEP_OUT) --exempt $::env(SPARE_EXEMPT_AREAS) {*}[spare_left_out] --islands $::env(SPARE_ISLANDS)]
 
   set clock_net [[$block findBTerm $::env(SPARE_CLOCK_PORT)] getNet]
