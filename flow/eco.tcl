@@ -87,7 +87,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set hold_margin [expr {$::env(HOLD_MARGIN) + max(0.0, $nominal_hold - $hold)}]
   puts [format "eco: next margins setup %.3f ns hold %.3f ns" $setup_margin $hold_margin]
 }
-write_fill_guard_nets $::env(STAGE_DIR)/fill_guard_nets.txt $::env(FILL_GUARD_SLACK)
+write_fill_guard_nets $::env(STAGE_DIR)/fill_guard_nets.txt $::env(FILL_GUARD_SLACK) $::env(ECO_FEEDTHROUGHS)
 if {[info exists ::env(FILL_SHAPES)]} {
   remove_fill_net
 }

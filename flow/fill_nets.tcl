@@ -3,10 +3,27 @@
 # Nets that the metal fill keeps further from (flow/fill.py): every clock
 # net, and every net whose worst setup slack at either corner is under
 # FILL_GUARD_SLACK. A path under that slack has all of its nets in the list.
-proc write_fill_guard_nets {listing limit} {
+proc write_fill_guard_nets {listing limit {feedthroughs {}}} {
   set found {}
   foreach net [sta::find_all_clk_nets] {
     dict set found [get_full_name $net] clock
+  }
+
+  # Feedthroughs that the session leaves untimed are guarded whole.
+  foreach pair $feedthroughs {
+    lassign [split $pair :] from to
+    set ahead {}
+    foreach pin [all_fanout -from [get_ports $from] -flat] {
+      dict set ahead [get_full_name $pin] 1
+    }
+    foreach pin [all_fanin -to [get_ports $to] -flat] {
+      if {![dict exists $ahead [get_full_name $pin]]} {
+        continue
+      }
+      foreach net [get_nets -quiet -of_objects $pin] {
+        dict set found [get_full_name $net] feedthrough
+      }
+    }
   }
   set slack_nets 0
   foreach net [get_nets *] {
@@ -37,12 +54,14 @@ proc write_fill_guard_nets {listing limit} {
     }
   }
   set channel [open $listing w]
-  puts $channel "# Written by flow/fill_nets.tcl: clock nets, and nets under $limit ns of setup slack"
+  puts $channel "# Written by flow/fill_nets.tcl: clock nets, feedthroughs, and nets under $limit ns of setup slack"
   dict for {name why} $found {
     puts $channel "$name $why"
   }
   close $channel
-  puts "fill: [expr {[dict size $found] - $slack_nets}] clock nets and $slack_nets nets under $limit ns kept further from the metal fill"
+  set clocks [llength [lsearch -all -exact [dict values $found] clock]]
+  set through [llength [lsearch -all -exact [dict values $found] feedthrough]]
+  puts "fill: $clocks clock nets, $through feedthrough nets and $slack_nets nets under $limit ns kept further from the metal fill"
 }
 
 # The GDS fill drawn into the database as one grounded net, so that

@@ -206,6 +206,14 @@ def read_areas(text):
     return areas
 
 
+def read_keep_out(path):
+    settings = read_settings(path)
+    try:
+        return read_areas(settings.get("SPARE_KEEP_OUT", "")), float(settings.get("SPARE_MACRO_SPACE", "0"))
+    except ValueError as error:
+        raise Failure("SPARE_KEEP_OUT or SPARE_MACRO_SPACE in %s cannot be read (%s)" % (path, error))
+
+
 def read_spare_settings(path):
     if not os.path.isfile(path):
         raise Failure("cannot read settings %s" % path)
@@ -262,6 +270,33 @@ class Level:
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         return x + width / 2, y + height / 2
+
+
+def check_keep_out(report, level, keep_out, space):
+    """No spare lies in a keep-out area or within the clearance of a macro."""
+    def box(name):
+        x, y, orient = level.components[name]["place"]
+        width, height = level.master(name)["size"]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return x, y, x + width, y + height
+
+    macros = [box(name) for name, item in level.components.items()
+              if level.masters[item["master"]]["class"] == "BLOCK" and item["place"] is not None]
+    bad = []
+    for name in sorted(level.spares):
+        x0, y0, x1, y1 = box(name)
+        for left, bottom, right, top in keep_out:
+            if x0 < right and left < x1 and y0 < top and bottom < y1:
+                bad.append("%s in keep-out %g:%g:%g:%g" % (name, left, bottom, right, top))
+        for left, bottom, right, top in macros:
+            if x0 < right + space and left - space < x1 and y0 < top + space and bottom - space < y1:
+                bad.append("%s within %g um of a macro at %g, %g" % (name, space, left, bottom))
+    report.figure("spares_in_keep_out", len(bad))
+    for line in bad[:BEYOND_SHOWN]:
+        report.figure("keep_out", line)
+    if bad:
+        report.fail("%d spares in a keep-out or a macro's clearance, %s first" % (len(bad), bad[0].split()[0]))
 
 
 def check_masters(report, level):
@@ -479,6 +514,7 @@ def main():
         check_share(report, level, share)
         check_coverage(report, level, complete, radius, areas)
         check_wiring(report, level)
+        check_keep_out(report, level, *read_keep_out(args.settings))
     except Failure as failure:
         report.fail(str(failure))
     if report.failures:

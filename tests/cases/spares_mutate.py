@@ -115,7 +115,22 @@ def rename_component(text, edit):
     return re.sub(r"(?<!\w)%s(?!\w)" % old, new, text)
 
 
+def move_island(text, edit):
+    """Shifts every cell of one island so that its first cell stands at x, in um."""
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    points = islands_of(text)[int(edit["island"])]
+    shift = int(round(edit["x"] * units)) - min(x for x, _ in points)
+
+    def moved(match):
+        x = int(match.group(2)) + shift
+        return "%s( %d %s )" % (match.group(1), x, match.group(3))
+
+    pattern = re.compile(r"^(\s*- spare_%s_\w+ \S+ .*?)\( (-?\d+) (-?\d+) \)" % edit["island"], re.M)
+    return pattern.sub(moved, text)
+
+
 EDITS = {
+    "move_island": move_island,
     "delete_island": delete_island,
     "delete_kind": delete_kind,
     "thin_islands": thin_islands,
