@@ -1278,8 +1278,14 @@ of each kind below, all of the kit's ordinary cells.
 The two-input gates have double drive, so that a spare can drive the
 100 um of wire that a fix may need. Each input is tied by the island's own
 tie cells, which gives a fix a short wire to cut, and each output is left
-open. The tie-low cell carries eight loads, the fanout limit. An island
-measures 23.5 by 7.6 um (134 um2).
+open. The tie-low cell carries eight loads, the fanout limit, so a fix that
+takes it as a constant first frees one of its inputs. The cells of an island
+cover 134 um2 in two rows of 23.5 and 12.0 um, a box of 23.8 by 7.6 um.
+
+An island holds one fix of a few gates. The DR-14 fix (a flop and an OR) or
+a missed reset takes one island, while an enable change at every clock gate
+of a level (83 in the partition) or a 16-bit compare such as CG-1's would
+take several islands, and a fix of that size takes new base layers.
 
 The spare flop's clock pin is on ``clk`` from the start. The clock tree
 builder then takes it as a sink and balances it with the registers round
@@ -1287,8 +1293,16 @@ it, so a fix that uses it needs no clock wire and no new clock timing. The
 builder stops at a flop it may not touch, so the flops are made dont-touch
 only once the tree is built. Every other spare is dont-touch from its
 insertion on, and so are the tie nets, so no repair removes, resizes or
-buffers them. The spare clock gate has no clock: a fix wires its ``CLK`` to
-the tree net of the registers that it gates.
+buffers them. The top's spare flops are on ``clk`` as well. A ``pclk`` fix
+moves a flop's clock pin to the ``pclk`` tree and must then pass hold again.
+
+The spare clock gate has no clock. A fix wires its ``CLK`` to the tree net
+one level above the leaf of the registers that it gates, and its ``SCE`` to
+``scan_en``, so that the registers still shift. Added below a built tree,
+such a gate delays its registers by about 0.22 ns at the slow corner, more
+than the tree's own skew target of 0.15 ns, so the fix must pass hold and
+the clock report again. Where an existing gate can take the new enable, a
+fix rewires that enable instead.
 
 Spare flops are plain flops and stay out of the scan chains, which are
 stitched from scan flops only. The floorplan check (``make check-floorplan``)
@@ -1299,22 +1313,30 @@ must then add up in its fault list.
 
 Islands are inserted after global placement (``flow/spares.tcl``). The
 flow collects the placed logic cells and the rows, macros and blockages,
-and ``flow/spare_sites.py`` picks island sites on a 10 um grid. Each site
-goes where it brings the most cells that no island reaches yet within 90 um,
-10 um less than the target of 100 um, which allows for the moves of
-legalization and repair. Islands stay at least 60 um apart. The island's
-cells are locked on the site grid while the rest is legalized round them,
-and released afterwards, because islands that the legalizer placed moved
-up to 60 um in crowded areas.
+and ``flow/spare_sites.py`` picks island sites on a 10 um grid. First every
+logic cell is brought within 90 um of an island, 10 um less than the target
+of 100 um, which allows for the moves of legalization and repair. Each site
+goes where it brings the most cells that no island reaches yet. Islands
+left over then bring the cells nearest the edge within 80 um. Islands stay
+at least 60 um apart. An island's cells are locked on the site grid from
+their insertion to the final stage, because islands left to the legalizer
+moved up to 60 um in crowded areas, and the clock tree stage's repairs then
+moved single spares up to 117 um.
 
-Islands keep out of the places that other work needs. No site lies within
-15 um of an SRAM (32 um at the top), so the SRAM halos and the channels
-between the SRAMs stay clear. No island lies in the partition's east port
+Islands keep out of the places that other work needs. No island box comes
+within 15 um of an SRAM (32 um at the top), so the SRAM halos and the
+channels between the SRAMs stay clear. No island lies in the partition's east port
 corridor, beside the partitions at the top (the west strip and the channels
 between them) or in the top's northbound feedthrough station. The cells in
-those places are repeaters, lane multiplexers and feedthrough buffers with
-fixed budgets. They are left out of the reach and counted, and a fix there
-takes a spare from the nearest island.
+those places are left out of the reach and counted by ``make
+spare-report``. In the partition's corridor they are the port buffers,
+feedthroughs, lane multiplexers and bus taps, up to 370 um east of the
+nearest island. At the top they are the repeaters, clock buffers and diodes
+beside and between the partitions, the station's buffers, and the pin
+buffers of the south SRAMs in the two rows under them, where an island does
+not fit. A fix there takes spares from the nearest island, over a longer
+wire. Tie cells and antenna diodes need no island, since they hold no logic
+that a fix could change.
 
 .. list-table:: Islands (run record 019)
    :header-rows: 1
@@ -1338,27 +1360,42 @@ takes a spare from the nearest island.
      - FIGURE
      - FIGURE
 
-The top's 6,900 logic cells lie thinly round its three SRAMs. To bring all
-of them within 100 um of an island takes about 35 islands, 3.5% of the logic
-cells, against a share of 1% to 2%. The top keeps 18 islands within the
-share, and the cells between 100 and 200 um from an island are left out of
-the reach, counted by ``make spare-report``. Every top cell lies within
-200 um of an island.
+The share is counted in cells, ties included, against the logic cells of
+the final layout, which are its standard cells less fill, decap, tie cells,
+antenna diodes and the spares. The top's logic cells lie thinly round its
+three SRAMs. To bring all of them within 100 um of an island takes about 35
+islands, 3.5% of the logic cells, against a share of 1% to 2%. The top keeps
+18 islands within the share. The islands first bring every cell of the top
+region within 190 um, and then as many as they can within 90 um. The cells
+between 100 and 200 um from an island are left out of the reach and
+counted, and the report fails on any cell of the region beyond 200 um.
 
-A metal-only fix goes in four steps:
+A metal-only fix is an ECO on the released database, and it keeps to the
+project's ECO rules. The released RTL and scripts stay as they are, so that
+make still builds the released database, and the fix goes in these steps:
 
-1. The fix is made in the RTL and resynthesized, and the changed cone is
-   mapped onto the spares of the nearest island by hand, so that the
-   equivalence check against the new netlist proves it.
-2. On the routed database, the spare inputs that the fix takes leave their
-   tie nets, the spare outputs join their loads, and the old drivers are
-   cut off. No cell moves. Only the touched nets are routed again.
-3. The fill is drawn again on the metal layers, and sign-off runs in full.
-4. The changed masks are Metal1 to Metal5 with Via1 to Via4. TopMetal1,
-   TopMetal2 and all base layers (Activ, GatPoly, implants, contacts) stay.
+1. The RTL change is a patch in ``eco/`` that make applies to a copy. The
+   copy is synthesized, and the changed cone is mapped onto the spares of
+   the nearest islands, so that the equivalence check of the fixed netlist
+   against the new synthesis proves the mapping.
+2. A script of its own works on the released database. The spare inputs
+   that the fix takes leave their tie nets, the spare outputs join their
+   loads, and the old drivers are cut off. No cell is added, removed or
+   moved. Only the touched nets are routed again, with the other nets held
+   as special wires, because the router otherwise also moves neighbouring
+   wires and the clock trunks. An antenna on a new wire is mended by a
+   layer jump, never by a diode, which is a new cell.
+3. The fill is drawn again on the metal layers, and the fix has its own
+   sign-off configuration with the same limits, its own targets and a
+   frozen table against the released database. Sign-off runs in full.
+4. In the partition the changed masks are Metal1 to Metal5 with Via1 to
+   Via4. The top routes signals up to TopMetal1, so a fix there can change
+   TopVia1 and TopMetal1 as well. TopMetal2 and every base layer (Activ,
+   GatPoly, implants, contacts) stay.
 
-The fix's sign-off configuration then holds a frozen table against the
-released database, so that sign-off proves the base layers unchanged::
+The start database is built from the release commit in a folder of its own,
+as ``make release-1.0`` builds that release's. The partition's frozen table
+then reads::
 
     [frozen]
     start = "build/release-1.2/src/build/cqm_port/final.def"
@@ -1367,7 +1404,8 @@ released database, so that sign-off proves the base layers unchanged::
     reason = "a metal-only fix on the spare cells of release 1.2"
 
 ``base_layers`` holds every cell, spares and fill cells too, in its place,
-and ``layers`` names the layers whose wires, vias and fill may change.
+and ``layers`` names the layers whose wires, vias and fill may change. The
+top's table adds ``TopVia1`` and ``TopMetal1`` to the layers.
 
 Slot count
 ----------

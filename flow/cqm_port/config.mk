@@ -51,9 +51,9 @@ SCAN_ENABLE_CLOCK = clk
 # Spare cells, inserted after global placement (flow/spares.tcl, doc/plan.rst
 # section Spare cells). Each island holds one cell of every kind below.
 SPARE_MIX = nand2:sg13g2_nand2_2 nor2:sg13g2_nor2_2 mux2:sg13g2_mux2_1 flop:sg13g2_dfrbpq_1 gate:sg13g2_slgcp_1 tielo:sg13g2_tielo tiehi:sg13g2_tiehi
-# kind, pin and tie of every input: the flop is held in reset, and the
-# tie-low cell carries eight loads, the fanout limit
-SPARE_TIES = nand2 A high nand2 B high nor2 A low nor2 B low mux2 A0 low mux2 A1 low mux2 S high flop D high flop RESET_B low flop CLK clock gate GATE low gate SCE low gate CLK low
+# kind, pin and tie of every input: the flop is held in reset and the clock
+# gate's clock low, and each tie cell carries six loads, two under the limit
+SPARE_TIES = nand2 A high nand2 B high nor2 A low nor2 B low mux2 A0 low mux2 A1 low mux2 S high flop D high flop RESET_B low flop CLK clock gate GATE high gate SCE high gate CLK low
 SPARE_CLOCK_PORT = clk
 # every logic cell within SPARE_RADIUS (um, Manhattan) of an island; the
 # islands are planned SPARE_PLAN_MARGIN closer, for legalization and repair
