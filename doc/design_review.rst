@@ -484,3 +484,301 @@ looked at each from the pins of the level where it survived.
        queues that all arrived in one slot drains at 3 edges a queue instead
        of 2, and the run reports 56 errors (``release 1 of a bucket of 8 due
        at slot 26 left at edge 1680, expected 1679``).
+
+Spare cells review
+~~~~~~~~~~~~~~~~~~
+
+The section Spare cells of *Draba-CQM plan* and the flow that places the
+spares were reviewed against the statement of work by a reviewer who had no
+part in them. The reviewer read the layouts of a trial build and ran the
+report, the chain check, the equivalence script and short timing sessions on
+copies of them. Sign-off was not run in the review. Its findings, with what
+was done about each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 27 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - SP-1
+     - Islands do not stay together. ``release_spares`` in
+       ``flow/place_detail.tcl`` sets every spare back to PLACED, and in the
+       clock tree stage 452 of the 455 partition spares moved, 380 of them
+       by more than 5 um. ``spare_30_flop`` went from (557.3, 177.7) to
+       (481.9, 219.2), 117 um, and ``spare_2_flop`` moved 102 um. In the
+       final DEF the widest island (34) spans 101.6 um from cell centre to
+       cell centre, and the median island spans 27.5 um, where an island is
+       placed 23.5 by 7.6 um. The cts log shows the movers: RSZ-9984 (tie
+       cells moved toward their loads, 57 moves) and RSZ-9496 (cells moved off
+       sagging rails). The plan's short tie wires and the island centre used
+       for the reach both rest on the islands staying put.
+     - high
+     - Every spare stays LOCKED from its insertion to the final stage, which
+       releases the islands before the database is written, so that only the
+       macros are fixed cells (commit after ffe585b, ``flow/spares.tcl``,
+       ``flow/final.tcl``). The flops are still free of dont-touch until the
+       tree is built.
+     - ``make spare-report`` on the final DEF, whose reach uses the island
+       centres as they end up
+     - fixed (run record 019)
+   * - SP-2
+     - The routed partition fails its own reach. The report of ffe585b, run
+       on the final DEF of 05:26, gives ``FAIL 78 cells beyond 100 um``. All
+       78 are logic cells, and the worst is ``_29057_`` (``nand2_1`` at
+       (589.0, 281.6)) at 106.7 um. Before the clock tree stage this cell
+       was about 73 um from island 4. After that stage, island 4 had moved
+       away and the nearest island was 106 um off, so the failure follows
+       from SP-1. The place_global DEF passes with its worst cell at
+       99.9 um, which leaves no room for what later stages add. The report
+       of the working tree before ffe585b also held SRAM tie cells to the
+       radius (22 of 100 cells beyond, the worst ``u_relink.u_tail.u_macro_4873``
+       at 109.7 um), which the site search never covered. That mismatch is
+       now gone.
+     - high
+     - Fixed with SP-1, and the islands left over after the 90 um cover bring
+       the cells at its edge within 80 um.
+     - ``make spare-report`` on the routed partition
+     - fixed (run record 019)
+   * - SP-3
+     - The top's 200 um bound is not met, and the plan says that every top
+       cell lies within 200 um of an island. The b12 top final fails with
+       ``100 cells beyond 200 um``. The worst is ``clkbuf_0_clk`` at (7.0,
+       9.4), 293.8 um from an island, and the port buffers at the south edge
+       near x = 1316 are 290 to 300 um away. At place_global, 213 cells were
+       beyond 200 um. The greedy cover in ``spare_sites.py`` spends all 18
+       islands on cells within 90 um and never aims at the wider bound, so
+       the far corners of the top region stay uncovered. The 80 um inner pass
+       of ffe585b also aims inward, not at the far cells. This top was built
+       from an older top config. With the report of ffe585b it still fails
+       with the same 100 cells.
+     - high
+     - The site search first brings every cell within its bound (90 um, or
+       190 um in ``SPARE_LEFT_OUT_AREAS``), taking the cell that the fewest
+       sites reach first where the plain cover falls short, and only then
+       covers at 90 and 80 um. The rows under the top's south SRAMs, where no
+       island fits, are left out by area.
+     - ``make spare-report`` on the routed top
+     - fixed (run record 019)
+   * - SP-4
+     - Nothing in CI or sign-off runs the spare report, so SP-2 and SP-3
+       fail no target. ``ci-flow`` lists neither ``spare-report`` nor
+       ``test-spare-report``, and ``make signoff`` runs only
+       ``CHECK_COMMANDS`` (flat-timing, clock-report, scan-shift and xcheck).
+       No script reads ``SPARE_KEEP_OUT`` after the site search.
+       ``check_floorplan.py`` does not check spares against the keep-outs or
+       the SRAM clearance, and the spare report does not either. The
+       statement of work asks for the CI floorplan check to hold keep-outs.
+     - medium
+     - ``spare-report`` and ``test-spare-report`` are in ``ci-flow``, and
+       ``spare-report`` is among the sign-off scripts of ``make signoff``.
+       The report checks every spare's box against ``SPARE_KEEP_OUT`` and
+       the macros grown by ``SPARE_MACRO_SPACE``.
+     - ``make test-spare-report``, whose case ``spares_in_keep_out`` moves an
+       island into the east port corridor and must fail
+     - fixed
+   * - SP-5
+     - Keep-outs and SRAM clearance are tested at the site point only
+       (``inside(x, y, box, macro_space)`` and ``allowed`` in
+       ``spare_sites.py``). An island reaches 8.9 um west and 14.6 um east
+       of its site, plus one row up or down. In the final partition,
+       ``spare_41`` lies 13.5 um from ``u_shaper.u_state.u_macro``, but the
+       plan says that no island lies within 15 um of an SRAM. A site at x =
+       1255 would put its flop up to x = 1269.6, 10 um into the east port
+       corridor. None does in this run.
+     - low
+     - The site search tests the island's whole box (8.9 um west to 14.9 um
+       east of the site, 4 um below to 8 um above) against the keep-outs and
+       the grown macros.
+     - the keep-out check of SP-4 on the routed levels
+     - fixed
+   * - SP-6
+     - The chain check passes a spare that has become a scan flop and is
+       stitched into a chain. On a copy of the partition's place_detail DEF,
+       I changed ``spare_0_flop`` to ``sg13g2_sdfrbpq_1``, put it between
+       ``u_shaper.aged[0]`` and ``u_shaper.aged[66]``, and put its ``SCE`` on
+       scan_en. ``check_floorplan.py`` then gave exit code 0, with "1331
+       flops" in chain 0 and "64 spare flops kept out". The same swap left
+       unstitched fails only as "scan flop spare_0_flop is in no chain",
+       never with the plan's "spare is a scan flop". The check treats a cell
+       as a spare only when its master equals ``SPARE_MIX``'s, so a swapped
+       spare falls through to the ordinary scan flops.
+     - medium
+     - The chain check knows a spare by its name, and fails on a spare whose
+       master differs from the mix or that stands in a chain.
+     - ``make test-check-floorplan``, case ``floorplan_spare_scan``
+     - fixed
+   * - SP-7
+     - The exempt areas leave out ordinary logic, where the plan says
+       repeaters, lane multiplexers and feedthrough buffers. The east
+       corridor of the partition holds 3,921 exempt cells, 15% of the logic,
+       including 430 ``inv_1``, 361 ``a22oi_1``, 319 ``o21ai_1`` and 254
+       ``a21oi_1``. At the top, ``SPARE_EXEMPT_AREAS`` starts with
+       0:442.26:1530:3340, which is the whole partition region and not only
+       the west strip and the channels. A draft page of the flow gave
+       0:472.5:40.32:3340.
+     - medium
+     - Islands keep out of the corridor as planned, so its cells are left out
+       of the reach. The plan now says that they include the bus taps and
+       lane logic, and the config and the plan give the same areas. The
+       separate spare cells page was not taken in.
+     - the ``left_out_*`` lines of ``make spare-report``
+     - accepted, in the plan
+   * - SP-8
+     - A fix that adds the spare clock gate after the tree is built delays
+       the registers that it gates. In ``sta`` at the slow corner,
+       ``sg13g2_slgcp_1`` CLK to GCLK with four flop loads and no wire takes
+       0.221 ns. That is more than ``CTS_MAX_SKEW`` (0.15 ns) and the port
+       register window of 2% of 7.466 ns (0.149 ns), and it is taken from
+       the hold slack of every path into those registers
+       (``HOLD_MARGIN`` 0.03 ns). The spare gate's ``SCE`` is also tied low,
+       but the design's gates take scan_en on ``SCE``. A fix that wires only
+       ``CLK``, as the plan says, stops the gated scan flops in shift.
+     - medium
+     - The plan says how a fix wires the spare gate (clock one level above the
+       leaf, ``SCE`` on ``scan_en``) and that it must pass hold and the clock
+       report again, and prefers rewiring an existing gate's enable.
+     - ``gate.tcl`` in the scratch folder, and the fix's full sign-off
+       (slack and clocks).
+     - in the plan
+   * - SP-9
+     - An island holds three two-input functions (nand2, nor2, mux2). That
+       is too few for the repeated and wide fixes that the plan names. The
+       CG-2 fix opens every gate of registers with a reset while the reset
+       is asserted, which takes one OR (``en | !rst_n``) for each gate. The
+       partition has 83 design gates (cts log, "65 of 83 moved") and 65
+       mux2 spares. The nor2 and nand2 of an island make a second OR only
+       where an inverted reset net already exists. If the netlist has no net
+       for CG-1's ``remaining == 0``, that 16-bit compare takes 15 two-input
+       gates, or five islands, which at the top lie 60 to 200 um apart.
+     - medium
+     - The plan states an island's capacity: one fix of a few gates, and that
+       a change at every clock gate or a 16-bit compare takes several islands
+       or new base layers.
+     - A dry run that maps the DR-14, CG-1 and CG-2 changes (1.0 RTL to the
+       current RTL) onto the nearest islands of the release DEF by script,
+       and counts the spares and wire lengths that each needs.
+     - in the plan
+   * - SP-10
+     - The tie-low cell carries exactly eight loads, the fanout limit, and
+       the plan also offers it as "a constant 0 for a fix". Such a fix gives
+       it nine. In ``sta``, ``report_check_types -max_fanout`` did not flag
+       a tie net with nine loads, but it did flag a signal net with ten, so
+       the flow's repairs will not see the nine. Whether sign-off's fanout
+       check counts tie nets was not tried. The same limit binds clock leaf
+       nets (``CTS_CLUSTER_SIZE`` 8). A fix that hangs a spare's ``CLK`` on a
+       full leaf makes nine loads on a clock net.
+     - low
+     - The spare gate's enable and test enable are tied high, so each tie
+       cell carries six loads and a fix can take it as a constant.
+     - the wiring check of ``make spare-report``
+     - fixed
+   * - SP-11
+     - Step 2 says that only the touched nets are routed again, and step 4
+       says that TopMetal1 stays. The router in this flow also moves
+       neighbours and clock trunks, and FIXED wiring and dont-touch do not
+       stop it (sign-off's closing notes). At the top, signals use
+       TopMetal1 (``MAX_ROUTING_LAYER = TopMetal1``), and ``fill.py`` draws
+       the TopMetal1 and TopMetal2 fill with the kit's generator. A top fix
+       can therefore change the TopMetal1 mask, and the example frozen table
+       is written for ``cqm_port`` only.
+     - medium
+     - The plan routes the changed nets with the others held as special wires,
+       and the top's frozen table adds TopVia1 and TopMetal1.
+     - The fix's ``[frozen]`` check with ``layers`` as written, on a trial
+       fix at the top.
+     - in the plan; no trial fix was made
+   * - SP-12
+     - Three things in a fix round break ``base_layers`` (the same cells in
+       the same places, fill cells too). Rerouted nets can break antenna
+       rules, and ``repair_antennas`` then adds diode cells. The flow's round
+       removes and places fillers again (``filler_placement`` in
+       ``global_route.tcl``, ``remove_fillers`` in the ECO recipe). A
+       constant beyond the tie's eight loads (SP-10) needs a new tie cell.
+       The frozen start ``build/release-1.2/...`` has no make target (only
+       ``release-1.0`` exists), and ``signoff/cqm_port.toml`` already holds
+       a ``[frozen]`` table against release 1.0.
+     - medium
+     - The plan says that a fix adds no cell and mends antennas by layer jumps.
+       The start database is to be built from the release commit in a folder
+       of its own, as ``make release-1.0`` does; that target for 1.2 is not
+       written yet.
+     - The fix's sign-off with ``keep`` as in the plan. ``cells_added``
+       must be 0.
+     - open
+   * - SP-13
+     - The fix steps miss the statement of work's ECO rules. The frozen
+       design's RTL and scripts stay as they are. The RTL change is a patch
+       in ``eco/`` that make applies to a copy. The ECO is a script on the
+       database that ``make signoff`` rebuilds from a clean checkout, and it
+       has its own sign-off configuration with the same limits, a
+       ``[frozen]`` table and its own targets. Step 1 has the RTL changed
+       and the cone mapped onto spares by hand.
+     - medium
+     - The plan's fix steps follow the project's ECO rules (patch in
+       ``eco/``, a script on the released database, its own sign-off
+       configuration and frozen table).
+     - ``make signoff`` from a clean checkout rebuilds the fix.
+     - in the plan
+   * - SP-14
+     - Figures are worded unlike the report. The island's cells cover
+       134.3 um2, but its box of 23.5 by 7.6 um is 177.8 um2. The share is
+       counted by cells, ties included (7 per island), against logic cells
+       without ties, diodes or fill. By area it is 2.21% at the partition,
+       above the 2% ceiling if the column is read as area. The plan's 6,900
+       top logic cells compare with 6,312 at place_global and 7,122 at final
+       in the report. The 8,727 um2 of partition spares also take 65% of the
+       13,309 um2 left under release 1.1's goal ``cell_area_um2`` of 422,309
+       (final 409,000 um2 without fill and decap).
+     - low
+     - The plan gives the share as a count of cells against the final logic
+       cells, the island as 134 um2 of cells in a 23.8 by 7.6 um box, and the
+       figures from the report of run record 019.
+     - ``make spare-report`` figures ``share_percent``,
+       ``share_area_percent`` and ``logic_cells``, and sign-off's
+       ``cell_area_um2``.
+     - fixed
+   * - SP-15
+     - The top has no spare flop and no clocked spare gate on ``pclk``,
+       which clocks the APB block and scan chain 9. A fix there must move a
+       ``clk`` spare onto the ``pclk`` tree, unbalanced.
+     - low
+     - The plan says that a ``pclk`` fix moves a spare flop to the ``pclk``
+       tree and must pass hold again.
+     - ``check_clock_trees`` and sign-off's clocks check on a trial fix.
+     - in the plan
+
+Scrub starvation
+~~~~~~~~~~~~~~~~
+
+The analysis of the scrub survivor found a case where the RTL does not do
+what the interface asks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R6-1
+     - A queue that takes one unshaped charge in the same phase of every
+       slot, two edges before the tick, is never aged. Each charge holds off
+       the scrub's read of that queue through its read, state and elapse
+       steps, and the charge writes no state, so after 32,768 slots the
+       queue is still not aged and its slot time wraps. The next shaped
+       event of the queue then gets wrapped credit. Dropped or duplicate
+       events should hold off the scrub in the same way, which was not run.
+     - medium
+     - None in release 1.2, whose RTL is that of 1.1. A scrub that was held
+       off should try the same queue again at its next free cycle.
+     - ``make candidate-scrub-starvation``, which fails on the RTL
+       (``queue 5, not updated since slot 57, does not refill as aged``)
+     - open

@@ -1264,7 +1264,7 @@ of each kind below, all of the kit's ordinary cells.
      - a pipeline stage or a register with an asynchronous reset
    * - ``gate``
      - ``sg13g2_slgcp_1``
-     - all inputs 0, clock input too
+     - enable and test enable 1, clock 0
      - a clock gate with the enable timing of the design's own gates
    * - ``tielo``
      - ``sg13g2_tielo``
@@ -1278,8 +1278,8 @@ of each kind below, all of the kit's ordinary cells.
 The two-input gates have double drive, so that a spare can drive the
 100 um of wire that a fix may need. Each input is tied by the island's own
 tie cells, which gives a fix a short wire to cut, and each output is left
-open. The tie-low cell carries eight loads, the fanout limit, so a fix that
-takes it as a constant first frees one of its inputs. The cells of an island
+open. Each tie cell carries six loads, two under the fanout limit, so a fix
+can also take it as a constant. The cells of an island
 cover 134 um2 in two rows of 23.5 and 12.0 um, a box of 23.8 by 7.6 um.
 
 An island holds one fix of a few gates. The DR-14 fix (a flop and an OR) or

@@ -100,9 +100,11 @@ reason = "release 1.1 drops into the chip where 1.0 was placed"
 figure = "power_mw"
 max = 19.5
 
+# Release 1.2: 1.0's cell area and the spares' own, 64 islands of seven cells
+# of 134.3 um2 each (8,595 um2, doc/plan.rst section Spare cells)
 [[goal]]
 figure = "cell_area_um2"
-max = 422309
+max = 430904
 
 # Queue state bench of the top, which reaches the partition as tb_draba_cqm.dut.u_port*
 [[extra_bench]]

@@ -117,9 +117,11 @@ reason = "release 1.1 drops into the chip where 1.0 was placed"
 figure = "power_mw"
 max = 96
 
+# Release 1.2: 1.0's cell area and the spares' own, 18 islands of seven cells
+# of 134.3 um2 each (2,417 um2, doc/plan.rst section Spare cells)
 [[goal]]
 figure = "cell_area_um2"
-max = 155963
+max = 158380
 
 # Aged and grade flags of every flag group and the excess write-back. Each run leaves another queue of every group idle.
 [[extra_bench]]

@@ -117,8 +117,10 @@ FEEDTHROUGH_INPUT_PINS = u_port0/nb_in_*
 FEEDTHROUGH_INPUT_BUFFER = sg13g2_buf_8
 SETUP_MARGIN = 0.05
 HOLD_MARGIN = 0.03
-# edge rate that the repairs keep to, ns (flow/timing_setup.tcl)
-LAYOUT_MAX_TRANSITION = 1.0
+# edge rate that the repairs keep to, ns (flow/timing_setup.tcl). The top
+# keeps the kit's own limit: its paths have 0.4 ns to spare, and its cell
+# area may not grow by more than its spares.
+LAYOUT_MAX_TRANSITION = 2.5
 # The SDC's 0.05 ns of hold uncertainty and 0.07 more at the SRAM clock pins,
 # so that hold into the SRAMs is repaired to about 0.1 ns.
 SRAM_HOLD_UNCERTAINTY = 0.12
