@@ -13,10 +13,10 @@ proc write_fill_guard_nets {listing limit {feedthroughs {}}} {
   foreach pair $feedthroughs {
     lassign [split $pair :] from to
     set ahead {}
-    foreach pin [all_fanout -from [get_ports $from] -flat] {
+    foreach pin [get_fanout -from [get_ports $from] -flat] {
       dict set ahead [get_full_name $pin] 1
     }
-    foreach pin [all_fanin -to [get_ports $to] -flat] {
+    foreach pin [get_fanin -to [get_ports $to] -flat] {
       if {![dict exists $ahead [get_full_name $pin]]} {
         continue
       }
