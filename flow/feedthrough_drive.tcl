@@ -53,3 +53,26 @@ proc buffer_feedthrough_inputs {patterns buffer_cell halo} {
   }
   puts "feedthrough: $count partition inputs buffered with $buffer_cell"
 }
+
+# Inside the partition the port buffer of a feedthrough input drives up to
+# 0.09 pF of wire to the repeaters across the corridor. The repairs keep port
+# buffers as they are, and a buf_1 there took 0.49 ns of the 0.8 ns budget,
+# so each one starts strong and is kept from the repairs.
+proc size_feedthrough_port_buffers {pairs buffer_cell} {
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set count 0
+  foreach pair $pairs {
+    foreach port [get_ports [lindex [split $pair :] 0]] {
+      foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+        if {[get_property $pin direction] ne "input"} {
+          continue
+        }
+        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+        $inst swapMaster $master
+        $inst setDoNotTouch 1
+        incr count
+      }
+    }
+  }
+  puts "timing: $count feedthrough port buffers are $buffer_cell"
+}

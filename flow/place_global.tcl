@@ -6,6 +6,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 limit_layout_transition
 buffer_ports
+source $::env(FLOW_DIR)/feedthrough_drive.tcl
+size_feedthrough_port_buffers $::env(ECO_FEEDTHROUGHS) $::env(FEEDTHROUGH_INPUT_BUFFER)
 global_placement -timing_driven -routability_driven -routability_target_rc_metric $::env(PLACE_ROUTE_DEMAND) -density $::env(PLACE_DENSITY)
 
 estimate_parasitics -placement
