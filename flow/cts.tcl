@@ -29,7 +29,7 @@ report_clock_skew > $::env(STAGE_DIR)/skew.rpt
 
 repair_design
 buffer_feedthrough_inputs $::env(FEEDTHROUGH_INPUT_PINS) $::env(FEEDTHROUGH_INPUT_BUFFER) $::env(MACRO_HALO)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 optimize_mirroring

@@ -21,6 +21,14 @@ repair_timing -setup
 
 source $::env(FLOW_DIR)/spares.tcl
 insert_spares
+
+# The placer spreads the logic round the locked islands, which the legalizer
+# otherwise shoves aside into crowded rows (7 tracks of global overflow next
+# to an island of the top).
+global_placement -incremental -timing_driven -routability_driven \
+  -routability_target_rc_metric $::env(PLACE_ROUTE_DEMAND) -density $::env(PLACE_DENSITY)
+estimate_parasitics -placement
+repair_design
 global_connect
 
 source $::env(FLOW_DIR)/checks.tcl

@@ -93,6 +93,10 @@ CLOCK_GATE_DISTANCE = 20
 FEEDTHROUGH_INPUT_PINS =
 FEEDTHROUGH_INPUT_BUFFER = sg13g2_buf_8
 SETUP_MARGIN = 0.05
+# The repair after the tree can still rebuild logic, which the repairs on
+# routed wires cannot, so it takes the slot search (insert_bucket to
+# pop_a_bucket, 36 cells) to 0.3 ns. The fill then takes about 0.15 ns of it.
+CTS_SETUP_MARGIN = 0.3
 HOLD_MARGIN = 0.03
 # edge rate that the repairs keep to, ns (flow/timing_setup.tcl)
 LAYOUT_MAX_TRANSITION = 1.0
@@ -155,6 +159,9 @@ FILL_METAL_SIZES = 5.0 3.8 2.8 2.3 1.8 1.35 1.0
 # bought nothing more (run record 013).
 FILL_GUARD_SLACK = 0.3
 FILL_GUARD_SPACE = 0.42
-FILL_GUARD_NEIGHBOUR = 0.0
+# In the partition the fill also keeps 1 um beyond the edges of those wires
+# on the layers over and under them, since with none it still took 0.15 ns
+# from the slot search.
+FILL_GUARD_NEIGHBOUR = 1.0
 FILL_PIN_LAYERS = Metal2 Metal3 Metal4
 FILL_SUPPLY_PIN_LAYERS = TopMetal1

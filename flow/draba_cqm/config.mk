@@ -116,6 +116,7 @@ CLOCK_GATE_DISTANCE = 20
 FEEDTHROUGH_INPUT_PINS = u_port0/nb_in_*
 FEEDTHROUGH_INPUT_BUFFER = sg13g2_buf_8
 SETUP_MARGIN = 0.05
+CTS_SETUP_MARGIN = 0.05
 HOLD_MARGIN = 0.03
 # edge rate that the repairs keep to, ns (flow/timing_setup.tcl). The top
 # keeps the kit's own limit: its paths have 0.4 ns to spare, and its cell
