@@ -84,8 +84,11 @@ SPARE_ISLANDS = 18
 # left out of the reach and counted (doc/plan.rst, section Spare cells).
 SPARE_LEFT_OUT_AREAS = 0:0:1530:442.26
 SPARE_LEFT_OUT_RADIUS = 200
-# Clear of the SRAMs' halos and of the 60 um channels between them
-SPARE_MACRO_SPACE = 32
+# Clear of the SRAMs' halos and the 60 um channels between them, and of the
+# band over the south SRAMs' north edges, where the south pins' nets come up
+# after crossing them: an island 44 um above the map SRAM left global routing
+# 4 tracks over on evt3_data and rel3_valid.
+SPARE_MACRO_SPACE = 60
 # no islands beside the partitions (west strip) or in the northbound station
 SPARE_KEEP_OUT = 0:442.26:40.32:3340 1299.36:380:1530:442.26
 # left out of the reach: the repeaters and diodes beside and between the
