@@ -56,8 +56,10 @@ PDN_BLOCK_CONNECTS = TopMetal1:TopMetal2
 
 # placement
 PLACE_DENSITY = 0.55
-# demand over capacity of the global routes that placement aims at
-PLACE_ROUTE_DEMAND = 0.7
+# demand over capacity of the global routes that placement aims at. With the
+# spare islands among the ingress and lookup logic, 0.7 left global routing 3
+# to 7 tracks over east of x = 1,000 um, so the placer spreads that logic more.
+PLACE_ROUTE_DEMAND = 0.6
 
 # scan, after the floorplan
 SCAN_FLOPS = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
