@@ -197,6 +197,45 @@ and 15.8% to the top's, and takes 0.043 ns of setup from the partition's
 worst path, 0.195 ns from the top's and at most 0.011 ns from the
 feedthroughs. Hold loses nothing at the fast corner in either level.
 
+Spare cells
+-----------
+
+Both levels carry islands of spare cells for fixes in the metal layers
+alone. Every island holds one cell of each kind below, with its inputs tied
+by its own tie cells and its outputs open. A spare is named
+``spare_<island>_<kind>`` in the netlists and the DEF, so ``u_port2``'s
+islands read ``u_port2/spare_12_nand2`` and so on in the flat netlist.
+
+.. list-table:: Spares (run record 019)
+   :header-rows: 1
+
+   * - Level
+     - Islands
+     - ``nand2_2``, ``nor2_2``, ``mux2_1``, ``dfrbpq_1``, ``slgcp_1``,
+       ``tielo``, ``tiehi``
+     - In the block
+   * - ``cqm_port``
+     - PART_ISLANDS
+     - PART_ISLANDS of each
+     - four placements, BLOCK_PART islands in all
+   * - ``draba_cqm`` region
+     - TOP_ISLANDS
+     - TOP_ISLANDS of each
+     - TOP_ISLANDS islands
+
+The partition's islands lie between its SRAM rows, west of its east port
+corridor. Every logic cell of the partition outside the corridor is within
+100 um of an island (Manhattan, centre to centre). The top's islands lie in
+the top region south of the partitions, and bring every cell of the region
+within 200 um and TOP_NEAR% of them within 100 um. ``make spare-report``
+lists every island with its centre.
+
+The spare flops are clocked by ``clk`` and held in reset, and the spare
+clock gates have no clock. A fix rewires the spares on Metal1 to Metal5 in a
+partition, and also on TopVia1 and TopMetal1 at the top. The base layers
+and TopMetal2 stay. *Draba-CQM plan*, section Spare cells, gives the steps
+of such a fix and its frozen table.
+
 Clocks
 ------
 

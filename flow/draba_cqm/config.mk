@@ -56,10 +56,8 @@ PDN_BLOCK_CONNECTS = TopMetal1:TopMetal2
 
 # placement
 PLACE_DENSITY = 0.55
-# demand over capacity of the global routes that placement aims at. With the
-# spare islands among the ingress and lookup logic, 0.7 left global routing 3
-# to 7 tracks over east of x = 1,000 um, so the placer spreads that logic more.
-PLACE_ROUTE_DEMAND = 0.6
+# demand over capacity of the global routes that placement aims at
+PLACE_ROUTE_DEMAND = 0.7
 
 # scan, after the floorplan
 SCAN_FLOPS = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
@@ -91,8 +89,12 @@ SPARE_LEFT_OUT_RADIUS = 200
 # after crossing them: an island 44 um above the map SRAM left global routing
 # 4 tracks over on evt3_data and rel3_valid.
 SPARE_MACRO_SPACE = 60
-# no islands beside the partitions (west strip) or in the northbound station
-SPARE_KEEP_OUT = 0:442.26:40.32:3340 1299.36:380:1530:442.26
+# No islands beside the partitions (west strip), in the northbound station,
+# or among the ingress and lookup logic east of x = 1,000 um, whose wires to
+# the station fill the tracks: islands there left global routing 3 to 7
+# tracks over, and spreading the placement for them (a demand of 0.6) cost
+# 0.3 ns of setup on the APB read path and 1,300 um2 of cell area.
+SPARE_KEEP_OUT = 0:442.26:40.32:3340 1299.36:380:1530:442.26 1000:150:1300:330
 # left out of the reach: the repeaters and diodes beside and between the
 # partitions, the station's buffers, and the pin buffers of the south SRAMs
 # in the rows under them, where an island does not fit
