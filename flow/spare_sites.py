@@ -79,6 +79,10 @@ def main():
     exempt = read_areas(args.exempt)
     left_out = read_areas(args.left_out)
     cells = [cell for cell in cells if not any(inside(cell[0], cell[1], area) for area in exempt)]
+
+    # Global placement leaves a few cells over macros and blockages, which
+    # legalization moves out of them later.
+    cells = [cell for cell in cells if not any(inside(cell[0], cell[1], box) for box in keep_out)]
     wide = [any(inside(x, y, area) for area in left_out) for x, y in cells]
 
     extent = read_areas(args.box)

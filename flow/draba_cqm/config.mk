@@ -84,17 +84,14 @@ SPARE_ISLANDS = 18
 # left out of the reach and counted (doc/plan.rst, section Spare cells).
 SPARE_LEFT_OUT_AREAS = 0:0:1530:442.26
 SPARE_LEFT_OUT_RADIUS = 200
-# Clear of the SRAMs' halos and the 60 um channels between them, and of the
-# band over the south SRAMs' north edges, where the south pins' nets come up
-# after crossing them: an island 44 um above the map SRAM left global routing
-# 4 tracks over on evt3_data and rel3_valid.
-SPARE_MACRO_SPACE = 60
+# Clear of the SRAMs' halos and of the 60 um channels between them
+SPARE_MACRO_SPACE = 32
 # No islands beside the partitions (west strip), in the northbound station,
-# or among the ingress and lookup logic east of x = 1,000 um, whose wires to
-# the station fill the tracks: islands there left global routing 3 to 7
-# tracks over, and spreading the placement for them (a demand of 0.6) cost
-# 0.3 ns of setup on the APB read path and 1,300 um2 of cell area.
-SPARE_KEEP_OUT = 0:442.26:40.32:3340 1299.36:380:1530:442.26 1000:150:1300:330
+# or among the ingress and lookup logic between x = 1,000 and 1,200 um, whose
+# wires to the station fill the tracks: islands there left global routing 3
+# to 7 tracks over, and spreading the placement for them (a demand of 0.6)
+# cost 0.3 ns of setup on the APB read path and 1,300 um2 of cell area.
+SPARE_KEEP_OUT = 0:442.26:40.32:3340 1299.36:380:1530:442.26 1000:150:1200:330
 # left out of the reach: the repeaters and diodes beside and between the
 # partitions, the station's buffers, and the pin buffers of the south SRAMs
 # in the rows under them, where an island does not fit
