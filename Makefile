@@ -300,10 +300,14 @@ $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 KIT_FILLER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py
 KIT_FILL_MACROS := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/macros/sg13g2_filler_*.lym)
 FILL_SETTINGS_cqm_port := $(FLOW)/draba_cqm/config.mk
+# what the partition's fill reads of the top's settings, so that the rest of
+# them can change without a new fill of the partition
+fill_key_settings = $(if $(FILL_SETTINGS_$(1)),$(foreach name,PDN_CORE_STRAPS CORE_AREA PARTITION_ORIGIN PARTITION_PITCH PARTITION_STACK,\
+  "TOP_$(name)=$(call setting,draba_cqm,$(name))"))
 define fill_rules
 $(BUILD)/$(1)/fill/key: $(BUILD)/$(1)/gds/routed.gds $(BUILD)/$(1)/final/stage.odb FORCE
 	@$(PYTHON) $(FLOW)/stamp.py $$@ $(BUILD)/$(1)/gds/routed.gds $(FLOW)/fill.py $(FLOW)/metal_fill.py $(FLOW)/settings.py \
-	  $(FLOW)/$(1)/config.mk $(FILL_SETTINGS_$(1)) $(KIT_FILLER) $(KIT_FILL_MACROS) \
+	  $(FLOW)/$(1)/config.mk $(call fill_key_settings,$(1)) $(KIT_FILLER) $(KIT_FILL_MACROS) \
 	  $(BUILD)/$(1)/final/fill_guard_nets.txt $(BUILD)/$(1)/final/stage.def $(LAYER_MAP) $(call gds_lefs,$(1))
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/fill/key
@@ -322,7 +326,7 @@ define eco_fill_rules
 $(BUILD)/$(1)/eco_fill/key: $(BUILD)/$(1)/eco/stage.odb $(filter $(BUILD)/%,$(GDS_CELLS_$(1))) FORCE
 	@$(PYTHON) $(FLOW)/stamp.py $$@ $(BUILD)/$(1)/eco/stage.def $(BUILD)/$(1)/eco/fill_guard_nets.txt $(FLOW)/gds.py \
 	  $(GDS_CELLS_$(1)) $(LAYER_MAP) $(FLOW)/fill.py $(FLOW)/metal_fill.py $(FLOW)/settings.py \
-	  $(FLOW)/$(1)/config.mk $(FILL_SETTINGS_$(1)) $(KIT_FILLER) $(KIT_FILL_MACROS) $(call gds_lefs,$(1))
+	  $(FLOW)/$(1)/config.mk $(call fill_key_settings,$(1)) $(KIT_FILLER) $(KIT_FILL_MACROS) $(call gds_lefs,$(1))
 
 $(BUILD)/$(1)/eco_fill/routed.gds: $(BUILD)/$(1)/eco_fill/key
 	$(call run_stage,$(1),eco_gds,klayout -b -r $(FLOW)/gds.py -rd design=$(BUILD)/$(1)/eco/stage.def -rd top=$(1) \

@@ -31,6 +31,12 @@ repair_design
 buffer_feedthrough_inputs $::env(FEEDTHROUGH_INPUT_PINS) $::env(FEEDTHROUGH_INPUT_BUFFER) $::env(MACRO_HALO)
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Cells off the critical paths give back slack for area where the level sets
+# a share of its paths to recover
+if {$::env(RECOVER_AREA_PERCENT) > 0} {
+  repair_timing -recover_power $::env(RECOVER_AREA_PERCENT)
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

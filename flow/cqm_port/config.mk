@@ -97,6 +97,7 @@ SETUP_MARGIN = 0.05
 # routed wires cannot, so it takes the slot search (insert_bucket to
 # pop_a_bucket, 36 cells) to 0.3 ns. The fill then takes about 0.15 ns of it.
 CTS_SETUP_MARGIN = 0.3
+RECOVER_AREA_PERCENT = 0
 HOLD_MARGIN = 0.03
 # edge rate that the repairs keep to, ns (flow/timing_setup.tcl)
 LAYOUT_MAX_TRANSITION = 1.0

@@ -121,6 +121,9 @@ FEEDTHROUGH_INPUT_PINS = u_port0/nb_in_*
 FEEDTHROUGH_INPUT_BUFFER = sg13g2_buf_8
 SETUP_MARGIN = 0.05
 CTS_SETUP_MARGIN = 0.05
+# The top's paths keep 0.4 ns of setup after the tree, and the spares may add
+# no area beyond their own, so the slack of a share of its paths goes to area.
+RECOVER_AREA_PERCENT = 10
 HOLD_MARGIN = 0.03
 # edge rate that the repairs keep to, ns (flow/timing_setup.tcl). The top
 # keeps the kit's own limit: its paths have 0.4 ns to spare, and its cell
