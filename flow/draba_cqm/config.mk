@@ -186,7 +186,11 @@ FILL_METAL_SIZES = 5.0 3.8 2.8 2.3 1.8 1.35 1.0
 # bought nothing more (run record 013).
 FILL_GUARD_SLACK = 0.3
 FILL_GUARD_SPACE = 0.42
-FILL_GUARD_NEIGHBOUR = 0.0
+# The fill also keeps 1 um beyond the edges of those wires on the layers over
+# and under them: with none it took 0.44 ns from the APB read path, whose
+# weak gates drive 0.07 to 0.09 pF with 0.9 to 1.3 ns edges. An edge limit that
+# would buffer them cost 3,300 um2, over the cell area that the spares may add.
+FILL_GUARD_NEIGHBOUR = 1.0
 FILL_PIN_LAYERS = Metal2 Metal3 Metal4
 FILL_SUPPLY_PIN_LAYERS = TopMetal1 TopMetal2
 FILL_BLOCK_CELL = cqm_port
