@@ -121,13 +121,12 @@ FEEDTHROUGH_INPUT_PINS = u_port0/nb_in_*
 FEEDTHROUGH_INPUT_BUFFER = sg13g2_buf_8
 SETUP_MARGIN = 0.05
 CTS_SETUP_MARGIN = 0.05
-# The top's paths keep 0.4 ns of setup after the tree, and the spares may add
-# no area beyond their own, so the slack of a share of its paths goes to area.
+# The spares may add no area beyond their own, so after the tree the slack of
+# a tenth of the top's paths goes to area.
 RECOVER_AREA_PERCENT = 10
 HOLD_MARGIN = 0.03
 # edge rate that the repairs keep to, ns (flow/timing_setup.tcl). The top
-# keeps the kit's own limit: its paths have 0.4 ns to spare, and its cell
-# area may not grow by more than its spares.
+# keeps the kit's own limit, since its cell area may grow by its spares alone.
 LAYOUT_MAX_TRANSITION = 2.5
 # The SDC's 0.05 ns of hold uncertainty and 0.07 more at the SRAM clock pins,
 # so that hold into the SRAMs is repaired to about 0.1 ns.
