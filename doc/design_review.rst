@@ -561,9 +561,11 @@ was done about each:
        190 um in ``SPARE_LEFT_OUT_AREAS``), taking the cell that the fewest
        sites reach first where the plain cover falls short, and only then
        covers at 90 and 80 um. The rows under the top's south SRAMs, where no
-       island fits, are left out by area.
-     - ``make spare-report`` on the routed top
-     - fixed (run record 019)
+       island fits, are left out by area. On the release layout the
+       placement that runs again round the islands still moved 31 cells of
+       the region's north-west corner to 200 to 243 um from an island.
+     - ``make spare-report`` on the routed top, which fails on them
+     - open (run record 019)
    * - SP-4
      - Nothing in CI or sign-off runs the spare report, so SP-2 and SP-3
        fail no target. ``ci-flow`` lists neither ``spare-report`` nor

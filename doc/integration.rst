@@ -6,8 +6,8 @@ four ``cqm_port`` partitions (``u_port0`` to ``u_port3``, stacked from the
 south) and 19 SRAMs inside it. What the block does at its pins and registers
 is specified in *Draba-CQM interface*. This page gives what the chip needs
 around it. The figures come from the whole sign-off runs and the flat timing
-of run record 016 (release 1.1), on the layouts that the hand-off files below
-are built from.
+of run record 019 (release 1.2), on the layouts that the hand-off files below
+are built from, unless a section names another record.
 
 Hand-off files
 --------------
@@ -191,11 +191,16 @@ densities of the top with its four partitions, as sign-off's deck read them:
      - 25 to 70%
 
 The extraction and the timing views do not see the fill. Drawn as a grounded
-net in a trial extraction (``make fill-timing``, run record 016), which bounds
-its coupling from above, it adds 13.9% to the partition's net capacitance
-and 15.8% to the top's, and takes 0.043 ns of setup from the partition's
-worst path, 0.195 ns from the top's and at most 0.011 ns from the
-feedthroughs. Hold loses nothing at the fast corner in either level.
+net in a trial extraction (``make fill-timing``, run record 019), which bounds
+its coupling from above, it adds 13.0% to the partition's net capacitance
+and 16.4% to the top's. Timed flat on both levels' parasitics with the fill,
+setup reads -0.198 ns at the slow corner, on the top's APB read path
+(``u_apb.access_address[2]`` to ``u_apb.read_hold[26]``), whose weak gates
+drive 0.07 to 0.09 pF with edges of 0.9 to 1.3 ns. Without the fill the same
+flat timing reads +0.249 ns. Hold reads +0.059 ns at the fast corner with
+the fill, and every feedthrough takes at most 0.620 ns against its 0.8 ns
+budget. The fill's real coupling is smaller than the bound, since it floats,
+but the chip should time the APB read path with its own fill model.
 
 Spare cells
 -----------
@@ -215,19 +220,21 @@ islands read ``u_port2/spare_12_nand2`` and so on in the flat netlist.
        ``tielo``, ``tiehi``
      - In the block
    * - ``cqm_port``
-     - PART_ISLANDS
-     - PART_ISLANDS of each
-     - four placements, BLOCK_PART islands in all
+     - 64
+     - 64 of each, 448 in all
+     - four placements, 256 islands in all
    * - ``draba_cqm`` region
-     - TOP_ISLANDS
-     - TOP_ISLANDS of each
-     - TOP_ISLANDS islands
+     - 18
+     - 18 of each, 126 in all
+     - 18 islands
 
 The partition's islands lie between its SRAM rows, west of its east port
 corridor. Every logic cell of the partition outside the corridor is within
 100 um of an island (Manhattan, centre to centre). The top's islands lie in
-the top region south of the partitions, and bring every cell of the region
-within 200 um and TOP_NEAR% of them within 100 um. ``make spare-report``
+the top region south of the partitions. They bring 4,832 of the region's
+6,325 cells within 100 um and all but 31 within 200 um. Those 31 stand in
+the region's north-west corner, next to the west pins, up to 243 um from an
+island. ``make spare-report``
 lists every island with its centre.
 
 The spare flops are clocked by ``clk`` and held in reset, and the spare

@@ -1346,19 +1346,20 @@ that a fix could change.
      - Spares
      - Share of logic cells
      - Spare area
-     - Logic cells beyond 100 um
+     - Cells beyond 100 um
    * - ``cqm_port``
-     - FIGURE
-     - FIGURE
-     - FIGURE
-     - FIGURE
-     - FIGURE
+     - 64
+     - 448
+     - 1.72% of 26,080
+     - 8,593 um2
+     - none, worst 99.9 um; 3,937 cells of the corridor left out
    * - ``draba_cqm``
-     - FIGURE
-     - FIGURE
-     - FIGURE
-     - FIGURE
-     - FIGURE
+     - 18
+     - 126
+     - 1.87% of 6,742
+     - 2,417 um2
+     - 1,493, of which 1,462 within 200 um; 417 cells beside the
+       partitions, in the station and under the south SRAMs left out
 
 The share is counted in cells, ties included, against the logic cells of
 the final layout, which are its standard cells less fill, decap, tie cells,
@@ -1368,7 +1369,13 @@ islands, 3.5% of the logic cells, against a share of 1% to 2%. The top keeps
 18 islands within the share. The islands first bring every cell of the top
 region within 190 um, and then as many as they can within 90 um. The cells
 between 100 and 200 um from an island are left out of the reach and
-counted, and the report fails on any cell of the region beyond 200 um.
+counted, and the report fails on any cell of the region beyond 200 um. On
+the release 1.2 layout it fails: 31 cells in the region's north-west corner,
+next to the west pins, lie 200 to 243 um from an island. The sites are
+chosen on the first global placement, and the placement that runs again
+round the islands moved those cells about 85 um into the corner. A trial
+that planned the bound at 160 um overflowed global routing by one track, so
+the miss stays open.
 
 A metal-only fix is an ECO on the released database, and it keeps to the
 project's ECO rules. The released RTL and scripts stay as they are, so that
