@@ -381,11 +381,21 @@ bars. Its findings, and one found later by a probe of the design:
      - fixed; to be used at the next release
    * - R5-4
      - The flat clock spread is 0.299 ns against the project's 0.3 ns limit,
-       and flat setup with the fill estimate is +0.030 ns.
-     - low
-     - None yet: to be watched at the next layout change.
+       and flat setup with the fill estimate is +0.030 ns. In release 1.2,
+       flat timing on both levels' parasitics with the fill reads -0.198 ns,
+       on the top's APB read path, whose weak gates drive 0.07 to 0.09 pF
+       with 0.9 to 1.3 ns edges.
+     - medium
+     - The clock report limits the skew across the level boundary by a
+       budget derived in the plan (met: -0.878 to +0.252 ns against -2.73
+       to +0.16 northbound and -1.69 to +0.35 southbound). For the fill, a
+       second ECO repairs with the fill, the partition keeps 0.3 ns after
+       the tree, and the fill keeps 1 um beyond near-critical wires. The
+       tool's routed repair reads fill as floating, so the top's path stays;
+       sizing its gates in the RTL's synthesis or an edge limit at the top
+       within a new area goal would mend it.
      - ``make clock-report``, ``make fill-timing``
-     - open (run record 016)
+     - skew closed; fill open (run record 019)
    * - R5-5
      - When many queues of a port come back from their laps into one
        bucket, the relink engine relinks them one at a time, at 2 to 4

@@ -287,3 +287,21 @@ to global route use estimated wires; later ones use extracted parasitics.
      - 0
      - 0
      - unchanged from 016
+   * - 019
+     - cqm_port
+     - release 1.2 layouts with spares and the second ECO, whole sign-off, SIGNOFF PASS, recorded
+     - +0.047
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 407,262 um2, 448 spares
+   * - 019
+     - draba_cqm
+     - release 1.2 layouts with spares and the second ECO, whole sign-off, SIGNOFF PASS, recorded; fill timing -0.198 ns flat
+     - +0.289
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 156,231 um2, 126 spares
