@@ -305,3 +305,12 @@ to global route use estimated wires; later ones use extracted parasitics.
      - 0
      - 0
      - 156,231 um2, 126 spares
+   * - 020
+     - both
+     - release run of 93474b8: SIGNOFF PASS at --release, mutants 28 / 30 and 27 / 30, coverage 100%; own checks fill timing and the top's spare report fail
+     - +0.047 / +0.289
+     - 0
+     - +0.065 / +0.073
+     - 0
+     - 0
+     - unchanged from 019
