@@ -149,6 +149,11 @@ Hand-off (``build/handoff/MANIFEST``):
    * - ``port_budgets.rst``
      - 6ef852cd3e006867
 
+The landing checks (``make ci``) passed on a clean clone of commit b9e5859,
+with an empty ``HOME``, in 5,027 s, run as ``make -j1 ci THREADS=2`` beside
+the release run; later commits change only documents, run records and
+pictures.
+
 Open after this run: flat setup with the fill (-0.198 ns against +0.100 ns),
 the top's spare reach (31 cells beyond 200 um), and R6-1, as run record 019
 and the README give them.
