@@ -9,6 +9,7 @@ import shlex
 import shutil
 import subprocess
 import sys
+import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
@@ -127,16 +128,18 @@ def run_case(path, make, build, out, paths):
         variables[variable] = target
     variables.update(case.get("variables", {}))
     command = shlex.split(make) + [case["target"]] + ["%s=%s" % item for item in variables.items()]
+    start = time.monotonic()
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    seconds = "%.0f s" % (time.monotonic() - start)
     with open(os.path.join(folder, "output.txt"), "w") as handle:
         handle.write(result.stdout)
     if result.returncode == 0:
-        return "FAIL %s: %s passed a bad input" % (name, case["target"])
+        return "FAIL %s (%s, %s): passed a bad input" % (name, case["target"], seconds)
     if case["expect"] not in result.stdout:
         tail = "\n".join(result.stdout.splitlines()[-10:])
-        return "FAIL %s: %s failed without '%s'\n%s" % (name, case["target"], case["expect"], tail)
+        return "FAIL %s (%s, %s): failed without '%s'\n%s" % (name, case["target"], seconds, case["expect"], tail)
     found = [line for line in result.stdout.splitlines() if case["expect"] in line][0].strip()
-    return "ok   %s (%s): %s" % (name, case["target"], found[:150])
+    return "ok   %s (%s, %s): %s" % (name, case["target"], seconds, found[:150])
 
 
 def main():
