@@ -314,3 +314,12 @@ to global route use estimated wires; later ones use extracted parasitics.
      - 0
      - 0
      - unchanged from 019
+   * - 021
+     - both
+     - spoiled cases of the own checks (``make test-checks``) on the 1.2 layouts: all 12 fail as their files say, 115 s
+     -
+     -
+     -
+     -
+     -
+     -
