@@ -5,8 +5,9 @@ Spoiled cases of the own checks on the 1.2 layouts
 budget table, scan shift or four-state check in a copy, and expects that check
 to fail with the message that the case file gives. Run record 019 left it
 out, because the clock cases were thought to name cells of the 1.1 layout. We
-ran it on the routed 1.2 layouts in ``build/`` (the final netlists, DEFs and
-SPEF of both levels that run record 020 signed off), on commit 61c6aeb:
+ran it on the routed 1.2 layouts in ``build/``, those of the recording run of
+run record 019 (final DEF sums 3f4f139f7760af29 and 371d602d25723bd0, as in
+run record 020), on commit 61c6aeb:
 
 .. code-block:: text
 
