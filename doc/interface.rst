@@ -243,6 +243,14 @@ flag and a linked flag. After reset every queue has ``C = E = 0``,
 background for every queue that has not been updated for 32,768 slots or
 more.
 
+The flags are set by a scrub that visits one queue of the port in every slot,
+so a pass over all 256 queues takes 256 slots. A queue that has not been
+updated for 32,768 slots is aged within one more pass, well before its slot
+time wraps at 65,536 slots. This holds whatever unshaped, dropped or
+duplicate events the queue takes meanwhile, because none of them updates it.
+A queue that is being updated needs no ageing, so events at any rate on one
+queue never keep the scrub from the others.
+
 Event arithmetic
 ~~~~~~~~~~~~~~~~
 
