@@ -71,6 +71,14 @@ design_list = $(if $(filter 1,$(STUB)),$(BUILD)/stub/$(1),$(1))
 rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call design_list,$(1)))
 RTL_FILES_draba_cqm = $(call rtl_files,design.json)
 RTL_FILES_cqm_port = $(call rtl_files,designs/cqm_port.json)
+
+# The ECO's own build (eco/layout.mk) synthesizes the patched copy of the RTL
+# and starts its final stage from the ECO on the spares.
+ECO_PASS ?= 0
+ifeq ($(ECO_PASS),1)
+RTL_FILES_cqm_port = $(call rtl_files,designs/cqm_port-eco.json)
+RTL_FILES_draba_cqm = $(call rtl_files,design-eco.json)
+endif
 SDC_FILES = $(wildcard constraints/*.sdc)
 sdc_file = constraints/$(1).$(2).sdc
 
@@ -113,6 +121,13 @@ PREVIOUS_detailed_route := global_route
 PREVIOUS_eco := detailed_route
 PREVIOUS_fill_eco := eco
 PREVIOUS_final := fill_eco
+ifeq ($(ECO_PASS),1)
+PREVIOUS_final := eco_spares
+# The top's fill keeps off the nets under this setup slack in the top's own
+# timing: 0.3 ns as in 1.2, and the 0.3 ns by which the flat timing of the
+# APB read path reads worse than the top's own (doc/plan.rst, Scrub fix).
+STAGE_ENV_draba_cqm_final := FILL_GUARD_SLACK=0.6
+endif
 
 .PHONY: FORCE flow synth views handoff fill-timing formal ci-flow signoff feed-points check-floorplan test-check-floorplan images notes clean-flow
 FORCE:
@@ -126,7 +141,7 @@ level_env = DESIGN=$(1) SETTINGS=$(FLOW)/$(1)/config.mk FLOW_DIR=$(FLOW) LAYOUT_
   TIMING_CORNERS="$(if $(filter $(CORNER_STAGES),$(2)),$(REPAIR_CORNERS))" RCX_RULES=$(RCX_RULES) \
   CAP_SCALES="$(CAP_SCALES)" PYTHON=$(PYTHON) \
   SDC_FUNC=$(call sdc_file,$(1),func) SDC_READ_DIR=$(SDC_READ_DIR) SYNCHRONIZERS=$(BUILD)/$(1)/synth/synchronizers.txt \
-  STAGE_DIR=$(BUILD)/$(1)/$(2)
+  STAGE_DIR=$(BUILD)/$(1)/$(2) $(STAGE_ENV_$(1)_$(2))
 
 # Liberty of level $(1) at corner $(2): cells, SRAMs, then the partition's view
 corner_libs = $(CELL_LIB_$(2)) \
@@ -172,7 +187,7 @@ $(BUILD)/$(1)/$(2)/key: $(if $(filter synth,$(PREVIOUS_$(2))),$(BUILD)/$(1)/synt
 	  $(if $(filter synth,$(PREVIOUS_$(2))),$(BUILD)/$(1)/synth/netlist.v $(BUILD)/$(1)/synth/synchronizers.txt,$(BUILD)/$(1)/$(PREVIOUS_$(2))/stage.odb) \
 	  $(LAYOUT_LEFS_$(1)) $(LAYOUT_LIBS_$(1)) $(call fill_shapes,$(1),$(2)) \
 	  $(SDC_FILES) $(FLOW)/$(1)/config.mk $(COMMON_SCRIPTS) $(STAGE_SCRIPTS_$(2)) \
-	  "TOOLS=$(TOOL_VERSIONS)" "DONT_USE=$(LAYOUT_DONT_USE)" "THREADS=$(LAYOUT_THREADS)"
+	  "TOOLS=$(TOOL_VERSIONS)" "DONT_USE=$(LAYOUT_DONT_USE)" "THREADS=$(LAYOUT_THREADS)" $(if $(STAGE_ENV_$(1)_$(2)),"ENV=$(STAGE_ENV_$(1)_$(2))")
 
 $(BUILD)/$(1)/$(2)/stage.odb: $(BUILD)/$(1)/$(2)/key
 	$(if $(filter floorplan,$(2)),@mkdir -p $(BUILD)/$(1)/floorplan && $(PYTHON) $(FLOW)/pins.py --settings $(FLOW)/$(1)/config.mk \
@@ -473,20 +488,31 @@ LEVEL_FILES := $(foreach level,$(LEVELS),$(foreach file,synth.v placed.def final
 ci-flow: $(LEVEL_FILES) views check-floorplan test-check-floorplan $(foreach level,$(LEVELS),$(level).equivalence) images \
   pin-order test-pin-order flat-equivalence test-flat-netlist test-spare-report
 
-# Sign-off of the partition, then of the top, whose levels check reads the
-# partition's run. SIGNOFF_SCRIPTS are further commands of the project, run
-# after both. Every one of them runs, and the target fails if any failed.
+# Release 1.3 is signed off on the ECO's layouts (eco/layout.mk): the
+# partition's configuration, then the top's, whose levels check reads the
+# partition's run, then the project's own checks on the same layouts and on
+# the patched RTL. The layouts of 1.2 are the ECO's start and were signed off
+# in run record 020.
+# Every step runs, and the target fails if any failed.
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= $(THREADS)
-SIGNOFF_SCRIPTS ?=
 SIGNOFF_FLAGS ?=
-signoff: $(LEVEL_FILES) views release-1.0
+SIGNOFF_CONFIGS ?= cqm_port-eco draba_cqm-eco
+SIGNOFF_CHECKS ?= flat-timing clock-report scan-shift xcheck eco-check-final pin-order flat-equivalence \
+  fill-timing spare-report test-eco-spare-report
+# The ECO's own runs take about 30 s each, too long for sign-off's mutants,
+# which repeat every run of a bench, so they run here with their checks.
+SIGNOFF_BASE_CHECKS ?= eco-bench test-eco-bench eco-proof-base eco-view-compare test-eco-view-compare
+signoff: eco-layout
 	@status=0; \
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	for script in $(SIGNOFF_SCRIPTS); do \
-	  $$script || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(ECO_MAKE) $$check || { echo "signoff: own check $$check FAILED"; status=1; }; \
+	done; \
+	for check in $(SIGNOFF_BASE_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: own check $$check FAILED"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -507,11 +533,9 @@ flow: $(LEVEL_FILES) views check-floorplan images
 
 include ci.mk
 include tools/checks.mk
-SIGNOFF_SCRIPTS += $(CHECK_COMMANDS)
 include tools/flat.mk
 include handoff.mk
 include spares.mk
-SIGNOFF_SCRIPTS += $(foreach target,check-floorplan pin-order flat-equivalence fill-timing spare-report,$(MAKE)\ --no-print-directory\ -f\ $(firstword $(MAKEFILE_LIST))\ $(target))
 
 # Release 1.0, rebuilt from its commit in a folder of its own: the start of the
 # frozen check (outline, ports, pins and pin order) and the power baseline.
@@ -529,4 +553,6 @@ $(RELEASE_1_0_DIR)/src/.commit:
 include tools/rtl_equivalence.mk
 include tests/bench/mutants.mk
 include tests/bench/candidate.mk
+include eco/eco.mk
 include tests/bench/crowded_bucket.mk
+include eco/layout.mk

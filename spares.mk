@@ -3,7 +3,7 @@
 SPARE_SETTINGS_cqm_port ?= $(FLOW)/cqm_port/config.mk
 SPARE_SETTINGS_draba_cqm ?= $(FLOW)/draba_cqm/config.mk
 spare_report_command = $(PYTHON) scripts/spare_report.py --level $(1) --def $(2) --settings $(SPARE_SETTINGS_$(1)) \
-  $(foreach lef,$(call gds_lefs,$(1)),--lef $(lef))
+  $(foreach lef,$(call gds_lefs,$(1)),--lef $(lef)) $(if $(SPARE_TAKEN_$(1)),--taken $(SPARE_TAKEN_$(1)))
 
 .PHONY: spare-report test-spare-report
 

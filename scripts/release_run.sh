@@ -1,6 +1,7 @@
 #!/bin/bash
-# Release run of one commit from a clean clone: the lock, make signoff, signoff run --release at
-# both levels, the hand-off and its MANIFEST. The release runs' record check compares their
+# Release run of one commit from a clean clone: the lock, make signoff, signoff run --release of
+# each configuration (RELEASE_CONFIGS, by default release 1.3's ECO configurations), the hand-off
+# and its MANIFEST. The release runs' record check compares their
 # figures with the committed runs/signoff.csv; sign-off refuses --record together with --release.
 #
 #   scripts/release_run.sh COMMIT [THREADS]
@@ -46,9 +47,9 @@ step() {
 
 step lock signoff lock
 step signoff make signoff THREADS=$threads
-for level in cqm_port draba_cqm; do
-  step release_$level signoff run signoff/$level.toml --release -j $threads --out build/signoff_release/$level
+for config in ${RELEASE_CONFIGS:-cqm_port-eco draba_cqm-eco}; do
+  step release_$config signoff run signoff/$config.toml --release -j $threads --out build/signoff_release/$config
 done
-step handoff make handoff THREADS=$threads
-step manifest bash -c "cd build/handoff && sha256sum -c MANIFEST"
+step handoff make ${RELEASE_HANDOFF:-eco-handoff} THREADS=$threads
+step manifest bash -c "cd ${RELEASE_HANDOFF_DIR:-build/eco/handoff} && sha256sum -c MANIFEST"
 exit $failed

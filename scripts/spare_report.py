@@ -421,8 +421,9 @@ def check_coverage(report, level, complete, radii, areas):
             len(beyond), radius, " (%g um in SPARE_LEFT_OUT_AREAS)" % reach if wider else ""))
 
 
-def check_wiring(report, level):
-    """Every spare must be open at its outputs and tied within its own island at its inputs."""
+def check_wiring(report, level, taken=()):
+    """Every spare must be open at its outputs and tied within its own island at its inputs. A spare
+    that a fix took is counted as taken, and a tie that a fix took as a constant still holds its island."""
     net_of = {}
     for net, pins in level.nets.items():
         for instance, pin in pins:
@@ -445,9 +446,17 @@ def check_wiring(report, level):
         return any(pin in CLOCK_PINS and instance != "PIN" and instance not in level.spares
                    for instance, pin in level.nets[net])
 
+    taken_ties = {net_of.get((name, pin)) for name in taken if name in level.spares
+                  and level.spares[name][1] in level.tie_kinds for pin in level.master(name)["pins"]}
     used = {}
     mis_tied = {}
     for name, (island, kind) in sorted(level.spares.items()):
+        if name in taken:
+            outputs = [net_of.get((name, pin)) for pin, direction in level.master(name)["pins"].items()
+                       if direction == "OUTPUT"]
+            if not any(net is not None and len(level.nets[net]) > 1 for net in outputs):
+                mis_tied.setdefault(name, "taken by a fix, but its output drives nothing")
+            continue
         for pin, direction in sorted(level.master(name)["pins"].items()):
             net = net_of.get((name, pin))
             tie = kind in level.tie_kinds
@@ -470,6 +479,9 @@ def check_wiring(report, level):
                     and island_of(instance) == island]
             logic = [item for item in strangers if is_logic(item[0])]
             role = "tie" if tie else "input %s" % pin
+            if logic and net in taken_ties:
+                logic = []
+                strangers = [item for item in strangers if not is_logic(item[0])]
             if logic:
                 used.setdefault(name, "%s on %s, which reaches %s %s" % (role, net, *logic[0]))
             elif strangers:
@@ -477,6 +489,12 @@ def check_wiring(report, level):
             elif not tie and len(ties) != 1:
                 mis_tied.setdefault(name, "input %s on %s, which is not driven by exactly one tie of island %d" % (pin, net, island))
 
+    unknown = sorted(set(taken) - set(level.spares))
+    if unknown:
+        report.fail("%d taken spares are not spares of the level, %s first" % (len(unknown), unknown[0]))
+    for name in sorted(set(taken) & set(level.spares)):
+        report.figure("taken", name)
+    report.figure("taken_spares", len(set(taken) & set(level.spares)))
     report.figure("used_spares", len(used))
     for name in sorted(used):
         report.figure("used", "%s %s" % (name, used[name]))
@@ -495,6 +513,7 @@ def main():
     parser.add_argument("--settings", required=True, help="the level's config.mk")
     parser.add_argument("--lef", action="append", required=True, help="LEF view, repeated")
     parser.add_argument("--level", required=True, help="level name, the DEF's design")
+    parser.add_argument("--taken", help="spares that a fix took, one name a line")
     args = parser.parse_args()
 
     report = Report(args.level)
@@ -513,7 +532,11 @@ def main():
         complete = check_islands(report, level)
         check_share(report, level, share)
         check_coverage(report, level, complete, radius, areas)
-        check_wiring(report, level)
+        taken = []
+        if args.taken:
+            with open(args.taken) as handle:
+                taken = [line.strip() for line in handle if line.strip()]
+        check_wiring(report, level, taken)
         check_keep_out(report, level, *read_keep_out(args.settings))
     except Failure as failure:
         report.fail(str(failure))
