@@ -789,8 +789,184 @@ what the interface asks.
        event of the queue then gets wrapped credit. Dropped or duplicate
        events should hold off the scrub in the same way, which was not run.
      - medium
-     - None in release 1.2, whose RTL is that of 1.1. A scrub that was held
-       off should try the same queue again at its next free cycle.
-     - ``make candidate-scrub-starvation``, which fails on the RTL
-       (``queue 5, not updated since slot 57, does not refill as aged``)
+     - None in release 1.2, whose RTL is that of 1.1. Release 1.3 lets only
+       an event that writes the queue's state hold the visit off, as a
+       metal-only ECO on the spares (*Draba-CQM plan*, section Scrub fix).
+       A retry of the held-off queue, first proposed here, livelocks on a
+       queue at full rate and was not taken.
+     - ``make candidate-scrub-starvation``, which fails on the RTL of 1.2
+       (``queue 5, not updated since slot 57, does not refill as aged``);
+       ``make eco-bench test-eco-bench`` in CI
+     - fixed in 1.3
+
+Release 1.3 review
+------------------
+
+Before release 1.3, a review of release 1.2 read the repository at commit
+44d60dd without running a flow. Its findings and what 1.3 did with them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R7-1
+     - The top's APB read path (``u_apb.access_address[2]`` to
+       ``u_apb.read_hold[26]``) fell from +0.516 to +0.249 ns flat without
+       fill and from +0.321 to -0.198 ns with it. None of 1.2's attempts
+       aimed at the path alone.
+     - medium
+     - In 1.3 the top's fill keeps off the nets under 0.6 ns of the top's
+       own setup slack, which takes in the path's nets, since the top's own
+       timing reads it 0.3 ns better than flat timing. Where +0.100 ns is
+       still missed, the next base-layer release keeps the APB read logic
+       together in placement or sizes that path alone.
+     - ``make fill-timing`` on the ECO's layouts
+     - FIGURE_R71
+   * - R7-2
+     - ``signoff/pending`` held no row while ``make signoff`` failed two
+       of the project's own checks.
+     - low
+     - Rows ``fill-timing`` and ``spare-report``, under keys without a
+       colon, with their figures and run records. ``signoff lock``,
+       ``signoff validate`` and a lock-only run pass with them.
+     - run record 021
+     - fixed
+   * - R7-3
+     - ``make test-checks`` was not run for 1.2, and its clock cases were
+       said to name cells of 1.1.
+     - low
+     - Run on the 1.2 layouts: each of the 12 cases fails on its bad input
+       as its file says, and every cell and net that they name is in the
+       1.2 netlists in its role, so no case had to change.
+     - run record 021
+     - fixed
+   * - R7-4
+     - Margins fell from 1.1 to 1.2 (the partition's setup from +0.101 to
+       +0.047 ns, flat hold at the fast corner from +0.067 to +0.027 ns).
+       The ECO's new wires must keep both at 0 or more.
+     - medium
+     - The ECO's new paths have 0.83 ns of setup and 0.34 ns of hold in the
+       partition's own timing. The sign-off and flat figures of 1.3 are in
+       run record 022.
+     - whole sign-off and ``make flat-timing`` on the ECO's layouts
+     - FIGURE_R74
+
+A reviewer who had no part in the fix then read the plan's sections Flags
+and credits, Spare cells and Scrub fix, the interface's Queue state, the
+patch, the ECO's rules and scripts and the statement of work. The reviewer
+built a bench of ``cqm_shaper`` alone in Verilator and ran it for 600,000
+to 700,000 cycles at a slot of eight cycles, with random traffic, queues
+held by non-writing events at phases -1 to -6 from the tick, and a queue at
+full rate. With the fix no visit set a flag that an update had cleared, and
+the latest ageing came at 33,010 slots, within the bound of 33,024. With the
+retry applied, queues 0 to 7 were still not aged 65,236 slots after their
+update. The reviewer also diffed the DEFs of 1.2 and of the ECO (exactly the
+17 touched nets changed) and checked the six edits' pins and polarity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R8-1
+     - The ECO changes the top's metal fill (``FILL_GUARD_SLACK`` 0.6 ns in
+       the ECO's top final stage), while the plan and the top's ECO
+       configuration said that the top was unchanged. The frozen check on
+       the DEF cannot see fill.
+     - medium
+     - Kept, as the R7-1 attempt, and now stated: the plan (Scrub fix) and
+       ``signoff/draba_cqm-eco.toml`` give the top's fill on Metal1 to
+       Metal5 as changed, and the integration notes list it.
+     - ``make fill-timing``; the top's DEF sum equals 1.2's
+     - fixed
+   * - R8-2
+     - No run shows the fixed netlist equal to the patched RTL outside
+       sign-off, nor that 1.2 differs from the patch in
+       ``scrub_read_blocked`` alone.
+     - medium
+     - Sign-off's equiv and rtl checks of ``cqm_port-eco`` prove the
+       fixed netlist against the patched synthesis and RTL, and ``make
+       eco-proof-base`` (part of ``make signoff``) runs the same proofs
+       against 1.2's synthesis and RTL, which must fail with exactly one
+       register, ``u_shaper.scrub_read_blocked``. CI builds no layout, so
+       neither runs there.
+     - ``make signoff``
+     - fixed
+   * - R8-3
+     - ``flow/eco_map.tcl`` took the hold delay cells (``sg13g2_dlygate*``)
+       for registers, never traced the qualifier's polarity, and would
+       leave a rule register's path through a shared gate unchanged, all
+       without failing the stage. None of these happens in 1.2's netlist.
+     - low
+     - Registers are now flops and latches only, and the stage fails if a
+       rule register reaches the target through a gate with other loads.
+       The qualifier is a named pin whose polarity the rules fix; the
+       equivalence check decides the rest.
+     - sign-off's equiv check; no spoiled case yet
+     - partly fixed
+   * - R8-4
+     - The antenna branch of ``flow/eco_spares.tcl`` has never run, and a
+       second detailed route after a jumper repair could move held wires,
+       which the stage did not check.
+     - low
+     - The stage now records every held net's wire before routing and
+       fails if one comes out different. The antenna branch is still
+       untried, because the ECO's wires had no violation.
+     - the stage's own check (``eco: ... held nets, 0 of them rerouted``)
+     - partly fixed
+   * - R8-5
+     - The plan said scan coverage was unchanged and that nothing read the
+       dropped gates. The three spares add faults, and the dropped term's
+       gates become undetectable.
+     - low
+     - The plan says so now. The project runs no fault simulation, so the
+       change is not counted.
+     - none
      - open
+   * - R8-6
+     - The plan's ``e+5`` counts edges from the table read, not from the
+       pins as the Pipelines table does, so a reader is off by three.
+     - low
+     - The plan names the counting.
+     - none
+     - fixed
+   * - R8-7
+     - ``test-eco-bench`` applies the retry to 1.2's RTL, not on top of the
+       fix, and "for good" holds only while the full-rate stream lasts.
+     - low
+     - The retry is the other fix of R6-1, so it belongs on 1.2's RTL, and
+       the plan says so and words the livelock as lasting while the stream
+       does.
+     - ``make test-eco-bench``
+     - fixed
+   * - R8-8
+     - An event that waited in the top's buffer is evaluated up to two
+       slots earlier than the slot time that the scrub uses, so it can see
+       the flag set and take 32,768 elapsed slots where the interface and
+       the model give 32,766 or 32,767. This is so in 1.2 as well.
+     - low
+     - None in 1.3, which changes only the scrub's hold-off. The next RTL
+       release should age a queue against the event's own slot time.
+     - none
+     - open
+   * - R8-9
+     - The plan's table named an island tie for the constants after the
+       script had come to prefer the logic's own ties, and the frozen
+       tables left out the via layers.
+     - low
+     - The plan's table gives what the final run took, and both frozen
+       tables name the via layers they keep (TopVia1 and TopVia2 at the
+       partition, every via layer at the top).
+     - sign-off's frozen check
+     - fixed

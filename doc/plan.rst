@@ -498,7 +498,11 @@ raises the partition's ready bit, which takes about 260 cycles. From then on
 the scrub reads one entry at a time in free cycles and sets the aged flag of
 a queue whose ``now - last`` is 32,768 slots or more. A full pass is far
 shorter than 32,768 slots at the smallest slot period, so a 16-bit difference
-cannot wrap unseen.
+cannot wrap unseen, provided that the scrub's visit of a queue that needs it
+is never skipped. Release 1.2 skipped it for any event of the queue in
+flight, which starves a queue that takes one non-writing event in the same
+phase of every slot (R6-1). Release 1.3 skips it only for an event that
+writes the state, as the section Scrub fix explains.
 
 ``cqm_release`` keeps the port's release credit count. It is 0 after reset
 and rises with each credit bit on ``nb``. A release leaves only while it is
@@ -1388,10 +1392,11 @@ make still builds the released database, and the fix goes in these steps:
 2. A script of its own works on the released database. The spare inputs
    that the fix takes leave their tie nets, the spare outputs join their
    loads, and the old drivers are cut off. No cell is added, removed or
-   moved. Only the touched nets are routed again, with the other nets held
-   as special wires, because the router otherwise also moves neighbouring
-   wires and the clock trunks. An antenna on a new wire is mended by a
-   layer jump, never by a diode, which is a new cell.
+   moved. Only the touched nets lose their wires and are routed again, and
+   every other net must keep its wires. If the router moves neighbouring
+   wires or the clock trunks, the held nets are made special nets with
+   their shapes as special wires for the route. An antenna on a new wire is
+   mended by a layer jump, never by a diode, which is a new cell.
 3. The fill is drawn again on the metal layers, and the fix has its own
    sign-off configuration with the same limits, its own targets and a
    frozen table against the released database. Sign-off runs in full.
@@ -1400,19 +1405,198 @@ make still builds the released database, and the fix goes in these steps:
    TopVia1 and TopMetal1 as well. TopMetal2 and every base layer (Activ,
    GatPoly, implants, contacts) stay.
 
-The start database is built from the release commit in a folder of its own,
-as ``make release-1.0`` builds that release's. The partition's frozen table
-then reads::
+The released RTL and scripts stay in the repository, so the start database
+is the one that make builds there, and its DEF and GDS sums must equal the
+release's before the ECO runs (``make eco-base-sums``). The partition's
+frozen table then reads::
 
     [frozen]
-    start = "build/release-1.2/src/build/cqm_port/final.def"
+    start = "build/cqm_port/final.def"
     keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-    layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+    layers = ["TopMetal1", "TopMetal2"]
     reason = "a metal-only fix on the spare cells of release 1.2"
 
 ``base_layers`` holds every cell, spares and fill cells too, in its place,
-and ``layers`` names the layers whose wires, vias and fill may change. The
-top's table adds ``TopVia1`` and ``TopMetal1`` to the layers.
+and ``layers`` names the layers whose wires and vias must not change. The
+top's table names every routing layer when the fix is inside the partition
+alone.
+
+Scrub fix
+---------
+
+Release 1.3 changes which events hold the scrub off its visit, and does it
+as a metal-only ECO on the spares of release 1.2. The RTL change is
+``eco/scrub_writes.patch``, and ``rtl/`` keeps the RTL of 1.2, from which
+make still builds the base layouts.
+
+The scrub visits one queue a slot, in index order, so every queue is visited
+once every 256 slots. A visit reads the queue's state entry in a free cycle
+after the tick (edge ``t``), takes the read data at ``t+1`` and, at the edge
+that ends ``t+2``, sets the aged flag if the slot time has moved on by
+32,768 or more since ``last``. An event that writes the queue's state clears
+the flag at the end of its refill step and writes ``last`` in its write-back,
+which lands in a later free cycle. The visit must not set the flag on the
+strength of a ``last`` that such an event is about to replace. Where the
+event's clear comes before the visit's set, the visit has to be skipped.
+Where the clear comes on the same edge, the update wins in the flag's own
+logic, and where it comes later it simply undoes the set. Here edges are
+counted in the shaper: an event whose table read is at edge ``e`` (edge 3
+of the Pipelines table, which counts from the pins) clears the flag at the
+end of ``e+5``. The table below gives the case of each step that the event
+can be in when the scrub reads.
+
+.. list-table:: An event of the visited queue, by its step at the scrub's read
+   :header-rows: 1
+
+   * - Event's step at ``t``
+     - Its aged clear
+     - Release 1.2
+     - Release 1.3
+   * - read, state
+     - after the visit's set
+     - skip
+     - visit, the clear undoes the set
+   * - elapse
+     - same edge as the set, the update wins
+     - skip
+     - visit
+   * - product
+     - one edge before the set
+     - skip
+     - skip if the event writes (``product_writes``)
+   * - refill, wait
+     - before the set
+     - skip
+     - skip if the event writes (``refill_writes``, ``wait_writes``)
+   * - write-back pending
+     - before the set
+     - skip
+     - skip (only writing events have a write-back)
+
+An unshaped charge, a dropped event and a duplicate link write no state and
+clear no flag, so in 1.3 they never hold the scrub off. ``product_writes``
+is the term that ``refill_writes`` and ``record_writes`` already loaded in
+1.2, so the fix adds three AND terms and drops the term of the early steps.
+
+We worked the cases below through the fix:
+
+* R6-1. A queue takes an unshaped charge two edges before every tick. In 1.2
+  the charge is in its read, state or elapse step at each visit, so the
+  queue is never aged and its slot time wraps after 65,536 slots. In 1.3 the
+  charge does not hold the visit off, and the queue is aged at its first
+  visit 32,768 slots or more after its last update.
+* Dropped and duplicate events in the same phase. Neither writes state, so
+  neither holds the visit off in any step, and the queue ages as above.
+* One queue at the partition's full rate, an event every four cycles. Its
+  writing events hold off each of its visits, but its state is written every
+  four cycles, so it needs no ageing. The index moves on after each visit,
+  so every other queue is still visited once every 256 slots.
+* A held-off visit and the next tick. There is no retry: a skipped visit is
+  over, and the next tick visits the next queue. A visit that finds no free
+  cycle before the next tick is merged with it, since ``scrub_due`` only
+  stays set. At one event in four cycles and a write-back for each, half the
+  cycles are free, and a slot has eight cycles or more, so this never
+  happens.
+* Reset in the middle of a visit. Reset clears ``scrub_due``, the read and
+  check valids and the index, and sets every aged flag, so no visit survives
+  it and every queue starts aged.
+
+The other fix that we weighed keeps the hold-off of 1.2 and retries the
+held-off queue at its next free cycle, letting the index move on only after
+a completed visit. It needs a gate on the index's clock enable and no new
+terms, but a queue at full rate holds the retry on itself for as long as
+its stream lasts, and no other queue ages meanwhile. That is a livelock,
+and ``eco/tests/scrub_retry.patch`` (applied to the RTL of 1.2) shows it
+failing the full-rate run, so we chose the fix above. With it, every queue
+whose state has not been written for 32,768 slots is aged within the next
+256 slots, at 33,024 slots at the latest, long before its slot time wraps
+at 65,536, whatever unshaped, dropped or duplicate events it takes. The
+interface gives that bound (section Queue state).
+
+Mapping onto the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Only one register changes its next-state function, ``scrub_read_blocked``
+in ``u_shaper``. In the routed netlist of 1.2 its data pin has 135 gates
+in its fan-in, 57 of them its own (they drive nothing else). The ECO's
+rules (``eco/cqm_port.rules``) say the change per register. The early
+steps' valids read as 0 inside those 57 gates, and each later step's valid
+reads as itself ANDed with that step's write bit. ``flow/eco_map.tcl``
+finds, by query on the database, the pins of the 57 gates where each of
+those registers arrives through buffers and inverters, and with which
+polarity. A positive arrival becomes a spare ``mux2`` that selects the
+valid when the write bit is high and the tie of the AND's zero otherwise.
+An inverted arrival from an inverter becomes a spare ``nand2`` of the
+inverter's input and the write bit, where a ``nand2`` is nearer than a
+``mux2``. A constant takes the nearest island tie that has room under the
+fanout limit of 8. Each spare comes from the nearest island that still has
+one of its kind. The equivalence check of the fixed netlist against the
+synthesized patched RTL then proves the result.
+
+.. list-table:: Edits of the partition's ECO (run record 022)
+   :header-rows: 1
+
+   * - Pin of the scrub logic
+     - Now reads
+     - Spare
+     - Distance
+   * - ``_38990_/C1``
+     - NAND of ``product_valid`` and ``product_writes``
+     - ``spare_24_nand2``
+     - 48.5 um
+   * - ``remap18781/D``
+     - ``refill_valid`` AND ``refill_writes``
+     - ``spare_11_mux2``
+     - 84.5 um
+   * - ``_20160_/A``
+     - ``wait_valid`` AND ``wait_writes``
+     - ``spare_24_mux2``
+     - 77.3 um
+   * - ``remap30459/A``, ``B``, ``C``
+     - 0 in place of ``read_valid``, ``elapse_valid``, ``state_valid``
+     - ``spare_11_tielo``
+     - 66.0 um
+
+Distances are between cell centres, in x plus y. No spare flop or clock
+gate is used, so the scan chains and the clock trees are unchanged. The
+fault list does change. The three spares that the fix takes add their own
+faults, and the 11 gates of the dropped term (the compare of the event's
+queue with the scrub index and the NOR of the three early valids, now tied
+low) still sit in the logic, but no value of theirs reaches a register, so
+their faults can no longer be detected. The project has no fault
+simulation of its own, so neither change is counted.
+
+The ECO is the stage ``eco_spares`` (``flow/eco_spares.tcl``) of a build of
+its own in ``build/eco``, which starts from the final database of 1.2. It
+rewires the pins, removes the wires of the 17 nets whose pins changed (the
+three new nets, the valids' buffered nets, the write bits and the two
+islands' tie nets), and routes them again incrementally. The router kept
+the wires of every other net exactly as they were, which the frozen check
+confirms, so no net had to be held as a special net. Antennas are checked
+on the new wires, and one would be mended by a layer jump. The final stage,
+the views, the GDS and the metal fill then run as in the base flow. The top
+takes the fixed partition's GDS, abstract and timing views, and its own
+database passes through unchanged. The stage records the wire of every
+other net before the route and fails if any of them comes out different.
+
+The top's metal fill does change, as the one attempt of release 1.3 at the
+APB read path (R7-1). The fill keeps off the wires of the nets under
+``FILL_GUARD_SLACK`` of setup slack, over and under them by 1 um and beside
+them by the normal space. Those nets come from the top's own timing, in
+which the read path ``u_apb.access_address[2]`` to ``u_apb.read_hold[26]``
+had more than 0.3 ns in 1.2, while flat timing gave it 0.249 ns. Its nets
+were therefore not on the list, the fill lay over and under them, and flat
+timing with the fill read -0.198 ns. The ECO's top therefore keeps its fill
+off the nets under 0.6 ns, which takes in the 0.3 ns of 1.2 and the 0.3 ns
+by which flat timing reads the path worse than the top's own. The list
+grows from 325 to 656 nets. Only the fill of the top's own cell changes,
+on Metal1 to Metal5, and no cell or wire of the top moves.
+
+The changed masks of the partition are Metal1 to Metal5 and Via1 to Via4,
+since the new wires reach the spares' pins through Via1 on Metal1. The
+ECO's frozen table keeps ``base_layers`` and the TopMetal1 and TopMetal2
+layers of the partition, and every layer of the top, against the final
+DEF of 1.2 (``signoff/cqm_port-eco.toml``, ``signoff/draba_cqm-eco.toml``).
 
 Slot count
 ----------
