@@ -502,7 +502,8 @@ SIGNOFF_CHECKS ?= flat-timing clock-report scan-shift xcheck eco-check-final pin
   fill-timing spare-report test-eco-spare-report
 # The ECO's own runs take about 30 s each, too long for sign-off's mutants,
 # which repeat every run of a bench, so they run here with their checks.
-SIGNOFF_BASE_CHECKS ?= eco-bench test-eco-bench eco-proof-base eco-view-compare test-eco-view-compare
+SIGNOFF_BASE_CHECKS ?= eco-bench test-eco-bench eco-proof-base eco-view-compare test-eco-view-compare \
+  eco-masks test-eco-masks eco-top-unchanged
 signoff: eco-layout
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \

@@ -21,11 +21,11 @@ ECO_TIE_REACH := 100
 BASE_SUMS := cqm_port/final.def:3f4f139f7760af29 cqm_port/final.gds:40612ec366f19f5b \
   draba_cqm/final.def:371d602d25723bd0 draba_cqm/final.gds:673ccf0f6aa13e37
 
-ECO_FILES := cqm_port/synth.v cqm_port/final.def cqm_port/final.gds \
+ECO_FILES := cqm_port/synth.v draba_cqm/synth/synchronizers.txt cqm_port/final.def cqm_port/final.gds \
   $(patsubst $(BUILD)/%,%,$(call level_lef,cqm_port) $(foreach corner,$(VIEW_CORNERS),$(call level_lib,cqm_port,$(corner)))) \
   draba_cqm/final.def draba_cqm/final.gds
 
-.PHONY: eco-layout eco-base-sums eco-handoff eco-proof-base eco-view-compare test-eco-view-compare
+.PHONY: eco-layout eco-base-sums eco-handoff eco-proof-base eco-view-compare test-eco-view-compare eco-image eco-masks test-eco-masks eco-top-unchanged
 
 eco-base-sums: $(foreach sum,$(BASE_SUMS),$(BUILD)/$(firstword $(subst :, ,$(sum))))
 	@status=0; \
@@ -79,6 +79,45 @@ test-eco-view-compare: eco-layout
 	@grep -q "view-compare: FAIL" $(ECO_BUILD)/view_compare_tight.txt
 	@echo "ok   view-compare fails at 1 ps: $$(tail -1 $(ECO_BUILD)/view_compare_tight.txt)"
 
+# The masks that the ECO may change, cell by cell in the GDS: in the
+# partition its wires and vias on Metal2 to Metal5 (the via cells carry the
+# Metal1 pads and Via1 to Via4) with the fill there, and at the top the fill
+# of Metal1 to Metal5. Every other layer, the base layers above all, must be
+# 1.2's. The check must fail when one of the partition's layers is left out.
+ECO_MASKS := cqm_port:cqm_port_VIA_Via* cqm_port:Metal[2-5] cqm_port:Metal[1-5]/fill draba_cqm:Metal[1-5]/fill
+gds_compare = $(PYTHON) scripts/gds_compare.py $(BUILD)/$(1)/final.gds $(ECO_BUILD)/$(1)/final.gds \
+  --layer-map $(LAYER_MAP) $(foreach mask,$(2),--allow '$(mask)')
+eco-masks: eco-layout
+	@$(call gds_compare,draba_cqm,$(ECO_MASKS))
+
+test-eco-masks: eco-layout
+	@! $(call gds_compare,draba_cqm,$(filter-out cqm_port:Metal[2-5],$(ECO_MASKS)) cqm_port:Metal[3-5]) \
+	  > $(ECO_BUILD)/gds_compare_tight.txt
+	@grep -q "not allowed to differ: cqm_port:Metal2$$" $(ECO_BUILD)/gds_compare_tight.txt
+	@echo "ok   gds-compare fails with Metal2 left out: $$(tail -1 $(ECO_BUILD)/gds_compare_tight.txt)"
+
+# Sign-off's frozen check refuses a start that equals the final layout, which
+# the top's is. This stands in: the top's final DEF must be 1.2's byte for
+# byte, and the same comparison must fail on the partition, which changed.
+eco-top-unchanged: eco-layout
+	@cmp $(BUILD)/draba_cqm/final.def $(ECO_BUILD)/draba_cqm/final.def \
+	  && echo "eco-top-unchanged: PASS, the top's final DEF is 1.2's ($$(sha256sum < $(BUILD)/draba_cqm/final.def | cut -c1-16))"
+	@! cmp -s $(BUILD)/cqm_port/final.def $(ECO_BUILD)/cqm_port/final.def \
+	  || { echo "eco-top-unchanged: FAIL, the comparison finds the partition's changed DEF equal too"; exit 1; }
+	@echo "ok   the same comparison tells the partition's DEFs apart"
+
+# picture of the partition's ECO: its nets in red, the spare islands in yellow
+ECO_IMAGE := $(ECO_BUILD)/cqm_port/eco_spares/eco.png
+$(ECO_IMAGE): $(ECO_BUILD)/cqm_port/final.def $(FLOW)/eco_image.tcl
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(foreach m,$(call setting,cqm_port,MACRO_MASTERS),$(call sram_lef,$(m)))" \
+	  IMAGE_DEF=$(ECO_BUILD)/cqm_port/final/stage.def ECO_REPORT=$(ECO_BUILD)/cqm_port/eco_spares/eco_report.txt \
+	  IMAGE_PNG=$@ IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -threads $(LAYOUT_THREADS) $(FLOW)/eco_image.tcl > $(@D)/eco_image.log 2>&1 \
+	  || { tail -20 $(@D)/eco_image.log; exit 1; }
+	@test -s $@
+
+eco-image: $(ECO_IMAGE)
+
 # the hand-off of release 1.3, from the ECO's build into $(ECO_BUILD)/handoff
 eco-handoff: eco-layout
 	$(ECO_MAKE) handoff
@@ -98,6 +137,12 @@ $(BUILD)/$(1)/eco_spares/stage.odb: $(BUILD)/$(1)/eco_spares/key
 $(1).eco_spares: $(BUILD)/$(1)/eco_spares/stage.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call eco_spares_rules,$(level))))
+
+# The top's RTL and synthesis are 1.2's, so the checks that name its
+# synchronizers read 1.2's list.
+$(BUILD)/draba_cqm/synth/synchronizers.txt: $(BASE_BUILD)/draba_cqm/synth/synchronizers.txt
+	@mkdir -p $(@D)
+	cp $< $@
 
 # the spare report counts what the ECO took as taken, not as used
 SPARE_TAKEN_cqm_port := $(BUILD)/cqm_port/eco_spares/taken_spares.txt
