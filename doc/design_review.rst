@@ -826,8 +826,14 @@ Before release 1.3, a review of release 1.2 read the repository at commit
        timing reads it 0.3 ns better than flat timing. Where +0.100 ns is
        still missed, the next base-layer release keeps the APB read logic
        together in placement or sizes that path alone.
-     - ``make fill-timing`` on the ECO's layouts
-     - FIGURE_R71
+     - ``make fill-timing`` on the ECO's layouts: flat setup with the fill
+       +0.073 ns (run record 022), 0.027 ns short. A trial that gave the
+       read multiplexer's 78 long nets twice the spacing moved 97 held
+       nets' wires and was dropped. First item of the next base-layer
+       release: keep the APB read logic together, or size the last three
+       gates (``nand4_1``, ``nor2_1``, ``nand3_1``) of the read multiplexer,
+       with the cell-area goal raised by their own area.
+     - open
    * - R7-2
      - ``signoff/pending`` held no row while ``make signoff`` failed two
        of the project's own checks.
@@ -854,8 +860,10 @@ Before release 1.3, a review of release 1.2 read the repository at commit
      - The ECO's new paths have 0.83 ns of setup and 0.34 ns of hold in the
        partition's own timing. The sign-off and flat figures of 1.3 are in
        run record 022.
-     - whole sign-off and ``make flat-timing`` on the ECO's layouts
-     - FIGURE_R74
+     - whole sign-off and ``make flat-timing`` on the ECO's layouts: the
+       partition's setup +0.047 ns and flat hold +0.026 ns at the fast
+       corner, against +0.047 and +0.027 ns in 1.2 (run record 022)
+     - met
 
 A reviewer who had no part in the fix then read the plan's sections Flags
 and credits, Spare cells and Scrub fix, the interface's Queue state, the

@@ -6,14 +6,45 @@ four ``cqm_port`` partitions (``u_port0`` to ``u_port3``, stacked from the
 south) and 19 SRAMs inside it. What the block does at its pins and registers
 is specified in *Draba-CQM interface*. This page gives what the chip needs
 around it. The figures come from the whole sign-off runs and the flat timing
-of run record 019 (release 1.2), on the layouts that the hand-off files below
-are built from, unless a section names another record.
+of run record 019 (release 1.2), unless a section names another record.
+Release 1.3 is a metal-only change of release 1.2, and its section below
+gives what differs.
+
+Release 1.3 against 1.2
+-----------------------
+
+Release 1.3 fixes the scrub starvation of release 1.2 (R6-1) by rewiring
+three spare cells and three constants in the partition, on the routed
+layout of 1.2 (*Draba-CQM plan*, section Scrub fix; run record 022). For
+the chip:
+
+* Every cell of both levels, spares and fill cells included, keeps its place
+  and size, and the base layers (Activ, GatPoly, implants, contacts) are
+  those of 1.2. ``make eco-masks`` compares the GDS of both releases cell
+  by cell and layer by layer.
+* In ``cqm_port`` the masks of Metal1 to Metal5 and Via1 to Via4 change,
+  for 17 rerouted nets and the metal fill around them. TopVia1, TopMetal1,
+  TopVia2 and TopMetal2 are unchanged.
+* In ``draba_cqm`` no cell, wire or via changes (its DEF is 1.2's), and only
+  the metal fill of its own cell on Metal1 to Metal5 changes. That fill
+  now keeps off the nets under 0.6 ns of the top's own setup slack, which
+  takes in the APB read path.
+* The pins, the pin order, the outline and the partition's abstract are
+  those of 1.2 (the LEF is the same file, byte for byte). The partition's
+  timing at its pins moves by 15 ps at most, on ``scan_en``'s setup at the
+  slow corner, and by 1.5 ps at most on every functional pin (``make
+  eco-view-compare``), from the coupling of the rerouted wires.
+* Every SRAM, the partitions' places, the supply grid and the clock trees
+  are those of 1.2. The hand-off comes from ``make eco-handoff`` in
+  ``build/eco/handoff``.
+
 
 Hand-off files
 --------------
 
 ``make handoff`` builds both levels to GDS and collects the files below in
-``build/handoff/``. Each file comes from the target or flow stage named beside
+``build/handoff/``, and ``make eco-handoff`` does the same for release 1.3
+in ``build/eco/handoff/``. Each file comes from the target or flow stage named beside
 it, and ``MANIFEST`` holds the SHA-256 sum of every other file, so a release
 can be checked after it has been copied. ``NAME`` stands for ``draba_cqm`` and
 for ``cqm_port``.
@@ -201,6 +232,11 @@ flat timing reads +0.249 ns. Hold reads +0.059 ns at the fast corner with
 the fill, and every feedthrough takes at most 0.620 ns against its 0.8 ns
 budget. The fill's real coupling is smaller than the bound, since it floats,
 but the chip should time the APB read path with its own fill model.
+
+In release 1.3 the top's fill keeps off the nets under 0.6 ns of the top's
+own setup slack, which takes in the APB read path's nets. Flat setup with
+the fill then reads +0.073 ns on the same path, hold +0.058 ns, and every
+feedthrough takes at most 0.620 ns (run record 022).
 
 Spare cells
 -----------

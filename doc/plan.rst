@@ -1590,7 +1590,14 @@ timing with the fill read -0.198 ns. The ECO's top therefore keeps its fill
 off the nets under 0.6 ns, which takes in the 0.3 ns of 1.2 and the 0.3 ns
 by which flat timing reads the path worse than the top's own. The list
 grows from 325 to 656 nets. Only the fill of the top's own cell changes,
-on Metal1 to Metal5, and no cell or wire of the top moves.
+on Metal1 to Metal5, and no cell or wire of the top moves. Flat setup with
+the fill rose from -0.198 to +0.073 ns (run record 022), still short of the
++0.100 ns target, since the path's last three nets carry 0.035 to 0.084 pF
+of their own wire. Twice the spacing on the read multiplexer's long nets was
+tried and dropped, because the router then moved the wires of 97 nets that
+the ECO must hold. The cure needs the base layers: the APB read logic kept
+together in placement, or the read multiplexer's last three gates sized up,
+in the next base-layer release.
 
 The changed masks of the partition are Metal1 to Metal5 and Via1 to Via4,
 since the new wires reach the spares' pins through Via1 on Metal1. The

@@ -323,3 +323,12 @@ to global route use estimated wires; later ones use extracted parasitics.
      -
      -
      -
+   * - 022
+     - both
+     - release 1.3's ECO on 1.2's layouts (3 spares, 3 constants, 17 nets rerouted, no cell changed) and the recording run on cb49804: cqm_port-eco SIGNOFF PASS; draba_cqm-eco fails only its frozen check (the top is unchanged, tool: row) and the goals on its figures; flat setup with the fill +0.073 ns (1.2: -0.198)
+     - +0.047 / +0.289
+     - 0
+     - +0.065 / +0.073
+     - 0
+     - 0
+     - 407,262 / 156,231 um2, 4 spares taken
