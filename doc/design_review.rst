@@ -716,12 +716,14 @@ was done about each:
        a ``[frozen]`` table against release 1.0.
      - medium
      - The plan says that a fix adds no cell and mends antennas by layer jumps.
-       The start database is to be built from the release commit in a folder
-       of its own, as ``make release-1.0`` does; that target for 1.2 is not
-       written yet.
-     - The fix's sign-off with ``keep`` as in the plan. ``cells_added``
-       must be 0.
-     - open
+       Release 1.3 keeps 1.2's RTL and scripts in the repository, so make
+       builds the start database in the working build, and ``make
+       eco-base-sums`` holds its DEF and GDS sums to 1.2's before the ECO
+       runs. The ECO removes no filler and adds no tie or diode, and its
+       configurations carry their own frozen tables against 1.2.
+     - ``cqm_port-eco``'s frozen check: 0 cells added, removed, resized or
+       moved (run record 022); ``make eco-masks``
+     - fixed in 1.3
    * - SP-13
      - The fix steps miss the statement of work's ECO rules. The frozen
        design's RTL and scripts stay as they are. The RTL change is a patch
