@@ -492,7 +492,8 @@ ci-flow: $(LEVEL_FILES) views check-floorplan test-check-floorplan $(foreach lev
 # partition's configuration, then the top's, whose levels check reads the
 # partition's run, then the project's own checks on the same layouts and on
 # the patched RTL. The layouts of 1.2 are the ECO's start and were signed off
-# in run record 020.
+# in run record 020. The top's configuration reads 1.2's synthesized top,
+# since the top's RTL is unchanged.
 # Every step runs, and the target fails if any failed.
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= $(THREADS)
@@ -504,7 +505,7 @@ SIGNOFF_CHECKS ?= flat-timing clock-report scan-shift xcheck eco-check-final pin
 # which repeat every run of a bench, so they run here with their checks.
 SIGNOFF_BASE_CHECKS ?= eco-bench test-eco-bench eco-proof-base eco-view-compare test-eco-view-compare \
   eco-masks test-eco-masks eco-top-unchanged
-signoff: eco-layout
+signoff: eco-layout $(BUILD)/draba_cqm/synth.v
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \

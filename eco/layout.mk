@@ -48,7 +48,7 @@ eco-layout: eco-base-sums eco-sources
 # two proofs against release 1.2's synthesis and RTL must fail on the scrub's
 # register, which shows that the change is in the layout.
 ECO_PROOF_OUT := $(ECO_BUILD)/proof_base
-eco-proof-base: eco-layout
+eco-proof-base: eco-layout $(BUILD)/cqm_port/synth.v
 	@rm -rf $(ECO_PROOF_OUT)
 	@! $(SIGNOFF) run signoff/cqm_port-eco.toml --only equiv,rtl -j $(THREADS) -D design=designs/cqm_port.json \
 	  -D synth=build/cqm_port/synth.v --out $(ECO_PROOF_OUT) > $(ECO_BUILD)/proof_base.log 2>&1 \
@@ -71,10 +71,11 @@ view_compare = $(PYTHON) scripts/view_compare.py \
   --lef $(call level_lef,cqm_port) $(ECO_BUILD)/cqm_port/views/cqm_port.lef \
   $(foreach corner,$(VIEW_CORNERS),--lib $(corner) $(call level_lib,cqm_port,$(corner)) \
     $(ECO_BUILD)/cqm_port/views/cqm_port_$(corner).lib) --tolerance $(1)
-eco-view-compare: eco-layout
+ECO_BASE_VIEWS := $(call level_lef,cqm_port) $(foreach corner,$(VIEW_CORNERS),$(call level_lib,cqm_port,$(corner)))
+eco-view-compare: eco-layout $(ECO_BASE_VIEWS)
 	@$(call view_compare,$(ECO_VIEW_TOLERANCE))
 
-test-eco-view-compare: eco-layout
+test-eco-view-compare: eco-layout $(ECO_BASE_VIEWS)
 	@! $(call view_compare,0.001) > $(ECO_BUILD)/view_compare_tight.txt
 	@grep -q "view-compare: FAIL" $(ECO_BUILD)/view_compare_tight.txt
 	@echo "ok   view-compare fails at 1 ps: $$(tail -1 $(ECO_BUILD)/view_compare_tight.txt)"
