@@ -332,3 +332,12 @@ to global route use estimated wires; later ones use extracted parasitics.
      - 0
      - 0
      - 407,262 / 156,231 um2, 4 spares taken
+   * - 023
+     - both
+     - release run of 6b9c343: cqm_port-eco SIGNOFF PASS at --release (28 / 30, 18 / 20, coverage 100%); draba_cqm-eco SIGNOFF OPEN, and FAIL at --release on its frozen check and cell goals only (tool: rows); 27 / 30 and 18 / 20; hand-off of 28 files
+     - +0.047 / +0.289
+     - 0
+     - +0.065 / +0.073
+     - 0
+     - 0
+     - unchanged from 022
