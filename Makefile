@@ -488,32 +488,24 @@ LEVEL_FILES := $(foreach level,$(LEVELS),$(foreach file,synth.v placed.def final
 ci-flow: $(LEVEL_FILES) views check-floorplan test-check-floorplan $(foreach level,$(LEVELS),$(level).equivalence) images \
   pin-order test-pin-order flat-equivalence test-flat-netlist test-spare-report
 
-# Release 1.3 is signed off on the ECO's layouts (eco/layout.mk): the
-# partition's configuration, then the top's, whose levels check reads the
-# partition's run, then the project's own checks on the same layouts and on
-# the patched RTL. The layouts of 1.2 are the ECO's start and were signed off
-# in run record 020. The top's configuration reads 1.2's synthesized top,
-# since the top's RTL is unchanged.
+# Both levels are signed off on their own layouts: the partition's
+# configuration, then the top's, whose levels check reads the partition's run,
+# then the project's own checks on the same layouts. The frozen check and the
+# power goal read release 1.0's layouts, rebuilt from its commit. Release 1.3's
+# ECO (eco/) is not part of this target; it runs at commit 91c29e6.
 # Every step runs, and the target fails if any failed.
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS ?= cqm_port-eco draba_cqm-eco
-SIGNOFF_CHECKS ?= flat-timing clock-report scan-shift xcheck eco-check-final pin-order flat-equivalence \
-  fill-timing spare-report test-eco-spare-report
-# The ECO's own runs take about 30 s each, too long for sign-off's mutants,
-# which repeat every run of a bench, so they run here with their checks.
-SIGNOFF_BASE_CHECKS ?= eco-bench test-eco-bench eco-proof-base eco-view-compare test-eco-view-compare \
-  eco-masks test-eco-masks eco-top-unchanged
-signoff: eco-layout $(BUILD)/draba_cqm/synth.v
+SIGNOFF_CONFIGS ?= cqm_port draba_cqm
+SIGNOFF_CHECKS ?= flat-timing clock-report scan-shift xcheck check-floorplan pin-order flat-equivalence \
+  fill-timing spare-report test-spare-report
+signoff: $(LEVEL_FILES) views release-1.0
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(ECO_MAKE) $$check || { echo "signoff: own check $$check FAILED"; status=1; }; \
-	done; \
-	for check in $(SIGNOFF_BASE_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: own check $$check FAILED"; status=1; }; \
 	done; \
 	exit $$status

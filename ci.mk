@@ -12,14 +12,19 @@ CI_OUT := $(BUILD)/ci
 CI_JOBS ?= $(THREADS)
 SIGNOFF ?= signoff
 
-.PHONY: ci ci-model ci-formal ci-function ci-bench-mutants ci-crowded-bucket ci-candidate ci-rtl-equivalence ci-reset-start ci-eco ci-early
+.PHONY: ci ci-model ci-formal ci-function ci-bench ci-bench-mutants ci-crowded-bucket ci-candidate ci-rtl-equivalence ci-reset-start ci-early
 
-ci: ci-model ci-formal ci-function ci-bench-mutants ci-crowded-bucket ci-candidate ci-rtl-equivalence ci-reset-start ci-eco ci-flow ci-early
+ci: ci-model ci-formal ci-function ci-bench ci-bench-mutants ci-crowded-bucket ci-candidate ci-rtl-equivalence ci-reset-start ci-flow ci-early
 
 ci-model:
 	$(PYTHON) tests/model/test_cqm_model.py
 
 ci-formal: formal
+
+# Every run of the testbench, those that sign-off's bench leaves out for their
+# length included.
+ci-bench:
+	$(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_DIR=$(CI_OUT)/bench BENCH_JOBS=$(THREADS)
 
 ci-rtl-equivalence: rtl-equivalence test-rtl-equivalence
 
@@ -30,10 +35,6 @@ ci-crowded-bucket: crowded-bucket test-crowded-bucket
 # The scrub starvation run fails on the RTL as it stands (R6-1), so it is
 # not part of the landing checks.
 ci-candidate: candidate-bench candidate-mutants test-candidate-mutants
-
-# The scrub ECO's testbench on its patched RTL, and its scrub runs against
-# release 1.2's RTL and a scrub that retries a held-off queue.
-ci-eco: eco-bench test-eco-bench
 
 ci-reset-start:
 	$(MAKE) -f tools/sim.mk sim-reset-start
