@@ -301,7 +301,24 @@ Clocks
 Insertion is counted from the pin to each register, midway between the early
 and the late arrival, in flat timing. ``clk`` and ``pclk`` are asynchronous.
 Every crossing between them is a four-phase request and acknowledge through
-two-flop synchronizers, so the chip may skew the two clocks freely.
+two-flop synchronizers, so the chip may skew the two clocks freely, with one
+limit on their ratio. Two ``pclk`` periods must exceed three ``clk`` periods
+plus 7.0 ns, or an APB access that starts in the first ``pclk`` cycles after
+``rst_n`` rises may never complete. With ``clk`` at 133.93 MHz, ``pclk`` may
+therefore run at up to 68 MHz (14.7 ns).
+
+The limit comes from ``cqm_apb``. The APB side can raise its request at the
+third ``pclk`` edge after ``rst_n`` reaches its reset synchronizer there. The
+core's request synchronizer and its edge detect reset to 1, and the
+synchronizer first samples the request at the third ``clk`` edge after
+``rst_n`` reaches the core's reset synchronizer, or at the fourth if that
+synchronizer's first stage goes metastable, which is at most three ``clk``
+periods after the arrival in either case. If that sample already sees the
+request high, the core never sees it rise. The two arrivals of ``rst_n`` differ
+by at most 7.0 ns, the bound of the constraints below. Since the clocks are
+asynchronous, their insertion delays do not enter. At the rated clocks (20 ns
+and 7.466 ns) the request rises at least 10.6 ns after the core's first
+sample.
 
 Resets
 ------

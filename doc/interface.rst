@@ -169,7 +169,11 @@ falls by one for each release. A credit that arrives while the count is 15 is
 lost, and a credit and a release in the same cycle leave the count unchanged.
 A release leaves only while the count is above zero, so releases wait, in
 order, while the count is zero. A waiting release leaves at most 10 edges
-after the edge that samples its credit pulse.
+after the edge that samples its credit pulse, unless the wheel has stopped
+meanwhile. It then leaves once the wheel, catching up at one slot per cycle,
+reaches its slot. Every pop needs credit, lap passes included, so while the
+count is zero the wheel stops at every occupied bucket, one that holds only
+lapped queues included.
 
 The scheduler grants the first credits. After every core reset it empties its
 release buffer, waits until it sees ``evtN_ready`` = 1, and then pulses
@@ -267,8 +271,9 @@ registered at or before that edge, modulo 2^16). With ``L16 = 16 * length``:
      bucket with the smaller wait ``W`` (committed on a tie);
    * yellow: excess;
    * committed only: committed;
-   * unshaped: no bucket, no refill, no charge, ``D = 0``, grade 3, and the
-     queue state is not changed.
+   * unshaped: no bucket, no refill, no charge, ``D = 0`` and grade 3. C, E,
+     last and the aged flag are not changed; a link event still links the
+     queue and sets its linked flag.
 
 4. Wait of a bucket with credit ``X``, rate ``r`` and inverse ``inv``:
    ``W = 0`` if ``X >= L16``; infinite if ``r = 0``; else
@@ -502,8 +507,13 @@ in the table, and writes to it or to a read-only register, end with
      - 0
      - dropped events on port N
 
+Bits that the table does not name (``SLOT_PERIOD`` 31:16, ``TABLE_CTRL`` 15:9
+and 31:18) read as 0, and writes to them have no effect.
+
 A write to ``TABLE_CTRL`` with command 1 writes ``TABLE_DATA*`` into the
-entry; with command 2 it reads the entry into ``TABLE_DATA*``. The table
+entry; with command 2 it reads the entry into ``TABLE_DATA*``. A map read
+loads ``TABLE_DATA0`` and leaves ``TABLE_DATA1`` to ``TABLE_DATA3`` unchanged.
+A ``TABLE_CTRL`` write with ``pstrb[2]`` = 0 gives no command. The table
 access takes place before the APB write completes. It takes the table's
 memory from the event pipeline for one cycle. The tables are not cleared by
 any reset, so software writes every entry that it uses after power-up.
@@ -538,8 +548,10 @@ reset. ``evtN_ready`` stays 0 until the partition has cleared its state after
 ``rst_n``. ``relN_credit`` is ignored while the core is in reset. While
 ``presetn`` is 0, ``psel`` is ignored and ``pready`` and ``pslverr`` are 0.
 
-An APB access that starts while the core is in reset, or that is under way
-when ``rst_n`` falls, ends with ``pslverr`` = 1. A register write that the
+The APB side keeps a copy of the core reset that falls with ``rst_n`` and
+rises two ``pclk`` edges after it. An APB access whose access phase comes
+before that copy rises, or that is under way when ``rst_n`` falls, ends with
+``pslverr`` = 1. A register write that the
 core had already made is cleared by the reset. A table write that the core had
 already made stays, because the tables are not reset. When ``presetn`` falls during
 an access, the access is abandoned. If its request had already reached the
