@@ -182,8 +182,10 @@ FILL_METAL_SIZES = 5.0 3.8 2.8 2.3 1.8 1.35 1.0
 # writes), over and under their wires (FILL_GUARD_NEIGHBOUR beyond their
 # edges), and FILL_GUARD_SPACE from them on their own layer. Fill over and
 # under a wire is what cost the slack: a wider space on the wire's own layer
-# bought nothing more (run record 013).
-FILL_GUARD_SLACK = 0.3
+# bought nothing more (run record 013). At the top the list takes 0.6 ns: the
+# fill's own 0.3 ns and the 0.3 ns by which flat timing reads the APB read
+# path worse than the top's own timing (run record 022).
+FILL_GUARD_SLACK = 0.6
 FILL_GUARD_SPACE = 0.42
 # The fill also keeps 1 um beyond the edges of those wires on the layers over
 # and under them: with none it took 0.44 ns from the APB read path, whose
