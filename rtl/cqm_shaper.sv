@@ -161,6 +161,7 @@ module cqm_shaper
   logic [1:0] depart_grade;
   logic [15:0] depart_delta;
   logic [SLOT_BITS-1:0] depart_snap;
+  logic   depart_beyond;
 
   logic   divide_valid;
   logic [QUEUE_WIDTH-1:0] divide_queue;
@@ -490,10 +491,8 @@ module cqm_shaper
 
   // Wheel slot of the bucket choice. An event without delay is measured against the wheel's slot
   // after its departure step. A delayed event reaches that step later, so we step back over the
-  // wheel's advances of its delay. From its tap on, the drain is held at a slot no later than that
-  // one, so that it cannot pass it first. An event that waited more than seven edges has its
-  // choice edge before the tap, and a drain that had already passed the slot there is taken
-  // instead.
+  // wheel's advances of its delay. An event that waited more than seven edges has its choice edge
+  // before the tap, and a drain that had already passed the slot there is taken instead.
   logic [6:0] advance_history;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -520,48 +519,113 @@ module cqm_shaper
   assign tap_back = (SLOT_BITS'(tap_advances) > wheel_lag) ? 3'(wheel_lag) : tap_advances;
   assign tap_slot = (wheel_slot >= SLOT_BITS'(tap_back)) ? wheel_slot - SLOT_BITS'(tap_back) : wheel_slot + SLOT_BITS'(SLOTS) - SLOT_BITS'(tap_back);
 
-  // One lane from the tap to the elapse step, one from the product step to the departure step
+  // Drain holds of a delayed event, one lane from the tap to the elapse step and one from the
+  // product step to one edge past the wait step. Until its bucket is known, the event holds the
+  // drain at its choice slot from the edge at which the wheel stands there. A lane loads that slot
+  // from cur_next one edge before, counting down the edges to it from the tap, so the hold is
+  // never behind the drain. An event that waited six edges or more takes its slot at the tap.
   logic   early_delayed;
+  logic   early_armed;
+  logic [2:0] early_count;
   logic [2:0] early_back;
   logic [SLOT_BITS-1:0] early_slot;
   logic   late_delayed;
+  logic   late_armed;
   logic   late_settle;
+  logic [2:0] late_count;
   logic [2:0] late_back;
   logic [SLOT_BITS-1:0] late_slot;
+  logic   early_step;
+  logic   early_load;
+  logic   late_step;
+  logic   late_load;
+
+  assign early_step = early_delayed && !early_armed && (read_valid || state_valid);
+  assign early_load = early_step && early_count == '0;
+  assign late_step = late_delayed && !late_armed && (product_valid || refill_valid);
+  assign late_load = late_step && late_count == '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       early_delayed <= 1'b0;
+      early_armed <= 1'b0;
       late_delayed <= 1'b0;
+      late_armed <= 1'b0;
       late_settle <= 1'b0;
     end else begin
       if (event_valid) begin
         early_delayed <= event_delay != '0;
+        early_armed <= event_delay >= 4'd6;
+      end else if (early_load) begin
+        early_armed <= 1'b1;
       end
       if (elapse_valid) begin
         late_delayed <= early_delayed;
+        late_armed <= early_armed || (early_delayed && early_count == '0);
+      end else if (late_load) begin
+        late_armed <= 1'b1;
       end
       late_settle <= late_delayed && wait_valid;
     end
   end
 
   logic early_clk;
+  logic early_slot_clk;
+  logic late_clk;
+  logic late_slot_clk;
 
   cqm_clock_gate u_early_gate (
     .clk         (clk),
-    .enable      (event_valid),
+    .enable      (event_valid || early_step),
     .test_enable (scan_en),
     .gated_clk   (early_clk)
   );
 
+  cqm_clock_gate u_early_slot_gate (
+    .clk         (clk),
+    .enable      (event_valid || early_load),
+    .test_enable (scan_en),
+    .gated_clk   (early_slot_clk)
+  );
+
+  cqm_clock_gate u_late_gate (
+    .clk         (clk),
+    .enable      (elapse_valid || late_step),
+    .test_enable (scan_en),
+    .gated_clk   (late_clk)
+  );
+
+  cqm_clock_gate u_late_slot_gate (
+    .clk         (clk),
+    .enable      (elapse_valid || late_load),
+    .test_enable (scan_en),
+    .gated_clk   (late_slot_clk)
+  );
+
   always_ff @(posedge early_clk) begin
-    early_back <= tap_back;
-    early_slot <= tap_slot;
+    if (event_valid) begin
+      early_count <= 3'(4'd5 - event_delay);
+      early_back <= tap_back;
+    end else begin
+      early_count <= early_count - 1'b1;
+    end
   end
 
-  always_ff @(posedge product_clk) begin
-    late_back <= early_back;
-    late_slot <= early_slot;
+  always_ff @(posedge early_slot_clk) begin
+    early_slot <= (event_valid && event_delay >= 4'd7) ? tap_slot : cur_next;
+  end
+
+  always_ff @(posedge late_clk) begin
+    if (elapse_valid) begin
+      late_count <= early_count - 1'b1;
+      late_back <= early_back;
+    end else begin
+      late_count <= late_count - 1'b1;
+    end
+  end
+
+  always_ff @(posedge late_slot_clk) begin
+    late_slot <= (elapse_valid && (early_armed || !early_delayed)) ? early_slot : cur_next;
   end
 
   logic [2:0] choice_advances;
@@ -613,6 +677,16 @@ module cqm_shaper
   assign distance = $signed({2'b0, departure}) + ((&behind[15:4]) ? $signed({2'b11, behind}) : $signed({2'b00, behind}));
   assign delta = (distance < 0) ? '0 : (distance > 18'(DELTA_MAX)) ? 16'(DELTA_MAX) : distance[15:0];
 
+  // Drain hold from the departure step on. Within a lap the bucket is the departure slot's own,
+  // since the wheel's slot is its slot time modulo SLOTS. A lapped bucket is known only after
+  // the division, so the choice slot stands in for it, and a departure already due takes the
+  // choice slot itself.
+  logic [SLOT_BITS-1:0] target_slot;
+  logic   beyond_lap;
+
+  assign target_slot = SLOT_BITS'(wait_now + departure);
+  assign beyond_lap = distance < 0 || distance >= 18'(LAP_LENGTH);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       depart_valid <= 1'b0;
@@ -651,6 +725,7 @@ module cqm_shaper
     depart_grade <= !shaped ? GRADE_UNSHAPED : clamped ? GRADE_CLAMPED : use_excess ? GRADE_EXCESS : GRADE_COMMITTED;
     depart_delta <= delta;
     depart_snap <= choice_slot;
+    depart_beyond <= beyond_lap;
   end
 
   always_ff @(posedge record_clk) begin
@@ -699,19 +774,51 @@ module cqm_shaper
   assign insert_laps = divide_laps;
   assign insert_bucket = (bucket_sum >= (SLOT_BITS + 1)'(SLOTS)) ? SLOT_BITS'(bucket_sum - (SLOT_BITS + 1)'(SLOTS)) : SLOT_BITS'(bucket_sum);
 
-  // The drain may not pass the slot that a departure in flight was measured from
-  assign hold_valid[0] = depart_valid;
-  assign hold_slot[0] = depart_snap;
-  assign hold_valid[1] = divide_valid;
-  assign hold_slot[1] = divide_snap;
-  assign hold_valid[2] = early_delayed && (read_valid || state_valid || elapse_valid);
+  // Bucket hold of the departure and division steps. The register takes the departure slot's
+  // bucket at the wait step and the choice slot at the departure step if that stands in, so that
+  // every hold slot comes straight from a register.
+  logic [SLOT_BITS-1:0] bucket_hold;
+  logic bucket_clk;
+
+  cqm_clock_gate u_bucket_gate (
+    .clk         (clk),
+    .enable      (wait_valid || (depart_valid && depart_beyond)),
+    .test_enable (scan_en),
+    .gated_clk   (bucket_clk)
+  );
+
+  always_ff @(posedge bucket_clk) begin
+    bucket_hold <= wait_valid ? target_slot : depart_snap;
+  end
+
+  // Drain holds: the bucket of an insertion in flight, or its choice slot until that is known
+  assign hold_valid[0] = (depart_valid && !depart_beyond) || divide_valid;
+  assign hold_slot[0] = bucket_hold;
+  assign hold_valid[1] = depart_valid && depart_beyond;
+  assign hold_slot[1] = depart_snap;
+  assign hold_valid[2] = early_armed && (read_valid || state_valid || elapse_valid);
   assign hold_slot[2] = early_slot;
   // A port's next event can tap eight cycles after this one (a table access
   // took one of its turns), so the hold lasts one cycle past the wait step.
-  assign hold_valid[3] = late_delayed && (product_valid || refill_valid || wait_valid) || late_settle;
+  assign hold_valid[3] = late_armed && (product_valid || refill_valid || wait_valid) || late_settle;
   assign hold_slot[3] = late_slot;
   assign hold_valid[4] = event_valid && event_delay >= 4'd7;
   assign hold_slot[4] = drain_slot;
+
+  // The checks start with the first reset, because the state before it is unknown or random.
+  // Nothing else reads this flag, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end else begin
+      checks_armed <= checks_armed;
+    end
+  end
+
+  // A delayed event holds the drain at its choice slot before the choice is made
+  assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) wait_valid && wait_delay != '0 |-> late_armed && late_slot == choice_slot);
 
   // Flag arrays: a new link wins over a release clear, an update wins over the scrub. Each group
   // of 16 queues has its own gates, opened for any operation on a queue of the group, and every
