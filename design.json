@@ -68,7 +68,8 @@
       "+test=registers",
       "+test=resets",
       "+test=apb_reset_sweep",
-      "+test=reset_random"
+      "+test=reset_random",
+      "+test=catch_up"
     ]
   },
   "spec": "doc/interface.rst",

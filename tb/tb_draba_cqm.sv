@@ -502,6 +502,7 @@ module tb_draba_cqm;
   longint    sched_pulse_edges [PORTS][$];
   int        next_tag = 1;
   int        release_log [PORTS][$];
+  longint    release_edge [PORTS][QUEUES];
   longint    credit_ok_since [PORTS];
   bit        stuck_reported [PORTS];
   bit        reset_applied = 1'b0;
@@ -556,6 +557,8 @@ module tb_draba_cqm;
       sched_delay[port].delete();
       sched_pulse_edges[port].delete();
       release_log[port].delete();
+      for (int queue = 0; queue < QUEUES; queue++)
+        release_edge[port][queue] = -1;
     end
     core_reset_count++;
     core_reset_pending = 1'b1;
@@ -879,6 +882,7 @@ module tb_draba_cqm;
     last_released_due[port] = max2(last_released_due[port], entry.due);
     stuck_reported[port] = 1'b0;
     release_log[port].push_back(queue);
+    release_edge[port][queue] = edge_now;
     if (sched_auto[port])
       sched_delay[port].push_back(1 + $urandom_range(0, 5));
   endfunction
@@ -2209,12 +2213,134 @@ module tb_draba_cqm;
       cycles(20);
     end
 
+    in_flight_sweep();
+
     for (int port = 0; port < PORTS; port++) begin
       if (tick_latency_count[port] == 0 || event_latency_count[port] == 0)
         fail($sformatf("port %0d: latency not measured", port));
     end
     $display("FIGURE event_latency_cycles %0d", event_latency_max - LINK_TO_RELEASE + 1);
     $display("FIGURE release_latency_cycles %0d", tick_latency_max);
+    expect_counters();
+  endtask
+
+  // A queue alone in its slot leaves seven edges after the tick while further links of its port
+  // are in flight. Queue A has D = 4. A second queue with D = 30 is accepted from 17 edges before
+  // A's tick to 7 after it, alone or with a third one with D = 40 on the next edge, which waits
+  // in the event buffer. Both go to later slots. The cases step seven slots apart and rotate over
+  // the ports, so the later queues of one case never share a slot with another case's A.
+  task automatic in_flight_sweep();
+    longint slot;
+    longint accept_edge;
+    longint tick;
+    int     port;
+    int     queue;
+    int     late;
+    int     cases;
+
+    start(SLOT_PERIOD_RESET);
+    wait_ready();
+    cycles(40);
+    slot = slot_now + 8;
+    queue = 0;
+    cases = 0;
+    late = 0;
+    for (int behind = 0; behind < 2; behind++) begin
+      for (int offset = -17; offset <= 7; offset++) begin
+        port = cases % PORTS;
+        accept_edge = tick_of(slot - 4) + 10;
+        send_at(port, event_word(TYPE_LINK, COLOR_GREEN, 4, queue), accept_edge);
+        tick = tick_of(slot);
+        void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 30, 20 + queue), tick + offset));
+        if (behind == 1)
+          void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 40, 40 + queue), tick + offset + 1));
+        until_edge(tick + TICK_TO_RELEASE + 20);
+        if (release_edge[port][queue] != tick + TICK_TO_RELEASE) begin
+          late++;
+          fail($sformatf("port %0d: queue %0d due in slot %0d left at edge %0d, tick at %0d, %0s at %0d", port,
+                         queue, slot, release_edge[port][queue], tick, behind == 1 ? "two links accepted from" :
+                         "a link accepted", tick + offset));
+        end
+        if (release_edge[port][queue] >= 0) begin
+          tick_latency_max = max2(tick_latency_max, release_edge[port][queue] - tick);
+          tick_latency_count[port]++;
+        end
+        queue = (queue + 1) % 20;
+        slot += 7;
+        cases++;
+      end
+    end
+    wait_drained(6000);
+    $display("in-flight sweep: %0d of %0d cases late", late, cases);
+  endtask
+
+  // -------------------------------------------------------------- catch_up
+  // Links made while the wheel catches up after a credit hold. Every port holds one due queue
+  // without credit until its wheel has stopped and owes slots, then takes 15 credits, and in one
+  // cycle every port is offered a new link with D = 0. Port 0 issues it at once and ports 1 to 3
+  // after one to three edges in their event buffers. The cycle is swept from well before the
+  // catch-up to after it. A new link leaves after the held queue and, at the latest, when the
+  // event path allows or the catching-up wheel reaches its slot, whichever is later.
+  task automatic catch_up_case(int hold_slots, int offset, ref int late);
+    longint link_slot;
+    longint credit_edge;
+    longint offer_edge;
+    longint owed;
+    longint reach;
+    longint bound;
+    longint accept [PORTS];
+    longint now [PORTS];
+
+    start(8, 1'b0);
+    wait_ready();
+    cycles(20);
+    for (int port = 0; port < PORTS; port++)
+      void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 0, 0)));
+    wait_offers_taken();
+    link_slot = slot_now;
+    credit_edge = tick_of(link_slot + hold_slots);
+    offer_edge = credit_edge + offset;
+    for (int port = 0; port < PORTS; port++)
+      void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 0, 1), offer_edge));
+    until_edge(credit_edge);
+    owed = slot_now - (link_slot + LAG_MAX);
+    for (int port = 0; port < PORTS; port++)
+      sched_owed[port] += CREDIT_COUNT_MAX;
+    for (int port = 0; port < PORTS; port++) begin
+      accept[port] = offer_edge;
+      now[port] = now_for_accept(offer_edge);
+    end
+    wait_drained(3000);
+
+    for (int port = 0; port < PORTS; port++) begin
+      // the held queue leaves first, and the wheel then moves one slot a cycle
+      reach = release_edge[port][0] + (now[port] - (link_slot + LAG_MAX)) + 1;
+      bound = max2(accept[port] + EVENT_TO_RELEASE + ARBITRATION_SLACK, reach + TICK_TO_RELEASE) + 2;
+      if (release_edge[port][1] < release_edge[port][0] || release_edge[port][1] > bound) begin
+        late++;
+        fail($sformatf("port %0d: link accepted at edge %0d for slot %0d left at edge %0d, held queue at %0d, %0d slots owed at the credit (edge %0d), latest edge %0d",
+                       port, accept[port], now[port], release_edge[port][1], release_edge[port][0], owed, credit_edge, bound));
+      end else if (trace) begin
+        $display("catch-up port %0d: link at %0d left at %0d, held queue at %0d, latest %0d", port, accept[port],
+                 release_edge[port][1], release_edge[port][0], bound);
+      end
+    end
+  endtask
+
+  task automatic test_catch_up();
+    int late;
+    int cases;
+    start(8, 1'b0);
+    write_rate_profile(1, 16, 0, 0, 0);
+    map_queues(0, 255, 1);
+    late = 0;
+    cases = 0;
+    for (int hold_slots = 18; hold_slots <= 34; hold_slots += 4)
+      for (int offset = -24; offset <= hold_slots; offset++) begin
+        catch_up_case(hold_slots, offset, late);
+        cases++;
+      end
+    $display("catch-up: %0d links of %0d cases late", late, cases);
     expect_counters();
   endtask
 
@@ -4544,6 +4670,7 @@ module tb_draba_cqm;
       "scrub_dropped": test_scrub_dropped();
       "scrub_duplicate": test_scrub_duplicate();
       "scrub_full_rate": test_scrub_full_rate();
+      "catch_up": test_catch_up();
       default: fail($sformatf("unknown test %s", name));
     endcase
     cycles(20);
