@@ -214,7 +214,8 @@ The latency figures that the testbench checks, and how the link latency is
 measured from the pins, are in *Draba-CQM interface*, section Latency. In
 short, we link at edge 12 or 13 against the specification's bound of 14, and
 release at edge 7 against 8, at every partition, because the bus reaches
-each partition within one cycle.
+each partition within one cycle. A link that waited in the event buffer can
+hold a due slot for up to four more edges (section In-flight insertions).
 
 SRAM read timing
 ~~~~~~~~~~~~~~~~
@@ -396,7 +397,9 @@ all four ports are offered events back to back.
 
 Such an event reaches its tap after the wheel may have moved on, so the shaper
 relies on the drain still being held at the old slot. The event that its port
-issued before holds it until one cycle after that event's wait step.
+issued before holds it until one cycle after that event's wait step (section
+In-flight insertions). Since the new event was accepted after that one, its
+choice slot is never earlier than the one held.
 ``make formal`` also proves that an event that waited more than seven edges
 issues at most eight cycles after its port's last issue, and that this
 earlier event waited too, so the hold has not ended when the new event taps.
@@ -481,6 +484,47 @@ Without this rule, a queue with ``D`` = 0 could choose bucket ``c``, a tick
 could move the current slot to ``c + 1``, and the search, finding no bit in
 ``c`` yet, could move the drain past it. The queue would then wait a whole
 wheel turn.
+
+The shaper enforces the rule with drain holds. The search takes a held slot
+like an occupied one, so the drain stops at the slot and pops whatever is due
+before it. Every hold slot comes straight from a register, because the search
+is one of the partition's longest paths.
+
+.. list-table:: Drain holds of one event
+   :header-rows: 1
+
+   * - Edges (from the tap)
+     - Hold slot
+   * - tap, if the event waited seven edges or more
+     - the drain pointer
+   * - from the edge at which the wheel stands at the choice slot to one edge
+       past the wait step, if the event waited
+     - the choice slot
+   * - departure and division steps, if the event links
+     - the bucket of ``T``, or the choice slot for a lapped or already due
+       departure
+   * - first insertion step (relink engine)
+     - the bucket
+
+The bucket of a departure within one lap of the choice slot is ``T mod
+SLOTS``, because the current slot is ``cur_time mod SLOTS``. The wait step
+registers it next to the departure, so an event without delay holds exactly
+its own bucket from the first edge at which the drain could pass it. A queue
+due in an earlier slot is popped meanwhile. A lapped bucket is known only
+after the division, so a lapped departure holds at its choice slot for those
+two edges.
+
+An event that waited ``w`` edges chooses against the wheel as it stood at its
+acceptance, which is ``w`` edges before its wait step. From the edge at which
+the wheel stands at that slot, the lane loads it from ``cur_next`` one edge
+earlier, so the hold is never behind the drain, also while the wheel catches
+up at one slot per cycle. Until the departure is known, the choice slot is
+the lowest bucket that the event can take, and a queue due in the next slot
+waits for it. For example, with ``SLOT_PERIOD`` = 64, a link that waits three
+edges behind another link of its port and is accepted 7 to 10 edges before
+the tick of slot ``s`` holds slot ``s - 1``, so a queue alone in slot ``s``
+leaves 1 to 4 edges after ``t(s) + 7``. The hold past the wait step is the one
+that a later event of the port needs (section Pipelines).
 
 Flags and credits
 ~~~~~~~~~~~~~~~~~
