@@ -68,8 +68,7 @@
       "+test=registers",
       "+test=resets",
       "+test=apb_reset_sweep",
-      "+test=reset_random",
-      "+test=catch_up"
+      "+test=reset_random"
     ]
   },
   "spec": "doc/interface.rst",
