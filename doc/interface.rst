@@ -398,7 +398,11 @@ link to the release, and the one extra edge of a bucket that already holds
 queues is added to give the bound's figure (13).
 
 The tick for slot ``k`` is registered at edge ``t(k)`` (below); a queue with
-departure slot ``T`` leaves at ``t(T) + 7`` when nothing is ahead of it.
+departure slot ``T`` leaves at ``t(T) + 7`` when nothing is ahead of it. The
+one exception is a link of the same port that waited in the event buffer and
+whose departure is not yet known when the tick of ``T`` comes: if that tick
+comes in the link's product step or one edge past its wait step, the queue
+leaves at ``t(T) + 8``, within the bound.
 
 Queues ahead of it hold it back. The release pipeline pops one queue at a
 time, at most every second edge. A queue that sits alone in its bucket takes

@@ -215,7 +215,7 @@ measured from the pins, are in *Draba-CQM interface*, section Latency. In
 short, we link at edge 12 or 13 against the specification's bound of 14, and
 release at edge 7 against 8, at every partition, because the bus reaches
 each partition within one cycle. A link that waited in the event buffer can
-hold a due slot for up to four more edges (section In-flight insertions).
+hold a due slot for one more edge (section In-flight insertions).
 
 SRAM read timing
 ~~~~~~~~~~~~~~~~
@@ -497,8 +497,13 @@ is one of the partition's longest paths.
      - Hold slot
    * - tap, if the event waited seven edges or more
      - the drain pointer
-   * - from the edge at which the wheel stands at the choice slot to one edge
-       past the wait step, if the event waited
+   * - from the edge at which the wheel stands at the choice slot to the
+       product step, if the event waited
+     - the choice slot
+   * - refill and wait steps, if the event waited
+     - the choice slot, or the slot after it for a link that cannot leave in
+       its choice slot
+   * - one edge past the wait step, if the event waited
      - the choice slot
    * - departure and division steps, if the event links
      - the bucket of ``T``, or the choice slot for a lapped or already due
@@ -518,13 +523,23 @@ An event that waited ``w`` edges chooses against the wheel as it stood at its
 acceptance, which is ``w`` edges before its wait step. From the edge at which
 the wheel stands at that slot, the lane loads it from ``cur_next`` one edge
 earlier, so the hold is never behind the drain, also while the wheel catches
-up at one slot per cycle. Until the departure is known, the choice slot is
-the lowest bucket that the event can take, and a queue due in the next slot
-waits for it. For example, with ``SLOT_PERIOD`` = 64, a link that waits three
-edges behind another link of its port and is accepted 7 to 10 edges before
-the tick of slot ``s`` holds slot ``s - 1``, so a queue alone in slot ``s``
-leaves 1 to 4 edges after ``t(s) + 7``. The hold past the wait step is the one
-that a later event of the port needs (section Pipelines).
+up at one slot per cycle. Until the refill, the choice slot is the lowest
+bucket that the event can take, and a queue due in the next slot waits for it.
+The refill tells whether the chosen bucket has credit for the length. If it
+has none, ``D`` is at least 1 and the bucket lies after the choice slot, so
+from the refill step the lane holds the slot after it. Events that link
+nothing keep the choice slot, because a later event of the port that waited
+long relies on their hold, and so does an event that waited seven edges or
+more, whose choice slot is only a bound. The hold one edge past the wait step
+is the one that such a later event needs (section Pipelines). It stays at the
+choice slot, whatever the refill showed, on the departure step's second lane.
+
+So a queue alone in slot ``s`` can still leave one edge after ``t(s) + 7``.
+With ``SLOT_PERIOD`` = 64, a link that waits three edges behind another link
+of its port, accepted so that the tick of ``s`` comes in its product step or
+one edge past its wait step, holds slot ``s - 1`` at that edge. The testbench
+run ``in_flight`` counts these cases (2 of its 50), and the latency run counts
+them in its release figure of 8 edges.
 
 Flags and credits
 ~~~~~~~~~~~~~~~~~

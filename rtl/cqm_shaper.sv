@@ -147,6 +147,7 @@ module cqm_shaper
   logic [TIME_WIDTH-1:0] wait_now;
   logic   wait_writes;
   logic   wait_insert;
+  logic   wait_later;
   logic   wait_committed_ok;
   logic   wait_excess_ok;
   logic [WAIT_BITS:0] wait_committed;
@@ -160,6 +161,7 @@ module cqm_shaper
   logic [QUEUE_WIDTH-1:0] depart_queue;
   logic [1:0] depart_grade;
   logic [15:0] depart_delta;
+  logic   depart_ahead;
   logic [SLOT_BITS-1:0] depart_snap;
   logic   depart_beyond;
 
@@ -420,6 +422,7 @@ module cqm_shaper
     refill_now <= product_now;
     refill_writes <= (is_charge || (is_link && !duplicate)) && !unshaped;
     refill_insert <= is_link && !duplicate;
+    refill_later <= product_later;
     refill_length16 <= {product_event.length, 4'b0};
     refill_committed <= committed_refilled;
     refill_excess <= excess_refilled;
@@ -479,6 +482,7 @@ module cqm_shaper
     wait_now <= refill_now;
     wait_writes <= refill_writes;
     wait_insert <= refill_insert;
+    wait_later <= refill_later;
     wait_committed_ok <= refill_committed_ok;
     wait_excess_ok <= refill_excess_ok;
     wait_committed <= {!refill_committed_ok && cir == '0, committed_wait_product[45:20]};
@@ -545,6 +549,42 @@ module cqm_shaper
   assign late_step = late_delayed && !late_armed && (product_valid || refill_valid);
   assign late_load = late_step && late_count == '0;
 
+  // The refill tells whether a link can leave in its choice slot. One that cannot moves the late
+  // lane's hold from the refill step to the slot after its slot time, so that a slot that comes
+  // due meanwhile is popped at once. An event that waited seven edges or more
+  // keeps its hold, since its choice slot is only a bound.
+  logic   product_later;
+  logic   refill_later;
+  logic   late_shift;
+
+  always_comb begin
+    case (product_event.color)
+      COLOR_GREEN: product_later = committed_need > 0 && excess_need > 0;
+      COLOR_YELLOW: product_later = excess_need > 0;
+      COLOR_COMMITTED: product_later = committed_need > 0;
+      default: product_later = 1'b0;
+    endcase
+    if (!is_link || duplicate) begin
+      product_later = 1'b0;
+    end
+    if (product_delay >= 4'd7) begin
+      product_later = 1'b0;
+    end
+  end
+
+  assign late_shift = product_valid && late_armed && product_later;
+
+  // Such a link departs at least one slot after its slot time, which lies at the choice slot or,
+  // by the edge between a tick and the wheel's advance, one slot before it. In the first case its
+  // bucket lies after the choice slot, and the hold moves there.
+  logic [SLOT_BITS-1:0] later_slot;
+  logic [SLOT_BITS-1:0] late_base;
+  logic   late_move;
+
+  assign later_slot = SLOT_BITS'((product_valid ? product_now : refill_now) + 1'b1);
+  assign late_base = late_load ? cur_next : late_slot;
+  assign late_move = product_valid ? product_later : refill_later;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       early_delayed <= 1'b0;
@@ -597,7 +637,7 @@ module cqm_shaper
 
   cqm_clock_gate u_late_slot_gate (
     .clk         (clk),
-    .enable      (elapse_valid || late_load),
+    .enable      (elapse_valid || late_load || late_shift),
     .test_enable (scan_en),
     .gated_clk   (late_slot_clk)
   );
@@ -625,7 +665,11 @@ module cqm_shaper
   end
 
   always_ff @(posedge late_slot_clk) begin
-    late_slot <= (elapse_valid && (early_armed || !early_delayed)) ? early_slot : cur_next;
+    if (elapse_valid) begin
+      late_slot <= (early_armed || !early_delayed) ? early_slot : cur_next;
+    end else begin
+      late_slot <= late_base + SLOT_BITS'(late_move && later_slot != late_base);
+    end
   end
 
   logic [2:0] choice_advances;
@@ -723,7 +767,8 @@ module cqm_shaper
   always_ff @(posedge depart_clk) begin
     depart_queue <= wait_queue;
     depart_grade <= !shaped ? GRADE_UNSHAPED : clamped ? GRADE_CLAMPED : use_excess ? GRADE_EXCESS : GRADE_COMMITTED;
-    depart_delta <= delta;
+    depart_delta <= delta - 16'(delta != '0);
+    depart_ahead <= delta != '0;
     depart_snap <= choice_slot;
     depart_beyond <= beyond_lap;
   end
@@ -735,7 +780,10 @@ module cqm_shaper
 
   assign insert_soon = depart_valid;
 
-  // Division by the lap length: reciprocal multiply, then the remainder
+  // Division by the lap length: reciprocal multiply, then the remainder. A departure after the
+  // choice slot takes a bucket 1 to LAP_LENGTH slots after it, never the choice slot itself, so
+  // that its hold can move on once the refill shows that it is not due there.
+  logic   divide_ahead;
   logic [33:0] quotient_product;
 
   assign quotient_product = depart_delta * 18'(RECIPROCAL);
@@ -760,6 +808,7 @@ module cqm_shaper
   always_ff @(posedge divide_clk) begin
     divide_queue <= depart_queue;
     divide_delta <= depart_delta;
+    divide_ahead <= depart_ahead;
     divide_laps <= quotient_product[RECIPROCAL_SHIFT +: LAPS_WIDTH];
     divide_snap <= depart_snap;
   end
@@ -768,7 +817,7 @@ module cqm_shaper
   logic [SLOT_BITS:0] bucket_sum;
 
   assign offset = divide_delta - divide_laps * 16'(LAP_LENGTH);
-  assign bucket_sum = (SLOT_BITS + 1)'(divide_snap) + (SLOT_BITS + 1)'(offset);
+  assign bucket_sum = (SLOT_BITS + 1)'(divide_snap) + (SLOT_BITS + 1)'(offset) + (SLOT_BITS + 1)'(divide_ahead);
   assign insert_valid = divide_valid;
   assign insert_queue = divide_queue;
   assign insert_laps = divide_laps;
@@ -794,13 +843,13 @@ module cqm_shaper
   // Drain holds: the bucket of an insertion in flight, or its choice slot until that is known
   assign hold_valid[0] = (depart_valid && !depart_beyond) || divide_valid;
   assign hold_slot[0] = bucket_hold;
-  assign hold_valid[1] = depart_valid && depart_beyond;
+  assign hold_valid[1] = depart_valid && depart_beyond || late_settle;
   assign hold_slot[1] = depart_snap;
   assign hold_valid[2] = early_armed && (read_valid || state_valid || elapse_valid);
   assign hold_slot[2] = early_slot;
-  // A port's next event can tap eight cycles after this one (a table access
-  // took one of its turns), so the hold lasts one cycle past the wait step.
-  assign hold_valid[3] = late_armed && (product_valid || refill_valid || wait_valid) || late_settle;
+  // A port's next event can tap eight cycles after this one (a table access took one of its
+  // turns), so the choice slot stays held one cycle past the wait step, on the departure lane.
+  assign hold_valid[3] = late_armed && (product_valid || refill_valid || wait_valid);
   assign hold_slot[3] = late_slot;
   assign hold_valid[4] = event_valid && event_delay >= 4'd7;
   assign hold_slot[4] = drain_slot;
@@ -818,7 +867,11 @@ module cqm_shaper
   end
 
   // A delayed event holds the drain at its choice slot before the choice is made
-  assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) wait_valid && wait_delay != '0 |-> late_armed && late_slot == choice_slot);
+  assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) wait_valid && wait_delay != '0 |-> late_armed && late_slot == choice_slot + SLOT_BITS'(wait_later && SLOT_BITS'(wait_now + 1'b1) != choice_slot));
+  // A link whose hold moved on takes a bucket after its choice slot. Its slot time is at most one
+  // behind the wheel's at the choice, and not one behind once the hold has moved.
+  assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) wait_valid && wait_delay != '0 && wait_later |-> !(&behind[15:4]) || behind == 16'hFFFF);
+  assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) wait_valid && wait_delay != '0 && wait_insert && wait_later && SLOT_BITS'(wait_now + 1'b1) != choice_slot |-> delta != '0);
 
   // Flag arrays: a new link wins over a release clear, an update wins over the scrub. Each group
   // of 16 queues has its own gates, opened for any operation on a queue of the group, and every

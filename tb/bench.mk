@@ -47,3 +47,31 @@ $(BENCH_TESTS:%=bench-%): bench-%: $(BENCH_BINARY) $(BENCH_DATA)
 bench: $(BENCH_TESTS:%=bench-%)
 	@printf '%-16s %-12s %6.2f s\n' all "" $$(cat $(BENCH_TESTS:%=$(BENCH_DIR)/logs/%.seconds) | paste -sd+ | bc)
 	@! grep -l 'BENCH FAIL\|%Error' $(BENCH_DIR)/logs/*.log
+
+# Listed misses: runs that fail on the design as it stands (README, section
+# Status). bench-misses passes while each fails with exactly its listed
+# summary line, and fails when one passes or misses by more or less, so that
+# the list is brought up to date.
+BENCH_MISSES := in_flight
+BENCH_MISS_LINE_in_flight := in-flight sweep: 2 of 50 cases beyond 7 edges
+
+.PHONY: bench-misses
+
+bench-misses: $(BENCH_BINARY)
+	@mkdir -p $(BENCH_DIR)/misses
+	@status=0; \
+	for run in $(BENCH_MISSES); do \
+	  log=$(BENCH_DIR)/misses/$$run.log; \
+	  $(BENCH_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  case $$run in \
+	    in_flight) line="$(BENCH_MISS_LINE_in_flight)";; \
+	  esac; \
+	  if grep -q -x 'BENCH FAIL' $$log && grep -q -x -F "$$line" $$log; then \
+	    echo "$$run: listed miss, $$line"; \
+	  elif grep -q -x 'BENCH PASS' $$log; then \
+	    echo "$$run: passes, so it is no longer a miss ($$log)"; status=1; \
+	  else \
+	    echo "$$run: fails otherwise than listed, expected '$$line' ($$log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

@@ -12,6 +12,7 @@ package cqm_tb_pkg;
   localparam int SLOT_PERIOD_RESET = 64;
   localparam int SLOT_PERIOD_MIN = 8;
   localparam int TICK_TO_RELEASE = 7;
+  localparam int TICK_TO_RELEASE_BOUND = 8;
   localparam int LINK_EMPTY_BUCKET = 12;
   localparam int LINK_BUSY_BOUND = 14;
   localparam int LINK_TO_RELEASE = 5;
@@ -2213,7 +2214,7 @@ module tb_draba_cqm;
       cycles(20);
     end
 
-    in_flight_sweep();
+    in_flight_sweep(TICK_TO_RELEASE_BOUND);
 
     for (int port = 0; port < PORTS; port++) begin
       if (tick_latency_count[port] == 0 || event_latency_count[port] == 0)
@@ -2228,8 +2229,10 @@ module tb_draba_cqm;
   // are in flight. Queue A has D = 4. A second queue with D = 30 is accepted from 17 edges before
   // A's tick to 7 after it, alone or with a third one with D = 40 on the next edge, which waits
   // in the event buffer. Both go to later slots. The cases step seven slots apart and rotate over
-  // the ports, so the later queues of one case never share a slot with another case's A.
-  task automatic in_flight_sweep();
+  // the ports, so the later queues of one case never share a slot with another case's A. A case
+  // is late when A leaves later than its tick plus allowed edges: 8 in the latency run, whose
+  // figure counts every case, and exactly 7 in the in_flight run.
+  task automatic in_flight_sweep(int allowed);
     longint slot;
     longint accept_edge;
     longint tick;
@@ -2255,7 +2258,7 @@ module tb_draba_cqm;
         if (behind == 1)
           void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 40, 40 + queue), tick + offset + 1));
         until_edge(tick + TICK_TO_RELEASE + 20);
-        if (release_edge[port][queue] != tick + TICK_TO_RELEASE) begin
+        if (release_edge[port][queue] < tick + TICK_TO_RELEASE || release_edge[port][queue] > tick + allowed) begin
           late++;
           fail($sformatf("port %0d: queue %0d due in slot %0d left at edge %0d, tick at %0d, %0s at %0d", port,
                          queue, slot, release_edge[port][queue], tick, behind == 1 ? "two links accepted from" :
@@ -2271,7 +2274,15 @@ module tb_draba_cqm;
       end
     end
     wait_drained(6000);
-    $display("in-flight sweep: %0d of %0d cases late", late, cases);
+    $display("in-flight sweep: %0d of %0d cases beyond %0d edges", late, cases, allowed);
+  endtask
+
+  task automatic test_in_flight();
+    start(SLOT_PERIOD_RESET);
+    write_rate_profile(1, 16, 0, 0, 0);
+    map_queues(0, 63, 1);
+    in_flight_sweep(TICK_TO_RELEASE);
+    expect_counters();
   endtask
 
   // -------------------------------------------------------------- catch_up
@@ -4671,6 +4682,7 @@ module tb_draba_cqm;
       "scrub_duplicate": test_scrub_duplicate();
       "scrub_full_rate": test_scrub_full_rate();
       "catch_up": test_catch_up();
+      "in_flight": test_in_flight();
       default: fail($sformatf("unknown test %s", name));
     endcase
     cycles(20);
