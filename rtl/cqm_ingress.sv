@@ -1,7 +1,9 @@
-// Event pin registers and two-entry buffer of one port
+// Event pin registers and two-entry buffer of one port. The head addresses the
+// map, so the buffer's pointers and count take the table reset.
 module cqm_ingress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        table_rst_n,
   input  logic        scan_en,
   input  logic        event_valid,
   input  logic [27:0] event_data,
@@ -58,13 +60,11 @@ module cqm_ingress (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
       count <= 2'd0;
-      event_ready <= 1'b0;
-      accepted <= 1'b0;
     end else begin
       if (accept) begin
         write_pointer <= ~write_pointer;
@@ -73,6 +73,14 @@ module cqm_ingress (
         read_pointer <= ~read_pointer;
       end
       count <= count_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_ready <= 1'b0;
+      accepted <= 1'b0;
+    end else begin
       event_ready <= partition_ready & (count_next != 2'd2);
       accepted <= accept;
     end

@@ -3,10 +3,12 @@
 // message while its map word is read, and the profile table entry named by the
 // map byte follows on the bus three cycles later. A table access from the
 // registers takes one issue slot, so the map is free at that edge and the
-// profile tables two edges later.
+// profile tables two edges later. Everything that drives the macros takes the
+// table reset, and only the northbound station takes the core reset.
 module cqm_lookup (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             table_rst_n,
   input  logic             scan_en,
 
   input  logic [3:0]       head_valid,
@@ -84,8 +86,8 @@ module cqm_lookup (
     issue[grant_port] = issue_any;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
       holdoff <= '0;
       last_port <= 2'd3;
     end else begin
@@ -104,8 +106,8 @@ module cqm_lookup (
 
   // Table access steps: 0 map access done, 1 profile access applied, 2
   // profile access done.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
       table_step <= 3'd0;
     end else begin
       table_step <= {table_step[1:0], table_slot};
@@ -136,8 +138,8 @@ module cqm_lookup (
   logic [31:0] map_word;
   logic        map_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;

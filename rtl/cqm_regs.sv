@@ -1,10 +1,13 @@
 // Register map on clk: configuration, status, counters and table access.
 // One access arrives per APB transfer and is decoded here. A TABLE_CTRL write
 // with a command hands the table access to the lookup, and the access is done
-// only when the lookup reports the table access done.
+// only when the lookup reports the table access done. The table control and
+// data drive the macros, so they take the table reset, which changes only at a
+// clk edge.
 module cqm_regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         table_rst_n,
   input  logic         scan_en,
 
   input  logic         access,
@@ -136,8 +139,8 @@ module cqm_regs (
   assign table_start = control_write & access_strobe[2] & ((command == COMMAND_WRITE) | (command == COMMAND_READ));
   assign access_done = (access & !table_start) | table_done;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
       table_index <= 8'd0;
       table_profile <= 1'b0;
       table_write <= 1'b0;
@@ -187,15 +190,15 @@ module cqm_regs (
   for (genvar word = 0; word < 4; word++) begin : g_table_data
     cqm_clock_gate u_gate (
       .clk         (clk),
-      .enable      (data_load[word] | !rst_n),
+      .enable      (data_load[word] | !table_rst_n),
       .test_enable (scan_en),
       .gated_clk   (data_clock[word])
     );
 
     logic [31:0] value;
 
-    always_ff @(posedge data_clock[word] or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge data_clock[word] or negedge table_rst_n) begin
+      if (!table_rst_n) begin
         value <= 32'd0;
       end else begin
         value <= data_next[word];

@@ -52,6 +52,20 @@ module draba_cqm (
     .sync_rst_n  (core_rst_n)
   );
 
+  // Table reset. The map and profile macros check setup and hold on every
+  // input, so each of them comes from flops on this copy of the core reset,
+  // which changes only at a clk edge. It releases two edges after the core
+  // reset, well before the first APB access can reach the registers.
+  logic table_rst_n;
+
+  cqm_reset_sync #(
+    .SAMPLED (1'b1)
+  ) u_table_reset_sync (
+    .clk         (clk),
+    .async_rst_n (core_rst_n),
+    .sync_rst_n  (table_rst_n)
+  );
+
   // pins by port
   logic [3:0]       event_valid;
   logic [3:0][27:0] event_data;
@@ -128,6 +142,7 @@ module draba_cqm (
   cqm_regs u_regs (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
+    .table_rst_n           (table_rst_n),
     .scan_en               (scan_en),
     .access                (access),
     .access_write          (access_write),
@@ -183,6 +198,7 @@ module draba_cqm (
     cqm_ingress u_ingress (
       .clk             (clk),
       .rst_n           (core_rst_n),
+      .table_rst_n     (table_rst_n),
       .scan_en         (scan_en),
       .event_valid     (event_valid[port]),
       .event_data      (event_data[port]),
@@ -233,6 +249,7 @@ module draba_cqm (
   cqm_lookup u_lookup (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
+    .table_rst_n           (table_rst_n),
     .scan_en               (scan_en),
     .head_valid            (head_valid),
     .head_data             (head_data),
