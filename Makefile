@@ -499,7 +499,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS ?= cqm_port draba_cqm
 SIGNOFF_CHECKS ?= flat-timing clock-report scan-shift xcheck check-floorplan pin-order flat-equivalence \
-  fill-timing spare-report test-spare-report
+  fill-timing spare-report test-spare-report table-reset-check
 signoff: $(LEVEL_FILES) views release-1.0
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
@@ -530,6 +530,7 @@ include tools/checks.mk
 include tools/flat.mk
 include handoff.mk
 include spares.mk
+include table_reset.mk
 
 # Release 1.0, rebuilt from its commit in a folder of its own: the start of the
 # frozen check (outline, ports, pins and pin order) and the power baseline.

@@ -3,7 +3,8 @@
 # the testbench (tests/bench/mutants.mk), the crowded-bucket bench with its
 # spoiled inputs (tests/bench/crowded_bucket.mk), the candidate testbench with its
 # hand-made mutants (tests/bench/candidate.mk), the model's self-test, the formal bounds on the
-# event buffer's wait, the RTL against release 1.0, the flow with its checks,
+# event buffer's wait, the RTL against release 1.0, the table reset check on
+# the RTL and on release 1.3's, the flow with its checks,
 # and the early sign-off of both levels on what the flow placed. Mutants are
 # drawn once, at the top, whose RTL holds the partition's.
 # Under make -j4 the function checks run beside the flow, which takes longest.
@@ -14,7 +15,8 @@ SIGNOFF ?= signoff
 
 .PHONY: ci ci-model ci-formal ci-function ci-bench ci-bench-mutants ci-crowded-bucket ci-candidate ci-rtl-equivalence ci-reset-start ci-early
 
-ci: ci-model ci-formal ci-function ci-bench ci-bench-mutants ci-crowded-bucket ci-candidate ci-rtl-equivalence ci-reset-start ci-flow ci-early
+ci: ci-model ci-formal ci-function ci-bench ci-bench-mutants ci-crowded-bucket ci-candidate ci-rtl-equivalence ci-reset-start \
+  table-reset-check test-table-reset-check ci-flow ci-early
 
 ci-model:
 	$(PYTHON) tests/model/test_cqm_model.py
