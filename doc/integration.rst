@@ -315,6 +315,12 @@ synchronizers within 7.0 ns, a bound of the constraints in place of a clock
 check. The minimum lengths below are those of *Draba-CQM interface*, section
 Resets.
 
+The map and profile SRAMs keep their contents across a core reset and check
+setup and hold on every input. Those inputs therefore come from registers on a
+copy of the core reset that asserts and releases only at ``clk`` edges, two
+edges after the core reset (``u_table_reset_sync``). A table write under way
+when ``rst_n`` falls is either made whole at its own entry or not made.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 14 37 37
@@ -327,7 +333,9 @@ Resets.
      - 3 ``clk`` cycles
      - every register on ``clk``: queue state, links, wheels, release
        credits, counters and ``SLOT_PERIOD`` (back to 64). The map and
-       profile tables and the APB side keep their contents.
+       profile tables and the APB side keep their contents, and the reset
+       changes no table entry apart from a write that the core had already
+       made.
      - The APB side holds a copy of the core reset, which falls at once and
        rises two ``pclk`` edges after ``rst_n``. Meanwhile it drops its
        request and ends every access, one under way included, with

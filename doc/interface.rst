@@ -541,8 +541,10 @@ reset. ``evtN_ready`` stays 0 until the partition has cleared its state after
 An APB access that starts while the core is in reset, or that is under way
 when ``rst_n`` falls, ends with ``pslverr`` = 1. A register write that the
 core had already made is cleared by the reset. A table write that the core had
-already made stays, because the tables are not reset. When ``presetn`` falls during
-an access, the access is abandoned. If its request had already reached the
+already made stays, because the tables are not reset, and a core reset changes
+no other table entry. The entry of a table write that is under way when
+``rst_n`` falls holds either its old or its new word. When ``presetn`` falls
+during an access, the access is abandoned. If its request had already reached the
 core, the core completes it, whole. A register write is never taken in part,
 because the address, data and strobes are held in registers that no reset
 clears and that change only between requests.
