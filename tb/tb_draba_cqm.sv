@@ -4285,6 +4285,72 @@ module tb_draba_cqm;
     reg_check(ADDR_SLOT_PERIOD);
   endtask
 
+  // ------------------------------------------------- table writes cut by rst_n
+  // Every map and profile entry is filled, then table writes are cut by a core reset at points
+  // across the access and the clk period, and every entry is read back. Only the written entry
+  // may hold another word than before, and then exactly the new one. In zero-delay simulation
+  // the reset never falls inside the SRAMs' setup or hold window, so this run shows the
+  // intended behaviour only, and the structure behind it is left to make table-reset-check.
+  int table_cuts = 0;
+
+  task automatic table_write_cut(bit profile, int index, int cycle_index, real offset_ns);
+    logic [63:0] new_low;
+    logic [63:0] new_high;
+    bit          reset_fired;
+
+    new_low = {$urandom, $urandom};
+    new_high = {$urandom, $urandom};
+    for (int word = 0; word < (profile ? 4 : 1); word++)
+      reg_write(ADDR_TABLE_DATA + 4 * word, word < 2 ? new_low[32 * word +: 32] : new_high[32 * (word - 2) +: 32]);
+    fork
+      reg_write(ADDR_TABLE_CTRL, {14'd0, 2'd1, 7'd0, profile, 8'(index)});
+      interrupt_access(1'b1, cycle_index, offset_ns, reset_fired);
+    join
+    if (reset_fired) begin
+      table_cuts++;
+      wait_core_active();
+      cycles(3);
+    end
+    table_check();
+  endtask
+
+  task automatic read_back_tables();
+    for (int index = 0; index < 256; index++) begin
+      if (!map_known[index] || !profile_known[index])
+        fail($sformatf("table entry %0d is not known before the read-back", index));
+      reg_write(ADDR_TABLE_CTRL, {14'd0, 2'd2, 7'd0, 1'b0, 8'(index)});
+      reg_check(ADDR_TABLE_DATA);
+      reg_write(ADDR_TABLE_CTRL, {14'd0, 2'd2, 7'd0, 1'b1, 8'(index)});
+      for (int word = 0; word < 4; word++)
+        reg_check(ADDR_TABLE_DATA + 4 * word);
+    end
+  endtask
+
+  task automatic test_table_reset();
+    real offsets [4] = '{0.5, 5.1, 11.3, 16.7};
+    int  round;
+
+    start(SLOT_PERIOD_RESET);
+    for (int index = 0; index < 256; index++) begin
+      write_map(index, $urandom);
+      write_profile(index, {$urandom, $urandom}, {$urandom, $urandom});
+    end
+    read_back_tables();
+
+    round = 0;
+    for (int cycle_index = 0; cycle_index <= 8; cycle_index++)
+      foreach (offsets[offset]) begin
+        table_write_cut(1'b0, (37 * round + 5) % 256, cycle_index, offsets[offset]);
+        table_write_cut(1'b1, (53 * round + 11) % 256, cycle_index, offsets[offset]);
+        round++;
+      end
+    if (table_cuts < round)
+      fail($sformatf("test construction: only %0d of %0d table writes cut by the reset", table_cuts, 2 * round));
+    read_back_tables();
+    $display("%0d of %0d table writes cut by rst_n, 256 map and 256 profile entries read back twice", table_cuts,
+             2 * round);
+  endtask
+
   // ----------------------------------------------------- random start state
   task automatic test_reset_random();
     // the design runs from whatever state it started in, then both resets are applied
@@ -4540,6 +4606,7 @@ module tb_draba_cqm;
       "resets": test_resets();
       "apb_reset_sweep": test_apb_reset_sweep();
       "reset_random": test_reset_random();
+      "table_reset": test_table_reset();
       "scrub_starvation": test_scrub_starvation();
       "scrub_dropped": test_scrub_dropped();
       "scrub_duplicate": test_scrub_duplicate();
