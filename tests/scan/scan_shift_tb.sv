@@ -6,7 +6,7 @@ module scan_shift_tb;
   localparam time HALF_PERIOD = 20ns;
   localparam int EXTRA_BITS = 64;
   localparam int CAPTURE_CYCLES = 16;
-  localparam int SETTLE_EDGES = 3;
+  localparam int SETTLE_EDGES = 5;
 
   logic        clk = 1'b0;
   logic        pclk = 1'b0;
@@ -123,8 +123,9 @@ module scan_shift_tb;
     cycles = longest + EXTRA_BITS;
     $display("scan shift: %0d chains, longest %0d flops, %0d shift cycles at 25 MHz", CHAINS, longest, cycles);
 
-    // The reset synchronizers start at X and load 1 in two edges. A flop whose reset
-    // is still X would lose the first bits, so the pattern starts once they settle.
+    // The reset synchronizers start at X and load 1 within four edges, the table
+    // reset's two edges after the core reset's. A flop whose reset is still X would
+    // lose the first bits, so the pattern starts once they settle.
     wait (watching);
 
     // Drive at the falling edge and compare there, after the rising edge has shifted.
