@@ -65,6 +65,11 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 reason = "both asserted asynchronously and released by two-flop reset synchronizers, rst_n on clk and on pclk, presetn on pclk"
 
+# u_table_reset_sync samples the core reset through D on clk, the clock of the
+# flop that drives it, so the search finds no crossing there, and an entry for
+# it would match none and fail. Its two flops are a synchronizer all the same.
+# They stay out of the scan chains, as those of every cqm_reset_sync do.
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.request*", "u_apb.acknowledge*"]
