@@ -114,7 +114,8 @@ SRAMs, clock gates and synchronizers are only instantiated through wrappers.
    * - ``cqm_sync``
      - two-stage synchronizer for a level, with a chosen reset value
    * - ``cqm_reset_sync``
-     - reset synchronizer that asserts at once and releases after two edges
+     - reset synchronizer that asserts at once and releases after two edges,
+       or with ``SAMPLED`` set also asserts after two edges
 
 Pipelines
 ---------
@@ -591,7 +592,11 @@ corner.
      - ``rst_n``
      - ``cqm_reset_sync`` on ``clk``, one in the top and one in each
        partition
-     - resets every register on ``clk``
+     - resets every register on ``clk`` but those of the table reset
+   * - table
+     - the core reset
+     - ``cqm_reset_sync`` with ``SAMPLED`` on ``clk`` in the top
+     - resets the registers that drive the map and profile SRAMs
    * - APB
      - ``presetn``
      - ``cqm_reset_sync`` on ``pclk``
@@ -602,7 +607,21 @@ corner.
      - drops the APB request and ends every access with ``pslverr`` while
        the core is in reset
 
-Every reset asserts asynchronously and releases through its synchronizer.
+Every reset but the table reset asserts asynchronously and releases through
+its synchronizer. The table reset follows the core reset by two ``clk``
+edges, both ways, because the map and profile SRAMs check setup and hold on
+every input. A core reset that cleared their drivers between edges could
+write a stray word at another entry, and the tables, which no reset clears,
+would keep it. The table reset covers the table control and ``TABLE_DATA`` in
+``cqm_regs``, the issue state, table steps and lookup valids in
+``cqm_lookup``, and the buffer pointers and count of each ``cqm_ingress``,
+whose head gives the map address. These still run for up to two edges after
+``rst_n`` falls, so a table write under way may still land, whole and at its
+own entry. They leave reset two edges after the core, well before the first
+APB access can reach the registers (four edges after the core at the
+earliest) or a port turns ready. ``make table-reset-check`` holds the
+structure.
+
 The partitions and the top may leave reset one edge apart. Nothing depends on
 that, because the top starts a port only after its partition raises ready,
 and the first tick comes ``SLOT_PERIOD`` cycles later. The minimum lengths,
