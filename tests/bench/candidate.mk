@@ -8,7 +8,9 @@
 
 CANDIDATE_SOURCES := tests/bench/candidate/tb_draba_cqm.sv
 CANDIDATE_DIR := $(BUILD)/candidate
-CANDIDATE_RUNS := $(shell sed -n 's/^BENCH_TESTS := //p' tb/bench.mk) bucket_drain
+# the runs of sign-off's bench, as design.json lists them
+CANDIDATE_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(arg[6:] for arg in json.load(open("design.json"))["bench"]["plusargs"] if arg.startswith("+test=")))') \
+  bucket_drain
 CANDIDATE_MUTANTS := pop_pending
 CANDIDATE_RUNS_pop_pending := bucket_drain
 CANDIDATE_TEXT_pop_pending := at two edges a queue
