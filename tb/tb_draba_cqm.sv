@@ -2219,54 +2219,107 @@ module tb_draba_cqm;
   endtask
 
   // --------------------------------------------------------------- workload
-  bit workload_long = 1'b0;
-  bit workload_running = 1'b0;
+  // Every port parks PARKED_QUEUES queues, two links a slot over one lap, so that their passes
+  // come one every four cycles. Each stays parked until the first of its passes after the
+  // window, so that the releases after the window take one lap. The other queues are linked
+  // with D = 0, a free one where there is one. Otherwise the link goes to a queue that is still
+  // linked and is dropped, so that every port takes one event every four cycles whatever its
+  // release rate.
+  localparam int PARKED_QUEUES = 222;
+  localparam int PARKED_FIRST_PASS = 2;
+  localparam int WORKLOAD_WINDOW = 4000;
+
+  bit     workload_running = 1'b0;
+  int     workload_parked [PORTS];
+  longint workload_parked_until;
 
   task automatic workload_port(int port);
     int     cursor;
     int     queue;
-    int     count;
     longint departure;
-    cursor = 0;
-    count = 0;
+    cursor = PARKED_QUEUES;
+    workload_parked[port] = 0;
     while (workload_running) begin
       if (offers[port].size() < 2) begin
         queue = -1;
-        for (int step = 0; step < 128; step++) begin
-          if (queue_free(port, (cursor + step) % 128)) begin
-            queue = (cursor + step) % 128;
-            break;
+        departure = 0;
+        if (workload_parked[port] < PARKED_QUEUES) begin
+          queue = workload_parked[port];
+          departure = PARKED_FIRST_PASS + lap * ((workload_parked_until - slot_now - PARKED_FIRST_PASS + lap - 1) / lap);
+          workload_parked[port]++;
+        end else begin
+          for (int step = 0; step < QUEUES - PARKED_QUEUES; step++) begin
+            int candidate;
+            candidate = PARKED_QUEUES + (cursor - PARKED_QUEUES + step) % (QUEUES - PARKED_QUEUES);
+            if (queue_free(port, candidate)) begin
+              queue = candidate;
+              break;
+            end
           end
+          for (int step = 0; step < QUEUES - PARKED_QUEUES && queue < 0; step++) begin
+            int candidate;
+            candidate = PARKED_QUEUES + (cursor - PARKED_QUEUES + step) % (QUEUES - PARKED_QUEUES);
+            if (queue_state[port][candidate].linked && !queue_unresolved[port][candidate]
+                && !queue_busy(port, candidate))
+              queue = candidate;
+          end
+          if (queue >= 0)
+            cursor = PARKED_QUEUES + (queue + 1 - PARKED_QUEUES) % (QUEUES - PARKED_QUEUES);
         end
-        if (queue >= 0) begin
-          cursor = (queue + 1) % 128;
-          departure = 4;
-          if (workload_long && count % 4 == port % 4)
-            departure = lap * (1 + $urandom_range(0, 2)) + $urandom_range(1, 60);
+        if (queue >= 0)
           void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 16 * departure, queue)));
-          count++;
-        end
       end
       @(cycle_done);
     end
   endtask
 
+  // queue with an event in flight or offered
+  function automatic bit queue_busy(int port, int queue);
+    foreach (inflight[port][index])
+      if (inflight[port][index].data[7:0] == queue)
+        return 1'b1;
+    foreach (offers[port][index])
+      if (offers[port][index].data[7:0] == queue)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // lap passes of the port's parked queues whose ticks fall in the window
+  function automatic int passes_in_window(int port, longint window_start, longint window_end);
+    int     count;
+    longint pass;
+    longint pass_edge;
+    count = 0;
+    foreach (pending[port][index]) begin
+      if (!pending[port][index].parked)
+        continue;
+      for (pass = pending[port][index].first_pass; pass < pending[port][index].slot; pass += lap) begin
+        pass_edge = tick_of(pass);
+        if (pass_edge >= window_start && pass_edge < window_end)
+          count++;
+      end
+    end
+    return count;
+  endfunction
+
   task automatic test_workload();
     longint window_start;
     longint window_end;
     longint accepts_before [PORTS];
+    longint drops_before [PORTS];
     longint releases_before [PORTS];
+    bit     parking;
     real    interval;
     real    worst;
 
     start(8);
     write_rate_profile(1, 256, 0, 0, 0);
-    map_queues(0, 127, 1);
+    map_queues(0, QUEUES - 1, 1);
     wait_ready();
     cycles(40);
 
-    // warm-up with queues parked for one to three laps
-    workload_long = 1'b1;
+    // warm-up: the parked queues, then one lap of their passes under way
+    workload_parked_until = slot_now + lap + PARKED_FIRST_PASS + 6 + WORKLOAD_WINDOW / 8;
     workload_running = 1'b1;
     for (int port = 0; port < PORTS; port++) begin
       automatic int index = port;
@@ -2274,38 +2327,53 @@ module tb_draba_cqm;
         workload_port(index);
       join_none
     end
-    cycles(1200);
-    workload_long = 1'b0;
+    do begin
+      @(cycle_done);
+      parking = 1'b0;
+      for (int port = 0; port < PORTS; port++)
+        if (workload_parked[port] < PARKED_QUEUES)
+          parking = 1'b1;
+    end while (parking);
+    cycles(8 * (PARKED_FIRST_PASS + 3));
 
     // measurement window
     window_start = ((edge_count + 7) / 8) * 8;
     until_edge(window_start);
     for (int port = 0; port < PORTS; port++) begin
       accepts_before[port] = count_events[port];
+      drops_before[port] = count_drops[port];
       releases_before[port] = count_releases[port];
     end
-    window_end = window_start + 6000;
+    window_end = window_start + WORKLOAD_WINDOW;
     until_edge(window_end);
     worst = 0.0;
     for (int port = 0; port < PORTS; port++) begin
       longint accepts;
+      longint insertions;
       longint releases;
+      int     passes;
+      real    release_interval;
       accepts = count_events[port] - accepts_before[port];
+      insertions = accepts - (count_drops[port] - drops_before[port]);
       releases = count_releases[port] - releases_before[port];
-      if (accepts == 0 || releases == 0) begin
+      passes = passes_in_window(port, window_start, window_end);
+      if (4 * passes < window_end - window_start)
+        fail($sformatf("test construction: port %0d has %0d lap passes in the window", port, passes));
+      if (insertions == 0 || releases == 0) begin
         fail($sformatf("port %0d: no traffic in the window", port));
         continue;
       end
       interval = real'(window_end - window_start) / real'(accepts);
-      if (interval > worst)
-        worst = interval;
       if (interval != 4.0)
-        fail($sformatf("port %0d: mean insertion interval %.3f at full event rate", port, interval));
-      $display("port %0d: %0d insertions, %0d releases in %0d cycles", port, accepts, releases,
-               window_end - window_start);
-      interval = real'(window_end - window_start) / real'(releases);
+        fail($sformatf("port %0d: mean acceptance interval %.3f at full event rate", port, interval));
+      interval = real'(window_end - window_start) / real'(insertions);
+      release_interval = real'(window_end - window_start) / real'(releases);
+      $display("port %0d: %0d events, %0d insertions, %0d releases, %0d lap passes due in %0d cycles, intervals %.3f and %.3f",
+               port, accepts, insertions, releases, passes, window_end - window_start, interval, release_interval);
       if (interval > worst)
         worst = interval;
+      if (release_interval > worst)
+        worst = release_interval;
     end
     workload_running = 1'b0;
     $display("FIGURE op_interval_cycles %.3f", worst);
