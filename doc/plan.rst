@@ -425,6 +425,15 @@ behind it leave late by as much (run record 018). Forwarding covers an
 insertion and a release on one bucket and on one table address, so no result
 depends on what a macro does when both ports meet on one address.
 
+The release pipeline therefore caps a port's rate. Every queue popped from a
+bucket takes two edges, and the bucket takes one edge more, because the pop
+started in the cycle after the pop of its last queue still finds the
+bucket's bitmap bit set and is dropped. At ``SLOT_PERIOD`` = 8, one lap pass
+and one event every four cycles bring four queues a slot, which need nine
+edges. The wheel then falls ``LAG_MAX`` slots behind and stays there, and a
+port releases one queue every 5.0 cycles against the goal of 4 (workload
+run). The lap buffer and the insertion pipeline hold no pop at that load.
+
 A head entry and a next-link entry each hold a queue and that queue's lap
 count, so the release reads both at once. A tail entry holds only the queue.
 
