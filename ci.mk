@@ -3,7 +3,7 @@
 # the testbench (tests/bench/mutants.mk), the crowded-bucket bench with its
 # spoiled inputs (tests/bench/crowded_bucket.mk), the candidate testbench with its
 # hand-made mutants (tests/bench/candidate.mk), the model's self-test, the formal bounds on the
-# event buffer's wait, the RTL against release 1.0, the table reset check on
+# event buffer's wait, the table reset check on
 # the RTL and on release 1.3's, the flow with its checks,
 # and the early sign-off of both levels on what the flow placed. Mutants are
 # drawn once, at the top, whose RTL holds the partition's.
@@ -15,7 +15,7 @@ SIGNOFF ?= signoff
 
 .PHONY: ci ci-model ci-formal ci-function ci-bench ci-bench-mutants ci-crowded-bucket ci-candidate ci-rtl-equivalence ci-reset-start ci-early
 
-ci: ci-model ci-formal ci-function ci-bench ci-bench-mutants ci-crowded-bucket ci-candidate ci-rtl-equivalence ci-reset-start \
+ci: ci-model ci-formal ci-function ci-bench ci-bench-mutants ci-crowded-bucket ci-candidate ci-reset-start \
   table-reset-check test-table-reset-check ci-flow ci-early
 
 ci-model:
@@ -24,10 +24,14 @@ ci-model:
 ci-formal: formal
 
 # Every run of the testbench, those that sign-off's bench leaves out for their
-# length included.
+# length included, and the listed misses, each of which must still fail as listed.
 ci-bench:
 	$(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_DIR=$(CI_OUT)/bench BENCH_JOBS=$(THREADS)
+	$(MAKE) --no-print-directory -f tb/bench.mk bench-misses BENCH_DIR=$(CI_OUT)/bench BENCH_JOBS=$(THREADS)
 
+# The RTL of release 1.4 differs from 1.0's by its fixes, so the proof against
+# 1.0 (make rtl-equivalence) no longer passes and is not a landing check. It
+# last passed on release 1.2's RTL, in the landing checks of commit 91c29e6.
 ci-rtl-equivalence: rtl-equivalence test-rtl-equivalence
 
 ci-bench-mutants: bench-mutants

@@ -39,9 +39,12 @@ passed on the RTL.
      - high
      - Each pipeline can start an operation every two cycles. Events go
        ahead of lap reinsertions, which wait in a small buffer.
-     - test=workload, with queues parked for several laps
-       (``op_interval_cycles`` at most 4.0, event latency within its bound)
-     - fixed; the covering runs pass (make ci, ffb563f)
+     - test=workload, with one lap pass and one event every four cycles
+       on every port at ``SLOT_PERIOD`` 8 (``op_interval_cycles`` at most
+       4.0, event latency within its bound)
+     - open: releases leave every 5.013 cycles at that load, since each
+       bucket costs the release pipeline one edge more (release 1.4,
+       ``signoff/pending``)
    * - DR-3
      - The lap count sat in the queue's own next-link entry, which the
        release reads only after the head. A queue with laps left reached the
