@@ -5,29 +5,28 @@ A release is one commit, judged from a clean clone of it with an empty
 ``build/``. The steps, in order:
 
 1. ``signoff lock``: the locked files of the clone against the lock.
-2. ``make signoff THREADS=8``: rebuilds release 1.2's layouts from the
-   committed files, checks their DEF and GDS sums against 1.2's, builds the
-   ECO of release 1.3 on them (``eco/layout.mk``), and runs the whole
-   sign-off of ``cqm_port-eco`` and ``draba_cqm-eco`` with the project's own
-   checks on the ECO's layouts. The configurations of 1.2 (``cqm_port``,
-   ``draba_cqm``) are not run again, since run record 020 holds them.
-3. ``signoff run signoff/CONFIG.toml --release`` for ``cqm_port-eco`` and
-   then ``draba_cqm-eco``, each with its own ``--out``. Their record check
-   holds the main figures to within 2% of the committed ``runs/signoff.csv``.
-   Sign-off refuses ``--record`` in a release run ("CI and releases compare
-   figures with the record; write it in a run of your own"), so the record
-   is written beforehand, by ``make signoff SIGNOFF_FLAGS=--record`` on the
+2. ``make signoff THREADS=8``: builds both levels from the committed files
+   and release 1.0's layouts, which the frozen check and the power goal read,
+   and runs the whole sign-off of ``cqm_port`` and ``draba_cqm`` with the
+   project's own checks on the same layouts.
+3. ``signoff run signoff/LEVEL.toml --release`` for ``cqm_port`` and then
+   ``draba_cqm``, each with its own ``--out``. Their record check holds the
+   main figures to within 2% of the committed ``runs/signoff.csv``. Sign-off
+   refuses ``--record`` in a release run ("CI and releases compare figures
+   with the record; write it in a run of your own"), so the record is
+   written beforehand, by ``make signoff SIGNOFF_FLAGS=--record`` on the
    working checkout, and committed. At a release only the design's own
    testbench counts for coverage and mutants; ``[[extra_bench]]`` entries do
-   not. For 1.3 that testbench is the locked one with the ECO's runs added
-   (``eco/tb.patch``), run with the locked twelve runs.
-4. ``make eco-handoff`` and ``sha256sum -c MANIFEST`` in
-   ``build/eco/handoff``.
+   not.
+4. ``make handoff`` and ``sha256sum -c MANIFEST`` in ``build/handoff``.
 
-Releases 1.0 to 1.2 ran ``make handoff`` and ``signoff/LEVEL.toml`` for
-each level, which ``RELEASE_CONFIGS="cqm_port draba_cqm"``,
-``RELEASE_HANDOFF=handoff`` and ``RELEASE_HANDOFF_DIR=build/handoff`` give
-back.
+Release 1.3 was a metal-only ECO on 1.2's layouts, signed off in the
+configurations ``cqm_port-eco`` and ``draba_cqm-eco`` and handed off by
+``make eco-handoff``. Its files (``eco/``, ``designs/cqm_port-eco.json``,
+``design-eco.json`` and those configurations) stay in the tree and run at
+commit 91c29e6, whose RTL is 1.2's. ``RELEASE_CONFIGS="cqm_port-eco
+draba_cqm-eco"``, ``RELEASE_HANDOFF=eco-handoff`` and
+``RELEASE_HANDOFF_DIR=build/eco/handoff`` give that run back there.
 
 ``scripts/release_run.sh COMMIT`` runs these steps and writes each step's
 log, exit status and time to ``/var/cache/draba-cqm/release-COMMIT/logs``.

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Release run of one commit from a clean clone: the lock, make signoff, signoff run --release of
-# each configuration (RELEASE_CONFIGS, by default release 1.3's ECO configurations), the hand-off
+# each configuration (RELEASE_CONFIGS, by default both levels), the hand-off
 # and its MANIFEST. The release runs' record check compares their
 # figures with the committed runs/signoff.csv; sign-off refuses --record together with --release.
 #
@@ -47,9 +47,9 @@ step() {
 
 step lock signoff lock
 step signoff make signoff THREADS=$threads
-for config in ${RELEASE_CONFIGS:-cqm_port-eco draba_cqm-eco}; do
+for config in ${RELEASE_CONFIGS:-cqm_port draba_cqm}; do
   step release_$config signoff run signoff/$config.toml --release -j $threads --out build/signoff_release/$config
 done
-step handoff make ${RELEASE_HANDOFF:-eco-handoff} THREADS=$threads
-step manifest bash -c "cd ${RELEASE_HANDOFF_DIR:-build/eco/handoff} && sha256sum -c MANIFEST"
+step handoff make ${RELEASE_HANDOFF:-handoff} THREADS=$threads
+step manifest bash -c "cd ${RELEASE_HANDOFF_DIR:-build/handoff} && sha256sum -c MANIFEST"
 exit $failed

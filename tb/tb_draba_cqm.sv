@@ -514,6 +514,8 @@ module tb_draba_cqm;
   longint event_latency_max = 0;
   int     tick_latency_count [PORTS];
   int     event_latency_count [PORTS];
+  longint tick_latency_port [PORTS];
+  longint event_latency_port [PORTS];
 
   // exact-expectation tags set by tests: 1 from the tick, 2 from the event, 3 a tick probe
   int     tag_kind [int];
@@ -860,10 +862,12 @@ module tb_draba_cqm;
     if (expected >= 0 && tag_kind.exists(entry.tag)) begin
       if (tag_kind[entry.tag] == 1 && !entry.reached) begin
         tick_latency_max = max2(tick_latency_max, edge_now - due);
+        tick_latency_port[port] = max2(tick_latency_port[port], edge_now - due);
         tick_latency_count[port]++;
       end
       if (tag_kind[entry.tag] == 2 && entry.reached) begin
         event_latency_max = max2(event_latency_max, edge_now - entry.e_acc);
+        event_latency_port[port] = max2(event_latency_port[port], edge_now - entry.e_acc);
         event_latency_count[port]++;
       end
     end else if (tag_kind.exists(entry.tag) && tag_kind[entry.tag] != 3) begin
@@ -2219,6 +2223,8 @@ module tb_draba_cqm;
     for (int port = 0; port < PORTS; port++) begin
       if (tick_latency_count[port] == 0 || event_latency_count[port] == 0)
         fail($sformatf("port %0d: latency not measured", port));
+      $display("port %0d: event latency %0d cycles, release latency %0d cycles", port,
+               event_latency_port[port] - LINK_TO_RELEASE + 1, tick_latency_port[port]);
     end
     $display("FIGURE event_latency_cycles %0d", event_latency_max - LINK_TO_RELEASE + 1);
     $display("FIGURE release_latency_cycles %0d", tick_latency_max);
@@ -2266,6 +2272,7 @@ module tb_draba_cqm;
         end
         if (release_edge[port][queue] >= 0) begin
           tick_latency_max = max2(tick_latency_max, release_edge[port][queue] - tick);
+          tick_latency_port[port] = max2(tick_latency_port[port], release_edge[port][queue] - tick);
           tick_latency_count[port]++;
         end
         queue = (queue + 1) % 20;
@@ -4834,6 +4841,8 @@ module tb_draba_cqm;
       sched_hold[port] = 1'b0;
       tick_latency_count[port] = 0;
       event_latency_count[port] = 0;
+      tick_latency_port[port] = 0;
+      event_latency_port[port] = 0;
     end
     for (int index = 0; index < 256; index++) begin
       map_known[index] = 1'b0;
