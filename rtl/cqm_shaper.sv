@@ -119,6 +119,7 @@ module cqm_shaper
   logic   product_valid;
   event_t product_event;
   logic [3:0] product_delay;
+  logic       product_later;
   logic [TIME_WIDTH-1:0] product_now;
   logic signed [CREDIT_BITS-1:0] product_committed;
   logic signed [CREDIT_BITS-1:0] product_excess;
@@ -132,6 +133,7 @@ module cqm_shaper
   logic [TIME_WIDTH-1:0] refill_now;
   logic   refill_writes;
   logic   refill_insert;
+  logic   refill_later;
   logic [19:0] refill_length16;
   logic signed [CREDIT_BITS-1:0] refill_committed;
   logic signed [CREDIT_BITS-1:0] refill_excess;
@@ -553,8 +555,6 @@ module cqm_shaper
   // lane's hold from the refill step to the slot after its slot time, so that a slot that comes
   // due meanwhile is popped at once. An event that waited seven edges or more
   // keeps its hold, since its choice slot is only a bound.
-  logic   product_later;
-  logic   refill_later;
   logic   late_shift;
 
   always_comb begin
