@@ -22,6 +22,25 @@ module event_wait (
     rst_n <= 1'b1;
   end
 
+  // The table reset follows the core reset by two edges, as in the top. The
+  // partitions turn ready only some 260 cycles after the core reset, long
+  // after it has released.
+  logic table_rst_n;
+
+  cqm_reset_sync #(
+    .SAMPLED (1'b1)
+  ) u_table_reset_sync (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .sync_rst_n  (table_rst_n)
+  );
+
+  always_comb begin
+    if (!table_rst_n) begin
+      assume (partition_ready == '0);
+    end
+  end
+
   logic [3:0]       event_ready;
   logic [3:0]       head_valid;
   logic [3:0][27:0] head_data;
@@ -32,6 +51,7 @@ module event_wait (
     cqm_ingress u_ingress (
       .clk             (clk),
       .rst_n           (rst_n),
+      .table_rst_n     (table_rst_n),
       .scan_en         (1'b0),
       .event_valid     (event_valid[port]),
       .event_data      (event_data[port]),
@@ -88,6 +108,7 @@ module event_wait (
   cqm_lookup u_lookup (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .table_rst_n           (table_rst_n),
     .scan_en               (1'b0),
     .head_valid            (head_valid),
     .head_data             (head_data),
