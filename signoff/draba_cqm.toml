@@ -25,10 +25,12 @@ figure = "power_mw"
 max = 96
 
 # Release 1.2: 1.0's cell area and the spares' own, 18 islands of seven cells
-# of 134.3 um2 each (2,417 um2, doc/plan.rst section Spare cells)
+# of 134.3 um2 each (2,417 um2, doc/plan.rst section Spare cells). Release
+# 1.4 adds the table reset's own, the 304 um2 by which it grows the
+# synthesized top (338,633 to 338,937 um2, make build/draba_cqm/synth.v).
 [[goal]]
 figure = "cell_area_um2"
-max = 158380
+max = 158684
 
 # Aged and grade flags of every flag group and the excess write-back. Each run leaves another queue of every group idle.
 [[extra_bench]]
