@@ -4,7 +4,7 @@
 #   make candidate-bench             the locked runs and the bucket drain run on the RTL
 #   make candidate-mutants           each hand-made mutant must fail its runs with its message
 #   make test-candidate-mutants      the target must fail on a patch that changes a comment only
-#   make candidate-scrub-starvation  the scrub starvation run, which fails on the RTL
+#   make candidate-scrub-starvation  the scrub starvation run, which failed on release 1.2's RTL
 
 CANDIDATE_SOURCES := tests/bench/candidate/tb_draba_cqm.sv
 CANDIDATE_DIR := $(BUILD)/candidate
@@ -40,6 +40,6 @@ test-candidate-mutants:
 	grep -q "comment_only: the bucket_drain run misses the mutant" $(CANDIDATE_DIR)/mutants/comment_only.log
 
 # A queue that gets an unshaped charge in the same phase of every slot is never aged by the scrub,
-# and its slot time wraps. The run fails on the RTL as it stands.
+# and its slot time wraps. The run failed on release 1.2's RTL and passes since the scrub fix.
 candidate-scrub-starvation:
 	$(candidate_bench) BENCH_TESTS=scrub_starvation bench
