@@ -10,41 +10,36 @@ of run record 019 (release 1.2), unless a section names another record.
 Release 1.3 is a metal-only change of release 1.2, and its section below
 gives what differs.
 
-Release 1.3 against 1.2
+Release 1.4 against 1.3
 -----------------------
 
-Release 1.3 fixes the scrub starvation of release 1.2 (R6-1) by rewiring
-three spare cells and three constants in the partition, on the routed
-layout of 1.2 (*Draba-CQM plan*, section Scrub fix; run record 022). For
-the chip:
+Release 1.4 is a new layout of both levels from RTL with three fixes of the
+RTL (run record 024). For the chip:
 
-* Every cell of both levels, spares and fill cells included, keeps its place
-  and size, and the base layers (Activ, GatPoly, implants, contacts) are
-  those of 1.2. ``make eco-masks`` compares the GDS of both releases cell
-  by cell and layer by layer.
-* In ``cqm_port`` the masks of Metal1 to Metal5 and Via1 to Via4 change,
-  for 17 rerouted nets and the metal fill around them. TopVia1, TopMetal1,
-  TopVia2 and TopMetal2 are unchanged.
-* In ``draba_cqm`` no cell, wire or via changes (its DEF is 1.2's), and only
-  the metal fill of its own cell on Metal1 to Metal5 changes. That fill
-  now keeps off the nets under 0.6 ns of the top's own setup slack, which
-  takes in the APB read path.
-* The pins, the pin order, the outline and the partition's abstract are
-  those of 1.2 (the LEF is the same file, byte for byte). The partition's
-  timing at its pins moves by 15 ps at most, on ``scan_en``'s setup at the
-  slow corner, and by 1.5 ps at most on every functional pin (``make
-  eco-view-compare``), from the coupling of the rerouted wires.
-* Every SRAM, the partitions' places, the supply grid and the clock trees
-  are those of 1.2. The hand-off comes from ``make eco-handoff`` in
-  ``build/eco/handoff``.
+* The outline, ports, pins and pin order of both levels are those of 1.0 to
+  1.3, as is the partitions' place in the top, so 1.4 drops in where 1.3
+  was placed. Every cell, wire and mask is new, and so are the timing views
+  and the power figures.
+* A core reset now reaches the table access registers only at ``clk``
+  edges, two edges after the core reset both as it asserts and as it
+  releases (Resets, below). The pins see no other change of reset
+  behaviour.
+* A queue alone in its due slot leaves at most one edge after ``t(T) + 7``
+  while a link of its port is in flight, where 1.3 could take seven. One
+  release every four cycles is not met with a lap pass every four cycles
+  (README, Status).
+* The hand-off comes from ``make handoff`` in ``build/handoff`` again.
 
+Release 1.3 fixed the scrub starvation of release 1.2 (R6-1) by rewiring
+three spare cells and three constants in the partition, on the routed layout
+of 1.2, with the base layers of both levels unchanged (run record 022).
 
 Hand-off files
 --------------
 
 ``make handoff`` builds both levels to GDS and collects the files below in
-``build/handoff/``, and ``make eco-handoff`` does the same for release 1.3
-in ``build/eco/handoff/``. Each file comes from the target or flow stage named beside
+``build/handoff/`` (``make eco-handoff`` did the same for release 1.3, in
+``build/eco/handoff/``, at commit 91c29e6). Each file comes from the target or flow stage named beside
 it, and ``MANIFEST`` holds the SHA-256 sum of every other file, so a release
 can be checked after it has been copied. ``NAME`` stands for ``draba_cqm`` and
 for ``cqm_port``.

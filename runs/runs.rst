@@ -341,3 +341,12 @@ to global route use estimated wires; later ones use extracted parasitics.
      - 0
      - 0
      - unchanged from 022
+   * - 024
+     - both
+     - release 1.4 from RTL (scrub fix, drain holds, table reset) and its recording run on b16a24b: cqm_port SIGNOFF PASS; draba_cqm fails its goals on throughput (5.013 cycles, listed miss) and on cell area before the goal took in the table reset; flat +0.252 / +0.067 ns, +0.012 ns with the fill
+     - +0.059 / +0.270
+     - 0
+     - +0.073 / +0.074
+     - 0
+     - 0
+     - 416,922 / 158,466 um2
