@@ -448,18 +448,22 @@ The wheel has ``SLOTS`` buckets. With ``LAG_MAX`` = 16, the lap length is
 ``P = SLOTS - 17``, which is 111 at ``SLOTS`` = 128, the value in use. An event with departure
 ``D`` has departure slot ``T = now + D``. We compute the bucket distance
 ``d = T - cur_time``, where ``cur_time`` is the slot time of the wheel's
-current slot. The queue is linked ``d mod P`` buckets after the current slot
-with lap count ``d div P``. When a queue with laps left comes due, it is not
-released. It is linked again ``P`` slots after the bucket that it came from,
-with one lap less.
+current slot. We write ``d = qP + r`` with ``r`` from 1 to ``P``, and the
+queue is linked ``r`` buckets after the current slot with lap count ``q``. A
+queue already due (``d = 0``) goes into the current slot itself. When a queue
+with laps left comes due, it is not released. It is linked again ``P`` slots
+after the bucket that it came from, with one lap less. A departure of a
+whole number of laps therefore goes a full lap ahead with one lap less,
+rather than into the current slot with all of them, so a departure after
+its choice slot never takes that slot (section In-flight insertions).
 
 For example, ``D`` = 250 with nothing owed gives ``d`` = 250, so the queue
 goes 28 buckets ahead with two laps. It comes back twice, 111 slots apart,
 and leaves at slot ``now + 28 + 222``, which is ``T``.
 
 The due buckets run from the drain pointer to the current slot, at most 17 of
-them. A new queue lands between the current slot and ``P - 1`` =
-``SLOTS - 18`` buckets ahead of it. A lapped queue lands ``P`` buckets after
+them. A new queue lands between the current slot and ``P`` =
+``SLOTS - 17`` buckets ahead of it. A lapped queue lands ``P`` buckets after
 the one it came from, which is at least ``SLOTS - 33`` buckets ahead of the
 current slot. Neither can wrap round into the due buckets behind the current
 slot.
