@@ -969,8 +969,9 @@ update. The reviewer also diffed the DEFs of 1.2 and of the ECO (exactly the
        the flag set and take 32,768 elapsed slots where the interface and
        the model give 32,766 or 32,767. This is so in 1.2 as well.
      - low
-     - None in 1.3, which changes only the scrub's hold-off. The next RTL
-       release should age a queue against the event's own slot time.
+     - None in 1.3, which changes only the scrub's hold-off, nor in 1.4,
+       whose RTL changes are limited to the faults of R9 below. A queue
+       should be aged against the event's own slot time.
      - none
      - open
    * - R8-9
@@ -983,3 +984,64 @@ update. The reviewer also diffed the DEFs of 1.2 and of the ECO (exactly the
        partition, every via layer at the top).
      - sign-off's frozen check
      - fixed
+
+Release 1.4 findings
+--------------------
+
+Four faults of release 1.3 were shown at the pins or read from the RTL after
+its release. Release 1.4 mends them in the RTL and lays both levels out
+again (run record 024).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R9-1
+     - While the wheel catches up after a credit hold, links offered on all
+       four ports in one cycle: those of ports 1 to 3, which wait in the
+       event buffer, can be set into a bucket that the drain has just
+       passed and leave a wheel turn late (59 of 255 cases).
+     - high
+     - A delayed link's hold lanes count down from the tap and load the
+       choice slot from ``cur_next`` one edge before the wheel stands there.
+     - ``+test=catch_up`` in CI
+     - fixed
+   * - R9-2
+     - A queue alone in its due slot leaves up to 7 edges late while another
+       link of its port is in its departure or division step, or waits in
+       the event buffer.
+     - medium
+     - The departure and division steps hold the link's own bucket, and a
+       delayed link that the refill shows cannot leave in its choice slot
+       moves its hold one slot on. One edge remains in 2 of 50 cases, where
+       the tick comes in the link's product step or one edge past its wait
+       step.
+     - ``+test=latency`` (bound 8), ``+test=in_flight`` (exactly 7, listed
+       miss)
+     - partly fixed
+   * - R9-3
+     - A core reset during a table write can change the map or profile
+       SRAM's enable, address and data between ``clk`` edges, inside its
+       setup and hold window, and write another entry, which the reset
+       keeps.
+     - medium
+     - Every input of those SRAMs comes from registers on
+       ``table_rst_n``, which asserts and releases only at ``clk`` edges.
+     - ``make table-reset-check``, ``+test=table_reset``
+     - fixed
+   * - R9-4
+     - The workload run carried few lap passes in its measured window, so
+       it reported 4.000 cycles where one lap pass and one event every four
+       cycles give one release every 5.0.
+     - medium
+     - The run carries that load and measures releases too. The design
+       misses the target (DR-2).
+     - ``+test=workload``, sign-off's goal
+     - check fixed, target open
+
