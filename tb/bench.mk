@@ -53,8 +53,9 @@ bench: $(BENCH_TESTS:%=bench-%)
 # Status). bench-misses passes while each fails with exactly its listed
 # summary line, and fails when one passes or misses by more or less, so that
 # the list is brought up to date.
-BENCH_MISSES := in_flight
+BENCH_MISSES := in_flight in_flight_charge
 BENCH_MISS_LINE_in_flight := in-flight sweep: 2 of 50 cases beyond 7 edges
+BENCH_MISS_LINE_in_flight_charge := in-flight sweep: 6 of 75 cases beyond 8 edges
 
 .PHONY: bench-misses
 
@@ -66,6 +67,7 @@ bench-misses: $(BENCH_BINARY)
 	  $(BENCH_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  case $$run in \
 	    in_flight) line="$(BENCH_MISS_LINE_in_flight)";; \
+	    in_flight_charge) line="$(BENCH_MISS_LINE_in_flight_charge)";; \
 	  esac; \
 	  if grep -q -x 'BENCH FAIL' $$log && grep -q -x -F "$$line" $$log; then \
 	    echo "$$run: listed miss, $$line"; \

@@ -2218,7 +2218,9 @@ module tb_draba_cqm;
       cycles(20);
     end
 
-    in_flight_sweep(TICK_TO_RELEASE_BOUND);
+    in_flight_sweep(TICK_TO_RELEASE_BOUND, '{0, 1}, -17, 7, 1'b1);
+    // tick in the refill step of a charge that waited one edge, where its hold lane loads
+    in_flight_sweep(TICK_TO_RELEASE_BOUND, '{2}, -9, -9, 1'b1);
 
     for (int port = 0; port < PORTS; port++) begin
       if (tick_latency_count[port] == 0 || event_latency_count[port] == 0)
@@ -2231,53 +2233,77 @@ module tb_draba_cqm;
     expect_counters();
   endtask
 
-  // A queue alone in its slot leaves seven edges after the tick while further links of its port
-  // are in flight. Queue A has D = 4. A second queue with D = 30 is accepted from 17 edges before
-  // A's tick to 7 after it, alone or with a third one with D = 40 on the next edge, which waits
-  // in the event buffer. Both go to later slots. The cases step seven slots apart and rotate over
-  // the ports, so the later queues of one case never share a slot with another case's A. A case
-  // is late when A leaves later than its tick plus allowed edges: 8 in the latency run, whose
-  // figure counts every case, and exactly 7 in the in_flight run.
-  task automatic in_flight_sweep(int allowed);
+  // A queue alone in its slot leaves seven edges after the tick while further events of its port
+  // are in flight. Queue A has D = 4. A link B with D = 30 is accepted at an offset from A's tick,
+  // and each variant puts one more event of the port behind it or none:
+  //   0  none
+  //   1  a link C with D = 40 on the next edge, which waits three edges in the event buffer
+  //   2  a charge of length 0 on the third edge, which waits one edge
+  //   3  the same on the second edge, waiting two edges
+  //   4  the same on the next edge, waiting three edges
+  // B and C go to later slots. A case is late when A leaves later than its tick plus allowed
+  // edges: 8 in the latency run, whose figure counts every case, and exactly 7 in the in_flight run.
+  //
+  // The cases of one port step seven slots apart and rotate over the ports, so B and C never share
+  // a slot with another case's A. With every_port set, each case runs on the four ports at once,
+  // one slot apart, and the cases step nine slots, so that a fault in one port's shaper meets every
+  // offset.
+  task automatic in_flight_sweep(int allowed, int variants [$], int first_offset, int last_offset, bit every_port);
     longint slot;
-    longint accept_edge;
+    longint lane_slot [PORTS];
     longint tick;
+    int     lanes;
     int     port;
     int     queue;
     int     late;
     int     cases;
+    string  behind;
 
     start(SLOT_PERIOD_RESET);
     wait_ready();
     cycles(40);
+    lanes = every_port ? PORTS : 1;
     slot = slot_now + 8;
     queue = 0;
     cases = 0;
     late = 0;
-    for (int behind = 0; behind < 2; behind++) begin
-      for (int offset = -17; offset <= 7; offset++) begin
-        port = cases % PORTS;
-        accept_edge = tick_of(slot - 4) + 10;
-        send_at(port, event_word(TYPE_LINK, COLOR_GREEN, 4, queue), accept_edge);
-        tick = tick_of(slot);
-        void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 30, 20 + queue), tick + offset));
-        if (behind == 1)
-          void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 40, 40 + queue), tick + offset + 1));
-        until_edge(tick + TICK_TO_RELEASE + 20);
-        if (release_edge[port][queue] < tick + TICK_TO_RELEASE || release_edge[port][queue] > tick + allowed) begin
-          late++;
-          fail($sformatf("port %0d: queue %0d due in slot %0d left at edge %0d, tick at %0d, %0s at %0d", port,
-                         queue, slot, release_edge[port][queue], tick, behind == 1 ? "two links accepted from" :
-                         "a link accepted", tick + offset));
+    foreach (variants[index]) begin
+      case (variants[index])
+        0: behind = "a link accepted";
+        1: behind = "two links accepted from";
+        default: behind = $sformatf("a link and a charge with a wait of %0d accepted from", variants[index] - 1);
+      endcase
+      for (int offset = first_offset; offset <= last_offset; offset++) begin
+        for (int lane = 0; lane < lanes; lane++) begin
+          port = every_port ? lane : cases % PORTS;
+          lane_slot[lane] = slot + lane;
+          tick = tick_of(lane_slot[lane]);
+          void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 4, queue), tick_of(lane_slot[lane] - 4) + 10));
+          void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 30, 20 + queue), tick + offset));
+          if (variants[index] == 1)
+            void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 40, 40 + queue), tick + offset + 1));
+          if (variants[index] >= 2)
+            void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 0, 60), tick + offset + 5 - variants[index]));
         end
-        if (release_edge[port][queue] >= 0) begin
-          tick_latency_max = max2(tick_latency_max, release_edge[port][queue] - tick);
-          tick_latency_port[port] = max2(tick_latency_port[port], release_edge[port][queue] - tick);
-          tick_latency_count[port]++;
+        until_edge(tick + TICK_TO_RELEASE + 20);
+
+        for (int lane = 0; lane < lanes; lane++) begin
+          port = every_port ? lane : cases % PORTS;
+          tick = tick_of(lane_slot[lane]);
+          if (release_edge[port][queue] < tick + TICK_TO_RELEASE || release_edge[port][queue] > tick + allowed) begin
+            late++;
+            fail($sformatf("port %0d: queue %0d due in slot %0d left at edge %0d, tick at %0d, %0s at %0d", port,
+                           queue, lane_slot[lane], release_edge[port][queue], tick, behind, tick + offset));
+          end
+          if (release_edge[port][queue] >= 0) begin
+            tick_latency_max = max2(tick_latency_max, release_edge[port][queue] - tick);
+            tick_latency_port[port] = max2(tick_latency_port[port], release_edge[port][queue] - tick);
+            tick_latency_count[port]++;
+          end
+          cases++;
         end
         queue = (queue + 1) % 20;
-        slot += 7;
-        cases++;
+        slot += every_port ? 9 : 7;
       end
     end
     wait_drained(6000);
@@ -2288,7 +2314,18 @@ module tb_draba_cqm;
     start(SLOT_PERIOD_RESET);
     write_rate_profile(1, 16, 0, 0, 0);
     map_queues(0, 63, 1);
-    in_flight_sweep(TICK_TO_RELEASE);
+    in_flight_sweep(TICK_TO_RELEASE, '{0, 1}, -17, 7, 1'b0);
+    expect_counters();
+  endtask
+
+  // A charge that waited w edges in the event buffer holds the drain at its choice slot up to one
+  // edge past its wait step, and a tick of A's slot in that time lets A leave up to w + 1 edges
+  // after the tick's seven, beyond the bound of 8.
+  task automatic test_in_flight_charge();
+    start(SLOT_PERIOD_RESET);
+    write_rate_profile(1, 16, 0, 0, 0);
+    map_queues(0, 63, 1);
+    in_flight_sweep(TICK_TO_RELEASE_BOUND, '{2, 3, 4}, -17, 7, 1'b0);
     expect_counters();
   endtask
 
@@ -4825,6 +4862,7 @@ module tb_draba_cqm;
       "scrub_full_rate": test_scrub_full_rate();
       "catch_up": test_catch_up();
       "in_flight": test_in_flight();
+      "in_flight_charge": test_in_flight_charge();
       default: fail($sformatf("unknown test %s", name));
     endcase
     cycles(20);

@@ -1,26 +1,32 @@
 # Hand-made mutant copies of the RTL, one patch each in tests/cases/mutant_NAME.patch, aimed at
 # the queue state checks of the top-level testbench (tb/): the aged flags, the excess
-# write-back and the grade flags, and at its table read-back after resets (a map write made
-# while the table reset is held). Each must make the named runs of tb/tb_draba_cqm.sv fail
-# with the named message; a mutant that a run misses fails the target.
-#   make bench-mutants          all five
+# write-back and the grade flags, at its table read-back after resets (a map write made
+# while the table reset is held), and at its in-flight latency cases (the drain hold lanes'
+# counters). Each must make the named runs of tb/tb_draba_cqm.sv fail with the named message;
+# a mutant that a run misses fails the target. The drain hold patches also delete the shaper's
+# assertions, which would otherwise stop the run before the testbench's own checks.
+#   make bench-mutants          all seven
 #   make bench-mutant-NAME      one of them
 #   make test-bench-mutants     the target must fail on a patch that changes a comment only
 
 MUTANT_BUILD := $(BUILD)/bench_mutants
 MUTANT_PERIOD_NS := 7.466
-BENCH_MUTANTS := aged_compare excess_bit21 grade_compare grades_enable table_reset_write
+BENCH_MUTANTS := aged_compare excess_bit21 grade_compare grades_enable table_reset_write early_count_bit1 late_count_bit0
 MUTANT_RUNS_aged_compare := ageing laps
 MUTANT_RUNS_excess_bit21 := shaping
 MUTANT_RUNS_grade_compare := shaping
 MUTANT_RUNS_grades_enable := shaping
 MUTANT_RUNS_table_reset_write := table_reset
+MUTANT_RUNS_early_count_bit1 := latency
+MUTANT_RUNS_late_count_bit0 := latency
 # the failure that each mutant is meant to raise
 MUTANT_TEXT_aged_compare := refills as aged
 MUTANT_TEXT_excess_bit21 := before slot
 MUTANT_TEXT_grade_compare := released with grade
 MUTANT_TEXT_grades_enable := released with grade
 MUTANT_TEXT_table_reset_write := read of 0x014 returns
+MUTANT_TEXT_early_count_bit1 := port 1: queue [0-9]* due in slot
+MUTANT_TEXT_late_count_bit0 := a charge with a wait of 1
 
 .PHONY: bench-mutants $(BENCH_MUTANTS:%=bench-mutant-%) bench-mutant-comment_only
 
