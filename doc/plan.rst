@@ -551,6 +551,15 @@ one edge past its wait step, holds slot ``s - 1`` at that edge. The testbench
 run ``in_flight`` counts these cases (2 of its 50), and the latency run counts
 them in its release figure of 8 edges.
 
+A charge keeps its hold at the choice slot from the edge at which its lane
+loads to one edge past its wait step, so a tick can meet it on several
+edges. A charge that waited ``w`` edges lets the queue
+leave up to ``w + 1`` edges after ``t(s) + 7``, beyond the interface's bound
+of 8. The run ``in_flight_charge`` counts these cases (6 of its 75) and is a
+listed miss. The latency run takes every case of its sweep on all four ports,
+and a charge that waited one edge with the tick in its refill step, the edge
+at which its lane loads the choice slot.
+
 Flags and credits
 ~~~~~~~~~~~~~~~~~
 
