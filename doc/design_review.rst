@@ -1044,4 +1044,16 @@ again (run record 024).
        misses the target (DR-2).
      - ``+test=workload``, sign-off's goal
      - check fixed, target open
+   * - R9-5
+     - A charge of the port that waited ``w`` edges in the event buffer
+       holds the drain at its choice slot from the edge at which its lane
+       loads to one edge past its wait step, so a queue alone in its due
+       slot can leave up to ``t(s) + 8 + w`` (up to 11 edges).
+     - medium
+     - None in 1.4. A charge links nothing, but a later event of the port
+       that waited long relies on its hold: moving the hold on for such
+       events made ``+test=order`` fail (a queue due in slot 690 left after
+       one due in 691).
+     - ``+test=in_flight_charge`` (6 of 75 cases, listed miss)
+     - open
 

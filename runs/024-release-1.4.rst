@@ -217,3 +217,19 @@ Surviving mutants new in 1.4: ``late_count`` bit 0 stuck at 0 (partition,
 control) and ``early_count[1]`` stuck at 0 in ``u_port1`` (top, control),
 both in the new hold lanes. Emulated on every port, the second fails the
 latency run; the first survived latency, order, credit_stall and catch_up.
+
+After the release commit
+------------------------
+
+The two surviving mutants above led to a stronger latency run: its in-flight
+sweep now takes every case on all four ports, and a charge that waited one
+edge with the tick in its refill step. It kills both mutants, which are now
+hand-made mutants of ``make bench-mutants`` (``early_count_bit1``, in
+``u_port1`` only, and ``late_count_bit0``). Building that case showed a
+fault that 1.4 keeps: a charge that waited ``w`` edges holds the drain at its
+choice slot until one edge past its wait step, so a queue alone in its due
+slot can leave up to ``t(s) + 8 + w``. The new run ``+test=in_flight_charge``
+sweeps a charge that waited 1 to 3 edges over every offset and finds 6 of 75
+cases beyond 8 edges, up to 11. It is a listed miss (R9-5). The release run
+below signed off with the testbench of 7dd31b3, without these changes.
+
