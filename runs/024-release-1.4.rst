@@ -233,3 +233,70 @@ sweeps a charge that waited 1 to 3 edges over every offset and finds 6 of 75
 cases beyond 8 edges, up to 11. It is a listed miss (R9-5). The release run
 below signed off with the testbench of 7dd31b3, without these changes.
 
+Release run
+-----------
+
+``scripts/release_run.sh 7dd31b3 8`` cloned the release commit into
+``/work/release-7dd31b3`` with an empty ``build/``. The commit holds the
+``runs/signoff.csv`` of the recording run and the top's area goal with the
+table reset's share. The run took 7,992 s in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Verdict
+   * - ``signoff lock``
+     - 1 s
+     - LOCK PASS
+   * - ``make signoff THREADS=8``
+     - 5,522 s
+     - ``cqm_port`` SIGNOFF PASS (31 passed, the record check included);
+       ``draba_cqm`` SIGNOFF OPEN (31 passed, open: goals, the throughput).
+       Exit 2 from the top's spare report alone (24 cells beyond 200 um).
+       Flat timing, clock report, scan shift, four-state run, final
+       floorplan, pin order, flat netlist and its equivalence, fill timing,
+       the partition's spare report with its spoiled cases and the table
+       reset check passed.
+   * - ``signoff run signoff/cqm_port.toml --release``
+     - 1,082 s
+     - SIGNOFF PASS, 31 passed; lock and record PASS
+   * - ``signoff run signoff/draba_cqm.toml --release``
+     - 1,342 s
+     - SIGNOFF FAIL, 31 passed, on its goals alone: a release allows no open
+       item, and ``bench_op_interval_cycles`` is 5.013 against 4
+   * - ``make handoff``
+     - 44 s
+     - 28 files
+   * - ``sha256sum -c MANIFEST``
+     - 1 s
+     - all 28 files OK
+
+The clone's DEF and GDS sums equal those of the recording run (table
+above). At the release bars, with the design's own testbench alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cqm_port``
+     - ``draba_cqm``
+   * - mutants, random and control
+     - 27 of 30 and 18 of 20 (bars 26 and 14)
+     - 27 of 30 and 17 of 20
+   * - line and branch coverage
+     - 100% and 100%
+     - 100% and 100%
+   * - setup, hold
+     - +0.059 ns, +0.073 ns
+     - +0.270 ns, +0.074 ns
+
+The hand-off's sums (first 16 digits of SHA-256): ``cqm_port.gds``
+39bd45b696f0b7c5, ``draba_cqm.gds`` 253afdeebc9e7018, ``cqm_port.lef``
+9b251991233314ae, ``draba_cqm.lef`` cb1a76603644ddec, ``draba_cqm_flat.v``
+ba18f029287bac57, ``interface.rst`` 54fe09fb8bb8957c and ``integration.rst``
+0c74215058bf39e1 (both documents as of 7dd31b3; the integration notes'
+section on 1.4 against 1.3 came after). ``runs/excerpts/cqm_port_release.txt``
+and ``runs/excerpts/draba_cqm_release.txt`` hold the verdict lines.
+

@@ -350,3 +350,13 @@ to global route use estimated wires; later ones use extracted parasitics.
      - 0
      - 0
      - 416,922 / 158,466 um2
+   * - 024
+     - both
+     - release run of 7dd31b3: cqm_port SIGNOFF PASS at --release (27 / 30, 18 / 20, coverage 100%); draba_cqm SIGNOFF OPEN, and FAIL at --release on its throughput goal alone (listed miss); DEF and GDS sums as recorded; hand-off of 28 files
+     - +0.059 / +0.270
+     - 0
+     - +0.073 / +0.074
+     - 0
+     - 0
+     - unchanged from the recording run
+
