@@ -1057,3 +1057,14 @@ again (run record 024).
      - ``+test=in_flight_charge`` (6 of 75 cases, listed miss)
      - open
 
+In the release run of 7dd31b3 two control mutants of the new hold lanes
+survived the twelve runs of sign-off's bench: ``late_count`` bit 0 stuck at
+0 in the value loaded at the elapse step (partition) and ``early_count[1]``
+stuck at 0 in ``u_port1`` (top). Both make a delayed event's lane load its
+slot one or two edges early, so a queue alone in its due slot leaves at
+``t(s) + 9`` when the wheel advances in those edges. The in-flight sweep then
+ran each case on one port only, and had no charge that waited one edge with
+the tick in its refill step. The latency run now has both, and ``make
+bench-mutants`` holds each mutant to its failure there. The other survivors
+are those of the release 1.2 review above.
+
