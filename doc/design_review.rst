@@ -1065,6 +1065,10 @@ slot one or two edges early, so a queue alone in its due slot leaves at
 ``t(s) + 9`` when the wheel advances in those edges. The in-flight sweep then
 ran each case on one port only, and had no charge that waited one edge with
 the tick in its refill step. The latency run now has both, and ``make
-bench-mutants`` holds each mutant to its failure there. The other survivors
-are those of the release 1.2 review above.
+bench-mutants`` holds each mutant to its failure there. Of the other
+survivors, the reset synchronizers, bitmap group 7, ``init_index``,
+``pop_d_valid`` and the relink's pending term are of the kinds explained
+above. Two were not looked at here: the clock of an ingress entry's clock
+gate inverted at a flag group's gate in ``u_port1``, and ``ready`` inverted
+in ``u_port2``'s bitmap state clear (top draws 9 and 13).
 
