@@ -13,6 +13,7 @@ module cqm_ingress (
   output logic        head_valid,
   output logic [27:0] head_data,
   output logic [3:0]  head_delay,
+  output logic        choice,
   output logic        accepted
 );
 
@@ -59,6 +60,22 @@ module cqm_ingress (
       end
     end
   end
+
+  // A buffered link that reaches the wait at which the partition would take its
+  // bucket's wheel slot at the tap is still here, so the partition is told at
+  // that edge and holds the slot itself until the link arrives.
+  logic [1:0] entry_held;
+  logic [1:0] entry_choice;
+
+  always_comb begin
+    for (int index = 0; index < 2; index++) begin
+      entry_held[index] = (count == 2'd2) || (count == 2'd1 && read_pointer == 1'(index));
+      entry_choice[index] = entry_held[index] && entry_delay[index] == 4'd6
+                         && entry[index][27:26] == cqm_pkg::TYPE_LINK && !(issue && read_pointer == 1'(index));
+    end
+  end
+
+  assign choice = |entry_choice;
 
   always_ff @(posedge clk or negedge table_rst_n) begin
     if (!table_rst_n) begin

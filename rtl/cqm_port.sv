@@ -20,6 +20,7 @@ module cqm_port
   input  logic [127:0] nb_in_profile_data,
   input  logic         nb_in_tick,
   input  logic [3:0]   nb_in_credit,
+  input  logic [3:0]   nb_in_choice,
   output logic         nb_out_event_valid,
   output logic [1:0]   nb_out_event_port,
   output logic [27:0]  nb_out_event_data,
@@ -29,6 +30,7 @@ module cqm_port
   output logic [127:0] nb_out_profile_data,
   output logic         nb_out_tick,
   output logic [3:0]   nb_out_credit,
+  output logic [3:0]   nb_out_choice,
 
   input  logic [3:0]   sb_in_release_valid,
   input  logic [39:0]  sb_in_release_data,
@@ -61,6 +63,7 @@ module cqm_port
   logic [127:0]            profile_data;
   logic                    tick;
   logic                    credit_pulse;
+  logic                    choice_pulse;
   logic                    lane_valid;
   logic [9:0]              lane_data;
   logic                    ready;
@@ -80,7 +83,6 @@ module cqm_port
   logic [SLOT_BITS-1:0]    wheel_slot;
   logic [SLOT_BITS-1:0]    wheel_lag;
   logic                    wheel_advance;
-  logic [SLOT_BITS-1:0]    drain_slot;
   logic [4:0]              shaper_hold_valid;
   logic [4:0][SLOT_BITS-1:0] shaper_hold_slot;
   logic                    relink_hold_valid;
@@ -116,6 +118,7 @@ module cqm_port
     .nb_in_profile_data   (nb_in_profile_data),
     .nb_in_tick           (nb_in_tick),
     .nb_in_credit         (nb_in_credit),
+    .nb_in_choice         (nb_in_choice),
     .nb_out_event_valid   (nb_out_event_valid),
     .nb_out_event_port    (nb_out_event_port),
     .nb_out_event_data    (nb_out_event_data),
@@ -125,6 +128,7 @@ module cqm_port
     .nb_out_profile_data  (nb_out_profile_data),
     .nb_out_tick          (nb_out_tick),
     .nb_out_credit        (nb_out_credit),
+    .nb_out_choice        (nb_out_choice),
     .sb_in_release_valid  (sb_in_release_valid),
     .sb_in_release_data   (sb_in_release_data),
     .sb_in_ready          (sb_in_ready),
@@ -141,6 +145,7 @@ module cqm_port
     .profile_data         (profile_data),
     .tick                 (tick),
     .credit_pulse         (credit_pulse),
+    .choice_pulse         (choice_pulse),
     .lane_valid           (lane_valid),
     .lane_data            (lane_data),
     .lane_ready           (ready),
@@ -155,6 +160,7 @@ module cqm_port
     .event_valid   (event_valid),
     .event_data    (event_data),
     .event_delay    (event_delay),
+    .choice_pulse  (choice_pulse),
     .profile_data  (profile_data),
     .tick          (tick),
     .time_next     (time_next),
@@ -164,7 +170,6 @@ module cqm_port
     .wheel_slot    (wheel_slot),
     .wheel_lag     (wheel_lag),
     .wheel_advance (wheel_advance),
-    .drain_slot    (drain_slot),
     .release_valid (release_valid),
     .release_queue (release_queue),
     .release_grade (release_grade),
@@ -193,7 +198,7 @@ module cqm_port
     .wheel_slot    (wheel_slot),
     .wheel_lag     (wheel_lag),
     .wheel_advance (wheel_advance),
-    .drain_slot    (drain_slot),
+    .drain_slot    (),
     .set_valid     (set_valid),
     .set_slot      (set_slot),
     .clear_valid   (clear_valid),

@@ -16,6 +16,7 @@ module cqm_shaper
   input  logic                          event_valid,
   input  logic [27:0]                   event_data,
   input  logic [3:0]                    event_delay,
+  input  logic                          choice_pulse,
   input  logic [127:0]                  profile_data,
   input  logic                          tick,
   input  logic [TIME_WIDTH-1:0]         time_next,
@@ -25,7 +26,6 @@ module cqm_shaper
   input  logic [SLOT_BITS-1:0]          wheel_slot,
   input  logic [SLOT_BITS-1:0]          wheel_lag,
   input  logic                          wheel_advance,
-  input  logic [SLOT_BITS-1:0]          drain_slot,
   input  logic                          release_valid,
   input  logic [QUEUE_WIDTH-1:0]        release_queue,
   output logic [1:0]                    release_grade,
@@ -165,6 +165,7 @@ module cqm_shaper
   logic [15:0] depart_delta;
   logic   depart_ahead;
   logic [SLOT_BITS-1:0] depart_snap;
+  logic [SLOT_BITS-1:0] depart_floor;
   logic   depart_beyond;
 
   logic   divide_valid;
@@ -525,11 +526,48 @@ module cqm_shaper
   assign tap_back = (SLOT_BITS'(tap_advances) > wheel_lag) ? 3'(wheel_lag) : tap_advances;
   assign tap_slot = (wheel_slot >= SLOT_BITS'(tap_back)) ? wheel_slot - SLOT_BITS'(tap_back) : wheel_slot + SLOT_BITS'(SLOTS) - SLOT_BITS'(tap_back);
 
-  // Drain holds of a delayed event, one lane from the tap to the elapse step and one from the
-  // product step to one edge past the wait step. Until its bucket is known, the event holds the
-  // drain at its choice slot from the edge at which the wheel stands there. A lane loads that slot
-  // from cur_next one edge before, counting down the edges to it from the tap, so the hold is
-  // never behind the drain. An event that waited six edges or more takes its slot at the tap.
+  // Choice slot of a link still in the top's buffer. The top pulses choice_pulse at the edge at
+  // which a buffered link would have taken its slot at the tap, and we hold the drain at the wheel's
+  // slot of that edge until the link taps, so no later bucket is popped ahead of it while it waits.
+  // The next link that taps after seven edges or more is that link, and at most one such link is
+  // buffered at a time (tests/formal).
+  logic   pending_valid;
+  logic [SLOT_BITS-1:0] pending_slot;
+  logic   pending_pop;
+  logic   tap_link;
+
+  assign tap_link = event_valid && tap_event.kind == TYPE_LINK;
+  assign pending_pop = tap_link && event_delay >= 4'd7;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+    end else if (choice_pulse) begin
+      pending_valid <= 1'b1;
+    end else if (pending_pop) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  logic pending_clk;
+
+  cqm_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (choice_pulse),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_slot <= cur_next;
+  end
+
+  // Drain holds of a delayed link, one lane from the tap to the elapse step and one from the
+  // product step to the wait step. Until its bucket is known, the link holds the drain at its
+  // choice slot from the edge at which the wheel stands there. A lane loads that slot from cur_next
+  // one edge before, counting down the edges to it from the tap, so the hold is never behind the
+  // drain. A link that waited six edges takes its slot at the tap, and one that waited longer
+  // takes the slot held for it while it was buffered.
   logic   early_delayed;
   logic   early_armed;
   logic [2:0] early_count;
@@ -537,7 +575,6 @@ module cqm_shaper
   logic [SLOT_BITS-1:0] early_slot;
   logic   late_delayed;
   logic   late_armed;
-  logic   late_settle;
   logic [2:0] late_count;
   logic [2:0] late_back;
   logic [SLOT_BITS-1:0] late_slot;
@@ -553,8 +590,7 @@ module cqm_shaper
 
   // The refill tells whether a link can leave in its choice slot. One that cannot moves the late
   // lane's hold from the refill step to the slot after its slot time, so that a slot that comes
-  // due meanwhile is popped at once. An event that waited seven edges or more
-  // keeps its hold, since its choice slot is only a bound.
+  // due meanwhile is popped at once.
   logic   late_shift;
 
   always_comb begin
@@ -565,9 +601,6 @@ module cqm_shaper
       default: product_later = 1'b0;
     endcase
     if (!is_link || duplicate) begin
-      product_later = 1'b0;
-    end
-    if (product_delay >= 4'd7) begin
       product_later = 1'b0;
     end
   end
@@ -591,11 +624,10 @@ module cqm_shaper
       early_armed <= 1'b0;
       late_delayed <= 1'b0;
       late_armed <= 1'b0;
-      late_settle <= 1'b0;
     end else begin
       if (event_valid) begin
-        early_delayed <= event_delay != '0;
-        early_armed <= event_delay >= 4'd6;
+        early_delayed <= tap_link && event_delay != '0;
+        early_armed <= tap_link && event_delay >= 4'd6;
       end else if (early_load) begin
         early_armed <= 1'b1;
       end
@@ -605,7 +637,6 @@ module cqm_shaper
       end else if (late_load) begin
         late_armed <= 1'b1;
       end
-      late_settle <= late_delayed && wait_valid;
     end
   end
 
@@ -652,7 +683,7 @@ module cqm_shaper
   end
 
   always_ff @(posedge early_slot_clk) begin
-    early_slot <= (event_valid && event_delay >= 4'd7) ? tap_slot : cur_next;
+    early_slot <= pending_pop ? pending_slot : cur_next;
   end
 
   always_ff @(posedge late_clk) begin
@@ -723,8 +754,8 @@ module cqm_shaper
 
   // Drain hold from the departure step on. Within a lap the bucket is the departure slot's own,
   // since the wheel's slot is its slot time modulo SLOTS. A lapped bucket is known only after
-  // the division, so the choice slot stands in for it, and a departure already due takes the
-  // choice slot itself.
+  // the division and lies 1 to LAP_LENGTH slots after the choice slot, so the slot after the choice
+  // slot stands in for it. A departure already due takes the choice slot itself.
   logic [SLOT_BITS-1:0] target_slot;
   logic   beyond_lap;
 
@@ -770,6 +801,7 @@ module cqm_shaper
     depart_delta <= delta - 16'(delta != '0);
     depart_ahead <= delta != '0;
     depart_snap <= choice_slot;
+    depart_floor <= (delta != '0) ? choice_slot + 1'b1 : choice_slot;
     depart_beyond <= beyond_lap;
   end
 
@@ -824,7 +856,7 @@ module cqm_shaper
   assign insert_bucket = (bucket_sum >= (SLOT_BITS + 1)'(SLOTS)) ? SLOT_BITS'(bucket_sum - (SLOT_BITS + 1)'(SLOTS)) : SLOT_BITS'(bucket_sum);
 
   // Bucket hold of the departure and division steps. The register takes the departure slot's
-  // bucket at the wait step and the choice slot at the departure step if that stands in, so that
+  // bucket at the wait step and the stand-in of a lapped bucket at the departure step, so that
   // every hold slot comes straight from a register.
   logic [SLOT_BITS-1:0] bucket_hold;
   logic bucket_clk;
@@ -837,22 +869,20 @@ module cqm_shaper
   );
 
   always_ff @(posedge bucket_clk) begin
-    bucket_hold <= wait_valid ? target_slot : depart_snap;
+    bucket_hold <= wait_valid ? target_slot : depart_floor;
   end
 
   // Drain holds: the bucket of an insertion in flight, or its choice slot until that is known
   assign hold_valid[0] = (depart_valid && !depart_beyond) || divide_valid;
   assign hold_slot[0] = bucket_hold;
-  assign hold_valid[1] = depart_valid && depart_beyond || late_settle;
-  assign hold_slot[1] = depart_snap;
+  assign hold_valid[1] = depart_valid && depart_beyond;
+  assign hold_slot[1] = depart_floor;
   assign hold_valid[2] = early_armed && (read_valid || state_valid || elapse_valid);
   assign hold_slot[2] = early_slot;
-  // A port's next event can tap eight cycles after this one (a table access took one of its
-  // turns), so the choice slot stays held one cycle past the wait step, on the departure lane.
   assign hold_valid[3] = late_armed && (product_valid || refill_valid || wait_valid);
   assign hold_slot[3] = late_slot;
-  assign hold_valid[4] = event_valid && event_delay >= 4'd7;
-  assign hold_slot[4] = drain_slot;
+  assign hold_valid[4] = pending_valid;
+  assign hold_slot[4] = pending_slot;
 
   // The checks start with the first reset, because the state before it is unknown or random.
   // Nothing else reads this flag, so synthesis removes it.
@@ -866,8 +896,11 @@ module cqm_shaper
     end
   end
 
-  // A delayed event holds the drain at its choice slot before the choice is made
-  assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) wait_valid && wait_delay != '0 |-> late_armed && late_slot == choice_slot + SLOT_BITS'(wait_later && SLOT_BITS'(wait_now + 1'b1) != choice_slot));
+  // A buffered link's held slot is the wheel's slot at its choice edge, which the drain never passed
+  assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) pending_pop |-> pending_valid && pending_slot == tap_slot);
+  assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) choice_pulse |-> !pending_valid || pending_pop);
+  // A delayed link holds the drain at its choice slot before the choice is made
+  assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) wait_valid && wait_insert && wait_delay != '0 |-> late_armed && late_slot == choice_slot + SLOT_BITS'(wait_later && SLOT_BITS'(wait_now + 1'b1) != choice_slot));
   // A link whose hold moved on takes a bucket after its choice slot. Its slot time is at most one
   // behind the wheel's at the choice, and not one behind once the hold has moved.
   assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) wait_valid && wait_delay != '0 && wait_later |-> !(&behind[15:4]) || behind == 16'hFFFF);

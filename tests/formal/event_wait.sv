@@ -14,6 +14,8 @@ module event_wait (
   parameter int TABLE_GAP = 2;
   parameter int WAIT_BOUND = 14;
   parameter int SPACING_BOUND = 15;
+  parameter bit CHOICE_TASK = 1'b0;
+  parameter int CHOICE_BOUND = 3;
 
   // reset in the first cycle only
   logic rst_n = 1'b0;
@@ -46,6 +48,7 @@ module event_wait (
   logic [3:0][27:0] head_data;
   logic [3:0][3:0]  head_delay;
   logic [3:0]       issue;
+  logic [3:0]       choice;
 
   for (genvar port = 0; port < 4; port++) begin : g_port
     cqm_ingress u_ingress (
@@ -61,6 +64,7 @@ module event_wait (
       .head_valid      (head_valid[port]),
       .head_data       (head_data[port]),
       .head_delay      (head_delay[port]),
+      .choice          (choice[port]),
       .accepted        ()
     );
   end
@@ -116,6 +120,7 @@ module event_wait (
     .issue                 (issue),
     .tick                  (tick),
     .credit                (credit),
+    .choice                (choice),
     .table_request         (table_request),
     .table_profile         (table_profile),
     .table_write           (1'b0),
@@ -139,7 +144,8 @@ module event_wait (
     .nb_profile_port       (),
     .nb_profile_data       (),
     .nb_tick               (),
-    .nb_credit             ()
+    .nb_credit             (),
+    .nb_choice             ()
   );
 
   // Since each port's last issue: cycles, and whether that event had waited
@@ -163,13 +169,49 @@ module event_wait (
   end
 
   // An event that waited more than seven edges follows its port's last issue
-  // closely, and that event waited too, so the drain hold that it set in the
-  // partition is still on at the new event's tap.
+  // closely, and that event waited too.
   always_comb begin
     if (rst_n) begin
       for (int port = 0; port < 4; port++) begin
         if (issue[port] && head_delay[port] > 4'd7) begin
           assert (issue_age[port] <= 5'(SPACING_BOUND) && issue_waited[port]);
+        end
+      end
+    end
+  end
+
+  // Choice pulses against the links that issue after seven edges or more. The
+  // partition keeps a slot for each pulse until such a link taps, in order, so
+  // every such issue must find its pulse outstanding, and the partition has
+  // room for one. Both reach the partition through the same registers.
+  // The clock gate model here loads the buffer entries on every edge, so these
+  // tasks offer links only, whose type then cannot change while buffered.
+  logic [3:0][2:0] choice_open;
+  logic [3:0]      late_link;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      late_link[port] = issue[port] && head_delay[port] >= 4'd7 && head_data[port][27:26] == cqm_pkg::TYPE_LINK;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      choice_open <= '0;
+    end else begin
+      for (int port = 0; port < 4; port++) begin
+        choice_open[port] <= choice_open[port] + 3'(choice[port]) - 3'(late_link[port]);
+      end
+    end
+  end
+
+  always_comb begin
+    if (CHOICE_TASK) begin
+      for (int port = 0; port < 4; port++) begin
+        assume (event_data[port][27:26] == cqm_pkg::TYPE_LINK);
+        if (rst_n) begin
+          assert (!late_link[port] || choice_open[port] != '0);
+          assert (choice_open[port] < 3'(CHOICE_BOUND));
         end
       end
     end
