@@ -4,7 +4,7 @@
 # spoiled inputs (tests/bench/crowded_bucket.mk), the candidate testbench with its
 # hand-made mutants (tests/bench/candidate.mk), the model's self-test, the formal bounds on the
 # event buffer's wait, the table reset check on
-# the RTL and on release 1.3's, the flow with its checks,
+# the RTL and on releases 1.3's and 1.4's, the flow with its checks,
 # and the early sign-off of both levels on what the flow placed. Mutants are
 # drawn once, at the top, whose RTL holds the partition's.
 # Under make -j4 the function checks run beside the flow, which takes longest.
@@ -16,7 +16,7 @@ SIGNOFF ?= signoff
 .PHONY: ci ci-model ci-formal ci-function ci-bench ci-bench-mutants ci-crowded-bucket ci-candidate ci-rtl-equivalence ci-reset-start ci-early
 
 ci: ci-model ci-formal ci-function ci-bench ci-bench-mutants ci-crowded-bucket ci-candidate ci-reset-start \
-  table-reset-check test-table-reset-check ci-flow ci-early
+  table-reset-check test-table-reset-check test-table-reset-loading ci-flow ci-early
 
 ci-model:
 	$(PYTHON) tests/model/test_cqm_model.py

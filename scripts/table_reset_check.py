@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Checks that a core reset reaches the map and profile macros only through registers on clk."""
+"""Checks that a core reset reaches the map and profile macros only through registers on clk, and that
+the registers which drive the macros, and those which load them, take nothing that the core reset changes
+between clk edges."""
 
 import argparse
 import json
@@ -16,6 +18,10 @@ MACROS = {"RM_IHPSG13_1P_256x32_c2_bm_bist": ["u_map"],
 REGISTERS = {"$dff": [], "$dffe": [], "$sdff": [], "$sdffe": [], "$sdffce": [],
              "$adff": ["ARST"], "$adffe": ["ARST"], "$aldff": ["ALOAD", "AD"], "$aldffe": ["ALOAD", "AD"],
              "$dffsr": ["SET", "CLR"], "$dffsre": ["SET", "CLR"]}
+
+# input pins of the register cells by role
+PIN_ROLES = {"D": "data", "AD": "data", "EN": "enable", "ARST": "reset", "SRST": "reset", "ALOAD": "reset",
+             "SET": "reset", "CLR": "reset"}
 
 # cells that pass their clock pin to their output
 CLOCK_GATES = {"sg13g2_slgcp_1": ("CLK", "GCLK"), "sg13g2_lgcp_1": ("CLK", "GCLK")}
@@ -179,6 +185,78 @@ def cone(design, bits):
     return starts
 
 
+def register_inputs(design, name, bits):
+    """Bits at each role of a register's inputs that can change the given output bits, the enables of the
+    clock gates on its clock included."""
+    cell = design.cells[name]
+    connections = cell["connections"]
+    output = connections["Q"]
+    indices = [output.index(bit) for bit in bits]
+    roles = defaultdict(list)
+    for pin, pin_bits in sorted(connections.items()):
+        if cell["port_directions"][pin] == "output" or pin == "CLK":
+            continue
+        if pin not in PIN_ROLES:
+            raise CheckError("register %s of type %s has an unknown pin %s" % (name, cell["type"], pin))
+        if len(pin_bits) == len(output):
+            pin_bits = [pin_bits[index] for index in indices]
+        roles[PIN_ROLES[pin]] += [bit for bit in pin_bits if not isinstance(bit, str)]
+    clock = connections["CLK"][0]
+    for _ in range(8):
+        if clock not in design.driver:
+            break
+        gate_name, pin = design.driver[clock]
+        gate = design.cells[gate_name]
+        pins = CLOCK_GATES.get(gate["type"])
+        if not pins or pin != pins[1]:
+            break
+        roles["clock gate enable"] += design.inputs(gate_name, [other for other in gate["connections"]
+                                                                if other not in pins])
+        clock = gate["connections"][pins[0]][0]
+    return roles
+
+
+def input_problems(design, name, bits, reached, show):
+    """For each input role of a register, what the core reset changes between clk edges there, and the
+    registers that load it."""
+    problems, loaders = [], defaultdict(set)
+    for role, role_bits in sorted(register_inputs(design, name, sorted(bits)).items()):
+        sources = []
+        for kind, start, bit in sorted(cone(design, role_bits)):
+            if kind == "register":
+                loaders[start].add(bit)
+            if bit in reached:
+                sources.append("%s (asynchronous reset)" % design.label(start) if kind == "register"
+                               else "%s %s" % (kind, design.label(start)))
+        if sources:
+            shown = sorted(set(sources))
+            problems.append("at its %s, from %s%s" % (role, ", ".join(shown[:show]),
+                                                     " and %d more" % (len(shown) - show) if len(shown) > show
+                                                     else ""))
+    return problems, loaders
+
+
+def loading_check(design, drivers, reached, show):
+    """Registers that drive a macro pin, and the registers that load those, which take an input that the
+    core reset changes between clk edges. Returns the problems by register and the number checked."""
+    problems = []
+    loaders = {}
+    for name in sorted(drivers):
+        pin, bits = drivers[name]
+        found, loading = input_problems(design, name, bits, reached, show)
+        problems += [(name, "%s: register %s takes the core reset between clk edges %s"
+                      % (pin, design.label(name), text)) for text in found]
+        for start, start_bits in sorted(loading.items()):
+            if start not in drivers:
+                loaders.setdefault(start, (pin, name, set()))[2].update(start_bits)
+    for name in sorted(loaders):
+        pin, loaded, bits = loaders[name]
+        found, _ = input_problems(design, name, bits, reached, show)
+        problems += [(name, "%s: register %s, which loads %s, takes the core reset between clk edges %s"
+                      % (pin, design.label(name), design.label(loaded), text)) for text in found]
+    return problems, len(drivers) + len(loaders)
+
+
 def check(design, args):
     problems = []
     reset_bits = design.port_bits(args.reset)
@@ -196,6 +274,7 @@ def check(design, args):
         raise CheckError("no macro found")
 
     pins = 0
+    drivers = {}
     for macro in macros:
         cell = design.cells[macro]
         for pin in sorted(cell["connections"]):
@@ -211,6 +290,7 @@ def check(design, args):
             sources = []
             for kind, name, bit in sorted(starts):
                 if kind == "register":
+                    drivers.setdefault(name, ("%s.%s" % (macro, pin), set()))[1].add(bit)
                     clock = design.cells[name]["connections"]["CLK"][0]
                     if not clocked_by(design, clock, clock_bits):
                         problems.append("%s.%s: register %s in its cone is not clocked by %s"
@@ -224,7 +304,8 @@ def check(design, args):
                 problems.append("%s.%s: reached from the core reset through %s%s"
                                 % (macro, pin, ", ".join(shown[:args.show]),
                                    " and %d more" % (len(shown) - args.show) if len(shown) > args.show else ""))
-    return macros, pins, problems
+    loading, registers = loading_check(design, drivers, reached, args.show)
+    return macros, pins, registers, problems, loading
 
 
 def main():
@@ -243,18 +324,20 @@ def main():
 
     try:
         design = Design(netlist_json(args), args.top)
-        macros, pins, problems = check(design, args)
+        macros, pins, registers, problems, loading = check(design, args)
     except CheckError as error:
         print("table-reset-check: FAIL, %s" % error)
         return 1
-    for problem in problems:
+    for problem in problems + [text for _, text in loading]:
         print("FAIL %s" % problem)
-    if problems:
-        print("table-reset-check: FAIL, %d of %d input pins of %s" % (
-            len({problem.split(":")[0] for problem in problems}), pins, ", ".join(macros)))
+    if problems or loading:
+        print("table-reset-check: FAIL, %d of %d input pins of %s, %d of %d registers that drive or load them"
+              % (len({problem.split(":")[0] for problem in problems}), pins, ", ".join(macros),
+                 len({name for name, _ in loading}), registers))
         return 1
-    print("table-reset-check: PASS, %d input pins of %s reached from %s only through registers on %s"
-          % (pins, ", ".join(macros), args.reset, args.clock))
+    print("table-reset-check: PASS, %d input pins of %s reached from %s only through registers on %s, and "
+          "%d registers that drive or load them take nothing that the core reset changes between %s edges"
+          % (pins, ", ".join(macros), args.reset, args.clock, registers, args.clock))
     return 0
 
 
