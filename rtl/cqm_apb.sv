@@ -19,7 +19,6 @@ module cqm_apb (
   output logic        pslverr,
 
   input  logic        clk,
-  input  logic        core_rst_n,
   input  logic        scan_en,
   output logic        access,
   output logic        access_write,
@@ -49,6 +48,19 @@ module cqm_apb (
     .sync_rst_n  (core_active)
   );
 
+  // clk side reset. The copy of an access loads the table registers, which
+  // drive the SRAMs, so this copy of rst_n asserts only at a clk edge, two
+  // edges after rst_n falls. It releases with the core reset.
+  logic access_rst_n;
+
+  cqm_reset_sync #(
+    .SAMPLED (1'b1)
+  ) u_access_reset_sync (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .sync_rst_n  (access_rst_n)
+  );
+
   // handshake
   logic        request;
   logic        request_synced;
@@ -74,7 +86,7 @@ module cqm_apb (
     .RESET_VALUE (1'b1)
   ) u_request_sync (
     .clk   (clk),
-    .rst_n (core_rst_n),
+    .rst_n (access_rst_n),
     .d     (request),
     .q     (request_synced)
   );
@@ -173,8 +185,8 @@ module cqm_apb (
 
   // The edge detect resets to 1, so a request left high across a core reset
   // is never taken.
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk or negedge access_rst_n) begin
+    if (!access_rst_n) begin
       request_seen <= 1'b1;
       busy <= 1'b0;
       access <= 1'b0;

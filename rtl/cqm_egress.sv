@@ -2,6 +2,7 @@
 module cqm_egress (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       table_rst_n,
   input  logic       lane_release_valid,
   input  logic [9:0] lane_release_data,
   input  logic       lane_ready,
@@ -21,7 +22,6 @@ module cqm_egress (
       release_valid <= 1'b0;
       release_data <= 10'd0;
       credit <= 1'b0;
-      partition_ready <= 1'b0;
       clamped <= 1'b0;
       dropped <= 1'b0;
     end else begin
@@ -30,9 +30,18 @@ module cqm_egress (
         release_data <= lane_release_data;
       end
       credit <= release_credit;
-      partition_ready <= lane_ready;
       clamped <= lane_clamp;
       dropped <= lane_drop;
+    end
+  end
+
+  // The event buffer's own ready loads from this flop, so it takes the table
+  // reset.
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
+      partition_ready <= 1'b0;
+    end else begin
+      partition_ready <= lane_ready;
     end
   end
 

@@ -1,5 +1,5 @@
 // Event pin registers and two-entry buffer of one port. The head addresses the
-// map, so the buffer's pointers and count take the table reset.
+// map, so the buffer's pointers, count and ready take the table reset.
 module cqm_ingress (
   input  logic        clk,
   input  logic        rst_n,
@@ -22,9 +22,12 @@ module cqm_ingress (
   logic        read_pointer;
   logic [1:0]  count;
   logic [1:0]  count_next;
+  logic        ready_next;
+  logic        buffer_ready;
   logic        accept;
 
-  assign accept = event_valid & event_ready;
+  assign accept = event_valid & buffer_ready;
+  assign ready_next = partition_ready & (count_next != 2'd2);
   assign count_next = count + {1'b0, accept} - {1'b0, issue};
   assign head_valid = count != 2'd0;
   assign head_data = entry[read_pointer];
@@ -76,12 +79,23 @@ module cqm_ingress (
     end
   end
 
+  // The pin drops at once with the core reset, but the buffer takes events on
+  // its own copy of the ready, which changes only at clk edges. The two differ
+  // only in the edges before the table reset clears the buffer.
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
+      buffer_ready <= 1'b0;
+    end else begin
+      buffer_ready <= ready_next;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_ready <= 1'b0;
       accepted <= 1'b0;
     end else begin
-      event_ready <= partition_ready & (count_next != 2'd2);
+      event_ready <= ready_next;
       accepted <= accept;
     end
   end

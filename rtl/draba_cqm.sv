@@ -120,7 +120,6 @@ module draba_cqm (
     .pready            (pready),
     .pslverr           (pslverr),
     .clk               (clk),
-    .core_rst_n        (core_rst_n),
     .scan_en           (scan_en),
     .access            (access),
     .access_write      (access_write),
@@ -214,6 +213,7 @@ module draba_cqm (
     cqm_egress u_egress (
       .clk                (clk),
       .rst_n              (core_rst_n),
+      .table_rst_n        (table_rst_n),
       .lane_release_valid (south_release_valid[port]),
       .lane_release_data  (south_release_data[10 * port +: 10]),
       .lane_ready         (south_ready[port]),
