@@ -306,13 +306,13 @@ The limit comes from ``cqm_apb``. The APB side can raise its request at the
 third ``pclk`` edge after ``rst_n`` reaches its reset synchronizer there. The
 core's request synchronizer and its edge detect reset to 1, and the
 synchronizer first samples the request at the third ``clk`` edge after
-``rst_n`` reaches the core's reset synchronizer, or at the fourth if that
-synchronizer's first stage goes metastable, which is at most three ``clk``
-periods after the arrival in either case. If that sample already sees the
-request high, the core never sees it rise. The two arrivals of ``rst_n`` differ
-by at most 7.0 ns, the bound of the constraints below. Since the clocks are
-asynchronous, their insertion delays do not enter. At the rated clocks (20 ns
-and 7.466 ns) the request rises at least 10.6 ns after the core's first
+``rst_n`` reaches the reset synchronizer of the ``clk`` side of ``cqm_apb``,
+or at the fourth if that synchronizer's first stage goes metastable, which is
+at most three ``clk`` periods after the arrival in either case. If that
+sample already sees the request high, the core never sees it rise. The two
+arrivals of ``rst_n`` differ by at most 7.0 ns, the bound of the constraints
+below. Since the clocks are asynchronous, their insertion delays do not
+enter. At the rated clocks (20 ns and 7.466 ns) the request rises at least 10.6 ns after the core's first
 sample.
 
 Resets
@@ -320,12 +320,12 @@ Resets
 
 ``rst_n`` and ``presetn`` are active low. Each is asserted asynchronously and
 released through two-flop reset synchronizers inside the block. On ``clk``
-there is one in the top and one in each partition, and on ``pclk`` one for
-each reset. The chip may therefore assert and release them at any time
-relative to either clock. Inside the block each reset pin reaches its
-synchronizers within 7.0 ns, a bound of the constraints in place of a clock
-check. The minimum lengths below are those of *Draba-CQM interface*, section
-Resets.
+there is one in the top, one for the ``clk`` side of ``cqm_apb`` and one in
+each partition, and on ``pclk`` one for each reset. The chip may therefore
+assert and release them at any time relative to either clock. Inside the
+block each reset pin reaches its synchronizers within 7.0 ns, a bound of the
+constraints in place of a clock check. The minimum lengths below are those of
+*Draba-CQM interface*, section Resets.
 
 The map and profile SRAMs keep their contents across a core reset and check
 setup and hold on every input. Those inputs therefore come from registers on a

@@ -673,11 +673,17 @@ corner.
      - ``rst_n``
      - ``cqm_reset_sync`` on ``clk``, one in the top and one in each
        partition
-     - resets every register on ``clk`` but those of the table reset
+     - resets every register on ``clk`` but those of the table and access
+       resets
    * - table
      - the core reset
      - ``cqm_reset_sync`` with ``SAMPLED`` on ``clk`` in the top
-     - resets the registers that drive the map and profile SRAMs
+     - resets the registers that drive the map and profile SRAMs, and the
+       ready on which each event buffer takes events
+   * - access
+     - ``rst_n``
+     - ``cqm_reset_sync`` with ``SAMPLED`` on ``clk`` in ``cqm_apb``
+     - resets the clk side of ``cqm_apb``
    * - APB
      - ``presetn``
      - ``cqm_reset_sync`` on ``pclk``
@@ -688,20 +694,35 @@ corner.
      - drops the APB request and ends every access with ``pslverr`` while
        the core is in reset
 
-Every reset but the table reset asserts asynchronously and releases through
-its synchronizer. The table reset follows the core reset by two ``clk``
-edges, both ways, because the map and profile SRAMs check setup and hold on
-every input. A core reset that cleared their drivers between edges could
-write a stray word at another entry, and the tables, which no reset clears,
-would keep it. The table reset covers the table control and ``TABLE_DATA`` in
-``cqm_regs``, the issue state, table steps and lookup valids in
-``cqm_lookup``, and the buffer pointers and count of each ``cqm_ingress``,
-whose head gives the map address. These still run for up to two edges after
-``rst_n`` falls, so a table write under way may still land, whole and at its
-own entry. They leave reset two edges after the core, well before the first
-APB access can reach the registers (four edges after the core at the
-earliest) or a port turns ready. ``make table-reset-check`` holds the
-structure.
+The table and access resets assert only at a ``clk`` edge. Every other reset
+asserts asynchronously, and all of them release through their synchronizers.
+The table reset follows the core reset by two ``clk`` edges, both ways,
+because the map and profile SRAMs check setup and hold on every input. A core
+reset that cleared their drivers between edges could write a stray word at
+another entry, and the tables, which no reset clears, would keep it. The same
+goes for the registers that load those drivers, since a driver that loads
+from a flop cleared between edges can take a mix of old and new bits. The
+table reset covers the table control and ``TABLE_DATA`` in ``cqm_regs``, the
+issue state, table steps and lookup valids in ``cqm_lookup``, the buffer
+pointers, count and ready of each ``cqm_ingress``, whose head gives the map
+address, and the partition ready in ``cqm_egress`` that the buffer's ready
+loads from. ``evtN_ready`` at the pin is a copy of the buffer's ready on the
+core reset, so it drops as soon as ``rst_n`` falls. The table reset's
+registers still run for up to two edges after ``rst_n`` falls, so a table
+write under way may still land, whole and at its own entry. They leave reset
+two edges after the core, well before the first APB access can reach the
+registers (four edges after the core at the earliest) or a port turns ready.
+
+The clk side of ``cqm_apb`` holds the access pulse and the copy of its
+address, data and strobes, which load the table control and ``TABLE_DATA``,
+so it takes the access reset. Like the table reset it asserts two edges after
+``rst_n`` falls, but it samples ``rst_n`` itself and releases with the core
+reset. Were it on the table reset, the request synchronizer would first
+sample two edges later, and the limit on
+the clock ratio (*Draba-CQM integration notes*, section Clocks) would no
+longer hold at the rated clocks. ``make table-reset-check`` holds the
+structure, for the registers that drive the SRAMs and for those that load
+them.
 
 The partitions and the top may leave reset one edge apart. Nothing depends on
 that, because the top starts a port only after its partition raises ready,
