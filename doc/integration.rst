@@ -297,23 +297,23 @@ Insertion is counted from the pin to each register, midway between the early
 and the late arrival, in flat timing. ``clk`` and ``pclk`` are asynchronous.
 Every crossing between them is a four-phase request and acknowledge through
 two-flop synchronizers, so the chip may skew the two clocks freely, with one
-limit on their ratio. Two ``pclk`` periods must exceed three ``clk`` periods
+limit on their ratio. Two ``pclk`` periods must exceed four ``clk`` periods
 plus 7.0 ns, or an APB access that starts in the first ``pclk`` cycles after
 ``rst_n`` rises may never complete. With ``clk`` at 133.93 MHz, ``pclk`` may
-therefore run at up to 68 MHz (14.7 ns).
+therefore run at up to 54 MHz (18.5 ns).
 
 The limit comes from ``cqm_apb``. The APB side can raise its request at the
 third ``pclk`` edge after ``rst_n`` reaches its reset synchronizer there. The
 core's request synchronizer and its edge detect reset to 1, and the
-synchronizer first samples the request at the third ``clk`` edge after
-``rst_n`` reaches the reset synchronizer of the ``clk`` side of ``cqm_apb``,
-or at the fourth if that synchronizer's first stage goes metastable, which is
-at most three ``clk`` periods after the arrival in either case. If that
+synchronizer first samples the request at the fourth ``clk`` edge after
+``rst_n`` reaches the reset flop of the ``clk`` side of ``cqm_apb``, or at
+the fifth if that flop releases one edge late, which is at most four ``clk``
+periods after the arrival in either case. If that
 sample already sees the request high, the core never sees it rise. The two
 arrivals of ``rst_n`` differ by at most 7.0 ns, the bound of the constraints
 below. Since the clocks are asynchronous, their insertion delays do not
-enter. At the rated clocks (20 ns and 7.466 ns) the request rises at least 10.6 ns after the core's first
-sample.
+enter. At the rated clocks (20 ns and 7.466 ns) the request rises at least
+3.1 ns after the core's first sample.
 
 Resets
 ------
@@ -376,9 +376,9 @@ Each port keeps a credit count from 0 to 15, which is 0 after every core
 reset. Every cycle in which ``relN_credit`` is 1 adds one credit, and every
 release takes one. A credit and a release in the same cycle leave the count
 unchanged, also at 15. A credit that arrives at 15 in a cycle without a
-release is lost. A release leaves only while the count is above zero, and a
-waiting release leaves at most 10 edges after the edge that samples its
-credit pulse.
+release is lost. A release leaves only while the count is above zero. How soon a waiting
+release leaves once a credit comes is given in the interface, section
+Release stream.
 
 The scheduler grants the first credits. After every core reset it empties its
 release buffer, waits until it sees ``evtN_ready`` = 1, and then pulses

@@ -215,8 +215,8 @@ The latency figures that the testbench checks, and how the link latency is
 measured from the pins, are in *Draba-CQM interface*, section Latency. In
 short, we link at edge 12 or 13 against the specification's bound of 14, and
 release at edge 7 against 8, at every partition, because the bus reaches
-each partition within one cycle. A link that waited in the event buffer can
-hold a due slot for one more edge (section In-flight insertions).
+each partition within one cycle. A link of the port that waited in the event
+buffer can hold a due slot for longer (section In-flight insertions).
 
 SRAM read timing
 ~~~~~~~~~~~~~~~~
@@ -356,9 +356,13 @@ feedthroughs are buffered, not registered.
      - ``nb_*_credit``
      - 4
    * - ``nb``
+     - choice pulses of buffered links, one per port
+     - ``nb_*_choice``
+     - 4
+   * - ``nb``
      - total
      -
-     - 171
+     - 175
    * - ``sb``
      - release lanes, valid and 10 data bits per port
      - ``sb_*_release_valid``, ``sb_*_release_data``
@@ -396,16 +400,20 @@ least two cycles after the last one ended. It also finds traces that reach 14,
 and 12 without table accesses, so waits of more than seven edges occur when
 all four ports are offered events back to back.
 
-Such an event reaches its tap after the wheel may have moved on, so the shaper
-relies on the drain still being held at the old slot. The event that its port
-issued before holds it until one cycle after that event's wait step (section
-In-flight insertions). Since the new event was accepted after that one, its
-choice slot is never earlier than the one held.
-``make formal`` also proves that an event that waited more than seven edges
-issues at most eight cycles after its port's last issue, and that this
-earlier event waited too, so the hold has not ended when the new event taps.
-With the hold one cycle shorter, a link that waited 13 edges was linked one
-slot late (DR-14 in the review table, test=order).
+Such an event reaches its tap after the wheel may have moved on, so for a link
+the drain must not pass its choice slot while it is still buffered. In the
+cycle in which a buffered link has waited six edges, the event buffer sets the
+port's bit of ``nb_*_choice``. The bit goes through the same two registers as
+an event message, so it reaches the partition at the edge at which a tap of
+that link would have taken its choice slot. The shaper holds the drain at the
+wheel's slot after that edge, and the next link that taps after seven edges or
+more takes the held slot as its choice slot (section In-flight insertions).
+``make formal`` proves that every such link finds its pulse outstanding, and
+that at most one pulse per port is outstanding at a time, for traffic of links
+alone (the formal clock gate loads the buffer entries at every edge, so an
+entry's type could change there). It also proves that an event that waited
+more than seven edges issues at most eight cycles after its port's last issue,
+and that this earlier event waited too.
 
 Every ``nb`` signal is launched from the northbound station, a register bank
 in the top under the partitions' corridor. Every ``sb`` signal is captured by
@@ -504,65 +512,59 @@ like an occupied one, so the drain stops at the slot and pops whatever is due
 before it. Every hold slot comes straight from a register, because the search
 is one of the partition's longest paths.
 
-.. list-table:: Drain holds of one event
+.. list-table:: Drain holds of one link
    :header-rows: 1
 
    * - Edges (from the tap)
      - Hold slot
-   * - tap, if the event waited seven edges or more
-     - the drain pointer
+   * - from its choice pulse to the tap, if the link waited seven edges or
+       more
+     - the wheel's slot after the pulse, its choice slot
    * - from the edge at which the wheel stands at the choice slot to the
-       product step, if the event waited
+       product step, if the link waited
      - the choice slot
-   * - refill and wait steps, if the event waited
+   * - refill and wait steps, if the link waited
      - the choice slot, or the slot after it for a link that cannot leave in
        its choice slot
-   * - one edge past the wait step, if the event waited
-     - the choice slot
-   * - departure and division steps, if the event links
-     - the bucket of ``T``, or the choice slot for a lapped or already due
-       departure
+   * - departure and division steps
+     - the bucket of ``T``, the slot after the choice slot for a lapped
+       departure, or the choice slot for an already due departure
    * - first insertion step (relink engine)
      - the bucket
 
 The bucket of a departure within one lap of the choice slot is ``T mod
 SLOTS``, because the current slot is ``cur_time mod SLOTS``. The wait step
-registers it next to the departure, so an event without delay holds exactly
+registers it next to the departure, so a link without delay holds exactly
 its own bucket from the first edge at which the drain could pass it. A queue
 due in an earlier slot is popped meanwhile. A lapped bucket is known only
-after the division, so a lapped departure holds at its choice slot for those
-two edges.
+after the division, and it lies 1 to ``P`` slots after the choice slot, so a
+lapped departure holds the slot after its choice slot for those two edges.
+That hold never falls behind one that the refill has already moved on, also
+while the wheel catches up at one slot per cycle.
 
-An event that waited ``w`` edges chooses against the wheel as it stood at its
-acceptance, which is ``w`` edges before its wait step. From the edge at which
-the wheel stands at that slot, the lane loads it from ``cur_next`` one edge
-earlier, so the hold is never behind the drain, also while the wheel catches
-up at one slot per cycle. Until the refill, the choice slot is the lowest
-bucket that the event can take, and a queue due in the next slot waits for it.
-The refill tells whether the chosen bucket has credit for the length. If it
-has none, ``D`` is at least 1 and the bucket lies after the choice slot, so
-from the refill step the lane holds the slot after it. Events that link
-nothing keep the choice slot, because a later event of the port that waited
-long relies on their hold, and so does an event that waited seven edges or
-more, whose choice slot is only a bound. The hold one edge past the wait step
-is the one that such a later event needs (section Pipelines). It stays at the
-choice slot, whatever the refill showed, on the departure step's second lane.
+A link that waited ``w`` edges chooses against the wheel as it stood at its
+acceptance, which is ``w`` edges before its wait step. If ``w`` is six or
+less, the link reaches its tap in time, and a lane loads the choice slot from
+``cur_next`` one edge before the wheel stands there, so the hold is never
+behind the drain. A link that waits longer is held from its choice pulse
+(section Buses between the levels). Until the refill, the choice slot is the
+lowest bucket that the link can take, and a queue due in the next slot waits
+for it. The refill tells whether the chosen bucket has credit for the
+length. If it has none, ``D`` is at least 1 and the bucket lies after the
+choice slot, so from the refill step the lane holds the slot after it. An
+event that links nothing holds nothing, and no event relies on the hold of
+another.
 
-So a queue alone in slot ``s`` can still leave one edge after ``t(s) + 7``.
-With ``SLOT_PERIOD`` = 64, a link that waits three edges behind another link
-of its port, accepted so that the tick of ``s`` comes in its product step or
-one edge past its wait step, holds slot ``s - 1`` at that edge. The testbench
-run ``in_flight`` counts these cases (2 of its 50), and the latency run counts
-them in its release figure of 8 edges.
-
-A charge keeps its hold at the choice slot from the edge at which its lane
-loads to one edge past its wait step, so a tick can meet it on several
-edges. A charge that waited ``w`` edges lets the queue
-leave up to ``w + 1`` edges after ``t(s) + 7``, beyond the interface's bound
-of 8. The run ``in_flight_charge`` counts these cases (6 of its 75) and is a
-listed miss. The latency run takes every case of its sweep on all four ports,
-and a charge that waited one edge with the tick in its refill step, the edge
-at which its lane loads the choice slot.
+So a queue alone in slot ``s`` can still leave after ``t(s) + 7`` behind a
+link of its own port whose departure is not known yet when the tick of ``s``
+comes. Such a link holds slot ``s - 1`` from its choice edge to the end of
+its product step, because it may be due in ``s - 1``, ahead of the queue, and
+only its refill tells. With ``SLOT_PERIOD`` = 64, a link that waited three
+edges and meets the tick in its product step delays the queue by one edge,
+to ``t(s) + 8``. The testbench run ``in_flight`` counts this case (1 of its
+50), and the latency run counts it in its release figure of 8 edges. A link
+that waited longer holds ``s - 1`` over more ticks, and the queue can leave
+beyond the interface's bound of 8 (run ``in_flight_link``, a listed miss).
 
 Flags and credits
 ~~~~~~~~~~~~~~~~~
@@ -716,11 +718,12 @@ registers (four edges after the core at the earliest) or a port turns ready.
 The clk side of ``cqm_apb`` holds the access pulse and the copy of its
 address, data and strobes, which load the table control and ``TABLE_DATA``,
 so it takes the access reset. Like the table reset it asserts two edges after
-``rst_n`` falls, but it samples ``rst_n`` itself and releases with the core
-reset. Were it on the table reset, the request synchronizer would first
-sample two edges later, and the limit on
+``rst_n`` falls, but its synchronizer samples a flop that ``rst_n`` clears,
+so it releases one edge after the core reset. Were it on the table reset, the
+request synchronizer would first sample two edges later, and the limit on
 the clock ratio (*Draba-CQM integration notes*, section Clocks) would no
-longer hold at the rated clocks. ``make table-reset-check`` holds the
+longer hold at the rated clocks. Sampling the pin itself would leave the
+synchronizer's first stage without a timed path. ``make table-reset-check`` holds the
 structure, for the registers that drive the SRAMs and for those that load
 them.
 
