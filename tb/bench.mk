@@ -55,7 +55,7 @@ bench: $(BENCH_TESTS:%=bench-%)
 # the list is brought up to date.
 BENCH_MISSES := in_flight in_flight_charge
 BENCH_MISS_LINE_in_flight := in-flight sweep: 2 of 50 cases beyond 7 edges
-BENCH_MISS_LINE_in_flight_charge := in-flight sweep: 6 of 75 cases beyond 8 edges
+BENCH_MISS_LINE_in_flight_charge := in-flight sweep: 17 of 87 cases beyond 8 edges
 
 .PHONY: bench-misses
 

@@ -2161,6 +2161,8 @@ module tb_draba_cqm;
     longint target;
     int     queue;
     int     period;
+    int     late;
+    int     cases;
 
     period = 16;
     void'($value$plusargs("latency_period=%d", period));
@@ -2218,9 +2220,13 @@ module tb_draba_cqm;
       cycles(20);
     end
 
-    in_flight_sweep(TICK_TO_RELEASE_BOUND, '{0, 1}, -17, 7, 1'b1);
-    // tick in the refill step of a charge that waited one edge, where its hold lane loads
-    in_flight_sweep(TICK_TO_RELEASE_BOUND, '{2}, -9, -9, 1'b1);
+    // in-flight links and charges of the port, with A's tick swept across them
+    late = 0;
+    cases = 0;
+    in_flight_sweep(TICK_TO_RELEASE_BOUND, '{0, 1}, -17, 7, 1'b1, late, cases);
+    in_flight_sweep(TICK_TO_RELEASE_BOUND, '{2, 3, 4}, -17, 7, 1'b1, late, cases);
+    in_flight_sweep(TICK_TO_RELEASE_BOUND, '{5}, -19, -8, 1'b1, late, cases);
+    $display("in-flight sweep: %0d of %0d cases beyond %0d edges", late, cases, TICK_TO_RELEASE_BOUND);
 
     for (int port = 0; port < PORTS; port++) begin
       if (tick_latency_count[port] == 0 || event_latency_count[port] == 0)
@@ -2241,6 +2247,8 @@ module tb_draba_cqm;
   //   2  a charge of length 0 on the third edge, which waits one edge
   //   3  the same on the second edge, waiting two edges
   //   4  the same on the next edge, waiting three edges
+  //   5  no B, and four charges of length 0 back to back from the offset on, which the port takes
+  //      at the offset and 1, 2 and 6 edges later, and which wait 0, 3, 6 and 7 edges
   // B and C go to later slots. A case is late when A leaves later than its tick plus allowed
   // edges: 8 in the latency run, whose figure counts every case, and exactly 7 in the in_flight run.
   //
@@ -2248,15 +2256,14 @@ module tb_draba_cqm;
   // a slot with another case's A. With every_port set, each case runs on the four ports at once,
   // one slot apart, and the cases step nine slots, so that a fault in one port's shaper meets every
   // offset.
-  task automatic in_flight_sweep(int allowed, int variants [$], int first_offset, int last_offset, bit every_port);
+  task automatic in_flight_sweep(int allowed, int variants [$], int first_offset, int last_offset, bit every_port,
+                                 ref int late, ref int cases);
     longint slot;
     longint lane_slot [PORTS];
     longint tick;
     int     lanes;
     int     port;
     int     queue;
-    int     late;
-    int     cases;
     string  behind;
 
     start(SLOT_PERIOD_RESET);
@@ -2265,12 +2272,11 @@ module tb_draba_cqm;
     lanes = every_port ? PORTS : 1;
     slot = slot_now + 8;
     queue = 0;
-    cases = 0;
-    late = 0;
     foreach (variants[index]) begin
       case (variants[index])
         0: behind = "a link accepted";
         1: behind = "two links accepted from";
+        5: behind = "four charges accepted from";
         default: behind = $sformatf("a link and a charge with a wait of %0d accepted from", variants[index] - 1);
       endcase
       for (int offset = first_offset; offset <= last_offset; offset++) begin
@@ -2279,10 +2285,16 @@ module tb_draba_cqm;
           lane_slot[lane] = slot + lane;
           tick = tick_of(lane_slot[lane]);
           void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 4, queue), tick_of(lane_slot[lane] - 4) + 10));
-          void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 30, 20 + queue), tick + offset));
+          if (variants[index] == 5) begin
+            for (int step = 0; step < 3; step++)
+              void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 0, 60), tick + offset + step));
+            void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 0, 60)));
+          end else begin
+            void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 30, 20 + queue), tick + offset));
+          end
           if (variants[index] == 1)
             void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 40, 40 + queue), tick + offset + 1));
-          if (variants[index] >= 2)
+          if (variants[index] >= 2 && variants[index] <= 4)
             void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 0, 60), tick + offset + 5 - variants[index]));
         end
         until_edge(tick + TICK_TO_RELEASE + 20);
@@ -2307,25 +2319,34 @@ module tb_draba_cqm;
       end
     end
     wait_drained(6000);
-    $display("in-flight sweep: %0d of %0d cases beyond %0d edges", late, cases, allowed);
   endtask
 
   task automatic test_in_flight();
+    int late;
+    int cases;
     start(SLOT_PERIOD_RESET);
     write_rate_profile(1, 16, 0, 0, 0);
     map_queues(0, 63, 1);
-    in_flight_sweep(TICK_TO_RELEASE, '{0, 1}, -17, 7, 1'b0);
+    late = 0;
+    cases = 0;
+    in_flight_sweep(TICK_TO_RELEASE, '{0, 1}, -17, 7, 1'b0, late, cases);
+    $display("in-flight sweep: %0d of %0d cases beyond %0d edges", late, cases, TICK_TO_RELEASE);
     expect_counters();
   endtask
 
-  // A charge that waited w edges in the event buffer holds the drain at its choice slot up to one
-  // edge past its wait step, and a tick of A's slot in that time lets A leave up to w + 1 edges
-  // after the tick's seven, beyond the bound of 8.
+  // Charges that wait in the event buffer while A's slot comes due, one charge behind a link and
+  // four back to back. A must still leave within the bound of 8 edges after its tick.
   task automatic test_in_flight_charge();
+    int late;
+    int cases;
     start(SLOT_PERIOD_RESET);
     write_rate_profile(1, 16, 0, 0, 0);
     map_queues(0, 63, 1);
-    in_flight_sweep(TICK_TO_RELEASE_BOUND, '{2, 3, 4}, -17, 7, 1'b0);
+    late = 0;
+    cases = 0;
+    in_flight_sweep(TICK_TO_RELEASE_BOUND, '{2, 3, 4}, -17, 7, 1'b0, late, cases);
+    in_flight_sweep(TICK_TO_RELEASE_BOUND, '{5}, -19, -8, 1'b0, late, cases);
+    $display("in-flight sweep: %0d of %0d cases beyond %0d edges", late, cases, TICK_TO_RELEASE_BOUND);
     expect_counters();
   endtask
 
