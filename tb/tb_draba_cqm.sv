@@ -2420,6 +2420,84 @@ module tb_draba_cqm;
     expect_counters();
   endtask
 
+  // Links a lap or more ahead made while the wheel catches up. The profile gives D = L with no
+  // credit for the length, and every port holds queue 0 as in catch_up. In one cycle each port
+  // is offered a link of a queue not linked since reset, with a length from P - 1 to 2P + 3, and
+  // the cycle is swept across the moment the catching-up wheel passes the slot of acceptance.
+  // The wheel has caught up long before the link's slot T comes due, so the link must leave at
+  // t(T) + 7, or t(T) + 8 behind a link of its port that waited in the event buffer, as for any
+  // queue alone in its slot. A link a wheel turn late leaves 128 slots after that.
+  //
+  // Port 0 issues its link at once and takes every length of the range in turn. The links of
+  // ports 1 to 3 wait one to three edges in their buffers, and their lengths follow the offset,
+  // so that the first pass of the link falls one or two buckets past the slot that the wheel
+  // passes as the bucket is chosen, one lap or two laps ahead.
+  task automatic catch_up_lapped_case(int hold_slots, int offset, int index, ref int late, ref int cases);
+    longint link_slot;
+    longint credit_edge;
+    longint offer_edge;
+    longint owed;
+    longint tick;
+    int     queue;
+    int     length [PORTS];
+    longint slot [PORTS];
+
+    start(8, 1'b0);
+    wait_ready();
+    cycles(20);
+    for (int port = 0; port < PORTS; port++)
+      void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 0, 0)));
+    wait_offers_taken();
+    link_slot = slot_now;
+    credit_edge = tick_of(link_slot + hold_slots);
+    owed = hold_slots - LAG_MAX;
+    offer_edge = credit_edge + owed + offset;
+    queue = 1 + index % (QUEUES - 1);
+    for (int port = 0; port < PORTS; port++) begin
+      if (port == 0) begin
+        length[port] = int'(lap) - 1 + (37 * index) % (int'(lap) + 5);
+      end else begin
+        length[port] = 2 * int'(lap) + 1 + offset + (index + port) % 3 - 1;
+        if (length[port] > 2 * int'(lap) + 3 || index % 2 == 1 && length[port] - int'(lap) >= int'(lap) - 1)
+          length[port] -= int'(lap);
+      end
+      slot[port] = now_for_accept(offer_edge) + length[port];
+      void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, length[port], queue), offer_edge));
+    end
+    until_edge(credit_edge);
+    for (int port = 0; port < PORTS; port++)
+      sched_owed[port] += CREDIT_COUNT_MAX;
+    wait_drained(4000);
+
+    for (int port = 0; port < PORTS; port++) begin
+      tick = tick_of(slot[port]);
+      cases++;
+      if (release_edge[port][queue] < tick + TICK_TO_RELEASE || release_edge[port][queue] > tick + TICK_TO_RELEASE_BOUND) begin
+        late++;
+        fail($sformatf("port %0d: queue %0d (length %0d) accepted at edge %0d for slot %0d left at edge %0d, tick at %0d, held queue at %0d, credit at %0d",
+                       port, queue, length[port], offer_edge, slot[port], release_edge[port][queue], tick,
+                       release_edge[port][0], credit_edge));
+      end
+    end
+  endtask
+
+  task automatic test_catch_up_lapped();
+    int late;
+    int cases;
+    int index;
+    start(8, 1'b0);
+    write_rate_profile(1, 1 << 19, 0, 0, 0, 1 << 16, 0);
+    map_queues(0, 255, 1);
+    late = 0;
+    cases = 0;
+    index = 0;
+    for (int hold_slots = 18; hold_slots <= 34; hold_slots += 4)
+      for (int offset = -25; offset < 25; offset++)
+        catch_up_lapped_case(hold_slots, offset, index++, late, cases);
+    $display("catch-up beyond a lap: %0d links of %0d late", late, cases);
+    expect_counters();
+  endtask
+
   // --------------------------------------------------------------- workload
   // Every port parks PARKED_QUEUES queues, two links a slot over one lap, so that their passes
   // come one every four cycles. Each stays parked until the first of its passes after the
@@ -4882,6 +4960,7 @@ module tb_draba_cqm;
       "scrub_duplicate": test_scrub_duplicate();
       "scrub_full_rate": test_scrub_full_rate();
       "catch_up": test_catch_up();
+      "catch_up_lapped": test_catch_up_lapped();
       "in_flight": test_in_flight();
       "in_flight_charge": test_in_flight_charge();
       default: fail($sformatf("unknown test %s", name));
@@ -4928,7 +5007,8 @@ module tb_draba_cqm;
     name = "latency";
     void'($value$plusargs("test=%s", name));
     watchdog_ns = name == "laps" || name == "ageing" ? 6_000_000 : 2_000_000;
-    if (name == "scrub_starvation" || name == "scrub_dropped" || name == "scrub_duplicate" || name == "scrub_full_rate")
+    if (name == "scrub_starvation" || name == "scrub_dropped" || name == "scrub_duplicate" || name == "scrub_full_rate"
+        || name == "catch_up_lapped")
       watchdog_ns = 6_000_000;
     #(watchdog_ns * 1.0);
     fail($sformatf("watchdog: %s still running after %0d ns", name, watchdog_ns));
