@@ -6,7 +6,7 @@ BENCH_DIR ?= build/tb/verilator
 BENCH_TOP := tb_draba_cqm
 BENCH_SOURCES := tb/tb_draba_cqm.sv
 BENCH_DATA := $(wildcard tests/cases/*.hex)
-BENCH_TESTS := latency workload laps ageing credit_stall collisions order shaping registers resets apb_reset_sweep reset_random \
+BENCH_TESTS := latency workload laps ageing credit_stall collisions order order_wait shaping registers resets apb_reset_sweep reset_random \
   table_reset \
   scrub_starvation scrub_dropped scrub_duplicate scrub_full_rate catch_up catch_up_lapped
 BENCH_PERIOD_NS ?= 7.466

@@ -3832,6 +3832,142 @@ module tb_draba_cqm;
     expect_counters();
   endtask
 
+  // A link A with D = 0 that waits about eight edges in the event buffer, behind a link with D = 2
+  // and no credit for its length, must still leave ahead of a queue B due one slot later. B is
+  // linked with D = 1 early in slot s - 1. From 16 to 11 edges before the tick of s, the probed
+  // port is offered back to back two unshaped charges, the link with D = 2 and A, so that A is
+  // taken on both sides of t(s) - 7. It is due in s - 1 when taken at t(s) - 7 or earlier.
+  //
+  // The other ports take unshaped charges back to back and the APB master reads map entries back
+  // to back, so the probed port waits at the shared lookup. The other ports pause after each case
+  // and start again at an edge swept from 4 before the pattern to 16 into it, so that their first
+  // events meet the probed port's at the lookup at every step of the pattern.
+  bit     order_wait_running = 1'b0;
+  int     order_wait_port = 0;
+  longint order_wait_resume = 0;
+
+  task automatic order_wait_traffic();
+    while (order_wait_running) begin
+      for (int port = 0; port < PORTS; port++)
+        if (port != order_wait_port && offers[port].size() < 2 && edge_count >= order_wait_resume)
+          void'(offer(port, event_word(TYPE_CHARGE, COLOR_UNSHAPED, 64, 200 + port)));
+      @(cycle_done);
+    end
+  endtask
+
+  task automatic order_wait_reads();
+    int index;
+    index = 0;
+    while (order_wait_running) begin
+      reg_write(ADDR_TABLE_CTRL, {14'd0, 2'd2, 7'd0, 1'b0, 8'(index)});
+      index = (index + 1) % 256;
+    end
+  endtask
+
+  task automatic order_wait_case(int port, int lead, int traffic_start, int index, ref int wrong, ref int cases);
+    longint slot;
+    longint since;
+    longint first_edge;
+    longint due_a;
+    longint due_b;
+    longint accept_a;
+    int     queue_a;
+    int     queue_b;
+    int     queue_held;
+    int     waited;
+
+    queue_a = 100 + index % 50;
+    queue_b = 150 + index % 50;
+    queue_held = 50 + index % 50;
+    if (!queue_free(port, queue_a) || !queue_free(port, queue_b) || !queue_free(port, queue_held)) begin
+      fail($sformatf("test construction: port %0d queues %0d, %0d or %0d still linked", port, queue_a, queue_b,
+                     queue_held));
+      return;
+    end
+    slot = slot_now + 2;
+    if (tick_of(slot - 1) + 2 <= edge_count + 2)
+      slot++;
+    since = edge_count;
+    first_edge = tick_of(slot) - lead;
+    order_wait_resume = first_edge + traffic_start;
+    void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 1, queue_b), tick_of(slot - 1) + 2));
+    void'(offer(port, event_word(TYPE_CHARGE, COLOR_UNSHAPED, 64, 130), first_edge));
+    void'(offer(port, event_word(TYPE_CHARGE, COLOR_UNSHAPED, 64, 131)));
+    void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 2, queue_held)));
+    void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 0, queue_a)));
+
+    due_a = -1;
+    due_b = -1;
+    accept_a = -1;
+    waited = 0;
+    while (release_edge[port][queue_a] <= since || release_edge[port][queue_b] <= since
+           || release_edge[port][queue_held] <= since) begin
+      if (due_a < 0 && find_pending(port, queue_a) >= 0) begin
+        due_a = pending[port][find_pending(port, queue_a)].due;
+        accept_a = pending[port][find_pending(port, queue_a)].e_acc;
+      end
+      if (due_b < 0 && find_pending(port, queue_b) >= 0)
+        due_b = pending[port][find_pending(port, queue_b)].due;
+      @(cycle_done);
+      if (++waited > 2000) begin
+        fail($sformatf("order wait: port %0d queues %0d and %0d not released", port, queue_a, queue_b));
+        return;
+      end
+    end
+    if (due_b != slot)
+      fail($sformatf("test construction: port %0d queue %0d due in %0d, not %0d", port, queue_b, due_b, slot));
+    if (trace)
+      $display("order wait port %0d: others from %0d, pattern from t(s) - %0d, A at t(s) %0d due %0d left at %0d, B left at %0d",
+               port, traffic_start, lead, accept_a - tick_of(slot), due_a, release_edge[port][queue_a],
+               release_edge[port][queue_b]);
+    if (due_a < 0 || due_a >= due_b)
+      return;
+    cases++;
+    if (release_edge[port][queue_a] > release_edge[port][queue_b]) begin
+      wrong++;
+      fail($sformatf("order wait: port %0d queue %0d accepted at edge %0d (due %0d) left at edge %0d after queue %0d (due %0d) at edge %0d, tick of %0d at %0d",
+                     port, queue_a, accept_a, due_a, release_edge[port][queue_a], queue_b, due_b,
+                     release_edge[port][queue_b], slot, tick_of(slot)));
+    end
+  endtask
+
+  task automatic test_order_wait();
+    int wrong;
+    int cases;
+    int index;
+    int port_cases;
+    start(SLOT_PERIOD_RESET);
+    write_rate_profile(1, 1 << 19, 0, 0, 0, 1 << 16, 0);
+    map_queues(0, QUEUES - 1, 1);
+    wait_ready();
+    cycles(40);
+
+    wrong = 0;
+    cases = 0;
+    index = 0;
+    order_wait_running = 1'b1;
+    fork
+      order_wait_traffic();
+      order_wait_reads();
+    join_none
+    for (int port = 0; port < PORTS; port++) begin
+      order_wait_port = port;
+      port_cases = cases;
+      while (offers[port].size() > 0)
+        @(cycle_done);
+      cycles(16);
+      for (int traffic_start = -4; traffic_start <= 16; traffic_start++)
+        for (int lead = 16; lead >= 11; lead--)
+          order_wait_case(port, lead, traffic_start, index++, wrong, cases);
+      if (cases == port_cases)
+        fail($sformatf("test construction: port %0d never took A ahead of B's slot", port));
+    end
+    order_wait_running = 1'b0;
+    wait_drained(4000);
+    $display("order wait: %0d of %0d cases with A due ahead of B out of order", wrong, cases);
+    expect_counters();
+  endtask
+
   // --------------------------------------------------------------- shaping
   // departure that a link would get if it were accepted now, or -1 for a charge
   function automatic longint predicted_departure(int port, logic [27:0] data);
@@ -4949,6 +5085,7 @@ module tb_draba_cqm;
       "credit_stall": test_credit_stall();
       "collisions": test_collisions();
       "order": test_order();
+      "order_wait": test_order_wait();
       "shaping": test_shaping();
       "registers": test_registers();
       "resets": test_resets();
