@@ -2505,9 +2505,15 @@ module tb_draba_cqm;
   // with D = 0, a free one where there is one. Otherwise the link goes to a queue that is still
   // linked and is dropped, so that every port takes one event every four cycles whatever its
   // release rate.
+  //
+  // The wheels fall behind the time base over the first few thousand cycles, and the releases slow
+  // down until the backlog holds steady. The run logs the rates of every part of 4,000 cycles and
+  // takes its figure over the parts after the first.
   localparam int PARKED_QUEUES = 222;
   localparam int PARKED_FIRST_PASS = 2;
-  localparam int WORKLOAD_WINDOW = 4000;
+  localparam int WORKLOAD_PART = 4000;
+  localparam int WORKLOAD_SETTLE_PARTS = 1;
+  localparam int WORKLOAD_PARTS = 7;
 
   bit     workload_running = 1'b0;
   int     workload_parked [PORTS];
@@ -2585,9 +2591,13 @@ module tb_draba_cqm;
   task automatic test_workload();
     longint window_start;
     longint window_end;
+    longint part_start;
     longint accepts_before [PORTS];
     longint drops_before [PORTS];
     longint releases_before [PORTS];
+    longint part_drops [PORTS];
+    longint part_releases [PORTS];
+    longint part_accepts [PORTS];
     bit     parking;
     real    interval;
     real    worst;
@@ -2599,7 +2609,7 @@ module tb_draba_cqm;
     cycles(40);
 
     // warm-up: the parked queues, then one lap of their passes under way
-    workload_parked_until = slot_now + lap + PARKED_FIRST_PASS + 6 + WORKLOAD_WINDOW / 8;
+    workload_parked_until = slot_now + lap + PARKED_FIRST_PASS + 6 + WORKLOAD_PARTS * WORKLOAD_PART / 8;
     workload_running = 1'b1;
     for (int port = 0; port < PORTS; port++) begin
       automatic int index = port;
@@ -2616,16 +2626,38 @@ module tb_draba_cqm;
     end while (parking);
     cycles(8 * (PARKED_FIRST_PASS + 3));
 
-    // measurement window
-    window_start = ((edge_count + 7) / 8) * 8;
-    until_edge(window_start);
-    for (int port = 0; port < PORTS; port++) begin
-      accepts_before[port] = count_events[port];
-      drops_before[port] = count_drops[port];
-      releases_before[port] = count_releases[port];
+    // rates of each part
+    part_start = ((edge_count + 7) / 8) * 8;
+    until_edge(part_start);
+    window_start = part_start + WORKLOAD_SETTLE_PARTS * WORKLOAD_PART;
+    window_end = part_start + WORKLOAD_PARTS * WORKLOAD_PART;
+    for (int part = 0; part < WORKLOAD_PARTS; part++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        part_accepts[port] = count_events[port];
+        part_drops[port] = count_drops[port];
+        part_releases[port] = count_releases[port];
+        if (part == WORKLOAD_SETTLE_PARTS) begin
+          accepts_before[port] = count_events[port];
+          drops_before[port] = count_drops[port];
+          releases_before[port] = count_releases[port];
+        end
+      end
+      until_edge(part_start + WORKLOAD_PART);
+      for (int port = 0; port < PORTS; port++) begin
+        longint insertions;
+        longint releases;
+        insertions = count_events[port] - part_accepts[port] - (count_drops[port] - part_drops[port]);
+        releases = count_releases[port] - part_releases[port];
+        $display("port %0d, cycles %0d to %0d, %0s: %0d insertions, %0d releases, intervals %.3f and %.3f, oldest due link %0d slots behind",
+                 port, part * WORKLOAD_PART, (part + 1) * WORKLOAD_PART,
+                 part < WORKLOAD_SETTLE_PARTS ? "settling" : "window", insertions, releases,
+                 real'(WORKLOAD_PART) / real'(insertions), real'(WORKLOAD_PART) / real'(releases),
+                 oldest_due(port) < 0 ? 0 : slot_now - oldest_due(port));
+      end
+      part_start += WORKLOAD_PART;
     end
-    window_end = window_start + WORKLOAD_WINDOW;
-    until_edge(window_end);
+
+    // the window after the settling parts
     worst = 0.0;
     for (int port = 0; port < PORTS; port++) begin
       longint accepts;
