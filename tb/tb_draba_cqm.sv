@@ -2376,16 +2376,15 @@ module tb_draba_cqm;
     link_slot = slot_now;
     credit_edge = tick_of(link_slot + hold_slots);
     offer_edge = credit_edge + offset;
-    for (int port = 0; port < PORTS; port++)
+    for (int port = 0; port < PORTS; port++) begin
+      accept[port] = offer_edge;
+      now[port] = now_for_accept(offer_edge);
       void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 0, 1), offer_edge));
+    end
     until_edge(credit_edge);
     owed = slot_now - (link_slot + LAG_MAX);
     for (int port = 0; port < PORTS; port++)
       sched_owed[port] += CREDIT_COUNT_MAX;
-    for (int port = 0; port < PORTS; port++) begin
-      accept[port] = offer_edge;
-      now[port] = now_for_accept(offer_edge);
-    end
     wait_drained(3000);
 
     for (int port = 0; port < PORTS; port++) begin
