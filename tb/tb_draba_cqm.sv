@@ -2512,6 +2512,7 @@ module tb_draba_cqm;
   localparam int PARKED_FIRST_PASS = 2;
   localparam int WORKLOAD_PART = 4000;
   localparam int WORKLOAD_SETTLE_PARTS = 1;
+  // No more than seven parts: the parked links' 16-bit lengths reach 4,095 slots with this profile.
   localparam int WORKLOAD_PARTS = 7;
 
   bit     workload_running = 1'b0;
