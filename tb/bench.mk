@@ -6,9 +6,9 @@ BENCH_DIR ?= build/tb/verilator
 BENCH_TOP := tb_draba_cqm
 BENCH_SOURCES := tb/tb_draba_cqm.sv
 BENCH_DATA := $(wildcard tests/cases/*.hex)
-BENCH_TESTS := latency workload laps ageing credit_stall collisions order shaping registers resets apb_reset_sweep reset_random \
+BENCH_TESTS := latency workload laps ageing credit_stall collisions order order_wait shaping registers resets apb_reset_sweep reset_random \
   table_reset \
-  scrub_starvation scrub_dropped scrub_duplicate scrub_full_rate catch_up
+  scrub_starvation scrub_dropped scrub_duplicate scrub_full_rate catch_up catch_up_lapped
 BENCH_PERIOD_NS ?= 7.466
 BENCH_JOBS ?= 3
 
@@ -55,7 +55,7 @@ bench: $(BENCH_TESTS:%=bench-%)
 # the list is brought up to date.
 BENCH_MISSES := in_flight in_flight_charge
 BENCH_MISS_LINE_in_flight := in-flight sweep: 2 of 50 cases beyond 7 edges
-BENCH_MISS_LINE_in_flight_charge := in-flight sweep: 6 of 75 cases beyond 8 edges
+BENCH_MISS_LINE_in_flight_charge := in-flight sweep: 17 of 87 cases beyond 8 edges
 
 .PHONY: bench-misses
 

@@ -2161,6 +2161,8 @@ module tb_draba_cqm;
     longint target;
     int     queue;
     int     period;
+    int     late;
+    int     cases;
 
     period = 16;
     void'($value$plusargs("latency_period=%d", period));
@@ -2218,9 +2220,13 @@ module tb_draba_cqm;
       cycles(20);
     end
 
-    in_flight_sweep(TICK_TO_RELEASE_BOUND, '{0, 1}, -17, 7, 1'b1);
-    // tick in the refill step of a charge that waited one edge, where its hold lane loads
-    in_flight_sweep(TICK_TO_RELEASE_BOUND, '{2}, -9, -9, 1'b1);
+    // in-flight links and charges of the port, with A's tick swept across them
+    late = 0;
+    cases = 0;
+    in_flight_sweep(TICK_TO_RELEASE_BOUND, '{0, 1}, -17, 7, 1'b1, late, cases);
+    in_flight_sweep(TICK_TO_RELEASE_BOUND, '{2, 3, 4}, -17, 7, 1'b1, late, cases);
+    in_flight_sweep(TICK_TO_RELEASE_BOUND, '{5}, -19, -8, 1'b1, late, cases);
+    $display("in-flight sweep: %0d of %0d cases beyond %0d edges", late, cases, TICK_TO_RELEASE_BOUND);
 
     for (int port = 0; port < PORTS; port++) begin
       if (tick_latency_count[port] == 0 || event_latency_count[port] == 0)
@@ -2241,6 +2247,8 @@ module tb_draba_cqm;
   //   2  a charge of length 0 on the third edge, which waits one edge
   //   3  the same on the second edge, waiting two edges
   //   4  the same on the next edge, waiting three edges
+  //   5  no B, and four charges of length 0 back to back from the offset on, which the port takes
+  //      at the offset and 1, 2 and 6 edges later, and which wait 0, 3, 6 and 7 edges
   // B and C go to later slots. A case is late when A leaves later than its tick plus allowed
   // edges: 8 in the latency run, whose figure counts every case, and exactly 7 in the in_flight run.
   //
@@ -2248,15 +2256,14 @@ module tb_draba_cqm;
   // a slot with another case's A. With every_port set, each case runs on the four ports at once,
   // one slot apart, and the cases step nine slots, so that a fault in one port's shaper meets every
   // offset.
-  task automatic in_flight_sweep(int allowed, int variants [$], int first_offset, int last_offset, bit every_port);
+  task automatic in_flight_sweep(int allowed, int variants [$], int first_offset, int last_offset, bit every_port,
+                                 ref int late, ref int cases);
     longint slot;
     longint lane_slot [PORTS];
     longint tick;
     int     lanes;
     int     port;
     int     queue;
-    int     late;
-    int     cases;
     string  behind;
 
     start(SLOT_PERIOD_RESET);
@@ -2265,12 +2272,11 @@ module tb_draba_cqm;
     lanes = every_port ? PORTS : 1;
     slot = slot_now + 8;
     queue = 0;
-    cases = 0;
-    late = 0;
     foreach (variants[index]) begin
       case (variants[index])
         0: behind = "a link accepted";
         1: behind = "two links accepted from";
+        5: behind = "four charges accepted from";
         default: behind = $sformatf("a link and a charge with a wait of %0d accepted from", variants[index] - 1);
       endcase
       for (int offset = first_offset; offset <= last_offset; offset++) begin
@@ -2279,10 +2285,16 @@ module tb_draba_cqm;
           lane_slot[lane] = slot + lane;
           tick = tick_of(lane_slot[lane]);
           void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 4, queue), tick_of(lane_slot[lane] - 4) + 10));
-          void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 30, 20 + queue), tick + offset));
+          if (variants[index] == 5) begin
+            for (int step = 0; step < 3; step++)
+              void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 0, 60), tick + offset + step));
+            void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 0, 60)));
+          end else begin
+            void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 30, 20 + queue), tick + offset));
+          end
           if (variants[index] == 1)
             void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 40, 40 + queue), tick + offset + 1));
-          if (variants[index] >= 2)
+          if (variants[index] >= 2 && variants[index] <= 4)
             void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 0, 60), tick + offset + 5 - variants[index]));
         end
         until_edge(tick + TICK_TO_RELEASE + 20);
@@ -2307,25 +2319,34 @@ module tb_draba_cqm;
       end
     end
     wait_drained(6000);
-    $display("in-flight sweep: %0d of %0d cases beyond %0d edges", late, cases, allowed);
   endtask
 
   task automatic test_in_flight();
+    int late;
+    int cases;
     start(SLOT_PERIOD_RESET);
     write_rate_profile(1, 16, 0, 0, 0);
     map_queues(0, 63, 1);
-    in_flight_sweep(TICK_TO_RELEASE, '{0, 1}, -17, 7, 1'b0);
+    late = 0;
+    cases = 0;
+    in_flight_sweep(TICK_TO_RELEASE, '{0, 1}, -17, 7, 1'b0, late, cases);
+    $display("in-flight sweep: %0d of %0d cases beyond %0d edges", late, cases, TICK_TO_RELEASE);
     expect_counters();
   endtask
 
-  // A charge that waited w edges in the event buffer holds the drain at its choice slot up to one
-  // edge past its wait step, and a tick of A's slot in that time lets A leave up to w + 1 edges
-  // after the tick's seven, beyond the bound of 8.
+  // Charges that wait in the event buffer while A's slot comes due, one charge behind a link and
+  // four back to back. A must still leave within the bound of 8 edges after its tick.
   task automatic test_in_flight_charge();
+    int late;
+    int cases;
     start(SLOT_PERIOD_RESET);
     write_rate_profile(1, 16, 0, 0, 0);
     map_queues(0, 63, 1);
-    in_flight_sweep(TICK_TO_RELEASE_BOUND, '{2, 3, 4}, -17, 7, 1'b0);
+    late = 0;
+    cases = 0;
+    in_flight_sweep(TICK_TO_RELEASE_BOUND, '{2, 3, 4}, -17, 7, 1'b0, late, cases);
+    in_flight_sweep(TICK_TO_RELEASE_BOUND, '{5}, -19, -8, 1'b0, late, cases);
+    $display("in-flight sweep: %0d of %0d cases beyond %0d edges", late, cases, TICK_TO_RELEASE_BOUND);
     expect_counters();
   endtask
 
@@ -2355,16 +2376,15 @@ module tb_draba_cqm;
     link_slot = slot_now;
     credit_edge = tick_of(link_slot + hold_slots);
     offer_edge = credit_edge + offset;
-    for (int port = 0; port < PORTS; port++)
+    for (int port = 0; port < PORTS; port++) begin
+      accept[port] = offer_edge;
+      now[port] = now_for_accept(offer_edge);
       void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 0, 1), offer_edge));
+    end
     until_edge(credit_edge);
     owed = slot_now - (link_slot + LAG_MAX);
     for (int port = 0; port < PORTS; port++)
       sched_owed[port] += CREDIT_COUNT_MAX;
-    for (int port = 0; port < PORTS; port++) begin
-      accept[port] = offer_edge;
-      now[port] = now_for_accept(offer_edge);
-    end
     wait_drained(3000);
 
     for (int port = 0; port < PORTS; port++) begin
@@ -2399,6 +2419,84 @@ module tb_draba_cqm;
     expect_counters();
   endtask
 
+  // Links a lap or more ahead made while the wheel catches up. The profile gives D = L with no
+  // credit for the length, and every port holds queue 0 as in catch_up. In one cycle each port
+  // is offered a link of a queue not linked since reset, with a length from P - 1 to 2P + 3, and
+  // the cycle is swept across the moment the catching-up wheel passes the slot of acceptance.
+  // The wheel has caught up long before the link's slot T comes due, so the link must leave at
+  // t(T) + 7, or t(T) + 8 behind a link of its port that waited in the event buffer, as for any
+  // queue alone in its slot. A link a wheel turn late leaves 128 slots after that.
+  //
+  // Port 0 issues its link at once and takes every length of the range in turn. The links of
+  // ports 1 to 3 wait one to three edges in their buffers, and their lengths follow the offset,
+  // so that the first pass of the link falls one or two buckets past the slot that the wheel
+  // passes as the bucket is chosen, one lap or two laps ahead.
+  task automatic catch_up_lapped_case(int hold_slots, int offset, int index, ref int late, ref int cases);
+    longint link_slot;
+    longint credit_edge;
+    longint offer_edge;
+    longint owed;
+    longint tick;
+    int     queue;
+    int     length [PORTS];
+    longint slot [PORTS];
+
+    start(8, 1'b0);
+    wait_ready();
+    cycles(20);
+    for (int port = 0; port < PORTS; port++)
+      void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 0, 0)));
+    wait_offers_taken();
+    link_slot = slot_now;
+    credit_edge = tick_of(link_slot + hold_slots);
+    owed = hold_slots - LAG_MAX;
+    offer_edge = credit_edge + owed + offset;
+    queue = 1 + index % (QUEUES - 1);
+    for (int port = 0; port < PORTS; port++) begin
+      if (port == 0) begin
+        length[port] = int'(lap) - 1 + (37 * index) % (int'(lap) + 5);
+      end else begin
+        length[port] = 2 * int'(lap) + 1 + offset + (index + port) % 3 - 1;
+        if (length[port] > 2 * int'(lap) + 3 || index % 2 == 1 && length[port] - int'(lap) >= int'(lap) - 1)
+          length[port] -= int'(lap);
+      end
+      slot[port] = now_for_accept(offer_edge) + length[port];
+      void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, length[port], queue), offer_edge));
+    end
+    until_edge(credit_edge);
+    for (int port = 0; port < PORTS; port++)
+      sched_owed[port] += CREDIT_COUNT_MAX;
+    wait_drained(4000);
+
+    for (int port = 0; port < PORTS; port++) begin
+      tick = tick_of(slot[port]);
+      cases++;
+      if (release_edge[port][queue] < tick + TICK_TO_RELEASE || release_edge[port][queue] > tick + TICK_TO_RELEASE_BOUND) begin
+        late++;
+        fail($sformatf("port %0d: queue %0d (length %0d) accepted at edge %0d for slot %0d left at edge %0d, tick at %0d, held queue at %0d, credit at %0d",
+                       port, queue, length[port], offer_edge, slot[port], release_edge[port][queue], tick,
+                       release_edge[port][0], credit_edge));
+      end
+    end
+  endtask
+
+  task automatic test_catch_up_lapped();
+    int late;
+    int cases;
+    int index;
+    start(8, 1'b0);
+    write_rate_profile(1, 1 << 19, 0, 0, 0, 1 << 16, 0);
+    map_queues(0, 255, 1);
+    late = 0;
+    cases = 0;
+    index = 0;
+    for (int hold_slots = 18; hold_slots <= 34; hold_slots += 4)
+      for (int offset = -25; offset < 25; offset++)
+        catch_up_lapped_case(hold_slots, offset, index++, late, cases);
+    $display("catch-up beyond a lap: %0d links of %0d late", late, cases);
+    expect_counters();
+  endtask
+
   // --------------------------------------------------------------- workload
   // Every port parks PARKED_QUEUES queues, two links a slot over one lap, so that their passes
   // come one every four cycles. Each stays parked until the first of its passes after the
@@ -2406,9 +2504,16 @@ module tb_draba_cqm;
   // with D = 0, a free one where there is one. Otherwise the link goes to a queue that is still
   // linked and is dropped, so that every port takes one event every four cycles whatever its
   // release rate.
+  //
+  // The wheels fall behind the time base over the first few thousand cycles, and the releases slow
+  // down until the backlog holds steady. The run logs the rates of every part of 4,000 cycles and
+  // takes its figure over the parts after the first.
   localparam int PARKED_QUEUES = 222;
   localparam int PARKED_FIRST_PASS = 2;
-  localparam int WORKLOAD_WINDOW = 4000;
+  localparam int WORKLOAD_PART = 4000;
+  localparam int WORKLOAD_SETTLE_PARTS = 1;
+  // No more than seven parts: the parked links' 16-bit lengths reach 4,095 slots with this profile.
+  localparam int WORKLOAD_PARTS = 7;
 
   bit     workload_running = 1'b0;
   int     workload_parked [PORTS];
@@ -2486,9 +2591,13 @@ module tb_draba_cqm;
   task automatic test_workload();
     longint window_start;
     longint window_end;
+    longint part_start;
     longint accepts_before [PORTS];
     longint drops_before [PORTS];
     longint releases_before [PORTS];
+    longint part_drops [PORTS];
+    longint part_releases [PORTS];
+    longint part_accepts [PORTS];
     bit     parking;
     real    interval;
     real    worst;
@@ -2500,7 +2609,7 @@ module tb_draba_cqm;
     cycles(40);
 
     // warm-up: the parked queues, then one lap of their passes under way
-    workload_parked_until = slot_now + lap + PARKED_FIRST_PASS + 6 + WORKLOAD_WINDOW / 8;
+    workload_parked_until = slot_now + lap + PARKED_FIRST_PASS + 6 + WORKLOAD_PARTS * WORKLOAD_PART / 8;
     workload_running = 1'b1;
     for (int port = 0; port < PORTS; port++) begin
       automatic int index = port;
@@ -2517,16 +2626,38 @@ module tb_draba_cqm;
     end while (parking);
     cycles(8 * (PARKED_FIRST_PASS + 3));
 
-    // measurement window
-    window_start = ((edge_count + 7) / 8) * 8;
-    until_edge(window_start);
-    for (int port = 0; port < PORTS; port++) begin
-      accepts_before[port] = count_events[port];
-      drops_before[port] = count_drops[port];
-      releases_before[port] = count_releases[port];
+    // rates of each part
+    part_start = ((edge_count + 7) / 8) * 8;
+    until_edge(part_start);
+    window_start = part_start + WORKLOAD_SETTLE_PARTS * WORKLOAD_PART;
+    window_end = part_start + WORKLOAD_PARTS * WORKLOAD_PART;
+    for (int part = 0; part < WORKLOAD_PARTS; part++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        part_accepts[port] = count_events[port];
+        part_drops[port] = count_drops[port];
+        part_releases[port] = count_releases[port];
+        if (part == WORKLOAD_SETTLE_PARTS) begin
+          accepts_before[port] = count_events[port];
+          drops_before[port] = count_drops[port];
+          releases_before[port] = count_releases[port];
+        end
+      end
+      until_edge(part_start + WORKLOAD_PART);
+      for (int port = 0; port < PORTS; port++) begin
+        longint insertions;
+        longint releases;
+        insertions = count_events[port] - part_accepts[port] - (count_drops[port] - part_drops[port]);
+        releases = count_releases[port] - part_releases[port];
+        $display("port %0d, cycles %0d to %0d, %0s: %0d insertions, %0d releases, intervals %.3f and %.3f, oldest due link %0d slots behind",
+                 port, part * WORKLOAD_PART, (part + 1) * WORKLOAD_PART,
+                 part < WORKLOAD_SETTLE_PARTS ? "settling" : "window", insertions, releases,
+                 real'(WORKLOAD_PART) / real'(insertions), real'(WORKLOAD_PART) / real'(releases),
+                 oldest_due(port) < 0 ? 0 : slot_now - oldest_due(port));
+      end
+      part_start += WORKLOAD_PART;
     end
-    window_end = window_start + WORKLOAD_WINDOW;
-    until_edge(window_end);
+
+    // the window after the settling parts
     worst = 0.0;
     for (int port = 0; port < PORTS; port++) begin
       longint accepts;
@@ -3733,6 +3864,142 @@ module tb_draba_cqm;
     expect_counters();
   endtask
 
+  // A link A with D = 0 that waits about eight edges in the event buffer, behind a link with D = 2
+  // and no credit for its length, must still leave ahead of a queue B due one slot later. B is
+  // linked with D = 1 early in slot s - 1. From 16 to 11 edges before the tick of s, the probed
+  // port is offered back to back two unshaped charges, the link with D = 2 and A, so that A is
+  // taken on both sides of t(s) - 7. It is due in s - 1 when taken at t(s) - 7 or earlier.
+  //
+  // The other ports take unshaped charges back to back and the APB master reads map entries back
+  // to back, so the probed port waits at the shared lookup. The other ports pause after each case
+  // and start again at an edge swept from 4 before the pattern to 16 into it, so that their first
+  // events meet the probed port's at the lookup at every step of the pattern.
+  bit     order_wait_running = 1'b0;
+  int     order_wait_port = 0;
+  longint order_wait_resume = 0;
+
+  task automatic order_wait_traffic();
+    while (order_wait_running) begin
+      for (int port = 0; port < PORTS; port++)
+        if (port != order_wait_port && offers[port].size() < 2 && edge_count >= order_wait_resume)
+          void'(offer(port, event_word(TYPE_CHARGE, COLOR_UNSHAPED, 64, 200 + port)));
+      @(cycle_done);
+    end
+  endtask
+
+  task automatic order_wait_reads();
+    int index;
+    index = 0;
+    while (order_wait_running) begin
+      reg_write(ADDR_TABLE_CTRL, {14'd0, 2'd2, 7'd0, 1'b0, 8'(index)});
+      index = (index + 1) % 256;
+    end
+  endtask
+
+  task automatic order_wait_case(int port, int lead, int traffic_start, int index, ref int wrong, ref int cases);
+    longint slot;
+    longint since;
+    longint first_edge;
+    longint due_a;
+    longint due_b;
+    longint accept_a;
+    int     queue_a;
+    int     queue_b;
+    int     queue_held;
+    int     waited;
+
+    queue_a = 100 + index % 50;
+    queue_b = 150 + index % 50;
+    queue_held = 50 + index % 50;
+    if (!queue_free(port, queue_a) || !queue_free(port, queue_b) || !queue_free(port, queue_held)) begin
+      fail($sformatf("test construction: port %0d queues %0d, %0d or %0d still linked", port, queue_a, queue_b,
+                     queue_held));
+      return;
+    end
+    slot = slot_now + 2;
+    if (tick_of(slot - 1) + 2 <= edge_count + 2)
+      slot++;
+    since = edge_count;
+    first_edge = tick_of(slot) - lead;
+    order_wait_resume = first_edge + traffic_start;
+    void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 1, queue_b), tick_of(slot - 1) + 2));
+    void'(offer(port, event_word(TYPE_CHARGE, COLOR_UNSHAPED, 64, 130), first_edge));
+    void'(offer(port, event_word(TYPE_CHARGE, COLOR_UNSHAPED, 64, 131)));
+    void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 2, queue_held)));
+    void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 0, queue_a)));
+
+    due_a = -1;
+    due_b = -1;
+    accept_a = -1;
+    waited = 0;
+    while (release_edge[port][queue_a] <= since || release_edge[port][queue_b] <= since
+           || release_edge[port][queue_held] <= since) begin
+      if (due_a < 0 && find_pending(port, queue_a) >= 0) begin
+        due_a = pending[port][find_pending(port, queue_a)].due;
+        accept_a = pending[port][find_pending(port, queue_a)].e_acc;
+      end
+      if (due_b < 0 && find_pending(port, queue_b) >= 0)
+        due_b = pending[port][find_pending(port, queue_b)].due;
+      @(cycle_done);
+      if (++waited > 2000) begin
+        fail($sformatf("order wait: port %0d queues %0d and %0d not released", port, queue_a, queue_b));
+        return;
+      end
+    end
+    if (due_b != slot)
+      fail($sformatf("test construction: port %0d queue %0d due in %0d, not %0d", port, queue_b, due_b, slot));
+    if (trace)
+      $display("order wait port %0d: others from %0d, pattern from t(s) - %0d, A at t(s) %0d due %0d left at %0d, B left at %0d",
+               port, traffic_start, lead, accept_a - tick_of(slot), due_a, release_edge[port][queue_a],
+               release_edge[port][queue_b]);
+    if (due_a < 0 || due_a >= due_b)
+      return;
+    cases++;
+    if (release_edge[port][queue_a] > release_edge[port][queue_b]) begin
+      wrong++;
+      fail($sformatf("order wait: port %0d queue %0d accepted at edge %0d (due %0d) left at edge %0d after queue %0d (due %0d) at edge %0d, tick of %0d at %0d",
+                     port, queue_a, accept_a, due_a, release_edge[port][queue_a], queue_b, due_b,
+                     release_edge[port][queue_b], slot, tick_of(slot)));
+    end
+  endtask
+
+  task automatic test_order_wait();
+    int wrong;
+    int cases;
+    int index;
+    int port_cases;
+    start(SLOT_PERIOD_RESET);
+    write_rate_profile(1, 1 << 19, 0, 0, 0, 1 << 16, 0);
+    map_queues(0, QUEUES - 1, 1);
+    wait_ready();
+    cycles(40);
+
+    wrong = 0;
+    cases = 0;
+    index = 0;
+    order_wait_running = 1'b1;
+    fork
+      order_wait_traffic();
+      order_wait_reads();
+    join_none
+    for (int port = 0; port < PORTS; port++) begin
+      order_wait_port = port;
+      port_cases = cases;
+      while (offers[port].size() > 0)
+        @(cycle_done);
+      cycles(16);
+      for (int traffic_start = -4; traffic_start <= 16; traffic_start++)
+        for (int lead = 16; lead >= 11; lead--)
+          order_wait_case(port, lead, traffic_start, index++, wrong, cases);
+      if (cases == port_cases)
+        fail($sformatf("test construction: port %0d never took A ahead of B's slot", port));
+    end
+    order_wait_running = 1'b0;
+    wait_drained(4000);
+    $display("order wait: %0d of %0d cases with A due ahead of B out of order", wrong, cases);
+    expect_counters();
+  endtask
+
   // --------------------------------------------------------------- shaping
   // departure that a link would get if it were accepted now, or -1 for a charge
   function automatic longint predicted_departure(int port, logic [27:0] data);
@@ -4850,6 +5117,7 @@ module tb_draba_cqm;
       "credit_stall": test_credit_stall();
       "collisions": test_collisions();
       "order": test_order();
+      "order_wait": test_order_wait();
       "shaping": test_shaping();
       "registers": test_registers();
       "resets": test_resets();
@@ -4861,6 +5129,7 @@ module tb_draba_cqm;
       "scrub_duplicate": test_scrub_duplicate();
       "scrub_full_rate": test_scrub_full_rate();
       "catch_up": test_catch_up();
+      "catch_up_lapped": test_catch_up_lapped();
       "in_flight": test_in_flight();
       "in_flight_charge": test_in_flight_charge();
       default: fail($sformatf("unknown test %s", name));
@@ -4907,7 +5176,8 @@ module tb_draba_cqm;
     name = "latency";
     void'($value$plusargs("test=%s", name));
     watchdog_ns = name == "laps" || name == "ageing" ? 6_000_000 : 2_000_000;
-    if (name == "scrub_starvation" || name == "scrub_dropped" || name == "scrub_duplicate" || name == "scrub_full_rate")
+    if (name == "scrub_starvation" || name == "scrub_dropped" || name == "scrub_duplicate" || name == "scrub_full_rate"
+        || name == "catch_up_lapped")
       watchdog_ns = 6_000_000;
     #(watchdog_ns * 1.0);
     fail($sformatf("watchdog: %s still running after %0d ns", name, watchdog_ns));
