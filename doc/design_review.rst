@@ -1055,7 +1055,7 @@ again (run record 024).
        events made ``+test=order`` fail (a queue due in slot 690 left after
        one due in 691).
      - ``+test=in_flight_charge`` (6 of 75 cases, listed miss)
-     - open
+     - fixed in 1.5 (R10-3)
 
 In the release run of 7dd31b3 two control mutants of the new hold lanes
 survived the twelve runs of sign-off's bench: ``late_count`` bit 0 stuck at
@@ -1072,3 +1072,82 @@ above. Two were not looked at here: the clock of an ingress entry's clock
 gate inverted at a flag group's gate in ``u_port1``, and ``ready`` inverted
 in ``u_port2``'s bitmap state clear (top draws 9 and 13).
 
+
+Release 1.5 findings
+--------------------
+
+Four faults of release 1.4 were shown at the pins or read from the RTL after
+its release, and its throughput figure came from too early a window. Release
+1.5 mends the faults in the RTL and lays both levels out again (run record
+025).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R10-1
+     - A link made while the wheel catches up, departing a lap or more
+       ahead and without credit for its length, leaves a wheel turn late:
+       its late lane had moved the hold one slot on, and the departure and
+       division steps fell back to the choice slot behind the drain.
+     - high
+     - A lapped departure lies 1 to ``P`` slots after its choice slot, so
+       those steps hold the slot after the choice slot.
+     - ``+test=catch_up_lapped`` (1.4: 118 of 1,000 links late)
+     - fixed
+   * - R10-2
+     - A link with ``D`` = 0 that waited about eight edges in the event
+       buffer leaves after a queue due one slot later: it relied on the
+       previous link's hold at its choice slot, which that link's refill
+       had moved on.
+     - high
+     - The event buffer pulses ``nb_*_choice`` when a buffered link reaches
+       its choice edge, and the shaper holds the wheel's slot of that edge
+       until the link taps. No event relies on another's hold.
+     - ``+test=order_wait`` (1.4: 15 of 274 cases), ``make formal`` task
+       ``choice``
+     - fixed
+   * - R10-3
+     - R9-5: charges waiting in the event buffer hold a due queue up to
+       ``t(s) + 14``.
+     - medium
+     - Charges hold nothing, and the settle hold past the wait step is
+       gone.
+     - ``+test=in_flight_charge`` (1.4: 17 of 87 cases beyond 8 edges),
+       ``+test=latency``
+     - fixed
+   * - R10-4
+     - The registers that drive the map and profile SRAMs load from
+       ``u_apb.access``, which the core reset clears between ``clk`` edges,
+       so a table write can still land at a mixed index.
+     - medium
+     - The clk side of ``cqm_apb`` takes an access reset that asserts only
+       at a ``clk`` edge, and each event buffer takes events on a ready on
+       the table reset.
+     - ``make table-reset-check`` (loading registers),
+       ``make test-table-reset-loading``
+     - fixed
+   * - R10-5
+     - The workload run's window of 4,000 cycles ended before the wheel's
+       lag had settled.
+     - medium
+     - The run settles for 4,000 cycles and measures 24,000, with the rate
+       of each part in its log. The design misses the target (DR-2).
+     - ``+test=workload``, sign-off's goal
+     - check fixed, target open
+   * - R10-6
+     - A link of the port that waited ``w`` edges in the event buffer holds
+       slot ``s - 1`` until its refill when the tick of ``s`` comes from 7
+       to ``w + 4`` edges after its acceptance. Four links offered back to
+       back delay a due queue to ``t(s) + 11``. Found while mending R10-3.
+     - medium
+     - None. The link may be due in ``s - 1``, and its credit is known only
+       at its product step.
+     - ``+test=in_flight_link`` (6 of 30 cases, listed miss)
+     - open

@@ -404,10 +404,14 @@ queues is added to give the bound's figure (13).
 
 The tick for slot ``k`` is registered at edge ``t(k)`` (below); a queue with
 departure slot ``T`` leaves at ``t(T) + 7`` when nothing is ahead of it. The
-one exception is a link of the same port that waited in the event buffer and
-whose departure is not yet known when the tick of ``T`` comes: if that tick
-comes in the link's product step or one edge past its wait step, the queue
-leaves at ``t(T) + 8``, within the bound.
+one exception is a link of the same port that waited ``w`` edges in the event
+buffer and was accepted at edge ``e``. Until its credit is known, such a link
+may still be due in the slot before ``T``, so the queue waits for it if the
+tick of ``T`` is registered from ``e + 7`` to ``e + w + 4``. The queue then
+leaves at ``e + w + 12`` at the latest. With ``w`` of 3 or less that is
+``t(T) + 8`` at most, within the bound. The waits of six and seven edges that
+one port reaches when it is offered links back to back give up to
+``t(T) + 11``, beyond the bound (run ``in_flight_link``, a listed miss).
 
 Queues ahead of it hold it back. The release pipeline pops one queue at a
 time, at most every second edge. A queue that sits alone in its bucket takes

@@ -442,9 +442,12 @@ bucket takes two edges, and the bucket takes one edge more, because the pop
 started in the cycle after the pop of its last queue still finds the
 bucket's bitmap bit set and is dropped. At ``SLOT_PERIOD`` = 8, one lap pass
 and one event every four cycles bring four queues a slot, which need nine
-edges. The wheel then falls ``LAG_MAX`` slots behind and stays there, and a
-port releases one queue every 5.0 cycles against the goal of 4 (workload
-run). The lap buffer and the insertion pipeline hold no pop at that load.
+edges. The wheel then falls ``LAG_MAX`` slots behind and stays there, the
+oldest due queue some 22 slots late. The pipeline then pops a queue every
+2.29 cycles, the lap passes take one pop in every four cycles, and a port
+releases one queue every 5.33 cycles against the goal of 4. The workload run
+measures this over 24,000 cycles after 4,000 cycles of settling, on every
+port. The lap buffer and the insertion pipeline hold no pop at that load.
 
 A head entry and a next-link entry each hold a queue and that queue's lap
 count, so the release reads both at once. A tail entry holds only the queue.
@@ -563,8 +566,11 @@ only its refill tells. With ``SLOT_PERIOD`` = 64, a link that waited three
 edges and meets the tick in its product step delays the queue by one edge,
 to ``t(s) + 8``. The testbench run ``in_flight`` counts this case (1 of its
 50), and the latency run counts it in its release figure of 8 edges. A link
-that waited longer holds ``s - 1`` over more ticks, and the queue can leave
-beyond the interface's bound of 8 (run ``in_flight_link``, a listed miss).
+that waited longer holds ``s - 1`` over more ticks. Four links offered back to
+back on one port wait 0, 3, 6 and 7 edges, and the last can keep the queue
+until ``t(s) + 11``, beyond the interface's bound of 8. The run
+``in_flight_link`` shows it in 6 of its 30 cases and is a listed miss. Only an
+earlier credit check could lift it, and the state table is read after the tap.
 
 Flags and credits
 ~~~~~~~~~~~~~~~~~

@@ -2249,6 +2249,7 @@ module tb_draba_cqm;
   //   4  the same on the next edge, waiting three edges
   //   5  no B, and four charges of length 0 back to back from the offset on, which the port takes
   //      at the offset and 1, 2 and 6 edges later, and which wait 0, 3, 6 and 7 edges
+  //   6  the same with four links of D = 30 to 42 in place of the charges
   // B and C go to later slots. A case is late when A leaves later than its tick plus allowed
   // edges: 8 in the latency run, whose figure counts every case, and exactly 7 in the in_flight run.
   //
@@ -2277,6 +2278,7 @@ module tb_draba_cqm;
         0: behind = "a link accepted";
         1: behind = "two links accepted from";
         5: behind = "four charges accepted from";
+        6: behind = "four links accepted from";
         default: behind = $sformatf("a link and a charge with a wait of %0d accepted from", variants[index] - 1);
       endcase
       for (int offset = first_offset; offset <= last_offset; offset++) begin
@@ -2289,6 +2291,11 @@ module tb_draba_cqm;
             for (int step = 0; step < 3; step++)
               void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 0, 60), tick + offset + step));
             void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 0, 60)));
+          end else if (variants[index] == 6) begin
+            void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 30, 20 + queue), tick + offset));
+            void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 40, 40 + queue), tick + offset + 1));
+            void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 41, 64 + queue), tick + offset + 2));
+            void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 42, 84 + queue)));
           end else begin
             void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 30, 20 + queue), tick + offset));
           end
@@ -2331,6 +2338,22 @@ module tb_draba_cqm;
     cases = 0;
     in_flight_sweep(TICK_TO_RELEASE, '{0, 1}, -17, 7, 1'b0, late, cases);
     $display("in-flight sweep: %0d of %0d cases beyond %0d edges", late, cases, TICK_TO_RELEASE);
+    expect_counters();
+  endtask
+
+  // Links that wait in the event buffer while A's slot comes due, four back to back. Each may be
+  // due in the slot before A's until its refill, so it holds the drain there, and one that waited
+  // long holds it past A's tick.
+  task automatic test_in_flight_link();
+    int late;
+    int cases;
+    start(SLOT_PERIOD_RESET);
+    write_rate_profile(1, 16, 0, 0, 0);
+    map_queues(0, 127, 1);
+    late = 0;
+    cases = 0;
+    in_flight_sweep(TICK_TO_RELEASE_BOUND, '{6}, -22, 7, 1'b0, late, cases);
+    $display("in-flight sweep: %0d of %0d cases beyond %0d edges", late, cases, TICK_TO_RELEASE_BOUND);
     expect_counters();
   endtask
 
@@ -5132,6 +5155,7 @@ module tb_draba_cqm;
       "catch_up_lapped": test_catch_up_lapped();
       "in_flight": test_in_flight();
       "in_flight_charge": test_in_flight_charge();
+      "in_flight_link": test_in_flight_link();
       default: fail($sformatf("unknown test %s", name));
     endcase
     cycles(20);
