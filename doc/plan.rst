@@ -841,11 +841,11 @@ that leaves its pin edge.
 The south row is 1,252 um wide with halos. The partition's ports and
 feedthroughs need a corridor on the east side that is free of macros in both
 rows, because the macros block Metal1 to Metal4 and the partition has no
-vertical signal layer above them. Each end of the corridor carries 227 pins
-(171 of ``nb`` and 56 of ``sb``). They alternate between Metal4 and Metal2,
+vertical signal layer above them. Each end of the corridor carries 231 pins
+(175 of ``nb`` and 56 of ``sb``). They alternate between Metal4 and Metal2,
 each layer using every second track (0.96 um), so the pins of one end span
-107 um. The width of the corridor is set by the wires behind the pins. All
-227 feedthroughs run the height of the partition, and the 171 ``nb`` bits
+111 um. The width of the corridor is set by the wires behind the pins. All
+231 feedthroughs run the height of the partition, and the 175 ``nb`` bits
 also branch to the taps. A corridor of 200 um has about 416 tracks on each of
 Metal2 and Metal4, so the feedthroughs take about a quarter of them and leave
 the rest for the taps, the lane multiplexers and the pin access of the

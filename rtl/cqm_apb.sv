@@ -50,25 +50,14 @@ module cqm_apb (
 
   // clk side reset. The copy of an access loads the table registers, which
   // drive the SRAMs, so this copy of rst_n asserts only at a clk edge, two
-  // edges after rst_n falls, and releases one edge after the core reset. The
-  // synchronizer samples a flop on clk rather than the pin, so that its first
-  // stage has a timed path.
-  logic access_arm_n;
+  // edges after rst_n falls, and releases one edge after the core reset.
   logic access_rst_n;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      access_arm_n <= 1'b0;
-    end else begin
-      access_arm_n <= 1'b1;
-    end
-  end
-
   cqm_reset_sync #(
-    .SAMPLED (1'b1)
+    .ARMED (1'b1)
   ) u_access_reset_sync (
     .clk         (clk),
-    .async_rst_n (access_arm_n),
+    .async_rst_n (rst_n),
     .sync_rst_n  (access_rst_n)
   );
 

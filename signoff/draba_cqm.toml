@@ -28,9 +28,12 @@ max = 96
 # of 134.3 um2 each (2,417 um2, doc/plan.rst section Spare cells). Release
 # 1.4 adds the table reset's own, the 304 um2 by which it grows the
 # synthesized top (338,633 to 338,937 um2, make build/draba_cqm/synth.v).
+# Release 1.5 adds the access reset, the event buffers' readies on the table
+# reset and the choice pulses, 850 um2 of synthesized area (338,937 to
+# 339,787 um2).
 [[goal]]
 figure = "cell_area_um2"
-max = 158684
+max = 159534
 
 # Aged and grade flags of every flag group and the excess write-back. Each run leaves another queue of every group idle.
 [[extra_bench]]

@@ -139,8 +139,14 @@ ECO_ROUNDS = 2
 ECO_SETUP_MARGIN = 0.05
 ECO_FEEDTHROUGHS =
 
-# routing: global routing capacity held back by layer, antenna repair and fill
-GRT_LAYER_ADJUSTMENTS = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15 TopMetal1:0.15
+# routing: global routing capacity held back by layer, antenna repair and fill.
+# Every route between the west edge and the east half crosses the channel
+# between the SRAM rows (x 540 to 760 um, y 145 to 320 um) on Metal3, and the
+# south pins' routes cross profile_high on TopMetal1, whose straps leave one or
+# two tracks a cell there. With 0.5 on Metal3 and 0.15 on TopMetal1 the global
+# routes overflowed by one or two tracks on 49 edges (6 at 0.3 on Metal3),
+# with 22% of the die's tracks in use.
+GRT_LAYER_ADJUSTMENTS = Metal2:0.65 Metal3:0.25 Metal4:0.15 Metal5:0.15 TopMetal1:0
 GRT_CONGESTION_ITERATIONS = 100
 ANTENNA_DIODE = sg13g2_antennanp
 ANTENNA_RATIO_MARGIN = 30
