@@ -2223,7 +2223,7 @@ module tb_draba_cqm;
     // in-flight links and charges of the port, with A's tick swept across them
     late = 0;
     cases = 0;
-    in_flight_sweep(TICK_TO_RELEASE_BOUND, '{0, 1}, -17, 7, 1'b1, late, cases);
+    in_flight_sweep(TICK_TO_RELEASE_BOUND, '{0, 1, 7, 8}, -17, 7, 1'b1, late, cases);
     in_flight_sweep(TICK_TO_RELEASE_BOUND, '{2, 3, 4}, -17, 7, 1'b1, late, cases);
     in_flight_sweep(TICK_TO_RELEASE_BOUND, '{5}, -19, -8, 1'b1, late, cases);
     $display("in-flight sweep: %0d of %0d cases beyond %0d edges", late, cases, TICK_TO_RELEASE_BOUND);
@@ -2250,6 +2250,8 @@ module tb_draba_cqm;
   //   5  no B, and four charges of length 0 back to back from the offset on, which the port takes
   //      at the offset and 1, 2 and 6 edges later, and which wait 0, 3, 6 and 7 edges
   //   6  the same with four links of D = 30 to 42 in place of the charges
+  //   7  a link C with D = 40 on the third edge, which waits one edge
+  //   8  the same on the second edge, waiting two edges
   // B and C go to later slots. A case is late when A leaves later than its tick plus allowed
   // edges: 8 in the latency run, whose figure counts every case, and exactly 7 in the in_flight run.
   //
@@ -2279,6 +2281,7 @@ module tb_draba_cqm;
         1: behind = "two links accepted from";
         5: behind = "four charges accepted from";
         6: behind = "four links accepted from";
+        7, 8: behind = $sformatf("two links, the second with a wait of %0d, accepted from", variants[index] - 6);
         default: behind = $sformatf("a link and a charge with a wait of %0d accepted from", variants[index] - 1);
       endcase
       for (int offset = first_offset; offset <= last_offset; offset++) begin
@@ -2301,6 +2304,8 @@ module tb_draba_cqm;
           end
           if (variants[index] == 1)
             void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 40, 40 + queue), tick + offset + 1));
+          if (variants[index] == 7 || variants[index] == 8)
+            void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 40, 40 + queue), tick + offset + 10 - variants[index]));
           if (variants[index] >= 2 && variants[index] <= 4)
             void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 0, 60), tick + offset + 5 - variants[index]));
         end
@@ -2336,7 +2341,7 @@ module tb_draba_cqm;
     map_queues(0, 63, 1);
     late = 0;
     cases = 0;
-    in_flight_sweep(TICK_TO_RELEASE, '{0, 1}, -17, 7, 1'b0, late, cases);
+    in_flight_sweep(TICK_TO_RELEASE, '{0, 1, 7, 8}, -17, 7, 1'b0, late, cases);
     $display("in-flight sweep: %0d of %0d cases beyond %0d edges", late, cases, TICK_TO_RELEASE);
     expect_counters();
   endtask
