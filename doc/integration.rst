@@ -10,26 +10,30 @@ of run record 019 (release 1.2), unless a section names another record.
 Release 1.3 is a metal-only change of release 1.2, and its section below
 gives what differs.
 
-Release 1.4 against 1.3
+Release 1.5 against 1.4
 -----------------------
 
-Release 1.4 is a new layout of both levels from RTL with three fixes of the
-RTL (run record 024). For the chip:
+Release 1.5 is a new layout of both levels from RTL with four fixes of the
+RTL (run record 025). For the chip:
 
-* The outline, ports, pins and pin order of both levels are those of 1.0 to
-  1.3, as is the partitions' place in the top, so 1.4 drops in where 1.3
-  was placed. Every cell, wire and mask is new, and so are the timing views
-  and the power figures.
-* A core reset now reaches the table access registers only at ``clk``
-  edges, two edges after the core reset both as it asserts and as it
-  releases (Resets, below). The pins see no other change of reset
-  behaviour.
-* A queue alone in its due slot leaves at most one edge after ``t(T) + 7``
-  while a link of its port is in flight, where 1.3 could take seven. One
-  release every four cycles is not met with a lap pass every four cycles
-  (README, Status).
+* The top's outline, ports, pins and pin order are those of 1.0 to 1.4, as
+  is the partitions' place in the top, so 1.5 drops in where 1.4 was placed.
+  The partition gains four northbound bus pins (``nb_in_choice``,
+  ``nb_out_choice``), so its own abstract and views change with the top's.
+  Every cell, wire and mask is new, and so are the timing views and the
+  power figures.
+* The clk side of the APB crossing now leaves reset one ``clk`` edge after
+  the core, which tightens the clock ratio limit (Clocks, below) to
+  ``pclk`` at up to 54 MHz with ``clk`` at 133.93 MHz.
+* A queue due behind a link of its port that waited in the event buffer can
+  still leave late, beyond the bound of 8 edges when the port is offered
+  links back to back (*Draba-CQM interface*, section Latency). One release
+  every four cycles is not met with a lap pass every four cycles (README,
+  Status).
 * The hand-off comes from ``make handoff`` in ``build/handoff`` again.
 
+Release 1.4 was a new layout of both levels with three fixes of 1.3's RTL
+(run record 024).
 Release 1.3 fixed the scrub starvation of release 1.2 (R6-1) by rewiring
 three spare cells and three constants in the partition, on the routed layout
 of 1.2, with the base layers of both levels unchanged (run record 022).
