@@ -54,7 +54,7 @@ bench: $(BENCH_TESTS:%=bench-%)
 # summary line, and fails when one passes or misses by more or less, so that
 # the list is brought up to date.
 BENCH_MISSES := in_flight in_flight_link
-BENCH_MISS_LINE_in_flight := in-flight sweep: 1 of 100 cases beyond 7 edges
+BENCH_MISS_LINE_in_flight := in-flight sweep: 1 of 117 cases beyond 7 edges
 BENCH_MISS_LINE_in_flight_link := in-flight sweep: 6 of 30 cases beyond 8 edges
 
 .PHONY: bench-misses

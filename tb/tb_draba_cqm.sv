@@ -2224,6 +2224,7 @@ module tb_draba_cqm;
     late = 0;
     cases = 0;
     in_flight_sweep(TICK_TO_RELEASE_BOUND, '{0, 1, 7, 8}, -17, 7, 1'b1, late, cases);
+    in_flight_sweep(TICK_TO_RELEASE_BOUND, '{9}, -9, 7, 1'b1, late, cases);
     in_flight_sweep(TICK_TO_RELEASE_BOUND, '{2, 3, 4}, -17, 7, 1'b1, late, cases);
     in_flight_sweep(TICK_TO_RELEASE_BOUND, '{5}, -19, -8, 1'b1, late, cases);
     $display("in-flight sweep: %0d of %0d cases beyond %0d edges", late, cases, TICK_TO_RELEASE_BOUND);
@@ -2252,8 +2253,17 @@ module tb_draba_cqm;
   //   6  the same with four links of D = 30 to 42 in place of the charges
   //   7  a link C with D = 40 on the third edge, which waits one edge
   //   8  the same on the second edge, waiting two edges
-  // B and C go to later slots. A case is late when A leaves later than its tick plus allowed
-  // edges: 8 in the latency run, whose figure counts every case, and exactly 7 in the in_flight run.
+  //   9  the link C of variant 7 on a queue with credit (64 and up, which the runs map to a profile
+  //      with credit), so that it leaves in its choice slot
+  // B and C go to later slots, except C of variant 9. A case is late when A leaves later than its
+  // tick plus allowed edges: 8 in the latency run, whose figure counts every case, and exactly 7 in
+  // the in_flight run.
+  //
+  // Variant 9 starts at offset -9, where A's tick reaches the port at C's refill edge, the edge at
+  // which the late hold lane takes C's choice slot, here A's slot. A link that goes to a later slot
+  // would move its hold to A's slot from either edge, so only one with credit shows a lane that
+  // loads an edge early. At earlier offsets C's choice slot is the one before A's, and A rightly
+  // leaves after C.
   //
   // The cases of one port step seven slots apart and rotate over the ports, so B and C never share
   // a slot with another case's A. With every_port set, each case runs on the four ports at once,
@@ -2282,6 +2292,7 @@ module tb_draba_cqm;
         5: behind = "four charges accepted from";
         6: behind = "four links accepted from";
         7, 8: behind = $sformatf("two links, the second with a wait of %0d, accepted from", variants[index] - 6);
+        9: behind = "two links, the second with credit and a wait of 1, accepted from";
         default: behind = $sformatf("a link and a charge with a wait of %0d accepted from", variants[index] - 1);
       endcase
       for (int offset = first_offset; offset <= last_offset; offset++) begin
@@ -2306,6 +2317,8 @@ module tb_draba_cqm;
             void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 40, 40 + queue), tick + offset + 1));
           if (variants[index] == 7 || variants[index] == 8)
             void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 40, 40 + queue), tick + offset + 10 - variants[index]));
+          if (variants[index] == 9)
+            void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 40, 64 + queue), tick + offset + 3));
           if (variants[index] >= 2 && variants[index] <= 4)
             void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 0, 60), tick + offset + 5 - variants[index]));
         end
@@ -2338,10 +2351,13 @@ module tb_draba_cqm;
     int cases;
     start(SLOT_PERIOD_RESET);
     write_rate_profile(1, 16, 0, 0, 0);
+    write_rate_profile(2, 1 << 19, 0, (1 << 22) - 1, 0);
     map_queues(0, 63, 1);
+    map_queues(64, 127, 2);
     late = 0;
     cases = 0;
     in_flight_sweep(TICK_TO_RELEASE, '{0, 1, 7, 8}, -17, 7, 1'b0, late, cases);
+    in_flight_sweep(TICK_TO_RELEASE, '{9}, -9, 7, 1'b0, late, cases);
     $display("in-flight sweep: %0d of %0d cases beyond %0d edges", late, cases, TICK_TO_RELEASE);
     expect_counters();
   endtask

@@ -18,7 +18,7 @@ MUTANT_RUNS_grade_compare := shaping
 MUTANT_RUNS_grades_enable := shaping
 MUTANT_RUNS_table_reset_write := table_reset
 MUTANT_RUNS_early_count_bit1 := latency
-MUTANT_RUNS_late_count_bit0 := in_flight
+MUTANT_RUNS_late_count_bit0 := latency in_flight
 # the failure that each mutant is meant to raise
 MUTANT_TEXT_aged_compare := refills as aged
 MUTANT_TEXT_excess_bit21 := before slot
@@ -26,7 +26,7 @@ MUTANT_TEXT_grade_compare := released with grade
 MUTANT_TEXT_grades_enable := released with grade
 MUTANT_TEXT_table_reset_write := read of 0x014 returns
 MUTANT_TEXT_early_count_bit1 := port 1: queue [0-9]* due in slot
-MUTANT_TEXT_late_count_bit0 := the second with a wait of 1
+MUTANT_TEXT_late_count_bit0 := the second with credit and a wait of 1
 
 .PHONY: bench-mutants $(BENCH_MUTANTS:%=bench-mutant-%) bench-mutant-comment_only
 
