@@ -1151,3 +1151,12 @@ its release, and its throughput figure came from too early a window. Release
        at its product step.
      - ``+test=in_flight_link`` (6 of 30 cases, listed miss)
      - open
+   * - R10-7
+     - A link that turns out a duplicate keeps its late lane's hold at its
+       choice slot through its wait step, although it links nothing, so a
+       queue due in the next slot can wait for it. Read from the RTL while
+       building the run that kills the mutant ``late_count_bit0``; not run.
+     - low
+     - None.
+     - none
+     - open

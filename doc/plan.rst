@@ -565,7 +565,7 @@ its product step, because it may be due in ``s - 1``, ahead of the queue, and
 only its refill tells. With ``SLOT_PERIOD`` = 64, a link that waited three
 edges and meets the tick in its product step delays the queue by one edge,
 to ``t(s) + 8``. The testbench run ``in_flight`` counts this case (1 of its
-50), and the latency run counts it in its release figure of 8 edges. A link
+117), and the latency run counts it in its release figure of 8 edges. A link
 that waited longer holds ``s - 1`` over more ticks. Four links offered back to
 back on one port wait 0, 3, 6 and 7 edges, and the last can keep the queue
 until ``t(s) + 11``, beyond the interface's bound of 8. The run
