@@ -29,7 +29,7 @@ ci-bench:
 	$(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_DIR=$(CI_OUT)/bench BENCH_JOBS=$(THREADS)
 	$(MAKE) --no-print-directory -f tb/bench.mk bench-misses BENCH_DIR=$(CI_OUT)/bench BENCH_JOBS=$(THREADS)
 
-# The RTL of release 1.4 differs from 1.0's by its fixes, so the proof against
+# The RTL of releases 1.4 and 1.5 differs from 1.0's by their fixes, so the proof against
 # 1.0 (make rtl-equivalence) no longer passes and is not a landing check. It
 # last passed on release 1.2's RTL, in the landing checks of commit 91c29e6.
 ci-rtl-equivalence: rtl-equivalence test-rtl-equivalence
