@@ -1160,3 +1160,17 @@ its release, and its throughput figure came from too early a window. Release
      - None.
      - none
      - open
+
+In the release run of 10341d7 three control mutants of the partition
+survived the twelve runs of sign-off's bench. ``late_count`` bit 0 stuck at
+0 at the elapse step is the hand-made mutant ``late_count_bit0``: its early
+load is hidden whenever the link moves its hold on, and the in-flight case
+of a link with credit that waits one edge, added after the release commit,
+kills it in the latency and ``in_flight`` runs. ``!is_link`` stuck at 0 in
+``product_later`` lets a charge's refill ask for a move, but a charge arms
+no hold lane in 1.5, so nothing reads it; this one was reasoned out, not
+proved. ``pop_b_raw_last && insert_valid`` stuck at 1 in the relink's
+pending term is of the kind explained above. The top's two survivors that
+were not looked at in 1.4 survived again (the clock of an ingress entry's
+gate inverted at a flag group's gate in ``u_port1``, and ``ready`` inverted
+in ``u_port2``'s bitmap state clear), and were not looked at here either.
