@@ -360,3 +360,21 @@ to global route use estimated wires; later ones use extracted parasitics.
      - 0
      - unchanged from the recording run
 
+   * - 025
+     - both
+     - release 1.5 from RTL (lapped holds, choice pulses, charges without holds, access reset) and its recording run on 77b4995: cqm_port SIGNOFF PASS; draba_cqm fails its goals on throughput (5.331 sustained) and cell area (161,026 um2), both listed open; top global routing without overflow at Metal3 0.25 and TopMetal1 0; flat +0.207 / +0.067 ns, +0.112 ns with the fill
+     - +0.044 / +0.400
+     - 0
+     - +0.073 / +0.072
+     - 0
+     - 0
+     - 414,483 / 161,026 um2
+   * - 025
+     - both
+     - release run of 10341d7: cqm_port SIGNOFF PASS at --release (27 / 30, 17 / 20, coverage 100%); draba_cqm SIGNOFF OPEN, and FAIL at --release on its goals alone (listed open); DEF and GDS sums as recorded; hand-off of 28 files
+     - +0.044 / +0.400
+     - 0
+     - +0.073 / +0.072
+     - 0
+     - 0
+     - unchanged from the recording run
