@@ -267,3 +267,12 @@ start, table reset checks, hand-made and candidate mutants, crowded bucket)
 and passed. The independent throughput figure of
 5.58 to 5.67 cycles was not reproduced. R10-7 was read from the RTL and not
 run.
+
+``make test-spare-report``, which CI runs, failed with the spare report, since
+it took the partition's routed DEF as a copy that must pass. It now accepts
+that DEF failing with exactly the listed line (``spare-report: FAIL 2 cells
+beyond 100 um of a complete island``, ``SPARE_UNSPOILED_MISS`` in
+``spares.mk``), and asks of every spoiled copy its own message and a summary
+line other than the unspoiled one's. A case that spoils nothing and expects
+"cells beyond" fails it ("the report fails as on the unspoiled DEF"). The
+release run ran the earlier form, which failed.
