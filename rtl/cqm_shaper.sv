@@ -607,6 +607,11 @@ module cqm_shaper
 
   assign late_shift = product_valid && late_armed && product_later;
 
+  // A duplicate links nothing, so its product step ends both its lane and its hold
+  logic   late_drop;
+
+  assign late_drop = product_valid && is_link && duplicate;
+
   // Such a link departs at least one slot after its slot time, which lies at the choice slot or,
   // by the edge between a tick and the wheel's advance, one slot before it. In the first case its
   // bucket lies after the choice slot, and the hold moves there.
@@ -634,6 +639,9 @@ module cqm_shaper
       if (elapse_valid) begin
         late_delayed <= early_delayed;
         late_armed <= early_armed || (early_delayed && early_count == '0);
+      end else if (late_drop) begin
+        late_delayed <= 1'b0;
+        late_armed <= 1'b0;
       end else if (late_load) begin
         late_armed <= 1'b1;
       end
