@@ -17,7 +17,6 @@ module cqm_ingress (
   output logic        head_valid,
   output logic [27:0] head_data,
   output logic [3:0]  head_delay,
-  output logic        choice,
   output logic        accepted
 );
 
@@ -63,11 +62,6 @@ module cqm_ingress (
       entry_delay <= entry_delay + 1'b1;
     end
   end
-
-  // A buffered link that reaches the wait at which the partition would take its
-  // bucket's wheel slot at the tap is still here, so the partition is told at
-  // that edge and holds the slot itself until the link arrives.
-  assign choice = entry_valid && entry_delay == 4'd6 && entry[27:26] == cqm_pkg::TYPE_LINK && !issue;
 
   always_ff @(posedge clk or negedge table_rst_n) begin
     if (!table_rst_n) begin

@@ -17,7 +17,6 @@ module cqm_lookup (
   output logic [3:0]       issue,
   input  logic             tick,
   input  logic [3:0]       credit,
-  input  logic [3:0]       choice,
 
   input  logic             table_request,
   input  logic             table_profile,
@@ -44,8 +43,7 @@ module cqm_lookup (
   output logic [1:0]       nb_profile_port,
   output logic [127:0]     nb_profile_data,
   output logic             nb_tick,
-  output logic [3:0]       nb_credit,
-  output logic [3:0]       nb_choice
+  output logic [3:0]       nb_credit
 );
 
   // Issue spacing: a port that issues waits three cycles before it may issue
@@ -216,13 +214,11 @@ module cqm_lookup (
       nb_profile_valid <= 1'b0;
       nb_tick <= 1'b0;
       nb_credit <= 4'd0;
-      nb_choice <= 4'd0;
     end else begin
       nb_event_valid <= issue_any;
       nb_profile_valid <= stage3_valid;
       nb_tick <= tick;
       nb_credit <= credit;
-      nb_choice <= choice;
     end
   end
 

@@ -20,7 +20,6 @@ module cqm_port
   input  logic [127:0] nb_in_profile_data,
   input  logic         nb_in_tick,
   input  logic [3:0]   nb_in_credit,
-  input  logic [3:0]   nb_in_choice,
   output logic         nb_out_event_valid,
   output logic [1:0]   nb_out_event_port,
   output logic [27:0]  nb_out_event_data,
@@ -30,7 +29,6 @@ module cqm_port
   output logic [127:0] nb_out_profile_data,
   output logic         nb_out_tick,
   output logic [3:0]   nb_out_credit,
-  output logic [3:0]   nb_out_choice,
 
   input  logic [3:0]   sb_in_release_valid,
   input  logic [39:0]  sb_in_release_data,
@@ -63,7 +61,6 @@ module cqm_port
   logic [127:0]            profile_data;
   logic                    tick;
   logic                    credit_pulse;
-  logic                    choice_pulse;
   logic                    lane_valid;
   logic [9:0]              lane_data;
   logic                    ready;
@@ -83,8 +80,8 @@ module cqm_port
   logic [SLOT_BITS-1:0]    wheel_slot;
   logic [SLOT_BITS-1:0]    wheel_lag;
   logic                    wheel_advance;
-  logic [4:0]              shaper_hold_valid;
-  logic [4:0][SLOT_BITS-1:0] shaper_hold_slot;
+  logic [3:0]              shaper_hold_valid;
+  logic [3:0][SLOT_BITS-1:0] shaper_hold_slot;
   logic                    relink_hold_valid;
   logic [SLOT_BITS-1:0]    relink_hold_slot;
   logic                    pop_allowed;
@@ -118,7 +115,6 @@ module cqm_port
     .nb_in_profile_data   (nb_in_profile_data),
     .nb_in_tick           (nb_in_tick),
     .nb_in_credit         (nb_in_credit),
-    .nb_in_choice         (nb_in_choice),
     .nb_out_event_valid   (nb_out_event_valid),
     .nb_out_event_port    (nb_out_event_port),
     .nb_out_event_data    (nb_out_event_data),
@@ -128,7 +124,6 @@ module cqm_port
     .nb_out_profile_data  (nb_out_profile_data),
     .nb_out_tick          (nb_out_tick),
     .nb_out_credit        (nb_out_credit),
-    .nb_out_choice        (nb_out_choice),
     .sb_in_release_valid  (sb_in_release_valid),
     .sb_in_release_data   (sb_in_release_data),
     .sb_in_ready          (sb_in_ready),
@@ -145,7 +140,6 @@ module cqm_port
     .profile_data         (profile_data),
     .tick                 (tick),
     .credit_pulse         (credit_pulse),
-    .choice_pulse         (choice_pulse),
     .lane_valid           (lane_valid),
     .lane_data            (lane_data),
     .lane_ready           (ready),
@@ -160,7 +154,6 @@ module cqm_port
     .event_valid   (event_valid),
     .event_data    (event_data),
     .event_delay    (event_delay),
-    .choice_pulse  (choice_pulse),
     .profile_data  (profile_data),
     .tick          (tick),
     .time_next     (time_next),
@@ -185,7 +178,7 @@ module cqm_port
     .drop          (drop)
   );
 
-  cqm_bitmap #(.SLOTS(SLOTS), .HOLDS(6)) u_bitmap (
+  cqm_bitmap #(.SLOTS(SLOTS), .HOLDS(5)) u_bitmap (
     .clk           (clk),
     .rst_n         (reset_n),
     .scan_en       (scan_en),

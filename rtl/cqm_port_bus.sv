@@ -14,7 +14,6 @@ module cqm_port_bus (
   input  logic [127:0] nb_in_profile_data,
   input  logic         nb_in_tick,
   input  logic [3:0]   nb_in_credit,
-  input  logic [3:0]   nb_in_choice,
   output logic         nb_out_event_valid,
   output logic [1:0]   nb_out_event_port,
   output logic [27:0]  nb_out_event_data,
@@ -24,7 +23,6 @@ module cqm_port_bus (
   output logic [127:0] nb_out_profile_data,
   output logic         nb_out_tick,
   output logic [3:0]   nb_out_credit,
-  output logic [3:0]   nb_out_choice,
 
   input  logic [3:0]   sb_in_release_valid,
   input  logic [39:0]  sb_in_release_data,
@@ -43,7 +41,6 @@ module cqm_port_bus (
   output logic [127:0] profile_data,
   output logic         tick,
   output logic         credit_pulse,
-  output logic         choice_pulse,
   input  logic         lane_valid,
   input  logic [9:0]   lane_data,
   input  logic         lane_ready,
@@ -61,7 +58,6 @@ module cqm_port_bus (
   assign nb_out_profile_data = nb_in_profile_data;
   assign nb_out_tick = nb_in_tick;
   assign nb_out_credit = nb_in_credit;
-  assign nb_out_choice = nb_in_choice;
 
   // Taps
   logic event_match;
@@ -75,12 +71,10 @@ module cqm_port_bus (
       event_valid <= 1'b0;
       tick <= 1'b0;
       credit_pulse <= 1'b0;
-      choice_pulse <= 1'b0;
     end else begin
       event_valid <= event_match;
       tick <= nb_in_tick;
       credit_pulse <= nb_in_credit[port_id];
-      choice_pulse <= nb_in_choice[port_id];
     end
   end
 

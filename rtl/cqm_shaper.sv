@@ -16,7 +16,6 @@ module cqm_shaper
   input  logic                          event_valid,
   input  logic [27:0]                   event_data,
   input  logic [3:0]                    event_delay,
-  input  logic                          choice_pulse,
   input  logic [127:0]                  profile_data,
   input  logic                          tick,
   input  logic [TIME_WIDTH-1:0]         time_next,
@@ -34,8 +33,8 @@ module cqm_shaper
   output logic [SLOT_BITS-1:0]          insert_bucket,
   output logic [QUEUE_WIDTH-1:0]        insert_queue,
   output logic [LAPS_WIDTH-1:0]         insert_laps,
-  output logic [4:0]                    hold_valid,
-  output logic [4:0][SLOT_BITS-1:0]     hold_slot,
+  output logic [3:0]                    hold_valid,
+  output logic [3:0][SLOT_BITS-1:0]     hold_slot,
   output logic                          ready,
   output logic                          clamp,
   output logic                          drop
@@ -498,85 +497,34 @@ module cqm_shaper
 
   // Wheel slot of the bucket choice. An event without delay is measured against the wheel's slot
   // after its departure step. A delayed event reaches that step later, so we step back over the
-  // wheel's advances of its delay. An event that waited more than seven edges has its choice edge
-  // before the tap, and a drain that had already passed the slot there is taken instead.
-  logic [6:0] advance_history;
+  // wheel's advances of its delay.
+  logic [5:0] advance_history;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       advance_history <= '0;
     end else begin
-      advance_history <= {advance_history[5:0], wheel_advance};
+      advance_history <= {advance_history[4:0], wheel_advance};
     end
   end
 
-  logic [2:0] tap_advances;
-  logic [2:0] tap_back;
-  logic [SLOT_BITS-1:0] tap_slot;
-
-  always_comb begin
-    tap_advances = '0;
-    for (int j = 0; j < 7; j++) begin
-      if (5'(j + 7) < {1'b0, event_delay} && advance_history[j]) begin
-        tap_advances = tap_advances + 1'b1;
-      end
-    end
-  end
-
-  assign tap_back = (SLOT_BITS'(tap_advances) > wheel_lag) ? 3'(wheel_lag) : tap_advances;
-  assign tap_slot = (wheel_slot >= SLOT_BITS'(tap_back)) ? wheel_slot - SLOT_BITS'(tap_back) : wheel_slot + SLOT_BITS'(SLOTS) - SLOT_BITS'(tap_back);
-
-  // Choice slot of a link still in the top's buffer. The top pulses choice_pulse at the edge at
-  // which a buffered link would have taken its slot at the tap, and we hold the drain at the wheel's
-  // slot of that edge until the link taps, so no later bucket is popped ahead of it while it waits.
-  // The next link that taps after seven edges or more is that link, and at most one such link is
-  // buffered at a time (tests/formal).
-  logic   pending_valid;
-  logic [SLOT_BITS-1:0] pending_slot;
-  logic   pending_pop;
   logic   tap_link;
 
   assign tap_link = event_valid && tap_event.kind == TYPE_LINK;
-  assign pending_pop = tap_link && event_delay >= 4'd7;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pending_valid <= 1'b0;
-    end else if (choice_pulse) begin
-      pending_valid <= 1'b1;
-    end else if (pending_pop) begin
-      pending_valid <= 1'b0;
-    end
-  end
-
-  logic pending_clk;
-
-  cqm_clock_gate u_pending_gate (
-    .clk         (clk),
-    .enable      (choice_pulse),
-    .test_enable (scan_en),
-    .gated_clk   (pending_clk)
-  );
-
-  always_ff @(posedge pending_clk) begin
-    pending_slot <= cur_next;
-  end
 
   // Drain holds of a delayed link, one lane from the tap to the elapse step and one from the
   // product step to the wait step. Until its bucket is known, the link holds the drain at its
   // choice slot from the edge at which the wheel stands there. A lane loads that slot from cur_next
   // one edge before, counting down the edges to it from the tap, so the hold is never behind the
-  // drain. A link that waited six edges takes its slot at the tap, and one that waited longer
-  // takes the slot held for it while it was buffered.
+  // drain. A link that waited six edges, the longest wait of the top's buffer, takes its slot at
+  // the tap.
   logic   early_delayed;
   logic   early_armed;
   logic [2:0] early_count;
-  logic [2:0] early_back;
   logic [SLOT_BITS-1:0] early_slot;
   logic   late_delayed;
   logic   late_armed;
   logic [2:0] late_count;
-  logic [2:0] late_back;
   logic [SLOT_BITS-1:0] late_slot;
   logic   early_step;
   logic   early_load;
@@ -684,20 +632,18 @@ module cqm_shaper
   always_ff @(posedge early_clk) begin
     if (event_valid) begin
       early_count <= 3'(4'd5 - event_delay);
-      early_back <= tap_back;
     end else begin
       early_count <= early_count - 1'b1;
     end
   end
 
   always_ff @(posedge early_slot_clk) begin
-    early_slot <= pending_pop ? pending_slot : cur_next;
+    early_slot <= cur_next;
   end
 
   always_ff @(posedge late_clk) begin
     if (elapse_valid) begin
       late_count <= early_count - 1'b1;
-      late_back <= early_back;
     end else begin
       late_count <= late_count - 1'b1;
     end
@@ -725,7 +671,7 @@ module cqm_shaper
     end
   end
 
-  assign choice_back = {1'b0, choice_advances} + {1'b0, late_back};
+  assign choice_back = {1'b0, choice_advances};
   assign choice_time = (wait_delay == '0) ? cur_time_next : wheel_time - TIME_WIDTH'(choice_back);
   assign choice_slot = (wait_delay == '0) ? cur_next
                      : (wheel_slot >= SLOT_BITS'(choice_back)) ? wheel_slot - SLOT_BITS'(choice_back)
@@ -889,8 +835,6 @@ module cqm_shaper
   assign hold_slot[2] = early_slot;
   assign hold_valid[3] = late_armed && (product_valid || refill_valid || wait_valid);
   assign hold_slot[3] = late_slot;
-  assign hold_valid[4] = pending_valid;
-  assign hold_slot[4] = pending_slot;
 
   // The checks start with the first reset, because the state before it is unknown or random.
   // Nothing else reads this flag, so synthesis removes it.
@@ -904,9 +848,8 @@ module cqm_shaper
     end
   end
 
-  // A buffered link's held slot is the wheel's slot at its choice edge, which the drain never passed
-  assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) pending_pop |-> pending_valid && pending_slot == tap_slot);
-  assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) choice_pulse |-> !pending_valid || pending_pop);
+  // The top's buffer holds an event for six edges at most (tests/formal), and no lane covers more
+  assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) event_valid |-> event_delay <= 4'd6);
   // A delayed link holds the drain at its choice slot before the choice is made
   assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) wait_valid && wait_insert && wait_delay != '0 |-> late_armed && late_slot == choice_slot + SLOT_BITS'(wait_later && SLOT_BITS'(wait_now + 1'b1) != choice_slot));
   // A link whose hold moved on takes a bucket after its choice slot. Its slot time is at most one

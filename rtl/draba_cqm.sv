@@ -192,7 +192,6 @@ module draba_cqm (
   logic [3:0][3:0]  head_delay;
   logic [3:0]       issue;
   logic [3:0]       credit;
-  logic [3:0]       choice;
 
   for (genvar port = 0; port < 4; port++) begin : g_port
     cqm_ingress u_ingress (
@@ -208,7 +207,6 @@ module draba_cqm (
       .head_valid      (head_valid[port]),
       .head_data       (head_data[port]),
       .head_delay       (head_delay[port]),
-      .choice          (choice[port]),
       .accepted        (event_accepted[port])
     );
 
@@ -247,7 +245,6 @@ module draba_cqm (
   logic [3:0][127:0]  north_profile_data;
   logic [3:0]         north_tick;
   logic [3:0][3:0]    north_credit;
-  logic [3:0][3:0]    north_choice;
 
   cqm_lookup u_lookup (
     .clk                   (clk),
@@ -260,7 +257,6 @@ module draba_cqm (
     .issue                 (issue),
     .tick                  (tick),
     .credit                (credit),
-    .choice                (choice),
     .table_request         (table_request),
     .table_profile         (table_profile),
     .table_write           (table_write),
@@ -284,8 +280,7 @@ module draba_cqm (
     .nb_profile_port       (north_profile_port[0]),
     .nb_profile_data       (north_profile_data[0]),
     .nb_tick               (north_tick[0]),
-    .nb_credit             (north_credit[0]),
-    .nb_choice             (north_choice[0])
+    .nb_credit             (north_credit[0])
   );
 
   // profile tables
@@ -355,9 +350,7 @@ module draba_cqm (
     .nb_in_tick           (north_tick[0]),
     .nb_out_tick          (north_tick[1]),
     .nb_in_credit         (north_credit[0]),
-    .nb_in_choice         (north_choice[0]),
     .nb_out_credit        (north_credit[1]),
-    .nb_out_choice        (north_choice[1]),
     .sb_in_release_valid  (south_in_release_valid[0]),
     .sb_out_release_valid (south_release_valid),
     .sb_in_release_data   (south_in_release_data[0]),
@@ -394,9 +387,7 @@ module draba_cqm (
     .nb_in_tick           (north_tick[1]),
     .nb_out_tick          (north_tick[2]),
     .nb_in_credit         (north_credit[1]),
-    .nb_in_choice         (north_choice[1]),
     .nb_out_credit        (north_credit[2]),
-    .nb_out_choice        (north_choice[2]),
     .sb_in_release_valid  (south_in_release_valid[1]),
     .sb_out_release_valid (south_in_release_valid[0]),
     .sb_in_release_data   (south_in_release_data[1]),
@@ -433,9 +424,7 @@ module draba_cqm (
     .nb_in_tick           (north_tick[2]),
     .nb_out_tick          (north_tick[3]),
     .nb_in_credit         (north_credit[2]),
-    .nb_in_choice         (north_choice[2]),
     .nb_out_credit        (north_credit[3]),
-    .nb_out_choice        (north_choice[3]),
     .sb_in_release_valid  (south_in_release_valid[2]),
     .sb_out_release_valid (south_in_release_valid[1]),
     .sb_in_release_data   (south_in_release_data[2]),
@@ -472,9 +461,7 @@ module draba_cqm (
     .nb_in_tick           (north_tick[3]),
     .nb_out_tick          (),
     .nb_in_credit         (north_credit[3]),
-    .nb_in_choice         (north_choice[3]),
     .nb_out_credit        (),
-    .nb_out_choice        (),
     .sb_in_release_valid  (south_in_release_valid[3]),
     .sb_out_release_valid (south_in_release_valid[2]),
     .sb_in_release_data   (south_in_release_data[3]),
