@@ -250,7 +250,7 @@ views: $(call level_lef,cqm_port) $(foreach corner,$(VIEW_CORNERS),$(call level_
 FORMAL_OUT := $(BUILD)/formal
 formal:
 	@rm -rf $(FORMAL_OUT) && mkdir -p $(FORMAL_OUT)
-	@cd tests/formal && sby -f --prefix $(CURDIR)/$(FORMAL_OUT)/event_wait event_wait.sby > $(CURDIR)/$(FORMAL_OUT)/event_wait.log 2>&1 \
+	@cd tests/formal && sby -f -j $(THREADS) --prefix $(CURDIR)/$(FORMAL_OUT)/event_wait event_wait.sby > $(CURDIR)/$(FORMAL_OUT)/event_wait.log 2>&1 \
 	  || { tail -20 $(CURDIR)/$(FORMAL_OUT)/event_wait.log; echo "formal: FAIL, log $(FORMAL_OUT)/event_wait.log"; exit 1; }
 	@sed -n 's/.*event_wait_\([a-z]*\)\] DONE (\([A-Z]*\).*/formal: task \1, \2 as expected/p' $(FORMAL_OUT)/event_wait.log
 	@echo "formal: PASS"

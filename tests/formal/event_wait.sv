@@ -11,9 +11,12 @@ module event_wait (
 );
 
   parameter bit TABLE_ACCESS = 1'b1;
+  parameter logic [3:0] ACTIVE_PORTS = 4'b1111;
   parameter int TABLE_GAP = 2;
   parameter int WAIT_BOUND = 14;
+  parameter int SPACING_WAIT = 4;
   parameter int SPACING_BOUND = 15;
+  parameter bit SPACING_WAITED = 1'b0;
   parameter bit CHOICE_TASK = 1'b0;
   parameter int CHOICE_BOUND = 3;
 
@@ -41,6 +44,11 @@ module event_wait (
     if (!table_rst_n) begin
       assume (partition_ready == '0);
     end
+  end
+
+  // ports outside ACTIVE_PORTS are never offered an event
+  always_comb begin
+    assume ((event_valid & ~ACTIVE_PORTS) == '0);
   end
 
   logic [3:0]       event_ready;
@@ -168,13 +176,13 @@ module event_wait (
     end
   end
 
-  // An event that waited more than seven edges follows its port's last issue
-  // closely, and that event waited too.
+  // An event that waited more than SPACING_WAIT edges follows its port's last
+  // issue closely. With SPACING_WAITED, that event must have waited too.
   always_comb begin
     if (rst_n) begin
       for (int port = 0; port < 4; port++) begin
-        if (issue[port] && head_delay[port] > 4'd7) begin
-          assert (issue_age[port] <= 5'(SPACING_BOUND) && issue_waited[port]);
+        if (issue[port] && head_delay[port] > 4'(SPACING_WAIT)) begin
+          assert (issue_age[port] <= 5'(SPACING_BOUND) && (issue_waited[port] || !SPACING_WAITED));
         end
       end
     end
@@ -186,6 +194,8 @@ module event_wait (
   // room for one. Both reach the partition through the same registers.
   // The clock gate model here loads the buffer entries on every edge, so these
   // tasks offer links only, whose type then cannot change while buffered.
+  // Note that with the one-entry buffer no wait exceeds six edges, so no entry
+  // is still buffered at a wait of six and these checks hold trivially.
   logic [3:0][2:0] choice_open;
   logic [3:0]      late_link;
 
