@@ -36,6 +36,7 @@ module top_issue_tb;
   profile_t  expected_profile [$];
   int        accept_edges [4][$];
   int        issue_edges [4][$];
+  int        waits [4][$];
   int        issue_order [$];
   int        accept_count [4] = '{0, 0, 0, 0};
   int        release_count [4] = '{0, 0, 0, 0};
@@ -47,6 +48,9 @@ module top_issue_tb;
   int        table_done_edge = 1 << 30;
   int        events_checked = 0;
   int        profiles_checked = 0;
+
+  // longest wait in the event buffer, with table accesses, in edges beyond the first
+  localparam int WAIT_LIMIT = 6;
 
   always @(negedge clk) begin
     for (int port = 0; port < 4; port++) begin
@@ -82,6 +86,22 @@ module top_issue_tb;
         entry = accepted[port].pop_front();
         accepted_edge = entry.edge_number;
         events_checked++;
+        waits[port].push_back(cycle - accepted_edge - 1);
+        if (int'(dut.u_port0.nb_in_event_delay) != cycle - accepted_edge - 1) begin
+          $error("port %0d event delay %0d, waited %0d", port, dut.u_port0.nb_in_event_delay, cycle - accepted_edge - 1);
+          errors++;
+        end
+        if (cycle - accepted_edge - 1 > WAIT_LIMIT) begin
+          $error("port %0d event waited %0d edges", port, cycle - accepted_edge - 1);
+          errors++;
+        end
+        // The buffer holds one event, so nothing else of the port may have
+        // been taken by the edge of this issue.
+        if (accepted[port].size() != 0 && accepted[port][0].edge_number <= cycle) begin
+          $error("port %0d accepted at edge %0d while holding the event issued at %0d", port,
+                 accepted[port][0].edge_number, cycle);
+          errors++;
+        end
         if (dut.u_port0.nb_in_event_data !== entry.data) begin
           $error("station event data 0x%07h, expected 0x%07h", dut.u_port0.nb_in_event_data, entry.data);
           errors++;
@@ -289,8 +309,12 @@ module top_issue_tb;
       errors++;
     end
 
-    // back to back on one port: one accept every four cycles
+    // Back to back on one port: the first event issues at once, and each
+    // later one is taken at the edge after the last issue and waits two edges
+    // for the holdoff, so accepts come two and then four cycles apart.
     accept_edges[2].delete();
+    issue_edges[2].delete();
+    waits[2].delete();
     @(posedge clk);
     #1;
     evt_valid[2] = 1'b1;
@@ -303,18 +327,34 @@ module top_issue_tb;
       end
     end
     evt_valid[2] = 1'b0;
-    for (int index = 4; index < accept_edges[2].size(); index++) begin
-      if (accept_edges[2][index] - accept_edges[2][index - 1] != 4) begin
-        $error("port 2 accepts %0d cycles apart", accept_edges[2][index] - accept_edges[2][index - 1]);
-        errors++;
+    repeat (12) @(posedge clk);
+    if (accept_edges[2].size() < 9 || issue_edges[2].size() != accept_edges[2].size()) begin
+      $error("port 2 took %0d events and issued %0d back to back", accept_edges[2].size(), issue_edges[2].size());
+      errors++;
+    end else begin
+      for (int index = 1; index < accept_edges[2].size(); index++) begin
+        if (accept_edges[2][index] - accept_edges[2][index - 1] != (index == 1 ? 2 : 4)) begin
+          $error("port 2 accepts %0d cycles apart", accept_edges[2][index] - accept_edges[2][index - 1]);
+          errors++;
+        end
+        if (accept_edges[2][index] != issue_edges[2][index - 1] + 1) begin
+          $error("port 2 accepted at edge %0d, last issue at %0d", accept_edges[2][index], issue_edges[2][index - 1]);
+          errors++;
+        end
+      end
+      for (int index = 0; index < waits[2].size(); index++) begin
+        if (waits[2][index] != (index == 0 ? 0 : 2)) begin
+          $error("port 2 event %0d waited %0d edges back to back", index, waits[2][index]);
+          errors++;
+        end
       end
     end
-    repeat (12) @(posedge clk);
 
     // four ports back to back: round robin, one issue per cycle
     for (int port = 0; port < 4; port++) begin
       accept_edges[port].delete();
       issue_edges[port].delete();
+      waits[port].delete();
     end
     issue_order.delete();
     fork
@@ -342,12 +382,45 @@ module top_issue_tb;
     join
     wait fork;
     repeat (12) @(posedge clk);
+
+    // each port takes its next event at the edge after its issue, never earlier
     for (int port = 0; port < 4; port++) begin
-      for (int index = 4; index < accept_edges[port].size(); index++) begin
+      for (int index = 2; index < accept_edges[port].size(); index++) begin
         if (accept_edges[port][index] - accept_edges[port][index - 1] < 4) begin
           $error("port %0d accepts %0d cycles apart", port, accept_edges[port][index] - accept_edges[port][index - 1]);
           errors++;
         end
+      end
+      for (int index = 1; index < accept_edges[port].size() && index <= issue_edges[port].size(); index++) begin
+        if (accept_edges[port][index] != issue_edges[port][index - 1] + 1) begin
+          $error("port %0d accepted at edge %0d, last issue at %0d", port, accept_edges[port][index],
+                 issue_edges[port][index - 1]);
+          errors++;
+        end
+      end
+    end
+
+    // The first four events wait their turn after port 2, the last to issue.
+    // Later ones wait two edges for the holdoff, and three once per port,
+    // because the table access takes one issue slot and delays each port's
+    // next turn by one edge.
+    for (int port = 0; port < 4; port++) begin
+      int late;
+      late = 0;
+      if (waits[port].size() != 30 || waits[port][0] != (port + 1) % 4) begin
+        $error("port %0d: %0d events, the first waited %0d edges", port, waits[port].size(), waits[port][0]);
+        errors++;
+      end
+      for (int index = 1; index < waits[port].size(); index++) begin
+        late += int'(waits[port][index] == 3);
+        if (waits[port][index] != 2 && waits[port][index] != 3) begin
+          $error("port %0d event %0d waited %0d edges under full load", port, index, waits[port][index]);
+          errors++;
+        end
+      end
+      if (late != 1) begin
+        $error("port %0d: %0d events waited three edges under full load, expected 1", port, late);
+        errors++;
       end
     end
     begin

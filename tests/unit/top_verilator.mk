@@ -12,7 +12,7 @@ TOP_VERILATOR_FLAGS := --binary --timing -j 3 --x-assign unique --x-initial uniq
 .PHONY: unit-top-verilator
 unit-top-verilator: $(TOP_UNIT_BENCHES:%=$(TOP_VERILATOR_DIR)/%.log)
 
-$(TOP_VERILATOR_DIR)/%.log: tests/unit/%.sv tests/unit/top_common.svh $(TOP_SOURCES)
+$(TOP_VERILATOR_DIR)/%.log: tests/unit/%.sv tests/unit/top_common.svh $(TOP_SOURCES) | $(TOP_VERILATOR_DIR)
 	verilator $(TOP_VERILATOR_FLAGS) --top-module $* -Mdir $(TOP_VERILATOR_DIR)/$* \
 	  $(TOP_SOURCES) $(TOP_KIT_MODELS) $< > $(TOP_VERILATOR_DIR)/$*.build.log 2>&1 \
 	  || (tail -40 $(TOP_VERILATOR_DIR)/$*.build.log; exit 1)
@@ -20,3 +20,6 @@ $(TOP_VERILATOR_DIR)/%.log: tests/unit/%.sv tests/unit/top_common.svh $(TOP_SOUR
 	@grep -q '^BENCH PASS' $@.tmp || (cat $@.tmp; exit 1)
 	@mv $@.tmp $@
 	@grep ' passed, ' $@
+
+$(TOP_VERILATOR_DIR):
+	mkdir -p $@
