@@ -17,8 +17,6 @@ module event_wait (
   parameter int SPACING_WAIT = 4;
   parameter int SPACING_BOUND = 15;
   parameter bit SPACING_WAITED = 1'b0;
-  parameter bit CHOICE_TASK = 1'b0;
-  parameter int CHOICE_BOUND = 3;
 
   // reset in the first cycle only
   logic rst_n = 1'b0;
@@ -56,7 +54,6 @@ module event_wait (
   logic [3:0][27:0] head_data;
   logic [3:0][3:0]  head_delay;
   logic [3:0]       issue;
-  logic [3:0]       choice;
 
   for (genvar port = 0; port < 4; port++) begin : g_port
     cqm_ingress u_ingress (
@@ -72,7 +69,6 @@ module event_wait (
       .head_valid      (head_valid[port]),
       .head_data       (head_data[port]),
       .head_delay      (head_delay[port]),
-      .choice          (choice[port]),
       .accepted        ()
     );
   end
@@ -128,7 +124,6 @@ module event_wait (
     .issue                 (issue),
     .tick                  (tick),
     .credit                (credit),
-    .choice                (choice),
     .table_request         (table_request),
     .table_profile         (table_profile),
     .table_write           (1'b0),
@@ -152,8 +147,7 @@ module event_wait (
     .nb_profile_port       (),
     .nb_profile_data       (),
     .nb_tick               (),
-    .nb_credit             (),
-    .nb_choice             ()
+    .nb_credit             ()
   );
 
   // Since each port's last issue: cycles, and whether that event had waited
@@ -183,45 +177,6 @@ module event_wait (
       for (int port = 0; port < 4; port++) begin
         if (issue[port] && head_delay[port] > 4'(SPACING_WAIT)) begin
           assert (issue_age[port] <= 5'(SPACING_BOUND) && (issue_waited[port] || !SPACING_WAITED));
-        end
-      end
-    end
-  end
-
-  // Choice pulses against the links that issue after seven edges or more. The
-  // partition keeps a slot for each pulse until such a link taps, in order, so
-  // every such issue must find its pulse outstanding, and the partition has
-  // room for one. Both reach the partition through the same registers.
-  // The clock gate model here loads the buffer entries on every edge, so these
-  // tasks offer links only, whose type then cannot change while buffered.
-  // Note that with the one-entry buffer no wait exceeds six edges, so no entry
-  // is still buffered at a wait of six and these checks hold trivially.
-  logic [3:0][2:0] choice_open;
-  logic [3:0]      late_link;
-
-  always_comb begin
-    for (int port = 0; port < 4; port++) begin
-      late_link[port] = issue[port] && head_delay[port] >= 4'd7 && head_data[port][27:26] == cqm_pkg::TYPE_LINK;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      choice_open <= '0;
-    end else begin
-      for (int port = 0; port < 4; port++) begin
-        choice_open[port] <= choice_open[port] + 3'(choice[port]) - 3'(late_link[port]);
-      end
-    end
-  end
-
-  always_comb begin
-    if (CHOICE_TASK) begin
-      for (int port = 0; port < 4; port++) begin
-        assume (event_data[port][27:26] == cqm_pkg::TYPE_LINK);
-        if (rst_n) begin
-          assert (!late_link[port] || choice_open[port] != '0);
-          assert (choice_open[port] < 3'(CHOICE_BOUND));
         end
       end
     end
