@@ -8,7 +8,8 @@ BENCH_SOURCES := tb/tb_draba_cqm.sv
 BENCH_DATA := $(wildcard tests/cases/*.hex)
 BENCH_TESTS := latency workload laps ageing credit_stall collisions order order_wait shaping registers resets apb_reset_sweep reset_random \
   table_reset \
-  scrub_starvation scrub_dropped scrub_duplicate scrub_full_rate catch_up catch_up_lapped in_flight_charge
+  scrub_starvation scrub_dropped scrub_duplicate scrub_full_rate catch_up catch_up_lapped in_flight_charge \
+  in_flight_link link_burst duplicate_burst
 BENCH_PERIOD_NS ?= 7.466
 BENCH_JOBS ?= 3
 
@@ -53,9 +54,8 @@ bench: $(BENCH_TESTS:%=bench-%)
 # Status). bench-misses passes while each fails with exactly its listed
 # summary line, and fails when one passes or misses by more or less, so that
 # the list is brought up to date.
-BENCH_MISSES := in_flight in_flight_link
+BENCH_MISSES := in_flight
 BENCH_MISS_LINE_in_flight := in-flight sweep: 1 of 117 cases beyond 7 edges
-BENCH_MISS_LINE_in_flight_link := in-flight sweep: 6 of 30 cases beyond 8 edges
 
 .PHONY: bench-misses
 
@@ -65,11 +65,13 @@ bench-misses: $(BENCH_BINARY)
 	for run in $(BENCH_MISSES); do \
 	  log=$(BENCH_DIR)/misses/$$run.log; \
 	  $(BENCH_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  line=; \
 	  case $$run in \
 	    in_flight) line="$(BENCH_MISS_LINE_in_flight)";; \
-	    in_flight_link) line="$(BENCH_MISS_LINE_in_flight_link)";; \
 	  esac; \
-	  if grep -q -x 'BENCH FAIL' $$log && grep -q -x -F "$$line" $$log; then \
+	  if [ -z "$$line" ]; then \
+	    echo "$$run: no summary line listed for it"; status=1; \
+	  elif grep -q -x 'BENCH FAIL' $$log && grep -q -x -F "$$line" $$log; then \
 	    echo "$$run: listed miss, $$line"; \
 	  elif grep -q -x 'BENCH PASS' $$log; then \
 	    echo "$$run: passes, so it is no longer a miss ($$log)"; status=1; \

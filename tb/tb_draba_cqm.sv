@@ -458,11 +458,13 @@ module tb_draba_cqm;
     int     shown;
   } offer_t;
 
-  // an accepted event until it leaves the port's buffer for the shared lookup
+  // an accepted event until it leaves the port's buffer for the shared lookup, and the edge at
+  // which evt_ready showed that it had left
   typedef struct {
     longint accept;
     longint base;
     longint issue;
+    longint left;
   } buffered_t;
 
   qstate_t   queue_state [PORTS][QUEUES];
@@ -1118,18 +1120,23 @@ module tb_draba_cqm;
     return 1'b0;
   endfunction
 
-  // The buffer holds two events. Each leaves it at the edge after its acceptance, or four edges
-  // after the one before, and evt_ready shows the room after the previous edge. Ports that issue
-  // together take turns at the shared lookup, so an event may stay longer when other ports have
-  // issued lately, since a wait passes on to the events behind it. A table access may hold the
-  // pipeline, which leaves ready unchecked for a while.
+  // The buffer holds one event. It leaves at the edge after its acceptance, or four edges after
+  // the port's issue before, and evt_ready is 1 exactly when the buffer was empty after the
+  // previous edge. Ports that issue together take turns at the shared lookup, so an event may stay
+  // longer when other ports have issued lately. A table access may hold the pipeline, which leaves
+  // ready unchecked for a while.
   function automatic int buffer_accept(int port, longint edge_now);
     buffered_t item;
     item.accept = edge_now;
     item.base = edge_now + 1;
-    if (buffered[port].size() > 0)
+    if (buffered[port].size() > 0) begin
+      if (buffered[port][buffered[port].size() - 1].issue >= edge_now)
+        fail($sformatf("port %0d: event accepted at edge %0d while the one accepted at %0d is in the buffer",
+                       port, edge_now, buffered[port][buffered[port].size() - 1].accept));
       item.base = max2(item.base, buffered[port][buffered[port].size() - 1].issue + 4);
+    end
     item.issue = item.base;
+    item.left = -1;
     buffered[port].push_back(item);
     return int'(item.base - edge_now - 1);
   endfunction
@@ -1146,11 +1153,16 @@ module tb_draba_cqm;
   function automatic void check_buffer(int port, longint edge_now);
     int waiting;
     int latest;
-    int first;
     while (buffered[port].size() > 0 && buffered[port][0].issue < edge_now - 16)
       void'(buffered[port].pop_front());
     if (table_busy(edge_now - 8, edge_now + 2))
       ready_loose_until[port] = edge_now + 16;
+    if (sample_ready[port] && buffered[port].size() > 0 && buffered[port][buffered[port].size() - 1].left < 0) begin
+      buffered[port][buffered[port].size() - 1].left = edge_now - 1;
+      if (trace)
+        $display("buffer port %0d: event accepted at %0d left at %0d", port, buffered[port][buffered[port].size() - 1].accept,
+                 edge_now - 1);
+    end
     waiting = 0;
     latest = -1;
     for (int index = 0; index < buffered[port].size(); index++) begin
@@ -1161,22 +1173,17 @@ module tb_draba_cqm;
     end
     if (!ready_seen[port] || !core_active || edge_now <= ready_loose_until[port])
       return;
-    if (sample_ready[port] && waiting >= 2)
-      fail($sformatf("port %0d: evt_ready is 1 at edge %0d with two events in the buffer", port, edge_now));
-    if (sample_ready[port] || waiting >= 2)
+    if (sample_ready[port] && waiting >= 1)
+      fail($sformatf("port %0d: evt_ready is 1 at edge %0d with an event in the buffer", port, edge_now));
+    if (sample_ready[port] || waiting >= 1)
       return;
 
-    // the events that the model let go last are still in the buffer
-    if (latest + waiting >= 1 && lookup_contended(port, edge_now)) begin
-      first = latest + waiting - 1;
-      buffered[port][first].issue = edge_now;
+    // the event that the model let go last is still in the buffer
+    if (latest >= 0 && lookup_contended(port, edge_now)) begin
+      buffered[port][latest].issue = edge_now;
       arbitration_seen[port] = edge_now;
-      for (int index = first + 1; index < buffered[port].size(); index++) begin
-        buffered[port][index].base = max2(buffered[port][index].accept + 1, buffered[port][index - 1].issue + 4);
-        buffered[port][index].issue = max2(buffered[port][index].issue, buffered[port][index].base);
-      end
     end else begin
-      fail($sformatf("port %0d: evt_ready is 0 at edge %0d with %0d event in the buffer", port, edge_now, waiting));
+      fail($sformatf("port %0d: evt_ready is 0 at edge %0d with the buffer empty", port, edge_now));
       ready_loose_until[port] = edge_now + 16;
     end
   endfunction
@@ -1206,7 +1213,7 @@ module tb_draba_cqm;
       if (sched_grant_on_ready[port])
         sched_owed[port] += CREDIT_COUNT_MAX;
     end
-    if (ready_seen[port] && !sample_ready[port] && recent_accepts(port, edge_now, 20) < 2)
+    if (ready_seen[port] && !sample_ready[port] && recent_accepts(port, edge_now, 20) < 1)
       fail($sformatf("port %0d: evt_ready is 0 at edge %0d with %0d events accepted in 20 edges",
                      port, edge_now, recent_accepts(port, edge_now, 20)));
 
@@ -1229,10 +1236,10 @@ module tb_draba_cqm;
         tag_of_event[edge_now * 4 + port] = offers[port][0].tag;
         offers[port].pop_front();
       end
-      if (recent_accepts(port, edge_now, 16) > 7)
+      if (recent_accepts(port, edge_now, 16) > 5)
         fail($sformatf("port %0d: %0d events accepted in 16 edges", port, recent_accepts(port, edge_now, 16)));
 
-      // back-to-back offers are taken exactly every four edges once the buffer has filled, unless
+      // back-to-back offers are taken exactly every four edges once the port has refused one, unless
       // other ports share the lookup
       if (burst_running[port] && burst_full_seen[port] && burst_last_accept[port] > burst_full_edge[port]
           && edge_now - burst_last_accept[port] != 4 && !table_busy(edge_now - 12, edge_now)
@@ -2162,6 +2169,7 @@ module tb_draba_cqm;
     int     queue;
     int     period;
     int     late;
+    int     later;
     int     cases;
 
     period = 16;
@@ -2229,6 +2237,15 @@ module tb_draba_cqm;
     in_flight_sweep(TICK_TO_RELEASE_BOUND, '{5}, -19, -8, 1'b1, late, cases);
     $display("in-flight sweep: %0d of %0d cases beyond %0d edges", late, cases, TICK_TO_RELEASE_BOUND);
 
+    // a queue due alone behind bursts of links and of duplicates of its port
+    for (int duplicates = 0; duplicates < 2; duplicates++) begin
+      late = 0;
+      later = 0;
+      cases = 0;
+      due_burst_sweep(duplicates[0], late, later, cases);
+      burst_report(duplicates[0], late, later, cases);
+    end
+
     for (int port = 0; port < PORTS; port++) begin
       if (tick_latency_count[port] == 0 || event_latency_count[port] == 0)
         fail($sformatf("port %0d: latency not measured", port));
@@ -2244,13 +2261,15 @@ module tb_draba_cqm;
   // are in flight. Queue A has D = 4. A link B with D = 30 is accepted at an offset from A's tick,
   // and each variant puts one more event of the port behind it or none:
   //   0  none
-  //   1  a link C with D = 40 on the next edge, which waits three edges in the event buffer
+  //   1  a link C with D = 40 on the second edge, which waits three edges in the event buffer
+  //      because a charge of the next port takes the lookup first
   //   2  a charge of length 0 on the third edge, which waits one edge
   //   3  the same on the second edge, waiting two edges
-  //   4  the same on the next edge, waiting three edges
-  //   5  no B, and four charges of length 0 back to back from the offset on, which the port takes
-  //      at the offset and 1, 2 and 6 edges later, and which wait 0, 3, 6 and 7 edges
-  //   6  the same with four links of D = 30 to 42 in place of the charges
+  //   4  the same, waiting three edges behind a charge of the next port
+  //   5  no B, and four charges of length 0 at the offset and 2, 9 and 14 edges later, which
+  //      wait 0, 5, 3 and 4 edges because the other ports' charges take the lookup ahead of them
+  //   6  no B, and four links of D = 30 to 42 offered back to back from the offset on, which the
+  //      port takes at the offset and 2, 6 and 10 edges later, and which wait 0, 2, 2 and 2 edges
   //   7  a link C with D = 40 on the third edge, which waits one edge
   //   8  the same on the second edge, waiting two edges
   //   9  the link C of variant 7 on a queue with credit (64 and up, which the runs map to a profile
@@ -2269,6 +2288,24 @@ module tb_draba_cqm;
   // a slot with another case's A. With every_port set, each case runs on the four ports at once,
   // one slot apart, and the cases step nine slots, so that a fault in one port's shaper meets every
   // offset.
+  // A charge on each of the next ports, which take the lookup ahead of the port's event due to
+  // issue at the edge after, so that the event waits one more edge for each. The port must have
+  // issued last. Each charge goes into the other port's offers in edge order.
+  function automatic void contend(int port, longint at_edge, int count);
+    offer_t item;
+    int     other;
+    int     place;
+    for (int step = 1; step <= count; step++) begin
+      other = (port + step) % PORTS;
+      void'(offer(other, event_word(TYPE_CHARGE, COLOR_GREEN, 0, 60), at_edge));
+      item = offers[other].pop_back();
+      place = offers[other].size();
+      while (place > 0 && offers[other][place - 1].at_edge > at_edge)
+        place--;
+      offers[other].insert(place, item);
+    end
+  endfunction
+
   task automatic in_flight_sweep(int allowed, int variants [$], int first_offset, int last_offset, bit every_port,
                                  ref int late, ref int cases);
     longint slot;
@@ -2302,25 +2339,39 @@ module tb_draba_cqm;
           tick = tick_of(lane_slot[lane]);
           void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 4, queue), tick_of(lane_slot[lane] - 4) + 10));
           if (variants[index] == 5) begin
-            for (int step = 0; step < 3; step++)
-              void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 0, 60), tick + offset + step));
-            void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 0, 60)));
+            void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 0, 60), tick + offset));
+            void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 0, 60), tick + offset + 2));
+            void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 0, 60), tick + offset + 9));
+            void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 0, 60), tick + offset + 14));
           end else if (variants[index] == 6) begin
             void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 30, 20 + queue), tick + offset));
-            void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 40, 40 + queue), tick + offset + 1));
-            void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 41, 64 + queue), tick + offset + 2));
+            void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 40, 40 + queue)));
+            void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 41, 64 + queue)));
             void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 42, 84 + queue)));
           end else begin
             void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 30, 20 + queue), tick + offset));
           end
           if (variants[index] == 1)
-            void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 40, 40 + queue), tick + offset + 1));
+            void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 40, 40 + queue), tick + offset + 2));
           if (variants[index] == 7 || variants[index] == 8)
             void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 40, 40 + queue), tick + offset + 10 - variants[index]));
           if (variants[index] == 9)
             void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 40, 64 + queue), tick + offset + 3));
           if (variants[index] >= 2 && variants[index] <= 4)
-            void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 0, 60), tick + offset + 5 - variants[index]));
+            void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 0, 60), tick + offset + (variants[index] == 4 ? 2 : 5 - variants[index])));
+        end
+
+        // the other ports' charges follow every lane's own offers
+        for (int lane = 0; lane < lanes; lane++) begin
+          port = every_port ? lane : cases % PORTS;
+          tick = tick_of(lane_slot[lane]);
+          if (variants[index] == 1 || variants[index] == 4)
+            contend(port, tick + offset + 4, 1);
+          if (variants[index] == 5) begin
+            contend(port, tick + offset + 4, 3);
+            contend(port, tick + offset + 11, 1);
+            contend(port, tick + offset + 16, 2);
+          end
         end
         until_edge(tick + TICK_TO_RELEASE + 20);
 
@@ -2391,6 +2442,113 @@ module tb_draba_cqm;
     in_flight_sweep(TICK_TO_RELEASE_BOUND, '{2, 3, 4}, -17, 7, 1'b0, late, cases);
     in_flight_sweep(TICK_TO_RELEASE_BOUND, '{5}, -19, -8, 1'b0, late, cases);
     $display("in-flight sweep: %0d of %0d cases beyond %0d edges", late, cases, TICK_TO_RELEASE_BOUND);
+    expect_counters();
+  endtask
+
+  // ------------------------------------------------------------ due bursts
+  // A queue A with D = 4 is due alone in its slot s while four events of its port are offered back
+  // to back, the first accepted at t(s) + offset, swept from -21 to +3 on each port in turn. The
+  // profile gives D = L with no credit for the length. The events are links of four other queues
+  // with lengths 6 to 9, due after s, or, with duplicates set, links of a queue of length 3000 that
+  // the port holds linked, so that each is dropped. A must leave at t(s) + 7. A case is late beyond
+  // the bound of 8 edges, and the cases beyond 7 are counted as well.
+  localparam int BURST_FIRST_OFFSET = -21;
+  localparam int BURST_LAST_OFFSET = 3;
+  localparam int BURST_HELD_QUEUE = 255;
+  localparam int BURST_HELD_LENGTH = 3000;
+
+  // The held queue's passes are kept clear of A's slot and of the burst.
+  function automatic bit burst_pass_near(int port, longint slot);
+    int held;
+    held = find_pending(port, BURST_HELD_QUEUE);
+    return held >= 0 && (passes_near(pending[port][held], slot - 1) || passes_near(pending[port][held], slot + 2));
+  endfunction
+
+  task automatic due_burst_sweep(bit duplicates, ref int late, ref int later, ref int cases);
+    longint slot;
+    longint tick;
+    longint first_accept;
+    int     index;
+    int     queue;
+    int     link_queue;
+
+    start(SLOT_PERIOD_RESET);
+    write_rate_profile(3, 1 << 19, 0, 0, 0, 1 << 16, 0);
+    map_queues(0, QUEUES - 1, 3);
+    wait_ready();
+    cycles(40);
+    index = 0;
+    slot = slot_now + 8;
+    for (int port = 0; port < PORTS; port++) begin
+      if (duplicates) begin
+        void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, BURST_HELD_LENGTH, BURST_HELD_QUEUE)));
+        wait_offers_taken();
+        cycles(DUPLICATE_WINDOW + 2);
+        if (find_pending(port, BURST_HELD_QUEUE) < 0)
+          fail($sformatf("test construction: port %0d holds no link of queue %0d", port, BURST_HELD_QUEUE));
+        slot = max2(slot, slot_now + 8);
+      end
+      for (int offset = BURST_FIRST_OFFSET; offset <= BURST_LAST_OFFSET; offset++) begin
+        while (burst_pass_near(port, slot))
+          slot++;
+        queue = index % 50;
+        tick = tick_of(slot);
+        first_accept = tick + offset;
+        void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 4, queue), tick_of(slot - 4) + 10));
+        for (int link = 0; link < 4; link++) begin
+          link_queue = duplicates ? BURST_HELD_QUEUE : 50 + 4 * (index % 50) + link;
+          void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 6 + link, link_queue), link == 0 ? first_accept : -1));
+        end
+        until_edge(tick + TICK_TO_RELEASE + 20);
+
+        if (release_edge[port][queue] < tick + TICK_TO_RELEASE || release_edge[port][queue] > tick + TICK_TO_RELEASE_BOUND) begin
+          late++;
+          fail($sformatf("port %0d: queue %0d due in slot %0d left at edge %0d, tick at %0d, four %0slinks accepted from %0d",
+                         port, queue, slot, release_edge[port][queue], tick, duplicates ? "duplicate " : "", first_accept));
+        end
+        if (release_edge[port][queue] > tick + TICK_TO_RELEASE)
+          later++;
+        if (release_edge[port][queue] >= 0) begin
+          tick_latency_max = max2(tick_latency_max, release_edge[port][queue] - tick);
+          tick_latency_port[port] = max2(tick_latency_port[port], release_edge[port][queue] - tick);
+          tick_latency_count[port]++;
+        end
+        cases++;
+        index++;
+        slot += 10;
+      end
+    end
+  endtask
+
+  function automatic void burst_report(bit duplicates, int late, int later, int cases);
+    $display("%0s burst: %0d of %0d cases beyond %0d edges, %0d beyond %0d", duplicates ? "duplicate" : "link", late,
+             cases, TICK_TO_RELEASE_BOUND, later, TICK_TO_RELEASE);
+  endfunction
+
+  task automatic test_link_burst();
+    int late;
+    int later;
+    int cases;
+    late = 0;
+    later = 0;
+    cases = 0;
+    due_burst_sweep(1'b0, late, later, cases);
+    wait_drained(6000);
+    burst_report(1'b0, late, later, cases);
+    expect_counters();
+  endtask
+
+  // The held queues leave 3000 slots after their links.
+  task automatic test_duplicate_burst();
+    int late;
+    int later;
+    int cases;
+    late = 0;
+    later = 0;
+    cases = 0;
+    due_burst_sweep(1'b1, late, later, cases);
+    wait_drained(BURST_HELD_LENGTH * SLOT_PERIOD_RESET + 6000);
+    burst_report(1'b1, late, later, cases);
     expect_counters();
   endtask
 
@@ -3791,7 +3949,8 @@ module tb_draba_cqm;
   // the acceptance, also if the release lands while the link waits, and the queue is free again
   // after that release. On every queue of every port a link with D = 0 is followed, 9 to 11
   // edges before its release, by an unshaped charge of the next queue and a second link, which
-  // the charge holds back for three edges. A third link after the release must link again.
+  // the charge and a charge of the next port hold back for three edges. A third link after the
+  // release must link again.
   task automatic delayed_duplicates();
     longint accept_edge;
     int     gap;
@@ -3804,8 +3963,9 @@ module tb_draba_cqm;
         accept_edge = edge_count + 4;
         send_at(port, event_word(TYPE_LINK, COLOR_GREEN, 12, queue), accept_edge);
         accept_edge += EVENT_TO_RELEASE - gap;
-        void'(offer(port, event_word(TYPE_CHARGE, COLOR_UNSHAPED, 12, (queue + 1) % QUEUES), accept_edge - 1));
+        void'(offer(port, event_word(TYPE_CHARGE, COLOR_UNSHAPED, 12, (queue + 1) % QUEUES), accept_edge - 2));
         void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 12, queue), accept_edge));
+        contend(port, accept_edge + 2, 1);
         wait_drained(200);
         void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 12, queue)));
         wait_drained(200);
@@ -3815,10 +3975,10 @@ module tb_draba_cqm;
 
   // ----------------------------------------------------------------- order
   // A link with D = 0 that waits long in the event buffer still leaves ahead of the queues due
-  // in the next slot. The probed port takes three events on consecutive edges, the first at
-  // x - 1, and the other ports take one event each at x + 3 and x + 10. They come due together
-  // and win three turns ahead of the probed port twice, so the third event waits 12 edges, and
-  // 13 when a table read takes one more turn. Eight witness queues are due in the slots around
+  // in the next slot. The probed port takes three events, at x - 1, x + 1 and x + 8, and the
+  // other ports take one event each at x + 3 and x + 10. They come due together and win three
+  // turns ahead of the probed port twice, so the second and third events wait five edges each,
+  // and six when a table read takes one more turn. The third leaves the buffer at x + 14. Eight witness queues are due in the slots around
   // the tick that the pattern is swept across.
   int order_witness = 0;
   int order_link = 64;
@@ -3853,11 +4013,11 @@ module tb_draba_cqm;
     x = tick_of(first_slot + 1) - phase;
     void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 64, 130), x - 1));
     if (link_ahead)
-      void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 64, next_order_link(port)), x));
+      void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 64, next_order_link(port)), x + 1));
     else
-      void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 64, 131), x));
+      void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 64, 131), x + 1));
     target = next_order_link(port);
-    void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 64, target), x + 1));
+    void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 64, target), x + 8));
     for (int other = 0; other < PORTS; other++) begin
       if (other == port)
         continue;
@@ -3874,7 +4034,7 @@ module tb_draba_cqm;
       join_none
     end
 
-    until_edge(x + 1 + DUPLICATE_WINDOW + 1);
+    until_edge(x + 8 + DUPLICATE_WINDOW + 1);
     found = find_pending(port, target);
     if (found < 0) begin
       fail($sformatf("order pattern: port %0d queue %0d not linked", port, target));
@@ -3908,11 +4068,11 @@ module tb_draba_cqm;
     expect_counters();
   endtask
 
-  // A link A with D = 0 that waits about eight edges in the event buffer, behind a link with D = 2
-  // and no credit for its length, must still leave ahead of a queue B due one slot later. B is
-  // linked with D = 1 early in slot s - 1. From 16 to 11 edges before the tick of s, the probed
-  // port is offered back to back two unshaped charges, the link with D = 2 and A, so that A is
-  // taken on both sides of t(s) - 7. It is due in s - 1 when taken at t(s) - 7 or earlier.
+  // A link A with D = 0 that waits long in the event buffer, behind a link with D = 2 and no credit
+  // for its length, must still leave ahead of a queue B due one slot later. B is linked with D = 1
+  // early in slot s - 1. From 24 to 11 edges before the tick of s, the probed port is offered back
+  // to back two unshaped charges, the link with D = 2 and A, so that A is taken on both sides of
+  // t(s) - 7. It is due in s - 1 when taken at t(s) - 7 or earlier.
   //
   // The other ports take unshaped charges back to back and the APB master reads map entries back
   // to back, so the probed port waits at the shared lookup. The other ports pause after each case
@@ -3940,7 +4100,8 @@ module tb_draba_cqm;
     end
   endtask
 
-  task automatic order_wait_case(int port, int lead, int traffic_start, int index, ref int wrong, ref int cases);
+  task automatic order_wait_case(int port, int lead, int traffic_start, int index, ref int wrong, ref int cases,
+                                 ref int longest);
     longint slot;
     longint since;
     longint first_edge;
@@ -3951,6 +4112,7 @@ module tb_draba_cqm;
     int     queue_b;
     int     queue_held;
     int     waited;
+    int     wait_a;
 
     queue_a = 100 + index % 50;
     queue_b = 150 + index % 50;
@@ -3975,12 +4137,16 @@ module tb_draba_cqm;
     due_a = -1;
     due_b = -1;
     accept_a = -1;
+    wait_a = -1;
     waited = 0;
     while (release_edge[port][queue_a] <= since || release_edge[port][queue_b] <= since
            || release_edge[port][queue_held] <= since) begin
       if (due_a < 0 && find_pending(port, queue_a) >= 0) begin
         due_a = pending[port][find_pending(port, queue_a)].due;
         accept_a = pending[port][find_pending(port, queue_a)].e_acc;
+        foreach (buffered[port][item])
+          if (buffered[port][item].accept == accept_a)
+            wait_a = int'(buffered[port][item].left - accept_a - 1);
       end
       if (due_b < 0 && find_pending(port, queue_b) >= 0)
         due_b = pending[port][find_pending(port, queue_b)].due;
@@ -3993,12 +4159,13 @@ module tb_draba_cqm;
     if (due_b != slot)
       fail($sformatf("test construction: port %0d queue %0d due in %0d, not %0d", port, queue_b, due_b, slot));
     if (trace)
-      $display("order wait port %0d: others from %0d, pattern from t(s) - %0d, A at t(s) %0d due %0d left at %0d, B left at %0d",
-               port, traffic_start, lead, accept_a - tick_of(slot), due_a, release_edge[port][queue_a],
+      $display("order wait port %0d: others from %0d, pattern from t(s) - %0d, A at t(s) %0d waited %0d due %0d left at %0d, B left at %0d",
+               port, traffic_start, lead, accept_a - tick_of(slot), wait_a, due_a, release_edge[port][queue_a],
                release_edge[port][queue_b]);
     if (due_a < 0 || due_a >= due_b)
       return;
     cases++;
+    longest = wait_a > longest ? wait_a : longest;
     if (release_edge[port][queue_a] > release_edge[port][queue_b]) begin
       wrong++;
       fail($sformatf("order wait: port %0d queue %0d accepted at edge %0d (due %0d) left at edge %0d after queue %0d (due %0d) at edge %0d, tick of %0d at %0d",
@@ -4012,6 +4179,7 @@ module tb_draba_cqm;
     int cases;
     int index;
     int port_cases;
+    int longest;
     start(SLOT_PERIOD_RESET);
     write_rate_profile(1, 1 << 19, 0, 0, 0, 1 << 16, 0);
     map_queues(0, QUEUES - 1, 1);
@@ -4021,6 +4189,7 @@ module tb_draba_cqm;
     wrong = 0;
     cases = 0;
     index = 0;
+    longest = -1;
     order_wait_running = 1'b1;
     fork
       order_wait_traffic();
@@ -4033,14 +4202,17 @@ module tb_draba_cqm;
         @(cycle_done);
       cycles(16);
       for (int traffic_start = -4; traffic_start <= 16; traffic_start++)
-        for (int lead = 16; lead >= 11; lead--)
-          order_wait_case(port, lead, traffic_start, index++, wrong, cases);
+        for (int lead = 24; lead >= 11; lead--)
+          order_wait_case(port, lead, traffic_start, index++, wrong, cases, longest);
       if (cases == port_cases)
         fail($sformatf("test construction: port %0d never took A ahead of B's slot", port));
     end
     order_wait_running = 1'b0;
+    if (longest < 6)
+      fail($sformatf("test construction: A waited at most %0d edges, never the 6 of a buffered link's choice", longest));
     wait_drained(4000);
     $display("order wait: %0d of %0d cases with A due ahead of B out of order", wrong, cases);
+    $display("order wait: A waited up to %0d edges in the event buffer", longest);
     expect_counters();
   endtask
 
@@ -4605,8 +4777,8 @@ module tb_draba_cqm;
     for (int index = 0; index < 6; index++) begin
       accept_edge = edge_count + 4 + 4 * index;
       for (int port = 0; port < PORTS; port++)
-        void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, int'(due_slot - now_for_accept(accept_edge)), 10 + index),
-                    accept_edge));
+        void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, int'(due_slot - now_for_accept(accept_edge + port)), 10 + index),
+                    accept_edge + port));
     end
     until_edge(tick_of(due_slot) - 2);
     reset_after_release(0);
@@ -5177,6 +5349,8 @@ module tb_draba_cqm;
       "in_flight": test_in_flight();
       "in_flight_charge": test_in_flight_charge();
       "in_flight_link": test_in_flight_link();
+      "link_burst": test_link_burst();
+      "duplicate_burst": test_duplicate_burst();
       default: fail($sformatf("unknown test %s", name));
     endcase
     cycles(20);
@@ -5222,7 +5396,7 @@ module tb_draba_cqm;
     void'($value$plusargs("test=%s", name));
     watchdog_ns = name == "laps" || name == "ageing" ? 6_000_000 : 2_000_000;
     if (name == "scrub_starvation" || name == "scrub_dropped" || name == "scrub_duplicate" || name == "scrub_full_rate"
-        || name == "catch_up_lapped")
+        || name == "catch_up_lapped" || name == "latency" || name == "duplicate_burst")
       watchdog_ns = 6_000_000;
     #(watchdog_ns * 1.0);
     fail($sformatf("watchdog: %s still running after %0d ns", name, watchdog_ns));
