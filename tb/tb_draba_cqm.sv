@@ -2542,62 +2542,126 @@ module tb_draba_cqm;
   endtask
 
   // --------------------------------------------------------------- workload
-  // Every port parks PARKED_QUEUES queues, two links a slot over one lap, so that their passes
-  // come one every four cycles. Each stays parked until the first of its passes after the
-  // window, so that the releases after the window take one lap. The other queues are linked
-  // with D = 0, a free one where there is one. Otherwise the link goes to a queue that is still
-  // linked and is dropped, so that every port takes one event every four cycles whatever its
-  // release rate.
+  // Each load starts from reset. Every port parks PARKED_QUEUES queues over one lap, so that
+  // their lap passes come one every four cycles on the mean: two to every slot of the lap, or
+  // bunched three to a slot in two slots of three. Each stays parked until the first of its
+  // passes after the window, so that the releases after the window take one lap.
+  //
+  // The other 34 queues take one link with D = 0 every four cycles. It goes to the first free queue
+  // from a cursor on, and the cursor moves past that queue. Where no queue is free, the link goes
+  // to a linked queue and is dropped, so that every port takes one event every four cycles whatever
+  // its release rate. That queue is either the first from the cursor on with no event in flight,
+  // and the cursor moves past it too, or the next of a round of its own over the 34 queues, which
+  // may have an event in flight. Note that the cursor follows the links, so the first rule aims
+  // most such links at the queue that was linked first, and most of them meet its release and
+  // link it anew.
   //
   // The wheels fall behind the time base over the first few thousand cycles, and the releases slow
   // down until the backlog holds steady. The run logs the rates of every part of 4,000 cycles and
-  // takes its figure over the parts after the first.
+  // takes each load's figures over the parts after the settling ones. The figure is the worst port
+  // of the worst load.
   localparam int PARKED_QUEUES = 222;
-  localparam int PARKED_FIRST_PASS = 2;
+  localparam int PARKED_FIRST_PASS = 3;
+  localparam int WORKLOAD_QUEUES = QUEUES - PARKED_QUEUES;
   localparam int WORKLOAD_PART = 4000;
   localparam int WORKLOAD_SETTLE_PARTS = 1;
-  // No more than seven parts: the parked links' 16-bit lengths reach 4,095 slots with this profile.
   localparam int WORKLOAD_PARTS = 7;
+  localparam int WORKLOAD_LOADS = 3;
+
+  typedef struct {
+    string name;
+    bit    bunched;
+    bit    duplicates_in_turn;
+  } workload_load_t;
+
+  function automatic workload_load_t workload_load(int index);
+    workload_load_t load;
+    load.bunched = index == 2;
+    load.duplicates_in_turn = index == 1;
+    case (index)
+      0: load.name = "paired passes, duplicates clear of events in flight";
+      1: load.name = "paired passes, duplicates in turn";
+      default: load.name = "bunched passes, duplicates clear of events in flight";
+    endcase
+    return load;
+  endfunction
 
   bit     workload_running = 1'b0;
-  int     workload_parked [PORTS];
-  longint workload_parked_until;
+  int     workload_credit_least [PORTS];
+  longint workload_linked_offers [PORTS];
+  longint workload_busy_offers [PORTS];
 
-  task automatic workload_port(int port);
-    int     cursor;
-    int     queue;
+  // Parked queue k of port p is accepted at edge first_edge + 4k + p, so that no two ports meet at
+  // the lookup. Its departure is chosen against the slot that it sees, which puts its bucket at
+  // slot k / 2 of the lap, or 3 (k / 6) + k % 6 / 3 when bunched.
+  task automatic workload_park(bit bunched, longint parked_until);
+    longint first_edge;
+    longint accept_edge;
+    longint base;
+    longint target;
     longint departure;
+    first_edge = edge_count + 8;
+    base = now_for_accept(first_edge) + PARKED_FIRST_PASS;
+    for (int queue = 0; queue < PARKED_QUEUES; queue++) begin
+      target = base + (bunched ? 3 * (queue / 6) + queue % 6 / 3 : queue / 2);
+      target += lap * ((parked_until - target + lap - 1) / lap);
+      for (int port = 0; port < PORTS; port++) begin
+        accept_edge = first_edge + 4 * queue + port;
+        departure = target - now_for_accept(accept_edge);
+        if (departure < lap || departure > horizon(slots) || departure > 16'hFFFF)
+          fail($sformatf("test construction: parked queue %0d of port %0d has departure %0d", queue, port, departure));
+        void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, int'(departure), queue), accept_edge));
+      end
+    end
+    wait_offers_taken();
+  endtask
+
+  task automatic workload_port(int port, bit duplicates_in_turn);
+    int cursor;
+    int turn;
+    int queue;
     cursor = PARKED_QUEUES;
-    workload_parked[port] = 0;
+    turn = PARKED_QUEUES;
+    workload_credit_least[port] = CREDIT_COUNT_MAX;
+    workload_linked_offers[port] = 0;
+    workload_busy_offers[port] = 0;
     while (workload_running) begin
+      if (credit_lower[port] < workload_credit_least[port])
+        workload_credit_least[port] = credit_lower[port];
       if (offers[port].size() < 2) begin
         queue = -1;
-        departure = 0;
-        if (workload_parked[port] < PARKED_QUEUES) begin
-          queue = workload_parked[port];
-          departure = PARKED_FIRST_PASS + lap * ((workload_parked_until - slot_now - PARKED_FIRST_PASS + lap - 1) / lap);
-          workload_parked[port]++;
-        end else begin
-          for (int step = 0; step < QUEUES - PARKED_QUEUES; step++) begin
-            int candidate;
-            candidate = PARKED_QUEUES + (cursor - PARKED_QUEUES + step) % (QUEUES - PARKED_QUEUES);
-            if (queue_free(port, candidate)) begin
-              queue = candidate;
-              break;
-            end
+        for (int step = 0; step < WORKLOAD_QUEUES; step++) begin
+          int candidate;
+          candidate = PARKED_QUEUES + (cursor - PARKED_QUEUES + step) % WORKLOAD_QUEUES;
+          if (queue_free(port, candidate)) begin
+            queue = candidate;
+            break;
           end
-          for (int step = 0; step < QUEUES - PARKED_QUEUES && queue < 0; step++) begin
+        end
+        if (queue >= 0) begin
+          cursor = PARKED_QUEUES + (queue + 1 - PARKED_QUEUES) % WORKLOAD_QUEUES;
+        end else if (duplicates_in_turn) begin
+          queue = turn;
+          turn = PARKED_QUEUES + (turn + 1 - PARKED_QUEUES) % WORKLOAD_QUEUES;
+        end else begin
+          for (int step = 0; step < WORKLOAD_QUEUES && queue < 0; step++) begin
             int candidate;
-            candidate = PARKED_QUEUES + (cursor - PARKED_QUEUES + step) % (QUEUES - PARKED_QUEUES);
+            candidate = PARKED_QUEUES + (cursor - PARKED_QUEUES + step) % WORKLOAD_QUEUES;
             if (queue_state[port][candidate].linked && !queue_unresolved[port][candidate]
                 && !queue_busy(port, candidate))
               queue = candidate;
           end
           if (queue >= 0)
-            cursor = PARKED_QUEUES + (queue + 1 - PARKED_QUEUES) % (QUEUES - PARKED_QUEUES);
+            cursor = PARKED_QUEUES + (queue + 1 - PARKED_QUEUES) % WORKLOAD_QUEUES;
         end
-        if (queue >= 0)
-          void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 16 * departure, queue)));
+        if (queue >= 0) begin
+          if (!queue_free(port, queue)) begin
+            workload_linked_offers[port]++;
+            if (queue_busy(port, queue))
+              workload_busy_offers[port]++;
+          end
+          void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 0, queue)));
+        end
       end
       @(cycle_done);
     end
@@ -2632,43 +2696,41 @@ module tb_draba_cqm;
     return count;
   endfunction
 
-  task automatic test_workload();
+  // one load from reset; the worst interval of its ports
+  task automatic workload_run(workload_load_t load, output real worst, output int worst_port);
     longint window_start;
     longint window_end;
     longint part_start;
+    longint parked_until;
     longint accepts_before [PORTS];
     longint drops_before [PORTS];
     longint releases_before [PORTS];
     longint part_drops [PORTS];
     longint part_releases [PORTS];
     longint part_accepts [PORTS];
-    bit     parking;
+    longint linked_before [PORTS];
+    longint busy_before [PORTS];
     real    interval;
-    real    worst;
 
     start(8);
-    write_rate_profile(1, 256, 0, 0, 0);
+    write_rate_profile(1, 16, 0, 0, 0);
     map_queues(0, QUEUES - 1, 1);
     wait_ready();
     cycles(40);
+    $display("workload %s: parked queues %0s, an event that finds no free queue goes to %0s", load.name,
+             load.bunched ? "three to a slot in two slots of three" : "two to every slot",
+             load.duplicates_in_turn ? "the next queue of its own round" : "the first linked queue with no event in flight");
 
-    // warm-up: the parked queues, then one lap of their passes under way
-    workload_parked_until = slot_now + lap + PARKED_FIRST_PASS + 6 + WORKLOAD_PARTS * WORKLOAD_PART / 8;
+    // parked queues, then the events with D = 0
+    parked_until = slot_now + lap + 2 * PARKED_FIRST_PASS + 6 + WORKLOAD_PARTS * WORKLOAD_PART / 8;
+    workload_park(load.bunched, parked_until);
     workload_running = 1'b1;
     for (int port = 0; port < PORTS; port++) begin
       automatic int index = port;
       fork
-        workload_port(index);
+        workload_port(index, load.duplicates_in_turn);
       join_none
     end
-    do begin
-      @(cycle_done);
-      parking = 1'b0;
-      for (int port = 0; port < PORTS; port++)
-        if (workload_parked[port] < PARKED_QUEUES)
-          parking = 1'b1;
-    end while (parking);
-    cycles(8 * (PARKED_FIRST_PASS + 3));
 
     // rates of each part
     part_start = ((edge_count + 7) / 8) * 8;
@@ -2684,6 +2746,9 @@ module tb_draba_cqm;
           accepts_before[port] = count_events[port];
           drops_before[port] = count_drops[port];
           releases_before[port] = count_releases[port];
+          linked_before[port] = workload_linked_offers[port];
+          busy_before[port] = workload_busy_offers[port];
+          workload_credit_least[port] = CREDIT_COUNT_MAX;
         end
       end
       until_edge(part_start + WORKLOAD_PART);
@@ -2692,8 +2757,8 @@ module tb_draba_cqm;
         longint releases;
         insertions = count_events[port] - part_accepts[port] - (count_drops[port] - part_drops[port]);
         releases = count_releases[port] - part_releases[port];
-        $display("port %0d, cycles %0d to %0d, %0s: %0d insertions, %0d releases, intervals %.3f and %.3f, oldest due link %0d slots behind",
-                 port, part * WORKLOAD_PART, (part + 1) * WORKLOAD_PART,
+        $display("workload %s: port %0d, cycles %0d to %0d, %0s: %0d insertions, %0d releases, intervals %.3f and %.3f, oldest due link %0d slots behind",
+                 load.name, port, part * WORKLOAD_PART, (part + 1) * WORKLOAD_PART,
                  part < WORKLOAD_SETTLE_PARTS ? "settling" : "window", insertions, releases,
                  real'(WORKLOAD_PART) / real'(insertions), real'(WORKLOAD_PART) / real'(releases),
                  oldest_due(port) < 0 ? 0 : slot_now - oldest_due(port));
@@ -2703,6 +2768,7 @@ module tb_draba_cqm;
 
     // the window after the settling parts
     worst = 0.0;
+    worst_port = 0;
     for (int port = 0; port < PORTS; port++) begin
       longint accepts;
       longint insertions;
@@ -2715,6 +2781,8 @@ module tb_draba_cqm;
       passes = passes_in_window(port, window_start, window_end);
       if (4 * passes < window_end - window_start)
         fail($sformatf("test construction: port %0d has %0d lap passes in the window", port, passes));
+      if (workload_credit_least[port] < 1)
+        fail($sformatf("test construction: port %0d ran out of release credit in the window", port));
       if (insertions == 0 || releases == 0) begin
         fail($sformatf("port %0d: no traffic in the window", port));
         continue;
@@ -2724,17 +2792,46 @@ module tb_draba_cqm;
         fail($sformatf("port %0d: mean acceptance interval %.3f at full event rate", port, interval));
       interval = real'(window_end - window_start) / real'(insertions);
       release_interval = real'(window_end - window_start) / real'(releases);
-      $display("port %0d: %0d events, %0d insertions, %0d releases, %0d lap passes due in %0d cycles, intervals %.3f and %.3f",
-               port, accepts, insertions, releases, passes, window_end - window_start, interval, release_interval);
-      if (interval > worst)
+      $display("workload %s: port %0d, %0d events, %0d of them offered to a queue that was not free, %0d of those with an event in flight",
+               load.name, port, accepts, workload_linked_offers[port] - linked_before[port],
+               workload_busy_offers[port] - busy_before[port]);
+      $display("workload %s: port %0d, %0d insertions, %0d releases, %0d lap passes due in %0d cycles after %0d of settling, intervals %.3f and %.3f",
+               load.name, port, insertions, releases, passes, window_end - window_start,
+               WORKLOAD_SETTLE_PARTS * WORKLOAD_PART, interval, release_interval);
+      if (interval > worst) begin
         worst = interval;
-      if (release_interval > worst)
+        worst_port = port;
+      end
+      if (release_interval > worst) begin
         worst = release_interval;
+        worst_port = port;
+      end
     end
     workload_running = 1'b0;
-    $display("FIGURE op_interval_cycles %.3f", worst);
+    $display("workload %s: worst port %0d, interval %.3f", load.name, worst_port, worst);
     wait_drained(20000);
     expect_counters();
+  endtask
+
+  task automatic test_workload();
+    workload_load_t load;
+    real            interval;
+    int             port;
+    real            worst;
+    string          worst_load;
+    int             worst_port;
+    worst = 0.0;
+    for (int index = 0; index < WORKLOAD_LOADS; index++) begin
+      load = workload_load(index);
+      workload_run(load, interval, port);
+      if (interval > worst) begin
+        worst = interval;
+        worst_load = load.name;
+        worst_port = port;
+      end
+    end
+    $display("workload: worst load %s, port %0d", worst_load, worst_port);
+    $display("FIGURE op_interval_cycles %.3f", worst);
   endtask
 
   // ------------------------------------------------------------------- laps
