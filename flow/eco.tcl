@@ -29,6 +29,26 @@ if {[info exists ::env(FILL_SHAPES)]} {
 read_extracted $::env(STAGE_DIR)/routed
 report_corners "routed before repair"
 
+# Inverter pairs that only add delay to a late feedthrough come out before
+# the repairs (feedthrough_pairs.tcl), and their input nets are routed again.
+source $::env(FLOW_DIR)/feedthrough_pairs.tcl
+set inverter_pairs [find_feedthrough_inverter_pairs $::env(ECO_FEEDTHROUGHS) $::env(SETUP_MARGIN) 50]
+if {[llength $inverter_pairs] > 0} {
+  global_route -start_incremental
+  foreach name [remove_inverter_pairs $inverter_pairs] {
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -or_seed 1 -verbose 1
+  read_extracted $::env(STAGE_DIR)/unpaired
+  report_corners "inverter pairs out"
+}
+
 # Slew, load and size limits keep the room that the largest scale takes:
 # 1.12 leaves 100 (1 - 1 / 1.12) = 11% of each limit in hand.
 set largest 1.0
