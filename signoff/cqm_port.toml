@@ -7,14 +7,11 @@ synth = "build/cqm_port/synth.v"
 def = "build/cqm_port/final.def"
 gds = "build/cqm_port/final.gds"
 
-# 1.0's outline, built from the 1.0 commit by make release-1.0. Release 1.5 adds
-# four northbound bits between the levels (nb_in_choice, nb_out_choice), so the
-# partition's ports, pins and pin order differ from 1.0's. The chip sees only
-# the top, whose own [frozen] keeps 1.0's ports, pins and pin order.
+# 1.0's outline, ports, pins and pin order, built from the 1.0 commit by make release-1.0
 [frozen]
 start = "build/release-1.0/src/build/cqm_port/final.def"
-keep = ["outline"]
-reason = "the partition keeps 1.0's outline inside the top, which drops into the chip where 1.0 was placed"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the partition keeps 1.0's outline and pins inside the top, which drops into the chip where 1.0 was placed"
 
 # Release 1.1 goals: power 25% below 1.0, and no more cell area than 1.0 (run record 013)
 [[goal]]
