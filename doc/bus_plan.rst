@@ -20,11 +20,11 @@ Stations
      - Launched from
      - Captured in
    * - ``nb``
-     - 175
-     - the northbound station in ``cqm_lookup`` (event, profile, tick,
-       credit and choice registers), placed in the top under the partitions' corridor
+     - 171
+     - the northbound station in ``cqm_lookup`` (event, profile, tick and
+       credit registers), placed in the top under the partitions' corridor
      - each partition's tap registers in ``cqm_port_bus`` (the messages of
-       its own port) and the credit, choice and tick taps
+       its own port) and the credit and tick taps
    * - ``sb``
      - 56
      - each partition's lane registers in ``cqm_release`` and
@@ -52,9 +52,9 @@ with buffers at both ends. In the top, the run from the station to
      - Bits
      - Budget, pin to pin
    * - ``nb_in_event_*``, ``nb_in_profile_*``, ``nb_in_tick``,
-       ``nb_in_credit``, ``nb_in_choice``
+       ``nb_in_credit``
      - ``nb_out_*`` of the same name
-     - 175
+     - 171
      - 0.8 ns
    * - ``sb_in_*`` (north edge)
      - ``sb_out_*`` (south edge), other lanes than the partition's own
@@ -123,7 +123,7 @@ one of ``u_port0`` at 0.604 ns. The northbound inputs of ``u_port0`` are the
 only feedthrough inputs that the top's own logic drives, from the station.
 With the gated RTL the top drove some of them from a ``sg13g2_buf_1`` into
 0.16 pF of wire, whose 1.0 ns edge slowed the partition's own input buffer
-and took that feedthrough to 0.848 ns (run record 015). Each of the 175
+and took that feedthrough to 0.848 ns (run record 015). Each of the 171
 inputs now has a ``sg13g2_buf_8`` of its own just outside the partition's
 halo, placed in the clock tree stage and kept from the repairs
 (``FEEDTHROUGH_INPUT_PINS``, flow notes), and ``u_port0`` now takes 0.499 ns

@@ -42,9 +42,9 @@ passed on the RTL.
      - test=workload, with one lap pass and one event every four cycles
        on every port at ``SLOT_PERIOD`` 8 (``op_interval_cycles`` at most
        4.0, event latency within its bound)
-     - open: releases leave every 5.013 cycles at that load, since each
-       bucket costs the release pipeline one edge more (release 1.4,
-       ``signoff/pending``)
+     - open: releases leave every 5.415 cycles at the worst of the
+       workload run's three loads, since each bucket costs the release
+       pipeline one edge more (release 1.6, ``signoff/pending``)
    * - DR-3
      - The lap count sat in the queue's own next-link entry, which the
        release reads only after the head. A queue with laps left reached the
@@ -1107,11 +1107,11 @@ its release, and its throughput figure came from too early a window. Release
        previous link's hold at its choice slot, which that link's refill
        had moved on.
      - high
-     - The event buffer pulses ``nb_*_choice`` when a buffered link reaches
-       its choice edge, and the shaper holds the wheel's slot of that edge
-       until the link taps. No event relies on another's hold.
+     - No event relies on another's hold. The event buffer holds one
+       event, so no link waits more than six edges and every link taps in
+       time to hold its own choice slot.
      - ``+test=order_wait`` (1.4: 15 of 274 cases), ``make formal`` task
-       ``choice``
+       ``bound``
      - fixed
    * - R10-3
      - R9-5: charges waiting in the event buffer hold a due queue up to
@@ -1147,18 +1147,42 @@ its release, and its throughput figure came from too early a window. Release
        to ``w + 4`` edges after its acceptance. Four links offered back to
        back delay a due queue to ``t(s) + 11``. Found while mending R10-3.
      - medium
-     - None. The link may be due in ``s - 1``, and its credit is known only
-       at its product step.
-     - ``+test=in_flight_link`` (6 of 30 cases, listed miss)
-     - open
+     - The event buffer holds one event and takes one only while it is
+       empty, so with one active port and no table access a link waits at
+       most two edges, and its credit is known before any tick that makes
+       its choice slot ``s - 1``.
+     - ``+test=in_flight_link``, ``+test=link_burst``,
+       ``+test=latency``, ``make formal`` task ``single``
+     - fixed
    * - R10-7
      - A link that turns out a duplicate keeps its late lane's hold at its
        choice slot through its wait step, although it links nothing, so a
        queue due in the next slot can wait for it. Read from the RTL while
-       building the run that kills the mutant ``late_count_bit0``; not run.
+       building the run that kills the mutant ``late_count_bit0``. Four
+       duplicates offered back to back delay a due queue to ``t(s) + 13``.
      - low
-     - None.
-     - none
+     - A duplicate's product step, which reads the linked flag, ends its
+       lane and its hold.
+     - ``+test=duplicate_burst``, ``+test=latency``
+     - fixed
+   * - R11-1
+     - With one entry in the event buffer no link waits seven edges, so the
+       choice pulse of R10-2 and the shaper's held slot for it never act.
+     - low
+     - The ``nb_*_choice`` bits and the shaper's pending hold are removed.
+       The shaper asserts that no event taps after more than six edges.
+     - ``make formal`` task ``bound``
+     - fixed
+   * - R11-2
+     - An event offered less than four cycles after its port's previous
+       issue waits in the event buffer up to two edges (up to six behind
+       other ports and table accesses), and is linked that much later, so
+       its link latency can reach 15 edges against the bound of 14.
+     - low
+     - None. The shaper takes one event of a port every four cycles, so
+       such an event meets its own port's earlier event, which the
+       interface counts as contention (section Latency).
+     - ``make formal`` tasks ``single`` and ``bound``
      - open
 
 In the release run of 10341d7 three control mutants of the partition

@@ -10,28 +10,31 @@ of run record 019 (release 1.2), unless a section names another record.
 Release 1.3 is a metal-only change of release 1.2, and its section below
 gives what differs.
 
-Release 1.5 against 1.4
+Release 1.6 against 1.5
 -----------------------
 
-Release 1.5 is a new layout of both levels from RTL with four fixes of the
-RTL (run record 025). For the chip:
+Release 1.6 is a new layout of both levels from RTL with two fixes of 1.5's
+RTL (run record 026). For the chip:
 
-* The top's outline, ports, pins and pin order are those of 1.0 to 1.4, as
-  is the partitions' place in the top, so 1.5 drops in where 1.4 was placed.
-  The partition gains four northbound bus pins (``nb_in_choice``,
-  ``nb_out_choice``), so its own abstract and views change with the top's.
-  Every cell, wire and mask is new, and so are the timing views and the
-  power figures.
-* The clk side of the APB crossing now leaves reset one ``clk`` edge after
-  the core, which tightens the clock ratio limit (Clocks, below) to
-  ``pclk`` at up to 54 MHz with ``clk`` at 133.93 MHz.
-* A queue due behind a link of its port that waited in the event buffer can
-  still leave late, beyond the bound of 8 edges when the port is offered
-  links back to back (*Draba-CQM interface*, section Latency). One release
-  every four cycles is not met with a lap pass every four cycles (README,
-  Status).
-* The hand-off comes from ``make handoff`` in ``build/handoff`` again.
+* The top's outline, ports, pins and pin order are those of 1.0 to 1.5, as
+  is the partitions' place in the top, so 1.6 drops in where 1.5 was placed.
+  The partition loses the four northbound bus pins that 1.5 added, so its
+  ports, pins and pin order are 1.4's again. Every cell, wire and mask is
+  new, and so are the timing views and the power figures.
+* Each port's event buffer holds one event instead of two. The queue
+  manager sees ``evtN_ready`` at 0 from the edge after each acceptance until
+  that event has left the buffer, so a port offered events back to back
+  accepts them at edges ``a``, ``a + 2``, ``a + 6``, ``a + 10`` and so on
+  (*Draba-CQM interface*, section Event stream). The sustained rate is one
+  event every four cycles, as before.
+* A queue due behind links or duplicate links of its port in flight now
+  leaves within the release bound without contention (*Draba-CQM
+  interface*, section Latency). One release every four cycles is still not
+  met with a lap pass every four cycles (README, Status).
 
+Release 1.5 was a new layout of both levels with four fixes of 1.4's RTL
+(run record 025). Its clk side of the APB crossing leaves reset one ``clk``
+edge after the core, which sets the clock ratio limit (Clocks, below).
 Release 1.4 was a new layout of both levels with three fixes of 1.3's RTL
 (run record 024).
 Release 1.3 fixed the scrub starvation of release 1.2 (R6-1) by rewiring

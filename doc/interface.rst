@@ -140,11 +140,16 @@ A *link* event charges the frame and links the queue at its departure slot.
 A *charge* event charges the frame and links nothing (the frame left by a path
 that is not shaped). An event of a reserved type is dropped.
 
-``evtN_ready`` is 0 while the core is in reset, until partition N has cleared
-its state table after reset (about 260 cycles), and while the port's event
-buffer (two entries) is full. Each port issues at most one event every four
-cycles into the shaper, so a port that is offered events back to back accepts
-exactly one every four cycles once its buffer has filled.
+``evtN_ready`` is 0 while the core is in reset and until partition N has
+cleared its state table after reset (about 260 cycles). The port's event
+buffer holds one event and takes one only while it is empty, so
+``evtN_ready`` is also 0 from the edge after each acceptance until the edge
+after that event has left the buffer. An event leaves at the earliest one
+edge after its acceptance, and each port issues at most one event every four
+cycles into the shaper. A port that is offered events back to back therefore
+accepts them at edges ``a``, ``a + 2``, ``a + 6``, ``a + 10`` and so on. With
+one active port and no table access, no event waits more than two edges
+beyond the first.
 
 Release stream
 --------------
@@ -400,18 +405,20 @@ every port has the same fixed latency:
 Linking cannot be seen at the pins. A link latency is therefore measured as
 the event-to-release time of a queue with ``D = 0`` less the 5 edges from the
 link to the release, and the one extra edge of a bucket that already holds
-queues is added to give the bound's figure (13).
+queues is added to give the bound's figure (13). The shaper takes one event
+of a port every four cycles, so an event accepted one or two edges after its
+port issued the previous one waits in the event buffer until four edges
+after that issue, and is linked two or one edges later.
 
 The tick for slot ``k`` is registered at edge ``t(k)`` (below); a queue with
-departure slot ``T`` leaves at ``t(T) + 7`` when nothing is ahead of it. The
-one exception is a link of the same port that waited ``w`` edges in the event
-buffer and was accepted at edge ``e``. Until its credit is known, such a link
-may still be due in the slot before ``T``, so the queue waits for it if the
-tick of ``T`` is registered from ``e + 7`` to ``e + w + 4``. The queue then
-leaves at ``e + w + 12`` at the latest. With ``w`` of 3 or less that is
-``t(T) + 8`` at most, within the bound. The waits of six and seven edges that
-one port reaches when it is offered links back to back give up to
-``t(T) + 11``, beyond the bound (run ``in_flight_link``, a listed miss).
+departure slot ``T`` leaves at ``t(T) + 7`` when nothing is ahead of it. A
+link of the same port that was accepted at edge ``e`` and waited ``w`` edges
+in the event buffer may be due in the slot before ``T`` until its credit is
+known, ``w + 4`` edges after its acceptance. The queue waits for it if the
+tick of ``T`` is registered from ``e + 7`` to ``e + w + 4``, and then leaves
+at ``e + w + 12`` at the latest. Without contention ``w`` is at most 2, so
+that window is empty and the queue leaves at ``t(T) + 7``. A duplicate link
+holds the queue in the same way, though it links nothing.
 
 Queues ahead of it hold it back. The release pipeline pops one queue at a
 time, at most every second edge. A queue that sits alone in its bucket takes

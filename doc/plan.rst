@@ -83,8 +83,7 @@ The block as placed has about 82,000 cells and 19 SRAMs.
      - slot period, slot tick and ``SLOT_TIME``
    * - ``cqm_ingress``
      - top
-     - per port: event input register, two-entry event buffer,
-       ``evtN_ready``
+     - per port: one-entry event buffer, ``evtN_ready``
    * - ``cqm_lookup``
      - top
      - round-robin issue, map and profile reads, table accesses, the
@@ -216,7 +215,8 @@ measured from the pins, are in *Draba-CQM interface*, section Latency. In
 short, we link at edge 12 or 13 against the specification's bound of 14, and
 release at edge 7 against 8, at every partition, because the bus reaches
 each partition within one cycle. A link of the port that waited in the event
-buffer can hold a due slot for longer (section In-flight insertions).
+buffer behind other ports or table accesses can hold a due slot for longer
+(section In-flight insertions).
 
 SRAM read timing
 ~~~~~~~~~~~~~~~~
@@ -356,13 +356,9 @@ feedthroughs are buffered, not registered.
      - ``nb_*_credit``
      - 4
    * - ``nb``
-     - choice pulses of buffered links, one per port
-     - ``nb_*_choice``
-     - 4
-   * - ``nb``
      - total
      -
-     - 175
+     - 171
    * - ``sb``
      - release lanes, valid and 10 data bits per port
      - ``sb_*_release_valid``, ``sb_*_release_data``
@@ -392,28 +388,21 @@ ticks of that wait out of ``now`` and chooses the bucket against the wheel as
 it stood then. Without it, a tick during the wait linked the event one slot
 late and out of order.
 
-The wait is at most 14 edges beyond the first, so the count never saturates
-and the partition's 15 edges of tick history cover it. ``make formal`` proves
-this on the top's event buffers and issue logic (``tests/formal``), for any
-events on the four ports and register accesses to the tables that start at
-least two cycles after the last one ended. It also finds traces that reach 14,
-and 12 without table accesses, so waits of more than seven edges occur when
-all four ports are offered events back to back.
+The buffer holds one event and takes one only while it is empty, so an event
+never waits behind another of its port. It waits at most 6 edges beyond the
+first, 5 without table accesses and 2 with one active port and no table
+access. ``make formal`` proves these bounds on the top's event buffers and
+issue logic (``tests/formal``), for any events on the four ports and register
+accesses to the tables that start at least two cycles after the last one
+ended, and finds traces that reach each of them. The count never saturates,
+and the partition's 15 edges of tick history cover the wait with room to
+spare.
 
-Such an event reaches its tap after the wheel may have moved on, so for a link
-the drain must not pass its choice slot while it is still buffered. In the
-cycle in which a buffered link has waited six edges, the event buffer sets the
-port's bit of ``nb_*_choice``. The bit goes through the same two registers as
-an event message, so it reaches the partition at the edge at which a tap of
-that link would have taken its choice slot. The shaper holds the drain at the
-wheel's slot after that edge, and the next link that taps after seven edges or
-more takes the held slot as its choice slot (section In-flight insertions).
-``make formal`` proves that every such link finds its pulse outstanding, and
-that at most one pulse per port is outstanding at a time, for traffic of links
-alone (the formal clock gate loads the buffer entries at every edge, so an
-entry's type could change there). It also proves that an event that waited
-more than seven edges issues at most eight cycles after its port's last issue,
-and that this earlier event waited too.
+A link that waited reaches its tap after the wheel may have moved on, so the
+drain must not pass its choice slot before the tap. Its wait is at most six
+edges, so the link taps by the edge at which the wheel's slot of its choice is
+taken, and the shaper holds the drain from there (section In-flight
+insertions).
 
 Every ``nb`` signal is launched from the northbound station, a register bank
 in the top under the partitions' corridor. Every ``sb`` signal is captured by
@@ -445,9 +434,40 @@ and one event every four cycles bring four queues a slot, which need nine
 edges. The wheel then falls ``LAG_MAX`` slots behind and stays there, the
 oldest due queue some 22 slots late. The pipeline then pops a queue every
 2.29 cycles, the lap passes take one pop in every four cycles, and a port
-releases one queue every 5.33 cycles against the goal of 4. The workload run
-measures this over 24,000 cycles after 4,000 cycles of settling, on every
-port. The lap buffer and the insertion pipeline hold no pop at that load.
+releases one queue every 5.33 cycles against the goal of 4. The lap buffer
+and the insertion pipeline hold no pop at that load.
+
+The rate also depends on how the lap passes are spread over the lap and on
+where the events go that find no free queue. The workload run measures three
+loads on every port, each from reset, over 24,000 cycles after 4,000 cycles
+of settling, all at ``SLOT_PERIOD`` = 8 with one event of ``D = 0`` and one
+lap pass every four cycles, and each release's credit returned as it
+leaves. 222 queues of each port are parked for one lap, the other 34 take
+the events, and an event that finds none of the 34 free goes to a linked
+queue and is dropped as a duplicate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Parked queues
+     - A duplicate goes to
+     - One release every (worst port)
+   * - paired passes, duplicates clear of events in flight
+     - two to each slot of the lap
+     - the first linked queue from the cursor on with no event in flight
+     - 5.331 cycles
+   * - paired passes, duplicates in turn
+     - two to each slot of the lap
+     - the next of a round over the 34, which may have an event in flight
+     - 5.413 cycles
+   * - bunched passes, duplicates clear of events in flight
+     - three to a slot in two slots of three
+     - as in the first load
+     - 5.415 cycles
+
+The figure of the run, which sign-off's goal reads, is the worst port of the
+worst load (run record 026).
 
 A head entry and a next-link entry each hold a queue and that queue's lap
 count, so the release reads both at once. A tail entry holds only the queue.
@@ -520,9 +540,6 @@ is one of the partition's longest paths.
 
    * - Edges (from the tap)
      - Hold slot
-   * - from its choice pulse to the tap, if the link waited seven edges or
-       more
-     - the wheel's slot after the pulse, its choice slot
    * - from the edge at which the wheel stands at the choice slot to the
        product step, if the link waited
      - the choice slot
@@ -546,31 +563,34 @@ That hold never falls behind one that the refill has already moved on, also
 while the wheel catches up at one slot per cycle.
 
 A link that waited ``w`` edges chooses against the wheel as it stood at its
-acceptance, which is ``w`` edges before its wait step. If ``w`` is six or
-less, the link reaches its tap in time, and a lane loads the choice slot from
-``cur_next`` one edge before the wheel stands there, so the hold is never
-behind the drain. A link that waits longer is held from its choice pulse
-(section Buses between the levels). Until the refill, the choice slot is the
-lowest bucket that the link can take, and a queue due in the next slot waits
-for it. The refill tells whether the chosen bucket has credit for the
-length. If it has none, ``D`` is at least 1 and the bucket lies after the
-choice slot, so from the refill step the lane holds the slot after it. An
+acceptance, which is ``w`` edges before its wait step. The wait is six edges
+at most, so the link reaches its tap in time, and a lane loads the choice
+slot from ``cur_next`` one edge before the wheel stands there, so the hold is
+never behind the drain. Until the refill, the choice slot is the lowest
+bucket that the link can take, and a queue due in the next slot waits for
+it. The refill tells whether the chosen bucket has credit for the length. If
+it has none, ``D`` is at least 1 and the bucket lies after the choice slot,
+so from the refill step the lane holds the slot after it. A duplicate links
+nothing, so its product step, which reads the linked flag, ends its lane. An
 event that links nothing holds nothing, and no event relies on the hold of
 another.
 
-So a queue alone in slot ``s`` can still leave after ``t(s) + 7`` behind a
-link of its own port whose departure is not known yet when the tick of ``s``
-comes. Such a link holds slot ``s - 1`` from its choice edge to the end of
-its product step, because it may be due in ``s - 1``, ahead of the queue, and
-only its refill tells. With ``SLOT_PERIOD`` = 64, a link that waited three
-edges and meets the tick in its product step delays the queue by one edge,
-to ``t(s) + 8``. The testbench run ``in_flight`` counts this case (1 of its
-117), and the latency run counts it in its release figure of 8 edges. A link
-that waited longer holds ``s - 1`` over more ticks. Four links offered back to
-back on one port wait 0, 3, 6 and 7 edges, and the last can keep the queue
-until ``t(s) + 11``, beyond the interface's bound of 8. The run
-``in_flight_link`` shows it in 6 of its 30 cases and is a listed miss. Only an
-earlier credit check could lift it, and the state table is read after the tap.
+A queue alone in slot ``s`` therefore waits for a link of its own port only
+while the link may still be due in ``s - 1``. That is when the tick of ``s``
+is registered from seven edges after the link's acceptance, so that the
+link's choice slot is ``s - 1``, to its product step, ``w + 4`` edges after
+its acceptance. The queue then leaves at most ``w + 12`` edges after that
+acceptance. With one active port and no table access ``w`` is 2 at most, so
+the product step comes first and the queue leaves at ``t(s) + 7``. A link
+that waits three edges behind another port's event can meet the tick in its
+product step and delay the queue by one edge, to ``t(s) + 8``, within the
+bound. The runs ``link_burst`` and ``duplicate_burst`` offer four links or
+four duplicates of the port back to back against the tick of ``s`` on every
+port, ``in_flight_link`` offers four links at other offsets, and
+``in_flight`` holds one link or charge of the port in flight at each
+offset. The latency run sweeps both bursts and the in-flight links and
+charges on every port, and counts them in its release figure. ``in_flight`` asks for exactly ``t(s) + 7`` and is a listed miss in
+the one case of ``t(s) + 8``.
 
 Flags and credits
 ~~~~~~~~~~~~~~~~~
@@ -841,11 +861,11 @@ that leaves its pin edge.
 The south row is 1,252 um wide with halos. The partition's ports and
 feedthroughs need a corridor on the east side that is free of macros in both
 rows, because the macros block Metal1 to Metal4 and the partition has no
-vertical signal layer above them. Each end of the corridor carries 231 pins
-(175 of ``nb`` and 56 of ``sb``). They alternate between Metal4 and Metal2,
+vertical signal layer above them. Each end of the corridor carries 227 pins
+(171 of ``nb`` and 56 of ``sb``). They alternate between Metal4 and Metal2,
 each layer using every second track (0.96 um), so the pins of one end span
-111 um. The width of the corridor is set by the wires behind the pins. All
-231 feedthroughs run the height of the partition, and the 175 ``nb`` bits
+109 um. The width of the corridor is set by the wires behind the pins. All
+227 feedthroughs run the height of the partition, and the 171 ``nb`` bits
 also branch to the taps. A corridor of 200 um has about 416 tracks on each of
 Metal2 and Metal4, so the feedthroughs take about a quarter of them and leave
 the rest for the taps, the lane multiplexers and the pin access of the
