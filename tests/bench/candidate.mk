@@ -1,5 +1,5 @@
-# Candidate testbench for the lock: a copy of tb/tb_draba_cqm.sv with the bucket drain and scrub
-# starvation runs, built through tb/bench.mk. Its hand-made mutants go through the rules of
+# Candidate testbench for the lock: a copy of tb/tb_draba_cqm.sv with the bucket drain run added,
+# built through tb/bench.mk. Its hand-made mutants go through the rules of
 # tests/bench/mutants.mk with the candidate's sources.
 #   make candidate-bench             the locked runs and the bucket drain run on the RTL
 #   make candidate-mutants           each hand-made mutant must fail its runs with its message

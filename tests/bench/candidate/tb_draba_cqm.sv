@@ -12,6 +12,7 @@ package cqm_tb_pkg;
   localparam int SLOT_PERIOD_RESET = 64;
   localparam int SLOT_PERIOD_MIN = 8;
   localparam int TICK_TO_RELEASE = 7;
+  localparam int TICK_TO_RELEASE_BOUND = 8;
   localparam int LINK_EMPTY_BUCKET = 12;
   localparam int LINK_BUSY_BOUND = 14;
   localparam int LINK_TO_RELEASE = 5;
@@ -457,11 +458,13 @@ module tb_draba_cqm;
     int     shown;
   } offer_t;
 
-  // an accepted event until it leaves the port's buffer for the shared lookup
+  // an accepted event until it leaves the port's buffer for the shared lookup, and the edge at
+  // which evt_ready showed that it had left
   typedef struct {
     longint accept;
     longint base;
     longint issue;
+    longint left;
   } buffered_t;
 
   qstate_t   queue_state [PORTS][QUEUES];
@@ -502,6 +505,7 @@ module tb_draba_cqm;
   longint    sched_pulse_edges [PORTS][$];
   int        next_tag = 1;
   int        release_log [PORTS][$];
+  longint    release_edge [PORTS][QUEUES];
   longint    credit_ok_since [PORTS];
   bit        stuck_reported [PORTS];
   bit        reset_applied = 1'b0;
@@ -512,6 +516,8 @@ module tb_draba_cqm;
   longint event_latency_max = 0;
   int     tick_latency_count [PORTS];
   int     event_latency_count [PORTS];
+  longint tick_latency_port [PORTS];
+  longint event_latency_port [PORTS];
 
   // exact-expectation tags set by tests: 1 from the tick, 2 from the event, 3 a tick probe
   int     tag_kind [int];
@@ -556,6 +562,8 @@ module tb_draba_cqm;
       sched_delay[port].delete();
       sched_pulse_edges[port].delete();
       release_log[port].delete();
+      for (int queue = 0; queue < QUEUES; queue++)
+        release_edge[port][queue] = -1;
     end
     core_reset_count++;
     core_reset_pending = 1'b1;
@@ -856,10 +864,12 @@ module tb_draba_cqm;
     if (expected >= 0 && tag_kind.exists(entry.tag)) begin
       if (tag_kind[entry.tag] == 1 && !entry.reached) begin
         tick_latency_max = max2(tick_latency_max, edge_now - due);
+        tick_latency_port[port] = max2(tick_latency_port[port], edge_now - due);
         tick_latency_count[port]++;
       end
       if (tag_kind[entry.tag] == 2 && entry.reached) begin
         event_latency_max = max2(event_latency_max, edge_now - entry.e_acc);
+        event_latency_port[port] = max2(event_latency_port[port], edge_now - entry.e_acc);
         event_latency_count[port]++;
       end
     end else if (tag_kind.exists(entry.tag) && tag_kind[entry.tag] != 3) begin
@@ -879,6 +889,7 @@ module tb_draba_cqm;
     last_released_due[port] = max2(last_released_due[port], entry.due);
     stuck_reported[port] = 1'b0;
     release_log[port].push_back(queue);
+    release_edge[port][queue] = edge_now;
     if (sched_auto[port])
       sched_delay[port].push_back(1 + $urandom_range(0, 5));
   endfunction
@@ -1109,18 +1120,23 @@ module tb_draba_cqm;
     return 1'b0;
   endfunction
 
-  // The buffer holds two events. Each leaves it at the edge after its acceptance, or four edges
-  // after the one before, and evt_ready shows the room after the previous edge. Ports that issue
-  // together take turns at the shared lookup, so an event may stay longer when other ports have
-  // issued lately, since a wait passes on to the events behind it. A table access may hold the
-  // pipeline, which leaves ready unchecked for a while.
+  // The buffer holds one event. It leaves at the edge after its acceptance, or four edges after
+  // the port's issue before, and evt_ready is 1 exactly when the buffer was empty after the
+  // previous edge. Ports that issue together take turns at the shared lookup, so an event may stay
+  // longer when other ports have issued lately. A table access may hold the pipeline, which leaves
+  // ready unchecked for a while.
   function automatic int buffer_accept(int port, longint edge_now);
     buffered_t item;
     item.accept = edge_now;
     item.base = edge_now + 1;
-    if (buffered[port].size() > 0)
+    if (buffered[port].size() > 0) begin
+      if (buffered[port][buffered[port].size() - 1].issue >= edge_now)
+        fail($sformatf("port %0d: event accepted at edge %0d while the one accepted at %0d is in the buffer",
+                       port, edge_now, buffered[port][buffered[port].size() - 1].accept));
       item.base = max2(item.base, buffered[port][buffered[port].size() - 1].issue + 4);
+    end
     item.issue = item.base;
+    item.left = -1;
     buffered[port].push_back(item);
     return int'(item.base - edge_now - 1);
   endfunction
@@ -1137,11 +1153,16 @@ module tb_draba_cqm;
   function automatic void check_buffer(int port, longint edge_now);
     int waiting;
     int latest;
-    int first;
     while (buffered[port].size() > 0 && buffered[port][0].issue < edge_now - 16)
       void'(buffered[port].pop_front());
     if (table_busy(edge_now - 8, edge_now + 2))
       ready_loose_until[port] = edge_now + 16;
+    if (sample_ready[port] && buffered[port].size() > 0 && buffered[port][buffered[port].size() - 1].left < 0) begin
+      buffered[port][buffered[port].size() - 1].left = edge_now - 1;
+      if (trace)
+        $display("buffer port %0d: event accepted at %0d left at %0d", port, buffered[port][buffered[port].size() - 1].accept,
+                 edge_now - 1);
+    end
     waiting = 0;
     latest = -1;
     for (int index = 0; index < buffered[port].size(); index++) begin
@@ -1152,22 +1173,17 @@ module tb_draba_cqm;
     end
     if (!ready_seen[port] || !core_active || edge_now <= ready_loose_until[port])
       return;
-    if (sample_ready[port] && waiting >= 2)
-      fail($sformatf("port %0d: evt_ready is 1 at edge %0d with two events in the buffer", port, edge_now));
-    if (sample_ready[port] || waiting >= 2)
+    if (sample_ready[port] && waiting >= 1)
+      fail($sformatf("port %0d: evt_ready is 1 at edge %0d with an event in the buffer", port, edge_now));
+    if (sample_ready[port] || waiting >= 1)
       return;
 
-    // the events that the model let go last are still in the buffer
-    if (latest + waiting >= 1 && lookup_contended(port, edge_now)) begin
-      first = latest + waiting - 1;
-      buffered[port][first].issue = edge_now;
+    // the event that the model let go last is still in the buffer
+    if (latest >= 0 && lookup_contended(port, edge_now)) begin
+      buffered[port][latest].issue = edge_now;
       arbitration_seen[port] = edge_now;
-      for (int index = first + 1; index < buffered[port].size(); index++) begin
-        buffered[port][index].base = max2(buffered[port][index].accept + 1, buffered[port][index - 1].issue + 4);
-        buffered[port][index].issue = max2(buffered[port][index].issue, buffered[port][index].base);
-      end
     end else begin
-      fail($sformatf("port %0d: evt_ready is 0 at edge %0d with %0d event in the buffer", port, edge_now, waiting));
+      fail($sformatf("port %0d: evt_ready is 0 at edge %0d with the buffer empty", port, edge_now));
       ready_loose_until[port] = edge_now + 16;
     end
   endfunction
@@ -1197,7 +1213,7 @@ module tb_draba_cqm;
       if (sched_grant_on_ready[port])
         sched_owed[port] += CREDIT_COUNT_MAX;
     end
-    if (ready_seen[port] && !sample_ready[port] && recent_accepts(port, edge_now, 20) < 2)
+    if (ready_seen[port] && !sample_ready[port] && recent_accepts(port, edge_now, 20) < 1)
       fail($sformatf("port %0d: evt_ready is 0 at edge %0d with %0d events accepted in 20 edges",
                      port, edge_now, recent_accepts(port, edge_now, 20)));
 
@@ -1220,10 +1236,10 @@ module tb_draba_cqm;
         tag_of_event[edge_now * 4 + port] = offers[port][0].tag;
         offers[port].pop_front();
       end
-      if (recent_accepts(port, edge_now, 16) > 7)
+      if (recent_accepts(port, edge_now, 16) > 5)
         fail($sformatf("port %0d: %0d events accepted in 16 edges", port, recent_accepts(port, edge_now, 16)));
 
-      // back-to-back offers are taken exactly every four edges once the buffer has filled, unless
+      // back-to-back offers are taken exactly every four edges once the port has refused one, unless
       // other ports share the lookup
       if (burst_running[port] && burst_full_seen[port] && burst_last_accept[port] > burst_full_edge[port]
           && edge_now - burst_last_accept[port] != 4 && !table_busy(edge_now - 12, edge_now)
@@ -2152,6 +2168,9 @@ module tb_draba_cqm;
     longint target;
     int     queue;
     int     period;
+    int     late;
+    int     later;
+    int     cases;
 
     period = 16;
     void'($value$plusargs("latency_period=%d", period));
@@ -2209,108 +2228,768 @@ module tb_draba_cqm;
       cycles(20);
     end
 
+    // in-flight links and charges of the port, with A's tick swept across them
+    late = 0;
+    cases = 0;
+    in_flight_sweep(TICK_TO_RELEASE_BOUND, '{0, 1, 7, 8}, -17, 7, 1'b1, late, cases);
+    in_flight_sweep(TICK_TO_RELEASE_BOUND, '{9}, -9, 7, 1'b1, late, cases);
+    in_flight_sweep(TICK_TO_RELEASE_BOUND, '{2, 3, 4}, -17, 7, 1'b1, late, cases);
+    in_flight_sweep(TICK_TO_RELEASE_BOUND, '{5}, -19, -8, 1'b1, late, cases);
+    $display("in-flight sweep: %0d of %0d cases beyond %0d edges", late, cases, TICK_TO_RELEASE_BOUND);
+
+    // a queue due alone behind bursts of links and of duplicates of its port
+    for (int duplicates = 0; duplicates < 2; duplicates++) begin
+      late = 0;
+      later = 0;
+      cases = 0;
+      due_burst_sweep(duplicates[0], late, later, cases);
+      burst_report(duplicates[0], late, later, cases);
+    end
+
     for (int port = 0; port < PORTS; port++) begin
       if (tick_latency_count[port] == 0 || event_latency_count[port] == 0)
         fail($sformatf("port %0d: latency not measured", port));
+      $display("port %0d: event latency %0d cycles, release latency %0d cycles", port,
+               event_latency_port[port] - LINK_TO_RELEASE + 1, tick_latency_port[port]);
     end
     $display("FIGURE event_latency_cycles %0d", event_latency_max - LINK_TO_RELEASE + 1);
     $display("FIGURE release_latency_cycles %0d", tick_latency_max);
     expect_counters();
   endtask
 
-  // --------------------------------------------------------------- workload
-  bit workload_long = 1'b0;
-  bit workload_running = 1'b0;
+  // A queue alone in its slot leaves seven edges after the tick while further events of its port
+  // are in flight. Queue A has D = 4. A link B with D = 30 is accepted at an offset from A's tick,
+  // and each variant puts one more event of the port behind it or none:
+  //   0  none
+  //   1  a link C with D = 40 on the second edge, which waits three edges in the event buffer
+  //      because a charge of the next port takes the lookup first
+  //   2  a charge of length 0 on the third edge, which waits one edge
+  //   3  the same on the second edge, waiting two edges
+  //   4  the same, waiting three edges behind a charge of the next port
+  //   5  no B, and four charges of length 0 at the offset and 2, 9 and 14 edges later, which
+  //      wait 0, 5, 3 and 4 edges because the other ports' charges take the lookup ahead of them
+  //   6  no B, and four links of D = 30 to 42 offered back to back from the offset on, which the
+  //      port takes at the offset and 2, 6 and 10 edges later, and which wait 0, 2, 2 and 2 edges
+  //   7  a link C with D = 40 on the third edge, which waits one edge
+  //   8  the same on the second edge, waiting two edges
+  //   9  the link C of variant 7 on a queue with credit (64 and up, which the runs map to a profile
+  //      with credit), so that it leaves in its choice slot
+  // B and C go to later slots, except C of variant 9. A case is late when A leaves later than its
+  // tick plus allowed edges: 8 in the latency run, whose figure counts every case, and exactly 7 in
+  // the in_flight run.
+  //
+  // Variant 9 starts at offset -9, where A's tick reaches the port at C's refill edge, the edge at
+  // which the late hold lane takes C's choice slot, here A's slot. A link that goes to a later slot
+  // would move its hold to A's slot from either edge, so only one with credit shows a lane that
+  // loads an edge early. At earlier offsets C's choice slot is the one before A's, and A rightly
+  // leaves after C.
+  //
+  // The cases of one port step seven slots apart and rotate over the ports, so B and C never share
+  // a slot with another case's A. With every_port set, each case runs on the four ports at once,
+  // one slot apart, and the cases step nine slots, so that a fault in one port's shaper meets every
+  // offset.
+  // A charge on each of the next ports, which take the lookup ahead of the port's event due to
+  // issue at the edge after, so that the event waits one more edge for each. The port must have
+  // issued last. Each charge goes into the other port's offers in edge order.
+  function automatic void contend(int port, longint at_edge, int count);
+    offer_t item;
+    int     other;
+    int     place;
+    for (int step = 1; step <= count; step++) begin
+      other = (port + step) % PORTS;
+      void'(offer(other, event_word(TYPE_CHARGE, COLOR_GREEN, 0, 60), at_edge));
+      item = offers[other].pop_back();
+      place = offers[other].size();
+      while (place > 0 && offers[other][place - 1].at_edge > at_edge)
+        place--;
+      offers[other].insert(place, item);
+    end
+  endfunction
 
-  task automatic workload_port(int port);
-    int     cursor;
+  task automatic in_flight_sweep(int allowed, int variants [$], int first_offset, int last_offset, bit every_port,
+                                 ref int late, ref int cases);
+    longint slot;
+    longint lane_slot [PORTS];
+    longint tick;
+    int     lanes;
+    int     port;
     int     queue;
-    int     count;
+    string  behind;
+
+    start(SLOT_PERIOD_RESET);
+    wait_ready();
+    cycles(40);
+    lanes = every_port ? PORTS : 1;
+    slot = slot_now + 8;
+    queue = 0;
+    foreach (variants[index]) begin
+      case (variants[index])
+        0: behind = "a link accepted";
+        1: behind = "two links accepted from";
+        5: behind = "four charges accepted from";
+        6: behind = "four links accepted from";
+        7, 8: behind = $sformatf("two links, the second with a wait of %0d, accepted from", variants[index] - 6);
+        9: behind = "two links, the second with credit and a wait of 1, accepted from";
+        default: behind = $sformatf("a link and a charge with a wait of %0d accepted from", variants[index] - 1);
+      endcase
+      for (int offset = first_offset; offset <= last_offset; offset++) begin
+        for (int lane = 0; lane < lanes; lane++) begin
+          port = every_port ? lane : cases % PORTS;
+          lane_slot[lane] = slot + lane;
+          tick = tick_of(lane_slot[lane]);
+          void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 4, queue), tick_of(lane_slot[lane] - 4) + 10));
+          if (variants[index] == 5) begin
+            void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 0, 60), tick + offset));
+            void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 0, 60), tick + offset + 2));
+            void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 0, 60), tick + offset + 9));
+            void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 0, 60), tick + offset + 14));
+          end else if (variants[index] == 6) begin
+            void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 30, 20 + queue), tick + offset));
+            void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 40, 40 + queue)));
+            void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 41, 64 + queue)));
+            void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 42, 84 + queue)));
+          end else begin
+            void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 30, 20 + queue), tick + offset));
+          end
+          if (variants[index] == 1)
+            void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 40, 40 + queue), tick + offset + 2));
+          if (variants[index] == 7 || variants[index] == 8)
+            void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 40, 40 + queue), tick + offset + 10 - variants[index]));
+          if (variants[index] == 9)
+            void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 40, 64 + queue), tick + offset + 3));
+          if (variants[index] >= 2 && variants[index] <= 4)
+            void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 0, 60), tick + offset + (variants[index] == 4 ? 2 : 5 - variants[index])));
+        end
+
+        // the other ports' charges follow every lane's own offers
+        for (int lane = 0; lane < lanes; lane++) begin
+          port = every_port ? lane : cases % PORTS;
+          tick = tick_of(lane_slot[lane]);
+          if (variants[index] == 1 || variants[index] == 4)
+            contend(port, tick + offset + 4, 1);
+          if (variants[index] == 5) begin
+            contend(port, tick + offset + 4, 3);
+            contend(port, tick + offset + 11, 1);
+            contend(port, tick + offset + 16, 2);
+          end
+        end
+        until_edge(tick + TICK_TO_RELEASE + 20);
+
+        for (int lane = 0; lane < lanes; lane++) begin
+          port = every_port ? lane : cases % PORTS;
+          tick = tick_of(lane_slot[lane]);
+          if (release_edge[port][queue] < tick + TICK_TO_RELEASE || release_edge[port][queue] > tick + allowed) begin
+            late++;
+            fail($sformatf("port %0d: queue %0d due in slot %0d left at edge %0d, tick at %0d, %0s at %0d", port,
+                           queue, lane_slot[lane], release_edge[port][queue], tick, behind, tick + offset));
+          end
+          if (release_edge[port][queue] >= 0) begin
+            tick_latency_max = max2(tick_latency_max, release_edge[port][queue] - tick);
+            tick_latency_port[port] = max2(tick_latency_port[port], release_edge[port][queue] - tick);
+            tick_latency_count[port]++;
+          end
+          cases++;
+        end
+        queue = (queue + 1) % 20;
+        slot += every_port ? 9 : 7;
+      end
+    end
+    wait_drained(6000);
+  endtask
+
+  task automatic test_in_flight();
+    int late;
+    int cases;
+    start(SLOT_PERIOD_RESET);
+    write_rate_profile(1, 16, 0, 0, 0);
+    write_rate_profile(2, 1 << 19, 0, (1 << 22) - 1, 0);
+    map_queues(0, 63, 1);
+    map_queues(64, 127, 2);
+    late = 0;
+    cases = 0;
+    in_flight_sweep(TICK_TO_RELEASE, '{0, 1, 7, 8}, -17, 7, 1'b0, late, cases);
+    in_flight_sweep(TICK_TO_RELEASE, '{9}, -9, 7, 1'b0, late, cases);
+    $display("in-flight sweep: %0d of %0d cases beyond %0d edges", late, cases, TICK_TO_RELEASE);
+    expect_counters();
+  endtask
+
+  // Links that wait in the event buffer while A's slot comes due, four back to back. Each may be
+  // due in the slot before A's until its refill, so it holds the drain there, and one that waited
+  // long holds it past A's tick.
+  task automatic test_in_flight_link();
+    int late;
+    int cases;
+    start(SLOT_PERIOD_RESET);
+    write_rate_profile(1, 16, 0, 0, 0);
+    map_queues(0, 127, 1);
+    late = 0;
+    cases = 0;
+    in_flight_sweep(TICK_TO_RELEASE_BOUND, '{6}, -22, 7, 1'b0, late, cases);
+    $display("in-flight sweep: %0d of %0d cases beyond %0d edges", late, cases, TICK_TO_RELEASE_BOUND);
+    expect_counters();
+  endtask
+
+  // Charges that wait in the event buffer while A's slot comes due, one charge behind a link and
+  // four back to back. A must still leave within the bound of 8 edges after its tick.
+  task automatic test_in_flight_charge();
+    int late;
+    int cases;
+    start(SLOT_PERIOD_RESET);
+    write_rate_profile(1, 16, 0, 0, 0);
+    map_queues(0, 63, 1);
+    late = 0;
+    cases = 0;
+    in_flight_sweep(TICK_TO_RELEASE_BOUND, '{2, 3, 4}, -17, 7, 1'b0, late, cases);
+    in_flight_sweep(TICK_TO_RELEASE_BOUND, '{5}, -19, -8, 1'b0, late, cases);
+    $display("in-flight sweep: %0d of %0d cases beyond %0d edges", late, cases, TICK_TO_RELEASE_BOUND);
+    expect_counters();
+  endtask
+
+  // ------------------------------------------------------------ due bursts
+  // A queue A with D = 4 is due alone in its slot s while four events of its port are offered back
+  // to back, the first accepted at t(s) + offset, swept from -21 to +3 on each port in turn. The
+  // profile gives D = L with no credit for the length. The events are links of four other queues
+  // with lengths 6 to 9, due after s, or, with duplicates set, links of a queue of length 3000 that
+  // the port holds linked, so that each is dropped. A must leave at t(s) + 7. A case is late beyond
+  // the bound of 8 edges, and the cases beyond 7 are counted as well.
+  localparam int BURST_FIRST_OFFSET = -21;
+  localparam int BURST_LAST_OFFSET = 3;
+  localparam int BURST_HELD_QUEUE = 255;
+  localparam int BURST_HELD_LENGTH = 3000;
+
+  // The held queue's passes are kept clear of A's slot and of the burst.
+  function automatic bit burst_pass_near(int port, longint slot);
+    int held;
+    held = find_pending(port, BURST_HELD_QUEUE);
+    return held >= 0 && (passes_near(pending[port][held], slot - 1) || passes_near(pending[port][held], slot + 2));
+  endfunction
+
+  task automatic due_burst_sweep(bit duplicates, ref int late, ref int later, ref int cases);
+    longint slot;
+    longint tick;
+    longint first_accept;
+    int     index;
+    int     queue;
+    int     link_queue;
+
+    start(SLOT_PERIOD_RESET);
+    write_rate_profile(3, 1 << 19, 0, 0, 0, 1 << 16, 0);
+    map_queues(0, QUEUES - 1, 3);
+    wait_ready();
+    cycles(40);
+    index = 0;
+    slot = slot_now + 8;
+    for (int port = 0; port < PORTS; port++) begin
+      if (duplicates) begin
+        void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, BURST_HELD_LENGTH, BURST_HELD_QUEUE)));
+        wait_offers_taken();
+        cycles(DUPLICATE_WINDOW + 2);
+        if (find_pending(port, BURST_HELD_QUEUE) < 0)
+          fail($sformatf("test construction: port %0d holds no link of queue %0d", port, BURST_HELD_QUEUE));
+        slot = max2(slot, slot_now + 8);
+      end
+      for (int offset = BURST_FIRST_OFFSET; offset <= BURST_LAST_OFFSET; offset++) begin
+        while (burst_pass_near(port, slot))
+          slot++;
+        queue = index % 50;
+        tick = tick_of(slot);
+        first_accept = tick + offset;
+        void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 4, queue), tick_of(slot - 4) + 10));
+        for (int link = 0; link < 4; link++) begin
+          link_queue = duplicates ? BURST_HELD_QUEUE : 50 + 4 * (index % 50) + link;
+          void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 6 + link, link_queue), link == 0 ? first_accept : -1));
+        end
+        until_edge(tick + TICK_TO_RELEASE + 20);
+
+        if (release_edge[port][queue] < tick + TICK_TO_RELEASE || release_edge[port][queue] > tick + TICK_TO_RELEASE_BOUND) begin
+          late++;
+          fail($sformatf("port %0d: queue %0d due in slot %0d left at edge %0d, tick at %0d, four %0slinks accepted from %0d",
+                         port, queue, slot, release_edge[port][queue], tick, duplicates ? "duplicate " : "", first_accept));
+        end
+        if (release_edge[port][queue] > tick + TICK_TO_RELEASE)
+          later++;
+        if (release_edge[port][queue] >= 0) begin
+          tick_latency_max = max2(tick_latency_max, release_edge[port][queue] - tick);
+          tick_latency_port[port] = max2(tick_latency_port[port], release_edge[port][queue] - tick);
+          tick_latency_count[port]++;
+        end
+        cases++;
+        index++;
+        slot += 10;
+      end
+    end
+  endtask
+
+  function automatic void burst_report(bit duplicates, int late, int later, int cases);
+    $display("%0s burst: %0d of %0d cases beyond %0d edges, %0d beyond %0d", duplicates ? "duplicate" : "link", late,
+             cases, TICK_TO_RELEASE_BOUND, later, TICK_TO_RELEASE);
+  endfunction
+
+  task automatic test_link_burst();
+    int late;
+    int later;
+    int cases;
+    late = 0;
+    later = 0;
+    cases = 0;
+    due_burst_sweep(1'b0, late, later, cases);
+    wait_drained(6000);
+    burst_report(1'b0, late, later, cases);
+    expect_counters();
+  endtask
+
+  // The held queues leave 3000 slots after their links.
+  task automatic test_duplicate_burst();
+    int late;
+    int later;
+    int cases;
+    late = 0;
+    later = 0;
+    cases = 0;
+    due_burst_sweep(1'b1, late, later, cases);
+    wait_drained(BURST_HELD_LENGTH * SLOT_PERIOD_RESET + 6000);
+    burst_report(1'b1, late, later, cases);
+    expect_counters();
+  endtask
+
+  // -------------------------------------------------------------- catch_up
+  // Links made while the wheel catches up after a credit hold. Every port holds one due queue
+  // without credit until its wheel has stopped and owes slots, then takes 15 credits, and in one
+  // cycle every port is offered a new link with D = 0. Port 0 issues it at once and ports 1 to 3
+  // after one to three edges in their event buffers. The cycle is swept from well before the
+  // catch-up to after it. A new link leaves after the held queue and, at the latest, when the
+  // event path allows or the catching-up wheel reaches its slot, whichever is later.
+  task automatic catch_up_case(int hold_slots, int offset, ref int late);
+    longint link_slot;
+    longint credit_edge;
+    longint offer_edge;
+    longint owed;
+    longint reach;
+    longint bound;
+    longint accept [PORTS];
+    longint now [PORTS];
+
+    start(8, 1'b0);
+    wait_ready();
+    cycles(20);
+    for (int port = 0; port < PORTS; port++)
+      void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 0, 0)));
+    wait_offers_taken();
+    link_slot = slot_now;
+    credit_edge = tick_of(link_slot + hold_slots);
+    offer_edge = credit_edge + offset;
+    for (int port = 0; port < PORTS; port++) begin
+      accept[port] = offer_edge;
+      now[port] = now_for_accept(offer_edge);
+      void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 0, 1), offer_edge));
+    end
+    until_edge(credit_edge);
+    owed = slot_now - (link_slot + LAG_MAX);
+    for (int port = 0; port < PORTS; port++)
+      sched_owed[port] += CREDIT_COUNT_MAX;
+    wait_drained(3000);
+
+    for (int port = 0; port < PORTS; port++) begin
+      // the held queue leaves first, and the wheel then moves one slot a cycle
+      reach = release_edge[port][0] + (now[port] - (link_slot + LAG_MAX)) + 1;
+      bound = max2(accept[port] + EVENT_TO_RELEASE + ARBITRATION_SLACK, reach + TICK_TO_RELEASE) + 2;
+      if (release_edge[port][1] < release_edge[port][0] || release_edge[port][1] > bound) begin
+        late++;
+        fail($sformatf("port %0d: link accepted at edge %0d for slot %0d left at edge %0d, held queue at %0d, %0d slots owed at the credit (edge %0d), latest edge %0d",
+                       port, accept[port], now[port], release_edge[port][1], release_edge[port][0], owed, credit_edge, bound));
+      end else if (trace) begin
+        $display("catch-up port %0d: link at %0d left at %0d, held queue at %0d, latest %0d", port, accept[port],
+                 release_edge[port][1], release_edge[port][0], bound);
+      end
+    end
+  endtask
+
+  task automatic test_catch_up();
+    int late;
+    int cases;
+    start(8, 1'b0);
+    write_rate_profile(1, 16, 0, 0, 0);
+    map_queues(0, 255, 1);
+    late = 0;
+    cases = 0;
+    for (int hold_slots = 18; hold_slots <= 34; hold_slots += 4)
+      for (int offset = -24; offset <= hold_slots; offset++) begin
+        catch_up_case(hold_slots, offset, late);
+        cases++;
+      end
+    $display("catch-up: %0d links of %0d cases late", late, cases);
+    expect_counters();
+  endtask
+
+  // Links a lap or more ahead made while the wheel catches up. The profile gives D = L with no
+  // credit for the length, and every port holds queue 0 as in catch_up. In one cycle each port
+  // is offered a link of a queue not linked since reset, with a length from P - 1 to 2P + 3, and
+  // the cycle is swept across the moment the catching-up wheel passes the slot of acceptance.
+  // The wheel has caught up long before the link's slot T comes due, so the link must leave at
+  // t(T) + 7, or t(T) + 8 behind a link of its port that waited in the event buffer, as for any
+  // queue alone in its slot. A link a wheel turn late leaves 128 slots after that.
+  //
+  // Port 0 issues its link at once and takes every length of the range in turn. The links of
+  // ports 1 to 3 wait one to three edges in their buffers, and their lengths follow the offset,
+  // so that the first pass of the link falls one or two buckets past the slot that the wheel
+  // passes as the bucket is chosen, one lap or two laps ahead.
+  task automatic catch_up_lapped_case(int hold_slots, int offset, int index, ref int late, ref int cases);
+    longint link_slot;
+    longint credit_edge;
+    longint offer_edge;
+    longint owed;
+    longint tick;
+    int     queue;
+    int     length [PORTS];
+    longint slot [PORTS];
+
+    start(8, 1'b0);
+    wait_ready();
+    cycles(20);
+    for (int port = 0; port < PORTS; port++)
+      void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 0, 0)));
+    wait_offers_taken();
+    link_slot = slot_now;
+    credit_edge = tick_of(link_slot + hold_slots);
+    owed = hold_slots - LAG_MAX;
+    offer_edge = credit_edge + owed + offset;
+    queue = 1 + index % (QUEUES - 1);
+    for (int port = 0; port < PORTS; port++) begin
+      if (port == 0) begin
+        length[port] = int'(lap) - 1 + (37 * index) % (int'(lap) + 5);
+      end else begin
+        length[port] = 2 * int'(lap) + 1 + offset + (index + port) % 3 - 1;
+        if (length[port] > 2 * int'(lap) + 3 || index % 2 == 1 && length[port] - int'(lap) >= int'(lap) - 1)
+          length[port] -= int'(lap);
+      end
+      slot[port] = now_for_accept(offer_edge) + length[port];
+      void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, length[port], queue), offer_edge));
+    end
+    until_edge(credit_edge);
+    for (int port = 0; port < PORTS; port++)
+      sched_owed[port] += CREDIT_COUNT_MAX;
+    wait_drained(4000);
+
+    for (int port = 0; port < PORTS; port++) begin
+      tick = tick_of(slot[port]);
+      cases++;
+      if (release_edge[port][queue] < tick + TICK_TO_RELEASE || release_edge[port][queue] > tick + TICK_TO_RELEASE_BOUND) begin
+        late++;
+        fail($sformatf("port %0d: queue %0d (length %0d) accepted at edge %0d for slot %0d left at edge %0d, tick at %0d, held queue at %0d, credit at %0d",
+                       port, queue, length[port], offer_edge, slot[port], release_edge[port][queue], tick,
+                       release_edge[port][0], credit_edge));
+      end
+    end
+  endtask
+
+  task automatic test_catch_up_lapped();
+    int late;
+    int cases;
+    int index;
+    start(8, 1'b0);
+    write_rate_profile(1, 1 << 19, 0, 0, 0, 1 << 16, 0);
+    map_queues(0, 255, 1);
+    late = 0;
+    cases = 0;
+    index = 0;
+    for (int hold_slots = 18; hold_slots <= 34; hold_slots += 4)
+      for (int offset = -25; offset < 25; offset++)
+        catch_up_lapped_case(hold_slots, offset, index++, late, cases);
+    $display("catch-up beyond a lap: %0d links of %0d late", late, cases);
+    expect_counters();
+  endtask
+
+  // --------------------------------------------------------------- workload
+  // Each load starts from reset. Every port parks PARKED_QUEUES queues over one lap, so that
+  // their lap passes come one every four cycles on the mean: two to every slot of the lap, or
+  // bunched three to a slot in two slots of three. Each stays parked until the first of its
+  // passes after the window, so that the releases after the window take one lap.
+  //
+  // The other 34 queues take one link with D = 0 every four cycles. It goes to the first free queue
+  // from a cursor on, and the cursor moves past that queue. Where no queue is free, the link goes
+  // to a linked queue and is dropped, so that every port takes one event every four cycles whatever
+  // its release rate. That queue is either the first from the cursor on with no event in flight,
+  // and the cursor moves past it too, or the next of a round of its own over the 34 queues, which
+  // may have an event in flight. Note that the cursor follows the links, so the first rule aims
+  // most such links at the queue that was linked first, and most of them meet its release and
+  // link it anew.
+  //
+  // The wheels fall behind the time base over the first few thousand cycles, and the releases slow
+  // down until the backlog holds steady. The run logs the rates of every part of 4,000 cycles and
+  // takes each load's figures over the parts after the settling ones. The figure is the worst port
+  // of the worst load.
+  localparam int PARKED_QUEUES = 222;
+  localparam int PARKED_FIRST_PASS = 3;
+  localparam int WORKLOAD_QUEUES = QUEUES - PARKED_QUEUES;
+  localparam int WORKLOAD_PART = 4000;
+  localparam int WORKLOAD_SETTLE_PARTS = 1;
+  localparam int WORKLOAD_PARTS = 7;
+  localparam int WORKLOAD_LOADS = 3;
+
+  typedef struct {
+    string name;
+    bit    bunched;
+    bit    duplicates_in_turn;
+  } workload_load_t;
+
+  function automatic workload_load_t workload_load(int index);
+    workload_load_t load;
+    load.bunched = index == 2;
+    load.duplicates_in_turn = index == 1;
+    case (index)
+      0: load.name = "paired passes, duplicates clear of events in flight";
+      1: load.name = "paired passes, duplicates in turn";
+      default: load.name = "bunched passes, duplicates clear of events in flight";
+    endcase
+    return load;
+  endfunction
+
+  bit     workload_running = 1'b0;
+  int     workload_credit_least [PORTS];
+  longint workload_linked_offers [PORTS];
+  longint workload_busy_offers [PORTS];
+
+  // Parked queue k of port p is accepted at edge first_edge + 4k + p, so that no two ports meet at
+  // the lookup. Its departure is chosen against the slot that it sees, which puts its bucket at
+  // slot k / 2 of the lap, or 3 (k / 6) + k % 6 / 3 when bunched.
+  task automatic workload_park(bit bunched, longint parked_until);
+    longint first_edge;
+    longint accept_edge;
+    longint base;
+    longint target;
     longint departure;
-    cursor = 0;
-    count = 0;
+    first_edge = edge_count + 8;
+    base = now_for_accept(first_edge) + PARKED_FIRST_PASS;
+    for (int queue = 0; queue < PARKED_QUEUES; queue++) begin
+      target = base + (bunched ? 3 * (queue / 6) + queue % 6 / 3 : queue / 2);
+      target += lap * ((parked_until - target + lap - 1) / lap);
+      for (int port = 0; port < PORTS; port++) begin
+        accept_edge = first_edge + 4 * queue + port;
+        departure = target - now_for_accept(accept_edge);
+        if (departure < lap || departure > horizon(slots) || departure > 16'hFFFF)
+          fail($sformatf("test construction: parked queue %0d of port %0d has departure %0d", queue, port, departure));
+        void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, int'(departure), queue), accept_edge));
+      end
+    end
+    wait_offers_taken();
+  endtask
+
+  task automatic workload_port(int port, bit duplicates_in_turn);
+    int cursor;
+    int turn;
+    int queue;
+    cursor = PARKED_QUEUES;
+    turn = PARKED_QUEUES;
+    workload_credit_least[port] = CREDIT_COUNT_MAX;
+    workload_linked_offers[port] = 0;
+    workload_busy_offers[port] = 0;
     while (workload_running) begin
+      if (credit_lower[port] < workload_credit_least[port])
+        workload_credit_least[port] = credit_lower[port];
       if (offers[port].size() < 2) begin
         queue = -1;
-        for (int step = 0; step < 128; step++) begin
-          if (queue_free(port, (cursor + step) % 128)) begin
-            queue = (cursor + step) % 128;
+        for (int step = 0; step < WORKLOAD_QUEUES; step++) begin
+          int candidate;
+          candidate = PARKED_QUEUES + (cursor - PARKED_QUEUES + step) % WORKLOAD_QUEUES;
+          if (queue_free(port, candidate)) begin
+            queue = candidate;
             break;
           end
         end
         if (queue >= 0) begin
-          cursor = (queue + 1) % 128;
-          departure = 4;
-          if (workload_long && count % 4 == port % 4)
-            departure = lap * (1 + $urandom_range(0, 2)) + $urandom_range(1, 60);
-          void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 16 * departure, queue)));
-          count++;
+          cursor = PARKED_QUEUES + (queue + 1 - PARKED_QUEUES) % WORKLOAD_QUEUES;
+        end else if (duplicates_in_turn) begin
+          queue = turn;
+          turn = PARKED_QUEUES + (turn + 1 - PARKED_QUEUES) % WORKLOAD_QUEUES;
+        end else begin
+          for (int step = 0; step < WORKLOAD_QUEUES && queue < 0; step++) begin
+            int candidate;
+            candidate = PARKED_QUEUES + (cursor - PARKED_QUEUES + step) % WORKLOAD_QUEUES;
+            if (queue_state[port][candidate].linked && !queue_unresolved[port][candidate]
+                && !queue_busy(port, candidate))
+              queue = candidate;
+          end
+          if (queue >= 0)
+            cursor = PARKED_QUEUES + (queue + 1 - PARKED_QUEUES) % WORKLOAD_QUEUES;
+        end
+        if (queue >= 0) begin
+          if (!queue_free(port, queue)) begin
+            workload_linked_offers[port]++;
+            if (queue_busy(port, queue))
+              workload_busy_offers[port]++;
+          end
+          void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 0, queue)));
         end
       end
       @(cycle_done);
     end
   endtask
 
-  task automatic test_workload();
+  // queue with an event in flight or offered
+  function automatic bit queue_busy(int port, int queue);
+    foreach (inflight[port][index])
+      if (inflight[port][index].data[7:0] == queue)
+        return 1'b1;
+    foreach (offers[port][index])
+      if (offers[port][index].data[7:0] == queue)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // lap passes of the port's parked queues whose ticks fall in the window
+  function automatic int passes_in_window(int port, longint window_start, longint window_end);
+    int     count;
+    longint pass;
+    longint pass_edge;
+    count = 0;
+    foreach (pending[port][index]) begin
+      if (!pending[port][index].parked)
+        continue;
+      for (pass = pending[port][index].first_pass; pass < pending[port][index].slot; pass += lap) begin
+        pass_edge = tick_of(pass);
+        if (pass_edge >= window_start && pass_edge < window_end)
+          count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // one load from reset; the worst interval of its ports
+  task automatic workload_run(workload_load_t load, output real worst, output int worst_port);
     longint window_start;
     longint window_end;
+    longint part_start;
+    longint parked_until;
     longint accepts_before [PORTS];
+    longint drops_before [PORTS];
     longint releases_before [PORTS];
+    longint part_drops [PORTS];
+    longint part_releases [PORTS];
+    longint part_accepts [PORTS];
+    longint linked_before [PORTS];
+    longint busy_before [PORTS];
     real    interval;
-    real    worst;
 
     start(8);
-    write_rate_profile(1, 256, 0, 0, 0);
-    map_queues(0, 127, 1);
+    write_rate_profile(1, 16, 0, 0, 0);
+    map_queues(0, QUEUES - 1, 1);
     wait_ready();
     cycles(40);
+    $display("workload %s: parked queues %0s, an event that finds no free queue goes to %0s", load.name,
+             load.bunched ? "three to a slot in two slots of three" : "two to every slot",
+             load.duplicates_in_turn ? "the next queue of its own round" : "the first linked queue with no event in flight");
 
-    // warm-up with queues parked for one to three laps
-    workload_long = 1'b1;
+    // parked queues, then the events with D = 0
+    parked_until = slot_now + lap + 2 * PARKED_FIRST_PASS + 6 + WORKLOAD_PARTS * WORKLOAD_PART / 8;
+    workload_park(load.bunched, parked_until);
     workload_running = 1'b1;
     for (int port = 0; port < PORTS; port++) begin
       automatic int index = port;
       fork
-        workload_port(index);
+        workload_port(index, load.duplicates_in_turn);
       join_none
     end
-    cycles(1200);
-    workload_long = 1'b0;
 
-    // measurement window
-    window_start = ((edge_count + 7) / 8) * 8;
-    until_edge(window_start);
-    for (int port = 0; port < PORTS; port++) begin
-      accepts_before[port] = count_events[port];
-      releases_before[port] = count_releases[port];
+    // rates of each part
+    part_start = ((edge_count + 7) / 8) * 8;
+    until_edge(part_start);
+    window_start = part_start + WORKLOAD_SETTLE_PARTS * WORKLOAD_PART;
+    window_end = part_start + WORKLOAD_PARTS * WORKLOAD_PART;
+    for (int part = 0; part < WORKLOAD_PARTS; part++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        part_accepts[port] = count_events[port];
+        part_drops[port] = count_drops[port];
+        part_releases[port] = count_releases[port];
+        if (part == WORKLOAD_SETTLE_PARTS) begin
+          accepts_before[port] = count_events[port];
+          drops_before[port] = count_drops[port];
+          releases_before[port] = count_releases[port];
+          linked_before[port] = workload_linked_offers[port];
+          busy_before[port] = workload_busy_offers[port];
+          workload_credit_least[port] = CREDIT_COUNT_MAX;
+        end
+      end
+      until_edge(part_start + WORKLOAD_PART);
+      for (int port = 0; port < PORTS; port++) begin
+        longint insertions;
+        longint releases;
+        insertions = count_events[port] - part_accepts[port] - (count_drops[port] - part_drops[port]);
+        releases = count_releases[port] - part_releases[port];
+        $display("workload %s: port %0d, cycles %0d to %0d, %0s: %0d insertions, %0d releases, intervals %.3f and %.3f, oldest due link %0d slots behind",
+                 load.name, port, part * WORKLOAD_PART, (part + 1) * WORKLOAD_PART,
+                 part < WORKLOAD_SETTLE_PARTS ? "settling" : "window", insertions, releases,
+                 real'(WORKLOAD_PART) / real'(insertions), real'(WORKLOAD_PART) / real'(releases),
+                 oldest_due(port) < 0 ? 0 : slot_now - oldest_due(port));
+      end
+      part_start += WORKLOAD_PART;
     end
-    window_end = window_start + 6000;
-    until_edge(window_end);
+
+    // the window after the settling parts
     worst = 0.0;
+    worst_port = 0;
     for (int port = 0; port < PORTS; port++) begin
       longint accepts;
+      longint insertions;
       longint releases;
+      int     passes;
+      real    release_interval;
       accepts = count_events[port] - accepts_before[port];
+      insertions = accepts - (count_drops[port] - drops_before[port]);
       releases = count_releases[port] - releases_before[port];
-      if (accepts == 0 || releases == 0) begin
+      passes = passes_in_window(port, window_start, window_end);
+      if (4 * passes < window_end - window_start)
+        fail($sformatf("test construction: port %0d has %0d lap passes in the window", port, passes));
+      if (workload_credit_least[port] < 1)
+        fail($sformatf("test construction: port %0d ran out of release credit in the window", port));
+      if (insertions == 0 || releases == 0) begin
         fail($sformatf("port %0d: no traffic in the window", port));
         continue;
       end
       interval = real'(window_end - window_start) / real'(accepts);
-      if (interval > worst)
-        worst = interval;
       if (interval != 4.0)
-        fail($sformatf("port %0d: mean insertion interval %.3f at full event rate", port, interval));
-      $display("port %0d: %0d insertions, %0d releases in %0d cycles", port, accepts, releases,
-               window_end - window_start);
-      interval = real'(window_end - window_start) / real'(releases);
-      if (interval > worst)
+        fail($sformatf("port %0d: mean acceptance interval %.3f at full event rate", port, interval));
+      interval = real'(window_end - window_start) / real'(insertions);
+      release_interval = real'(window_end - window_start) / real'(releases);
+      $display("workload %s: port %0d, %0d events, %0d of them offered to a queue that was not free, %0d of those with an event in flight",
+               load.name, port, accepts, workload_linked_offers[port] - linked_before[port],
+               workload_busy_offers[port] - busy_before[port]);
+      $display("workload %s: port %0d, %0d insertions, %0d releases, %0d lap passes due in %0d cycles after %0d of settling, intervals %.3f and %.3f",
+               load.name, port, insertions, releases, passes, window_end - window_start,
+               WORKLOAD_SETTLE_PARTS * WORKLOAD_PART, interval, release_interval);
+      if (interval > worst) begin
         worst = interval;
+        worst_port = port;
+      end
+      if (release_interval > worst) begin
+        worst = release_interval;
+        worst_port = port;
+      end
     end
     workload_running = 1'b0;
-    $display("FIGURE op_interval_cycles %.3f", worst);
+    $display("workload %s: worst port %0d, interval %.3f", load.name, worst_port, worst);
     wait_drained(20000);
     expect_counters();
+  endtask
+
+  task automatic test_workload();
+    workload_load_t load;
+    real            interval;
+    int             port;
+    real            worst;
+    string          worst_load;
+    int             worst_port;
+    worst = 0.0;
+    for (int index = 0; index < WORKLOAD_LOADS; index++) begin
+      load = workload_load(index);
+      workload_run(load, interval, port);
+      if (interval > worst) begin
+        worst = interval;
+        worst_load = load.name;
+        worst_port = port;
+      end
+    end
+    $display("workload: worst load %s, port %0d", worst_load, worst_port);
+    $display("FIGURE op_interval_cycles %.3f", worst);
   endtask
 
   // ------------------------------------------------------------------- laps
@@ -3367,7 +4046,8 @@ module tb_draba_cqm;
   // the acceptance, also if the release lands while the link waits, and the queue is free again
   // after that release. On every queue of every port a link with D = 0 is followed, 9 to 11
   // edges before its release, by an unshaped charge of the next queue and a second link, which
-  // the charge holds back for three edges. A third link after the release must link again.
+  // the charge and a charge of the next port hold back for three edges. A third link after the
+  // release must link again.
   task automatic delayed_duplicates();
     longint accept_edge;
     int     gap;
@@ -3380,8 +4060,9 @@ module tb_draba_cqm;
         accept_edge = edge_count + 4;
         send_at(port, event_word(TYPE_LINK, COLOR_GREEN, 12, queue), accept_edge);
         accept_edge += EVENT_TO_RELEASE - gap;
-        void'(offer(port, event_word(TYPE_CHARGE, COLOR_UNSHAPED, 12, (queue + 1) % QUEUES), accept_edge - 1));
+        void'(offer(port, event_word(TYPE_CHARGE, COLOR_UNSHAPED, 12, (queue + 1) % QUEUES), accept_edge - 2));
         void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 12, queue), accept_edge));
+        contend(port, accept_edge + 2, 1);
         wait_drained(200);
         void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 12, queue)));
         wait_drained(200);
@@ -3391,10 +4072,10 @@ module tb_draba_cqm;
 
   // ----------------------------------------------------------------- order
   // A link with D = 0 that waits long in the event buffer still leaves ahead of the queues due
-  // in the next slot. The probed port takes three events on consecutive edges, the first at
-  // x - 1, and the other ports take one event each at x + 3 and x + 10. They come due together
-  // and win three turns ahead of the probed port twice, so the third event waits 12 edges, and
-  // 13 when a table read takes one more turn. Eight witness queues are due in the slots around
+  // in the next slot. The probed port takes three events, at x - 1, x + 1 and x + 8, and the
+  // other ports take one event each at x + 3 and x + 10. They come due together and win three
+  // turns ahead of the probed port twice, so the second and third events wait five edges each,
+  // and six when a table read takes one more turn. The third leaves the buffer at x + 14. Eight witness queues are due in the slots around
   // the tick that the pattern is swept across.
   int order_witness = 0;
   int order_link = 64;
@@ -3429,11 +4110,11 @@ module tb_draba_cqm;
     x = tick_of(first_slot + 1) - phase;
     void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 64, 130), x - 1));
     if (link_ahead)
-      void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 64, next_order_link(port)), x));
+      void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 64, next_order_link(port)), x + 1));
     else
-      void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 64, 131), x));
+      void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 64, 131), x + 1));
     target = next_order_link(port);
-    void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 64, target), x + 1));
+    void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 64, target), x + 8));
     for (int other = 0; other < PORTS; other++) begin
       if (other == port)
         continue;
@@ -3450,7 +4131,7 @@ module tb_draba_cqm;
       join_none
     end
 
-    until_edge(x + 1 + DUPLICATE_WINDOW + 1);
+    until_edge(x + 8 + DUPLICATE_WINDOW + 1);
     found = find_pending(port, target);
     if (found < 0) begin
       fail($sformatf("order pattern: port %0d queue %0d not linked", port, target));
@@ -3481,6 +4162,154 @@ module tb_draba_cqm;
       for (int table_offset = -1; table_offset < 24; table_offset++)
         for (int phase = 0; phase < 16; phase++)
           order_pattern((phase + table_offset + 1) % PORTS, phase, table_offset, link_ahead);
+    expect_counters();
+  endtask
+
+  // A link A with D = 0 that waits long in the event buffer, behind a link with D = 2 and no credit
+  // for its length, must still leave ahead of a queue B due one slot later. B is linked with D = 1
+  // early in slot s - 1. From 24 to 11 edges before the tick of s, the probed port is offered back
+  // to back two unshaped charges, the link with D = 2 and A, so that A is taken on both sides of
+  // t(s) - 7. It is due in s - 1 when taken at t(s) - 7 or earlier.
+  //
+  // The other ports take unshaped charges back to back and the APB master reads map entries back
+  // to back, so the probed port waits at the shared lookup. The other ports pause after each case
+  // and start again at an edge swept from 4 before the pattern to 16 into it, so that their first
+  // events meet the probed port's at the lookup at every step of the pattern.
+  bit     order_wait_running = 1'b0;
+  int     order_wait_port = 0;
+  longint order_wait_resume = 0;
+
+  task automatic order_wait_traffic();
+    while (order_wait_running) begin
+      for (int port = 0; port < PORTS; port++)
+        if (port != order_wait_port && offers[port].size() < 2 && edge_count >= order_wait_resume)
+          void'(offer(port, event_word(TYPE_CHARGE, COLOR_UNSHAPED, 64, 200 + port)));
+      @(cycle_done);
+    end
+  endtask
+
+  task automatic order_wait_reads();
+    int index;
+    index = 0;
+    while (order_wait_running) begin
+      reg_write(ADDR_TABLE_CTRL, {14'd0, 2'd2, 7'd0, 1'b0, 8'(index)});
+      index = (index + 1) % 256;
+    end
+  endtask
+
+  task automatic order_wait_case(int port, int lead, int traffic_start, int index, ref int wrong, ref int cases,
+                                 ref int longest);
+    longint slot;
+    longint since;
+    longint first_edge;
+    longint due_a;
+    longint due_b;
+    longint accept_a;
+    int     queue_a;
+    int     queue_b;
+    int     queue_held;
+    int     waited;
+    int     wait_a;
+
+    queue_a = 100 + index % 50;
+    queue_b = 150 + index % 50;
+    queue_held = 50 + index % 50;
+    if (!queue_free(port, queue_a) || !queue_free(port, queue_b) || !queue_free(port, queue_held)) begin
+      fail($sformatf("test construction: port %0d queues %0d, %0d or %0d still linked", port, queue_a, queue_b,
+                     queue_held));
+      return;
+    end
+    slot = slot_now + 2;
+    if (tick_of(slot - 1) + 2 <= edge_count + 2)
+      slot++;
+    since = edge_count;
+    first_edge = tick_of(slot) - lead;
+    order_wait_resume = first_edge + traffic_start;
+    void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 1, queue_b), tick_of(slot - 1) + 2));
+    void'(offer(port, event_word(TYPE_CHARGE, COLOR_UNSHAPED, 64, 130), first_edge));
+    void'(offer(port, event_word(TYPE_CHARGE, COLOR_UNSHAPED, 64, 131)));
+    void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 2, queue_held)));
+    void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 0, queue_a)));
+
+    due_a = -1;
+    due_b = -1;
+    accept_a = -1;
+    wait_a = -1;
+    waited = 0;
+    while (release_edge[port][queue_a] <= since || release_edge[port][queue_b] <= since
+           || release_edge[port][queue_held] <= since) begin
+      if (due_a < 0 && find_pending(port, queue_a) >= 0) begin
+        due_a = pending[port][find_pending(port, queue_a)].due;
+        accept_a = pending[port][find_pending(port, queue_a)].e_acc;
+        foreach (buffered[port][item])
+          if (buffered[port][item].accept == accept_a)
+            wait_a = int'(buffered[port][item].left - accept_a - 1);
+      end
+      if (due_b < 0 && find_pending(port, queue_b) >= 0)
+        due_b = pending[port][find_pending(port, queue_b)].due;
+      @(cycle_done);
+      if (++waited > 2000) begin
+        fail($sformatf("order wait: port %0d queues %0d and %0d not released", port, queue_a, queue_b));
+        return;
+      end
+    end
+    if (due_b != slot)
+      fail($sformatf("test construction: port %0d queue %0d due in %0d, not %0d", port, queue_b, due_b, slot));
+    if (trace)
+      $display("order wait port %0d: others from %0d, pattern from t(s) - %0d, A at t(s) %0d waited %0d due %0d left at %0d, B left at %0d",
+               port, traffic_start, lead, accept_a - tick_of(slot), wait_a, due_a, release_edge[port][queue_a],
+               release_edge[port][queue_b]);
+    if (due_a < 0 || due_a >= due_b)
+      return;
+    cases++;
+    longest = wait_a > longest ? wait_a : longest;
+    if (release_edge[port][queue_a] > release_edge[port][queue_b]) begin
+      wrong++;
+      fail($sformatf("order wait: port %0d queue %0d accepted at edge %0d (due %0d) left at edge %0d after queue %0d (due %0d) at edge %0d, tick of %0d at %0d",
+                     port, queue_a, accept_a, due_a, release_edge[port][queue_a], queue_b, due_b,
+                     release_edge[port][queue_b], slot, tick_of(slot)));
+    end
+  endtask
+
+  task automatic test_order_wait();
+    int wrong;
+    int cases;
+    int index;
+    int port_cases;
+    int longest;
+    start(SLOT_PERIOD_RESET);
+    write_rate_profile(1, 1 << 19, 0, 0, 0, 1 << 16, 0);
+    map_queues(0, QUEUES - 1, 1);
+    wait_ready();
+    cycles(40);
+
+    wrong = 0;
+    cases = 0;
+    index = 0;
+    longest = -1;
+    order_wait_running = 1'b1;
+    fork
+      order_wait_traffic();
+      order_wait_reads();
+    join_none
+    for (int port = 0; port < PORTS; port++) begin
+      order_wait_port = port;
+      port_cases = cases;
+      while (offers[port].size() > 0)
+        @(cycle_done);
+      cycles(16);
+      for (int traffic_start = -4; traffic_start <= 16; traffic_start++)
+        for (int lead = 24; lead >= 11; lead--)
+          order_wait_case(port, lead, traffic_start, index++, wrong, cases, longest);
+      if (cases == port_cases)
+        fail($sformatf("test construction: port %0d never took A ahead of B's slot", port));
+    end
+    order_wait_running = 1'b0;
+    if (longest < 6)
+      fail($sformatf("test construction: A waited at most %0d edges, never the 6 of a buffered link's choice", longest));
+    wait_drained(4000);
+    $display("order wait: %0d of %0d cases with A due ahead of B out of order", wrong, cases);
+    $display("order wait: A waited up to %0d edges in the event buffer", longest);
     expect_counters();
   endtask
 
@@ -4045,8 +4874,8 @@ module tb_draba_cqm;
     for (int index = 0; index < 6; index++) begin
       accept_edge = edge_count + 4 + 4 * index;
       for (int port = 0; port < PORTS; port++)
-        void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, int'(due_slot - now_for_accept(accept_edge)), 10 + index),
-                    accept_edge));
+        void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, int'(due_slot - now_for_accept(accept_edge + port)), 10 + index),
+                    accept_edge + port));
     end
     until_edge(tick_of(due_slot) - 2);
     reset_after_release(0);
@@ -4285,6 +5114,72 @@ module tb_draba_cqm;
     reg_check(ADDR_SLOT_PERIOD);
   endtask
 
+  // ------------------------------------------------- table writes cut by rst_n
+  // Every map and profile entry is filled, then table writes are cut by a core reset at points
+  // across the access and the clk period, and every entry is read back. Only the written entry
+  // may hold another word than before, and then exactly the new one. In zero-delay simulation
+  // the reset never falls inside the SRAMs' setup or hold window, so this run shows the
+  // intended behaviour only, and the structure behind it is left to make table-reset-check.
+  int table_cuts = 0;
+
+  task automatic table_write_cut(bit profile, int index, int cycle_index, real offset_ns);
+    logic [63:0] new_low;
+    logic [63:0] new_high;
+    bit          reset_fired;
+
+    new_low = {$urandom, $urandom};
+    new_high = {$urandom, $urandom};
+    for (int word = 0; word < (profile ? 4 : 1); word++)
+      reg_write(ADDR_TABLE_DATA + 4 * word, word < 2 ? new_low[32 * word +: 32] : new_high[32 * (word - 2) +: 32]);
+    fork
+      reg_write(ADDR_TABLE_CTRL, {14'd0, 2'd1, 7'd0, profile, 8'(index)});
+      interrupt_access(1'b1, cycle_index, offset_ns, reset_fired);
+    join
+    if (reset_fired) begin
+      table_cuts++;
+      wait_core_active();
+      cycles(3);
+    end
+    table_check();
+  endtask
+
+  task automatic read_back_tables();
+    for (int index = 0; index < 256; index++) begin
+      if (!map_known[index] || !profile_known[index])
+        fail($sformatf("table entry %0d is not known before the read-back", index));
+      reg_write(ADDR_TABLE_CTRL, {14'd0, 2'd2, 7'd0, 1'b0, 8'(index)});
+      reg_check(ADDR_TABLE_DATA);
+      reg_write(ADDR_TABLE_CTRL, {14'd0, 2'd2, 7'd0, 1'b1, 8'(index)});
+      for (int word = 0; word < 4; word++)
+        reg_check(ADDR_TABLE_DATA + 4 * word);
+    end
+  endtask
+
+  task automatic test_table_reset();
+    real offsets [4] = '{0.5, 5.1, 11.3, 16.7};
+    int  round;
+
+    start(SLOT_PERIOD_RESET);
+    for (int index = 0; index < 256; index++) begin
+      write_map(index, $urandom);
+      write_profile(index, {$urandom, $urandom}, {$urandom, $urandom});
+    end
+    read_back_tables();
+
+    round = 0;
+    for (int cycle_index = 0; cycle_index <= 8; cycle_index++)
+      foreach (offsets[offset]) begin
+        table_write_cut(1'b0, (37 * round + 5) % 256, cycle_index, offsets[offset]);
+        table_write_cut(1'b1, (53 * round + 11) % 256, cycle_index, offsets[offset]);
+        round++;
+      end
+    if (table_cuts < round)
+      fail($sformatf("test construction: only %0d of %0d table writes cut by the reset", table_cuts, 2 * round));
+    read_back_tables();
+    $display("%0d of %0d table writes cut by rst_n, 256 map and 256 profile entries read back twice", table_cuts,
+             2 * round);
+  endtask
+
   // ----------------------------------------------------- random start state
   task automatic test_reset_random();
     // the design runs from whatever state it started in, then both resets are applied
@@ -4372,11 +5267,21 @@ module tb_draba_cqm;
     expect_counters();
   endtask
 
-  // ------------------------------------------------------- scrub starvation
-  localparam int STARVED_QUEUE = 5;
-  localparam int STARVE_PORTS = 3;
+  // ------------------------------------------------------------------ scrub
+  // The scrub ages one queue a slot. An event that changes no queue state must not keep it
+  // from a queue, and events at any rate on one queue must not keep it from the others.
+  localparam int     STARVED_QUEUE = 5;
+  localparam int     STARVE_PORTS = 3;
+  localparam int     TYPE_RESERVED = 2;
+  localparam int     BUSY_QUEUE = 6;
+  localparam longint DUPLICATE_LEAD = 20;
+  localparam longint DUPLICATE_SPREAD = 85;
+  localparam longint LINKED_HOLD = ELAPSED_CAP - 8;
+  localparam longint FULL_RATE_LEAD = 300;
 
-  task automatic test_scrub_starvation();
+  // One event a slot, in the same phase, for a queue charged past a full bucket, until its slot
+  // time has wrapped. Its next link must leave at once, as aged.
+  task automatic scrub_hold_off(logic [27:0] held, string held_by);
     longint charged [PORTS];
     longint oldest;
     longint newest;
@@ -4406,13 +5311,11 @@ module tb_draba_cqm;
       newest = max2(newest, charged[port]);
     end
 
-    // An unshaped charge changes no queue state, but one in flight holds off the scrub of its queue.
-    // One a slot, in the same phase, keeps the queue from ageing until its slot time wraps.
     for (longint slot = oldest + ELAPSED_CAP - 4; slot <= newest + 2 * ELAPSED_CAP; slot++) begin
       tick_at = tick_of(slot);
       until_edge(tick_at + offset - 4);
       for (int port = 0; port < STARVE_PORTS; port++)
-        void'(offer(port, event_word(TYPE_CHARGE, COLOR_UNSHAPED, 64, STARVED_QUEUE), tick_at + offset + port));
+        void'(offer(port, held, tick_at + offset + port));
     end
     wait_offers_taken();
 
@@ -4424,8 +5327,154 @@ module tb_draba_cqm;
     cycles(EVENT_TO_RELEASE + PROGRESS_BOUND);
     for (int port = 0; port < STARVE_PORTS; port++)
       if (release_position(port, STARVED_QUEUE) < 0)
-        fail($sformatf("port %0d: queue %0d, not updated since slot %0d, does not refill as aged after a slot of unshaped charges each",
+        fail($sformatf("port %0d: queue %0d, not updated since slot %0d, does not refill as aged after %s",
+                       port, STARVED_QUEUE, charged[port], held_by));
+    wait_drained(8000);
+    expect_counters();
+  endtask
+
+  task automatic test_scrub_starvation();
+    scrub_hold_off(event_word(TYPE_CHARGE, COLOR_UNSHAPED, 64, STARVED_QUEUE), "an unshaped charge every slot");
+  endtask
+
+  task automatic test_scrub_dropped();
+    scrub_hold_off(event_word(TYPE_RESERVED, COLOR_GREEN, 64, STARVED_QUEUE), "a dropped event every slot");
+  endtask
+
+  // A duplicate link needs a linked queue, and a link that writes the state leaves within the
+  // horizon, long before the slot time wraps. So an unshaped link, which writes nothing, links
+  // the queue just before it could age, and the scheduler keeps every credit of the port for
+  // LINKED_HOLD slots, just under the limit of 32,768. A duplicate link follows in every slot
+  // until the credit comes. The ports start DUPLICATE_SPREAD slots apart, so that the scrub
+  // visits at most one of them in the few slots left before the wrap.
+  task automatic test_scrub_duplicate();
+    longint charged [PORTS];
+    longint first_slot;
+    longint last_slot;
+    longint since;
+    longint tick_at;
+    longint settled;
+    int     logged [PORTS];
+    int     offset;
+    int     waited;
+
+    offset = -2;
+    void'($value$plusargs("starve_offset=%d", offset));
+    start(8, 1'b0);
+    write_rate_profile(1, 32, 0, 1 << 19, 0);
+    map_queues(0, 15, 1);
+    wait_ready();
+    cycles(40);
+
+    first_slot = slot_now + 4;
+    for (int port = 0; port < STARVE_PORTS; port++) begin
+      until_edge(tick_of(first_slot + DUPLICATE_SPREAD * port) + 2);
+      void'(offer(port, event_word(TYPE_CHARGE, COLOR_GREEN, 65535, STARVED_QUEUE)));
+      wait_offers_taken();
+      cycles(DUPLICATE_WINDOW + 1);
+      charged[port] = queue_last_abs[port][STARVED_QUEUE];
+    end
+
+    // unshaped link, duplicates, then one credit and the credits back
+    last_slot = charged[STARVE_PORTS - 1] + ELAPSED_CAP - DUPLICATE_LEAD + LINKED_HOLD;
+    for (longint slot = charged[0] + ELAPSED_CAP - DUPLICATE_LEAD; slot <= last_slot; slot++) begin
+      tick_at = tick_of(slot);
+      until_edge(tick_at + offset - 4);
+      for (int port = 0; port < STARVE_PORTS; port++) begin
+        since = slot - charged[port] - (ELAPSED_CAP - DUPLICATE_LEAD);
+        if (since == 0)
+          void'(offer(port, event_word(TYPE_LINK, COLOR_UNSHAPED, 64, STARVED_QUEUE), tick_at + offset + port));
+        else if (since > 0 && since < LINKED_HOLD - 2)
+          void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 64, STARVED_QUEUE), tick_at + offset + port));
+        else if (since == LINKED_HOLD) begin
+          sched_auto[port] = 1'b1;
+          sched_owed[port] = 1;
+        end
+      end
+    end
+    wait_offers_taken();
+    waited = 0;
+    while (waited < 100 && (release_position(0, STARVED_QUEUE) < 0 || release_position(1, STARVED_QUEUE) < 0
+                            || release_position(2, STARVED_QUEUE) < 0)) begin
+      @(cycle_done);
+      waited++;
+    end
+
+    // the wheels catch up on the slots they owe before the shaped link
+    settled = 0;
+    for (int port = 0; port < STARVE_PORTS; port++) begin
+      settled = max2(settled, settle_until[port]);
+      logged[port] = release_log[port].size();
+    end
+    until_edge(settled + 16);
+    for (int port = 0; port < STARVE_PORTS; port++)
+      if (slot_now - charged[port] < 2 * ELAPSED_CAP || slot_now - charged[port] >= 3 * ELAPSED_CAP)
+        fail($sformatf("test construction: port %0d links at slot %0d, charged at slot %0d", port, slot_now,
+                       charged[port]));
+    for (int port = 0; port < STARVE_PORTS; port++)
+      void'(offer(port, event_word(TYPE_LINK, COLOR_GREEN, 100, STARVED_QUEUE)));
+    wait_offers_taken();
+    cycles(EVENT_TO_RELEASE + PROGRESS_BOUND);
+    for (int port = 0; port < STARVE_PORTS; port++)
+      if (release_position(port, STARVED_QUEUE) < logged[port])
+        fail($sformatf("port %0d: queue %0d, charged at slot %0d and kept linked, does not refill as aged after a duplicate link every slot",
                        port, STARVED_QUEUE, charged[port]));
+    wait_drained(12000);
+    expect_counters();
+  endtask
+
+  // Port 0 takes a charge of its busy queue every four cycles from a scrub pass before the idle
+  // queue can age until its slot time has wrapped. A scrub that waits for the busy queue never
+  // reaches the idle one.
+  task automatic test_scrub_full_rate();
+    longint charged;
+    longint link_slot;
+    longint first_edge;
+    longint first_count;
+    longint span;
+    int     link_tag;
+    longint taken_at;
+
+    start(8);
+    write_rate_profile(1, 16, 0, 1 << 19, 0);
+    write_rate_profile(2, 64, 0, 1 << 19, 0);
+    map_queues(0, 15, 1);
+    map_one(0, BUSY_QUEUE, 2);
+    wait_ready();
+    cycles(40);
+
+    void'(offer(0, event_word(TYPE_CHARGE, COLOR_GREEN, 32768 + 300, STARVED_QUEUE)));
+    wait_offers_taken();
+    cycles(DUPLICATE_WINDOW + 1);
+    charged = queue_last_abs[0][STARVED_QUEUE];
+
+    until_edge(tick_of(charged + ELAPSED_CAP - FULL_RATE_LEAD));
+    link_slot = charged + 2 * ELAPSED_CAP + 16;
+    first_edge = edge_count;
+    first_count = count_events[0];
+    while (slot_now < link_slot) begin
+      while (offers[0].size() < 2)
+        void'(offer(0, event_word(TYPE_CHARGE, COLOR_GREEN, 1, BUSY_QUEUE)));
+      @(cycle_done);
+    end
+
+    // the idle queue's link goes in among the charges, which go on until it has had time to leave
+    link_tag = offer(0, event_word(TYPE_LINK, COLOR_GREEN, 100, STARVED_QUEUE));
+    taken_at = -1;
+    while (taken_at < 0 || edge_count < taken_at + EVENT_TO_RELEASE + PROGRESS_BOUND) begin
+      while (offers[0].size() < 2)
+        void'(offer(0, event_word(TYPE_CHARGE, COLOR_GREEN, 1, BUSY_QUEUE)));
+      @(cycle_done);
+      if (taken_at < 0 && (offers[0].size() == 0 || offers[0][0].tag > link_tag))
+        taken_at = edge_count;
+    end
+    span = edge_count - first_edge;
+    if (count_events[0] - first_count < span / 4 - 4)
+      fail($sformatf("test construction: port 0 took %0d events in %0d edges, below one every four",
+                     count_events[0] - first_count, span));
+    if (release_position(0, STARVED_QUEUE) < 0)
+      fail($sformatf("port 0: queue %0d, not updated since slot %0d, does not refill as aged while queue %0d takes charges at full rate",
+                     STARVED_QUEUE, charged, BUSY_QUEUE));
     wait_drained(8000);
     expect_counters();
   endtask
@@ -4439,13 +5488,25 @@ module tb_draba_cqm;
       "credit_stall": test_credit_stall();
       "collisions": test_collisions();
       "order": test_order();
+      "order_wait": test_order_wait();
       "shaping": test_shaping();
       "registers": test_registers();
       "resets": test_resets();
       "apb_reset_sweep": test_apb_reset_sweep();
       "reset_random": test_reset_random();
+      "table_reset": test_table_reset();
       "bucket_drain": test_bucket_drain();
       "scrub_starvation": test_scrub_starvation();
+      "scrub_dropped": test_scrub_dropped();
+      "scrub_duplicate": test_scrub_duplicate();
+      "scrub_full_rate": test_scrub_full_rate();
+      "catch_up": test_catch_up();
+      "catch_up_lapped": test_catch_up_lapped();
+      "in_flight": test_in_flight();
+      "in_flight_charge": test_in_flight_charge();
+      "in_flight_link": test_in_flight_link();
+      "link_burst": test_link_burst();
+      "duplicate_burst": test_duplicate_burst();
       default: fail($sformatf("unknown test %s", name));
     endcase
     cycles(20);
@@ -4462,6 +5523,8 @@ module tb_draba_cqm;
       sched_hold[port] = 1'b0;
       tick_latency_count[port] = 0;
       event_latency_count[port] = 0;
+      tick_latency_port[port] = 0;
+      event_latency_port[port] = 0;
     end
     for (int index = 0; index < 256; index++) begin
       map_known[index] = 1'b0;
@@ -4487,7 +5550,10 @@ module tb_draba_cqm;
     longint watchdog_ns;
     name = "latency";
     void'($value$plusargs("test=%s", name));
-    watchdog_ns = name == "laps" || name == "ageing" || name == "scrub_starvation" ? 6_000_000 : 2_000_000;
+    watchdog_ns = name == "laps" || name == "ageing" ? 6_000_000 : 2_000_000;
+    if (name == "scrub_starvation" || name == "scrub_dropped" || name == "scrub_duplicate" || name == "scrub_full_rate"
+        || name == "catch_up_lapped" || name == "latency" || name == "duplicate_burst")
+      watchdog_ns = 6_000_000;
     #(watchdog_ns * 1.0);
     fail($sformatf("watchdog: %s still running after %0d ns", name, watchdog_ns));
     finish_run();
