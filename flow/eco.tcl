@@ -22,8 +22,12 @@ proc report_corners {label} {
 # After the first ECO, a second one repairs with the metal fill that the GDS
 # of the first one took, so that the last repair of the level sees the fill's
 # capacitance. The fill is drawn anew from the layout that it leaves.
+# The placer reads fill shapes on Metal1 and Metal2 as obstructions, so with
+# them drawn every round's legalization failed (DPL-0036) and was undone: the
+# repair is given the fill from Metal3 up. make fill-timing times the levels
+# with all of it.
 if {[info exists ::env(FILL_SHAPES)]} {
-  draw_fill_net $::env(FILL_SHAPES)
+  draw_fill_net $::env(FILL_SHAPES) {Metal1 Metal2}
 }
 
 read_extracted $::env(STAGE_DIR)/routed

@@ -66,8 +66,9 @@ proc write_fill_guard_nets {listing limit {feedthroughs {}}} {
 
 # The GDS fill drawn into the database as one grounded net, so that
 # extraction counts its coupling in full. Before the database is written the
-# net goes again, since the fill is drawn anew from the routed layout.
-proc draw_fill_net {listing} {
+# net goes again, since the fill is drawn anew from the routed layout. Layers
+# named in skip are left out.
+proc draw_fill_net {listing {skip {}}} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set fill_net [odb::dbNet_create $block FILL]
@@ -78,7 +79,7 @@ proc draw_fill_net {listing} {
   set channel [open $listing]
   while {[gets $channel line] >= 0} {
     lassign $line name x1 y1 x2 y2
-    if {![string match *Metal* $name]} {
+    if {![string match *Metal* $name] || $name in $skip} {
       continue
     }
     odb::dbSBox_create $fill_wire [$tech findLayer $name] $x1 $y1 $x2 $y2 STRIPE
