@@ -1174,14 +1174,15 @@ its release, and its throughput figure came from too early a window. Release
      - ``make formal`` task ``bound``
      - fixed
    * - R11-2
-     - An event offered less than four cycles after its port's previous
-       issue waits in the event buffer up to two edges (up to six behind
+     - An event accepted less than four cycles after its port's previous
+       one waits in the event buffer up to two edges (up to six behind
        other ports and table accesses), and is linked that much later, so
-       its link latency can reach 15 edges against the bound of 14.
+       its link latency can reach 15 edges against the bound of 14. Found
+       by reasoning; no run measures it.
      - low
-     - None. The shaper takes one event of a port every four cycles, so
-       such an event meets its own port's earlier event, which the
-       interface counts as contention (section Latency).
+     - None. The shaper takes one event of a port every four cycles, and a
+       port meets one every nine cycles at line rate, so the interface
+       counts closer events as contention (section Latency).
      - ``make formal`` tasks ``single`` and ``bound``
      - open
 

@@ -377,8 +377,10 @@ Duplicates and collisions
 Latency
 ~~~~~~~
 
-Without contention (one active port, no table access, credit available),
-every port has the same fixed latency:
+Without contention (one active port, no table access, credit available, and
+each event of the port accepted four cycles or more after the one before,
+as at line rate, where a minimum-size frame takes nine cycles), every port
+has the same fixed latency:
 
 .. list-table::
    :header-rows: 1
@@ -406,9 +408,10 @@ Linking cannot be seen at the pins. A link latency is therefore measured as
 the event-to-release time of a queue with ``D = 0`` less the 5 edges from the
 link to the release, and the one extra edge of a bucket that already holds
 queues is added to give the bound's figure (13). The shaper takes one event
-of a port every four cycles, so an event accepted one or two edges after its
-port issued the previous one waits in the event buffer until four edges
-after that issue, and is linked two or one edges later.
+of a port every four cycles, so an event accepted less than four cycles after
+the port's previous one waits in the event buffer until four edges after
+that one's issue, one or two edges, and is linked that much later: up to 15
+edges after its acceptance when a port is offered events back to back.
 
 The tick for slot ``k`` is registered at edge ``t(k)`` (below); a queue with
 departure slot ``T`` leaves at ``t(T) + 7`` when nothing is ahead of it. A
@@ -416,9 +419,11 @@ link of the same port that was accepted at edge ``e`` and waited ``w`` edges
 in the event buffer may be due in the slot before ``T`` until its credit is
 known, ``w + 4`` edges after its acceptance. The queue waits for it if the
 tick of ``T`` is registered from ``e + 7`` to ``e + w + 4``, and then leaves
-at ``e + w + 12`` at the latest. Without contention ``w`` is at most 2, so
-that window is empty and the queue leaves at ``t(T) + 7``. A duplicate link
-holds the queue in the same way, though it links nothing.
+at ``e + w + 12`` at the latest. Without contention ``w`` is 0. With one
+active port and no table access ``w`` is at most 2, also when the port is
+offered events back to back, so that window is empty and the queue leaves
+at ``t(T) + 7``. A duplicate link holds the queue in the same way, though it
+links nothing.
 
 Queues ahead of it hold it back. The release pipeline pops one queue at a
 time, at most every second edge. A queue that sits alone in its bucket takes
