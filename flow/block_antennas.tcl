@@ -4,7 +4,11 @@
 # see the gates behind its inputs. Nets between two partitions get no diode:
 # the driving partition's diffusion joins them on the pin layer itself, and the
 # channels hold no rows.
-proc protect_block_pins {diode_master} {
+#
+# With bare set, a net that already carries a diode is left alone: the
+# repairs after global routing split tie nets into a tie cell for each pin,
+# and the new nets have none.
+proc protect_block_pins {diode_master {bare 0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $diode_master]
   set partitions {}
@@ -18,6 +22,9 @@ proc protect_block_pins {diode_master} {
     foreach iterm [$partition getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$iterm isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {$bare && [llength [lsearch -all -exact [lmap other [$net getITerms] {[[$other getInst] getMaster] getName}] $diode_master]] > 0} {
         continue
       }
       set targets {}
@@ -39,7 +46,11 @@ proc protect_block_pins {diode_master} {
         }
       }
       foreach box $targets {
-        set diode [odb::dbInst_create $block $master "antenna_[$partition getName]_$count"]
+        set name "antenna_[$partition getName]_$count"
+        while {[$block findInst $name] ne "NULL"} {
+          set name "antenna_[$partition getName]_[incr count]"
+        }
+        set diode [odb::dbInst_create $block $master $name]
         [$diode findITerm A] connect $net
         $diode setLocation [$box xMin] [$box yMin]
         $diode setPlacementStatus PLACED

@@ -115,6 +115,23 @@ write_fill_guard_nets $::env(STAGE_DIR)/fill_guard_nets.txt $::env(FILL_GUARD_SL
 if {[info exists ::env(FILL_SHAPES)]} {
   remove_fill_net
 }
+
+# The repairs give each partition input that a tie cell holds a tie cell and
+# a net of its own, without the diode that global routing put beside the pin.
+# The second ECO gives such nets their diode again and routes them in place.
+if {[info exists ::env(FILL_SHAPES)] && [info exists ::env(BLOCK_PIN_DIODE)]} {
+  source $::env(FLOW_DIR)/block_antennas.tcl
+  global_route -start_incremental
+  if {[protect_block_pins $::env(BLOCK_PIN_DIODE) 1] > 0} {
+    remove_fillers
+    detailed_placement
+    filler_placement $::env(FILL_CELLS)
+  }
+  global_connect
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -or_seed 1 -verbose 1
+}
 global_connect
 set faults [check_routing]
 
