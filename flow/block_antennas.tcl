@@ -4,11 +4,7 @@
 # see the gates behind its inputs. Nets between two partitions get no diode:
 # the driving partition's diffusion joins them on the pin layer itself, and the
 # channels hold no rows.
-#
-# With bare set, a net that already carries a diode is left alone: the
-# repairs after global routing split tie nets into a tie cell for each pin,
-# and the new nets have none.
-proc protect_block_pins {diode_master {bare 0}} {
+proc protect_block_pins {diode_master} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $diode_master]
   set partitions {}
@@ -22,9 +18,6 @@ proc protect_block_pins {diode_master {bare 0}} {
     foreach iterm [$partition getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$iterm isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      if {$bare && [llength [lsearch -all -exact [lmap other [$net getITerms] {[[$other getInst] getMaster] getName}] $diode_master]] > 0} {
         continue
       }
       set targets {}
@@ -46,11 +39,7 @@ proc protect_block_pins {diode_master {bare 0}} {
         }
       }
       foreach box $targets {
-        set name "antenna_[$partition getName]_$count"
-        while {[$block findInst $name] ne "NULL"} {
-          set name "antenna_[$partition getName]_[incr count]"
-        }
-        set diode [odb::dbInst_create $block $master $name]
+        set diode [odb::dbInst_create $block $master "antenna_[$partition getName]_$count"]
         [$diode findITerm A] connect $net
         $diode setLocation [$box xMin] [$box yMin]
         $diode setPlacementStatus PLACED

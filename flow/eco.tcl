@@ -116,21 +116,39 @@ if {[info exists ::env(FILL_SHAPES)]} {
   remove_fill_net
 }
 
-# The repairs give each partition input that a tie cell holds a tie cell and
-# a net of its own, without the diode that global routing put beside the pin.
-# The second ECO gives such nets their diode again and routes them in place.
-if {[info exists ::env(FILL_SHAPES)] && [info exists ::env(BLOCK_PIN_DIODE)]} {
-  source $::env(FLOW_DIR)/block_antennas.tcl
-  global_route -start_incremental
-  if {[protect_block_pins $::env(BLOCK_PIN_DIODE) 1] > 0} {
-    remove_fillers
-    detailed_placement
-    filler_placement $::env(FILL_CELLS)
+# The abstract of a partition gives no gate area behind its inputs, so the
+# router cannot see an antenna on a net into one. A net that runs far on a
+# lower layer and meets its driver only through an upper one hangs on the
+# partition's input gate alone while that layer is etched. The second ECO
+# gives each partition input PARTITION_INPUT_GATE_AREA (um2) for the check,
+# and mends what breaks the rule by jumpers, which move no cell.
+if {[info exists ::env(FILL_SHAPES)] && [info exists ::env(PARTITION_INPUT_GATE_AREA)]} {
+  set gates 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "BLOCK" || [string match RM_IHPSG13_* [$master getName]] || [info exists marked([$master getName])]} {
+      continue
+    }
+    set marked([$master getName]) 1
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+        set model [$mterm getDefaultAntennaModel]
+        if {$model eq "NULL" || $model eq ""} {
+          set model [$mterm createDefaultAntennaModel]
+        }
+        $model addGateAreaEntry $::env(PARTITION_INPUT_GATE_AREA)
+        incr gates
+      }
+    }
   }
-  global_connect
-  global_route -end_incremental
-  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -or_seed 1 -verbose 1
+  set broken [check_antennas]
+  puts "antenna: $broken nets into $gates partition inputs break the rule before the jumpers"
+  if {$broken > 0} {
+    repair_antennas -jumper_only
+    global_connect
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+      -or_seed 1 -verbose 1
+  }
 }
 global_connect
 set faults [check_routing]

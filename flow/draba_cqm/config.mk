@@ -152,6 +152,10 @@ ANTENNA_DIODE = sg13g2_antennanp
 ANTENNA_RATIO_MARGIN = 30
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 BLOCK_PIN_DIODE = sg13g2_antennanp
+# Gate area (um2) that the second ECO gives each partition input for its
+# antenna check, below the 0.7254 um2 of the buf_8 port buffers behind the
+# partition's feedthrough inputs (flow/eco.tcl)
+PARTITION_INPUT_GATE_AREA = 0.5
 
 # equivalence
 EQUIVALENCE_CLOCKS = clk pclk
