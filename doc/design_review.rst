@@ -1199,3 +1199,18 @@ pending term is of the kind explained above. The top's two survivors that
 were not looked at in 1.4 survived again (the clock of an ingress entry's
 gate inverted at a flag group's gate in ``u_port1``, and ``ready`` inverted
 in ``u_port2``'s bitmap state clear), and were not looked at here either.
+
+In the recording run of release 1.6 (run record 026) sign-off's bench left
+4 of 30 random and 2 of 20 control mutants of the partition alive, and 3 of
+30 and 2 of 20 of the top. Partition: ``u_bitmap.gen_group[7].bits`` never
+reset, ``u_reset_sync.first_stage`` stuck at 1, ``u_shaper.tick_history[9]``
+stuck at 1, ``u_shaper.init_index[7]`` inverted; control: ``!is_link`` stuck
+at 0 in ``product_later`` and ``pop_b_raw_last && insert_valid`` stuck at 1,
+both as in 1.5. Top: an ingress clock gate's clock inverted at a flag group's
+gate in ``u_port1`` and ``ready`` inverted in ``u_port2``'s bitmap state
+clear, as in 1.5, and ``early_armed`` stuck at 0 in ``u_port3``'s
+``early_step``; control: ``init_index[1]`` inverted in ``u_port3`` and
+``u_port2.u_relink.pop_d_valid`` never reset. One was reasoned out, not
+proved: an event taps at most six edges after its acceptance (the shaper's
+assertion and ``make formal``), so the tick history's bit 9 is never read.
+The others were not looked at.

@@ -378,3 +378,21 @@ to global route use estimated wires; later ones use extracted parasitics.
      - 0
      - 0
      - unchanged from the recording run
+   * - 026
+     - cqm_port
+     - release 1.6 from RTL, first layout: sign-off timing -0.0011 ns on the feedthrough sb_in_release_valid[0] to sb_out_release_valid[0] (an inverter pair that split no wire); after the routed repair took such pairs out, SIGNOFF PASS in a whole run, frozen check with 1.0's ports, pins and pin order
+     - +0.043
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 408,819 um2
+   * - 026
+     - both
+     - fill timing of that layout -0.139 ns (fill ECO rounds undone by DPL-0036 with the fill on Metal1 and Metal2 drawn); after the fill ECO took the fill from Metal3 up, recording run: cqm_port SIGNOFF PASS; draba_cqm SIGNOFF OPEN on its throughput goal (5.415) after its antenna fix (a 1,390 um Metal3 tie net into u_port3, mended by a jumper in the top's second ECO); flat +0.320 / +0.061 ns, +0.049 / +0.061 ns with the fill
+     - +0.043 / +0.456
+     - 0
+     - +0.075 / +0.064
+     - 0
+     - 0
+     - 409,115 / 148,501 um2

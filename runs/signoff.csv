@@ -1,20 +1,20 @@
 name,figure,value
 cqm_port,bench_event_latency_cycles,13
-cqm_port,bench_op_interval_cycles,5.331
+cqm_port,bench_op_interval_cycles,5.415
 cqm_port,bench_release_latency_cycles,8
-cqm_port,cell_area_um2,414483
+cqm_port,cell_area_um2,409115
 cqm_port,core_area_um2,997699
 cqm_port,die_area_um2,1.01032e+06
-cqm_port,excepted_endpoints,252
+cqm_port,excepted_endpoints,248
 cqm_port,exceptions,6
-cqm_port,hold_slack_ns,0.073119
+cqm_port,hold_slack_ns,0.0746
 cqm_port,max_delays_ns,10.966
 cqm_port,period_ns,7.466
-cqm_port,power_mw,14.8357
-cqm_port,setup_slack_ns,0.044184
-cqm_port,synth_cells,22788
-cqm_port,timed_endpoints,13334
-cqm_port,wire_length_um,1.40089e+06
+cqm_port,power_mw,14.8303
+cqm_port,setup_slack_ns,0.042841
+cqm_port,synth_cells,22790
+cqm_port,timed_endpoints,13254
+cqm_port,wire_length_um,1.39132e+06
 cqm_port-eco,bench_event_latency_cycles,13
 cqm_port-eco,bench_op_interval_cycles,4
 cqm_port-eco,bench_release_latency_cycles,7
@@ -32,21 +32,21 @@ cqm_port-eco,synth_cells,21811
 cqm_port-eco,timed_endpoints,13174
 cqm_port-eco,wire_length_um,1.40529e+06
 draba_cqm,bench_event_latency_cycles,13
-draba_cqm,bench_op_interval_cycles,5.331
+draba_cqm,bench_op_interval_cycles,5.415
 draba_cqm,bench_release_latency_cycles,8
-draba_cqm,cell_area_um2,161026
+draba_cqm,cell_area_um2,148501
 draba_cqm,core_area_um2,5.0838e+06
 draba_cqm,die_area_um2,5.1102e+06
 draba_cqm,excepted_endpoints,388
 draba_cqm,exceptions,8
-draba_cqm,hold_slack_ns,0.071817
+draba_cqm,hold_slack_ns,0.064005
 draba_cqm,max_delays_ns,14.466
 draba_cqm,period_ns,7.466
-draba_cqm,power_mw,79.1123
-draba_cqm,setup_slack_ns,0.400331
-draba_cqm,synth_cells,4751
-draba_cqm,timed_endpoints,9646
-draba_cqm,wire_length_um,994582
+draba_cqm,power_mw,78.6202
+draba_cqm,setup_slack_ns,0.455734
+draba_cqm,synth_cells,4358
+draba_cqm,timed_endpoints,8966
+draba_cqm,wire_length_um,848133
 draba_cqm-eco,bench_event_latency_cycles,13
 draba_cqm-eco,bench_op_interval_cycles,4
 draba_cqm-eco,bench_release_latency_cycles,7
