@@ -240,5 +240,21 @@ table-reset-check``). The design files are those of the release commit.
 Release run
 -----------
 
-The sign-off of each level at the release bars on this build is added to
-this record once it has run.
+The release commit is 320366b, which adds this record and the recorded
+figures. ``signoff run signoff/LEVEL.toml --release`` of each level ran in
+the working checkout at that commit, on the build of the recording run (the
+partition with ``-j 6``, the top with ``-j 8``, side by side):
+
+* ``cqm_port``: SIGNOFF PASS, 31 passed, record PASS, with 26 of 30 random
+  and 18 of 20 control mutants and full line and branch coverage.
+* ``draba_cqm``: SIGNOFF FAIL on its goals alone (``bench_op_interval_cycles``
+  5.415 against 4, listed open), 31 passed, record PASS, mutants 27 of 30 and
+  18 of 20, line and branch coverage 100%.
+
+``scripts/release_run.sh``, the release run from a clean clone, was not run
+for 1.6: the layouts were redone three times before sign-off passed, and
+that run (7,338 s for 1.5) would not have ended in the time left. DEF and GDS
+sums of a clean rebuild were therefore not compared with this build's.
+
+Excerpts are in ``runs/excerpts`` (``*_signoff.txt`` from the recording
+runs, ``*_release.txt`` from the release runs).

@@ -396,3 +396,12 @@ to global route use estimated wires; later ones use extracted parasitics.
      - 0
      - 0
      - 409,115 / 148,501 um2
+   * - 026
+     - both
+     - release 1.6 at 320366b, signoff run --release of each level on the recording run's build (no clean-clone release run): cqm_port SIGNOFF PASS at --release (26 / 30, 18 / 20, coverage 100%, record PASS); draba_cqm SIGNOFF FAIL at --release on its throughput goal alone (listed open), record PASS, 27 / 30 and 18 / 20, coverage 100%
+     - +0.043 / +0.456
+     - 0
+     - +0.075 / +0.064
+     - 0
+     - 0
+     - unchanged from the recording run
